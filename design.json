@@ -56,6 +56,9 @@
   "top": "reloc_tb",
   "files": [
    "tb/models/ICGx1_ASAP7_75t_L.v",
+   "tb/models/INVx1_ASAP7_75t_R.v",
+   "tb/models/AO21x1_ASAP7_75t_R.v",
+   "tb/models/AND2x2_ASAP7_75t_R.v",
    "tb/models/fakeram_256x64.v",
    "tb/models/fakeregfile_128x64.v",
    "tb/reloc_tb_pkg.sv",

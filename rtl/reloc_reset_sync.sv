@@ -21,7 +21,29 @@ module reloc_reset_sync (
     end
   end
 
-  // Test mode hands the reset pin straight to the domain
-  assign rst_n_out = test_mode ? rst_n_in : stage2;
+  // TEST MODE BYPASS
+  // Test mode hands the reset pin straight to the domain. The select is built from kit cells so
+  // that holding test_mode low makes the pin's AND gate constant: a synthesized mux carried the pin
+  // through a redundant consensus term, and the raw reset then reached every register of the domain.
+  logic test_mode_n;
+  logic pin_reset_n;
+
+  INVx1_ASAP7_75t_R u_select_n (
+    .A(test_mode),
+    .Y(test_mode_n)
+  );
+
+  AND2x2_ASAP7_75t_R u_pin_path (
+    .A(test_mode),
+    .B(rst_n_in),
+    .Y(pin_reset_n)
+  );
+
+  AO21x1_ASAP7_75t_R u_select (
+    .A1(test_mode_n),
+    .A2(stage2),
+    .B(pin_reset_n),
+    .Y(rst_n_out)
+  );
 
 endmodule
