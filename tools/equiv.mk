@@ -1,5 +1,5 @@
 # EQUIVALENCE
-# eqcheck proves the placed netlist equal to the RTL. It refuses a path through a symbolic link
+# eqcheck proves the final netlist equal to the RTL. It refuses a path through a symbolic link
 # and inputs in its own working folder, so it runs in the real folder of the job with the inputs
 # one level below.
 EQUIV_EXE ?= eqcheck
@@ -22,7 +22,8 @@ $(EQUIV_DIR)/inputs/reference.v: $(BUILD)/stamps/equiv_ref.sum
 	  || { rm -f $@; tail -20 $(EQUIV_DIR)/reference.log; exit 1; }
 
 # NETLIST
-$(EQUIV_DIR)/inputs/netlist.v: $(PLACE_NETLIST) scripts/remove_ports.py
+EQUIV_NETLIST ?= $(FINAL_NETLIST)
+$(EQUIV_DIR)/inputs/netlist.v: $(EQUIV_NETLIST) scripts/remove_ports.py
 	@mkdir -p $(@D)
 	$(PYTHON) scripts/remove_ports.py --top $(DESIGN) $(addprefix --port ,$(EQUIV_PORTS_OFF)) $< $@
 
@@ -75,7 +76,7 @@ $(EQUIV_DIR)/equivalent: $(BUILD)/stamps/equiv.sum
 equiv: $(EQUIV_DIR)/equivalent
 
 # TEST
-# The check must fail when one gate of the placed netlist changes: the output buffer of apb_pready
+# The check must fail when one gate of the final netlist changes: the output buffer of apb_pready
 # becomes an inverter. An AND turned into an OR deep in the copy engine ended with no answer
 # (exit 2) after 10 to 15 minutes, which fails the check too but is too slow for every run.
 STAGE_INPUTS_equiv_test := $(STAGE_INPUTS_equiv)

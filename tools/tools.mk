@@ -7,6 +7,9 @@ LAYOUT_EXE ?= laypnr
 SYNTH_CMD = $(SYNTH_EXE) tools/synth.tcl
 # layout: runs one stage script and exits; the script finds its settings in the environment
 LAYOUT_CMD = $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit
+# repair on the routed database, sourced by the ECO stage
+ECO_REPAIR := tools/eco_repair.tcl
+export ECO_REPAIR
 
 SIM_EXE ?= poppy
 # four-state simulation: compiles and runs the files at once; exits 1 on a failed check
