@@ -32,6 +32,16 @@ check-place: $(PLACE_OUT)
 	  $(BUILD)/logs/check_place.log
 .PHONY: check-place
 
+# The same checks on the final routed layout, with unrouted nets and the router's checker, timed at
+# both corners on extracted wires.
+check-route: $(FINAL_OUT)
+	$(LAYOUT_ENV) CHECK_ROUTED=1 STAGE_IN=$(FINAL_OUT) STAGE_OUT=$(BUILD)/check_route $(LAYOUT_CMD) flow/check_stage.tcl > $(BUILD)/logs/check_route.log 2>&1 \
+	  || { tail -30 $(BUILD)/logs/check_route.log; exit 1; }
+	python3 scripts/check_flow.py --stage route \
+	  --expect unconstrained_endpoints,illegal_macros,unconnected_supply_pins,placement_errors,unrouted_nets,router_violations,setup_slack_ns,hold_slack_ns \
+	  $(BUILD)/logs/check_route.log
+.PHONY: check-route
+
 # The judge must fail every figure of a bad log, and a figure that is missing.
 test-check-flow:
 	@if python3 scripts/check_flow.py --stage place --pending /dev/null tests/cases/check_flow/bad_place.log > build/test_check_flow.log; then \
@@ -42,8 +52,8 @@ test-check-flow:
 
 # CI
 # Every step runs; the last line counts them.
-CI_FUNCTION_CHECKS ?= lock,design,bench,mutants
-CI_STEPS := ci-function ci-place ci-check-place equiv test-equiv cts clock-report test-clock-report ci-early ci-floorplan test-check-floorplan test-check-flow test-derive-tech xcheck test-xcheck unit test-unit
+CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
+CI_STEPS := ci-function ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds ci-early ci-floorplan test-check-floorplan test-check-flow test-derive-tech xcheck test-xcheck unit test-unit
 
 ci:
 	@mkdir -p build; rm -f build/ci.results
@@ -63,11 +73,15 @@ ci-place: place place-report
 
 ci-check-place: check-place
 
+ci-route: final
+
+ci-check-route: check-route
+
 ci-early: signoff-early
 
 ci-floorplan: check-floorplan
 
-.PHONY: ci ci-function ci-place ci-check-place ci-early ci-floorplan
+.PHONY: ci ci-function ci-place ci-check-place ci-route ci-check-route ci-early ci-floorplan
 
 # PICTURE
 # runs/reloc_place.png is made by this target from the placed DEF.

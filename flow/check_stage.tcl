@@ -1,3 +1,10 @@
+# A routed stage is timed at both corners on extracted wires, a placed one at the slow corner on
+# estimates.
+set routed [info exists ::env(CHECK_ROUTED)]
+if {$routed} {
+    set stage_corners {slow fast}
+    set ::clock_tree_built 1
+}
 source flow/setup.tcl
 load_stage
 
@@ -48,7 +55,41 @@ puts "check unconnected_supply_pins $unconnected"
 set placement_errors [expr {[catch {check_placement} message] ? 1 : 0}]
 puts "check placement_errors $placement_errors"
 
-# TIMING
-estimate_parasitics -placement
+if {$routed} {
+    # ROUTING
+    # A signal net with two or more pins and no wire is unrouted.
+    set unrouted 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+        if {[$net getWire] eq "NULL"} {
+            if {$unrouted < 20} {
+                puts "unrouted net [$net getName]"
+            }
+            incr unrouted
+        }
+    }
+    puts "check unrouted_nets $unrouted"
+
+    # The router's checker, run afresh on the final wires.
+    drt::check_drc -output_file $reports/check_route_drc.rpt
+    set violations 0
+    set handle [open $reports/check_route_drc.rpt]
+    foreach line [split [read $handle] "\n"] {
+        if {[regexp {^\s*violation type:} $line]} {
+            incr violations
+        }
+    }
+    close $handle
+    puts "check router_violations $violations"
+
+    # TIMING
+    extract_parasitics -ext_model_file $::env(TECH_DIR)/rcx_patterns.rules
+    write_spef $::env(STAGE_OUT).spef
+    read_spef $::env(STAGE_OUT).spef
+} else {
+    # TIMING
+    estimate_parasitics -placement
+}
 puts "check setup_slack_ns [format %.4f [expr {[sta::worst_slack_cmd max] / 1e-9}]]"
 puts "check hold_slack_ns [format %.4f [expr {[sta::worst_slack_cmd min] / 1e-9}]]"

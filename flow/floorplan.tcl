@@ -7,6 +7,20 @@ read_timing
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# RESET BYPASS
+# The test-mode bypass of each reset synchronizer is three kit cells whose shape keeps the raw pin
+# out of function mode, so repair must leave them as they are.
+set bypass_cells 0
+foreach inst [$block getInsts] {
+    if {[regexp $reset_bypass_regexp [$inst getName]]} {
+        $inst setDoNotTouch 1
+        incr bypass_cells
+    }
+}
+if {$bypass_cells != 6} {
+    error "floorplan: found $bypass_cells reset bypass cells, expected 6"
+}
+
 # OUTLINE
 # The core holds the synthesized cells and macros at the target utilization. The die is the core
 # plus its margin and keeps the aspect ratio, so the core's height h solves
@@ -123,6 +137,9 @@ set regfile_master_db [[lindex $regfiles 0] getMaster]
 set regfile_width [expr {double([$regfile_master_db getWidth]) / $dbu}]
 set centre [expr {($core_lx + $core_ux) / 2.0}]
 set pair_width [expr {2 * $regfile_width + $regfile_channel}]
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_track_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
+set m5_track_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
 foreach inst $regfiles {
     set name [$inst getName]
     if {![regexp $regfile_slice_regexp [string map {\\ {}} $name] -> slice]} {
@@ -137,8 +154,17 @@ foreach inst $regfiles {
     if {$way == 1} {
         set x [expr {$x + $regfile_width + $regfile_channel}]
     }
-    place_macro -macro_name $name -orientation [lindex {MY R0} $way] \
-        -location [list [snap $x $site_width $core_lx] $core_ly]
+    set x [snap $x $site_width $core_lx]
+
+    # The staging macros' pins are 24 nm squares on M4 at one edge. In the shared channel the router
+    # reaches most of them from M5, so each pin edge is moved onto an M5 track: with the R0 copies
+    # off the track grid, every one of the 641 violations of the first detailed route lay at their
+    # pins.
+    set pin_edge [expr {$way == 1 ? $x : $x + $regfile_width - $regfile_pin_width}]
+    set pin_centre [expr {$pin_edge + $regfile_pin_width / 2.0}]
+    set track [expr {$m5_track_offset + ceil(($pin_centre - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch}]
+    set x [expr {round(($x + $track - $pin_centre) * $dbu) / double($dbu)}]
+    place_macro -macro_name $name -orientation [lindex {MY R0} $way] -location [list $x $core_ly]
 }
 
 # KEEP-OUTS

@@ -89,11 +89,24 @@ $(eval $(call stage_rule,3_2_place_timing,flow/place_timing.tcl,$(BUILD)/3_1_pla
 $(eval $(call stage_rule,3_3_resize,flow/resize.tcl,$(BUILD)/3_2_place_timing.odb))
 $(eval $(call stage_rule,3_4_place,flow/place_detail.tcl,$(BUILD)/3_3_resize.odb))
 $(eval $(call stage_rule,4_1_cts,flow/clock.tcl,$(BUILD)/3_4_place.odb))
+$(eval $(call stage_rule,5_1_route_global,flow/route_global.tcl,$(BUILD)/4_1_cts.odb))
+$(eval $(call stage_rule,5_2_route,flow/route_detail.tcl,$(BUILD)/5_1_route_global.odb))
+$(eval $(call stage_rule,6_1_eco,flow/eco.tcl,$(BUILD)/5_2_route.odb,$(ECO_REPAIR)))
+$(eval $(call stage_rule,6_final,flow/final.tcl,$(BUILD)/6_1_eco.odb))
 
 FLOORPLAN_OUT := $(BUILD)/2_3_scan.odb
 PLACE_OUT := $(BUILD)/3_4_place.odb
 PLACE_DEF := $(BUILD)/3_4_place.def
 CTS_OUT := $(BUILD)/4_1_cts.odb
+GRT_OUT := $(BUILD)/5_1_route_global.odb
+ROUTE_OUT := $(BUILD)/5_2_route.odb
+ECO_OUT := $(BUILD)/6_1_eco.odb
+FINAL_OUT := $(BUILD)/6_final.odb
+FINAL_DEF := $(BUILD)/6_final.def
+FINAL_NETLIST := $(BUILD)/6_final.v
+
+$(FINAL_NETLIST): $(FINAL_OUT)
+	@test -f $@
 
 # NETLIST
 PLACE_NETLIST := $(BUILD)/3_4_place.v
@@ -106,6 +119,25 @@ $(PLACE_NETLIST): $(BUILD)/stamps/netlist.sum | $(BUILD)/logs
 
 include tools/equiv.mk
 
+# GDS
+# The routed DEF streamed with the derived technology's layer map, the standard cells' layouts
+# merged in. The SRAM macros have no layout in the platform and stay as their abstracts' cells.
+FINAL_GDS := $(BUILD)/6_final.gds
+CELL_GDS := $(foreach vt,$(VT_LIST),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+PYTHON_EXE ?= /opt/eda/bin/python3
+STAGE_INPUTS_gds := scripts/merge_gds.py $(FINAL_OUT) $(TECH_DIR)/derived.txt
+STAGE_WORDS_gds := $(VT_LIST)
+$(FINAL_GDS): $(BUILD)/stamps/gds.sum
+	$(PYTHON_EXE) scripts/merge_gds.py --def $(FINAL_DEF) --lyt $(TECH_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS) --gds $(CELL_GDS) --allow-empty $(MACROS) \
+	  --top $(DESIGN) --out $@.tmp.gds > $(BUILD)/logs/gds.log 2>&1 || { tail -20 $(BUILD)/logs/gds.log; exit 1; }
+	mv $@.tmp.gds $@
+	@cat $(BUILD)/logs/gds.log
+
+gds: $(FINAL_GDS)
+.PHONY: gds
+
+
 # REPORTS
 place-report: $(PLACE_OUT)
 	$(LAYOUT_ENV) STAGE_IN=$(PLACE_OUT) STAGE_OUT=$(BUILD)/report_place $(LAYOUT_CMD) flow/report_place.tcl > $(BUILD)/logs/report_place.log 2>&1 \
@@ -113,18 +145,27 @@ place-report: $(PLACE_OUT)
 	@grep -E "^worst slack|^tns|^Design area|^Total|^threshold" $(BUILD)/logs/report_place.log || true
 .PHONY: place-report
 
-# Insertion delay, skew and the port registers' spread of the core clock, one corner a session.
+# Insertion delay, skew and the port registers' spread of the core clock, one corner a session:
+# after the tree on estimated wires (clock-report), and on the final layout with its extracted
+# wires (clock-report-final).
 CLOCK_CORNERS := slow fast
 CHECK_CLOCK = $(PYTHON) scripts/check_flow.py --expect unclocked_sinks,insertion_ns,skew_ns,port_spread_ns
-clock-report: $(CTS_OUT)
+define clock_report
 	@status=0; for corner in $(CLOCK_CORNERS); do \
 	  libs="$(SLOW_LIBS)"; [ $$corner = fast ] && libs="$(FAST_LIBS)"; \
-	  log=$(BUILD)/logs/report_clock_$$corner.log; \
-	  $(LAYOUT_ENV) STAGE_IN=$(CTS_OUT) CLOCK_CORNER=$$corner CORNER_LIBS="$$libs" $(LAYOUT_CMD) flow/report_clock.tcl > $$log 2>&1 \
+	  log=$(BUILD)/logs/report_clock_$(2)$$corner.log; \
+	  $(LAYOUT_ENV) STAGE_IN=$(1) $(3) CLOCK_CORNER=$$corner CORNER_LIBS="$$libs" $(LAYOUT_CMD) flow/report_clock.tcl > $$log 2>&1 \
 	    || { tail -30 $$log; echo "clock-report: the $$corner corner did not run"; }; \
 	  grep -E "^clock |^registers |^SRAMs |^port registers" $$log; \
-	  $(CHECK_CLOCK) --stage clock_$$corner $$log || status=1; \
+	  $(CHECK_CLOCK) --stage clock_$(2)$$corner $$log || status=1; \
 	done; exit $$status
+endef
+
+clock-report: $(CTS_OUT)
+	$(call clock_report,$(CTS_OUT),,)
+
+clock-report-final: $(FINAL_OUT)
+	$(call clock_report,$(FINAL_OUT),final_,CLOCK_SPEF=$(BUILD)/6_final.spef)
 
 # The judge must fail every clock figure of a bad log.
 test-clock-report:
@@ -134,16 +175,20 @@ test-clock-report:
 	@cat $(BUILD)/test_clock_report.log
 	@test "$$(grep -c '^FAIL' $(BUILD)/test_clock_report.log)" -eq 4 || { echo "test-clock-report: not every item failed"; exit 1; }
 	@echo "test-clock-report: every item of the bad log failed"
-.PHONY: clock-report test-clock-report
+.PHONY: clock-report clock-report-final test-clock-report
 
 # TARGETS
-.PHONY: tech synth floorplan place netlist cts signoff-early check-floorplan test-check-floorplan
+.PHONY: tech synth floorplan place netlist cts global-route route eco final signoff-early check-floorplan test-check-floorplan
 tech: $(TECH_DIR)/derived.txt
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
 place: $(PLACE_OUT)
 netlist: $(PLACE_NETLIST)
 cts: $(CTS_OUT)
+global-route: $(GRT_OUT)
+route: $(ROUTE_OUT)
+eco: $(ECO_OUT)
+final: $(FINAL_OUT)
 
 # Constraints and taps of the placed layout, before any routing.
 signoff-early: $(PLACE_OUT)
@@ -179,3 +224,23 @@ test-derive-tech:
 	@grep -q "no M9 to remove" $(BUILD)/test_derive_tech.log || { cat $(BUILD)/test_derive_tech.log; exit 1; }
 	@cat $(BUILD)/test_derive_tech.log
 	@echo "test-derive-tech: the derivation stopped on the missing layer"
+
+# An analysis script on a saved stage: make layout-script SCRIPT=FILE STAGE=5_1_route_global
+layout-script:
+	$(LAYOUT_ENV) STAGE_IN=$(BUILD)/$(STAGE).odb STAGE_OUT=$(BUILD)/analysis $(LAYOUT_CMD) $(SCRIPT)
+.PHONY: layout-script
+
+# SUPPLY FEED POINTS
+# signoff/power_sources.toml is generated from the final DEF and committed; check-power-sources
+# fails when the committed file no longer matches the layout.
+$(FINAL_DEF): $(FINAL_OUT)
+	@test -f $@
+
+power-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out signoff/power_sources.toml
+
+check-power-sources: $(FINAL_DEF)
+	$(PYTHON) scripts/power_sources.py --def $(FINAL_DEF) --out $(BUILD)/power_sources.toml
+	@cmp -s $(BUILD)/power_sources.toml signoff/power_sources.toml \
+	  || { echo "check-power-sources: signoff/power_sources.toml differs from the layout; run make power-sources"; exit 1; }
+.PHONY: power-sources check-power-sources

@@ -11,8 +11,14 @@ read_db $::env(STAGE_IN)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 source $::env(TECH_DIR)/setRC.tcl
-set_wire_rc -clock -layer M5
-estimate_parasitics -placement
+
+# A routed layout is read with its extracted wires, a placed one with estimates.
+if {[info exists ::env(CLOCK_SPEF)]} {
+    read_spef $::env(CLOCK_SPEF)
+} else {
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+}
 
 # SINKS
 # Every register and SRAM clock pin of the core clock, with its late arrival from the clock port.

@@ -23,6 +23,10 @@ set south_band 38.0             ;# staging macros and media ports below the dire
 set north_band_min 20.0         ;# least height left above the groups for the host ports
 set media_span 80.0             ;# centre of the south edge kept for the media pins
 set regfile_channel 10.0        ;# pin channel between two staging macros
+set regfile_pin_width 0.024     ;# the staging macros' pin squares on M4
+
+# RESET BYPASS
+set reset_bypass_regexp {_reset_sync\.u_(select|select_n|pin_path)$}
 
 # PINS
 set pin_hor_layers {M4 M6}
@@ -79,3 +83,10 @@ set place_pad_right 0
 set min_routing_layer M2
 set max_routing_layer M7
 set min_clock_layer M4
+
+# GLOBAL ROUTING
+set global_route_adjustments {M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route_hold_margin 10        ;# ps kept over hold for the extracted wires
+
+# DETAILED ROUTING
+set fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}   ;# every threshold flavour, to match each row's implant

@@ -1,8 +1,20 @@
 source flow/settings.tcl
 
 # LIBRARIES
-foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
-    read_liberty $lib
+# Placement stages load the slow corner alone. Stages that repair hold set stage_corners to both
+# corners before sourcing this file. The SRAMs have a single typical view, which serves both.
+if {[info exists stage_corners]} {
+    define_corners {*}$stage_corners
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner slow $lib
+    }
+    foreach lib [concat $::env(FAST_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty -corner fast $lib
+    }
+} else {
+    foreach lib [concat $::env(SLOW_LIBS) $::env(MACRO_LIBS)] {
+        read_liberty $lib
+    }
 }
 
 # The same cells as in synthesis stay out of repair and resizing.
