@@ -1,11 +1,22 @@
-include = "signoff/reloc.limits.toml"
+include = ["signoff/reloc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 3
 
+# An earlier stage can be judged with -D layout=5_2_route, for the checks that need no GDS.
+[vars]
+layout = "6_final"
+
 [files]
 synth = "build/reloc/1_synth.v"
-def = "build/reloc/6_final.def"
-gds = "build/reloc/6_final.gds"
+def = "build/reloc/$layout.def"
+gds = "build/reloc/$layout.gds"
+
+# The derived seven-metal technology, made at build time, and the kit's cells.
+[platform]
+lef = ["build/tech/asap7_m7/lef/asap7_tech_7m.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_L_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef",
+       "$FLOW_HOME/platforms/asap7/lef/asap7sc7p5t_28_SL_1x_220121a.lef"]
 
 [[mode]]
 name = "func"
@@ -90,3 +101,56 @@ driver = "BUFx4_ASAP7_75t_L"
 [[timing.port]]
 name = "test_mode"
 driver = "BUFx4_ASAP7_75t_L"
+
+# CLOCK-DOMAIN CROSSINGS
+# The APB slave and the register file exchange one request and one acknowledge, each through a
+# two-stage synchronizer; the command and the answer are held steady while they cross.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.req", "u_regs.core_ack", "u_regs.core_alive", "u_regs.irq"]
+reason = "APB request and core acknowledge of the four-phase handshake, the core-alive level and the interrupt level, each into a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.req_write", "u_apb.req_strobe", "u_apb.req_wdata", "u_apb.req_addr"]
+reason = "the APB command is held from before the request rises until the acknowledge returns; the core captures it on the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.core_err", "u_regs.core_rdata"]
+reason = "the core's answer is held from before the acknowledge rises until the request falls; the APB side captures it on the synchronized acknowledge"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage1", "u_core_reset_sync.stage2"]
+reason = "asynchronous assertion, release through the core reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["apb_rst_n"]
+to = ["u_apb_reset_sync.stage1", "u_apb_reset_sync.stage2"]
+reason = "asynchronous assertion, release through the APB reset synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["apb_penable", "apb_paddr[0]", "apb_paddr[1]"]
+reason = "the slave starts a transfer on psel and decodes word addresses; penable and the byte offset carry nothing for it (doc/interface.rst, APB)"
+
+[[allow]]
+what = "unread_input"
+names = ["h0_rwd_poison", "h1_rwd_poison", "h2_rwd_poison", "h3_rwd_poison"]
+reason = "the media links carry no poison, so write data is stored as sent (doc/interface.rst)"
+
+[[allow]]
+what = "unread_input"
+names = ["h0_req_meta_field", "h1_req_meta_field", "h2_req_meta_field", "h3_req_meta_field"]
+reason = "a read's kind follows from its snoop type and meta value; the Req meta field changes nothing (doc/interface.rst)"
+
+[[allow]]
+what = "constant_output"
+names = ["h0_ndr_meta_value", "h1_ndr_meta_value", "h2_ndr_meta_value", "h3_ndr_meta_value"]
+reason = "NDR Cmp carries no meta state and always sends 0 (doc/interface.rst)"
