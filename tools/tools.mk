@@ -11,3 +11,6 @@ LAYOUT_CMD = $(LAYOUT_EXE) -threads $(FLOW_THREADS) -exit
 SIM_EXE ?= poppy
 # four-state simulation: compiles and runs the files at once; exits 1 on a failed check
 SIM_CMD = $(SIM_EXE) sim
+# gate-level simulation: top module, then the files (cell models, netlist, testbench); compiles and
+# runs at once from unknown registers, and exits 1 on a failed check
+sim_gate = $(SIM_EXE) sim --threads $(FLOW_THREADS) --seed 1 --top $(1) $(2)
