@@ -13,6 +13,7 @@ include flow/flow.mk
 -include tb/tb.mk
 -include model/model.mk
 -include tests/unit/unit.mk
+include tests/scan/scan.mk
 
 RTL_LIST := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 
