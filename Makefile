@@ -14,6 +14,7 @@ include flow/flow.mk
 -include model/model.mk
 -include tests/unit/unit.mk
 include tests/scan/scan.mk
+include flow/layout_checks.mk
 
 RTL_LIST := $(shell python3 -c "import json;print(' '.join(json.load(open('design.json'))['files']))")
 

@@ -55,6 +55,9 @@ set grid_m6_m7_cut_pitch {0.078 0.078}
 set grid_m6_share_max 0.15
 set grid_m7_share_max 0.20
 
+# THRESHOLD MIX
+set slvt_share_max 0.35         ;# of the standard cells, taps and macros left out
+
 # TAPS
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
