@@ -8,7 +8,7 @@ SCAN_DIR := build/scan_sim
 SCAN_CELLS := $(SCAN_DIR)/cells.v
 SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
 SCAN_TB := tests/scan/reloc_scan_tb.sv
-SCAN_CHAIN_COUNT := 16
+SCAN_CHAIN_COUNT := $(shell sed -n 's/^set scan_chain_count \([0-9]*\).*/\1/p' $(SETTINGS))
 
 # Cell models come from the Liberty functions of the slow corner. The clock gate's state table has
 # no such function, so its model is in tb/models with the SRAMs'.
@@ -42,7 +42,7 @@ test-scan-sim: $(SCAN_NETLIST) $(SCAN_CELLS)
 	@grep "FAIL\|^scan_sim:" $(SCAN_BAD_DIR)/run/scan_sim.log || tail -20 $(SCAN_BAD_DIR)/run/scan_sim.log
 	@test "$$(cat $(SCAN_BAD_DIR)/run/exit)" != 0 || { echo "test-scan-sim: the broken netlist passed"; exit 1; }
 	@test "$$(grep -o '^chain [0-9]*: FAIL' $(SCAN_BAD_DIR)/run/scan_sim.log | tr '\n' ' ')" = "chain 3: FAIL chain 4: FAIL chain 5: FAIL " \
-	  && grep -q "^scan_sim: 13 chains passed, 3 failed" $(SCAN_BAD_DIR)/run/scan_sim.log \
+	  && grep -q "^scan_sim: $$(( $(SCAN_CHAIN_COUNT) - 3 )) chains passed, 3 failed" $(SCAN_BAD_DIR)/run/scan_sim.log \
 	  || { echo "test-scan-sim: not exactly chains 3, 4 and 5 failed"; exit 1; }
 	@echo "test-scan-sim: the cut chain and the crossed chains failed"
 
