@@ -27,7 +27,8 @@ The block uses the installed ASAP7 platform with the stack cut at M7. The
 derivation script removes V7, M8, V8, M9, V9 and Pad from the technology LEF with
 their vias and via rules, and the same layers from the tracks, RC settings and
 KLayout layer files. It changes nothing else. The GDS holds no shape on M8, M9,
-V7 or V8.
+V7 or V8, which ``make check-gds-layers`` checks on the merged GDS with the layer
+numbers of the installed kit.
 
 Pins and floorplan
 ------------------
@@ -53,11 +54,17 @@ Power
 
 The grid uses M1 and M2 rails, M5 straps and M6 and M7 straps. The grid takes at
 most 15% of the M6 tracks and 20% of the M7 tracks, the budget of the top-level
-owner, who routes over the block on the remaining tracks. Sign-off feeds each rail
-on every M7 strap under each package bump's 16 um pad, with the bumps of each rail
-at a 50 um pitch. This feed is an assumption about the package, and the top level
-must provide it. The block's static IR drop limit of 2.5% per rail is its share of
-the controller's budget; the drop of the levels above adds to it.
+owner, who routes over the block on the remaining tracks. ``make grid-share``
+counts a track as taken where its centre line lies within a supply strap grown by
+the layer's minimum spacing. Before routing the straps take 11.8% of M6 and 13.2%
+of M7 (``runs/layout_checks_place.rst``, which also gives the shares under the
+wide-wire spacing).
+
+Sign-off feeds each rail on every M7 strap under each package bump's 16 um pad,
+with the bumps of each rail at a 50 um pitch. This feed is an assumption about
+the package, and the top level must provide it. The block's static IR drop limit
+of 2.5% per rail is its share of the controller's budget; the drop of the levels
+above adds to it.
 
 Reset and start-up
 ------------------

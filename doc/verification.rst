@@ -69,6 +69,48 @@ registers with idle inputs and fails if any valid, ready, APB or scan output is
 unknown after reset. Both run in CI, each with a test that shows it failing on a
 planted fault.
 
+Scan shift test
+---------------
+
+The block has 16 scan chains, chains 0 to 14 in ``core_clk`` and chain 15 in
+``apb_clk``. ``make scan-sim`` simulates the gate-level netlist named by
+``SCAN_NETLIST`` (the placed netlist by default, the final one at sign-off) in
+shift mode, with ``scan_en`` and ``test_mode`` high, both clocks at 10 ns, the
+resets released and every functional input low. Each ``scan_in`` bit carries its
+own random stream, so two crossed chains of equal length fail too. Each
+``scan_out`` bit must give its stream back after exactly the chain's length and
+with the chain's polarity, for at least 256 cycles.
+
+* Chain lengths come from the stitch report of the layout flow
+  (``reports/layout/scan_chains.txt``), not from the netlist, so a chain that the
+  netlist shortens or crosses fails. ``scripts/scan_chains.py`` stops if the
+  report and the netlist disagree on the number of scan flops.
+* Polarity comes from the netlist. The ASAP7 scan flop has only a QN output, so
+  every flop inverts, and so does every inverter on the scan path. A chain of odd
+  length returns its stream inverted.
+* The cell models are written at build time from the Liberty functions of the
+  kit's slow-corner libraries. The clock gate, whose Liberty has a state table
+  and no function, and the SRAMs take the models in ``tb/models``.
+
+``make test-scan-sim`` runs the same test on a copy of the netlist in which the
+last flop of chain 3 loses its scan input and the first flops of chains 4 and 5
+trade scan inputs (``tests/cases/scan_sim/break_chains.py``). It passes only when
+exactly chains 3, 4 and 5 fail.
+
+On the placed netlist of ``71af1be`` (161,079 cells) every chain passed:
+
+========  ==========  ======  ==========  ======
+Chains    Clock       Length  Polarity    Result
+========  ==========  ======  ==========  ======
+0 to 13   core_clk    2,844   true        pass
+14        core_clk    2,841   inverted    pass
+15        apb_clk     93      inverted    pass
+========  ==========  ======  ==========  ======
+
+Each target takes about 10 s, of which the simulation takes 4 s. The test covers
+shift only. Capture, the clock gates' test enable in capture and the shift timing
+are not simulated.
+
 Known weaknesses
 ----------------
 
@@ -81,5 +123,5 @@ Known weaknesses
   directory set, so every second write parks at C2 for a few cycles.
 * The unit test of the tracker runs at the package's 16 entries only; the RTL was
   linted at 16, 64 and 72 entries.
-* Gate-level simulation, coverage and the timing of a built clock tree have not
-  been run yet.
+* Gate-level simulation has covered scan shift alone. Coverage and the timing of
+  a built clock tree have not been run yet.
