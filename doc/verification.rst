@@ -89,15 +89,19 @@ with the chain's polarity, for at least 256 cycles.
   every flop inverts, and so does every inverter on the scan path. A chain of odd
   length returns its stream inverted.
 * The cell models are written at build time from the Liberty functions of the
-  kit's slow-corner libraries. The clock gate, whose Liberty has a state table
-  and no function, and the SRAMs take the models in ``tb/models``.
+  kit's slow-corner libraries. A clock gate has a state table and no function in
+  the Liberty, so every size and threshold of it takes a copy of the model in
+  ``tb/models``, because the clock tree resizes the gates. The SRAMs take their
+  models in ``tb/models`` too.
 
 ``make test-scan-sim`` runs the same test on a copy of the netlist in which the
 last flop of chain 3 loses its scan input and the first flops of chains 4 and 5
 trade scan inputs (``tests/cases/scan_sim/break_chains.py``). It passes only when
 exactly chains 3, 4 and 5 fail.
 
-On the placed netlist of ``71af1be`` (161,079 cells) every chain passed:
+On the placed netlist of ``71af1be`` (161,079 cells) every chain passed, and so
+it did on the netlist after the clock tree (186,163 cells, with 330 clock gates
+of 14 sizes and thresholds):
 
 ========  ==========  ======  ==========  ======
 Chains    Clock       Length  Polarity    Result

@@ -30,6 +30,12 @@ Check                          Figure                         Limit       Result
 ``check-gds-layers``           0 shapes on M8, M9, V7, V8     none        pass    5 s
 =============================  =============================  ==========  ======  =====
 
+The shift test also passed on the netlist written from the database after the
+clock tree (stage ``4_1_cts`` of the same RTL, 186,163 cells), whose tree
+resized the clock gates to 14 sizes and thresholds. Its first try failed because
+the testbench had a model of ``ICGx1_ASAP7_75t_L`` alone, so every clock gate of
+the Liberty now takes a copy of that model.
+
 Each test on its bad input failed as it must: the broken netlist failed on
 chains 3, 4 and 5 alone, the SLVT-heavy DEF gave 0.60, the wide grid gave 0.44
 on M6 and 0.42 on M7, and the small GDS showed its one M8 shape.

@@ -6,15 +6,19 @@ SCAN_NETLIST ?= $(PLACE_NETLIST)
 SCAN_STITCH_REPORT ?= $(BUILD)/reports/layout/scan_chains.txt
 SCAN_DIR := build/scan_sim
 SCAN_CELLS := $(SCAN_DIR)/cells.v
-SCAN_MODELS := tb/models/ICGx1_ASAP7_75t_L.v tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+SCAN_MODELS := tb/models/fakeram_256x64.v tb/models/fakeregfile_128x64.v
+SCAN_CLOCK_GATE := tb/models/ICGx1_ASAP7_75t_L.v
 SCAN_TB := tests/scan/reloc_scan_tb.sv
 SCAN_CHAIN_COUNT := $(shell sed -n 's/^set scan_chain_count \([0-9]*\).*/\1/p' $(SETTINGS))
 
-# Cell models come from the Liberty functions of the slow corner. The clock gate's state table has
-# no such function, so its model is in tb/models with the SRAMs'.
-$(SCAN_CELLS): $(SLOW_LIBS)
+# Cell models come from the Liberty functions of the slow corner. A clock gate has a state table
+# and no function, so every size and threshold of it that the Liberty names takes a copy of the
+# model in tb/models, because the clock tree resizes the gates.
+$(SCAN_CELLS): $(SLOW_LIBS) $(SCAN_CLOCK_GATE)
 	@mkdir -p $(@D)
 	yosys -q -p "$(foreach lib,$(SLOW_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.body"
+	for gate in $$(zgrep -ho "^ *cell *( *ICG\w*" $(SLOW_LIBS) | sed 's/.*( *//' | sort -u); do \
+	  sed "s/^module ICGx1_ASAP7_75t_L /module $$gate /" $(SCAN_CLOCK_GATE); done >> $@.body
 	{ echo '`timescale 1ns/1ps'; cat $@.body; } > $@ && rm $@.body
 
 # scan_sim netlist, folder: chain table and run, leaving the exit code in folder/exit
