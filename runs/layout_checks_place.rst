@@ -1,15 +1,17 @@
 Scan, threshold, grid and layer checks on the placed design
 ============================================================
 
-We ran the project's own scan and layout checks on the placed database of the
-RTL of ``71af1be`` (stage ``3_4_place``, 161,079 cells in the netlist, 168,519
-components in the DEF with taps). The netlist was written from that database
-by ``flow/write_netlist.tcl``, as ``make netlist`` does, and the stitch report
-came from the same flow. Nothing was routed, so the grid figures are those of
-the straps that ``flow/grid.tcl`` lays before routing, and the GDS is a stand-in.
+We ran the project's own scan and layout checks on the placed design of the RTL
+of ``71af1be`` (stage ``3_4_place``, 161,079 cells in the netlist, 168,519
+components in the DEF with taps). ``make place netlist`` built it in a clean
+worktree on 4 threads in about 2 minutes, and gave the same figures as a first
+pass of the checks on a copy of an earlier placed database of the same RTL.
+Nothing was routed, so the grid figures are those of the straps that
+``flow/grid.tcl`` lays before routing, and the GDS is a stand-in.
 
 Commands, each on 4 threads or fewer::
 
+    make place netlist
     make scan-sim test-scan-sim
     make vt-report test-vt-report
     make grid-share test-grid-share
