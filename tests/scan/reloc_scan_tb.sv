@@ -20,21 +20,8 @@ module reloc_scan_tb;
     .scan_en(1'b1), .test_mode(1'b1), .scan_in(scan_in), .scan_out(scan_out)
   );
 
-  // PATTERN
-  // Each chain takes its own random stream, so that crossed chains of equal length fail too.
   logic [CHAIN_COUNT-1:0] pattern [CYCLES];
   int unsigned seed = 1;
-
-  initial begin
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    for (int cycle = 0; cycle < CYCLES; cycle++)
-      pattern[cycle] = CHAIN_COUNT'($urandom);
-  end
-
-  // SHIFT
-  // The input changes at the falling edge. After rising edge t, the last flop of a chain of
-  // length L holds the bit taken at edge t - L + 1.
   int checked [CHAIN_COUNT];
   int mismatches [CHAIN_COUNT];
   int first_mismatch [CHAIN_COUNT];
@@ -43,12 +30,22 @@ module reloc_scan_tb;
     int failed;
     logic expected;
 
+    // PATTERN
+    // Each chain takes its own random stream, so that crossed chains of equal length fail too.
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    for (int cycle = 0; cycle < CYCLES; cycle++)
+      pattern[cycle] = CHAIN_COUNT'($urandom);
+
     for (int chain = 0; chain < CHAIN_COUNT; chain++) begin
       checked[chain] = 0;
       mismatches[chain] = 0;
       first_mismatch[chain] = -1;
     end
 
+    // SHIFT
+    // The input changes at the falling edge. After rising edge t, the last flop of a chain of
+    // length L holds the bit taken at edge t - L + 1.
     for (int cycle = 0; cycle < CYCLES; cycle++) begin
       scan_in = pattern[cycle];
       @(posedge core_clk);
