@@ -114,6 +114,8 @@ def track_share(layer, direction, spacing, scale, core, tracks, wires):
     if not positions:
         raise CheckError("no %s track lies across the core" % layer)
 
+    if not wires.get(layer):
+        raise CheckError("no supply wire on %s" % layer)
     grow = round(spacing * scale)
     blocked = defaultdict(list)
     for x1, y1, x2, y2 in wires.get(layer, []):
