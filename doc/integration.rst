@@ -55,10 +55,19 @@ Power
 The grid uses M1 and M2 rails, M5 straps and M6 and M7 straps. The grid takes at
 most 15% of the M6 tracks and 20% of the M7 tracks, the budget of the top-level
 owner, who routes over the block on the remaining tracks. ``make grid-share``
-counts a track as taken where its centre line lies within a supply strap grown by
-the layer's minimum spacing. Before routing the straps take 11.8% of M6 and 13.2%
-of M7 (``runs/layout_checks_place.rst``, which also gives the shares under the
-wide-wire spacing).
+counts a track as taken where a minimum-width wire on it would break the spacing
+that the technology's table gives for the strap's width (0.072 um next to any
+wire wider than 0.033 um). Counted so, an M6 strap of 0.288 um closes 7 tracks
+and an M7 strap of 0.544 um closes 11. M6 straps run in pairs every 6.912 um and
+M7 straps every 8.704 um, which gives about 13% of M6 and 16% of M7 on the grid
+of the current layout. A first grid with M6 pairs every 5.376 um took 16.5% of
+M6 by this count (11.8% when only the minimum spacing was counted) and was
+widened.
+
+The bumps are assumed in two interleaved square grids, one a rail, each at a
+50 um pitch: VDD from (25, 25) um and VSS from (50, 25) um, die coordinates.
+``scripts/power_sources.py`` writes the feed points, every M7 strap of the rail
+under each 16 um pad, into ``signoff/power_sources.toml``.
 
 Sign-off feeds each rail on every M7 strap under each package bump's 16 um pad,
 with the bumps of each rail at a 50 um pitch. This feed is an assumption about

@@ -19,10 +19,20 @@ def layer_rules(path, names):
             raise CheckError("%s: no layer %s" % (path, name))
         direction = re.search(r"^\s*DIRECTION\s+(HORIZONTAL|VERTICAL)\s*;", block.group(1), re.M)
         spacing = re.search(r"^\s*SPACING\s+([\d.]+)\s*;", block.group(1), re.M)
-        if not direction or not spacing:
-            raise CheckError("%s: layer %s has no DIRECTION or SPACING" % (path, name))
-        rules[name] = (direction.group(1), float(spacing.group(1)))
+        width = re.search(r"^\s*WIDTH\s+([\d.]+)\s*;", block.group(1), re.M)
+        if not direction or not spacing or not width:
+            raise CheckError("%s: layer %s has no DIRECTION, WIDTH or SPACING" % (path, name))
+        # A wide wire needs the spacing of its width from the table, which grows past the minimum.
+        table = [(0.0, float(spacing.group(1)))]
+        rows = re.search(r"SPACINGTABLE\s+PARALLELRUNLENGTH\s+[\d.]+((?:\s+WIDTH\s+[\d.]+\s+[\d.]+)+)\s*;", block.group(1))
+        if rows:
+            table = [(float(w), float(v)) for w, v in re.findall(r"WIDTH\s+([\d.]+)\s+([\d.]+)", rows.group(1))]
+        rules[name] = (direction.group(1), table, float(width.group(1)))
     return rules
+
+
+def spacing_for(table, width):
+    return max(value for least, value in table if width >= least - 1e-9)
 
 
 # DEF
@@ -99,11 +109,13 @@ def core_box(rows, row_height):
 
 
 # SHARE
-# A track is blocked where its centre line lies inside a supply wire grown by the layer's minimum
-# spacing. The share is the blocked length of the layer's routing tracks over their length across
-# the core, so a strap that stops short counts only where it runs.
+# A track is blocked where a wire of the layer's minimum width on it would come closer to a supply
+# wire than the spacing table allows for the supply wire's width: its centre line lies inside the
+# supply wire grown by that spacing and half the minimum width. The share is the blocked length of
+# the layer's routing tracks over their length across the core, so a strap that stops short counts
+# only where it runs.
 
-def track_share(layer, direction, spacing, scale, core, tracks, wires):
+def track_share(layer, direction, table, min_width, scale, core, tracks, wires):
     axis = "Y" if direction == "HORIZONTAL" else "X"
     if (layer, axis) not in tracks:
         raise CheckError("no %s TRACKS for %s" % (axis, layer))
@@ -116,9 +128,10 @@ def track_share(layer, direction, spacing, scale, core, tracks, wires):
 
     if not wires.get(layer):
         raise CheckError("no supply wire on %s" % layer)
-    grow = round(spacing * scale)
     blocked = defaultdict(list)
     for x1, y1, x2, y2 in wires.get(layer, []):
+        width = min(x2 - x1, y2 - y1) / scale
+        grow = round((spacing_for(table, width) + min_width / 2.0) * scale)
         across = (y1 - grow, y2 + grow) if axis == "Y" else (x1 - grow, x2 + grow)
         along = (x1 - grow, x2 + grow) if axis == "Y" else (y1 - grow, y2 + grow)
         for position in positions:
@@ -153,10 +166,10 @@ def main():
 
     failed = 0
     for layer in args.layers:
-        direction, spacing = rules[layer]
-        count, touched, share = track_share(layer, direction, spacing, scale, core, tracks, wires)
-        print("%s: %d supply wires, %d of %d tracks under them (spacing %.3f um), share %.4f, limit %.2f" %
-              (layer, len(wires.get(layer, [])), touched, count, spacing, share, limits[layer]))
+        direction, table, min_width = rules[layer]
+        count, touched, share = track_share(layer, direction, table, min_width, scale, core, tracks, wires)
+        print("%s: %d supply wires, %d of %d tracks near them (spacing table %s, wire width %.3f um), share %.4f, limit %.2f" %
+              (layer, len(wires.get(layer, [])), touched, count, table, min_width, share, limits[layer]))
         print("check grid_share_%s %.4f" % (layer, share))
         if share > limits[layer]:
             print("FAIL grid_share_%s: %.4f is above %.2f" % (layer, share, limits[layer]))
