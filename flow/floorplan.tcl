@@ -127,8 +127,14 @@ foreach inst $rams {
 }
 
 # STAGING MACROS
-# The four staging macros sit on the south core edge in two facing pairs, one each side of the
-# media pins at the centre.
+# The four staging macros sit on the south core edge in two pairs, one each side of the media pins
+# at the centre. Each macro has 212 pins at a 0.144 um pitch on its west edge, every third one in
+# line with an M4 supply stripe of the macro that ends 24 nm from it. Where the router reached
+# such pins through vias at their centres, the final check found corner and end-of-line
+# violations: 641 with the pins of a pair facing a shared 10 um channel, 1,508 with both pairs so,
+# and 1,504 with the pins of one macro of each pair facing east. All four are therefore placed R0,
+# with their pins facing west onto open floor or the back of the pair's first macro, which is the
+# one arrangement that routed clean (runs/routing.rst).
 set regfiles [macros_of $block $regfile_master]
 if {[llength $regfiles] != 4} {
     error "floorplan: expected 4 $regfile_master instances, found [llength $regfiles]"
@@ -136,7 +142,7 @@ if {[llength $regfiles] != 4} {
 set regfile_master_db [[lindex $regfiles 0] getMaster]
 set regfile_width [expr {double([$regfile_master_db getWidth]) / $dbu}]
 set centre [expr {($core_lx + $core_ux) / 2.0}]
-set pair_width [expr {2 * $regfile_width + $regfile_channel}]
+set pair_width [expr {2 * $regfile_width + $regfile_gap}]
 set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_track_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
 set m5_track_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
@@ -152,29 +158,33 @@ foreach inst $regfiles {
     }
     set way [expr {$slice % 2}]
     if {$way == 1} {
-        set x [expr {$x + $regfile_width + $regfile_channel}]
+        set x [expr {$x + $regfile_width + $regfile_gap}]
     }
     set x [snap $x $site_width $core_lx]
 
-    # The staging macros' pins are 24 nm squares on M4 at one edge. In the shared channel the router
-    # reaches most of them from M5, so each pin edge is moved onto an M5 track: with the R0 copies
-    # off the track grid, every one of the 641 violations of the first detailed route lay at their
-    # pins.
-    set pin_edge [expr {$way == 1 ? $x : $x + $regfile_width - $regfile_pin_width}]
+    # The pins are 24 nm squares on M4; the pin edge is moved onto an M5 track, so that a via can
+    # reach every pin from above.
+    set pin_edge $x
     set pin_centre [expr {$pin_edge + $regfile_pin_width / 2.0}]
     set track [expr {$m5_track_offset + ceil(($pin_centre - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch}]
     set x [expr {round(($x + $track - $pin_centre) * $dbu) / double($dbu)}]
-    place_macro -macro_name $name -orientation [lindex {MY R0} $way] -location [list $x $core_ly]
+    place_macro -macro_name $name -orientation R0 -location [list $x $core_ly]
 }
 
 # KEEP-OUTS
 # A hard placement blockage covers each macro and its halo, so the placer leaves the pin edges free.
+# The staging macros' dense pin column gets a wider strip of floor in front of it, where the router
+# can bring each pin out on M4 to a via of its own.
 foreach inst [concat $rams $regfiles] {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
+    set west_halo $halo
+    if {$inst in $regfiles} {
+        set west_halo [expr {round($regfile_pin_keepout * $dbu)}]
+    }
     odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - $halo, round($core_lx * $dbu))}] [expr {max([$box yMin] - $halo, round($core_ly * $dbu))}] \
+        [expr {max([$box xMin] - $west_halo, round($core_lx * $dbu))}] [expr {max([$box yMin] - $halo, round($core_ly * $dbu))}] \
         [expr {min([$box xMax] + $halo, round($core_ux * $dbu))}] [expr {min([$box yMax] + $halo, round($core_uy * $dbu))}]
 }
 

@@ -22,8 +22,9 @@ set row_channel 4.0             ;# between the two macro rows of a group
 set south_band 38.0             ;# staging macros and media ports below the directory groups
 set north_band_min 20.0         ;# least height left above the groups for the host ports
 set media_span 80.0             ;# centre of the south edge kept for the media pins
-set regfile_channel 10.0        ;# pin channel between two staging macros
+set regfile_gap 10.0            ;# in front of the pins of a pair's second staging macro
 set regfile_pin_width 0.024     ;# the staging macros' pin squares on M4
+set regfile_pin_keepout 5.0     ;# floor kept free of cells in front of a staging macro's pins
 
 # RESET BYPASS
 set reset_bypass_regexp {_reset_sync\.u_(select|select_n|pin_path)$}
@@ -36,9 +37,11 @@ set pin_corner_avoid 4.0        ;# no pins this close to a die corner
 # POWER GRID
 # Strap centres lie on tracks. The core origin is at 2.16 um, so the offsets below put the first
 # VDD strap on a track, and each half pitch is a whole number of tracks.
-# Track shares: an M6 strap of 0.288 um with its spacing takes 5.5 of the 0.064 um tracks, so a
-# pair every 5.376 um (84 tracks) takes 13% of M6. An M7 strap of 0.544 um takes 10.75 tracks, and
-# a pair every 8.704 um (136 tracks) takes 16% of M7.
+# Track shares: a strap wider than 0.033 um keeps 0.072 um from other wires, so a minimum-width
+# wire (0.032 um) cannot use a track within 0.088 um of its edge. An M6 strap of 0.288 um closes
+# 7 of the 0.064 um tracks, so a pair every 6.912 um (108 tracks) takes 13% of M6. An M7 strap of
+# 0.544 um closes 11 tracks, and a pair every 8.704 um (136 tracks) takes 16% of M7. M6 widths
+# come from its width table (0.16, 0.288 and up).
 set grid_m1_width 0.018
 set grid_m2_width 0.018
 set grid_rail_pitch 0.54
@@ -49,7 +52,7 @@ set grid_m5_ram_width 0.6       ;# wide straps over the directory macros
 set grid_m5_ram_pitch 4.32
 set grid_m5_ram_offset 0.5
 set grid_m6_width 0.288
-set grid_m6_pitch 5.376
+set grid_m6_pitch 6.912
 set grid_m6_offset 0.272
 set grid_m7_width 0.544
 set grid_m7_pitch 8.704

@@ -13,3 +13,6 @@ cts_tree,1c4f01e,cts,0.001,0.0,0.009,not measured,not routed,42906,135943,SRAM c
 cts_cluster30,1c4f01e,cts,0.000,0.0,0.009,not measured,not routed,42702,135943,30 registers a leaf buffer; SS insertion 354 ps skew 31 ps port spread 17 ps; FF 240 27 15; 20192 hold buffers; not kept
 cts_plain,1c4f01e,cts,0.000,0.0,0.008,not measured,not routed,42410,135943,30 registers a leaf buffer and no skew limit in the tree builder; SS insertion 339 ps skew 32 ps port spread 18 ps; FF 235 32 17; 18544 hold buffers; 10.0% of cells SLVT
 place_ring_index,ba3e516 with a tracker edit,place,-0.103,not recorded,0.021,not recorded,not routed,not recorded,not recorded,tracker ring index read within three slots; decoder paths fell to -103 ps; not kept
+route_first,71af1be,global route,-0.1295,-26.1,0.0004,899,641,not recorded,135943,setup repair taken back for hold; 641 router violations at the R0 staging macros' pins; fill stopped on one threshold's fillers
+route_aligned,0c77c73,detailed route,-0.0735,-0.2,0.0019,992,1508,not recorded,not recorded,staging pins on the M5 grid and joint setup and hold repair; violations at both pin edges of the shared staging channel; ECO extraction refused 216 shorts
+route_backs,0c77c73,detailed route,0.0140,0.0,0.0098,760,1504,not recorded,not recorded,staging pairs back to back; global-route timing met; violations at the pins of the two MY staging macros; ECO extraction refused 220 shorts

@@ -1,0 +1,83 @@
+Routing
+=======
+
+These runs took the clock-tree database through the routing stages
+(``make final``), on four threads, with the flow's own timing: the slow corner for
+setup and the fast one for hold, on global-route estimates or on wires extracted
+with the derived technology's rules. Sign-off's figures come later and may differ.
+
+=============== ========= ========= ========= ========= ========= ========== ==========================================
+Run             Commit    Setup     TNS       Hold      Overflow  Router     Result
+                          (ps)      (ns)      (ps)      (tracks)  violations
+=============== ========= ========= ========= ========= ========= ========== ==========================================
+route_first     71af1be   -129.5    -26.1     +0.4      899       641        setup repair taken back; staging pins
+route_aligned   0c77c73   -73.5     -0.2      +1.9      992       1,508      shared staging channel; ECO stopped
+route_backs     0c77c73   +14.0     0         +9.8      760       1,504      east-facing staging pins; ECO stopped
+=============== ========= ========= ========= ========= ========= ========== ==========================================
+
+First global route
+------------------
+
+The global router kept 928 tracks of overflow after 100 rounds, on 755 gcell
+edges, 524 of them on M6 and 299 on M2, all within the raw capacity (the router's
+own words: "all have free tracks"). The crowding runs along the inner edges of the
+two directory groups (x 100 to 120 um and 190 to 200 um), where every horizontal
+wire into a group must climb to M6 over the macros.
+
+Setup fell from +1 ps after the tree to -211.7 ps on the routed estimate. The setup
+repair reached +3 ps and was then taken back whole::
+
+    [INFO RSZ-9930] The repair is taken back (WNS 2.998, TNS 0.0, area +0.8%): it cost hold slack.
+
+The hold repair that followed found 7,096 failing ends, most of them scan inputs,
+and added 7,400 buffers. The stage ended at -129.5 ps. The worst groups were the
+media write accept into the copy engine's done bits (128 ends, -136 ps), the
+decoder C2 request of host 3 into bank 0's C3 register (96 ends, -126 ps, 322 um
+of wire), and the crossbar queue read pointer into the C6 line (115 ends, -94 ps).
+Setup and hold are now repaired in one call.
+
+A detailed route of that database took 90 s and ended with 641 violations, 628 of
+them on M4, every one at the pins of the two staging macros placed R0. Their pin
+edges were off the M5 track grid. The fill step then stopped because the rows of
+each threshold need fillers of the same threshold. Both were mended: the staging
+macros' pin edges sit on M5 tracks, and fillers of all three thresholds are used.
+
+Second run
+----------
+
+With the reset bypass built from kit cells (``0c77c73``), the staging pins on the
+track grid, the joint repair and the M6 straps every 6.912 um, the global-route
+stage ended at -73.5 ps (TNS -0.2 ns) and +1.9 ps of hold, with 992 tracks of
+overflow. The detailed route took 135 s and left 1,508 violations (1,360 on M4,
+193 shorts), now at both pin edges of the 10 um channel that the two macros of
+each staging pair share (x 93.7 and 103.8 um, 200.4 and 210.5 um). Each macro has
+212 pins on its edge, so 424 pins face one channel. The ECO stage then stopped,
+because extraction refuses a layout with shorts::
+
+    [ERROR RCX-0577] 216 faults of the layout; no parasitics are kept.
+
+The staging macros of each pair then stood back to back with their pins facing
+open floor. This run started detailed routing with overflow and negative slack,
+against the team's rule, to try the routing, ECO and GDS stages end to end; its
+figures decided nothing about timing.
+
+Third run
+---------
+
+With the two macros of each staging pair back to back, the global-route stage met
+timing on its estimate (+14.0 ps setup, +9.8 ps hold, 760 tracks of overflow). The
+detailed route left 1,504 violations, now all at the pins of the two macros placed
+MY, whose pins face east; the two placed R0, pins facing west, were clean. The
+violations are corner spacing, end-of-line and metal spacing on M4 between the
+router's via landings at the pin centres and the ends of the macro's own M4 supply
+stripes, which stop 24 nm from the pin column::
+
+    Corner Spacing srcs: net:_043846_ net:VDD 112.0560 2.6400 112.0690 2.6400 M4
+
+Every third pin of the 212 lies in line with such a stripe. The router counts these
+rules only in its final check (517 violations in its last round, 1,504 at the end),
+so more rounds do not mend them. Two further detailed routes of the same database,
+with vias kept inside M4 pins and with pin access from M5 only, ended with the same
+1,504 violations. Where the pins faced west the router reached most of them with a
+short M4 stub to a via outside the macro, and where they faced east with a via on
+the pin itself. All four staging macros are now placed R0.
