@@ -10,13 +10,16 @@ set scan_inputs [get_ports {scan_en scan_in[*]}]
 set scan_outputs [get_ports {scan_out[*]}]
 
 # DRIVERS AND LOADS
-# Sign-off wants a driver on every input and a load on every output in each mode.
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $host_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $bi_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $media_inputs
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $apb_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $scan_inputs
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk apb_clk core_rst_n apb_rst_n test_mode}]
+# Sign-off wants a driver on every input and a load on every output in each mode. The block's
+# timing views leave the drivers out, since the top level times its own.
+if {$reloc_mode ne "view"} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $host_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $bi_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $media_inputs
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y $apb_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y $scan_inputs
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [get_ports {core_clk apb_clk core_rst_n apb_rst_n test_mode}]
+}
 set_load 4 $host_outputs
 set_load 4 $bi_outputs
 set_load 4 $media_outputs

@@ -1,6 +1,6 @@
 # MODE CONTROL
-if {$reloc_mode eq "func"} {
-    # Functional mode holds the scan and test controls low.
+if {$reloc_mode in {func view}} {
+    # Functional mode, and the timing views written in it, hold the scan and test controls low.
     set_case_analysis 0 [get_ports scan_en]
     # Functional mode keeps the reset synchronizers in the path.
     set_case_analysis 0 [get_ports test_mode]

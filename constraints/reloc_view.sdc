@@ -1,0 +1,2 @@
+set reloc_mode view
+source constraints/reloc.sdc
