@@ -55,7 +55,7 @@ test-check-flow:
 # CI
 # Every step runs; the last line counts them.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-function ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds ci-early ci-floorplan test-check-floorplan test-check-flow test-derive-tech xcheck test-xcheck unit test-unit
+CI_STEPS := ci-function ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds check-gds-layers test-check-gds-layers grid-share test-grid-share vt-report test-vt-report scan-sim test-scan-sim check-power-sources ci-early ci-floorplan test-check-floorplan test-check-flow test-derive-tech xcheck test-xcheck unit test-unit
 
 ci:
 	@mkdir -p build; rm -f build/ci.results
@@ -113,3 +113,24 @@ test-xcheck:
 	@grep "^xcheck:\|unknown control" build/xcheck_bad/xcheck.log | head -3
 	@echo "test-xcheck: the check failed on the unreset register"
 .PHONY: xcheck test-xcheck
+
+# SIGN-OFF
+# The whole sign-off run on the final layout, then the project's own checks of what the command
+# does not measure. Every step runs; make fails if one fails.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_STEPS := signoff-run check-route clock-report-final grid-share vt-report check-gds-layers scan-sim xcheck check-power-sources
+
+signoff-run: final gds
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
+
+signoff:
+	@mkdir -p build; rm -f build/signoff.results
+	@for step in $(SIGNOFF_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/signoff.results; \
+	  else echo "FAIL $$step" >> build/signoff.results; fi; \
+	done
+	@cat build/signoff.results
+	@echo "signoff: $$(grep -c '^pass' build/signoff.results) passed, $$(grep -c '^FAIL' build/signoff.results) failed"
+	@! grep -q '^FAIL' build/signoff.results
+.PHONY: signoff signoff-run

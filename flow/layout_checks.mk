@@ -1,7 +1,7 @@
 # LAYOUT CHECKS
 # Threshold mix, grid track shares and the removed layers of the GDS. CHECK_DEF and CHECK_GDS name
-# the layout: the placed DEF now, the routed DEF and the merged GDS at sign-off.
-CHECK_DEF ?= $(PLACE_DEF)
+# the layout: the final routed DEF and the merged GDS by default.
+CHECK_DEF ?= $(FINAL_DEF)
 CHECK_GDS ?= $(BUILD)/6_final.gds
 CHECKS_DIR := build/checks
 KIT_LAYER_PROPERTIES := $(PLATFORM_DIR)/KLayout/asap7.lyp

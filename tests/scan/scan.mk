@@ -1,8 +1,8 @@
 # SCAN SHIFT SIMULATION
 # Every chain of a gate-level netlist shifts a random stream in shift mode and must give it back,
 # in order and with the chain's polarity, after its stitched length. SCAN_NETLIST names the
-# netlist (the placed one now, the final one at sign-off).
-SCAN_NETLIST ?= $(PLACE_NETLIST)
+# netlist (the final one by default).
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 SCAN_STITCH_REPORT ?= $(BUILD)/reports/layout/scan_chains.txt
 SCAN_DIR := build/scan_sim
 SCAN_CELLS := $(SCAN_DIR)/cells.v
