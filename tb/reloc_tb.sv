@@ -1092,6 +1092,70 @@ module reloc_tb;
     return model::slot_line(slot, 22'h0200 + set + 2048 * way);
   endfunction
 
+  localparam int SNOOP_HOLD = 1000000;     // round trip of a host that must not answer yet
+
+  // An evicting miss must wait for its victim's holder while a held host does
+  // not answer, whatever else completes around it.
+  task automatic expect_held(logic [15:0] tag, string what);
+    model::wait_cycles(150);
+    if (model::done(0, tag))
+      model::check_fail($sformatf("%s: the miss that evicts completed before the victim's holder answered", what));
+  endtask
+
+  // Evictions whose victim's holder is held back while other entries complete
+  // or stay busy, so that the new line's entry waits on its victim at every
+  // entry position.
+  task automatic evictions_held();
+    logic [15:0] tag;
+    logic [15:0] miss;
+    logic [30:0] fills [$];
+
+    // Host 1's own read of a line that host 2 shares completes alone, then a
+    // second one is still snooping when host 0's miss evicts one of host 3's
+    // ways. The second completes while the eviction waits.
+    model::round_trip[2] = 60;
+    for (int way = 0; way < 4; way++)
+      model::access(3, OP_RD_OWN, model::slot_line(1, 22'h0660 + 2048 * way));
+    model::access(2, OP_RD_SHARED, model::slot_line(1, 22'h0681));
+    model::access(2, OP_RD_SHARED, model::slot_line(2, 22'h0692));
+    model::access(1, OP_RD_OWN, model::slot_line(1, 22'h0681));
+    model::round_trip[3] = SNOOP_HOLD;
+    model::send(1, OP_RD_OWN, model::slot_line(2, 22'h0692), tag);
+    model::wait_cycles(4);
+    model::send(0, OP_RD_OWN, model::slot_line(1, 22'h0660 + 2048 * 4), miss);
+    model::wait_done(1, tag);
+    expect_held(miss, "after another entry completed");
+    model::round_trip[3] = 30;
+    model::wait_done(0, miss);
+    model::quiesce();
+
+    // Own reads of lines that host 3 shares, with host 3 held, fill the tracker
+    // from the top one entry a round. Each round host 0 evicts one of host 2's
+    // ways with host 2 held, then host 2 answers.
+    for (int k = 0; k < TRACKER_ENTRIES - 3; k++) begin
+      fills.push_back(model::slot_line(2 - k % 2, 22'h0780 + 9 * k));
+      model::access(3, OP_RD_SHARED, fills[k]);
+    end
+    model::round_trip[3] = SNOOP_HOLD;
+    for (int round = 0; round <= TRACKER_ENTRIES - 3; round++) begin
+      int offset;
+      offset = 22'h0700 + 8 * round + round % 8;
+      for (int way = 0; way < 4; way++)
+        model::access(2, OP_RD_OWN, model::slot_line(1 + round % 2, offset + 2048 * way));
+      model::round_trip[2] = SNOOP_HOLD;
+      model::send(0, OP_RD_OWN, model::slot_line(1 + round % 2, offset + 2048 * 4), miss);
+      expect_held(miss, $sformatf("with %0d entries held", round));
+      model::round_trip[2] = 30;
+      model::wait_done(0, miss);
+      if (round < TRACKER_ENTRIES - 3) begin
+        model::send(round < READ_SLOTS - 1 ? 1 : 0, OP_RD_OWN, fills[round], tag);
+        model::wait_cycles(40);
+      end
+    end
+    model::round_trip[3] = 30;
+    model::drop_all();
+  endtask
+
   task automatic test_eviction();
     logic [15:0] tag;
     logic [15:0] first;
@@ -1179,6 +1243,8 @@ module reloc_tb;
     model::drop_all();
     model::round_trip[0] = 30;
     model::round_trip[2] = 30;
+
+    evictions_held();
 
     // a full set kept busy by every host
     for (int h = 0; h < HOSTS; h++) begin
