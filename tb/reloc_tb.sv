@@ -1156,6 +1156,55 @@ module reloc_tb;
     model::drop_all();
   endtask
 
+  task automatic wait_done_within(int h, logic [15:0] tag, int limit, string what);
+    longint since;
+    since = model::cycle;
+    while (!model::done(h, tag) && model::cycle - since < limit)
+      model::wait_cycles(1);
+    if (!model::done(h, tag))
+      model::check_fail($sformatf("%s: host %0d tag %h not complete after %0d cycles", what, h, tag, limit));
+  endtask
+
+  // Allocations at C4 in two successive cycles: writes of hosts 0 and 1 to
+  // lines that host 3 shares, then a write of host 2 and a miss of host 3 that
+  // evicts one of host 2's ways. The second cycle's three places meet the first
+  // cycle's two still in the allocation ring. The miss takes every bank, and
+  // each bank three phases of the rotating bank order.
+  task automatic allocations_back_to_back();
+    model::round_trip[2] = 20;
+    model::round_trip[3] = 20;
+    for (int round = 0; round < 3 * BANKS; round++) begin
+      int bank;
+      int offset;
+      logic [30:0] written [3];
+      logic [30:0] missed;
+      logic [15:0] tags [4];
+      string what;
+      bank = round / 3;
+      offset = 22'h0900 + 8 * round + bank;
+      for (int way = 0; way < 4; way++)
+        model::access(2, OP_RD_OWN, model::slot_line(1, offset + 2048 * way));
+      missed = model::slot_line(1, offset + 2048 * 4);
+      for (int k = 0; k < 3; k++) begin
+        written[k] = model::slot_line(2, 22'h0a00 + 8 * (3 * round + k) + (bank + 3 + 2 * k) % BANKS);
+        model::access(3, OP_RD_SHARED, written[k]);
+      end
+      model::wait_cycles(round % 3);
+      tags[0] = model::issue(0, OP_WRITE, written[0]);
+      tags[1] = model::issue(1, OP_WRITE, written[1]);
+      model::wait_cycles(1);
+      tags[2] = model::issue(2, OP_WRITE, written[2]);
+      tags[3] = model::issue(3, OP_RD_OWN, missed);
+      what = $sformatf("back-to-back allocations, miss in bank %0d", bank);
+      for (int h = 0; h < HOSTS; h++)
+        wait_done_within(h, tags[h], 2000, what);
+      model::quiesce();
+    end
+    model::round_trip[2] = 30;
+    model::round_trip[3] = 30;
+    model::drop_all();
+  endtask
+
   task automatic test_eviction();
     logic [15:0] tag;
     logic [15:0] first;
@@ -1245,6 +1294,7 @@ module reloc_tb;
     model::round_trip[2] = 30;
 
     evictions_held();
+    allocations_back_to_back();
 
     // a full set kept busy by every host
     for (int h = 0; h < HOSTS; h++) begin
