@@ -1442,6 +1442,25 @@ module reloc_tb;
     model::access(3, OP_RD_OWN, model::slot_line(1, 22'h1005));
     model::quiesce();
 
+    // An own read from the only shared holder of a line upgrades it with no
+    // BISnp. The host models otherwise request only lines they do not hold, so
+    // the request goes out without can_issue.
+    for (int i = 0; i < 2; i++) begin
+      int snoops_before;
+      line = model::slot_line(2 - i, 22'h1007 + 8 * i);
+      model::access(i, OP_RD_SHARED, line);
+      snoops_before = model::snoops_for(i, line);
+      tag = model::issue(i, OP_RD_OWN, line);
+      model::wait_done(i, tag);
+      if (model::snoops_for(i, line) != snoops_before)
+        model::check_fail($sformatf("host %0d saw a BISnp for line %h that it upgraded from shared", i, line));
+      if (model::state_of(i, line) != C_E)
+        model::check_fail($sformatf("host %0d holds line %h in state %0d after an own read", i, line, model::state_of(i, line)));
+      model::modify(i, line);
+      model::access(3 - i, OP_RD_SHARED, line);
+    end
+    model::quiesce();
+
     // unsupported messages naming a mapped line complete and change nothing
     line = model::slot_line(1, 22'h1006);
     model::access(0, OP_WRITE, line);
@@ -1686,6 +1705,41 @@ module reloc_tb;
     model::sweep();
   endtask
 
+  // ERROR BURSTS
+  // Stray BIRsps from all four hosts in successive cycles, then write
+  // responses with errors from both channels in successive cycles. Each error
+  // must reach its counter. This run is not in tb/runs.txt, because the RTL's
+  // backlogs of both counters hold at most seven events and drop the rest.
+  task automatic test_error_bursts();
+    start_up();
+    for (int h = 0; h < HOSTS; h++)
+      for (int i = 0; i < 6; i++) begin
+        model::stray_birsp(h, 12'(TRACKER_ENTRIES - 1 - i));
+        model::expected_protocol_errors++;
+      end
+    model::quiesce();
+    model::reg_expect(REG_PROTOCOL_ERRORS, 32'hffff, 32'(model::expected_protocol_errors), "PROTOCOL_ERRORS after a burst of stray BIRsps");
+    // The second half of the writes is answered sooner, so that write
+    // responses of both halves fill every cycle of both channels.
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_error_pct[c] = 100;
+      model::media_latency_min[c] = 400;
+      model::media_latency_max[c] = 400;
+    end
+    stream_writes(4'hf, 200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 201;
+      model::media_latency_max[c] = 201;
+    end
+    stream_writes(4'hf, 200);
+    drop_streams();
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_error_pct[c] = 0;
+      model::media_latency_min[c] = 20;
+      model::media_latency_max[c] = 40;
+    end
+  endtask
+
   // RANDOM
   task automatic randomize_knobs();
     for (int h = 0; h < HOSTS; h++) begin
@@ -1798,6 +1852,7 @@ module reloc_tb;
       "dir_errors": test_dir_errors();
       "coherence": test_coherence();
       "random": test_random();
+      "error_bursts": test_error_bursts();
       default: model::check_fail($sformatf("unknown test %s", test));
     endcase
 
