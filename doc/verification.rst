@@ -15,8 +15,9 @@ The testbench (``tb/``) drives four host models, two media models with their own
 latency and back-pressure, and an APB model. Its reference model holds the line
 data as the hosts must see it, so a move is transparent to it, and checks every
 DRS, NDR and BISnp, ownership as the hosts see it, and a final sweep of every
-touched line. Each run ends with ``BENCH PASS``. The twelve runs take about 18 s
-together in Verilator.
+touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.5 s
+together in the sign-off command's bench check at commit ``7c60fea`` (sum of the
+runs' wall times), against a budget of 40 s.
 
 ================================ ====================================================================
 Run                              What it covers
@@ -28,36 +29,90 @@ Run                              What it covers
 ``move``                         a move with hosts active across the watermark, owned lines with write-backs, second review cases 1 and 2, a region of 2,304 lines
 ``commit``                       commit under continuous traffic, a request parked across the commit, every decoder word read back
 ``tracker_full``                 an owned move that fills the tracker, hosts needing entries (model finding 2)
-``eviction``                     evictions in every bank, a second host reading the new line, a current read under back-invalidation in a filling set (model finding 1)
+``eviction``                     evictions in every bank, a second host reading the new line, a current read under back-invalidation in a filling set (model finding 1), evictions held on a silent victim holder, allocations in two successive cycles
 ``dir_errors``                   single- and double-bit errors by injection, retired ways and their clear
-``coherence``                    writes and own reads against holders, two hosts writing each other's lines, BIConflict, different host maps, unsupported opcodes, model findings 3, 5 and 6
+``coherence``                    writes and own reads against holders, an upgrade from a sole shared holder, two hosts writing each other's lines, BIConflict, different host maps, unsupported opcodes, model findings 3, 5 and 6
 ``random +seed=1``, ``+seed=2``  constrained random mixes
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
 host's write rate (0.800 beats a cycle against 1.0) is not held, since it misses.
 
+Phases added for the tracker's allocation and completion paths:
+
+* **Evictions held on a silent victim holder** (eviction). The victim's holder
+  does not answer while other entries complete. First an own read completes
+  alone and a second one completes while a miss waits on its eviction. Then own
+  reads held by a silent host fill the tracker from the top, one entry a round,
+  and each round a miss evicts. The new line's entry thereby waits on its victim
+  at every position from the highest entry down to entry 2. Each miss must still
+  be waiting 150 cycles after it was sent and complete once the holder answers.
+* **Allocations in two successive cycles** (eviction). Two writes that need
+  back-invalidation pass C2 together, and in the next cycle a third write and a
+  miss that evicts. The second cycle's three places meet the first cycle's
+  still in the allocation ring. The miss takes each bank at three phases of the
+  rotating bank order, and every request must complete within 2,000 cycles.
+* **Upgrade from a sole shared holder** (coherence). A host that alone holds a
+  line shared sends an own read for it, which is granted exclusive with no
+  BISnp. The host models otherwise request only lines they do not hold.
+
+The ``error_bursts`` run is not in ``tb/runs.txt``. It sends six stray BIRsps from
+each host in successive cycles, then writes whose responses all carry ``error``
+and arrive on both channels in every cycle. It fails on the RTL, as described
+under known weaknesses, and is run by hand (``make bench-one
+TEST=+test=error_bursts``).
+
+Coverage
+--------
+
+The sign-off command's coverage check over the twelve runs, at commit
+``7c60fea``, gives 99.70% of lines (1,671 of 1,676) and 99.55% of branches (668 of
+671). No exclusion is used. Three branches are not reached:
+
+* ``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
+  released from its tracker entry. Only kinds that may need an entry are ever
+  released, and write-backs and clean evicts need none, so no input reaches it.
+* ``reloc_tracker.sv`` line 1187, the BIRsp error backlog above eight, and
+  ``reloc_xbar.sv`` line 392, the media error backlog above seven. Only error
+  bursts reach them, and there the counters drop events (the ``error_bursts``
+  run), so no listed run sends such bursts.
+
 Mutants
 -------
 
 The sign-off command draws 30 mutants over all modules and 20 in control logic.
-The first run (commit ``3659ca2``) caught 18 of 30 and 15 of 20. Better tests
-then caught most survivors; at ``1c4f01e`` the run caught 25 of 30 and 15 of 20,
-one short of the bar of 26 for all modules. Of the survivors of both runs, these
-were analysed and change nothing that the specification lets a test observe:
+The first run (commit ``3659ca2``) caught 18 of 30 and 15 of 20, and the run at
+``1c4f01e`` caught 25 of 30 and 15 of 20. The eviction phases above catch three
+more survivors: the completion arbiter's spurious victim free, the C3 layout's
+place count of one bank (which overfilled the allocation ring and lost a
+write's entry) and an entry that never sets its link to its victim. The run at
+``7c60fea`` caught 27 of 30 (bar 26) and 16 of 20 (bar 14).
 
-* the completion arbiter's pointer held still: every entry completes once per
-  use, and the specification states no order among completions;
-* a bit of host 0's BISnp arbiter index: it moves only the round-robin pointer, so
-  only the order of BISnps to different lines changes;
-* the compare of ``entries_needed`` for current reads: at most an extra reserved
-  entry for a cycle;
-* the reset value of the capacity check's rotation, and the BISnp address load
-  while no BISnp is valid.
+The seven survivors change nothing that the interface lets a test observe:
 
-The other survivors are still open: a spurious victim free in the completion
-arbiter that only one schedule shows, the C3 layout order of entries across
-banks, the link of one tracker entry and the copy engine's pick flag.
+=============================================== ================================================================
+Survivor                                        Why no port shows it
+=============================================== ================================================================
+completion arbiter's pointer held still         every entry completes once per use, and completions have no
+                                                specified order
+a bit of host 0's BISnp arbiter index           the index only moves the round-robin pointer, so only the order
+                                                of BISnps to different lines changes
+a host requester's compare with the copy kind   a host request never carries the copy kind, so the need is
+in ``entries_needed``                           unchanged
+reset value of the capacity rotation            the rotation runs freely from reset, so only which requester is
+                                                first in a cycle moves
+copy engine's pick mask never loaded            staged lines are written lowest slot first instead of in turn;
+                                                the order of copy writes to different lines is free and the
+                                                watermark still moves in order
+host 0's first write slot claimed through the   in the claim cycle no C2 or C4 event, accept or queue pop can
+update branch of ``slot_cmp``                   name a free slot, so the branch changes nothing
+host 3's snoop address loaded with no BISnp     it loads only while no snoop is held, and only a held snoop's
+                                                address reaches ``bisnp_addr``
+=============================================== ================================================================
+
+We checked the copy engine's pick mask by hand: the mutated netlist copies at
+2.000 cycles a line, as the RTL does, both with media latency of 20 to 40 cycles
+and of 2 to 110 cycles.
 
 Unit tests and the four-state check
 -----------------------------------
@@ -81,5 +136,9 @@ Known weaknesses
   directory set, so every second write parks at C2 for a few cycles.
 * The unit test of the tracker runs at the package's 16 entries only; the RTL was
   linted at 16, 64 and 72 entries.
-* Gate-level simulation, coverage and the timing of a built clock tree have not
-  been run yet.
+* The BIRsp error backlog of the tracker and the media error backlog of the
+  crossbar hold at most seven events, and drop the rest. In the ``error_bursts``
+  run, 13 of 24 stray BIRsps and 212 of 400 media errors reach
+  ``PROTOCOL_ERRORS`` and ``MEDIA_ERRORS``. Ordinary runs never send such bursts.
+* Gate-level simulation and the timing of a built clock tree have not been run
+  yet.
