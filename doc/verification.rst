@@ -15,8 +15,8 @@ The testbench (``tb/``) drives four host models, two media models with their own
 latency and back-pressure, and an APB model. Its reference model holds the line
 data as the hosts must see it, so a move is transparent to it, and checks every
 DRS, NDR and BISnp, ownership as the hosts see it, and a final sweep of every
-touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.5 s
-together in the sign-off command's bench check at commit ``7c60fea`` (sum of the
+touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
+together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
 runs' wall times), against a budget of 40 s.
 
 ================================ ====================================================================
@@ -66,8 +66,8 @@ Coverage
 --------
 
 The sign-off command's coverage check over the twelve runs, at commit
-``7c60fea``, gives 99.70% of lines (1,671 of 1,676) and 99.55% of branches (668 of
-671). No exclusion is used. Three branches are not reached:
+``2cfde00``, gives 99.70% of lines (1,670 of 1,675) and 99.55% of branches (666 of
+669). No exclusion is used. Three branches are not reached:
 
 * ``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
   released from its tracker entry. Only kinds that may need an entry are ever
@@ -86,9 +86,11 @@ The first run (commit ``3659ca2``) caught 18 of 30 and 15 of 20, and the run at
 more survivors: the completion arbiter's spurious victim free, the C3 layout's
 place count of one bank (which overfilled the allocation ring and lost a
 write's entry) and an entry that never sets its link to its victim. The run at
-``7c60fea`` caught 27 of 30 (bar 26) and 16 of 20 (bar 14).
+``7c60fea`` caught 27 of 30 (bar 26) and 16 of 20 (bar 14). The reset
+synchronizer's test-mode select, built from kit cells since, then drew a
+survivor of its own, so the run at ``2cfde00`` caught 26 of 30 and 16 of 20.
 
-The seven survivors change nothing that the interface lets a test observe:
+The eight survivors change nothing that the interface lets a test observe:
 
 =============================================== ================================================================
 Survivor                                        Why no port shows it
@@ -108,6 +110,8 @@ host 0's first write slot claimed through the   in the claim cycle no C2 or C4 e
 update branch of ``slot_cmp``                   name a free slot, so the branch changes nothing
 host 3's snoop address loaded with no BISnp     it loads only while no snoop is held, and only a held snoop's
                                                 address reaches ``bisnp_addr``
+APB reset synchronizer's select inverter fed    in test mode the pin's reset also clears the second stage at
+a constant low test mode                        once, so the select passes the pin in either case
 =============================================== ================================================================
 
 We checked the copy engine's pick mask by hand: the mutated netlist copies at
