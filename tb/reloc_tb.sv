@@ -1092,6 +1092,119 @@ module reloc_tb;
     return model::slot_line(slot, 22'h0200 + set + 2048 * way);
   endfunction
 
+  localparam int SNOOP_HOLD = 1000000;     // round trip of a host that must not answer yet
+
+  // An evicting miss must wait for its victim's holder while a held host does
+  // not answer, whatever else completes around it.
+  task automatic expect_held(logic [15:0] tag, string what);
+    model::wait_cycles(150);
+    if (model::done(0, tag))
+      model::check_fail($sformatf("%s: the miss that evicts completed before the victim's holder answered", what));
+  endtask
+
+  // Evictions whose victim's holder is held back while other entries complete
+  // or stay busy, so that the new line's entry waits on its victim at every
+  // entry position.
+  task automatic evictions_held();
+    logic [15:0] tag;
+    logic [15:0] miss;
+    logic [30:0] fills [$];
+
+    // Host 1's own read of a line that host 2 shares completes alone, then a
+    // second one is still snooping when host 0's miss evicts one of host 3's
+    // ways. The second completes while the eviction waits.
+    model::round_trip[2] = 60;
+    for (int way = 0; way < 4; way++)
+      model::access(3, OP_RD_OWN, model::slot_line(1, 22'h0660 + 2048 * way));
+    model::access(2, OP_RD_SHARED, model::slot_line(1, 22'h0681));
+    model::access(2, OP_RD_SHARED, model::slot_line(2, 22'h0692));
+    model::access(1, OP_RD_OWN, model::slot_line(1, 22'h0681));
+    model::round_trip[3] = SNOOP_HOLD;
+    model::send(1, OP_RD_OWN, model::slot_line(2, 22'h0692), tag);
+    model::wait_cycles(4);
+    model::send(0, OP_RD_OWN, model::slot_line(1, 22'h0660 + 2048 * 4), miss);
+    model::wait_done(1, tag);
+    expect_held(miss, "after another entry completed");
+    model::round_trip[3] = 30;
+    model::wait_done(0, miss);
+    model::quiesce();
+
+    // Own reads of lines that host 3 shares, with host 3 held, fill the tracker
+    // from the top one entry a round. Each round host 0 evicts one of host 2's
+    // ways with host 2 held, then host 2 answers.
+    for (int k = 0; k < TRACKER_ENTRIES - 3; k++) begin
+      fills.push_back(model::slot_line(2 - k % 2, 22'h0780 + 9 * k));
+      model::access(3, OP_RD_SHARED, fills[k]);
+    end
+    model::round_trip[3] = SNOOP_HOLD;
+    for (int round = 0; round <= TRACKER_ENTRIES - 3; round++) begin
+      int offset;
+      offset = 22'h0700 + 8 * round + round % 8;
+      for (int way = 0; way < 4; way++)
+        model::access(2, OP_RD_OWN, model::slot_line(1 + round % 2, offset + 2048 * way));
+      model::round_trip[2] = SNOOP_HOLD;
+      model::send(0, OP_RD_OWN, model::slot_line(1 + round % 2, offset + 2048 * 4), miss);
+      expect_held(miss, $sformatf("with %0d entries held", round));
+      model::round_trip[2] = 30;
+      model::wait_done(0, miss);
+      if (round < TRACKER_ENTRIES - 3) begin
+        model::send(round < READ_SLOTS - 1 ? 1 : 0, OP_RD_OWN, fills[round], tag);
+        model::wait_cycles(40);
+      end
+    end
+    model::round_trip[3] = 30;
+    model::drop_all();
+  endtask
+
+  task automatic wait_done_within(int h, logic [15:0] tag, int limit, string what);
+    longint since;
+    since = model::cycle;
+    while (!model::done(h, tag) && model::cycle - since < limit)
+      model::wait_cycles(1);
+    if (!model::done(h, tag))
+      model::check_fail($sformatf("%s: host %0d tag %h not complete after %0d cycles", what, h, tag, limit));
+  endtask
+
+  // Allocations at C4 in two successive cycles: writes of hosts 0 and 1 to
+  // lines that host 3 shares, then a write of host 2 and a miss of host 3 that
+  // evicts one of host 2's ways. The second cycle's three places meet the first
+  // cycle's two still in the allocation ring. The miss takes every bank, and
+  // each bank three phases of the rotating bank order.
+  task automatic allocations_back_to_back();
+    model::round_trip[2] = 20;
+    model::round_trip[3] = 20;
+    for (int round = 0; round < 3 * BANKS; round++) begin
+      int bank;
+      int offset;
+      logic [30:0] written [3];
+      logic [30:0] missed;
+      logic [15:0] tags [4];
+      string what;
+      bank = round / 3;
+      offset = 22'h0900 + 8 * round + bank;
+      for (int way = 0; way < 4; way++)
+        model::access(2, OP_RD_OWN, model::slot_line(1, offset + 2048 * way));
+      missed = model::slot_line(1, offset + 2048 * 4);
+      for (int k = 0; k < 3; k++) begin
+        written[k] = model::slot_line(2, 22'h0a00 + 8 * (3 * round + k) + (bank + 3 + 2 * k) % BANKS);
+        model::access(3, OP_RD_SHARED, written[k]);
+      end
+      model::wait_cycles(round % 3);
+      tags[0] = model::issue(0, OP_WRITE, written[0]);
+      tags[1] = model::issue(1, OP_WRITE, written[1]);
+      model::wait_cycles(1);
+      tags[2] = model::issue(2, OP_WRITE, written[2]);
+      tags[3] = model::issue(3, OP_RD_OWN, missed);
+      what = $sformatf("back-to-back allocations, miss in bank %0d", bank);
+      for (int h = 0; h < HOSTS; h++)
+        wait_done_within(h, tags[h], 2000, what);
+      model::quiesce();
+    end
+    model::round_trip[2] = 30;
+    model::round_trip[3] = 30;
+    model::drop_all();
+  endtask
+
   task automatic test_eviction();
     logic [15:0] tag;
     logic [15:0] first;
@@ -1179,6 +1292,9 @@ module reloc_tb;
     model::drop_all();
     model::round_trip[0] = 30;
     model::round_trip[2] = 30;
+
+    evictions_held();
+    allocations_back_to_back();
 
     // a full set kept busy by every host
     for (int h = 0; h < HOSTS; h++) begin
@@ -1324,6 +1440,25 @@ module reloc_tb;
     model::own_line(0, model::slot_line(1, 22'h1005), 1);
     model::access(2, OP_RD_CUR, model::slot_line(1, 22'h1005));
     model::access(3, OP_RD_OWN, model::slot_line(1, 22'h1005));
+    model::quiesce();
+
+    // An own read from the only shared holder of a line upgrades it with no
+    // BISnp. The host models otherwise request only lines they do not hold, so
+    // the request goes out without can_issue.
+    for (int i = 0; i < 2; i++) begin
+      int snoops_before;
+      line = model::slot_line(2 - i, 22'h1007 + 8 * i);
+      model::access(i, OP_RD_SHARED, line);
+      snoops_before = model::snoops_for(i, line);
+      tag = model::issue(i, OP_RD_OWN, line);
+      model::wait_done(i, tag);
+      if (model::snoops_for(i, line) != snoops_before)
+        model::check_fail($sformatf("host %0d saw a BISnp for line %h that it upgraded from shared", i, line));
+      if (model::state_of(i, line) != C_E)
+        model::check_fail($sformatf("host %0d holds line %h in state %0d after an own read", i, line, model::state_of(i, line)));
+      model::modify(i, line);
+      model::access(3 - i, OP_RD_SHARED, line);
+    end
     model::quiesce();
 
     // unsupported messages naming a mapped line complete and change nothing
@@ -1570,6 +1705,41 @@ module reloc_tb;
     model::sweep();
   endtask
 
+  // ERROR BURSTS
+  // Stray BIRsps from all four hosts in successive cycles, then write
+  // responses with errors from both channels in successive cycles. Each error
+  // must reach its counter. This run is not in tb/runs.txt, because the RTL's
+  // backlogs of both counters hold at most seven events and drop the rest.
+  task automatic test_error_bursts();
+    start_up();
+    for (int h = 0; h < HOSTS; h++)
+      for (int i = 0; i < 6; i++) begin
+        model::stray_birsp(h, 12'(TRACKER_ENTRIES - 1 - i));
+        model::expected_protocol_errors++;
+      end
+    model::quiesce();
+    model::reg_expect(REG_PROTOCOL_ERRORS, 32'hffff, 32'(model::expected_protocol_errors), "PROTOCOL_ERRORS after a burst of stray BIRsps");
+    // The second half of the writes is answered sooner, so that write
+    // responses of both halves fill every cycle of both channels.
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_error_pct[c] = 100;
+      model::media_latency_min[c] = 400;
+      model::media_latency_max[c] = 400;
+    end
+    stream_writes(4'hf, 200);
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 201;
+      model::media_latency_max[c] = 201;
+    end
+    stream_writes(4'hf, 200);
+    drop_streams();
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_error_pct[c] = 0;
+      model::media_latency_min[c] = 20;
+      model::media_latency_max[c] = 40;
+    end
+  endtask
+
   // RANDOM
   task automatic randomize_knobs();
     for (int h = 0; h < HOSTS; h++) begin
@@ -1682,6 +1852,7 @@ module reloc_tb;
       "dir_errors": test_dir_errors();
       "coherence": test_coherence();
       "random": test_random();
+      "error_bursts": test_error_bursts();
       default: model::check_fail($sformatf("unknown test %s", test));
     endcase
 
