@@ -72,10 +72,8 @@ The sign-off command's coverage check over the twelve runs, at commit
 * ``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
   released from its tracker entry. Only kinds that may need an entry are ever
   released, and write-backs and clean evicts need none, so no input reaches it.
-* ``reloc_tracker.sv`` line 1187, the BIRsp error backlog above eight, and
-  ``reloc_xbar.sv`` line 392, the media error backlog above seven. Only error
-  bursts reach them, and there the counters drop events (the ``error_bursts``
-  run), so no listed run sends such bursts.
+The error backlogs that two of the unreached branches belonged to were removed
+with the counter fix below; the figures above predate it.
 
 Mutants
 -------
@@ -186,9 +184,11 @@ Known weaknesses
   directory set, so every second write parks at C2 for a few cycles.
 * The unit test of the tracker runs at the package's 16 entries only; the RTL was
   linted at 16, 64 and 72 entries.
-* The BIRsp error backlog of the tracker and the media error backlog of the
-  crossbar hold at most seven events, and drop the rest. In the ``error_bursts``
-  run, 13 of 24 stray BIRsps and 212 of 400 media errors reach
-  ``PROTOCOL_ERRORS`` and ``MEDIA_ERRORS``. Ordinary runs never send such bursts.
+* Fixed: the BIRsp error backlog of the tracker and the media error backlog of
+  the crossbar held at most seven events and dropped the rest, so that in the
+  ``error_bursts`` phase 13 of 24 stray BIRsps and 212 of 400 media errors reached
+  ``PROTOCOL_ERRORS`` and ``MEDIA_ERRORS``. Both units now pass a count each cycle
+  and the register block adds it. The phase runs at the end of the ``dir_errors``
+  run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.

@@ -310,7 +310,7 @@ module reloc
   logic [ENTRY_BITS-1:0] free_entry [BANKS];
   issue_t issue [BANKS];
   logic [7:0] tracker_occupancy;
-  logic tracker_protocol_error;
+  logic [2:0] tracker_protocol_errors;
 
   media_beat_t xbar_beat [CHANNELS];
   logic xbar_beat_ready [CHANNELS];
@@ -318,7 +318,7 @@ module reloc
   logic copy_beat_ready [CHANNELS];
   media_rsp_t media_rsp [CHANNELS];
   logic media_rsp_ready [CHANNELS];
-  logic media_error;
+  logic [1:0] media_errors;
 
   reg_write_t reg_write;
   logic [11:2] reg_read_addr;
@@ -674,7 +674,7 @@ module reloc
     .bisnp_ready(host_bisnp_ready),
     .birsp(host_birsp),
     .occupancy(tracker_occupancy),
-    .protocol_error(tracker_protocol_error)
+    .protocol_errors(tracker_protocol_errors)
   );
 
   // DIRECTORY
@@ -754,7 +754,7 @@ module reloc
     .drs_ready(host_drs_ready),
     .copy_rsp(copy_rsp),
     .copy_rsp_ready(copy_rsp_ready),
-    .media_error(media_error)
+    .media_errors(media_errors)
   );
 
   // MEDIA PORTS
@@ -857,8 +857,8 @@ module reloc
     .init_done(dir_init_done),
     .tracker_occupancy(tracker_occupancy),
     .host_protocol_error(host_protocol_error),
-    .tracker_protocol_error(tracker_protocol_error),
-    .media_error(media_error),
+    .tracker_protocol_errors(tracker_protocol_errors),
+    .media_errors_seen(media_errors),
     .dir_corrected(dir_corrected),
     .dir_uncorrected(dir_uncorrected),
     .dir_err_where(dir_err_where),

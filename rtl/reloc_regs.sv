@@ -39,8 +39,8 @@ module reloc_regs
     input  logic init_done,
     input  logic [7:0] tracker_occupancy,
     input  logic host_protocol_error [HOSTS],
-    input  logic tracker_protocol_error,
-    input  logic media_error,
+    input  logic [2:0] tracker_protocol_errors,
+    input  logic [1:0] media_errors_seen,
     input  logic dir_corrected,
     input  logic dir_uncorrected,
     input  logic [13:0] dir_err_where,
@@ -80,7 +80,7 @@ module reloc_regs
   localparam logic [31:0] ID_VALUE = 32'h5245_4c43;
 
   // Saturating 16-bit event counter, cleared to this cycle's events
-  function automatic logic [15:0] count_events(logic [15:0] count, logic clear, logic [2:0] events);
+  function automatic logic [15:0] count_events(logic [15:0] count, logic clear, logic [3:0] events);
     logic [16:0] sum;
     sum = {1'b0, count & {16{!clear}}} + 17'(events);
     count_events = sum[15:0] | {16{sum[16]}};
@@ -240,26 +240,26 @@ module reloc_regs
   // EVENTS
   // Registered first, so the counters start from a flop
   logic [HOSTS-1:0] host_error_event;
-  logic tracker_error_event;
-  logic media_error_event;
+  logic [2:0] tracker_error_event;
+  logic [1:0] media_error_event;
   logic corrected_event;
   logic uncorrected_event;
   logic move_done_event;
-  logic [2:0] protocol_events;
+  logic [3:0] protocol_events;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       host_error_event <= '0;
-      tracker_error_event <= 1'b0;
-      media_error_event <= 1'b0;
+      tracker_error_event <= '0;
+      media_error_event <= '0;
       corrected_event <= 1'b0;
       uncorrected_event <= 1'b0;
       move_done_event <= 1'b0;
     end else begin
       for (int h = 0; h < HOSTS; h++)
         host_error_event[h] <= host_protocol_error[h];
-      tracker_error_event <= tracker_protocol_error;
-      media_error_event <= media_error;
+      tracker_error_event <= tracker_protocol_errors;
+      media_error_event <= media_errors_seen;
       corrected_event <= dir_corrected;
       uncorrected_event <= dir_uncorrected;
       move_done_event <= move_done;
@@ -267,9 +267,9 @@ module reloc_regs
   end
 
   always_comb begin
-    protocol_events = 3'(tracker_error_event);
+    protocol_events = 4'(tracker_error_event);
     for (int h = 0; h < HOSTS; h++)
-      protocol_events = protocol_events + 3'(host_error_event[h]);
+      protocol_events = protocol_events + 4'(host_error_event[h]);
   end
 
   // COUNTERS AND INTERRUPTS
@@ -293,9 +293,9 @@ module reloc_regs
       irq <= 1'b0;
     end else begin
       protocol_errors <= count_events(protocol_errors, write_protocol_errors && (|set_bits[15:0]), protocol_events);
-      media_errors <= count_events(media_errors, write_media_errors && (|set_bits[15:0]), 3'(media_error_event));
-      corrected_errors <= count_events(corrected_errors, write_dir_corrected && (|set_bits[15:0]), 3'(corrected_event));
-      uncorrected_errors <= count_events(uncorrected_errors, write_dir_uncorrected && (|set_bits[15:0]), 3'(uncorrected_event));
+      media_errors <= count_events(media_errors, write_media_errors && (|set_bits[15:0]), 4'(media_error_event));
+      corrected_errors <= count_events(corrected_errors, write_dir_corrected && (|set_bits[15:0]), 4'(corrected_event));
+      uncorrected_errors <= count_events(uncorrected_errors, write_dir_uncorrected && (|set_bits[15:0]), 4'(uncorrected_event));
       irq_status <= (irq_status & ~(set_bits[1:0] & {2{write_irq_status}})) | {uncorrected_event, move_done_event};
       err_where_valid <= err_where_valid || uncorrected_event;
       core_alive <= init_done;

@@ -39,7 +39,7 @@ module reloc_tracker
 
     // STATUS
     output logic [7:0] occupancy,
-    output logic protocol_error
+    output logic [2:0] protocol_errors
 );
 
   localparam int PLACES = 3;                  // entries allocated a cycle, one a free-entry finder
@@ -1166,31 +1166,14 @@ module reloc_tracker
   end
 
   // PROTOCOL ERRORS
-  // Up to four BIRsp errors can arrive in one cycle; they are kept in a backlog
-  // and pulsed one a cycle, so that the error counter sees every one.
-  logic [HOSTS-1:0] answer_error_q;
-  logic [2:0] error_backlog;
-  logic [3:0] error_total;
-
-  assign error_total = {1'b0, error_backlog}
-                     + ({3'b0, answer_error_q[0]} + {3'b0, answer_error_q[1]})
-                     + ({3'b0, answer_error_q[2]} + {3'b0, answer_error_q[3]});
-
+  // Up to four BIRsp errors can arrive in one cycle; their count goes to the
+  // register block, which adds it to the error counter.
   always_ff @(posedge clk) begin
     if (rst) begin
-      answer_error_q <= '0;
-      error_backlog <= '0;
-      protocol_error <= 1'b0;
+      protocol_errors <= '0;
     end else begin
-      answer_error_q <= answer_error;
-      protocol_error <= error_total != 4'd0;
-      if (error_total > 4'd8) begin
-        error_backlog <= 3'd7;
-      end else if (error_total != 4'd0) begin
-        error_backlog <= 3'(error_total - 4'd1);
-      end else begin
-        error_backlog <= 3'd0;
-      end
+      protocol_errors <= (3'(answer_error[0]) + 3'(answer_error[1]))
+                       + (3'(answer_error[2]) + 3'(answer_error[3]));
     end
   end
 

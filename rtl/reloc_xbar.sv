@@ -26,7 +26,7 @@ module reloc_xbar
     input  logic drs_ready [HOSTS],
     output media_rsp_t copy_rsp,
     input  logic copy_rsp_ready,
-    output logic media_error
+    output logic [1:0] media_errors
 );
 
   localparam int TARGETS = HOSTS + 1;     // host DRS ports and the copy engine
@@ -344,17 +344,14 @@ module reloc_xbar
 
   // MEDIA ERRORS
   // Consumed beats are registered before they are counted, to keep the count off
-  // the ready path. A read line is counted once. Two errors in one cycle leave one
-  // pending for the next cycle, because the counter takes one pulse a cycle.
-  localparam int PENDING_MAX = 7;
+  // the ready path. A read line is counted once, and the errors of both channels
+  // in one cycle go to the register block as a count.
 
   logic consumed [CHANNELS];
   logic consumed_error [CHANNELS];
   logic consumed_last [CHANNELS];
   logic line_error [CHANNELS];
   logic [CHANNELS-1:0] error_event;
-  logic [2:0] error_pending;
-  logic [3:0] error_total;
 
   for (genvar ch = 0; ch < CHANNELS; ch++) begin : g_error
     always_ff @(posedge clk) begin
@@ -379,21 +376,11 @@ module reloc_xbar
     end
   end
 
-  assign error_total = 4'(error_pending) + 4'(error_event[0]) + 4'(error_event[1]);
-
   always_ff @(posedge clk) begin
-    if (rst) begin
-      media_error <= 1'b0;
-      error_pending <= '0;
-    end else begin
-      media_error <= (error_total != '0);
-      if (error_total == '0)
-        error_pending <= '0;
-      else if (error_total > 4'(PENDING_MAX))
-        error_pending <= 3'(PENDING_MAX);
-      else
-        error_pending <= 3'(error_total - 1'b1);
-    end
+    if (rst)
+      media_errors <= '0;
+    else
+      media_errors <= 2'(error_event[0]) + 2'(error_event[1]);
   end
 
   // CHECKS

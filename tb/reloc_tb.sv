@@ -1733,6 +1733,10 @@ module reloc_tb;
     end
     stream_writes(4'hf, 200);
     drop_streams();
+    // Write responses come up to 400 cycles after the write, long after the
+    // hosts have their Cmp, so the count is read only once they are all back.
+    model::quiesce();
+    model::wait_cycles(450);
     for (int c = 0; c < CHANNELS; c++) begin
       model::media_error_pct[c] = 0;
       model::media_latency_min[c] = 20;
@@ -1849,7 +1853,10 @@ module reloc_tb;
       "commit": test_commit();
       "tracker_full": test_tracker_full();
       "eviction": test_eviction();
-      "dir_errors": test_dir_errors();
+      "dir_errors": begin
+        test_dir_errors();
+        test_error_bursts();
+      end
       "coherence": test_coherence();
       "random": test_random();
       "error_bursts": test_error_bursts();

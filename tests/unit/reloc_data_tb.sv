@@ -57,7 +57,7 @@ module reloc_data_tb;
   logic media_rsp_ready [CHANNELS];
   media_rsp_t drs [HOSTS];
   logic drs_ready [HOSTS];
-  logic media_error;
+  logic [1:0] media_errors;
 
   logic accept_valid [CHANNELS];
   logic [MEDIA_TAG_BITS-1:0] accept_tag [CHANNELS];
@@ -94,7 +94,7 @@ module reloc_data_tb;
     .lb_read_valid(lb_read_valid), .lb_read_slot(lb_read_slot), .lb_read_data(lb_read_data),
     .beat(xbar_beat), .beat_ready(xbar_beat_ready),
     .media_rsp(media_rsp), .media_rsp_ready(media_rsp_ready), .drs(drs), .drs_ready(drs_ready),
-    .copy_rsp(copy_rsp), .copy_rsp_ready(copy_rsp_ready), .media_error(media_error)
+    .copy_rsp(copy_rsp), .copy_rsp_ready(copy_rsp_ready), .media_errors(media_errors)
   );
 
   for (genvar j = 0; j < CHANNELS; j++) begin : g_media
@@ -499,8 +499,7 @@ module reloc_data_tb;
         end
       end
 
-      if (media_error)
-        error_pulses++;
+      error_pulses += media_errors;
       if (move_done) begin
         done_pulses++;
         move_finished = cycle;
@@ -590,7 +589,7 @@ module reloc_data_tb;
     repeat (3) @(posedge clk);
     check(!$isunknown({region.redirect, move_state, copy_c2.valid, copy_beat[0].valid, copy_beat[1].valid,
                        xbar_beat[0].valid, xbar_beat[1].valid, req_valid[0], req_valid[1], rsp_ready[0],
-                       rsp_ready[1], accept_valid[0], accept_valid[1], media_error}),
+                       rsp_ready[1], accept_valid[0], accept_valid[1], media_errors}),
           "control outputs known after reset");
     enable = 1;
     repeat (5) @(posedge clk);

@@ -72,7 +72,7 @@ module reloc_regs_tb;
   logic init_done = 1'b0;
   logic [7:0] tracker_occupancy = 8'd17;
   logic host_protocol_error [HOSTS] = '{default: 1'b0};
-  logic tracker_protocol_error = 1'b0;
+  logic [2:0] tracker_protocol_errors = '0;
   logic media_error = 1'b0;
   logic dir_corrected = 1'b0;
   logic dir_uncorrected = 1'b0;
@@ -114,8 +114,8 @@ module reloc_regs_tb;
     .init_done(init_done),
     .tracker_occupancy(tracker_occupancy),
     .host_protocol_error(host_protocol_error),
-    .tracker_protocol_error(tracker_protocol_error),
-    .media_error(media_error),
+    .tracker_protocol_errors(tracker_protocol_errors),
+    .media_errors_seen({1'b0, media_error}),
     .dir_corrected(dir_corrected),
     .dir_uncorrected(dir_uncorrected),
     .dir_err_where(dir_err_where),
@@ -278,12 +278,12 @@ module reloc_regs_tb;
     #0.1;
     for (int h = 0; h < HOSTS; h++)
       host_protocol_error[h] = 1'b1;
-    tracker_protocol_error = 1'b1;
+    tracker_protocol_errors = 3'd4;
     repeat (cycles) @(posedge core_clk);
     #0.1;
     for (int h = 0; h < HOSTS; h++)
       host_protocol_error[h] = 1'b0;
-    tracker_protocol_error = 1'b0;
+    tracker_protocol_errors = 3'd0;
   endtask
 
   // A transfer a few core cycles after initialization ends must already succeed
@@ -357,12 +357,12 @@ module reloc_regs_tb;
     read_word(12'h00c, 32'd0);
     move_state = 2'd0;
 
-    // Protocol errors from all five sources in one cycle, clear, saturation
+    // Eight protocol errors in one cycle (one a host, four from the tracker), clear, saturation
     protocol_errors_for(1);
     repeat (3) @(posedge core_clk);
-    read_word(12'h00c, 32'd5);
+    read_word(12'h00c, 32'd8);
     write_word(12'h00c, 32'h0001_0000);
-    read_word(12'h00c, 32'd5);
+    read_word(12'h00c, 32'd8);
     write_word(12'h00c, 32'h0000_0100);
     read_word(12'h00c, 32'd0);
     protocol_errors_for(14000);

@@ -26,7 +26,7 @@ module reloc_tracker_tb;
   logic bisnp_ready [HOSTS];
   birsp_t birsp [HOSTS];
   logic [7:0] occupancy;
-  logic protocol_error;
+  logic [2:0] protocol_errors;
 
   int errors = 0;
   int checks = 0;
@@ -45,7 +45,7 @@ module reloc_tracker_tb;
   snoop_seen_t snoops [$];
 
   always @(posedge clk) begin
-    if (protocol_error) error_pulses++;
+    error_pulses += protocol_errors;
     for (int h = 0; h < HOSTS; h++) begin
       if (bisnp[h].valid && bisnp_ready[h]) begin
         snoops.push_back('{h, int'(bisnp[h].entry), bisnp[h].addr, bisnp[h].opcode});
@@ -240,7 +240,7 @@ module reloc_tracker_tb;
     birsp[0] = '0;
     birsp[2] = '0;
     repeat (4) step();
-    check(error_pulses == 2, "every BIRsp error pulsed, one a cycle");
+    check(error_pulses == 2, "every BIRsp error counted");
 
     // EVICTION
     host_c2[1] = host_request(KIND_RD_SHARED, LINE_B, 4'd2);
