@@ -86,9 +86,9 @@ ci-floorplan: check-floorplan
 .PHONY: ci ci-function ci-place ci-check-place ci-route ci-check-route ci-early ci-floorplan
 
 # PICTURE
-# runs/reloc_place.png is made by this target from the placed DEF.
-picture: $(PLACE_OUT)
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(PLACE_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --out runs/reloc_place.png --width 640
+# runs/reloc_layout.png is made by this target from the final DEF.
+picture: $(FINAL_OUT)
+	$(PYTHON_EXE) scripts/layout_picture.py --def $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --out runs/reloc_layout.png --width 640
 .PHONY: picture
 
 # FOUR-STATE CHECK

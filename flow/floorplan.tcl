@@ -128,13 +128,11 @@ foreach inst $rams {
 
 # STAGING MACROS
 # The four staging macros sit on the south core edge in two pairs, one each side of the media pins
-# at the centre. Each macro has 212 pins at a 0.144 um pitch on its west edge, every third one in
-# line with an M4 supply stripe of the macro that ends 24 nm from it. Where the router reached
-# such pins through vias at their centres, the final check found corner and end-of-line
-# violations: 641 with the pins of a pair facing a shared 10 um channel, 1,508 with both pairs so,
-# and 1,504 with the pins of one macro of each pair facing east. All four are therefore placed R0,
-# with their pins facing west onto open floor or the back of the pair's first macro, which is the
-# one arrangement that routed clean (runs/routing.rst).
+# at the centre, all in one orientation, so that the pins of each macro face the back of its
+# neighbour or open floor. Each macro has 212 pins of 24 nm at a 0.144 um pitch on one edge, most of
+# them within the wide-metal spacing of an M4 supply stripe of the macro that ends 24 nm from the
+# pin column. A via landed on such a pin breaks that spacing (runs/routing.rst), so the macro is
+# moved until the nearest M5 track runs just outside its pins and none crosses them.
 set regfiles [macros_of $block $regfile_master]
 if {[llength $regfiles] != 4} {
     error "floorplan: expected 4 $regfile_master instances, found [llength $regfiles]"
@@ -146,6 +144,7 @@ set pair_width [expr {2 * $regfile_width + $regfile_gap}]
 set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_track_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
 set m5_track_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
+set pins_west [expr {$regfile_orient in {R0 MX}}]
 foreach inst $regfiles {
     set name [$inst getName]
     if {![regexp $regfile_slice_regexp [string map {\\ {}} $name] -> slice]} {
@@ -156,35 +155,27 @@ foreach inst $regfiles {
     } else {
         set x [expr {$centre + $media_span / 2.0}]
     }
-    set way [expr {$slice % 2}]
-    if {$way == 1} {
+    if {$slice % 2 == 1} {
         set x [expr {$x + $regfile_width + $regfile_gap}]
     }
     set x [snap $x $site_width $core_lx]
 
-    # The pins are 24 nm squares on M4; the pin edge is moved onto an M5 track, so that a via can
-    # reach every pin from above.
-    set pin_edge $x
-    set pin_centre [expr {$pin_edge + $regfile_pin_width / 2.0}]
-    set track [expr {$m5_track_offset + ceil(($pin_centre - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch}]
-    set x [expr {round(($x + $track - $pin_centre) * $dbu) / double($dbu)}]
-    place_macro -macro_name $name -orientation R0 -location [list $x $core_ly]
+    # PIN ACCESS TRACK
+    set pin_outer [expr {$pins_west ? $x : $x + $regfile_width}]
+    set wanted [expr {$pin_outer + ($pins_west ? -1 : 1) * $regfile_access_offset}]
+    set track [expr {$m5_track_offset + round(($wanted - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch}]
+    set x [expr {round(($x + $track - $wanted) * $dbu) / double($dbu)}]
+    place_macro -macro_name $name -orientation $regfile_orient -location [list $x $core_ly]
 }
 
 # KEEP-OUTS
 # A hard placement blockage covers each macro and its halo, so the placer leaves the pin edges free.
-# The staging macros' dense pin column gets a wider strip of floor in front of it, where the router
-# can bring each pin out on M4 to a via of its own.
 foreach inst [concat $rams $regfiles] {
     $inst setPlacementStatus FIRM
     set box [$inst getBBox]
     set halo [expr {round($macro_halo * $dbu)}]
-    set west_halo $halo
-    if {$inst in $regfiles} {
-        set west_halo [expr {round($regfile_pin_keepout * $dbu)}]
-    }
     odb::dbBlockage_create $block \
-        [expr {max([$box xMin] - $west_halo, round($core_lx * $dbu))}] [expr {max([$box yMin] - $halo, round($core_ly * $dbu))}] \
+        [expr {max([$box xMin] - $halo, round($core_lx * $dbu))}] [expr {max([$box yMin] - $halo, round($core_ly * $dbu))}] \
         [expr {min([$box xMax] + $halo, round($core_ux * $dbu))}] [expr {min([$box yMax] + $halo, round($core_uy * $dbu))}]
 }
 

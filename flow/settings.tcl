@@ -23,8 +23,8 @@ set south_band 38.0             ;# staging macros and media ports below the dire
 set north_band_min 20.0         ;# least height left above the groups for the host ports
 set media_span 80.0             ;# centre of the south edge kept for the media pins
 set regfile_gap 10.0            ;# in front of the pins of a pair's second staging macro
-set regfile_pin_width 0.024     ;# the staging macros' pin squares on M4
-set regfile_pin_keepout 5.0     ;# floor kept free of cells in front of a staging macro's pins
+set regfile_orient MY           ;# pins on the east edge
+set regfile_access_offset 0.018 ;# from the pin column's outer edge out to the nearest M5 track
 
 # RESET BYPASS
 set reset_bypass_regexp {_reset_sync\.u_(select|select_n|pin_path)$}
