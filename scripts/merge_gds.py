@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS and merge in the standard cells' layouts."""
 import argparse
+import os
 import re
 import sys
 import xml.etree.ElementTree as ElementTree
@@ -31,10 +32,11 @@ def main():
     args = parser.parse_args()
 
     # DEF WITH THE PLATFORM'S LAYER MAP
-    # LEF paths are given in full, because the reader would count them from the DEF's folder.
+    # LEF paths are given in full, because the reader counts them from the DEF's folder and, with a
+    # technology LEF it cannot find, drops every routing via with only a warning.
     options = db.LoadLayoutOptions()
     config = options.lefdef_config
-    config.lef_files = args.lef
+    config.lef_files = [os.path.abspath(path) for path in args.lef]
     config.read_lef_with_def = False
     config.produce_net_names = True
     config.produce_inst_names = True
@@ -83,6 +85,17 @@ def main():
     if missing:
         sys.exit(f"merge_gds: {len(missing)} placed cells have no layout: {' '.join(missing[:10])}")
 
+    # VIAS
+    # Every via that the DEF's wiring names must have become a cell of the layout.
+    used = set()
+    with open(args.def_file) as handle:
+        for line in handle:
+            used.update(re.findall(r"\)\s+((?:VIA|via)\w*)\s*;?$", line.strip()))
+    made = {layout.cell(index).name for index in range(layout.cells())}
+    lost = sorted(name for name in used if name not in placed and f"VIA_{name}" not in made and name not in made)
+    if lost:
+        sys.exit(f"merge_gds: {len(lost)} vias of the DEF have no layout: {' '.join(lost[:10])}")
+
     # LEFTOVER TOP CELLS
     # Cells of the libraries that nothing places come along with copy_tree only as children; no
     # other top cell may remain.
@@ -91,7 +104,7 @@ def main():
         sys.exit(f"merge_gds: top cells {tops}, expected {args.top} alone")
 
     layout.write(args.out)
-    print(f"merge_gds: {args.out}: {len(placed)} cell types, {len(missing)} missing, top {args.top}")
+    print(f"merge_gds: {args.out}: {len(placed)} cell types, {len(used)} via names, top {args.top}")
 
 
 if __name__ == "__main__":
