@@ -13,14 +13,27 @@ load_stage
 # CONSTRAINTS
 set setup_report $reports/check_setup.rpt
 check_setup -verbose -unconstrained_endpoints > $setup_report
+# An input port that drives nothing is listed too; it has no path to constrain, and sign-off's
+# structure check holds it to its written reason.
 set unconstrained 0
+set unread 0
 set handle [open $setup_report]
 foreach line [split [read $handle] "\n"] {
-    if {[regexp {unconstrained endpoint} $line] && [regexp {(\d+)} $line -> count]} {
-        incr unconstrained $count
+    set name [string trim $line]
+    if {$name eq "" || [string match "Warning:*" $name]} continue
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"} {
+        set net [get_nets -quiet -of_objects $port]
+        if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+            incr unread
+            continue
+        }
     }
+    puts "unconstrained endpoint $name"
+    incr unconstrained
 }
 close $handle
+puts "unread inputs: $unread"
 puts "check unconstrained_endpoints $unconstrained"
 
 # MACROS

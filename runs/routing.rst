@@ -13,7 +13,13 @@ Run             Commit    Setup     TNS       Hold      Overflow  Router     Res
 route_first     71af1be   -129.5    -26.1     +0.4      899       641        setup repair taken back; staging pins
 route_aligned   0c77c73   -73.5     -0.2      +1.9      992       1,508      shared staging channel; ECO stopped
 route_backs     0c77c73   +14.0     0         +9.8      760       1,504      east-facing staging pins; ECO stopped
+route_r0        0c77c73   -13.8     -0.6      +9.6      530       1,586      all staging R0; ECO stopped
+route_strip     2108485   +6.5      0         +9.3      994       1,644      R0 and a 5 um strip; ECO stopped
+route_clean     df5fb8e   +31.8     0         +5.5      1,927     0          MY, track outside the pins
 =============== ========= ========= ========= ========= ========= ========== ==========================================
+
+Setup and hold of the last row are the ECO stage's, on extracted wires; the others
+are the global-route stage's estimates.
 
 First global route
 ------------------
@@ -81,3 +87,39 @@ with vias kept inside M4 pins and with pin access from M5 only, ended with the s
 1,504 violations. Where the pins faced west the router reached most of them with a
 short M4 stub to a via outside the macro, and where they faced east with a via on
 the pin itself. All four staging macros are now placed R0.
+
+Staging pins
+------------
+
+Two more runs placed all four staging macros R0, first as they were and then with a
+5 um strip of soft placement blockage in front of each pin column. Both left the
+same kind of violations at all four macros (1,586 and 1,644). The routed DEF showed
+why: 616 of the 848 pins were reached by a VIA45 on the M5 track through the pin's
+centre, and the via's M4 enclosure (46 nm long) and the router's M4 area patch
+next to it reach to within 13 nm of the macro's supply stripes and into the
+spacing of its M4 obstruction::
+
+    NEW M4 ( 85212 5244 ) RECT ( 11 -12 61 12 )
+    Short srcs: net:_043796_ net:VSS 85.2480 5.2320 85.2730 5.2560
+
+Free floor does not change that choice; the track position does. The macros are
+now placed MY, pins on the east edge, and each is moved until the nearest M5 track
+runs 18 nm outside the pin column, so that none crosses a pin. The router then
+lands its vias outside the macro and reaches each pin on M4, and the detailed
+route ended with no violation in 42 s.
+
+First clean route
+-----------------
+
+``route_clean`` (commit ``df5fb8e``, RTL of ``2108485``) is the first run to reach
+the final stage and a GDS. The global route met timing on its estimate (+0.4 ps,
+hold +10.0 ps) with 1,927 tracks of overflow, all within the raw capacity; the
+detailed route, ECO and final stages followed with these figures (the flow's own
+extraction, slow corner for setup, fast for hold)::
+
+    eco before: setup 32.2 ps, hold 1.2 ps
+    eco end: setup 31.8 ps, hold 5.5 ps
+
+The GDS merge of this run first lost every routing via, because the layout reader
+took the technology LEF's relative path from the DEF's folder; the merge now gives
+full paths and fails on any via of the DEF that has no layout.

@@ -16,3 +16,6 @@ place_ring_index,ba3e516 with a tracker edit,place,-0.103,not recorded,0.021,not
 route_first,71af1be,global route,-0.1295,-26.1,0.0004,899,641,not recorded,135943,setup repair taken back for hold; 641 router violations at the R0 staging macros' pins; fill stopped on one threshold's fillers
 route_aligned,0c77c73,detailed route,-0.0735,-0.2,0.0019,992,1508,not recorded,not recorded,staging pins on the M5 grid and joint setup and hold repair; violations at both pin edges of the shared staging channel; ECO extraction refused 216 shorts
 route_backs,0c77c73,detailed route,0.0140,0.0,0.0098,760,1504,not recorded,not recorded,staging pairs back to back; global-route timing met; violations at the pins of the two MY staging macros; ECO extraction refused 220 shorts
+route_r0,0c77c73,detailed route,-0.0138,-0.6,0.0096,530,1586,not recorded,not recorded,all four staging macros R0; vias on the pin centres; ECO extraction refused the shorts
+route_strip,2108485,detailed route,0.0065,0.0,0.0093,994,1644,not recorded,not recorded,R0 and a 5 um soft strip before the pins; same violations
+route_clean,df5fb8e,final,0.0318,0.0,0.0055,1927,0,not recorded,not recorded,staging MY with the nearest M5 track 18 nm outside the pins; first GDS; ECO stage's extracted timing
