@@ -264,3 +264,19 @@ views: $(FINAL_OUT) $(FINAL_GDS)
 	cp constraints/*.sdc $(VIEWS_DIR)/
 	@ls $(VIEWS_DIR)
 .PHONY: views
+
+# The merge must fail when the wiring names a via that the technology it reads lacks: a copy of
+# the derived technology LEF under the build folder loses VIA12.
+test-merge-gds: $(TECH_DIR)/derived.txt
+	@mkdir -p $(BUILD)/test_merge_gds
+	@sed '/^VIA VIA12 /,/^END VIA12/d' $(TECH_LEF) > $(BUILD)/test_merge_gds/no_via12.lef
+	@! grep -q "^VIA VIA12 " $(BUILD)/test_merge_gds/no_via12.lef
+	@if $(PYTHON_EXE) scripts/merge_gds.py --def tests/cases/merge_gds/one_via.def --lyt $(TECH_DIR)/KLayout/asap7.lyt \
+	    --lef $(BUILD)/test_merge_gds/no_via12.lef $(filter %_R_1x_220121a.lef,$(CELL_LEFS)) \
+	    --gds $(filter %_R_220121a.gds,$(CELL_GDS)) --top $(DESIGN) --out $(BUILD)/test_merge_gds/bad.gds \
+	    > $(BUILD)/test_merge_gds/merge.log 2>&1; then \
+	  cat $(BUILD)/test_merge_gds/merge.log; echo "test-merge-gds: the lost via passed"; exit 1; fi
+	@grep "vias of the DEF have no layout" $(BUILD)/test_merge_gds/merge.log \
+	  || { cat $(BUILD)/test_merge_gds/merge.log; echo "test-merge-gds: failed for another reason"; exit 1; }
+	@echo "test-merge-gds: the merge failed on the lost via"
+.PHONY: test-merge-gds
