@@ -165,3 +165,40 @@ Next run
 - About 18,500 hold buffers (3.4% of area) sit on scan shift paths, where one
   register drives its neighbour's scan input. Watch them at routing, where the
   rows are 76% full.
+
+On the final layout
+-------------------
+
+``make clock-report-final`` measures the same figures on the routed layout of
+``route_clean`` (``df5fb8e``), with the wires that the flow extracted for the ECO
+and final stages. Routing took 56 ps of insertion and 30 ps of skew over the
+estimate of the tree stage, and the slow corner misses all three limits:
+
+============= ========== ========== ============ ============
+Corner        Insertion  Skew       Port spread  Sinks
+============= ========== ========== ============ ============
+slow          395.1 ps   61.5 ps    39.3 ps      42,655 registers, 24 SRAM pins
+fast          271.0 ps   54.2 ps    34.4 ps      the same
+limit         380 ps     60 ps      30 ps
+============= ========== ========== ============ ============
+
+The latest port register is ``u_host0.g_line_buffer[1].beat_q[253]``, at the far
+west end of host 0's line buffer. Clock wires lie on every layer from M2 to M7:
+6.4 mm on M2, 23 mm on M3 and 39 mm on M4, mostly the last few microns into the
+register pins below the tree's lowest layer, M4.
+
+Two further trees were tried from the same placement in a separate build:
+
+- A skew bound of 30 ps in the tree builder (``-max_skew``). The builder kept
+  40 ps of its own reserve for routing and balanced to 27.5 ps, but setup fell to
+  -23.5 ps after the tree, the routed skew still read 59.9 ps, insertion rose to
+  402.4 ps, and the port spread fell to 31.4 ps (fast corner 28.2 ps). A repair of
+  the routed tree in the ECO stage made its skew worse (72.8 to 83.5 ps by the
+  repair's own count) and was taken back. Not kept.
+- The wide non-default rule on every level of the tree above the register nets
+  (``-apply_ndr full``). The global route then used 57% of the tracks, against 50%,
+  and read -828 ps of setup and -133 ps of hold before its repair. Not kept.
+
+The three figures stay open in ``signoff/pending``. The plan's dedicated trunk on
+M5 to M7 from the west pin to the centre is the next step; the tree now starts
+from a root buffer next to the pin.
