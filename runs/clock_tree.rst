@@ -197,7 +197,8 @@ Two further trees were tried from the same placement in a separate build:
   repair's own count) and was taken back. Not kept.
 - The wide non-default rule on every level of the tree above the register nets
   (``-apply_ndr full``). The global route then used 57% of the tracks, against 50%,
-  and read -828 ps of setup and -133 ps of hold before its repair. Not kept.
+  and read -828 ps of setup and -133 ps of hold before its repair, which was
+  stopped. Not kept.
 
 The three figures stay open in ``signoff/pending``. The plan's dedicated trunk on
 M5 to M7 from the west pin to the centre is the next step; the tree now starts
