@@ -65,15 +65,13 @@ TEST=+test=error_bursts``).
 Coverage
 --------
 
-The sign-off command's coverage check over the twelve runs, at commit
-``2cfde00``, gives 99.70% of lines (1,670 of 1,675) and 99.55% of branches (666 of
-669). No exclusion is used. Three branches are not reached:
-
-* ``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
-  released from its tracker entry. Only kinds that may need an entry are ever
-  released, and write-backs and clean evicts need none, so no input reaches it.
-The error backlogs that two of the unreached branches belonged to were removed
-with the counter fix below; the figures above predate it.
+The sign-off command's coverage check over the twelve runs, in the CI run of
+``58c0450`` (RTL of ``2108485``), gives 99.94% of lines (1,659 of 1,660) and
+99.85% of branches (662 of 663). No exclusion is used. One branch is not reached:
+``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
+released from its tracker entry. Only kinds that may need an entry are ever
+released, and write-backs and clean evicts need none, so no input reaches it.
+Coverage runs in CI from this commit on.
 
 Mutants
 -------
@@ -86,7 +84,9 @@ place count of one bank (which overfilled the allocation ring and lost a
 write's entry) and an entry that never sets its link to its victim. The run at
 ``7c60fea`` caught 27 of 30 (bar 26) and 16 of 20 (bar 14). The reset
 synchronizer's test-mode select, built from kit cells since, then drew a
-survivor of its own, so the run at ``2cfde00`` caught 26 of 30 and 16 of 20.
+survivor of its own, so the run at ``2cfde00`` caught 26 of 30 and 16 of 20. The
+error-count fix (``2108485``) left the draw's result as it was: the CI run of
+``58c0450`` caught 26 of 30 and 16 of 20, the bar exactly.
 
 The eight survivors change nothing that the interface lets a test observe:
 
