@@ -84,9 +84,10 @@ place count of one bank (which overfilled the allocation ring and lost a
 write's entry) and an entry that never sets its link to its victim. The run at
 ``7c60fea`` caught 27 of 30 (bar 26) and 16 of 20 (bar 14). The reset
 synchronizer's test-mode select, built from kit cells since, then drew a
-survivor of its own, so the run at ``2cfde00`` caught 26 of 30 and 16 of 20. The
-error-count fix (``2108485``) left the draw's result as it was: the CI run of
-``58c0450`` caught 26 of 30 and 16 of 20, the bar exactly.
+survivor of its own, so the run at ``2cfde00`` caught 26 of 30 and 16 of 20. After
+the error-count fix (``2108485``) the CI run of ``58c0450`` also caught 26 of 30
+and 16 of 20, the bar exactly; its survivors were not compared with the table
+below one by one.
 
 The eight survivors change nothing that the interface lets a test observe:
 
