@@ -67,7 +67,8 @@ reading of the plan added the cases marked R2.
      - high
      - Both crossbars at the north end of the centre; only the media links cross the
        middle band, also over the macro groups on M5 to M7.
-     - global-route congestion map of the first placed design (runs/)
+     - global-route congestion map of the first placed design (runs/); routed:
+       overflow within the raw capacity, no router violation (runs/routing.rst)
    * - 9
      - The tracker does not fit in the spine.
      - high
@@ -79,7 +80,8 @@ reading of the plan added the cases marked R2.
      - high
      - Banks are arbitrated and the macros addressed from the C2 register in parallel
        with the stall decision; a parked request's read is discarded.
-     - placed timing at the slow corner (runs/)
+     - placed timing at the slow corner (runs/); routed: setup met on extracted
+       wires and in sign-off's slack check (runs/routing.rst, runs/signoff.rst)
    * - 11
      - The feed model misses 2.5% static drop over the directory.
      - high
@@ -90,7 +92,8 @@ reading of the plan added the cases marked R2.
      - The skew target does not cover the port registers.
      - medium
      - Every register on a port path arrives within 30 ps of the mean at every corner.
-     - sign-off ``clocks``; the project's insertion-delay and skew script
+     - sign-off ``clocks``; the project's insertion-delay and skew script, which on
+       the final layout reads 39.3 ps at the slow corner: open (runs/clock_tree.rst)
    * - 13
      - Gated registers never see their synchronous reset.
      - high
