@@ -8,26 +8,33 @@ host's memory region from one channel to the other while the hosts keep reading
 and writing it (a copy engine with four two-port SRAM macros). It is one flat
 block on ASAP7 with the metal stack cut at M7, clocked at 1.1 GHz.
 
-![Placed layout](runs/reloc_place.png)
+![Routed layout](runs/reloc_layout.png)
 
-The picture is the placed design (`make picture`): directory macros in two
+The picture is the final routed layout (`make picture`): directory macros in two
 groups in the middle band, the copy engine's staging macros in the south band,
 standard cells in blue and the M7 straps in brown.
 
-**State: not signed off.** The RTL is complete at full size and passes its
-testbench; the layout has reached the clock tree. Routing, GDS, the whole
-sign-off run and the RTL freeze are the next work. The figures below come from commit
-`77ab4aa` (its RTL is that of `ba3e516`), from the CI run of that commit
-(`runs/ci_77ab4aa.rst`) and the bench's workload run, unless a row names another.
+**State: not signed off.** The RTL is frozen at commit `2108485`; later RTL changes need a reason from a
+report, a review or a failing test. The full-size design goes through synthesis,
+placement, clock tree, global and detailed routing, an ECO stage and a merged GDS
+from a clean checkout (`make final gds`), with no router violation and setup and
+hold met on the flow's extracted wires. A whole sign-off run of that layout had
+passed 18 checks and failed two (IR drop and port buffers), with nine still
+running, when this was written (`runs/signoff.rst`); it was not recorded in
+`runs/signoff.csv`. Its misses, and those of the project's own checks, stand in
+`signoff/pending`. The figures below come from the layout of
+`route_clean` (commit `df5fb8e`, RTL of `2108485`), which the CI run of `58c0450`
+rebuilt from a clean checkout with the same results (`runs/ci_58c0450.rst`),
+unless a row names another source.
 
 ## Targets and results
 
 | Target | Goal | Measured | Source | State |
 |---|---|---|---|---|
-| Testbench, twelve runs | all pass | 12 of 12 | `signoff --only bench` | closed |
-| Placed netlist equal to the RTL | proved | proved, scan held off | `make equiv` | closed at placement |
-| Mutants, all modules | 26 of 30 | 25 of 30 | CI mutants run | open |
-| Mutants, control logic | 14 of 20 | 15 of 20 | CI mutants run | closed |
+| Testbench, twelve runs | all pass | 12 of 12 | CI run, `signoff --only bench` | closed |
+| Coverage, lines / branches | at least 90% | 99.94% / 99.85% | CI run | closed |
+| Mutants, all modules | 26 of 30 | 26 of 30 | CI run | closed |
+| Mutants, control logic | 14 of 20 | 16 of 20 | CI run | closed |
 | One host, write beats a cycle | at least 1.0 | 0.800 | bench workload | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
 | Unowned copy, cycles a line | at most 2.0 | 2.000 | bench workload | closed |
@@ -35,43 +42,62 @@ sign-off run and the RTL freeze are the next work. The figures below come from c
 | BI round trip of the host model | at least 1,100 | 1,109 | bench workload | closed |
 | Host port to media port | at most 8 cycles | 8 | bench workload | closed |
 | Tracker entries | 16 to 72 | 16 | `rtl/reloc_pkg.sv`, `runs/sizing.rst` | closed |
-| Cell count | about 84,000 | 135,943 synthesized | `runs/sizing.rst` | over the plan |
-| Setup slack after placement, slow corner, ideal clocks | at least -45 ps | +12 ps | `runs/placement_timing.rst` | closed at placement |
-| SLVT share | at most 35% | 8.8% after placement | `runs/placement_timing.rst` | closed at placement |
-| Grid track share, M6 / M7 | at most 15% / 20% | about 12% / 15%, counted on the unrouted grid | `runs/placement.rst` | not measured on a routed design |
-| Insertion delay / skew, slow corner | at most 380 / 60 ps | 339 / 32 ps, placement parasitics, not routed | `runs/clock_tree.rst` | met before routing |
-| Port registers around the mean arrival | within 30 ps | 18 ps | `runs/clock_tree.rst` | met before routing |
-| Setup / hold after the tree, flow's own timing | at least 0 | +0.3 / +7.9 ps | `runs/clock_tree.rst` | met before routing |
-| Static IR drop | at most 2.5% | not run | | open |
-| No shape on M8, M9, V7, V8 | none | no GDS yet | | open |
-| DRC, LVS, whole sign-off | SIGNOFF PASS | not run | | open |
+| Cell count | about 84,000 | 136,118 synthesized | synthesis report | over the plan |
+| Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` | closed |
+| Router violations, unrouted nets | none | 0, 0 | `make check-route` | closed |
+| Setup / hold, flow's extraction | at least 0 | +31.8 / +5.5 ps | `make check-route`, `runs/routing.rst` | closed in the flow |
+| Insertion delay, slow / fast | at most 380 ps | 395.1 / 271.0 ps | `make clock-report-final`, `runs/clock_tree.rst` | open |
+| Skew, slow / fast | at most 60 ps | 61.5 / 54.2 ps | the same | open |
+| Port registers around the mean arrival, slow / fast | within 30 ps | 39.3 / 34.4 ps | the same | open |
+| Grid track share, M6 / M7, routed | at most 15% / 20% | 12.9% / 16.2% | `make grid-share` | closed |
+| No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` | closed |
+| SLVT share | at most 35% | 16.8% | `make vt-report` | closed |
+| Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
+| No control output unknown after reset | none | none | `make xcheck` | closed |
+| Whole sign-off run | SIGNOFF PASS | not finished after 3 h 15 min; of the 23 checks that ended 18 pass, 3 are N/A, electrical and ir fail | `runs/signoff.rst` | open |
+| Sign-off setup / hold, all modes and corners | at least 0 | +40.1 / +5.5 ps | `signoff` slack, `runs/signoff.rst` | closed |
+| Sign-off LVS, equivalence, RTL match, crossings, structure | pass | pass | `runs/signoff.rst` | closed |
+| Sign-off gate simulation of both netlists | pass | 41 and 32 of 48 runs ended, all pass | `runs/signoff.rst` | open |
+| Ports buffered | every port | 2 ports without a buffer | `signoff` electrical | open |
+| Static IR drop | at most 2.5% | VDD 6.36%, VSS 7.29% | `signoff` ir | open |
+| DRC | no marker beyond a stock block's | verdict not yet given | `signoff` drc | open |
 
-The misses that CI tolerates are listed with their figures in `signoff/pending`.
+The misses that CI and `make signoff` tolerate are listed with their figures in
+`signoff/pending`.
 
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
-the sign-off command's lock, design, bench and mutants checks, synthesis and the
-layout flow through placement and the clock tree at full size, the flow checks
-of the placed design (unconstrained endpoints, illegal macros, unconnected
-supplies, placement, slack), the proof that the placed netlist equals the RTL,
-the clock report (insertion delay, skew and port spread at both corners),
-`signoff run --early` on the placed DEF, the floorplan and scan target check,
-the unit tests, the four-state check that no control output is unknown after
-reset, and the tests that show each of the project's own checks failing on a bad
-input. Its last line counts the passed and failed steps. It took 22 minutes on
-this machine (`runs/ci_77ab4aa.rst`).
+the sign-off command's lock, design, bench, coverage and mutants checks;
+synthesis and the layout flow at full size through placement, the clock tree,
+global and detailed routing, the ECO stage and the final views; the flow checks
+of the placed and of the routed design (unconstrained endpoints, illegal macros,
+unconnected supplies, placement, unrouted nets, router violations, slack); the
+proof that the final netlist equals the RTL; the clock report after the tree and
+on the final layout; the GDS merge and its check for shapes on M8, M9, V7 and V8;
+the grid track shares, the SLVT share and the scan shift simulation on the final
+layout; `signoff run --early` on the placed DEF; the floorplan and scan target
+check; the unit tests; the four-state check after reset; and the tests that show
+each of the project's own checks failing on a bad input. Its last line counts
+the passed and failed steps.
+
+`make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole
+sign-off command (`signoff run signoff/reloc.toml`) and then the project's own
+checks of what the command does not measure. `make views` gathers the hand-off
+views (GDS, LEF abstract, Liberty for each corner, netlist, SPEF, SDC) under
+`build/reloc/views`.
 
 Other targets: `make lint`, `make bench`, `make unit`, `make xcheck`, `make synth`,
-`make place`, `make place-report`, `make equiv`, `make cts`, `make clock-report`,
-`make picture`, and `make model`, which runs the two Murphi
-models of the protocol outside CI (Debian package rumur).
+`make place`, `make cts`, `make route`, `make final`, `make gds`, `make equiv`,
+`make clock-report-final`, `make scan-sim`, `make grid-share`, `make vt-report`,
+`make picture`, and `make model`, which runs the two Murphi models of the
+protocol outside CI (Debian package rumur).
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
-(`$FLOW_HOME/platforms/asap7`), Verilator, KLayout's Python module, the sign-off
-command `signoff`, and the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), with their versions. Nothing else
-is fetched. `build/` holds every generated file.
+(`$FLOW_HOME/platforms/asap7`), Verilator, Yosys, KLayout's Python module, the
+sign-off command `signoff`, and the synthesis, layout, simulation and
+equivalence tools named in [tools/README.rst](tools/README.rst), with their
+versions. Nothing else is fetched. `build/` holds every generated file.
 
 ## Where things are
 
@@ -81,13 +107,15 @@ is fetched. `build/` holds every generated file.
 | `doc/interface.rst` | ports, opcodes, rules on the hosts, ordering outcomes, registers, resets |
 | `doc/design_review.rst` | review findings with their fixes and covering tests |
 | `doc/models.rst` | the protocol models, their runs and findings |
-| `doc/verification.rst` | the testbench runs, mutants and their survivors |
+| `doc/verification.rst` | the testbench runs, coverage, mutants and their survivors |
 | `doc/integration.rst` | notes for the controller's top level |
 | `rtl/` | SystemVerilog, one module per file |
 | `tb/` | the self-checking testbench and its reference model |
+| `tests/` | unit tests, the four-state and scan checks, and the bad inputs of the project's checks |
 | `model/` | Murphi models |
 | `constraints/` | SDC by mode, clock and interface |
 | `flow/` | technology derivation and the layout flow, one script a stage |
+| `scripts/` | the project's own checks, the GDS merge and the picture |
 | `tools/` | tool command lines and the synthesis script |
 | `signoff/` | sign-off configuration, locked limits and open items |
 | `runs/` | run records and the table of runs |
