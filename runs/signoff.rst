@@ -44,8 +44,8 @@ Sign-off's own timing, with its extraction and 5% OCV, reads these worst slacks
     shift SS hold  +22.1 ps   g_decoder[1].u_decoder.back_delta[4]/SI
 
 When these records were committed the run had been going for 3 hours 15 minutes
-and the checks drc, gatesim, mutants, clocks, sdc, constrained, exceptions, goals
-and record had not yet ended; the gate simulation had passed every run that had
+and the checks drc, gatesim, mutants, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record had not yet ended; the gate simulation had passed every run that had
 ended, 41 on the final netlist and 32 on the synthesized one (of 48 each), and every DRC window had been
 checked, with the verdict still to come. CI's function run gives coverage and
 mutants (``runs/ci_58c0450.rst``).

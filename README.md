@@ -19,7 +19,7 @@ report, a review or a failing test. The full-size design goes through synthesis,
 placement, clock tree, global and detailed routing, an ECO stage and a merged GDS
 from a clean checkout (`make final gds`), with no router violation and setup and
 hold met on the flow's extracted wires. A whole sign-off run of that layout had
-passed 18 checks and failed two (IR drop and port buffers), with nine still
+passed 18 checks and failed two (IR drop and port buffers), with eleven still
 running, when this was written (`runs/signoff.rst`); it was not recorded in
 `runs/signoff.csv`. Its misses, and those of the project's own checks, stand in
 `signoff/pending`. The figures below come from the layout of
