@@ -57,16 +57,21 @@ test-check-flow:
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 CI_STEPS := ci-function ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds test-merge-gds check-gds-layers test-check-gds-layers grid-share test-grid-share vt-report test-vt-report scan-sim test-scan-sim check-power-sources ci-early ci-floorplan test-check-floorplan test-check-flow test-derive-tech xcheck test-xcheck unit test-unit
 
-ci:
-	@mkdir -p build; rm -f build/ci.results
-	@for step in $(CI_STEPS); do \
+# run_steps name, steps: runs every step to the end, then counts them in build/name.results
+define run_steps
+	@mkdir -p build; rm -f build/$(1).results
+	@for step in $(2); do \
 	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/ci.results; \
-	  else echo "FAIL $$step" >> build/ci.results; fi; \
+	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/$(1).results; \
+	  else echo "FAIL $$step" >> build/$(1).results; fi; \
 	done
-	@cat build/ci.results
-	@echo "ci: $$(grep -c '^pass' build/ci.results) passed, $$(grep -c '^FAIL' build/ci.results) failed"
-	@! grep -q '^FAIL' build/ci.results
+	@cat build/$(1).results
+	@echo "$(1): $$(grep -c '^pass' build/$(1).results) passed, $$(grep -c '^FAIL' build/$(1).results) failed"
+	@! grep -q '^FAIL' build/$(1).results
+endef
+
+ci:
+	$(call run_steps,ci,$(CI_STEPS))
 
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_FUNCTION_CHECKS) --out build/signoff/ci-function
@@ -117,20 +122,12 @@ test-xcheck:
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command
 # does not measure. Every step runs; make fails if one fails.
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 2             # two jobs kept the whole run near 25 GB at this size
 SIGNOFF_STEPS := signoff-run check-route clock-report-final grid-share vt-report check-gds-layers scan-sim xcheck check-power-sources
 
 signoff-run: final gds
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS)
 
 signoff:
-	@mkdir -p build; rm -f build/signoff.results
-	@for step in $(SIGNOFF_STEPS); do \
-	  echo "=== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then echo "pass $$step" >> build/signoff.results; \
-	  else echo "FAIL $$step" >> build/signoff.results; fi; \
-	done
-	@cat build/signoff.results
-	@echo "signoff: $$(grep -c '^pass' build/signoff.results) passed, $$(grep -c '^FAIL' build/signoff.results) failed"
-	@! grep -q '^FAIL' build/signoff.results
+	$(call run_steps,signoff,$(SIGNOFF_STEPS))
 .PHONY: signoff signoff-run
