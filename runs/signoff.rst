@@ -35,6 +35,7 @@ The lines below are the command's own, in the order in which the checks ended::
             fail drop/VDD: 6.3606 % (at most 2.5), 44.5 mV at u_copy_engine.g_staging[0].u_sram.u_regfile (89.318, 19.104)
             fail drop/VSS: 7.2877 % (at most 2.5), 51 mV at u_directory.g_bank[7].u_bank.g_macro[1].u_macro.u_ram (293.21, 61.056)
     PASS  routing      6 of 6 items passed, 11467 s
+    PASS  gatesim      24 of 24 items passed, 12628 s
 
 Sign-off's own timing, with its extraction and 5% OCV, reads these worst slacks
 (``timing/MODE/CORNER/sta.tsv``)::
@@ -43,10 +44,9 @@ Sign-off's own timing, with its extraction and 5% OCV, reads these worst slacks
     func  FF hold   +5.5 ps   u_host1.g_line_buffer[0].beat_q[124]/SI (scan path)
     shift SS hold  +22.1 ps   g_decoder[1].u_decoder.back_delta[4]/SI
 
-When these records were committed the run had been going for 3 hours 15 minutes
-and the checks drc, gatesim, mutants, clocks, sdc, constrained, exceptions,
-levels, goals, faults and record had not yet ended; the gate simulation had passed every run that had
-ended, 41 on the final netlist and 32 on the synthesized one (of 48 each), and every DRC window had been
+When these records were committed the run had been going for 3 hours 35 minutes
+and the checks drc, mutants, clocks, sdc, constrained, exceptions,
+levels, goals, faults and record had not yet ended; every DRC window had been
 checked, with the verdict still to come. CI's function run gives coverage and
 mutants (``runs/ci_58c0450.rst``).
 

@@ -19,7 +19,7 @@ report, a review or a failing test. The full-size design goes through synthesis,
 placement, clock tree, global and detailed routing, an ECO stage and a merged GDS
 from a clean checkout (`make final gds`), with no router violation and setup and
 hold met on the flow's extracted wires. A whole sign-off run of that layout had
-passed 18 checks and failed two (IR drop and port buffers), with eleven still
+passed 19 checks and failed two (IR drop and port buffers), with ten still
 running, when this was written (`runs/signoff.rst`); it was not recorded in
 `runs/signoff.csv`. Its misses, and those of the project's own checks, stand in
 `signoff/pending`. The figures below come from the layout of
@@ -54,10 +54,10 @@ unless a row names another source.
 | SLVT share | at most 35% | 16.8% | `make vt-report` | closed |
 | Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | not finished after 3 h 15 min; of the 23 checks that ended 18 pass, 3 are N/A, electrical and ir fail | `runs/signoff.rst` | open |
+| Whole sign-off run | SIGNOFF PASS | not finished after 3 h 35 min; of the 24 checks that ended 19 pass, 3 are N/A, electrical and ir fail | `runs/signoff.rst` | open |
 | Sign-off setup / hold, all modes and corners | at least 0 | +40.1 / +5.5 ps | `signoff` slack, `runs/signoff.rst` | closed |
 | Sign-off LVS, equivalence, RTL match, crossings, structure | pass | pass | `runs/signoff.rst` | closed |
-| Sign-off gate simulation of both netlists | pass | 41 and 32 of 48 runs ended, all pass | `runs/signoff.rst` | open |
+| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff.rst` | closed |
 | Ports buffered | every port | 2 ports without a buffer | `signoff` electrical | open |
 | Static IR drop | at most 2.5% | VDD 6.36%, VSS 7.29% | `signoff` ir | open |
 | DRC | no marker beyond a stock block's | verdict not yet given | `signoff` drc | open |
