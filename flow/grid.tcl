@@ -17,8 +17,11 @@ add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -pitch $grid_m5_pitch 
     -spacing [expr {$grid_m5_pitch / 2.0 - $grid_m5_width}]
 add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch -offset $grid_m6_offset \
     -spacing [expr {$grid_m6_pitch / 2.0 - $grid_m6_width}]
-add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -pitch $grid_m7_pitch -offset $grid_m7_offset \
-    -spacing [expr {$grid_m7_pitch / 2.0 - $grid_m7_width}]
+for {set pair 0} {$pair < $grid_m7_column_pairs} {incr pair} {
+    add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -pitch $grid_m7_column_pitch \
+        -offset [expr {$grid_m7_offset + $pair * $grid_m7_pair_pitch}] \
+        -spacing [expr {$grid_m7_pair_pitch / 2.0 - $grid_m7_width}]
+}
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -38,8 +41,8 @@ add_pdn_connect -grid directory -layers {M5 M6}
 # STAGING MACROS
 define_pdn_grid -name staging -voltage_domains CORE -macro -cells $regfile_master \
     -halo [lrepeat 4 $grid_macro_halo]
-add_pdn_stripe -grid staging -layer M5 -width $grid_m5_width -pitch $grid_m5_ram_pitch \
-    -offset $grid_m5_ram_offset -spacing [expr {$grid_m5_ram_pitch / 2.0 - $grid_m5_width}]
+add_pdn_stripe -grid staging -layer M5 -width $grid_m5_staging_width -pitch $grid_m5_ram_pitch \
+    -offset $grid_m5_ram_offset -spacing [expr {$grid_m5_ram_pitch / 2.0 - $grid_m5_staging_width}]
 add_pdn_connect -grid staging -layers {M4 M5}
 add_pdn_connect -grid staging -layers {M5 M6}
 

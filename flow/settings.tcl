@@ -33,6 +33,7 @@ set reset_bypass_regexp {_reset_sync\.u_(select|select_n|pin_path)$}
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set pin_corner_avoid 4.0        ;# no pins this close to a die corner
+set port_buffer_cell BUFx2_ASAP7_75t_L  ;# for inputs that buffer_ports leaves out
 
 # POWER GRID
 # Strap centres lie on tracks. The core origin is at 2.16 um, so the offsets below put the first
@@ -40,8 +41,10 @@ set pin_corner_avoid 4.0        ;# no pins this close to a die corner
 # Track shares: a strap wider than 0.033 um keeps 0.072 um from other wires, so a minimum-width
 # wire (0.032 um) cannot use a track within 0.088 um of its edge. An M6 strap of 0.288 um closes
 # 7 of the 0.064 um tracks, so a pair every 6.912 um (108 tracks) takes 13% of M6. An M7 strap of
-# 0.544 um closes 11 tracks, and a pair every 8.704 um (136 tracks) takes 16% of M7. M6 widths
-# come from its width table (0.16, 0.288 and up).
+# 0.544 um closes 11 tracks. M6 widths come from its width table (0.16, 0.288 and up).
+# M7 straps stand only under the bump columns, which lie 25 um apart with the rails alternating
+# by row, so every strap is a feed point under some pad. Each column holds three VDD/VSS pairs
+# within 7.3 um of its centre (a pad is 16 um), 66 of its 391 tracks, 17% of M7.
 set grid_m1_width 0.018
 set grid_m2_width 0.018
 set grid_rail_pitch 0.54
@@ -51,12 +54,15 @@ set grid_m5_offset 0.192
 set grid_m5_ram_width 0.6       ;# wide straps over the directory macros
 set grid_m5_ram_pitch 4.32
 set grid_m5_ram_offset 0.5
+set grid_m5_staging_width 0.6   ;# the staging macros draw 2 mW each in 8.4 x 33.6 um
 set grid_m6_width 0.288
 set grid_m6_pitch 6.912
 set grid_m6_offset 0.272
 set grid_m7_width 0.544
-set grid_m7_pitch 8.704
-set grid_m7_offset 0.144
+set grid_m7_column_pitch 25.024  ;# 391 tracks, half the bump pitch
+set grid_m7_column_pairs 3
+set grid_m7_pair_pitch 5.632     ;# 88 tracks
+set grid_m7_offset 4.880         ;# first column centred 14.35 um from the die edge, as the bumps
 set grid_macro_halo 0.5        ;# inside the placement keep-out, so the rails beside a macro still reach a strap
 set grid_m6_m7_cut_pitch {0.078 0.078}
 set grid_m6_share_max 0.15
