@@ -230,6 +230,20 @@ layout-script:
 	$(LAYOUT_ENV) STAGE_IN=$(BUILD)/$(STAGE).odb STAGE_OUT=$(BUILD)/analysis $(LAYOUT_CMD) $(SCRIPT)
 .PHONY: layout-script
 
+# DROP ESTIMATE
+# The flow's own drop analysis of the final layout, with the macros at the specification's power
+# and at sign-off's (their Liberty power plus the specification's figure). Cell powers come from
+# the last sign-off power check, so this runs outside CI.
+IR_POWERS ?= build/signoff/reloc/power/instances.tsv
+ir-estimate: $(FINAL_OUT)
+	@test -f $(IR_POWERS) || { echo "ir-estimate: no power table $(IR_POWERS)"; exit 1; }
+	@for macros in specified added; do \
+	  $(LAYOUT_ENV) IR_POWERS=$(IR_POWERS) IR_MACRO_POWER=$$macros STAGE_IN=$(FINAL_OUT) STAGE_OUT=$(BUILD)/ir_$$macros \
+	    $(LAYOUT_CMD) flow/ir_estimate.tcl > $(BUILD)/logs/ir_$$macros.log 2>&1 || { tail -20 $(BUILD)/logs/ir_$$macros.log; exit 1; }; \
+	  grep -E "^ir_estimate|Percentage drop" $(BUILD)/logs/ir_$$macros.log; \
+	done
+.PHONY: ir-estimate
+
 # SUPPLY FEED POINTS
 # signoff/power_sources.toml is generated from the final DEF and committed; check-power-sources
 # fails when the committed file no longer matches the layout.
