@@ -77,7 +77,7 @@ Figure                              ``route_clean``   ``grid_bumps``
 =================================== ================= =================
 sign-off drop, VDD                  6.36% (44.5 mV)   4.06% (28.4 mV)
 sign-off drop, VSS                  7.29% (51.0 mV)   4.56% (31.9 mV)
-worst place, VDD / VSS             staging/directory staging macros
+worst place, VDD / VSS              staging/directory staging macros
 feed points, VDD / VSS              48 / 36           72 / 72
 estimate, sign-off's macro power    7.53% / 8.03%     4.51% / 4.90%
 estimate, specified macro power     not run           2.18% / 2.12%
