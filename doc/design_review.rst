@@ -86,8 +86,11 @@ reading of the plan added the cases marked R2.
      - The feed model misses 2.5% static drop over the directory.
      - high
      - Each rail is fed on every M7 strap under each bump's pad; wide M5 straps over
-       the directory groups.
-     - sign-off ``ir``; early grid run with the stated macro powers
+       the directory and staging macros; M7 straps gathered under the bump columns,
+       with the rails alternating in a centred bump array.
+     - sign-off ``ir`` (open: 4.06% / 4.56% with sign-off's macro power,
+       ``runs/ir_grid.rst``); ``make ir-estimate`` with the stated macro powers
+       (2.18% / 2.12%)
    * - 12
      - The skew target does not cover the port registers.
      - medium

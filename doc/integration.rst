@@ -58,16 +58,21 @@ owner, who routes over the block on the remaining tracks. ``make grid-share``
 counts a track as taken where a minimum-width wire on it would break the spacing
 that the technology's table gives for the strap's width (0.072 um next to any
 wire wider than 0.033 um). Counted so, an M6 strap of 0.288 um closes 7 tracks
-and an M7 strap of 0.544 um closes 11. M6 straps run in pairs every 6.912 um and
-M7 straps every 8.704 um, which gives about 13% of M6 and 16% of M7 on the grid
-of the current layout. A first grid with M6 pairs every 5.376 um took 16.5% of
-M6 by this count (11.8% when only the minimum spacing was counted) and was
-widened.
+and an M7 strap of 0.544 um closes 11. M6 straps run in pairs every 6.912 um
+(about 13% of M6). M7 straps stand only under the bump columns, three VDD/VSS
+pairs within 7.3 um of each column's centre, with the columns every 25.024 um
+(about 17% of M7). A first grid with M6 pairs every 5.376 um took 16.5% of M6 by
+this count (11.8% when only the minimum spacing was counted) and was widened.
 
-The bumps are assumed in two interleaved square grids, one a rail, each at a
-50 um pitch: VDD from (25, 25) um and VSS from (50, 25) um, die coordinates.
-``scripts/power_sources.py`` writes the feed points, every M7 strap of the rail
-under each 16 um pad, into ``signoff/power_sources.toml``.
+The bumps are assumed in one array centred on the block, with columns 25 um
+apart and rows 50 um apart, and the rails alternating along both, so that each
+rail has its bumps at a 50 um pitch and the nearest bump of the other rail is
+25 um away. On the 303.75 x 189.81 um die the first column stands at x = 14.375
+um and the first row at y = 19.905 um, and the bump at the south-west corner is
+VDD. The top level's bump array must line up with these columns, because the
+block's M7 straps gather under them. ``scripts/power_sources.py`` writes the
+feed points, every M7 strap of the rail under each 16 um pad (72 a rail), into
+``signoff/power_sources.toml``.
 
 Sign-off feeds each rail on every M7 strap under each package bump's 16 um pad,
 with the bumps of each rail at a 50 um pitch. This feed is an assumption about

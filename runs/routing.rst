@@ -16,6 +16,7 @@ route_backs     0c77c73   +14.0     0         +9.8      760       1,504      eas
 route_r0        0c77c73   -13.8     -0.6      +9.6      530       1,586      all staging R0; ECO stopped
 route_strip     2108485   +6.5      0         +9.3      994       1,644      R0 and a 5 um strip; ECO stopped
 route_clean     df5fb8e   +31.8     0         +5.5      1,927     0          MY, track outside the pins
+grid_bumps      868385e   +7.3      0         +5.0      816       0          bump-column grid, port nets kept
 =============== ========= ========= ========= ========= ========= ========== ==========================================
 
 Setup and hold of the last row are the ECO stage's, on extracted wires; the others
@@ -123,3 +124,18 @@ extraction, slow corner for setup, fast for hold)::
 The GDS merge of this run first lost every routing via, because the layout reader
 took the technology LEF's relative path from the DEF's folder; the merge now gives
 full paths and fails on any via of the DEF that has no layout.
+
+Grid and port buffers (``grid_bumps``)
+--------------------------------------
+
+The layout was rebuilt from the floorplan at ``34a60e2`` with the grid of
+``runs/ir_grid.rst`` (M7 straps gathered under the bump columns, wide M5 over
+the staging macros) and with the resize stage buffering every input and keeping
+the port nets. The whole flow took 10 minutes on 4 threads from the floorplan.
+The router again finished with 0 violations. The ECO stage read -2.2 ps setup
+and +2.6 ps hold before its repair and +7.3/+5.0 ps after, 24 ps less setup
+margin than ``route_clean``. At placement, with ideal clocks, setup read -145.9
+ps against -52.3 ps before; the path was not read. The tree on this layout has
+365.6 ps of insertion at the slow corner (395.1 before), 64.3 ps of skew (61.5)
+and 35.4 ps of port spread (39.3).
+

@@ -19,3 +19,4 @@ route_backs,0c77c73,detailed route,0.0140,0.0,0.0098,760,1504,not recorded,not r
 route_r0,0c77c73,detailed route,-0.0138,-0.6,0.0096,530,1586,not recorded,not recorded,all four staging macros R0; vias on the pin centres; ECO extraction refused the shorts
 route_strip,2108485,detailed route,0.0065,0.0,0.0093,994,1644,not recorded,not recorded,R0 and a 5 um soft strip before the pins; same violations
 route_clean,df5fb8e,final,0.0318,0.0,0.0055,1927,0,not recorded,not recorded,staging MY with the nearest M5 track 18 nm outside the pins; first GDS; ECO stage's extracted timing
+grid_bumps,868385e,final,0.0073,0.0,0.0050,816,0,44064,136118,M7 straps under the bump columns and rails alternating in a centred bump array; input ports buffered and kept; sign-off drop 4.06/4.56%; ECO stage's extracted timing
