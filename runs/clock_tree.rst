@@ -203,3 +203,25 @@ Two further trees were tried from the same placement in a separate build:
 The three figures stay open in ``signoff/pending``. The plan's dedicated trunk on
 M5 to M7 from the west pin to the centre is the next step; the tree now starts
 from a root buffer next to the pin.
+
+On the layout of the bump-column grid
+-------------------------------------
+
+The layout ``grid_bumps`` (``868385e``, ``runs/ir_grid.rst``) was placed and
+routed again from the floorplan with the same tree settings.
+``make clock-report-final`` reads:
+
+============= ========== ========== ============ ====================================
+Corner        Insertion  Skew       Port spread  Farthest port register
+============= ========== ========== ============ ====================================
+slow          365.6 ps   64.3 ps    35.4 ps      ``u_host3.g_line_buffer[3].beat_q[103]``
+fast          255.4 ps   53.9 ps    35.5 ps      ``u_host1.g_line_buffer[8].beat_q[71]``
+limit         380 ps     60 ps      30 ps
+============= ========== ========== ============ ====================================
+
+Insertion now meets its limit at both corners, with registers from 301.3 to
+365.6 ps at the slow corner (mean 330.2 ps) and the SRAM clock pins from 315.0 to
+337.1 ps. The slow-corner skew and the port spread at both corners stay open in
+``signoff/pending``. No tree change was made for this layout; the dedicated trunk
+has still not been built or tried.
+
