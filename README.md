@@ -18,14 +18,14 @@ standard cells in blue and the M7 straps in brown.
 report, a review or a failing test. The full-size design goes through synthesis,
 placement, clock tree, global and detailed routing, an ECO stage and a merged GDS
 from a clean checkout (`make final gds`), with no router violation and setup and
-hold met on the flow's extracted wires. A whole sign-off run of that layout had
-passed 19 checks and failed two (IR drop and port buffers), with ten still
-running, when this was written (`runs/signoff.rst`); it was not recorded in
-`runs/signoff.csv`. Its misses, and those of the project's own checks, stand in
-`signoff/pending`. The figures below come from the layout of
-`route_clean` (commit `df5fb8e`, RTL of `2108485`), which the CI run of `58c0450`
-rebuilt from a clean checkout with the same results (`runs/ci_58c0450.rst`),
-unless a row names another source.
+hold met on the flow's extracted wires. The figures below come from the layout
+`grid_bumps` of commit `868385e` (RTL of `2108485`), unless a row names another
+source. A whole sign-off run of that layout (`signoff run -j 4 --record`,
+185 minutes) ended with `SIGNOFF FAIL`: 25 checks passed and 6 were N/A, `ir`
+and `goals` were open, and `drc` failed on one rule (V1.S.2), which was listed
+in `signoff/pending` only after the run had started (`runs/signoff.rst`,
+`runs/signoff.csv`). Every miss of that run and of the project's own checks
+stands in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,22 +45,22 @@ unless a row names another source.
 | Cell count | about 84,000 | 136,118 synthesized | synthesis report | over the plan |
 | Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` | closed |
 | Router violations, unrouted nets | none | 0, 0 | `make check-route` | closed |
-| Setup / hold, flow's extraction | at least 0 | +31.8 / +5.5 ps | `make check-route`, `runs/routing.rst` | closed in the flow |
-| Insertion delay, slow / fast | at most 380 ps | 395.1 / 271.0 ps | `make clock-report-final`, `runs/clock_tree.rst` | open |
-| Skew, slow / fast | at most 60 ps | 61.5 / 54.2 ps | the same | open |
-| Port registers around the mean arrival, slow / fast | within 30 ps | 39.3 / 34.4 ps | the same | open |
-| Grid track share, M6 / M7, routed | at most 15% / 20% | 12.9% / 16.2% | `make grid-share` | closed |
+| Setup / hold, flow's extraction | at least 0 | +7.3 / +5.0 ps | `make check-route`, `runs/routing.rst` | closed in the flow |
+| Insertion delay, slow / fast | at most 380 ps | 365.6 / 255.4 ps | `make clock-report-final`, `runs/clock_tree.rst` | closed |
+| Skew, slow / fast | at most 60 ps | 64.3 / 53.9 ps | the same | open |
+| Port registers around the mean arrival, slow / fast | within 30 ps | 35.4 / 35.5 ps | the same | open |
+| Grid track share, M6 / M7, routed | at most 15% / 20% | 12.9% / 16.9% | `make grid-share` | closed |
 | No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` | closed |
-| SLVT share | at most 35% | 16.8% | `make vt-report` | closed |
+| SLVT share | at most 35% | 12.5% | `make vt-report` | closed |
 | Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | not finished after 3 h 35 min; of the 24 checks that ended 19 pass, 3 are N/A, electrical and ir fail | `runs/signoff.rst` | open |
-| Sign-off setup / hold, all modes and corners | at least 0 | +40.1 / +5.5 ps | `signoff` slack, `runs/signoff.rst` | closed |
-| Sign-off LVS, equivalence, RTL match, crossings, structure | pass | pass | `runs/signoff.rst` | closed |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, 6 N/A, ir and goals open, drc fails | `runs/signoff.rst`, `runs/signoff.csv` | open |
+| Sign-off setup / hold, all modes and corners | at least 0 | +17.3 ps (func, SS) / +4.6 ps (FF) | `signoff` slack, `runs/signoff.rst` | closed |
+| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants | pass | pass | `runs/signoff.rst` | closed |
 | Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff.rst` | closed |
-| Ports buffered | every port | 2 ports without a buffer | `signoff` electrical | open |
-| Static IR drop | at most 2.5% | VDD 6.36%, VSS 7.29% | `signoff` ir | open |
-| DRC | no marker beyond a stock block's | verdict not yet given | `signoff` drc | open |
+| Ports buffered | every port | every port (`signoff` electrical) | `runs/signoff.rst` | closed |
+| Static IR drop | at most 2.5% | VDD 4.06%, VSS 4.56% in sign-off; 2.18% / 2.12% estimated at the specification's macro power | `signoff` ir, `make ir-estimate`, `runs/ir_grid.rst` | open |
+| DRC | no marker beyond a stock block's | 446 markers of V1.S.2 in 118 of 589 windows | `signoff` drc | open |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
 `signoff/pending`.
@@ -90,6 +90,7 @@ views (GDS, LEF abstract, Liberty for each corner, netlist, SPEF, SDC) under
 Other targets: `make lint`, `make bench`, `make unit`, `make xcheck`, `make synth`,
 `make place`, `make cts`, `make route`, `make final`, `make gds`, `make equiv`,
 `make clock-report-final`, `make scan-sim`, `make grid-share`, `make vt-report`,
+`make ir-estimate` (the flow's drop analysis, outside CI),
 `make picture`, and `make model`, which runs the two Murphi models of the
 protocol outside CI (Debian package rumur).
 
