@@ -122,7 +122,7 @@ test-xcheck:
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command
 # does not measure. Every step runs; make fails if one fails.
-SIGNOFF_JOBS ?= 2             # two jobs kept the whole run near 25 GB at this size
+SIGNOFF_JOBS ?= 4             # four jobs: about 30 GB and 185 minutes for the whole run at this size
 SIGNOFF_STEPS := signoff-run check-route clock-report-final grid-share vt-report check-gds-layers scan-sim xcheck check-power-sources
 
 signoff-run: final gds
