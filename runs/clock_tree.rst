@@ -222,6 +222,9 @@ limit         380 ps     60 ps      30 ps
 Insertion now meets its limit at both corners, with registers from 301.3 to
 365.6 ps at the slow corner (mean 330.2 ps) and the SRAM clock pins from 315.0 to
 337.1 ps. The slow-corner skew and the port spread at both corners stay open in
-``signoff/pending``. No tree change was made for this layout; the dedicated trunk
+``signoff/pending``. On the same layout ``make clock-report`` after the tree stage, with
+estimated wires, reads 350.7 ps of insertion, 34.8 ps of skew and 19.4 ps of port
+spread at the slow corner, so routing and extraction add about 30 ps of skew and
+16 ps of spread. No tree change was made for this layout; the dedicated trunk
 has still not been built or tried.
 
