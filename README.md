@@ -20,7 +20,8 @@ placement, clock tree, global and detailed routing, an ECO stage and a merged GD
 from a clean checkout (`make final gds`), with no router violation and setup and
 hold met on the flow's extracted wires. The figures below come from the layout
 `grid_bumps` of commit `868385e` (RTL of `2108485`), unless a row names another
-source. A whole sign-off run of that layout (`signoff run -j 4 --record`,
+source. The CI run of `069ee3a` rebuilt that layout from a clean checkout with
+the same figures, 31 of 31 steps in 35 minutes (`runs/ci_069ee3a.rst`). A whole sign-off run of that layout (`signoff run -j 4 --record`,
 185 minutes) ended with `SIGNOFF FAIL`: 25 checks passed and 6 were N/A, `ir`
 and `goals` were open, and `drc` failed on one rule (V1.S.2), which was listed
 in `signoff/pending` only after the run had started (`runs/signoff.rst`,
