@@ -62,7 +62,7 @@ set grid_m7_width 0.544
 set grid_m7_column_pitch 25.024  ;# 391 tracks, half the bump pitch
 set grid_m7_column_pairs 3
 set grid_m7_pair_pitch 5.632     ;# 88 tracks
-set grid_m7_offset 4.880         ;# first column centred 14.35 um from the die edge, as the bumps
+set grid_m7_offset 4.880         ;# first column centred 14.1 um from the die edge, by the first bump column
 set grid_macro_halo 0.5        ;# inside the placement keep-out, so the rails beside a macro still reach a strap
 set grid_m6_m7_cut_pitch {0.078 0.078}
 set grid_m6_share_max 0.15
