@@ -31,7 +31,7 @@ check-place: $(PLACE_OUT)
 	$(LAYOUT_ENV) STAGE_IN=$(PLACE_OUT) STAGE_OUT=$(BUILD)/check_place $(LAYOUT_CMD) flow/check_stage.tcl > $(BUILD)/logs/check_place.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/check_place.log; exit 1; }
 	python3 scripts/check_flow.py --stage place \
-	  --expect unconstrained_endpoints,illegal_macros,unconnected_supply_pins,placement_errors,setup_slack_ns,hold_slack_ns \
+	  --expect unconstrained_endpoints,illegal_macros,unconnected_supply_pins,name_clashes,placement_errors,setup_slack_ns,hold_slack_ns \
 	  $(BUILD)/logs/check_place.log
 .PHONY: check-place
 
@@ -41,7 +41,7 @@ check-route: $(FINAL_OUT)
 	$(LAYOUT_ENV) CHECK_ROUTED=1 STAGE_IN=$(FINAL_OUT) STAGE_OUT=$(BUILD)/check_route $(LAYOUT_CMD) flow/check_stage.tcl > $(BUILD)/logs/check_route.log 2>&1 \
 	  || { tail -30 $(BUILD)/logs/check_route.log; exit 1; }
 	python3 scripts/check_flow.py --stage route \
-	  --expect unconstrained_endpoints,illegal_macros,unconnected_supply_pins,placement_errors,unrouted_nets,router_violations,setup_slack_ns,hold_slack_ns \
+	  --expect unconstrained_endpoints,illegal_macros,unconnected_supply_pins,name_clashes,placement_errors,unrouted_nets,router_violations,setup_slack_ns,hold_slack_ns \
 	  $(BUILD)/logs/check_route.log
 .PHONY: check-route
 
@@ -49,7 +49,7 @@ check-route: $(FINAL_OUT)
 test-check-flow:
 	@if python3 scripts/check_flow.py --stage place --pending /dev/null tests/cases/check_flow/bad_place.log > build/test_check_flow.log; then \
 	  cat build/test_check_flow.log; echo "test-check-flow: the bad log passed"; exit 1; fi
-	@test "$$(grep -c '^FAIL' build/test_check_flow.log)" -eq 6 || { cat build/test_check_flow.log; echo "test-check-flow: not every item failed"; exit 1; }
+	@test "$$(grep -c '^FAIL' build/test_check_flow.log)" -eq 7 || { cat build/test_check_flow.log; echo "test-check-flow: not every item failed"; exit 1; }
 	@echo "test-check-flow: every item of the bad log failed"
 .PHONY: test-check-flow
 

@@ -64,6 +64,19 @@ foreach inst [$block getInsts] {
 }
 puts "check unconnected_supply_pins $unconnected"
 
+# NAMES
+# A netlist may not give an instance and a net one name, and some readers refuse it.
+set name_clashes 0
+foreach inst [$block getInsts] {
+    if {[$block findNet [$inst getName]] ne "NULL"} {
+        if {$name_clashes < 20} {
+            puts "instance and net named [$inst getName]"
+        }
+        incr name_clashes
+    }
+}
+puts "check name_clashes $name_clashes"
+
 # PLACEMENT
 set placement_errors [expr {[catch {check_placement} message] ? 1 : 0}]
 puts "check placement_errors $placement_errors"

@@ -9,6 +9,7 @@ LIMITS = {
     "illegal_macros": lambda v: v == 0,
     "unconnected_supply_pins": lambda v: v == 0,
     "placement_errors": lambda v: v == 0,
+    "name_clashes": lambda v: v == 0,
     "unrouted_nets": lambda v: v == 0,
     "router_violations": lambda v: v == 0,
     "setup_slack_ns": lambda v: v >= 0.0,
@@ -37,7 +38,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--stage", required=True, help="stage name used in the pending keys")
     parser.add_argument("--pending", default="signoff/pending")
-    parser.add_argument("--expect", default="unconstrained_endpoints,illegal_macros,unconnected_supply_pins,placement_errors,setup_slack_ns,hold_slack_ns", help="checks that must appear, with commas")
+    parser.add_argument("--expect", default="unconstrained_endpoints,illegal_macros,unconnected_supply_pins,name_clashes,placement_errors,setup_slack_ns,hold_slack_ns", help="checks that must appear, with commas")
     parser.add_argument("log")
     args = parser.parse_args()
 
