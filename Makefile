@@ -92,9 +92,14 @@ ci-floorplan: check-floorplan
 .PHONY: ci ci-function ci-place ci-check-place ci-route ci-check-route ci-early ci-floorplan
 
 # PICTURE
-# runs/reloc_layout.png is made by this target from the final DEF.
+# runs/reloc_layout.png and runs/reloc_congestion.png are made by this target from the final DEF and
+# the global router's congestion report.
+GRT_CONGESTION := $(BUILD)/reports/layout/grt_congestion.rpt
+PICTURE_CMD = $(PYTHON_EXE) scripts/layout_picture.py --lef $(CELL_LEFS) $(MACRO_LEFS) --width 640
 picture: $(FINAL_OUT)
-	$(PYTHON_EXE) scripts/layout_picture.py --def $(FINAL_DEF) --lef $(CELL_LEFS) $(MACRO_LEFS) --out runs/reloc_layout.png --width 640
+	$(PICTURE_CMD) --def $(FINAL_DEF) --out runs/reloc_layout.png \
+	  --congestion $(GRT_CONGESTION) --congestion-out runs/reloc_congestion.png
+
 .PHONY: picture
 
 # FOUR-STATE CHECK
