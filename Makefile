@@ -56,7 +56,7 @@ test-check-flow:
 # CI
 # Every step runs; the last line counts them.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-function ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds test-merge-gds test-route-rules check-gds-layers test-check-gds-layers grid-share test-grid-share vt-report test-vt-report scan-sim test-scan-sim check-power-sources ci-early ci-floorplan test-check-floorplan test-check-flow test-derive-tech xcheck test-xcheck unit test-unit test-views
+CI_STEPS := ci-function ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds test-merge-gds test-route-rules check-gds-layers test-check-gds-layers grid-share test-grid-share vt-report test-vt-report scan-sim test-scan-sim check-power-sources ci-early ci-floorplan test-check-floorplan test-check-flow test-picture test-derive-tech xcheck test-xcheck unit test-unit test-views
 
 # run_steps name, steps: runs every step to the end, then counts them in build/name.results
 define run_steps
@@ -100,7 +100,26 @@ picture: $(FINAL_OUT)
 	$(PICTURE_CMD) --def $(FINAL_DEF) --out runs/reloc_layout.png \
 	  --congestion $(GRT_CONGESTION) --congestion-out runs/reloc_congestion.png
 
-.PHONY: picture
+# The picture script must draw the small case and refuse a broken DEF statement and a broken report line.
+PICTURE_CASES := tests/cases/picture
+PICTURE_TEST := build/test_picture
+test-picture:
+	@mkdir -p $(PICTURE_TEST)
+	$(PICTURE_CMD) --def $(PICTURE_CASES)/block.def --out $(PICTURE_TEST)/block.png \
+	  --congestion $(PICTURE_CASES)/congestion.rpt --congestion-out $(PICTURE_TEST)/congestion.png > $(PICTURE_TEST)/good.log
+	@grep -q "^picture: 4 cells, 1 by name, 2 by nets in 1 rounds, 1 clock tree, 0 unassigned" $(PICTURE_TEST)/good.log \
+	  || { cat $(PICTURE_TEST)/good.log; echo "test-picture: the small case was assigned wrongly"; exit 1; }
+	@if $(PICTURE_CMD) --def $(PICTURE_CASES)/bad_block.def --out $(PICTURE_TEST)/bad.png > $(PICTURE_TEST)/bad_def.log 2>&1; then \
+	  cat $(PICTURE_TEST)/bad_def.log; echo "test-picture: the broken DEF was drawn"; exit 1; fi
+	@grep "bad_block.def:11: component statement not understood" $(PICTURE_TEST)/bad_def.log \
+	  || { cat $(PICTURE_TEST)/bad_def.log; echo "test-picture: the broken DEF was not refused at its line"; exit 1; }
+	@if $(PICTURE_CMD) --def $(PICTURE_CASES)/block.def --out $(PICTURE_TEST)/bad.png \
+	  --congestion $(PICTURE_CASES)/bad_congestion.rpt --congestion-out $(PICTURE_TEST)/bad_congestion.png > $(PICTURE_TEST)/bad_report.log 2>&1; then \
+	  cat $(PICTURE_TEST)/bad_report.log; echo "test-picture: the broken report was drawn"; exit 1; fi
+	@grep "bad_congestion.rpt:7: expected capacity and usage" $(PICTURE_TEST)/bad_report.log \
+	  || { cat $(PICTURE_TEST)/bad_report.log; echo "test-picture: the broken report was not refused at its line"; exit 1; }
+	@echo "test-picture: the small case drawn, the broken DEF and report refused"
+.PHONY: picture test-picture
 
 # FOUR-STATE CHECK
 # No control output is unknown after reset, in a four-state simulation from unknown registers.
