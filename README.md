@@ -10,9 +10,13 @@ block on ASAP7 with the metal stack cut at M7, clocked at 1.1 GHz.
 
 ![Routed layout](runs/reloc_layout.png)
 
-The picture is the final routed layout (`make picture`): directory macros in two
-groups in the middle band, the copy engine's staging macros in the south band,
-standard cells in blue and the M7 straps in brown.
+The picture is the final routed layout of `712a033` (`make picture`), with the
+standard cells coloured by unit, the macros in black and the M7 straps in brown.
+Only 43,479 of its 200,774 cells carry their unit's instance name. Each of the
+others (synthesis, repair and hold cells) takes the unit held by most of its
+neighbours on nets of fewer than 32 pins, round by round, and the clock tree is
+grey. `make picture` also draws the global router's overflow by gcell into
+`runs/reloc_congestion.png`.
 
 **State: not signed off.** The RTL is frozen at commit `2108485`; later RTL changes need a reason from a
 report, a review or a failing test. The full-size design goes through synthesis,
@@ -70,7 +74,7 @@ Every miss stands in `signoff/pending`.
 | Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.22% / 2.18% at the specification's macro power, 3.03% / 3.40% with the staging macros at their Liberty power | `make ir-estimate`, `runs/ir_south_band.rst` (estimates, typical-only SRAM models) | open |
 | DRC | no marker beyond a stock block's | none in 118 of 589 windows on `712a033`; none on two draws of `drc_v1s2` | `signoff --only drc`, `runs/signoff_712a033.rst`, `runs/drc_v1s2.rst` | closed |
 | Placement-stage setup, ideal clocks | at least 0 | -57.1 ps | `make place-report`, `runs/placement_timing.rst` | open |
-| Global-route overflow before detailed routing | 0 | 1,128 | route log, `runs/routing.rst` | open |
+| Global-route overflow before detailed routing | 0 | 1,128 | route log, `runs/routing.rst`, `runs/reloc_congestion.png` | open |
 | Hand-off views built and read back | every view | all checks pass on the layout of `868385e` | `make views`, `runs/views.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
@@ -110,7 +114,7 @@ Other targets: `make lint`, `make bench`, `make unit`, `make xcheck`, `make synt
 `make place`, `make cts`, `make route`, `make final`, `make gds`, `make equiv`,
 `make clock-report-final`, `make scan-sim`, `make grid-share`, `make vt-report`,
 `make ir-estimate` (the flow's drop analysis, outside CI),
-`make picture`, and `make model`, which runs the two Murphi models of the
+`make picture` (with `make test-picture`, part of `make ci`), and `make model`, which runs the two Murphi models of the
 protocol outside CI (Debian package rumur).
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
