@@ -48,10 +48,10 @@ for {set stage 0} {$stage < $clock_trunk_stages} {incr stage} {
     set share [expr {$clock_trunk_stages > 1 ? double($stage) / ($clock_trunk_stages - 1) : 1.0}]
     set x [expr {round($trunk_start_x + $share * ($trunk_end_x - $trunk_start_x))}]
     set y [expr {round($trunk_start_y + $share * ($trunk_end_y - $trunk_start_y))}]
-    set cell [odb::dbInst_create $block $trunk_master clock_trunk_$stage]
+    set cell [odb::dbInst_create $block $trunk_master clock_trunk_buffer_$stage]
     $cell setLocation $x $y
     $cell setPlacementStatus PLACED
-    set out [odb::dbNet_create $block clock_trunk_$stage]
+    set out [odb::dbNet_create $block clock_trunk_net_$stage]
     $out setSigType CLOCK
     [$cell findITerm A] connect $feed
     [$cell findITerm Y] connect $out
@@ -79,8 +79,10 @@ foreach net $trunk_nets {
 # ordinary sinks, within the registers' own spread at both corners. Taken off before the tree and
 # hung on it afterwards, each behind a buffer of its own, they came up to 53 ps after the
 # registers' mean arrival at the slow corner, against 12 ps here.
-# The trunk is kept out of the builder's reach, which then starts the tree at the trunk's last net.
-set_dont_touch [lmap net $trunk_nets {$net getName}]
+# The trunk's buffers and its input net are kept out of the builder's reach, which then starts
+# the tree at the trunk's last net. That net must stay open to the builder, or no tree is built
+# below it.
+set_dont_touch [[lindex $trunk_nets 0] getName]
 set_dont_touch [lmap cell $trunk_cells {$cell getName}]
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
