@@ -426,6 +426,7 @@ package reloc_tb_pkg;
     static int snoops_of_line [HOSTS][logic [30:0]];
     static int snoops_behind_write_back = 0;
     static longint conflicts_sent [HOSTS] = '{default: 0};
+    static int conflicts_open_most [HOSTS] = '{default: 0};
     static int copy_writes = 0;
     static longint write_life_sum = 0;
     static longint write_life_count = 0;
@@ -732,6 +733,31 @@ package reloc_tb_pkg;
       retire(h, record);
     endfunction
 
+    // The line of a BISnp with this bitag that some host has not yet answered,
+    // or NO_LINE. An entry holds one line until every answer is taken.
+    static function automatic logic [30:0] entry_line(logic [11:0] bitag);
+      for (int h = 0; h < HOSTS; h++) begin
+        foreach (snoops[h][i])
+          if (snoops[h][i].bitag == bitag)
+            return snoops[h][i].line;
+        foreach (birsp_queue[h][i])
+          if (birsp_queue[h][i].position >= 0 && birsp_queue[h][i].bitag == bitag)
+            return birsp_queue[h][i].line;
+        if (birsp_busy[h] && birsp_on_wire[h].position >= 0 && birsp_on_wire[h].bitag == bitag)
+          return birsp_on_wire[h].line;
+      end
+      return NO_LINE;
+    endfunction
+
+    static function automatic int conflicts_open(int h);
+      int count;
+      count = 0;
+      foreach (outstanding[h][tag])
+        if (outstanding[h][tag].op == OP_CONFLICT)
+          count++;
+      return count;
+    endfunction
+
     static function automatic void on_bisnp(int h, logic [3:0] opcode, logic [11:0] bitag, logic [45:0] hpa);
       snoop_t snoop;
       logic [30:0] line;
@@ -748,6 +774,13 @@ package reloc_tb_pkg;
         check_fail($sformatf("host %0d BISnp opcode %0d", h, opcode));
       if (bitag >= TRACKER_ENTRIES)
         check_fail($sformatf("host %0d BISnp bitag %0d beyond the tracker", h, bitag));
+      begin
+        logic [30:0] other;
+        other = entry_line(bitag);
+        if (other != NO_LINE && other != line)
+          check_fail($sformatf("host %0d BISnp bitag %0d for line %h while the entry still waits on answers for line %h",
+                               h, bitag, line, other));
+      end
       if (strict_snoops && view_of(h, line) == C_I && !line_busy(h, line) && !snoop_pending(h, line) &&
           !recently_dropped(h, line))
         check_fail($sformatf("host %0d BISnp for line %h (address %h) that it neither holds nor requested", h, line, hpa));
@@ -854,6 +887,8 @@ package reloc_tb_pkg;
             snoops[h][index].conflict_tag = record.tag;
             snoops[h][index].state = SNOOP_WAIT_ACK;
             conflicts_sent[h]++;
+            if (conflicts_open(h) > conflicts_open_most[h])
+              conflicts_open_most[h] = conflicts_open(h);
           end else
             snoops[h][index].state = SNOOP_WAIT_TIME;
           snoop = snoops[h][index];
