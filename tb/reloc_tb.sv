@@ -1705,6 +1705,264 @@ module reloc_tb;
     model::sweep();
   endtask
 
+  // THREE CONFLICTS
+  // Review finding S-1. Host 0 holds own reads of three lines whose data is
+  // still on the way, hosts 1 to 3 write the three lines, and host 0 answers
+  // the three BISnps with three BIConflicts in a row. Each of the host port's
+  // two conflict registers waits for its line's DRS, so the third BIConflict
+  // must wait at RwD until one frees. Every writer must have its Cmp within
+  // CONFLICT_BOUND cycles of its write.
+  localparam int CONFLICT_BOUND = 2000;
+
+  function automatic bit reached_media(int h, logic [15:0] tag);
+    if (!model::outstanding[h].exists(tag))
+      return 1;
+    return model::outstanding[h][tag].at_media >= 0;
+  endfunction
+
+  task automatic test_three_conflicts();
+    logic [15:0] reads [3];
+    logic [15:0] writes [3];
+    logic [30:0] lines [3];
+    longint since;
+    bit all_done;
+    start_up();
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 40;
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 250;
+      model::media_latency_max[c] = 300;
+    end
+    for (int round = 0; round < 6; round++) begin
+      for (int k = 0; k < 3; k++) begin
+        lines[k] = model::slot_line(1 + (round + k) % 2, 22'h1a00 + 64 * round + 9 * k);
+        model::send(0, OP_RD_OWN, lines[k], reads[k]);
+      end
+      since = model::cycle;
+      while (!(reached_media(0, reads[0]) && reached_media(0, reads[1]) && reached_media(0, reads[2])) &&
+             model::cycle - since < 200)
+        model::wait_cycles(1);
+      for (int k = 0; k < 3; k++)
+        if (model::done(0, reads[k]))
+          model::check_fail($sformatf("round %0d: host 0 read of line %h finished before the writes", round, lines[k]));
+
+      // the writes go out in the same cycle, or one or two cycles apart
+      model::conflicts_open_most[0] = 0;
+      since = model::cycle;
+      for (int k = 0; k < 3; k++) begin
+        model::send(1 + k, OP_WRITE, lines[k], writes[k]);
+        model::wait_cycles(round % 3);
+      end
+      do begin
+        model::wait_cycles(1);
+        all_done = model::done(1, writes[0]) && model::done(2, writes[1]) && model::done(3, writes[2]);
+      end while (!all_done && model::cycle - since < CONFLICT_BOUND);
+      for (int k = 0; k < 3; k++)
+        if (!model::done(1 + k, writes[k]))
+          model::check_fail($sformatf("round %0d: host %0d write of line %h has no Cmp %0d cycles after it was sent",
+                                      round, 1 + k, lines[k], CONFLICT_BOUND));
+      for (int k = 0; k < 3; k++)
+        model::wait_done(0, reads[k]);
+      model::note($sformatf("round %0d: %0d BIConflicts of host 0 open at once, writes done after %0d cycles", round,
+                            model::conflicts_open_most[0], model::cycle - since));
+      if (model::conflicts_open_most[0] < 3)
+        model::check_fail($sformatf("round %0d: host 0 had at most %0d BIConflicts open at once, the case needs three",
+                                    round, model::conflicts_open_most[0]));
+      model::quiesce();
+    end
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 20;
+      model::media_latency_max[c] = 40;
+    end
+    model::sweep();
+  endtask
+
+  // ALLOCATION RING
+  // Review finding S-3. Four caching-read misses into full sets of three banks
+  // pass C2 in consecutive cycles, so C4 grants two entries a cycle while the
+  // allocation ring writes one entry a cycle. The bank that takes two misses
+  // takes them in adjacent cycles, since a bank is not read in the cycle of its
+  // own C5 write. Each miss evicts a way of a host other than the requester.
+  // Every miss must complete within RING_BOUND cycles, each set's holder must
+  // see exactly one BISnp for its ways, and no entry may be lost
+  // (TRACKER_OCCUPANCY returns to zero) or snoop two lines at once.
+  localparam int RING_BOUND = 2000;
+
+  function automatic logic [30:0] ring_line(int round, int k, int bank, int way);
+    return model::slot_line(1 + (round + k) % 2, 22'h4000 + 8 * (4 * round + k) + bank + 2048 * way);
+  endfunction
+
+  task automatic test_allocation_ring();
+    logic [15:0] tags [HOSTS];
+    logic [30:0] missed [HOSTS];
+    logic [31:0] data;
+    int banks [HOSTS];
+    int holder [HOSTS];
+    int snoops_before [HOSTS];
+    int snoops_after;
+    longint since;
+    bit all_done;
+    op_e kind;
+    start_up();
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 20 + 10 * h;
+    for (int round = 0; round < 24; round++) begin
+      int first;
+      int twice;
+      first = round % BANKS;
+      twice = round % 3;
+      for (int k = 0; k < HOSTS; k++) begin
+        int distinct;
+        distinct = k <= twice ? k : k - 1;
+        banks[k] = (first + 3 * distinct) % BANKS;
+        holder[k] = (k + 1 + round % 3) % HOSTS;
+      end
+
+      // fill the four sets, some ways modified
+      for (int k = 0; k < HOSTS; k++)
+        for (int way = 0; way < 4; way++) begin
+          logic [15:0] tag;
+          model::send(holder[k], way % 2 == 0 ? OP_RD_OWN : OP_RD_SHARED, ring_line(round, k, banks[k], way), tag);
+        end
+      model::quiesce();
+      for (int k = 0; k < HOSTS; k++)
+        model::modify(holder[k], ring_line(round, k, banks[k], (round + k) % 2 == 0 ? 0 : 2));
+      for (int k = 0; k < HOSTS; k++) begin
+        snoops_before[k] = 0;
+        for (int way = 0; way < 4; way++)
+          snoops_before[k] += model::snoops_for(holder[k], ring_line(round, k, banks[k], way));
+      end
+
+      // the misses, host k in cycle k, at each phase of the rotating bank order
+      while (model::cycle % BANKS != round % BANKS)
+        model::wait_cycles(1);
+      since = model::cycle;
+      for (int k = 0; k < HOSTS; k++) begin
+        case ((round + k) % 3)
+          0: kind = OP_RD_OWN;
+          1: kind = OP_RD_SHARED;
+          default: kind = OP_RD_DATA;
+        endcase
+        missed[k] = ring_line(round, k, banks[k], 4);
+        if (!model::can_issue(k, kind, missed[k]))
+          model::check_fail($sformatf("round %0d: host %0d cannot send its miss", round, k));
+        tags[k] = model::issue(k, kind, missed[k]);
+        model::wait_cycles(1);
+      end
+      model::reg_read(REG_OCCUPANCY, data);
+      if (data[7:0] > TRACKER_ENTRIES)
+        model::check_fail($sformatf("round %0d: TRACKER_OCCUPANCY %0d beyond %0d entries", round, data[7:0], TRACKER_ENTRIES));
+      do begin
+        model::wait_cycles(1);
+        all_done = 1;
+        for (int k = 0; k < HOSTS; k++)
+          all_done &= model::done(k, tags[k]);
+      end while (!all_done && model::cycle - since < RING_BOUND);
+      for (int k = 0; k < HOSTS; k++)
+        if (!model::done(k, tags[k]))
+          model::check_fail($sformatf("round %0d: host %0d miss of line %h in bank %0d not complete after %0d cycles",
+                                      round, k, missed[k], banks[k], RING_BOUND));
+      model::quiesce();
+      for (int k = 0; k < HOSTS; k++) begin
+        snoops_after = 0;
+        for (int way = 0; way < 4; way++)
+          snoops_after += model::snoops_for(holder[k], ring_line(round, k, banks[k], way));
+        if (snoops_after != snoops_before[k] + 1)
+          model::check_fail($sformatf("round %0d: host %0d saw %0d BISnps for its ways of the set of line %h, expected one",
+                                      round, holder[k], snoops_after - snoops_before[k], missed[k]));
+      end
+      model::reg_expect(REG_OCCUPANCY, 32'hff, 32'h0, $sformatf("TRACKER_OCCUPANCY after round %0d", round));
+      model::drop_all();
+    end
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    model::sweep();
+  endtask
+
+  // RETIRED SET WRITE-BACKS
+  // Review finding S-4. A double-bit error is injected into the word that
+  // holds a host's line, so the line's way is retired and the directory loses
+  // the line. The holder's write-back or clean evict of it then misses in a
+  // set with a retired way. The decision table says that write-backs and clean
+  // evicts never need back-invalidation, so it must complete with Cmp within
+  // RETIRE_BOUND cycles and no host may see a BISnp for the line, least of all
+  // the writer, which would answer only after that Cmp. In the first four cases
+  // another host's miss in the set retires the way first; in the last four the
+  // write-back's own pass finds the error.
+  localparam int RETIRE_BOUND = 1000;
+
+  task automatic test_retired_write_back();
+    logic [15:0] tag;
+    logic [31:0] data;
+    logic [30:0] line;
+    int snoops_before [HOSTS];
+    longint since;
+    op_e op;
+    int writer;
+    start_up();
+    model::reg_write(REG_IRQ_ENABLE, 32'h2);
+    for (int c = 0; c < 8; c++) begin
+      string what;
+      writer = c % HOSTS;
+      line = model::slot_line(1 + c % 2, 22'h0600 + 8 * c + (3 * c) % BANKS);
+      case (c % 4)
+        0: op = OP_WB_INV;
+        1: op = OP_WB_SHARED;
+        default: op = OP_CLEAN_EVICT;
+      endcase
+      what = $sformatf("case %0d, host %0d op %0d of line %h", c, writer, op, line);
+      model::strict_snoops = 0;
+
+      // both codewords of the word that takes the line get two flipped bits
+      model::reg_write(REG_INJECT_MASK_LO, 32'h0000_0003);
+      model::reg_write(REG_INJECT_MASK_HI, 32'h0000_0003);
+      model::reg_write(REG_INJECT_CTRL, 32'h1);
+      model::access(writer, c % 4 == 3 ? OP_RD_SHARED : OP_RD_OWN, line);
+      model::wait_cycles(20);
+      model::reg_expect(REG_INJECT_CTRL, 32'h1, 32'h0, {what, ": INJECT_CTRL after the flipped write"});
+      if (c % 4 < 2)
+        model::modify(writer, line);
+      if (c < 4) begin
+        model::access((writer + 1) % HOSTS, OP_RD_SHARED, line + 31'h800);
+        model::reg_read(REG_DIR_UNCORRECTED, data);
+        if (data[15:0] == 0)
+          model::check_fail({what, ": the miss of another line of the set found no double-bit error"});
+      end
+
+      for (int h = 0; h < HOSTS; h++)
+        snoops_before[h] = model::snoops_for(h, line);
+      since = model::cycle;
+      tag = model::issue(writer, op, line);
+      while (!model::done(writer, tag) && model::cycle - since < RETIRE_BOUND)
+        model::wait_cycles(1);
+      if (!model::done(writer, tag))
+        model::check_fail($sformatf("%s: no Cmp %0d cycles after it was sent", what, RETIRE_BOUND));
+      for (int h = 0; h < HOSTS; h++)
+        if (model::snoops_for(h, line) != snoops_before[h]) begin
+          string who;
+          who = h == writer ? "the writer" : "another host";
+          model::check_fail($sformatf("%s: host %0d (%s) saw %0d BISnps for the line", what, h, who,
+                                      model::snoops_for(h, line) - snoops_before[h]));
+        end
+      model::quiesce();
+
+      model::reg_read(REG_DIR_ERR_WHERE, data);
+      if (!data[31] || data[10:0] != line[10:0])
+        model::check_fail($sformatf("%s: DIR_ERR_WHERE %h does not name bank and set of the line", what, data));
+      model::reg_read(REG_DIR_UNCORRECTED, data);
+      if (data[15:0] == 0)
+        model::check_fail({what, ": no double-bit error counted"});
+      for (int way = 0; way < 2; way++)
+        model::reg_write(REG_DIR_RETIRE_CLEAR, {18'd0, 2'(way), 1'b0, line[10:0]});
+      model::reg_write(REG_DIR_UNCORRECTED, 32'hffff);
+      model::reg_write(REG_IRQ_STATUS, 32'h2);
+      model::reg_expect(REG_IRQ_STATUS, 32'h2, 32'h0, {what, ": IRQ_STATUS after clear"});
+      model::drop_all();
+      model::strict_snoops = 1;
+    end
+    model::sweep();
+  endtask
+
   // ERROR BURSTS
   // Stray BIRsps from all four hosts in successive cycles, then write
   // responses with errors from both channels in successive cycles. Each error
@@ -1858,6 +2116,9 @@ module reloc_tb;
         test_error_bursts();
       end
       "coherence": test_coherence();
+      "three_conflicts": test_three_conflicts();
+      "allocation_ring": test_allocation_ring();
+      "retired_write_back": test_retired_write_back();
       "random": test_random();
       "error_bursts": test_error_bursts();
       default: model::check_fail($sformatf("unknown test %s", test));
