@@ -37,3 +37,30 @@ bench: $(TB_BINARY)
 
 bench-one: $(TB_BINARY)
 	$(TB_BINARY) $(TEST) +period_ns=$(TB_PERIOD_NS)
+
+# FAULT CASES
+# Each case patches a copy of the RTL under build/, builds the bench on it and runs the one run
+# that its Run line names. That run must fail with the message that its Expect line names.
+BENCH_FAULT_DIR ?= build/bench_faults
+BENCH_FAULTS ?= $(wildcard tests/cases/bench/*.patch)
+
+.PHONY: test-bench-faults
+
+test-bench-faults:
+	@for patch in $(BENCH_FAULTS); do \
+	  name=$$(basename $$patch .patch); \
+	  dir=$(BENCH_FAULT_DIR)/$$name; \
+	  rm -rf $$dir; mkdir -p $$dir; cp -r rtl $$dir/; \
+	  patch -s -p1 -d $$dir < $$patch || exit 1; \
+	  run=$$(sed -n 's/^Run: //p' $$patch); \
+	  expect=$$(sed -n 's/^Expect: //p' $$patch); \
+	  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module reloc_tb \
+	    -Mdir $$dir/obj -j $(TB_THREADS) $(addprefix $$dir/,$(TB_RTL)) $(TB_MODELS) $(TB_FILES) > $$dir/build.log 2>&1 \
+	    || { tail -20 $$dir/build.log; exit 1; }; \
+	  timeout 300 $$dir/obj/Vreloc_tb $$run +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$dir/run.log | tail -n 1)" != "BENCH PASS" ] && grep -Eq "$$expect" $$dir/run.log; then \
+	    echo "$$name: caught, $$run ($$(grep -Em1 "$$expect" $$dir/run.log))"; \
+	  else \
+	    echo "$$name: NOT CAUGHT, $$run"; exit 1; \
+	  fi; \
+	done
