@@ -1745,6 +1745,8 @@ module reloc_tb;
       for (int k = 0; k < 3; k++)
         if (model::done(0, reads[k]))
           model::check_fail($sformatf("round %0d: host 0 read of line %h finished before the writes", round, lines[k]));
+        else if (!reached_media(0, reads[k]))
+          model::check_fail($sformatf("round %0d: host 0 read of line %h did not reach its channel", round, lines[k]));
 
       // the writes go out in the same cycle, or one or two cycles apart
       model::conflicts_open_most[0] = 0;
