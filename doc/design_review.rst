@@ -185,7 +185,10 @@ entries that C5 writes, and hosts keep 7 ordinary writes in flight. It reached
 part in it read the requirements, the changed specification and the interface,
 and worked cases through them. The change is held back from the design until
 finding S-2, which it causes, is fixed; findings S-1, S-3 and S-4 concern text
-that the design already carries. None of these has a test yet.
+that the design already carries. S-1, S-3 and S-4 each have a directed bench run,
+which passes on the current RTL and fails on a copy of it without the protection
+that the run relies on (``make test-bench-faults``, ``doc/verification.rst``). The
+other findings have no test yet.
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +209,8 @@ that the design already carries. None of these has a test yet.
      - high
      - Not yet fixed. Either eight conflict registers (one per outstanding read) or
        RwD ready only while a conflict register is free.
-     - open, no test
+     - bench ``three_conflicts``: passes on the current RTL, whose RwD is ready only
+       while a conflict register is free; fails with RwD ready while both are full
    * - S-2
      - With the bypass, one host writing lines of one set every two cycles keeps the
        set in C3 or C4 in every cycle, so a copy line of that set waits without end and
@@ -224,7 +228,9 @@ that the design already carries. None of these has a test yet.
      - high if built as read
      - Not yet settled. State the bus rate (two entries a cycle, or no more laid out
        at C3 than the ring can take) and define a free entry for both users.
-     - open, no test
+     - bench ``allocation_ring``: passes on the current RTL, which grants a place
+       only while the ring has a slot for it; fails when places are granted
+       regardless; the free entry is still undefined in the documents
    * - S-4
      - A holder's write-back that misses in a set with a retired way: read as "every
        miss back-invalidates", the write-back opens an entry and sends BISnp to its own
@@ -233,7 +239,9 @@ that the design already carries. None of these has a test yet.
      - medium (ambiguity)
      - Not yet settled. Exempt write-backs and clean evicts from the retired-set
        back-invalidation in both documents.
-     - open, no test
+     - bench ``retired_write_back``, to the decision table: passes on the current
+       RTL, which exempts both; fails when a write-back in a retired set
+       back-invalidates; the documents still read both ways
    * - S-5
      - With the bypass, a request refused a grant at C4 writes nothing, so a single-bit
        correction it found is decoded and counted again by the next request of the set.

@@ -19,6 +19,13 @@ touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
 together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
 runs' wall times), against a budget of 40 s.
 
+``tb/runs.txt`` holds fifteen runs, and ``make bench`` runs them all. The sign-off
+command's bench check runs the twelve of ``design.json``, which may hold no more.
+The three directed runs of review findings S-1, S-3 and S-4 enter the sign-off
+command's coverage and mutant checks as an extra bench (``signoff/reloc.toml``).
+At commit ``66bb35a`` the bench check passes its twelve runs in 19.7 s of
+simulation, and ``make bench`` passes all fifteen.
+
 ================================ ====================================================================
 Run                              What it covers
 ================================ ====================================================================
@@ -33,6 +40,9 @@ Run                              What it covers
 ``dir_errors``                   single- and double-bit errors by injection, retired ways and their clear
 ``coherence``                    writes and own reads against holders, an upgrade from a sole shared holder, two hosts writing each other's lines, BIConflict, different host maps, unsupported opcodes, model findings 3, 5 and 6
 ``random +seed=1``, ``+seed=2``  constrained random mixes
+``three_conflicts``              review finding S-1: three BIConflicts of one host in a row while both conflict registers wait for DRS
+``allocation_ring``              review finding S-3: four evicting misses into full sets of three banks in consecutive cycles
+``retired_write_back``           review finding S-4: write-backs and clean evicts of lines lost to a retired way
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
@@ -55,6 +65,88 @@ Phases added for the tracker's allocation and completion paths:
 * **Upgrade from a sole shared holder** (coherence). A host that alone holds a
   line shared sends an own read for it, which is granted exclusive with no
   BISnp. The host models otherwise request only lines they do not hold.
+
+Directed runs of the review findings
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The review of the same-set bypass (``doc/design_review.rst``) found three cases
+in text that the design already carries. Each run drives the failing case of its
+row and checks the outcome that the interface requires, within a stated bound.
+All three pass on the current RTL (``make bench`` at commit ``66bb35a``).
+
+* **three_conflicts** (S-1). Host 0 sends own reads of three lines, and once all
+  three have reached their channels (media latency 250 to 300 cycles), hosts 1 to
+  3 write the three lines, in one cycle or one or two cycles apart. Host 0 answers
+  the three BISnps with three BIConflicts in a row. Every write must have its
+  ``Cmp`` within 2,000 cycles, each ``BIConflictAck`` must follow the read data
+  that had reached the channel, and the host model must have had three
+  BIConflicts open at once, or the case did not arise. Six rounds. The writes
+  finish 286 to 316 cycles after they are sent.
+* **allocation_ring** (S-3). Four sets in three banks are filled by hosts other
+  than the requesters, some ways modified. Hosts 0 to 3 then send a caching read
+  that misses in each set, in four consecutive cycles, so each miss evicts and
+  takes two entries. The bank with two misses takes them in adjacent cycles,
+  because a bank is not read in the cycle of its own C5 write. The 24 rounds start
+  at each phase of the rotating bank order and move the repeated bank. Every miss
+  must complete within 2,000 cycles, each set's holder must see exactly one
+  BISnp for its ways, and ``TRACKER_OCCUPANCY`` must be zero after each round.
+  The host model fails any BISnp whose bitag names an entry that still waits on
+  answers for another line, which is an entry granted twice.
+* **retired_write_back** (S-4). A double-bit error is injected into the word
+  that takes a host's line, so the way is retired and the directory loses the
+  line. The holder then sends a write-back (Meta0-State invalid or shared) or a
+  clean evict of it, which misses in a set with a retired way. In four cases a
+  miss of another host retires the way first, and in four the write-back's own
+  pass finds the error. We test what the decision table of the specification
+  states: a write-back or clean evict never needs back-invalidation. Each must
+  complete within 1,000 cycles, no host may see a BISnp for the line, and the
+  final sweep must read the written-back data.
+
+``make test-bench-faults`` applies each patch of ``tests/cases/bench`` to a copy
+of the RTL under ``build/bench_faults``, builds the bench on it and runs the run
+that the patch names, which must fail with the message that the patch names. On
+commit ``66bb35a`` it took 2 minutes 20 s, and each run failed:
+
+================================ ======================== ============================================================
+Patch                            Run                      First failed check
+================================ ======================== ============================================================
+``conflict_ready``               ``three_conflicts``      round 0: host 2 write has no ``Cmp`` 2,000 cycles after it was sent
+``ring_unguarded``               ``allocation_ring``      round 0: host 1 miss not complete after 2,000 cycles
+``retired_write_back_snoops``    ``retired_write_back``   case 0: host 0, the writer, saw a BISnp for its write-back's line
+================================ ======================== ============================================================
+
+* ``conflict_ready`` keeps RwD ready while both conflict registers are full. The
+  third BIConflict then overwrites the second register, the second
+  acknowledgement is never sent, and the second writer hangs.
+* ``ring_unguarded`` grants places at C4 whether or not the allocation ring has
+  a slot for them. A place is lost in the ring, two misses never complete, their
+  victims' holders see no BISnp and ``TRACKER_OCCUPANCY`` stays at 1.
+* ``retired_write_back_snoops`` lets a write-back that misses in a retired set
+  reserve an entry and back-invalidate the line at all four hosts. The writer
+  waits for its own ``Cmp``, which waits for the entry, and the write-back never
+  completes.
+
+Where the documents leave the outcome open, the runs check only what the ports
+show:
+
+* S-1. The specification (C0 and request slots) makes RwD ready while a write
+  slot is free, and does not say that a free conflict register is also needed.
+  The RTL needs one, so a write-back can wait at RwD until a read's DRS frees a
+  register. The interface (write-back against its own BIRsp) says a write-back is
+  never held behind a BISnp. The run shows the ``Cmp`` of every writer, not the
+  wait at RwD; the fault case shows that the wait is what the run relies on.
+* S-3. Neither document says whether an entry waiting in the allocation ring is
+  free for the finders or for the capacity count (C2 stall decision, step 5), or
+  that C4 refuses a place for which the ring has no slot. The RTL counts ring and
+  claimed entries as in use for both, in ``TRACKER_OCCUPANCY`` too, and parks a
+  request refused for want of a slot. The specification names two finders
+  (lowest and second lowest free entry), and the RTL has three (lowest, highest
+  and second lowest).
+* S-4. The specification (C3 and C4 directory) and the interface (double-bit
+  directory error) say that every miss in a set with a retired way
+  back-invalidates the requested line at all four hosts. The decision table and
+  the interface's tracker needs exempt write-backs and clean evicts, and so does
+  the RTL.
 
 The ``error_bursts`` run is not in ``tb/runs.txt``. It sends six stray BIRsps from
 each host in successive cycles, then writes whose responses all carry ``error``
@@ -87,7 +179,10 @@ synchronizer's test-mode select, built from kit cells since, then drew a
 survivor of its own, so the run at ``2cfde00`` caught 26 of 30 and 16 of 20. After
 the error-count fix (``2108485``) the CI run of ``58c0450`` also caught 26 of 30
 and 16 of 20, the bar exactly; its survivors were not compared with the table
-below one by one.
+below one by one. With the extra bench of the three directed runs, the run at
+``619679b`` gives the same figures (coverage 1,659 of 1,660 lines and 662 of 663
+branches, mutants 26 of 30 and 16 of 20), so those runs catch no mutant that the
+twelve miss. Its eight survivors are the eight of the table below.
 
 The eight survivors change nothing that the interface lets a test observe:
 
@@ -191,5 +286,7 @@ Known weaknesses
   ``PROTOCOL_ERRORS`` and ``MEDIA_ERRORS``. Both units now pass a count each cycle
   and the register block adds it. The phase runs at the end of the ``dir_errors``
   run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
+* ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
+  bench three times, about 2 minutes 20 s.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
