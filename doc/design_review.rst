@@ -207,8 +207,9 @@ other findings have no test yet.
        slot is free. The third BIConflict has no register, its acknowledgement is
        never sent and the writer hangs.
      - high
-     - Not yet fixed. Either eight conflict registers (one per outstanding read) or
-       RwD ready only while a conflict register is free.
+     - RwD is ready only while a conflict register is free, as the RTL already
+       built it; both documents now say so, with the bounded wait of a write-back
+       at RwD.
      - bench ``three_conflicts``: passes on the current RTL, whose RwD is ready only
        while a conflict register is free; fails with RwD ready while both are full
    * - S-2
@@ -226,22 +227,25 @@ other findings have no test yet.
        bus one cycle later, so the three-slot ring overflows. Whether entries in the
        ring count as free for the finders and the capacity count is not stated.
      - high if built as read
-     - Not yet settled. State the bus rate (two entries a cycle, or no more laid out
-       at C3 than the ring can take) and define a free entry for both users.
+     - A place is granted only while the ring has a slot for it, as the RTL built
+       it, and a free entry is one with no line, place or ring slot, for the
+       finders, the capacity check and the occupancy register alike; now stated in
+       the specification.
      - bench ``allocation_ring``: passes on the current RTL, which grants a place
        only while the ring has a slot for it; fails when places are granted
-       regardless; the free entry is still undefined in the documents
+       regardless
    * - S-4
      - A holder's write-back that misses in a set with a retired way: read as "every
        miss back-invalidates", the write-back opens an entry and sends BISnp to its own
        writer, which answers only after the write-back's Cmp (deadlock). The decision
        table says write-backs never need back-invalidation.
      - medium (ambiguity)
-     - Not yet settled. Exempt write-backs and clean evicts from the retired-set
-       back-invalidation in both documents.
+     - Write-backs and clean evicts are exempt from the retired-set
+       back-invalidation, as the decision table and the RTL have it; now stated in
+       both documents.
      - bench ``retired_write_back``, to the decision table: passes on the current
        RTL, which exempts both; fails when a write-back in a retired set
-       back-invalidates; the documents still read both ways
+       back-invalidates
    * - S-5
      - With the bypass, a request refused a grant at C4 writes nothing, so a single-bit
        correction it found is decoded and counted again by the next request of the set.

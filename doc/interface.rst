@@ -223,7 +223,9 @@ line or resource, the outcome is as follows.
   back-invalidates the holders. The requester's response follows every holder's
   BIRsp, and a holder's write-back is written before the requester's access.
 * **Write-back against its own BIRsp.** A holder's write-back is never held behind a
-  BISnp, a tracker entry or the copy window. Its ``Cmp`` is sent when the channel
+  BISnp, a tracker entry or the copy window. It can wait at RwD while both of the
+  host port's conflict registers hold a ``BIConflict``, until the DRS of one of
+  their reads has been sent. Its ``Cmp`` is sent when the channel
   accepts it. The host's BIRsp after that ``Cmp`` is the last event of the holder in
   the back-invalidation.
 * **Current read against a holder.** A current read of a line that another host
@@ -252,8 +254,10 @@ line or resource, the outcome is as follows.
   and holds the new line in a tracker entry; a second host's request for the new
   line waits until the first request is complete, then sees it as a holder. The
   response to the evicting miss follows every BIRsp of the victim's holders.
-* **Double-bit directory error.** The way is retired. Every later miss in that set
-  back-invalidates the requested line at all four hosts before it is served.
+* **Double-bit directory error.** The way is retired. Every later read, write or
+  copy line that misses in that set back-invalidates the requested line at all four
+  hosts before it is served. A write-back or clean evict that misses there is
+  written without back-invalidation.
 
 Registers
 ---------

@@ -106,11 +106,15 @@ C0 and request slots
 
 Each host port has 8 read slots (header only) and 8 write slots (header and a
 two-beat line). A slot holds its request from acceptance to its response. Req is
-ready while a read slot is free; RwD is ready while a write slot is free or the
-second beat of a line is due. Hosts keep at most 6 ordinary writes waiting for
-``Cmp``, so the two other write slots are always reached by write-backs, which wait
-only for the channel. A ``BIConflict`` takes no slot: it is held in one of two
-conflict registers of the host port.
+ready while a read slot is free. RwD is ready while a write slot and a conflict
+register are both free, or while the second beat of a line is due. Hosts keep at
+most 6 ordinary writes waiting for ``Cmp``, so the two other write slots are always
+reached by write-backs, which wait only for the channel. A ``BIConflict`` takes no
+slot: it is held in one of two conflict registers of the host port until its
+``BIConflictAck`` is sent, which follows the DRS of that line's read. RwD stays
+low while both registers are full, because a third ``BIConflict`` would have no
+register (review finding S-1). The wait is bounded: the reads that hold the
+registers need nothing from any host to finish.
 
 Every accepted request enters an arrival-order queue of slot numbers. A write
 enters at its first beat, because the hosts send the second beat in the next
@@ -220,8 +224,11 @@ final state, goes to the channel and frees the entry. A copy line released from
 its entry invalidates the way and reads the source. A write-back from a holder to
 a pending way clears its presence bit and leaves the way pending.
 
-If a set holds a retired way, every miss in it back-invalidates the requested line
-at all four hosts (BISnpInv) before it is served.
+If a set holds a retired way, every read, write and copy line that misses in it
+back-invalidates the requested line at all four hosts (BISnpInv) before it is
+served. Write-backs and clean evicts are exempt, as in the table above, because the
+writer would be snooped for its own line and answers only after the write-back's
+``Cmp`` (review finding S-4).
 
 A single-bit error is corrected and the bank's word is written back. A double-bit
 error retires the way (its codeword is rewritten with the reserved code), counts
@@ -229,13 +236,20 @@ the error, records bank, set and way, and raises ``IRQ_STATUS[1]``.
 
 Tracker entries are laid out one cycle ahead, in C3, from the reservations made at
 C2: the copy engine first, then the banks from a rotating first bank, each from the
-free-entry finders (lowest and second lowest free entry). At C4 the grant and the
-entry numbers come from registers, so the decision only selects them. A request
-that reserved two entries takes the second for its own line and the first for a
-victim. A host request that finds no entry laid out for it is parked and retries.
-A granted entry is written one cycle later over a single entry bus, through a
-three-slot ring that C2 compares like the entries, so its first BISnp leaves at
-least four cycles after C4. The directory update is written at C5, to both
+free-entry finders (the lowest, the second lowest and the highest free entry), so
+at most three places are laid out a cycle. At C4 the grant and the entry numbers
+come from registers, so the decision only selects them. A request that reserved
+two entries takes the second for its own line and the first for a victim. A
+granted entry is written one cycle later over a single entry bus, through a
+three-slot allocation ring that C2 compares like the entries, so its first BISnp
+leaves at least four cycles after C4. A place is granted only while the ring has a
+slot for it. A host request that finds no entry laid out for it, or no ring slot,
+is parked and retries (review finding S-3).
+
+An entry is free while it holds no line and is neither laid out as a place, nor
+waiting in the ring, nor being written. Only free entries are seen by the finders
+and counted by the capacity check at C2, and ``TRACKER_OCCUPANCY`` counts every
+entry that is not free. The directory update is written at C5, to both
 macros of the bank; the bank is not read in that cycle. After core reset the
 directory writes all 256 words of every macro with zero (invalid entries with a
 valid code) before any port accepts a request.

@@ -126,27 +126,19 @@ Patch                            Run                      First failed check
   waits for its own ``Cmp``, which waits for the entry, and the write-back never
   completes.
 
-Where the documents leave the outcome open, the runs check only what the ports
-show:
+When the runs were written, the documents left these outcomes open. The
+specification and the interface now state each of them as the RTL builds it:
 
-* S-1. The specification (C0 and request slots) makes RwD ready while a write
-  slot is free, and does not say that a free conflict register is also needed.
-  The RTL needs one, so a write-back can wait at RwD until a read's DRS frees a
-  register. The interface (write-back against its own BIRsp) says a write-back is
-  never held behind a BISnp. The run shows the ``Cmp`` of every writer, not the
-  wait at RwD; the fault case shows that the wait is what the run relies on.
-* S-3. Neither document says whether an entry waiting in the allocation ring is
-  free for the finders or for the capacity count (C2 stall decision, step 5), or
-  that C4 refuses a place for which the ring has no slot. The RTL counts ring and
-  claimed entries as in use for both, in ``TRACKER_OCCUPANCY`` too, and parks a
-  request refused for want of a slot. The specification names two finders
-  (lowest and second lowest free entry), and the RTL has three (lowest, highest
-  and second lowest).
-* S-4. The specification (C3 and C4 directory) and the interface (double-bit
-  directory error) say that every miss in a set with a retired way
-  back-invalidates the requested line at all four hosts. The decision table and
-  the interface's tracker needs exempt write-backs and clean evicts, and so does
-  the RTL.
+* S-1. RwD is ready only while a write slot and a conflict register are free, so a
+  write-back can wait at RwD until a read's DRS frees a register. The run shows the
+  ``Cmp`` of every writer, not the wait at RwD; the fault case shows that the wait
+  is what the run relies on.
+* S-3. An entry laid out as a place, waiting in the allocation ring or being
+  written is in use for the finders, for the capacity check and in
+  ``TRACKER_OCCUPANCY``, C4 grants a place only while the ring has a slot, and the
+  finders are three (lowest, second lowest and highest free entry).
+* S-4. Write-backs and clean evicts that miss in a set with a retired way are
+  written without back-invalidation, as in the decision table.
 
 The ``error_bursts`` run is not in ``tb/runs.txt``. It sends six stray BIRsps from
 each host in successive cycles, then writes whose responses all carry ``error``
