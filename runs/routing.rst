@@ -139,3 +139,42 @@ ps against -52.3 ps before; the path was not read. The tree on this layout has
 365.6 ps of insertion at the slow corner (395.1 before), 64.3 ps of skew (61.5)
 and 35.4 ps of port spread (39.3).
 
+
+Congestion map and units (``712a033``)
+--------------------------------------
+
+The global route of ``712a033`` ended with 1,128 tracks of overflow on 846 gcells,
+843 of them horizontal. ``make picture`` now draws them by gcell
+(``runs/reloc_congestion.png``) and the standard cells by unit
+(``runs/reloc_layout.png``). The overflow sits in two north-south columns, at x
+100 to 120 um and 190 to 200 um, along the inner edges of the two directory groups
+and past the inner staging macros down to the south edge:
+
+======================================= ==========
+Area                                    Overflow
+                                        (tracks)
+======================================= ==========
+South band, y below 40 um               692
+Middle band, the same two columns       240
+North edge (x 130 to 150, 220 to 230)   196
+======================================= ==========
+
+653 gcells overflow by one track and the worst two by five. The unit picture
+shows why the south band is crowded. The host ports' own logic lies under their
+pins in the north band, h0 at the west, but their line buffers (16,448 flops,
+a third of the named cells) are spread along the south band next to the media
+ports, and the crossbars' issue queues sit south of the centre, with their C6
+registers along the south band. The placer has pulled the write data toward the
+media ports, so the 256-bit host data crosses the middle of the die instead of
+the media links alone, against the floorplan of the specification. Decoders 2
+and 3 also lie under h0 and h1 rather than under their own hosts. The floorplan
+script holds no unit to a region, so a fix needs regions for the host ports'
+line buffers and the crossbars in the north band. It was not tried in this
+session; the overflow stays open.
+
+Of the 200,774 cells drawn, 43,479 carry their unit's instance name and 154,006
+took the unit of most of their neighbours on nets of fewer than 32 pins, in 7
+rounds; 3,239 clock cells and 50 others are grey. On a trial that hid 20% of the
+named cells at random, 91% came back to their own unit (host ports 99%, tracker
+71%, crossbars 79%), so the picture's borders between the tracker, crossbars and
+directory are approximate.
