@@ -25,3 +25,9 @@ trunk_balance,c434707,final,0.0135,0.0,0.0052,1635,0,44535,136118,clock trunk fr
 merged_712a033,712a033,final,0.0193,0.0,0.0059,1128,0,44788,136118,clock trunk and balance with the router's V1 rule and six M5 straps over each staging macro; setup repair at high effort at placement and after the tree; clock within limits in the flow
 with_bypass,712a033 and goals,final,0.0063,0.0,0.0050,661,0,not recorded,139923,same-set bypass merged for a trial; clock missed (slow 389.4 ps insertion and 64.6 ps skew); not merged
 with_scan_reorder,712a033 and scan2,final,0.0061,0.0,0.0084,2383,0,not recorded,136118,scan reorder after the tree merged for a trial; clock missed (slow 425.4 ps and 85.4 ps skew); not merged
+staging_strips,2108485,route_global,-0.0036,-0.0193,0.0097,1016,not routed,44404,136118,cell density at most 40% in strips beside the staging macros during global placement; placement -0.128 ns WNS and -11.8 ns TNS (712a033: -0.057 and -5.1); overflow over the west inner staging macro 299 to 173 tracks
+regions_decoders,2108485,route_global,0.0102,0.0,0.0095,7012,not routed,43329,136118,strips and each decoder held under its own host's pins in the first placement; placement -0.036 ns WNS and -0.6 ns TNS; the tracker moved up between the host ports (north band 5939 tracks)
+regions_decoders_tracker,2108485,route_global,0.0193,0.0,0.0097,2151,not routed,43652,136118,strips; decoders under their own hosts and the tracker at the top of the spine in the first placement; placement -0.017 ns WNS and -0.2 ns TNS; north band 1361 tracks
+regions_decoder_row,2108485,route_global,-0.0501,-0.1062,0.0094,2932,not routed,43352,136118,strips; decoders in one row centred on the spine and the tracker below it in the first placement; placement -0.064 ns WNS; north band 2462 tracks
+regions_decoders_east,2108485,route_global,-0.0094,-0.0157,0.0100,2386,not routed,43748,136118,strips; decoders 2 and 3 under their hosts beside the spine in the first placement; placement -0.057 ns WNS and -2.2 ns TNS; north band 1718 tracks
+regions_decoders_tracker_final,2108485,final,0.0069,0.0,0.0052,2151,0,43918,136118,the branch: strips; decoders under their own hosts and the tracker at the top of the spine in the first placement; clock final SS 383.2/44.8/20.6 ps (insertion over 380) and FF 252.5/32.9/19.6 ps; grid share M6 12.9% and M7 16.9%
