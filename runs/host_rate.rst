@@ -196,3 +196,39 @@ S-6) found that the bypass lets one host's same-set stream keep a copy line of
 that set waiting without end (S-2). The change therefore stays out of the design
 until S-2 is fixed and the clock is closed on its netlist, and the host rate goal
 stays open at 0.800.
+
+Copy hold (branch ``goals2``, not merged)
+-----------------------------------------
+
+The branch ``goals2`` (``f427a89``) carries the bypass with a fix of review
+finding S-2: a bank whose copy line met every check of C2 but its bank's, and was
+refused, takes no host request in the next cycle (the copy hold), so the copy
+line passes C2 within 4 cycles of its first such refusal, 8 with a retire clear.
+It also settles S-5 (a request writes its correction at C5 whatever its outcome
+and counts it once) and S-6. The cycle model checks the 4-cycle bound (2,666,241
+states in 76 s) and its seeded fault ``model_pipe_no_copy_hold`` breaks it. A
+bench phase of three hosts streaming distinct lines of one set while a 64-line
+move reaches that set copies every line in 254 cycles, where the RTL without the
+hold copies none in 2,500 cycles.
+
+=============================== ============= ============= =============
+Figure                          ``1358f99``   ``goals``     ``goals2``
+=============================== ============= ============= =============
+One host, write beats a cycle   0.800         1.000         1.000
+Media / copy                    2.000 / 2.000 2.000 / 2.000 2.000 / 2.000
+Owned ratio                     0.971         0.971         0.971
+Mutants, all / control          26 / 16       26 / 16       26 / 16
+Placement worst setup           -57.1 ps      -161.8 ps     -126.4 ps
+Synthesized cells               136,118       139,923       138,748
+=============================== ============= ============= =============
+
+The placement miss of ``goals2`` lies on the decoder C1 paths (outside the
+decoders -56.5 ps against -53.6 ps on main), which the branch ``decoder``
+addresses. A second review of the changed specification, with only the
+requirements and that specification, found one high and four medium faults
+(``doc/design_review.rst``, review of the bypass change). R3-2 shows that a
+parked write of the held set can lose every later slot to new writes of the same
+stream, so the stated cost to a host is wrong; R3-3 and R3-4 find the copy
+engine's progress claim and the hold's part in capacity arbitration unsettled;
+R3-1 and R3-5 concern the design on main. The bypass therefore stays off main.
+The clock tree, routing and sign-off of the branch were not run.

@@ -109,3 +109,35 @@ The ends left are the same decoder C1 paths (710 ps of logic) and the host
 ports' reverse decode ahead of BISnp egress (740 ps). They need the logic change
 named above, a register stage in the reverse decode and the region test
 precomputed per decoder; the row stays in ``signoff/pending`` until then.
+
+Decoder logic (branch ``decoder``, not merged)
+----------------------------------------------
+
+The decoder ends were taken to their logic on the branch ``decoder``
+(``73b255b``, record ``d3af957`` there). Synthesis builds every written compare
+and sum as a ripple of full adders, and judges these paths met by its own wire
+estimate. The branch writes the structure out: the C1 granule compares as trees,
+the 22-bit line compares shared by the four decoders, a parallel-prefix adder for
+the offset and the region's sums, and the reverse decode ahead of BISnp in two
+stages (a BISnp leaves one cycle later, which the branch's specification states).
+
+=================================  ============  ============
+Placement, slow corner             ``1358f99``   ``73b255b``
+=================================  ============  ============
+Worst setup slack                  -57.1 ps      -19.0 ps
+TNS                                -5,148 ps     -150 ps
+Ends short of the clock            348           30
+Worst C1 end (in_region)           -45.4 ps      +5.4 ps
+Worst reverse decode end           -57.1 ps      +13.5 ps
+Synthesized cells                  136,118       138,566
+=================================  ============  ============
+
+The ends left are outside the decoders (copy engine job line -19.0 ps, directory
+macro data into C4 -15.5 ps, C4 event into the host ports' parked slot -13.1
+ps). The bench's twelve runs pass with the owned-copy ratio at 0.972, coverage is
+unchanged, and mutants read 26 of 30 and 15 of 20 (one new survivor in a decoder
+compare that the bench's maps never reach). Four further tries moved the decoder
+ends by about as much as placement noise alone (about 40 ps). The clock tree,
+routing and sign-off of this netlist were not run, and the bench change on the
+branch was made by the decoder's author and still needs a review by the bench's
+owner. It is kept for the integration with the host-rate change.
