@@ -1965,6 +1965,355 @@ module reloc_tb;
     model::sweep();
   endtask
 
+  // RETIRED PENDING WAY
+  // Review finding R3-1. A double-bit error is injected into the directory
+  // write that marks a line's way pending for a back-invalidation, and the way
+  // is retired before the request is released, so the released request finds
+  // no pending way. The line sits in way 1 of its set, behind a shared line in
+  // way 0. Four variants: the holder holds the line modified or clean, and a
+  // current read of another line of the set decodes the error while the entry
+  // waits, or no other request does (then the holder's write-back or the
+  // released request itself decodes it). The released request must complete
+  // within RETIRED_BOUND cycles, its entry must free, and the way must stay
+  // retired: the error counted once in DIR_UNCORRECTED, DIR_ERR_WHERE naming
+  // the way, IRQ_STATUS[1] and apb_irq set, and a later miss in the set still
+  // back-invalidated at all four hosts.
+  localparam int RETIRED_BOUND = 3000;
+  localparam int RETIRED_HOLD = 400;       // round trip of the line's holder
+
+  // The next directory write gets two flipped bits in way 1's codeword (macro 0, bits 33:32).
+  task automatic arm_way1_flip();
+    model::reg_write(REG_INJECT_MASK_LO, 32'h0);
+    model::reg_write(REG_INJECT_MASK_HI, 32'h0000_0003);
+    model::reg_write(REG_INJECT_CTRL, 32'h1);
+  endtask
+
+  task automatic wait_snoop(int h, logic [30:0] line, int earlier, string what);
+    longint since;
+    since = model::cycle;
+    while (model::snoops_for(h, line) == earlier && model::cycle - since < 200)
+      model::wait_cycles(1);
+    if (model::snoops_for(h, line) == earlier)
+      model::check_fail($sformatf("%s: the holder saw no BISnp for line %h", what, line));
+  endtask
+
+  // A miss of a new line of the set must back-invalidate that line at every host.
+  task automatic expect_set_retired(int h, logic [30:0] probe, string what);
+    int earlier [HOSTS];
+    for (int other = 0; other < HOSTS; other++)
+      earlier[other] = model::snoops_for(other, probe);
+    model::access(h, OP_RD_CUR, probe);
+    for (int other = 0; other < HOSTS; other++)
+      if (model::host_can_map(other, probe) && model::snoops_for(other, probe) == earlier[other])
+        model::check_fail($sformatf("%s: host %0d saw no BISnp for a later miss in the set, so the way is no longer retired",
+                                    what, other));
+  endtask
+
+  task automatic expect_retired_way(logic [30:0] line, string what);
+    model::reg_expect(REG_DIR_UNCORRECTED, 32'hffff, 32'h1, {what, ": DIR_UNCORRECTED"});
+    model::reg_expect(REG_DIR_CORRECTED, 32'hffff, 32'h0, {what, ": DIR_CORRECTED"});
+    model::reg_expect(REG_DIR_ERR_WHERE, 32'h8000_3fff, {1'b1, 17'd0, 2'd1, 1'b0, line[10:0]}, {what, ": DIR_ERR_WHERE"});
+    model::reg_expect(REG_IRQ_STATUS, 32'h2, 32'h2, {what, ": IRQ_STATUS"});
+    #(APB_PERIOD * 4);
+    if (!apb_irq)
+      model::check_fail({what, ": apb_irq low with the directory error interrupt enabled"});
+  endtask
+
+  // The holder takes the line into way 1, behind a shared line of another host
+  // in way 0, and the next directory write is armed with the flip.
+  task automatic prepare_retired_case(int holder, int filler, logic [30:0] line, logic [30:0] shared_line, bit dirty);
+    model::strict_snoops = 0;
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    model::round_trip[holder] = RETIRED_HOLD;
+    model::access(filler, OP_RD_SHARED, shared_line);
+    model::access(holder, OP_RD_OWN, line);
+    if (dirty)
+      model::modify(holder, line);
+    arm_way1_flip();
+  endtask
+
+  // Another host's current read of a line of the set decodes the error first.
+  task automatic retire_by_other_read(int reader, logic [30:0] other, string what);
+    logic [15:0] tag;
+    tag = model::issue(reader, OP_RD_CUR, other);
+    model::wait_cycles(40);
+    model::reg_expect(REG_DIR_UNCORRECTED, 32'hffff, 32'h1, {what, ": DIR_UNCORRECTED after the other read"});
+  endtask
+
+  task automatic finish_retired_case(logic [30:0] line, int prober, logic [30:0] probe, string what);
+    model::quiesce();
+    model::reg_expect(REG_OCCUPANCY, 32'hff, 32'h0, {what, ": TRACKER_OCCUPANCY"});
+    expect_retired_way(line, what);
+    expect_set_retired(prober, probe, what);
+    model::reg_expect(REG_DIR_UNCORRECTED, 32'hffff, 32'h1, {what, ": DIR_UNCORRECTED after the later miss"});
+    model::drop_all();
+    model::reg_write(REG_DIR_RETIRE_CLEAR, {18'd0, 2'd1, 1'b0, line[10:0]});
+    model::reg_write(REG_DIR_UNCORRECTED, 32'hffff);
+    model::reg_write(REG_IRQ_STATUS, 32'h2);
+    model::reg_expect(REG_IRQ_STATUS, 32'h2, 32'h0, {what, ": IRQ_STATUS after clear"});
+    model::quiesce();
+    model::strict_snoops = 1;
+  endtask
+
+  // Writes in cases 0 to 3, own reads in cases 4 to 7.
+  task automatic test_retired_pending();
+    logic [15:0] tag;
+    logic [30:0] line;
+    longint since;
+    op_e op;
+    int holder;
+    int requester;
+    int reader;
+    int earlier;
+    bit dirty;
+    bit other_read;
+    start_up();
+    model::reg_write(REG_IRQ_ENABLE, 32'h2);
+    for (int c = 0; c < 8; c++) begin
+      string what;
+      holder = c % HOSTS;
+      requester = (c + 1) % HOSTS;
+      reader = (c + 2) % HOSTS;
+      op = c < 4 ? OP_WRITE : OP_RD_OWN;
+      dirty = c % 2 == 0;
+      other_read = c % 4 < 2;
+      line = model::slot_line(1 + c % 2, 22'h0500 + 8 * c + (5 * c) % BANKS);
+      what = $sformatf("case %0d, host %0d op %0d of line %h, holder %0d %s, %s", c, requester, op, line, holder,
+                       dirty ? "modified" : "clean", other_read ? "another read retires the way" : "no other read");
+      prepare_retired_case(holder, reader, line, line + 31'h800, dirty);
+
+      // The request's pending mark is the next directory write and takes the flip.
+      earlier = model::snoops_for(holder, line);
+      since = model::cycle;
+      tag = model::issue(requester, op, line);
+      wait_snoop(holder, line, earlier, what);
+      model::reg_expect(REG_INJECT_CTRL, 32'h1, 32'h0, {what, ": INJECT_CTRL after the pending mark"});
+      if (other_read) begin
+        retire_by_other_read(reader, line + 31'h1000, what);
+        if (model::done(requester, tag))
+          model::check_fail({what, ": the request completed before the holder answered"});
+      end
+
+      while (!model::done(requester, tag) && model::cycle - since < RETIRED_BOUND)
+        model::wait_cycles(1);
+      if (!model::done(requester, tag))
+        model::check_fail($sformatf("%s: the released request has no response %0d cycles after it was sent", what,
+                                    RETIRED_BOUND));
+      else
+        model::note($sformatf("%s: done after %0d cycles", what, model::cycle - since));
+      finish_retired_case(line, (c + 3) % HOSTS, line + 31'h1800, what);
+    end
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    model::sweep();
+  endtask
+
+  // RETIRED PENDING WAY OF A COPY LINE
+  // Review finding R3-1 for the copy engine. Four moves of 64 lines, back and
+  // forth, each reaching an owned line whose way takes the flip with its
+  // pending mark, in the four variants of the run above. The move must finish
+  // within RETIRED_MOVE_BOUND cycles with every line copied, and the way must
+  // stay retired, not be invalidated by the released copy line.
+  localparam int RETIRED_MOVE_BOUND = 4000;
+
+  task automatic test_retired_copy();
+    logic [30:0] line;
+    int holder;
+    int filler;
+    int reader;
+    int earlier;
+    bit dirty;
+    bit other_read;
+    int offset;
+    start_up();
+    model::reg_write(REG_IRQ_ENABLE, 32'h2);
+    for (int c = 0; c < 4; c++) begin
+      string what;
+      holder = c;
+      filler = (c + 1) % HOSTS;
+      reader = (c + 2) % HOSTS;
+      dirty = c % 2 == 0;
+      other_read = c < 2;
+      offset = 40 + 5 * c;
+      line = model::slot_line(0, offset);
+      what = $sformatf("move %0d, line %h, holder %0d %s, %s", c, line, holder, dirty ? "modified" : "clean",
+                       other_read ? "another read retires the way" : "no other read");
+      prepare_retired_case(holder, filler, line, model::slot_line(1, offset), dirty);
+
+      // Unowned copy lines write no directory word, so the owned line's pending mark takes the flip.
+      earlier = model::snoops_for(holder, line);
+      start_move(0, 64, 4'hf);
+      wait_snoop(holder, line, earlier, what);
+      model::reg_expect(REG_INJECT_CTRL, 32'h1, 32'h0, {what, ": INJECT_CTRL after the pending mark"});
+      if (other_read)
+        retire_by_other_read(reader, model::slot_line(2, offset), what);
+      finish_move(RETIRED_MOVE_BOUND);
+      finish_retired_case(line, (c + 3) % HOSTS, model::slot_line(1, offset + 2048), what);
+    end
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    model::sweep();
+  endtask
+
+  // VICTIM PARKED
+  // Review finding R3-5. A miss that evicts is granted two entries at C4, for
+  // its victim and for its new line. A third host's request for the victim line
+  // reaches C2 zero to four cycles after that C4 and must be parked until the
+  // victim's holder has answered, because the holder still holds the line
+  // modified: the request may reach its channel only after the holder's BIRsp,
+  // which follows the holder's write-back. Host 1's misses evict in one, two or
+  // three banks in consecutive cycles, and the third host aims at each bank's
+  // victim in turn. The third of three misses finds no ring slot at its first
+  // C4 and is granted at its retry five cycles later, so that C4 is the one
+  // aimed at. Host 0 fills each set in way order and holds every line modified.
+  // The victim is the way after the bank's last victim, which each round checks
+  // by the BISnps that host 0 sees, so a round whose request misses the victim
+  // fails.
+  localparam int VICTIM_BOUND = 2000;
+  localparam int VICTIM_HOLD = 150;        // round trip of the victims' holder
+
+  int victim_next [BANKS];
+
+  function automatic logic [30:0] victim_set_line(int round, int k, int bank, int way);
+    return model::slot_line(1 + (round + k) % 2, 22'h6000 + 8 * (3 * round + k) + bank + 2048 * way);
+  endfunction
+
+  task automatic test_victim_parked();
+    int round;
+    round = 0;
+    start_up();
+    for (int b = 0; b < BANKS; b++)
+      victim_next[b] = 0;
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    model::round_trip[0] = VICTIM_HOLD;
+    for (int count = 1; count <= 3; count++)
+      for (int target = 0; target < count; target++)
+        for (int offset = 0; offset <= 4; offset++) begin
+          int bank [3];
+          int victim [3];
+          int snoops_before [3][4];
+          logic [15:0] misses [3];
+          logic [15:0] tag;
+          logic [30:0] victim_line;
+          longint accepted [3];
+          longint request_accepted;
+          longint answered;
+          longint at_media;
+          longint since;
+          int third;
+          int aim;
+          int head_before;
+          bit all_done;
+          op_e kind;
+          string what;
+          third = 2 + round % 2;
+          case ((count + target + offset) % 3)
+            0: kind = OP_WRITE;
+            1: kind = OP_RD_CUR;
+            default: kind = OP_RD_OWN;
+          endcase
+          for (int k = 0; k < count; k++)
+            bank[k] = (round + 3 * k) % BANKS;
+          victim_line = victim_set_line(round, target, bank[target], victim_next[bank[target]]);
+          what = $sformatf("round %0d (%0d banks evicting, host %0d op %0d for the victim of bank %0d, %0d cycles after its C4)",
+                           round, count, third, kind, bank[target], offset);
+
+          for (int k = 0; k < count; k++) begin
+            victim[k] = victim_next[bank[k]];
+            for (int way = 0; way < 4; way++)
+              model::access(0, OP_RD_OWN, victim_set_line(round, k, bank[k], way));
+            for (int way = 0; way < 4; way++) begin
+              model::modify(0, victim_set_line(round, k, bank[k], way));
+              snoops_before[k][way] = model::snoops_for(0, victim_set_line(round, k, bank[k], way));
+            end
+          end
+          head_before = 0;
+          if (model::snoop_head[0].exists(victim_line))
+            head_before = model::snoop_head[0][victim_line];
+
+          // The request is accepted 2 + offset cycles after the aimed miss, so
+          // it is at C2 offset cycles after that miss's C4.
+          aim = target + 2 + offset + (target == 2 ? 5 : 0);
+          for (int t = 0; t <= aim; t++) begin
+            if (t < count)
+              misses[t] = model::issue(1, (round + t) % 2 == 0 ? OP_RD_OWN : OP_RD_SHARED,
+                                       victim_set_line(round, t, bank[t], 4));
+            if (t == aim)
+              tag = model::issue(third, kind, victim_line);
+            model::wait_cycles(1);
+          end
+          model::wait_cycles(3);
+          for (int k = 0; k < count; k++) begin
+            accepted[k] = -1;
+            if (model::outstanding[1].exists(misses[k]))
+              accepted[k] = model::outstanding[1][misses[k]].accepted;
+          end
+          request_accepted = -1;
+          if (model::outstanding[third].exists(tag))
+            request_accepted = model::outstanding[third][tag].accepted;
+          for (int k = 1; k < count; k++)
+            if (accepted[k] != accepted[0] + k)
+              model::check_fail($sformatf("%s: host 1 misses accepted in cycles %0d and %0d, not consecutive", what,
+                                          accepted[0], accepted[k]));
+          if (request_accepted - accepted[target] != aim - target)
+            model::check_fail($sformatf("%s: the request was accepted %0d cycles after the miss, the case needs %0d", what,
+                                        request_accepted - accepted[target], aim - target));
+
+          answered = -1;
+          at_media = -1;
+          since = model::cycle;
+          do begin
+            model::wait_cycles(1);
+            if (answered < 0 && model::snoop_head[0].exists(victim_line))
+              if (model::snoop_head[0][victim_line] != head_before)
+                answered = model::cycle;
+            if (at_media < 0 && model::outstanding[third].exists(tag))
+              if (model::outstanding[third][tag].at_media >= 0)
+                at_media = model::outstanding[third][tag].at_media;
+            all_done = model::done(third, tag);
+            for (int k = 0; k < count; k++)
+              all_done &= model::done(1, misses[k]);
+          end while (!all_done && model::cycle - since < VICTIM_BOUND);
+          if (!all_done)
+            model::check_fail($sformatf("%s: not every request complete after %0d cycles", what, VICTIM_BOUND));
+          if (answered < 0)
+            model::check_fail($sformatf("%s: host 0 never answered for the victim line %h", what, victim_line));
+          else if (at_media >= 0 && at_media <= answered)
+            model::check_fail($sformatf("%s: the request for victim line %h reached its channel in cycle %0d, earlier its holder answered in cycle %0d",
+                                        what, victim_line, at_media, answered));
+          model::quiesce();
+
+          // one BISnp for each victim, and for the way after it when the
+          // request was an own read that evicted in turn
+          for (int k = 0; k < count; k++) begin
+            int last;
+            last = victim[k];
+            for (int way = 0; way < 4; way++) begin
+              int expected;
+              int seen;
+              expected = way == victim[k] ? 1 : 0;
+              if (k == target && kind == OP_RD_OWN && way == (victim[k] + 1) % 4) begin
+                expected = 1;
+                last = way;
+              end
+              seen = model::snoops_for(0, victim_set_line(round, k, bank[k], way)) - snoops_before[k][way];
+              if (seen != expected)
+                model::check_fail($sformatf("%s: host 0 saw %0d BISnps for way %0d of the set in bank %0d, expected %0d",
+                                            what, seen, way, bank[k], expected));
+            end
+            victim_next[bank[k]] = (last + 1) % 4;
+          end
+          model::reg_expect(REG_OCCUPANCY, 32'hff, 32'h0, {what, ": TRACKER_OCCUPANCY"});
+          model::drop_all();
+          round++;
+        end
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    model::sweep();
+  endtask
+
   // ERROR BURSTS
   // Stray BIRsps from all four hosts in successive cycles, then write
   // responses with errors from both channels in successive cycles. Each error
@@ -2121,6 +2470,9 @@ module reloc_tb;
       "three_conflicts": test_three_conflicts();
       "allocation_ring": test_allocation_ring();
       "retired_write_back": test_retired_write_back();
+      "retired_pending": test_retired_pending();
+      "retired_copy": test_retired_copy();
+      "victim_parked": test_victim_parked();
       "random": test_random();
       "error_bursts": test_error_bursts();
       default: model::check_fail($sformatf("unknown test %s", test));
