@@ -1988,23 +1988,23 @@ module reloc_tb;
     model::reg_write(REG_INJECT_CTRL, 32'h1);
   endtask
 
-  task automatic wait_snoop(int h, logic [30:0] line, int earlier, string what);
+  task automatic wait_snoop(int h, logic [30:0] line, int seen, string what);
     longint since;
     since = model::cycle;
-    while (model::snoops_for(h, line) == earlier && model::cycle - since < 200)
+    while (model::snoops_for(h, line) == seen && model::cycle - since < 200)
       model::wait_cycles(1);
-    if (model::snoops_for(h, line) == earlier)
+    if (model::snoops_for(h, line) == seen)
       model::check_fail($sformatf("%s: the holder saw no BISnp for line %h", what, line));
   endtask
 
   // A miss of a new line of the set must back-invalidate that line at every host.
   task automatic expect_set_retired(int h, logic [30:0] probe, string what);
-    int earlier [HOSTS];
+    int seen [HOSTS];
     for (int other = 0; other < HOSTS; other++)
-      earlier[other] = model::snoops_for(other, probe);
+      seen[other] = model::snoops_for(other, probe);
     model::access(h, OP_RD_CUR, probe);
     for (int other = 0; other < HOSTS; other++)
-      if (model::host_can_map(other, probe) && model::snoops_for(other, probe) == earlier[other])
+      if (model::host_can_map(other, probe) && model::snoops_for(other, probe) == seen[other])
         model::check_fail($sformatf("%s: host %0d saw no BISnp for a later miss in the set, so the way is no longer retired",
                                     what, other));
   endtask
@@ -2065,7 +2065,7 @@ module reloc_tb;
     int holder;
     int requester;
     int reader;
-    int earlier;
+    int seen;
     bit dirty;
     bit other_read;
     start_up();
@@ -2084,10 +2084,10 @@ module reloc_tb;
       prepare_retired_case(holder, reader, line, line + 31'h800, dirty);
 
       // The request's pending mark is the next directory write and takes the flip.
-      earlier = model::snoops_for(holder, line);
+      seen = model::snoops_for(holder, line);
       since = model::cycle;
       tag = model::issue(requester, op, line);
-      wait_snoop(holder, line, earlier, what);
+      wait_snoop(holder, line, seen, what);
       model::reg_expect(REG_INJECT_CTRL, 32'h1, 32'h0, {what, ": INJECT_CTRL after the pending mark"});
       if (other_read) begin
         retire_by_other_read(reader, line + 31'h1000, what);
@@ -2122,7 +2122,7 @@ module reloc_tb;
     int holder;
     int filler;
     int reader;
-    int earlier;
+    int seen;
     bit dirty;
     bit other_read;
     int offset;
@@ -2142,9 +2142,9 @@ module reloc_tb;
       prepare_retired_case(holder, filler, line, model::slot_line(1, offset), dirty);
 
       // Unowned copy lines write no directory word, so the owned line's pending mark takes the flip.
-      earlier = model::snoops_for(holder, line);
+      seen = model::snoops_for(holder, line);
       start_move(0, 64, 4'hf);
-      wait_snoop(holder, line, earlier, what);
+      wait_snoop(holder, line, seen, what);
       model::reg_expect(REG_INJECT_CTRL, 32'h1, 32'h0, {what, ": INJECT_CTRL after the pending mark"});
       if (other_read)
         retire_by_other_read(reader, model::slot_line(2, offset), what);
@@ -2165,8 +2165,8 @@ module reloc_tb;
   // which follows the holder's write-back. Host 1's misses evict in one, two or
   // three banks in consecutive cycles, and the third host aims at each bank's
   // victim in turn. The third of three misses finds no ring slot at its first
-  // C4 and is granted at its retry five cycles later, so that C4 is the one
-  // aimed at. Host 0 fills each set in way order and holds every line modified.
+  // C4 and is granted at its retry six cycles later (parked at C4, returned,
+  // chosen, then C1 to C4 again), so that C4 is the one aimed at. Host 0 fills each set in way order and holds every line modified.
   // The victim is the way after the bank's last victim, which each round checks
   // by the BISnps that host 0 sees, so a round whose request misses the victim
   // fails.
@@ -2235,7 +2235,7 @@ module reloc_tb;
 
           // The request is accepted 2 + offset cycles after the aimed miss, so
           // it is at C2 offset cycles after that miss's C4.
-          aim = target + 2 + offset + (target == 2 ? 5 : 0);
+          aim = target + 2 + offset + (target == 2 ? 6 : 0);
           for (int t = 0; t <= aim; t++) begin
             if (t < count)
               misses[t] = model::issue(1, (round + t) % 2 == 0 ? OP_RD_OWN : OP_RD_SHARED,
@@ -2281,7 +2281,7 @@ module reloc_tb;
           if (answered < 0)
             model::check_fail($sformatf("%s: host 0 never answered for the victim line %h", what, victim_line));
           else if (at_media >= 0 && at_media <= answered)
-            model::check_fail($sformatf("%s: the request for victim line %h reached its channel in cycle %0d, earlier its holder answered in cycle %0d",
+            model::check_fail($sformatf("%s: the request for victim line %h reached its channel in cycle %0d, before its holder answered in cycle %0d",
                                         what, victim_line, at_media, answered));
           model::quiesce();
 
