@@ -155,12 +155,14 @@ what = "constant_output"
 names = ["h0_ndr_meta_value", "h1_ndr_meta_value", "h2_ndr_meta_value", "h3_ndr_meta_value"]
 reason = "NDR Cmp carries no meta state and always sends 0 (doc/interface.rst)"
 
-# The directed runs of review findings S-1, S-3 and S-4, beyond the twelve runs that design.json's
-# bench may hold. They run on the same bench and top as the others (tb/runs.txt lists all fifteen).
+# The directed runs of review findings S-1, S-3, S-4, R3-1 and R3-5, beyond the twelve runs that
+# design.json's bench may hold. They run on the same bench and top as the others (tb/runs.txt lists
+# all eighteen).
 [[extra_bench]]
 top = "reloc_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/INVx1_ASAP7_75t_R.v", "tb/models/AO21x1_ASAP7_75t_R.v",
          "tb/models/AND2x2_ASAP7_75t_R.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v",
          "tb/reloc_tb_pkg.sv", "tb/reloc_tb_host.sv", "tb/reloc_tb_media.sv", "tb/reloc_tb_apb.sv", "tb/reloc_tb.sv"]
-plusargs = ["+test=three_conflicts", "+test=allocation_ring", "+test=retired_write_back"]
+plusargs = ["+test=three_conflicts", "+test=allocation_ring", "+test=retired_write_back",
+            "+test=retired_pending", "+test=retired_copy", "+test=victim_parked"]
 timescale = "1ns/1ps"
