@@ -260,3 +260,54 @@ other findings have no test yet.
      - low
      - With the bypass: the example names lines that share bits 10:0.
      - open, no test
+
+Second review of the bypass change
+----------------------------------
+
+A second reader who had no part in the change worked cases through it. Most of
+the findings concern the bypass itself, which is held back from the design, and
+stay with it. Two concern text that the design already carries. Each has
+directed bench runs, which pass on the current RTL and fail on a copy of it
+without the protection that the runs rely on (``make test-bench-faults``,
+``doc/verification.rst``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 34 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R3-1
+     - A double-bit error lands on the word that marks a way pending for a write's
+       back-invalidation, and another host's read of the set retires the way. When
+       the holder answers, the released write finds no way holding its line. The
+       specification has it find its pending way, and the interface has every later
+       write that misses in a retired set back-invalidate at all four hosts, so a
+       build may ask for a second entry or retry until the way returns, and the
+       write never gets ``Cmp``. A released copy line that invalidates "the way" may
+       overwrite the retired code.
+     - high
+     - Not settled in the documents. The RTL already does what the finding
+       proposes: a released request that does not find its pending way goes on as
+       if it had, goes to the channel, frees its entry and writes nothing over the
+       retired way (a released own read takes a free way).
+     - bench ``retired_pending`` (writes and own reads) and ``retired_copy``
+       (moves): pass on the current RTL; fail when a released request retries for
+       its way, or when it invalidates the retired way
+   * - R3-5
+     - An evicting miss is granted two entries at C4, for its victim and its new
+       line, and a single bus writes one entry a cycle. If the victim's entry came
+       second and were not compared until written, a third host's own read of the
+       victim would pass C2 two cycles after that C4, miss, and be granted the line
+       exclusive while the holder still holds it modified.
+     - medium
+     - Settled by the specification as it stands: both entries wait in the
+       three-slot allocation ring, which C2 compares like the entries, and a place
+       is granted only while the ring has a slot (S-3). In the cycle between C4 and
+       the ring the bank is written, so it is not read.
+     - bench ``victim_parked``: passes on the current RTL; fails when host requests
+       are not compared with the ring (a request two cycles after the C4 reaches its
+       channel before the holder has answered)

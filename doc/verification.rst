@@ -19,12 +19,14 @@ touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
 together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
 runs' wall times), against a budget of 40 s.
 
-``tb/runs.txt`` holds fifteen runs, and ``make bench`` runs them all. The sign-off
+``tb/runs.txt`` holds eighteen runs, and ``make bench`` runs them all. The sign-off
 command's bench check runs the twelve of ``design.json``, which may hold no more.
-The three directed runs of review findings S-1, S-3 and S-4 enter the sign-off
-command's coverage and mutant checks as an extra bench (``signoff/reloc.toml``).
-At commit ``66bb35a`` the bench check passes its twelve runs in 19.7 s of
-simulation, and ``make bench`` passes all fifteen.
+The six directed runs of review findings S-1, S-3, S-4, R3-1 and R3-5 enter the
+sign-off command's coverage and mutant checks as an extra bench
+(``signoff/reloc.toml``). At commit ``66bb35a`` the bench check passed its twelve
+runs in 19.7 s of simulation, and ``make bench`` passed all fifteen runs of then.
+At commit ``9bfb2d4`` the sign-off command's bench check passes its twelve runs
+(58 s with its build, two jobs), and ``make bench`` passes all eighteen.
 
 ================================ ====================================================================
 Run                              What it covers
@@ -43,6 +45,9 @@ Run                              What it covers
 ``three_conflicts``              review finding S-1: three BIConflicts of one host in a row while both conflict registers wait for DRS
 ``allocation_ring``              review finding S-3: four evicting misses into full sets of three banks in consecutive cycles
 ``retired_write_back``           review finding S-4: write-backs and clean evicts of lines lost to a retired way
+``retired_pending``              review finding R3-1: a released write or own read whose pending way a double-bit error retired
+``retired_copy``                 review finding R3-1: a released copy line whose pending way a double-bit error retired
+``victim_parked``                review finding R3-5: a request for an eviction's victim zero to four cycles after the granting C4
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
@@ -139,6 +144,107 @@ specification and the interface now state each of them as the RTL builds it:
   finders are three (lowest, second lowest and highest free entry).
 * S-4. Write-backs and clean evicts that miss in a set with a retired way are
   written without back-invalidation, as in the decision table.
+
+Directed runs of the second review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A second review of the bypass change (``doc/design_review.rst``) found two more
+cases in text that the design carries, R3-1 and R3-5. The three runs below drive
+them and check the outcome at the ports within a stated bound. All three pass on
+the current RTL (``make bench`` at commit ``9bfb2d4``).
+
+* **retired_pending** (R3-1). A host holds a line exclusive in way 1 of a fresh
+  set, behind another host's shared line in way 0, and ``INJECT_CTRL`` is armed
+  with two bits of way 1's codeword. A write (cases 0 to 3) or an own read (cases
+  4 to 7) of the line by a third host marks the way pending, and that write of the
+  word takes the flip. In two cases of each kind a current read of another line of
+  the set decodes the error while the entry waits for the holder (round trip 400
+  cycles), so the way is retired before the request is released. In the other two
+  nothing else reads the set, and the holder's write-back or the released request
+  itself decodes the error. Half the holders hold the line modified. The released
+  request must have its response within 3,000 cycles of being sent. Then
+  ``TRACKER_OCCUPANCY`` must read zero, ``DIR_UNCORRECTED`` exactly one,
+  ``DIR_CORRECTED`` zero, ``DIR_ERR_WHERE`` the bank, set and way 1, and
+  ``IRQ_STATUS[1]`` and ``apb_irq`` must be set. A later current read of a new line
+  of the set must back-invalidate that line at all four hosts, so the way is still
+  retired, and must count no second error. The final sweep checks the data. The
+  requests finish 429 to 480 cycles after they are sent.
+* **retired_copy** (R3-1, copy engine). Four moves of 64 lines, back and forth,
+  in the same four variants. The line in way 1 is the only owned line of the
+  region, and unowned copy lines write no directory word, so the copy line's
+  pending mark takes the flip. Each move must finish within 4,000 cycles with all
+  64 lines copied and the watermark at the end, and the way must stay retired as
+  above, so the released copy line has not invalidated it. The moves are seen
+  done 1,209 to 1,242 cycles after their start (``STATUS`` is polled every 64
+  cycles), most of it the holder's round trip.
+* **victim_parked** (R3-5). Host 0 fills a fresh set in way order and modifies
+  every line. Host 1 sends misses that evict in one, two or three banks in
+  consecutive cycles. Host 2 or 3 then sends a write, a current read or an own read
+  of one bank's victim, accepted so that it is at C2 zero to four cycles after the
+  C4 that grants that eviction's two entries. The third of three misses finds no
+  ring slot at its first C4 (S-3) and is granted at its retry six cycles later,
+  and that C4 is the one aimed at. The thirty rounds (six choices of bank count and
+  aimed bank, five offsets) check the accept cycles, so a round that misses its
+  timing fails. The request must reach its channel only after host 0's BIRsp for
+  the victim, which follows host 0's write-back, and every request must complete
+  within 2,000 cycles. We take the bank's rotating victim pointer to move to the
+  way after each victim, and each round checks by host 0's BISnps that the line
+  aimed at was the one evicted. ``TRACKER_OCCUPANCY`` must read zero after each
+  round.
+
+We checked the timing of ``victim_parked`` once on a copy of the RTL that prints
+each C4 decision and each C2 decision of the third host. In every round the
+request was at C2 exactly the intended number of cycles after the granting C4. At
+zero cycles the set in C4 parked it, at one cycle both the bank's C5 write and
+the match with the places of that cycle, and from two cycles on the tracker match
+alone.
+
+``make test-bench-faults`` also applies three patches for these runs:
+
+================================ ======================== ============================================================
+Patch                            Run                      First failed check
+================================ ======================== ============================================================
+``released_waits_for_way``       ``retired_pending``      case 0: the released write has no response 3,000 cycles after it was sent
+``released_clears_retired``      ``retired_copy``         move 0: no host saw a BISnp for a later miss in the set, so the way is no longer retired
+``ring_unmatched``               ``victim_parked``        round 2: a write of the victim, two cycles after the C4, reached its channel before the holder answered
+================================ ======================== ============================================================
+
+* ``released_waits_for_way`` parks a released request that finds no way holding
+  its line, as if it had to wait for its pending way. The write never completes
+  and its entry stays in use. Run by hand on ``retired_copy``, the same patch
+  stops at the copy engine's own assertion that a copy line is never refused at C4.
+* ``released_clears_retired`` lets a released write or copy line that finds no
+  way holding its line write the invalid state into the retired way. The retirement
+  is undone without ``DIR_RETIRE_CLEAR``. Run by hand on ``retired_pending``, it
+  fails in case 0 with the same message.
+* ``ring_unmatched`` takes the allocation ring out of the tracker match for host
+  requests. Only requests at C2 two cycles after the C4 pass wrongly (three with
+  a backlog in the ring), since the set and the bank write park them earlier and
+  the entries are written later. Among the first failing rounds, a write completes
+  while the holder keeps its copy, a current read returns the line's old data, and
+  an own read deadlocks: its new-line entry on the victim line parks the holder's
+  write-back, whose ``Cmp`` the holder's BIRsp waits for.
+
+What the documents leave open for these cases:
+
+* R3-1. The specification (C3 and C4 directory) has a released request find its
+  pending way, write the final state, go to the channel and free its entry, and a
+  released copy line invalidate the way. Neither says what happens when a
+  double-bit error has retired that way meanwhile. The interface (Ordering and
+  outcomes, double-bit directory error) has every later read, write or copy line
+  that misses in a set with a retired way back-invalidate at all four hosts, which,
+  read literally, gives the released request a second entry. The runs test the
+  outcome that the finding proposes and the RTL builds: the released request goes
+  on as if it had found its way and writes nothing over the retired way, and a
+  released own read takes a free way of the set.
+* R3-5. The interface (host against a holder) gives the outcome: the request's
+  response follows the holder's BIRsp, and the holder's write-back is written
+  before the request's access. The specification (C3 and C4 directory) puts both
+  entries of an eviction through the three-slot ring that C2 compares, and C2 rule
+  4 keeps the bank from being read in the cycle of its C5 write, which is the cycle
+  between C4 and the ring. The RTL also compares the places of that cycle, which
+  the specification does not mention. For these runs that compare is redundant,
+  since the bank write parks the same requests.
 
 The ``error_bursts`` run is not in ``tb/runs.txt``. It sends six stray BIRsps from
 each host in successive cycles, then writes whose responses all carry ``error``
@@ -279,6 +385,11 @@ Known weaknesses
   and the register block adds it. The phase runs at the end of the ``dir_errors``
   run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
 * ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
-  bench three times, about 2 minutes 20 s.
+  bench six times, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads.
+* A released own read whose pending way was retired, in a set with no free way,
+  is granted its line with no way written. While the set keeps its retired way,
+  every later miss of the line back-invalidates it at all four hosts, but after
+  ``DIR_RETIRE_CLEAR`` the line is held with no directory entry. The documents do
+  not say when software may clear a retired way. No run covers this case.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
