@@ -280,7 +280,10 @@ and 16 of 20, the bar exactly; its survivors were not compared with the table
 below one by one. With the extra bench of the three directed runs, the run at
 ``619679b`` gives the same figures (coverage 1,659 of 1,660 lines and 662 of 663
 branches, mutants 26 of 30 and 16 of 20), so those runs catch no mutant that the
-twelve miss. Its eight survivors are the eight of the table below.
+twelve miss. Its eight survivors are the eight of the table below. With the three
+runs of R3-1 and R3-5 added to the extra bench, the coverage check at ``9bfb2d4``
+still gives 1,659 of 1,660 lines and 662 of 663 branches, so they reach no line
+or branch that the others miss.
 
 The eight survivors change nothing that the interface lets a test observe:
 
@@ -386,10 +389,14 @@ Known weaknesses
   run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
 * ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
   bench six times, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads.
-* A released own read whose pending way was retired, in a set with no free way,
-  is granted its line with no way written. While the set keeps its retired way,
-  every later miss of the line back-invalidates it at all four hosts, but after
-  ``DIR_RETIRE_CLEAR`` the line is held with no directory entry. The documents do
-  not say when software may clear a retired way. No run covers this case.
+* The documents do not say when software may clear a retired way. After
+  ``DIR_RETIRE_CLEAR`` a line can be held with no directory entry: the line lost
+  in the retired way, and a line granted to a released own read whose pending way
+  was retired in a set with no free way, which the RTL grants with no way written.
+  While the set keeps its retired way, every miss of such a line back-invalidates
+  it at all four hosts. We saw the second case once in a scratch run on a copy of
+  the bench: after the clear, a second host's own read was granted the line
+  exclusive while the first still held it. No run in ``tb/runs.txt`` covers it,
+  and ``dir_errors`` drops every line before it clears a way.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
