@@ -1981,6 +1981,21 @@ module reloc_tb;
   localparam int RETIRED_BOUND = 3000;
   localparam int RETIRED_HOLD = 400;       // round trip of the line's holder
 
+  // A string per part, since a conditional operator pads the shorter string.
+  function automatic string variant_name(bit dirty, bit other_read);
+    string holder_state;
+    string retired_by;
+    if (dirty)
+      holder_state = "modified";
+    else
+      holder_state = "clean";
+    if (other_read)
+      retired_by = "another read retires the way";
+    else
+      retired_by = "no other read";
+    return {holder_state, ", ", retired_by};
+  endfunction
+
   // The next directory write gets two flipped bits in way 1's codeword (macro 0, bits 33:32).
   task automatic arm_way1_flip();
     model::reg_write(REG_INJECT_MASK_LO, 32'h0);
@@ -2079,8 +2094,8 @@ module reloc_tb;
       dirty = c % 2 == 0;
       other_read = c % 4 < 2;
       line = model::slot_line(1 + c % 2, 22'h0500 + 8 * c + (5 * c) % BANKS);
-      what = $sformatf("case %0d, host %0d op %0d of line %h, holder %0d %s, %s", c, requester, op, line, holder,
-                       dirty ? "modified" : "clean", other_read ? "another read retires the way" : "no other read");
+      what = $sformatf("case %0d, host %0d op %0d of line %h, holder %0d %s", c, requester, op, line, holder,
+                       variant_name(dirty, other_read));
       prepare_retired_case(holder, reader, line, line + 31'h800, dirty);
 
       // The request's pending mark is the next directory write and takes the flip.
@@ -2137,8 +2152,7 @@ module reloc_tb;
       other_read = c < 2;
       offset = 40 + 5 * c;
       line = model::slot_line(0, offset);
-      what = $sformatf("move %0d, line %h, holder %0d %s, %s", c, line, holder, dirty ? "modified" : "clean",
-                       other_read ? "another read retires the way" : "no other read");
+      what = $sformatf("move %0d, line %h, holder %0d %s", c, line, holder, variant_name(dirty, other_read));
       prepare_retired_case(holder, filler, line, model::slot_line(1, offset), dirty);
 
       // Unowned copy lines write no directory word, so the owned line's pending mark takes the flip.
@@ -2166,10 +2180,10 @@ module reloc_tb;
   // three banks in consecutive cycles, and the third host aims at each bank's
   // victim in turn. The third of three misses finds no ring slot at its first
   // C4 and is granted at its retry six cycles later (parked at C4, returned,
-  // chosen, then C1 to C4 again), so that C4 is the one aimed at. Host 0 fills each set in way order and holds every line modified.
-  // The victim is the way after the bank's last victim, which each round checks
-  // by the BISnps that host 0 sees, so a round whose request misses the victim
-  // fails.
+  // chosen, then C1 to C4 again), so that C4 is the one aimed at. Host 0 fills
+  // each set in way order and holds every line modified. The victim is the way
+  // after the bank's last victim, which each round checks by the BISnps that
+  // host 0 sees, so a round whose request misses the victim fails.
   localparam int VICTIM_BOUND = 2000;
   localparam int VICTIM_HOLD = 150;        // round trip of the victims' holder
 
