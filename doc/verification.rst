@@ -283,7 +283,9 @@ branches, mutants 26 of 30 and 16 of 20), so those runs catch no mutant that the
 twelve miss. Its eight survivors are the eight of the table below. With the three
 runs of R3-1 and R3-5 added to the extra bench, the coverage check at ``9bfb2d4``
 still gives 1,659 of 1,660 lines and 662 of 663 branches, so they reach no line
-or branch that the others miss.
+or branch that the others miss. The mutant check at the same commit catches 26 of
+30 and 16 of 20 (1,523 s with two jobs), with the eight survivors of the table
+below, so the new runs catch none of them either.
 
 The eight survivors change nothing that the interface lets a test observe:
 
