@@ -290,10 +290,10 @@ without the protection that the runs rely on (``make test-bench-faults``,
        write never gets ``Cmp``. A released copy line that invalidates "the way" may
        overwrite the retired code.
      - high
-     - Not settled in the documents. The RTL already does what the finding
-       proposes: a released request that does not find its pending way goes on as
-       if it had, goes to the channel, frees its entry and writes nothing over the
-       retired way (a released own read takes a free way).
+     - A released request that does not find its pending way goes on as if it
+       had, goes to the channel, frees its entry and writes nothing over the
+       retired way (a released own read takes a free way), as the RTL already
+       does; now stated in both documents.
      - bench ``retired_pending`` (writes and own reads) and ``retired_copy``
        (moves): pass on the current RTL; fail when a released request retries for
        its way, or when it invalidates the retired way
@@ -311,3 +311,32 @@ without the protection that the runs rely on (``make test-bench-faults``,
      - bench ``victim_parked``: passes on the current RTL; fails when host requests
        are not compared with the ring (a request two cycles after the C4 reaches its
        channel before the holder has answered)
+   * - R3-2
+     - With the copy hold, two writes of a host stream that the hold parks come
+       back in the port's off-phase slots, where their set is always in C3 behind
+       the stream's new writes, which the port prefers. They wait far longer than
+       the stated 4 cycles and hold two of the seven write credits, so the stream
+       falls below one beat a cycle.
+     - medium
+     - Bypass only. Not yet settled: a parked request of a set ahead of new
+       requests of that set, or held requests kept in their C2 register for the
+       hold, with the bound restated.
+     - open; the bypass is held back
+   * - R3-3
+     - The interface's claim that a host stream of any set cannot stop a move is
+       unconditional, but the C6 merge priority is not stated (a stream on the
+       destination channel may keep the destination writes out) and the copy
+       engine waits while any host request is parked for capacity.
+     - medium
+     - Bypass only. Not yet settled: make the claim conditional, or state the C6
+       priority and the copy engine's share of entries.
+     - open; the bypass is held back
+   * - R3-4
+     - Whether host requests held by the copy hold take part in the capacity
+       rotation is not stated. If they do, a held request can move ahead of the
+       copy line, which then fails capacity, so no hold is registered and the
+       4-cycle bound restarts.
+     - medium
+     - Bypass only. Not yet settled: held requests take no part in the rotation
+       and are not counted as parked for capacity.
+     - open; the bypass is held back

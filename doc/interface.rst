@@ -257,7 +257,8 @@ line or resource, the outcome is as follows.
 * **Double-bit directory error.** The way is retired. Every later read, write or
   copy line that misses in that set back-invalidates the requested line at all four
   hosts before it is served. A write-back or clean evict that misses there is
-  written without back-invalidation.
+  written without back-invalidation. A request already released from its tracker entry
+  when its way is retired is served without a second back-invalidation.
 
 Registers
 ---------

@@ -221,7 +221,12 @@ released current read leaves the way shared to the holders that answered
 ``BIRspS``, or invalid; a released write or copy line leaves it invalid. When its entry completes, the request is released to its host port, passes
 the pipeline again carrying the entry index, finds its pending way, writes the
 final state, goes to the channel and frees the entry. A copy line released from
-its entry invalidates the way and reads the source. A write-back from a holder to
+its entry invalidates the way and reads the source. A released request whose pending way
+was retired in the meantime (a double-bit error decoded by another request) goes
+on as if it had found it: it goes to the channel, frees its entry and writes
+nothing over the retired way, and a released own read takes a free way if the set
+has one. It never asks for a second entry and never retries for its way (review
+finding R3-1). A write-back from a holder to
 a pending way clears its presence bit and leaves the way pending.
 
 If a set holds a retired way, every read, write and copy line that misses in it
