@@ -318,25 +318,30 @@ without the protection that the runs rely on (``make test-bench-faults``,
        the stated 4 cycles and hold two of the seven write credits, so the stream
        falls below one beat a cycle.
      - medium
-     - Bypass only. Not yet settled: a parked request of a set ahead of new
-       requests of that set, or held requests kept in their C2 register for the
-       hold, with the bound restated.
-     - open; the bypass is held back
+     - Bypass only. The branch ``goals2`` (``9652611``) retries a request parked by
+       its bank ahead of new requests, and its host sends no new request of that
+       set until it passes; a held request then gets its bank within 8 cycles when
+       one host uses the set, which a second run of the cycle model checks. A
+       parked request can still lose its returns to another host's stream.
+     - on ``goals2`` only: bench phase ``copy_own_stream`` and model fault
+       ``model_pipe_stream_over_park``; the bypass is held back
    * - R3-3
      - The interface's claim that a host stream of any set cannot stop a move is
        unconditional, but the C6 merge priority is not stated (a stream on the
        destination channel may keep the destination writes out) and the copy
        engine waits while any host request is parked for capacity.
      - medium
-     - Bypass only. Not yet settled: make the claim conditional, or state the C6
-       priority and the copy engine's share of entries.
-     - open; the bypass is held back
+     - Bypass only. The branch ``goals2`` states the C6 merge as built (whole lines
+       from the hosts and the copy engine in turn) and makes the claim conditional
+       (a move waits while hosts are short of tracker entries).
+     - text only; the bench moves complete
    * - R3-4
      - Whether host requests held by the copy hold take part in the capacity
        rotation is not stated. If they do, a held request can move ahead of the
        copy line, which then fails capacity, so no hold is registered and the
        4-cycle bound restarts.
      - medium
-     - Bypass only. Not yet settled: held requests take no part in the rotation
-       and are not counted as parked for capacity.
-     - open; the bypass is held back
+     - Bypass only. On the branch ``goals2`` the requests that a copy hold stops
+       take no turn in the capacity order.
+     - on ``goals2`` only: a tracker unit case (the copy line is ready in all five
+       positions of the order with one entry free); the bypass is held back
