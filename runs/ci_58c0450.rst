@@ -42,5 +42,5 @@ Proof, GDS and layout checks::
 
 Each ``test-*`` step failed on its bad input as it must. ``signoff run --early``
 on the placed DEF and the floorplan and scan target check passed. Not run in CI:
-the whole sign-off command (``runs/signoff.rst``), gate simulation, power, IR,
+the whole sign-off command (``runs/signoff_868385e.rst``), gate simulation, power, IR,
 DRC and LVS.

@@ -1,7 +1,7 @@
 DRC: V1 corner spacing at the full adders' pins
 ===============================================
 
-The whole sign-off run of the ``grid_bumps`` layout (``runs/signoff.rst``)
+The whole sign-off run of the ``grid_bumps`` layout (``runs/signoff_868385e.rst``)
 failed ``drc`` on one rule, V1.S.2, with 446 markers in the 118 of 589 windows
 that the deck ran on. The router's own check read 0, because the technology LEF
 has no such rule.

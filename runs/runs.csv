@@ -31,3 +31,5 @@ regions_decoders_tracker,2108485,route_global,0.0193,0.0,0.0097,2151,not routed,
 regions_decoder_row,2108485,route_global,-0.0501,-0.1062,0.0094,2932,not routed,43352,136118,strips; decoders in one row centred on the spine and the tracker below it in the first placement; placement -0.064 ns WNS; north band 2462 tracks
 regions_decoders_east,2108485,route_global,-0.0094,-0.0157,0.0100,2386,not routed,43748,136118,strips; decoders 2 and 3 under their hosts beside the spine in the first placement; placement -0.057 ns WNS and -2.2 ns TNS; north band 1718 tracks
 regions_decoders_tracker_final,2108485,final,0.0069,0.0,0.0052,2151,0,43918,136118,the branch: strips; decoders under their own hosts and the tracker at the top of the spine in the first placement; clock final SS 383.2/44.8/20.6 ps (insertion over 380) and FF 252.5/32.9/19.6 ps; grid share M6 12.9% and M7 16.9%
+signoff_da051bc,2108485,final,0.0286,0.0,-0.0010,1128,0,44788,136098,whole sign-off run from a clean worktree of da051bc (layout of 712a033 with the trunk's new names): SIGNOFF FAIL; sign-off hold -1.0 ps on 2 scan ends; timing audit timed out; drc lvs gatesim mutants pass
+eco_hold12,2108485,final,0.0193,0.0,0.0120,1128,0,not recorded,136098,ECO hold margin 12 ps; signoff --only slack 42 of 42 (setup +29.2 ps and hold +5.0 ps); lvs equiv electrical routing pass

@@ -1,6 +1,8 @@
 include = ["signoff/reloc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
-patience = 3
+# The timing audit behind clocks, sdc, constrained and exceptions took 134 minutes on a quiet
+# machine and passed its 180-minute limit at patience 3 with other jobs running.
+patience = 5
 
 # An earlier stage can be judged with -D layout=5_2_route, for the checks that need no GDS.
 [vars]
