@@ -10,54 +10,65 @@ block on ASAP7 with the metal stack cut at M7, clocked at 1.1 GHz.
 
 ![Routed layout](runs/reloc_layout.png)
 
-The picture is the final routed layout of `712a033` (`make picture`), with the
+The picture is the final routed layout of `04974bb` (`make picture`), with the
 standard cells coloured by unit, the macros in black and the M7 straps in brown.
-Only 43,479 of its 200,774 cells carry their unit's instance name. Each of the
+Only 43,479 of its 201,975 cells carry their unit's instance name. Each of the
 others (synthesis, repair and hold cells) takes the unit held by most of its
 neighbours on nets of fewer than 32 pins, round by round, and the clock tree is
 grey. `make picture` also draws the global router's overflow by gcell into
-`runs/reloc_congestion.png`.
+`runs/reloc_congestion.png`. The host ports' line buffers and the crossbars lie
+south of the centre rather than in the north band that the specification plans
+(`runs/routing.rst`, `runs/floorplan_regions.rst`).
 
-**State: not signed off.** The RTL is frozen at commit `2108485`; later RTL changes need a reason from a
-report, a review or a failing test. The full-size design goes through synthesis,
-placement, clock tree, global and detailed routing, an ECO stage and a merged GDS
-from a clean checkout (`make final gds`), with no router violation, setup and
-hold met and the clock within its insertion, skew and port-spread limits on the
-flow's extracted wires. Unless a row names another source, the figures below come
-from the layout of commit `712a033` (RTL of `2108485`): the clock trunk and the
-routed-tree balance (`runs/clock_trunk.rst`), the router's V1 corner rule
-(`runs/drc_v1s2.rst`), the denser M5 straps over the staging macros
-(`runs/ir_south_band.rst`) and the setup repair at high effort
-(`runs/placement_timing.rst`). The CI run of `712a033` rebuilt that layout from a
-clean checkout byte for byte, 33 of 33 steps in 42 minutes (`runs/ci_712a033.rst`).
-The last whole sign-off run is that of the earlier
-layout `grid_bumps` (`868385e`, `runs/signoff.rst`): `SIGNOFF FAIL` with 25
-checks passed, 6 N/A, `ir` and `goals` open and `drc` failing on V1.S.2, which
-the router's rule has since removed. On the layout of `712a033` sign-off's slack,
-electrical, drc, routing and lvs checks pass (`runs/signoff_712a033.rst`). Sign-off's `power` check now refuses the
+**State: not signed off.** The RTL is frozen at commit `2108485`; later RTL
+changes need a reason from a report, a review or a failing test. The full-size
+design goes through synthesis, placement, clock tree, global and detailed
+routing, an ECO stage and a merged GDS from a clean checkout (`make final gds`),
+with no router violation, setup and hold met and the clock within its insertion,
+skew and port-spread limits on the flow's extracted wires. The figures below come
+from the layout of `04974bb` unless a row names another source; it differs from
+that of `712a033` and `da051bc` only by the hold buffers of the ECO stage's 12 ps
+margin.
+
+The whole sign-off run of `da051bc` (`make signoff` from a clean worktree,
+`runs/signoff.rst`) ended in `SIGNOFF FAIL`: 20 checks passed (drc, lvs,
+gatesim, mutants, equiv, electrical, routing among them), hold missed by 1.0 ps
+on two scan ends, the timing audit behind `clocks`, `sdc`, `constrained` and
+`exceptions` was stopped at its time limit, and `power`, `ir` and `goals` are
+open. The hold miss is mended on `04974bb` (`signoff --only slack` passes); the
+whole run has not been repeated on that layout, and `signoff run --release` has
+not been run, so release 1.0 is not made. Sign-off's `power` check refuses the
 locked macro power of the staging macros (0.0 mW), so `power` and `ir` cannot
-run; both are listed as `tool:` rows and `make ir-estimate` stands in for them.
-Every miss stands in `signoff/pending`.
+run; both are `tool:` rows and `make ir-estimate` stands in for them. The other
+misses stand in `signoff/pending`, except the hold miss and the audit's time-out,
+which `04974bb` and a longer time limit (`patience` 5) address and which the next
+whole run must confirm.
+
+Three changes wait on branches of this repository and are not in the design:
+the same-set bypass with its copy hold (`goals2`, one host at 1.000 beats a
+cycle, second review rows R3-2 to R3-4), the decoder logic (`decoder`,
+placement -19.0 ps) and the floorplan regions (`regions`, overflow not reduced).
 
 ## Targets and results
 
 | Target | Goal | Measured | Source | State |
 |---|---|---|---|---|
-| Testbench, twelve runs | all pass | 12 of 12 | CI run, `signoff --only bench` | closed |
+| Testbench, twelve runs | all pass | 12 of 12 | `runs/signoff.rst`, `signoff --only bench` | closed |
+| Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5 | all pass | 6 of 6, each seen to fail on its fault patch | `make bench`, `make test-bench-faults`, `doc/verification.rst` | closed |
 | Coverage, lines / branches | at least 90% | 99.94% / 99.85% | CI run | closed |
 | Mutants, all modules | 26 of 30 | 26 of 30 | CI run | closed |
 | Mutants, control logic | 14 of 20 | 16 of 20 | CI run | closed |
-| One host, write beats a cycle | at least 1.0 | 0.800 (1.000 with the same-set bypass, held back by review finding S-2) | bench workload, `runs/host_rate.rst` | open |
+| One host, write beats a cycle | at least 1.0 | 0.800 (1.000 with the same-set bypass and copy hold on branch `goals2`, held back by the second review) | bench workload, `runs/host_rate.rst` | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
 | Unowned copy, cycles a line | at most 2.0 | 2.000 | bench workload | closed |
 | Owned copy, cycles a line x entries / round trip | at most 1.03 | 0.971 | bench workload | closed |
 | BI round trip of the host model | at least 1,100 | 1,109 | bench workload | closed |
 | Host port to media port | at most 8 cycles | 8 | bench workload | closed |
 | Tracker entries | 16 to 72 | 16 | `rtl/reloc_pkg.sv`, `runs/sizing.rst` | closed |
-| Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 136,118 synthesized | synthesis report | as derived |
+| Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 136,098 synthesized | `runs/signoff.rst` (size) | as derived |
 | Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` | closed |
 | Router violations, unrouted nets | none | 0, 0 | `make check-route` | closed |
-| Setup / hold, flow's extraction | at least 0 | +19.3 / +5.9 ps | `make check-route` | closed in the flow |
+| Setup / hold, flow's extraction | at least 0 | +19.3 / +12.0 ps | `make check-route` | closed in the flow |
 | Insertion delay, slow / fast | at most 380 ps | 371.4 / 252.9 ps | `make clock-report-final`, `runs/clock_trunk.rst` | closed in the flow |
 | Skew, slow / fast | at most 60 ps | 37.1 / 40.3 ps | the same | closed in the flow |
 | Port registers around the mean arrival, slow / fast | within 30 ps | 18.7 / 25.4 ps | the same | closed in the flow |
@@ -66,16 +77,17 @@ Every miss stands in `signoff/pending`.
 | SLVT share | at most 35% | 11.7% | `make vt-report` | closed |
 | Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL: 25 pass, 6 N/A, ir and goals open, drc fails | `runs/signoff.rst`, `runs/signoff.csv` | open |
-| Sign-off setup / hold, all modes and corners | at least 0 | +32.2 / +5.6 ps | `signoff --only slack` on `712a033`, `runs/signoff_712a033.rst` | closed |
-| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants | pass | pass | `runs/signoff.rst` (layout `grid_bumps`) | closed |
-| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff.rst` (layout `grid_bumps`) | closed |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `da051bc`: 20 pass; slack, record and the four audit checks fail; power, ir, goals open | `runs/signoff.rst`, `runs/signoff.csv` | open |
+| Sign-off setup / hold, all modes and corners | at least 0 | +29.2 / +5.0 ps on `04974bb` (+28.6 / -1.0 ps in the whole run of `da051bc`) | `signoff --only slack`, `runs/signoff.rst` | closed on `04974bb` |
+| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants | pass | pass | `runs/signoff.rst` (`da051bc`); lvs, equiv, electrical, routing also on `04974bb` | closed |
+| Sign-off clocks, sdc, constrained, exceptions | pass | not judged on this layout (audit stopped at 180 min); passed on `868385e` | `runs/signoff.rst` | open |
+| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff.rst` (`da051bc`) | closed |
 | Ports buffered | every port | every port (`signoff` electrical, 13 of 13 on `712a033`) | `runs/signoff_712a033.rst` | closed |
-| Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.22% / 2.18% at the specification's macro power, 3.03% / 3.40% with the staging macros at their Liberty power | `make ir-estimate`, `runs/ir_south_band.rst` (estimates, typical-only SRAM models) | open |
-| DRC | no marker beyond a stock block's | none in 118 of 589 windows on `712a033`; none on two draws of `drc_v1s2` | `signoff --only drc`, `runs/signoff_712a033.rst`, `runs/drc_v1s2.rst` | closed |
-| Placement-stage setup, ideal clocks | at least 0 | -57.1 ps | `make place-report`, `runs/placement_timing.rst` | open |
-| Global-route overflow before detailed routing | 0 | 1,128 | route log, `runs/routing.rst`, `runs/reloc_congestion.png` | open |
-| Hand-off views built and read back | every view | all checks pass on the layout of `868385e` | `make views`, `runs/views.rst` | closed |
+| Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.18% / 2.12% at the specification's macro power, 2.98% / 3.34% with the staging macros at their Liberty power | `make ir-estimate` on `da051bc`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open |
+| DRC | no marker beyond a stock block's | none in 118 of 589 windows (whole run of `da051bc`); none on two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
+| Placement-stage setup, ideal clocks | at least 0 | -57.1 ps (-19.0 ps on branch `decoder`) | `make place-report`, `runs/placement_timing.rst` | open |
+| Global-route overflow before detailed routing | 0 | 1,128 (regions tried: 1,016 to 7,012) | route log, `runs/routing.rst`, `runs/floorplan_regions.rst`, `runs/reloc_congestion.png` | open |
+| Hand-off views built and read back | every view | GDS, LEF, Liberty and SPEF pass on `da051bc`; the resolved slow-corner SDC reads up to 21.6 ps below the mode's SDC at media ports (20 ps allowed) | `make views`, `runs/signoff.rst`, `runs/views.rst` | open |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
