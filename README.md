@@ -30,6 +30,9 @@ from the layout of `04974bb` unless a row names another source; it differs from
 that of `712a033` and `da051bc` only by the hold buffers of the ECO stage's 12 ps
 margin.
 
+The CI run of `dbc19db` passed 34 of 34 steps in 38 minutes and rebuilt this
+layout byte for byte (`runs/ci_dbc19db.rst`).
+
 The whole sign-off run of `da051bc` (`make signoff` from a clean worktree,
 `runs/signoff.rst`) ended in `SIGNOFF FAIL`: 20 checks passed (drc, lvs,
 gatesim, mutants, equiv, electrical, routing among them), hold missed by 1.0 ps
