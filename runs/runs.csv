@@ -47,3 +47,6 @@ fpm_eco_balance,2108485,final,0.0116,0.0,0.0100,570,0,43565,136118,3a02f83 with 
 released_first_place_first,44420b2,place,-0.0962,-8.2901,0.0153,133,not routed,40255,not recorded,bank reads released requests first and holds for the oldest refused requester (masks after the set compare); worst paths decoder 3 C1 to C2 and host 2 BISnp address; a bank's C3 request register -28.0 ps
 frozen_place_again,2108485,place,-0.0571,-5.1482,0.0156,95,not routed,40094,136118,frozen RTL placed again from an export of 3f59d90 to compare with the bank fix; worst path decoder 2 to host 2 BISnp address; a bank's C3 request register -29.7 ps
 released_first_place,f76f1fb,place,0.0147,0.0,0.0158,394,not routed,40398,138589,bank fix with its masks before the set compare; worst path decoder 2 sums to host 2 BISnp address; a bank's C3 request register +31.4 ps; eviction run passes at seeds 1 to 60 and tb/runs.txt at seeds 1 to 8
+candidate_merged,b6e0b8e,final,0.0240,0.0,0.0088,302,0,not recorded,138589,branch candidate: evict_fix fp_main and bench_main merged; placement -46.3 ps (host 1 reverse decode); clock final SS 347.9/25.9/11.3 ps and FF 233.2/31.7/13.5 ps; drop estimate 2.10%/2.08%; signoff --only slack +30.6/+9.5 ps; electrical and routing pass
+candidate_review_fix,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,branch candidate with the answer to review rows R5-1 to R5-7; placement +16.6 ps; clock final SS 361.7/27.5/18.9 ps and FF 235.5/27.2/13.3 ps; drop estimate 2.11%/2.08%; SLVT 9.5%; signoff --only slack +26.8/+6.4 ps; electrical routing and make equiv pass
+release_1_0,2108485,final,0.0292,0.0,0.0050,1128,0,44788,136098,signoff run --release on the build of 85771aa at b40508b (same 43 input hashes): SIGNOFF FAIL with 26 checks passing (record among them); power and ir (tool) and goals fail; 3 h 42 min

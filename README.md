@@ -20,30 +20,50 @@ grey. `make picture` also draws the global router's overflow by gcell into
 south of the centre rather than in the north band that the specification plans
 (`runs/routing.rst`, `runs/floorplan_regions.rst`).
 
-**State: not signed off.** The RTL is frozen at commit `2108485`; later RTL
+**State: not signed off.** Release 1.0 is made (section below): the design of
+`85771aa` as one `make signoff` built it from a clean worktree, with both
+verdicts of the sign-off command on that build `SIGNOFF FAIL` on the rows that
+`signoff/pending` lists. The RTL is frozen at commit `2108485`; later RTL
 changes need a reason from a report, a review or a failing test. The full-size
 design goes through synthesis, placement, clock tree, global and detailed
 routing, an ECO stage and a merged GDS from a clean checkout (`make final gds`),
 with no router violation, setup and hold met and the clock within its insertion,
-skew and port-spread limits. The figures below come from the whole run of
-`85771aa` (`make signoff` on a clean worktree, `runs/signoff.rst`), whose layout
-is that of `04974bb`, unless a row names another source.
+skew and port-spread limits. Every figure below is that of the release build
+(`runs/release_1_0.rst`, `runs/signoff.rst`; layout of `04974bb`) unless a row
+names another source.
 
-That run ended in `SIGNOFF FAIL` with 25 checks passing: slack in every mode and
-corner (setup +29.2 ps, hold +5.0 ps), the timing audit (`clocks`, `sdc`,
-`constrained`, `exceptions`), drc, lvs, gatesim, mutants, equiv, electrical and
-routing among them. It failed only `record`, because the committed figure file
-was that of an earlier run; `runs/signoff.csv` now holds this run's figures.
-`power` and `ir` are open `tool:` rows (the command refuses the locked 0.0 mW for
-the staging macros) with `make ir-estimate` standing in, and `goals` is open on
-one host's write rate. Every project check of `make signoff` and every hand-off
-view passed on that build. `signoff run --release` has not been run, so release
-1.0 is not made; it is to run on this same build.
+The release run (`signoff run --release` on that build) passed 26 checks: slack
+in every mode and corner (setup +29.2 ps, hold +5.0 ps), the timing audit
+(`clocks`, `sdc`, `constrained`, `exceptions`), drc, lvs, gatesim, mutants,
+equiv, electrical, routing and record among them. It failed `power` and `ir`,
+which are `tool:` rows (the command refuses the locked 0.0 mW for the staging
+macros) with `make ir-estimate` standing in, and `goals` on one host's write
+rate. Every project check of `make signoff` and every hand-off view passed on
+that build.
 
 The CI run of `3f59d90` passed 34 of 34 steps in 35 minutes and rebuilt the
 layout of the whole run byte for byte (`runs/ci_3f59d90.rst`).
 
-Work that waits on branches of this repository, not in the design:
+Two liveness weaknesses of the released RTL are open (`doc/verification.rst`,
+known weaknesses). A released request can lose its directory bank's read to new
+requests without bound, so `eviction` hangs at simulator seeds 26 and 57 and
+`core_reset` fails at seed 7, while the sign-off command's seed passes
+(`runs/eviction_hang.rst`). A new request of a bank whose channel accepts one
+line in eight can wait without bound while two other hosts stream writes to that
+bank (`new_behind_stream` of branch `candidate`, run on this RTL in
+`runs/release_1_0.rst`).
+
+Branch `candidate` (`c9911b9`, `runs/candidate.rst`) holds the next design, not
+yet in main: the bank fix for released requests with the answer to its review
+(rows R5-1 to R5-7 of `doc/design_review.rst`), the south-edge floorplan with
+the subtree clock balance, the testbench's decoder-map rotations and directed
+runs of the bank's rules. It places at +16.6 ps, overflows global routing by 305
+tracks, routes clean, meets sign-off slack (+26.8 / +6.4 ps) with the clock at
+361.7 / 27.5 / 18.9 ps (slow), passes the bench, coverage and mutant checks and
+`make equiv`, and has had no whole sign-off run. It still has the new-request
+wait behind a write stream.
+
+Other work that waits on branches:
 
 - One host's write rate. Four designs reach 1.000 beats a cycle in the bench and
   none is sound yet: the same-set bypass with its copy hold (`goals2`), with marked
@@ -54,22 +74,6 @@ Work that waits on branches of this repository, not in the design:
   (`runs/host_rate.rst`).
 - The decoder logic as trees (`decoder`; merged with the bypass it places at
   -0.1 ps).
-- A floorplan with the directory groups on the south edge (`fp`, `fp_main`). On
-  the frozen RTL (`fp_main`) with a clock balance over whole subtrees, repeated on
-  the extracted wires in the ECO stage, and wider M6 pairs at the south edge, it
-  routes clean with global-route overflow 570 (main 1,128), clock slow 372.2 /
-  52.6 / 25.3 ps and a drop estimate of 2.14% / 2.07%, with thin margins and no
-  sign-off run yet (`runs/floorplan_south_main.rst`, `runs/floorplan_south.rst`).
-- The testbench's decoder-map check and rotations on main's testbench
-  (`bench_main`), which catch 48 of 48 planted decoder faults.
-
-A liveness weakness of the frozen RTL is open: a released request can lose its
-directory bank's read to new requests without bound, so `eviction` hangs at
-simulator seeds 26 and 57 and `core_reset` fails at seed 7, while the sign-off
-command's seed passes (`doc/verification.rst`, known weaknesses). The branch
-`evict_fix` reads released requests first and passes every run at seeds 1 to 8
-and `eviction` at 1 to 60, placing at +14.7 ps; it has had no review or routing
-yet (`runs/eviction_hang.rst`).
 
 ## Targets and results
 
@@ -99,7 +103,8 @@ yet (`runs/eviction_hang.rst`).
 | SLVT share | at most 35% | 11.6% | `make vt-report` | closed |
 | Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `85771aa`: 25 pass; record fails on the stale figure file (now renewed); power, ir, goals open | `runs/signoff.rst`, `runs/signoff.csv` | open |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `85771aa`: 25 pass; record fails on the stale figure file (since renewed); power, ir, goals open | `runs/signoff.rst`, `runs/signoff.csv` | open |
+| Release run on the same build | SIGNOFF PASS | SIGNOFF FAIL at `b40508b`: 26 pass (record among them); power, ir (tool) and goals fail | `runs/release_1_0.rst` | open |
 | Sign-off setup / hold, all modes and corners | at least 0 | +29.2 / +5.0 ps | `runs/signoff.rst` | closed |
 | Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants, routing | pass | pass | `runs/signoff.rst` | closed |
 | Sign-off clocks, sdc, constrained, exceptions | pass | pass (audit about 3 h 10 min a mode) | `runs/signoff.rst` | closed |
@@ -107,13 +112,33 @@ yet (`runs/eviction_hang.rst`).
 | Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff.rst` | closed |
 | Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.18% / 2.12% at the specification's macro power, 2.98% / 3.34% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
 | DRC | no marker beyond a stock block's | pass (whole run of `85771aa`); none on two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
-| Placement-stage setup, ideal clocks | at least 0 | -57.1 ps (-19.0 ps on branch `decoder`, -0.1 ps merged with the bypass on `integrate`) | `make place-report`, `runs/placement_timing.rst`, `runs/host_rate.rst` | open |
-| Global-route overflow before detailed routing | 0 | 1,128 (regions tried: 1,016 to 7,012; south-edge groups on branch `fp`: 201) | route log, `runs/routing.rst`, `runs/floorplan_regions.rst`, `runs/floorplan_south.rst`, `runs/reloc_congestion.png` | open |
+| Placement-stage setup, ideal clocks | at least 0 | -57.1 ps (-19.0 ps on branch `decoder`, -0.1 ps merged with the bypass on `integrate`, +16.6 ps on `candidate`) | `make place-report`, `runs/placement_timing.rst`, `runs/host_rate.rst`, `runs/candidate.rst` | open |
+| Global-route overflow before detailed routing | 0 | 1,128 (regions tried: 1,016 to 7,012; south-edge groups on branch `fp`: 201, on `candidate`: 305) | route log, `runs/routing.rst`, `runs/floorplan_regions.rst`, `runs/floorplan_south.rst`, `runs/candidate.rst`, `runs/reloc_congestion.png` | open |
 | Hand-off views built and read back | every view | all pass; the resolved SDC reads at most 28.9 ps below the mode's SDC, within the reference register's spread of 50.6 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
 `signoff/pending`.
+
+## Release 1.0
+
+Release 1.0 is commit `85771aa` (RTL `2108485`), built by `make signoff` from a
+clean worktree, with `signoff run signoff/reloc.toml --release` run on the same
+build at `b40508b`, which differs only in records and documents. Its state:
+
+- Not signed off. Both verdicts are `SIGNOFF FAIL`: the whole run on the stale
+  figure file and three open rows, the release run (3 h 42 min) on `power`, `ir`
+  and `goals` alone.
+- Every other check of the sign-off command passes, as do every project check
+  and every hand-off view (`make views`), and the integration notes
+  (`doc/integration.rst`) give that build's figures.
+- Open: the `tool:` rows `power` and `ir` (`make ir-estimate` stands in: 2.18% /
+  2.12%, estimates on the typical-only SRAM models), one host's write rate
+  (0.800 against 1.0), placement-stage setup (-57.1 ps), global-route overflow
+  (1,128), and the two liveness weaknesses above.
+
+`runs/release_1_0.rst` holds both verdicts' lines, the build's figures and what
+failed or was not run.
 
 ## Building and testing
 
