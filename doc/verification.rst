@@ -413,7 +413,19 @@ Known weaknesses
   new ones and queues refused requesters; there every run passes at seeds 1 to 8
   and ``eviction`` at 1 to 60 (``runs/eviction_hang.rst``). The bank's choice among its
   requesters has no bound on how often a released request can lose, and no run
-  of ``tb/runs.txt`` shows it. The fix has had no review, routing or sign-off
-  yet, so it is open on main.
+  of ``tb/runs.txt`` shows it. On branch ``candidate`` the fix was reviewed
+  (``doc/design_review.rst``, rows R5-1 to R5-7), changed to hold the bank for a
+  refused released request until it passes, and given directed runs
+  (``runs/candidate.rst``). It has had no whole sign-off run, so it is open on
+  main.
+* A new request of a bank whose channel accepts one line in eight can wait
+  without bound while two other hosts stream writes to that bank: each place
+  that the channel frees in the bank's issue queue goes to a stream write, and the
+  parked request's retries never meet one. The run ``new_behind_stream`` of
+  branch ``candidate`` (``c9911b9``), built on a scratch copy with main's RTL,
+  ends in ``BENCH FAIL`` with host 0's read waiting from cycle 4,988 until the
+  wait check at cycle 35,840; it fails on the branch's RTL too. The
+  specification states no bound for a new request, and no run of main's
+  ``tb/runs.txt`` aims at it.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
