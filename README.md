@@ -41,8 +41,8 @@ macros) with `make ir-estimate` standing in, and `goals` on one host's write
 rate. Every project check of `make signoff` and every hand-off view passed on
 that build.
 
-The CI run of `3f59d90` passed 34 of 34 steps in 35 minutes and rebuilt the
-layout of the whole run byte for byte (`runs/ci_3f59d90.rst`).
+The CI run of `9d8eb8f` passed 34 of 34 steps in 34 minutes and rebuilt the
+layout of the release build byte for byte (`runs/ci_9d8eb8f.rst`).
 
 Two liveness weaknesses of the released RTL are open (`doc/verification.rst`,
 known weaknesses). A released request can lose its directory bank's read to new
