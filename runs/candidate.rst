@@ -75,9 +75,56 @@ bank, since each place that the channel frees goes to a stream write
 (``new_behind_stream``, kept out of ``tb/runs.txt`` and listed in
 ``doc/verification.rst``). The specification states no bound for new requests.
 
+Sign-off checks of the layout
+-----------------------------
+
+On the layout of ``1d0add8`` the sign-off command passed every check that we ran,
+each in ``--only`` runs with their own ``--out``: ``slack`` (42 of 42), ``electrical``
+(13 of 13), ``routing``, ``drc`` (3 of 3; the deck ran on 118 of 589 windows, as
+in the whole run), ``lvs`` (7 of 7), ``gatesim`` (24 of 24), ``macros``, ``rtl``,
+``equiv``, ``crossings``, ``structure``, ``design``, ``size``, ``grid``,
+``placement``, ``corners`` and ``parasitics``. The command counted 141,126 synthesized cells there
+against the flow's 141,146. A first try of the layout checks was stopped when
+the machine's memory ran short beside the release run of ``85771aa``, and run
+again after it.
+
+``make views`` on the same layout built every view and read each back without a
+fault (4,468 pins, 8,874 port checks a corner, the resolved SDC at most 36.8 ps
+below against 50.2 ps allowed at the slow corner), in 4 min 40 s.
+
 Not run on this branch
 ----------------------
 
-The whole sign-off command, its timing audit, drc, lvs, gatesim and the views.
-A run of the layout checks (drc, lvs, gatesim and others) was stopped when the
-machine's memory ran short beside the release run of ``85771aa``.
+The whole sign-off command in one run, its timing audit (``clocks``, ``sdc``,
+``constrained``, ``exceptions``, about 3 h 10 min a mode), and ``power`` and ``ir``
+(open ``tool:`` rows on main).
+
+The queue-room rule (branch ``candidate_nbs``)
+----------------------------------------------
+
+Branch ``candidate_nbs`` (``57d0c2a``, from ``c9911b9``) answers
+``new_behind_stream``: a new request refused for issue-queue room marks its place
+at the bank (one for each host slot and the copy engine), and while any place is
+marked the bank reads released requests first and otherwise only the marked place
+whose turn it is, in circular order. The specification derives a bound of 145D +
+3,110 cycles from the mark and restates the released requests' bound as 107 + 5D.
+Its record is ``runs/queue_room.rst`` on that branch.
+
+======================================== ================= ==================
+Figure                                   ``candidate``     ``candidate_nbs``
+======================================== ================= ==================
+``new_behind_stream``                    fails             passes
+``make bench``                           24 of 24          24 of 24
+every run at seeds 1 to 8, eviction 1-60 260 of 260        252 of 252
+cycle model runs, seeded faults caught   3 of 3, 16 of 16  4 of 4, 17 of 17
+bench fault patches caught               12 of 12          11 of 12
+placement worst setup / hold             +16.6 / +8.7 ps   +17.3 / +19.7 ps
+synthesized cells                        141,146           147,428
+======================================== ================= ==================
+
+The bench fault patch ``released_leaves_on_read`` is no longer caught by
+``released_room``, since the new turn stands in for the broken released queue in
+that run; it is listed as a miss there and needs a new case. The change has had
+no independent review (row R6-1 on that branch), no clock tree, routing or
+sign-off check, and the released runs' bounds in the bench still use the older
+head-slot time.

@@ -60,8 +60,12 @@ the subtree clock balance, the testbench's decoder-map rotations and directed
 runs of the bank's rules. It places at +16.6 ps, overflows global routing by 305
 tracks, routes clean, meets sign-off slack (+26.8 / +6.4 ps) with the clock at
 361.7 / 27.5 / 18.9 ps (slow), passes the bench, coverage and mutant checks and
-`make equiv`, and has had no whole sign-off run. It still has the new-request
-wait behind a write stream.
+`make equiv`, drc, lvs, gatesim and every other check of the sign-off command
+but the timing audit, `power` and `ir`, and builds every view; it has had no whole
+sign-off run. It still has the new-request wait behind a write stream, which
+branch `candidate_nbs` answers with a turn over the bank's refused places (the
+run passes, 147,428 cells, placement +17.3 ps; no review, routing or sign-off
+yet).
 
 Other work that waits on branches:
 
