@@ -2,7 +2,7 @@ The candidate for the next whole run
 ====================================
 
 This record and the records it names stand on branch ``candidate``
-(``c9911b9``); main's design is unchanged by it.
+(``624d5d4``); main's design is unchanged by it.
 
 Branch ``candidate`` takes main's design and merges three branches that waited
 for it: the directory bank fix for released requests (``evict_fix``,

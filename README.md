@@ -53,7 +53,7 @@ line in eight can wait without bound while two other hosts stream writes to that
 bank (`new_behind_stream` of branch `candidate`, run on this RTL in
 `runs/release_1_0.rst`).
 
-Branch `candidate` (`c9911b9`, `runs/candidate.rst`) holds the next design, not
+Branch `candidate` (`624d5d4`, `runs/candidate.rst`) holds the next design, not
 yet in main: the bank fix for released requests with the answer to its review
 (rows R5-1 to R5-7 of `doc/design_review.rst`), the south-edge floorplan with
 the subtree clock balance, the testbench's decoder-map rotations and directed
