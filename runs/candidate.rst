@@ -128,3 +128,34 @@ that run; it is listed as a miss there and needs a new case. The change has had
 no independent review (row R6-1 on that branch), no clock tree, routing or
 sign-off check, and the released runs' bounds in the bench still use the older
 head-slot time.
+
+Global-route overflow (branch ``candidate_grt``)
+------------------------------------------------
+
+Branch ``candidate_grt`` (``756aac1``, from ``c9911b9``) read the 305 tracks of
+the candidate's first global route: about 250 lie in narrow columns at the
+boundaries between the host pin spans in the north band, where each host's slot
+multiplexer clusters and host 3's DRS data crosses to its pins, and about 55 at
+the inner staging macros in the spine. All of it is over the capacity left after
+the router's reserve on each layer. Of five changes, one is kept: the
+timing-driven placement makes room where the global routes crowd, judged against
+the router's reserved capacity. Its record is ``runs/overflow_zero.rst`` on that
+branch.
+
+================================== ============= ==========================
+Run                                Overflow      Setup after the flow
+================================== ============= ==========================
+candidate as it is                 305           +25.8 ps
+slot multiplexer padding           286           not routed (placement -44.8 ps)
+routability-driven placement, kept 227           +10.3 ps
+density cap at the host boundaries 346           not routed
+less M2 held back at global route  325           not routed
+DRS registers under their pins     433           not routed
+================================== ============= ==========================
+
+The kept layout routes with no violation, hold +12.1 ps, clock slow 358.8 / 27.1 /
+11.6 ps and fast 240.1 / 33.8 / 12.0 ps, and the same grid shares; it gives up 15.5
+ps of setup. The router stopped after 15 to 23 of its rounds in every run, so a
+few tens of tracks between runs are within its noise. Zero is not reached, and the
+drop estimate, scan simulation, equivalence and sign-off checks were not run on
+that layout.

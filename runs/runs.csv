@@ -50,3 +50,9 @@ released_first_place,f76f1fb,place,0.0147,0.0,0.0158,394,not routed,40398,138589
 candidate_merged,b6e0b8e,final,0.0240,0.0,0.0088,302,0,not recorded,138589,branch candidate: evict_fix fp_main and bench_main merged; placement -46.3 ps (host 1 reverse decode); clock final SS 347.9/25.9/11.3 ps and FF 233.2/31.7/13.5 ps; drop estimate 2.10%/2.08%; signoff --only slack +30.6/+9.5 ps; electrical and routing pass
 candidate_review_fix,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,branch candidate with the answer to review rows R5-1 to R5-7; placement +16.6 ps; clock final SS 361.7/27.5/18.9 ps and FF 235.5/27.2/13.3 ps; drop estimate 2.11%/2.08%; SLVT 9.5%; signoff --only slack +26.8/+6.4 ps; electrical routing and make equiv pass
 release_1_0,2108485,final,0.0292,0.0,0.0050,1128,0,44788,136098,signoff run --release on the build of 85771aa at b40508b (same 43 input hashes): SIGNOFF FAIL with 26 checks passing (record among them); power and ir (tool) and goals fail; 3 h 42 min
+grt_base,c9911b9,final,0.0258,0.0,0.0120,305,0,43956,141146,candidate as it was; overflow 276 horizontal of 305 (M2 172; M4 69; M6 35); columns at the host span boundaries in the north band (100 tracks at x 224.6 to 225.7 um) and the corners of staging macros 1 and 2; clock final SS 361.7/27.5/18.9 ps and FF 235.5/27.2/13.3 ps
+grt_slot_padding,c9911b9 with edits,route_global,0.0224,0.0,0.0100,286,not routed,43490,141146,two sites of padding each side of the 3032 cells between each host's slot registers and its C1 request register in the timing-driven placement; placement -44.8 ps against +16.6; columns stayed; not kept
+grt_routability,0660700,final,0.0103,0.0,0.0121,227,0,44095,141146,timing-driven placement routability-driven against the global router's layer adjustments; placement +20.3 ps; stage end -8.7 ps on scan_en into an APB register under the crossing limit; column at x 225 um kept 116 tracks; clock final SS 358.8/27.1/11.6 ps and FF 240.1/33.8/12.0 ps; grid 13.96/16.93%; kept
+grt_boundary_strips,0660700 with edits,route_global,0.0020,0.0,0.0096,346,not routed,43394,141146,the same with cell density at most 50% in strips 10 um wide and 24 um deep across the three host boundaries at the north edge during the timing-driven placement; x 225 um column down to about 30 tracks but the rest spread; not kept
+grt_m2,0660700 with edits,route_global,-0.0114,-0.0686,0.0093,325,not routed,43414,141146,40% of M2 held back in the global-route stage instead of half; the router stopped after 16 rounds with 152 tracks on M2; not kept
+grt_drs_regions,0660700 with edits,route_global,0.0142,0.0,0.0091,433,not routed,43728,141146,each host's DRS data registers held in a region 4.32 um deep under its own DRS pins during the timing-driven placement; placement +22.0 ps; the cells pushed out of the top rows crowded the rows below (150 tracks at x 200 to 230 um); not kept

@@ -65,7 +65,9 @@ but the timing audit, `power` and `ir`, and builds every view; it has had no who
 sign-off run. It still has the new-request wait behind a write stream, which
 branch `candidate_nbs` answers with a turn over the bank's refused places (the
 run passes, 147,428 cells, placement +17.3 ps; no review, routing or sign-off
-yet).
+yet). Branch `candidate_grt` takes the candidate's global-route overflow from 305
+to 227 tracks with a routability-driven placement, at +10.3 ps setup
+(`runs/candidate.rst`).
 
 Other work that waits on branches:
 
@@ -117,7 +119,7 @@ Other work that waits on branches:
 | Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.18% / 2.12% at the specification's macro power, 2.98% / 3.34% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
 | DRC | no marker beyond a stock block's | pass (whole run of `85771aa`); none on two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
 | Placement-stage setup, ideal clocks | at least 0 | -57.1 ps (-19.0 ps on branch `decoder`, -0.1 ps merged with the bypass on `integrate`, +16.6 ps on `candidate`) | `make place-report`, `runs/placement_timing.rst`, `runs/host_rate.rst`, `runs/candidate.rst` | open |
-| Global-route overflow before detailed routing | 0 | 1,128 (regions tried: 1,016 to 7,012; south-edge groups on branch `fp`: 201, on `candidate`: 305) | route log, `runs/routing.rst`, `runs/floorplan_regions.rst`, `runs/floorplan_south.rst`, `runs/candidate.rst`, `runs/reloc_congestion.png` | open |
+| Global-route overflow before detailed routing | 0 | 1,128 (regions tried: 1,016 to 7,012; south-edge groups on branch `fp`: 201, on `candidate`: 305, routability-driven placement on `candidate_grt`: 227) | route log, `runs/routing.rst`, `runs/floorplan_regions.rst`, `runs/floorplan_south.rst`, `runs/candidate.rst`, `runs/reloc_congestion.png` | open |
 | Hand-off views built and read back | every view | all pass; the resolved SDC reads at most 28.9 ps below the mode's SDC, within the reference register's spread of 50.6 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
