@@ -78,10 +78,19 @@ module reloc_dir_bank
   dir_entry_t c5_way [WAYS];
 
   logic [REQUESTERS-1:0] priority_mask;  // requesters at or above the pointer
+  logic [REQUESTERS-1:0] waiting;        // released requesters refused by this bank
+  logic [REQUESTERS-1:0] ahead [REQUESTERS];  // ahead[r][q]: q was refused before r
   logic [WAYS-1:0] victim_mask;          // ways at or above the victim pointer
 
   // C2 ARBITRATION
+  logic [REQUESTERS-1:0] present;
+  logic [REQUESTERS-1:0] released;
+  logic [REQUESTERS-1:0] unmapped_release;
   logic [REQUESTERS-1:0] eligible;
+  logic [REQUESTERS-1:0] head;
+  logic [REQUESTERS-1:0] allowed;
+  logic [REQUESTERS-1:0] candidate_released;
+  logic [REQUESTERS-1:0] contenders;
   logic [REQUESTERS-1:0] masked;
   logic [REQUESTERS-1:0] pick;
   logic [REQUESTERS-1:0] winner;
@@ -95,17 +104,29 @@ module reloc_dir_bank
     logic conflict;
     assign set = requester_c2[r].src_addr[10:3];
     assign conflict = (c3_busy && (c3_set == set)) || (c4_busy && (c4_set == set));
-    assign eligible[r] = requester_c2[r].valid && requester_c2[r].mapped
-        && (requester_c2[r].src_addr[2:0] == 3'(BANK)) && !conflict;
+    assign present[r] = requester_c2[r].valid && requester_c2[r].mapped
+        && (requester_c2[r].src_addr[2:0] == 3'(BANK));
+    assign released[r] = present[r] && requester_c2[r].has_entry;
+    assign unmapped_release[r] = requester_c2[r].valid && requester_c2[r].has_entry
+        && !requester_c2[r].mapped;
+    assign eligible[r] = present[r] && !conflict;
+    assign head[r] = waiting[r] && ((waiting & ahead[r]) == '0);
   end
 
-  assign masked = eligible & priority_mask;
-  assign pick = (masked != '0) ? masked : eligible;
+  // While a refused released request waits, the bank reads only for the oldest
+  // refused requester, and only its released request, so that no stream of new
+  // requests of the same set can keep the set busy or win the read ahead of it.
+  assign allowed = (waiting != '0) ? (head & released) : '1;
+  assign candidate_released = eligible & allowed & released;
+  assign contenders = (candidate_released != '0) ? candidate_released : (eligible & allowed);
+
+  assign masked = contenders & priority_mask;
+  assign pick = (masked != '0) ? masked : contenders;
   assign winner = pick & (~pick + 1'b1);
 
   // A pending retire clear holds off every requester, so it wins within three cycles.
   assign bank_free = !init_active && !c5_write && !retire_valid;
-  assign read_request = bank_free && (eligible != '0);
+  assign read_request = bank_free && (contenders != '0);
   assign dir_ok = bank_free ? winner : '0;
 
   assign retire_taken = retire_valid && !init_active && !c5_write
@@ -115,10 +136,42 @@ module reloc_dir_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_mask <= '1;
-    end else if (read_request && ((eligible & (eligible - 1'b1)) != '0)) begin
+    end else if (read_request && ((contenders & (contenders - 1'b1)) != '0)) begin
       // The pointer moves only past a winner that beat another requester, so a
       // lone reader never pushes a contender that loses the next contest back.
       priority_mask <= ~(winner | (winner - 1'b1));
+    end
+  end
+
+  // REFUSED RELEASED REQUESTS
+  // A requester joins behind every waiting one, and behind lower requesters that
+  // join in the same cycle. It leaves when the bank reads for it, or when its
+  // released request turns up unmapped, which would otherwise hold the bank.
+  logic [REQUESTERS-1:0] refused;
+  logic [REQUESTERS-1:0] joining;
+  logic [REQUESTERS-1:0] leaving;
+
+  assign refused = released & ~dir_ok;
+  assign joining = refused & ~waiting;
+  assign leaving = dir_ok | unmapped_release;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= '0;
+    end else begin
+      waiting <= (waiting | joining) & ~leaving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      for (int q = 0; q < REQUESTERS; q++) begin
+        if (joining[r]) begin
+          ahead[r][q] <= waiting[q] || (joining[q] && (q < r));
+        end else if (joining[q]) begin
+          ahead[r][q] <= 1'b0;
+        end
+      end
     end
   end
 
