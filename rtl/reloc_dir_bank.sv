@@ -89,7 +89,7 @@ module reloc_dir_bank
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] head;
   logic [REQUESTERS-1:0] allowed;
-  logic [REQUESTERS-1:0] candidate_released;
+  logic [REQUESTERS-1:0] preferred;
   logic [REQUESTERS-1:0] contenders;
   logic [REQUESTERS-1:0] masked;
   logic [REQUESTERS-1:0] pick;
@@ -116,9 +116,10 @@ module reloc_dir_bank
   // While a refused released request waits, the bank reads only for the oldest
   // refused requester, and only its released request, so that no stream of new
   // requests of the same set can keep the set busy or win the read ahead of it.
+  // Both masks leave out the set compare, which arrives last.
   assign allowed = (waiting != '0) ? (head & released) : '1;
-  assign candidate_released = eligible & allowed & released;
-  assign contenders = (candidate_released != '0) ? candidate_released : (eligible & allowed);
+  assign preferred = ((released & allowed) != '0) ? released : '1;
+  assign contenders = eligible & allowed & preferred;
 
   assign masked = contenders & priority_mask;
   assign pick = (masked != '0) ? masked : contenders;
