@@ -106,8 +106,12 @@ that cycle (steering against the watermark, issue pointer and done bits, tracker
 match with the exceptions for a holder's write-back and a released request, the
 set check against C3 and C4, capacity less the reservations of C3 and C4, the
 copy engine's wait behind hosts parked for capacity, no read while C5 writes the
-bank), lets one winner per cycle into C3 by rotating priority, parks the rest,
-moves C3 to C4 and makes the C4 decision. Parked requests return to the host port
+bank). As in the RTL, the bank picks its reader before that decision is known:
+among the requesters whose set is clear, released requests go ahead of new ones,
+and while a refused released request waits only the oldest refused requester may
+be read. Rotating priority orders the rest. The winner enters C3 only if C2
+passes it, otherwise its read is lost. The rule parks the rest, moves C3 to C4
+and makes the C4 decision. Parked requests return to the host port
 and are decoded again at C1. The environment rules between clocks offer host
 requests, let holders answer (a holder with a write-back under way answers only
 after it), accept the copy's destination writes and commit the hosts.
@@ -126,6 +130,11 @@ no free tracker entry at C4              the reservations
 pending way has its entry                an eviction's new line is held
 one holder per line                      no two hosts hold one line
 no host holds a copied source line       the copy invalidated every holder
+bank read only for the oldest refused    while a refused released request waits, every
+requester                                read goes to the first requester of the queue
+released request read within its bound   after its first refusal, at most 2 reads (one a
+                                         requester ahead of it) go to others before it
+                                         is read
 every request completes                  liveness: from every state the pipeline can empty,
                                          with the move done and every host committed
 ======================================== ==================================================
@@ -133,15 +142,17 @@ every request completes                  liveness: from every state the pipeline
 Results
 -------
 
-These are the runs of ``make model`` on this machine (4 threads), and of
-``make model-faults``.
+These are the runs of ``make model MODEL_THREADS=2`` on this machine with the
+bank rule in the cycle model, and of ``make model-faults MODEL_THREADS=2``. No
+run is near the 300 s limit, so nothing was cut down. Before the rule the cycle
+model had 2,370,015 states and took 52 s on 4 threads.
 
 ================= ============ ============= ======== ======== ===============
 Run               States       Rules fired   Time     Memory   Result
 ================= ============ ============= ======== ======== ===============
-reloc_msg         6,035,798    23,581,495    92 s     323 MB   no error
-reloc_msg_evict   2,735,298    10,524,377    34 s     137 MB   no error
-reloc_pipe        2,370,015    4,644,429     52 s     149 MB   no error
+reloc_msg         6,035,798    23,581,495    179 s    322 MB   no error
+reloc_msg_evict   2,735,298    10,524,377    65 s     137 MB   no error
+reloc_pipe        4,865,753    9,409,163     119 s    339 MB   no error
 ================= ============ ============= ======== ======== ===============
 
 With 3 host operations a host (stores counted) the one-set message model had
@@ -219,6 +230,21 @@ turn each into a directed case.
    value. The interface should state that such a read returns the line's value at
    some point between the holder's BIRsp and the read's data.
 
+7. **A released request loses its bank's read without bound.** The testbench
+   found this on the RTL (the ``eviction`` run at simulator seeds 26 and 57,
+   ``runs/eviction_hang.rst``). The cycle model had let only requests that pass
+   C2 contend for the bank, while the RTL picks the reader before the decision,
+   so a new request that C2 parks on the tracker still takes the read. With the
+   bank choice of the RTL and rotating priority alone, a released copy line is
+   refused while C5 writes the bank, and in the next cycle a new read of another
+   set takes the read ahead of it (``model_pipe_bank_rotation_only``, 2,309,341
+   states). *Rule:* the bank reads released requests ahead of new ones and, once
+   it has refused one, reads only for the oldest refused requester until that
+   one is read (specification, bank reads of released requests). The model
+   carries this rule.
+   *Test:* a directed run in which hosts send new requests to a full set in every
+   cycle while entries of that set release their requests (see the record).
+
 Decisions
 ---------
 
@@ -265,6 +291,12 @@ What the models leave out
 * The data of a current read that snooped a holder that kept its line is not
   checked (finding 6).
 * The cycle model carries no data. Its steering checks stand in for it.
+* The bound on a released request's wait is checked as a count of reads granted
+  to others, not in cycles, and the host port's round-robin retry of parked slots
+  is not modelled (a host has one request at a time). At this size rotating
+  priority alone stays within that count, so only the order check catches
+  ``model_pipe_bank_rotation_only``. Retired-way clears and released requests that
+  turn up unmapped are not modelled.
 
 Review cases
 ------------
@@ -285,6 +317,7 @@ no free entry at C4 (4)                          cycle model, reservations      
 eviction leaves its new line unguarded (6)       cycle model, pending way check               ``model_pipe_new_line_unguarded``
 holder's write-back of an owned window line (14) message model, write-back check              ``model_msg_writeback_waits``
 set check                                        cycle model                                  ``model_pipe_no_set_check``
+released request against new requests at a bank  cycle model, bank order and its bound        ``model_pipe_bank_rotation_only``
 ================================================ ============================================ ===========================================
 
 Seeded faults
@@ -305,7 +338,8 @@ Case                                   Fault                                    
 ``model_msg_writeback_waits``          window write-backs wait like other requests                    write-back never waits on a BISnp, an entry or the window
 ``model_pipe_new_line_unguarded``      an eviction takes no entry for the new line                    pending way has its entry
 ``model_pipe_no_reservation``          capacity ignores the reservations of C3 and C4                 no free tracker entry at C4
-``model_pipe_no_set_check``            no set check against C3 and C4                                 one operation per set in C3 and C4
+``model_pipe_no_set_check``            no set check against C3 and C4, at the bank or at C2           one operation per set in C3 and C4
+``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the RTL did      bank read only for the oldest refused requester
 ``model_pipe_redirect_early``          the redirect holds 1 cycle after the last commit               request steered to a source line that is already copied
 ``model_pipe_steer_at_c1``             the target is chosen at C1 by the watermark alone              request steered to a source line that is already copied
 ====================================== ============================================================== =========================================================

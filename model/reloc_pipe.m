@@ -7,6 +7,7 @@ const
   HOST_REQUESTS: 2;               -- requests a host may start
   REDIRECT_HOLD: 3;               -- cycles the redirect stays on after the last commit
   COPY: HOST_COUNT;               -- requester index of the copy engine
+  PASS_LIMIT: HOST_COUNT;         -- other reads granted while a refused released request waits
 
 type
   HostId: 0..HOST_COUNT-1;
@@ -15,6 +16,9 @@ type
   EntryId: 0..ENTRY_COUNT-1;
   EntryCount: 0..ENTRY_COUNT;
   Position: 0..SET_COUNT;
+  QueueIndex: 0..HOST_COUNT;
+  QueueLength: 0..HOST_COUNT+1;
+  PassCount: 0..PASS_LIMIT+1;
 
   Where: enum { Source, Destination, Other };   -- the lines of one set
   Kind: enum { KRead, KWrite, KWriteBack, KCopy };
@@ -73,6 +77,10 @@ var
   c4Who: Requester;
   c5Write: boolean;                         -- C5 writes the bank this cycle
   priority: Requester;                      -- bank arbitration pointer
+  refusedQueue: array[QueueIndex] of Requester;   -- released requesters refused, oldest first
+  refusedLength: QueueLength;
+  starving: array[Requester] of boolean;    -- a released request refused and not yet read
+  passedOver: array[Requester] of PassCount;  -- reads granted to others since its refusal
   way: array[SetId] of Way;
   tracker: array[EntryId] of Entry;
   watermark: Position;
@@ -171,6 +179,55 @@ begin
   return (c3.valid & c3.set = s) | (c4.valid & c4.set = s);
 end;
 
+-- BANK READ
+
+-- The bank picks its reader before the C2 decision, so a winner that C2 parks
+-- has its read discarded.
+function BankReads(who: Requester): boolean;
+begin
+  return c2[who].valid & !SetBusy(c2[who].set) & !c5Write;
+end;
+
+function Queued(who: Requester): boolean;
+begin
+  return exists i: QueueIndex do i < refusedLength & refusedQueue[i] = who end;
+end;
+
+-- A released request goes ahead of new ones. While a refused released request
+-- waits, only the oldest refused requester's released request may be read.
+function BankAllows(who: Requester): boolean;
+begin
+  if refusedLength > 0 then
+    return refusedQueue[0] = who & c2[who].released;
+  endif;
+  return true;
+end;
+
+function Contender(who: Requester): boolean;
+begin
+  if !BankReads(who) | !BankAllows(who) then return false; endif;
+  if c2[who].released then return true; endif;
+  return !exists q: Requester do
+            c2[q].valid & BankAllows(q) & c2[q].released
+          end;
+end;
+
+procedure Dequeue(who: Requester);
+var j: QueueLength;
+begin
+  j := 0;
+  for i: QueueIndex do
+    if i < refusedLength & refusedQueue[i] != who then
+      refusedQueue[j] := refusedQueue[i];
+      j := j + 1;
+    endif;
+  endfor;
+  for i: QueueIndex do
+    if i >= j then undefine refusedQueue[i]; endif;
+  endfor;
+  refusedLength := j;
+end;
+
 -- Checks of one requester but the bank and capacity
 function C2Clear(who: Requester): boolean;
 var t: Where;
@@ -196,6 +253,34 @@ begin
   if Need(c2[who]) + Reserved() > FreeEntries() then return false; endif;
   if who = COPY & !c2[who].released & HostWaitsForCapacity() then return false; endif;
   return !c5Write;
+end;
+
+procedure RecordRead(found: boolean; winner: Requester);
+begin
+  if found & refusedLength > 0 then
+    assert winner = refusedQueue[0] "bank read only for the oldest refused requester";
+  endif;
+
+  -- the bound check counts reads granted to others while a request starves
+  for q: Requester do
+    if starving[q] & found & winner != q & passedOver[q] < PASS_LIMIT + 1 then
+      passedOver[q] := passedOver[q] + 1;
+    endif;
+  endfor;
+  for q: Requester do
+    if c2[q].valid & c2[q].released & !(found & winner = q) then
+      starving[q] := true;
+      if !Queued(q) then
+        refusedQueue[refusedLength] := q;
+        refusedLength := refusedLength + 1;
+      endif;
+    endif;
+  endfor;
+  if found then
+    starving[winner] := false;
+    passedOver[winner] := 0;
+    if Queued(winner) then Dequeue(winner); endif;
+  endif;
 end;
 
 -- C4 DECISION
@@ -358,6 +443,12 @@ begin
   undefine c4Who;
   c5Write := false;
   priority := 0;
+  for i: QueueIndex do undefine refusedQueue[i]; endfor;
+  refusedLength := 0;
+  for q: Requester do
+    starving[q] := false;
+    passedOver[q] := 0;
+  endfor;
   for s: SetId do
     undefine way[s];
     way[s].state := WInvalid;
@@ -469,6 +560,7 @@ rule "clock"
 ==>
 var winner: Requester;
     found: boolean;
+    contenders: 0..HOST_COUNT+1;
     passes: array[Requester] of boolean;
     next4: Request;
     next4Who: Requester;
@@ -477,18 +569,24 @@ var winner: Requester;
     nextC2: array[Requester] of Request;
     load: boolean;
 begin
-  -- C2 decision against this cycle's tables
-  for q: Requester do
-    passes[q] := C2Passes(q);
-  endfor;
+  -- Bank read by rotating priority, then the C2 decision against this
+  -- cycle's tables. Only the winner can pass.
   found := false;
   undefine winner;
+  contenders := 0;
   for i := 0 to HOST_COUNT do
-    if !found & passes[(priority + i) % (HOST_COUNT + 1)] then
-      found := true;
-      winner := (priority + i) % (HOST_COUNT + 1);
+    if Contender((priority + i) % (HOST_COUNT + 1)) then
+      contenders := contenders + 1;
+      if !found then
+        found := true;
+        winner := (priority + i) % (HOST_COUNT + 1);
+      endif;
     endif;
   endfor;
+  for q: Requester do
+    passes[q] := found & q = winner & C2Passes(q);
+  endfor;
+  RecordRead(found, winner);
 
   -- C4 decision, then the directory write at C5
   c5Write := c4.valid;
@@ -506,7 +604,7 @@ begin
   ipNext := issue;
   for q: Requester do
     if c2[q].valid then
-      if found & q = winner then
+      if passes[q] then
         c3 := c2[q];
         c3.target := Steer(c2[q]);
         c3.reserve := Need(c2[q]);
@@ -522,7 +620,7 @@ begin
       endif;
     endif;
   endfor;
-  if found then priority := (winner + 1) % (HOST_COUNT + 1); endif;
+  if contenders > 1 then priority := (winner + 1) % (HOST_COUNT + 1); endif;
   c4 := next4;
   if next4.valid then c4Who := next4Who; else undefine c4Who; endif;
 
@@ -568,7 +666,7 @@ begin
     else
       Empty(c1[h]);
     endif;
-    if port[h].state = PReturning & !(c2[h].valid & !(found & winner = h)) then
+    if port[h].state = PReturning & !(c2[h].valid & !passes[h]) then
       port[h].state := PRetry;
     endif;
   endfor;
@@ -650,6 +748,9 @@ invariant "no host holds a copied source line"
       holds[h][s] -> !(holdTag[h][s] = Source & copyRead[s])
     end
   end;
+
+invariant "released request read within its bound"
+  forall q: Requester do passedOver[q] <= PASS_LIMIT end;
 
 liveness "every request completes"
   !Busy();
