@@ -164,9 +164,11 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
    entry's holders and a request released from that very entry.
 3. **Directory pipeline.** A request whose bank and set equal those of a request
    in C3 or C4 waits.
-4. **Bank.** Each bank picks one reader from the bank bits of the C2 registers,
-   with rotating priority, and is not read in a cycle in which C5 writes it. The
-   losers wait.
+4. **Bank.** Each bank picks one reader from the bank bits of the C2 registers
+   and is not read in a cycle in which C5 writes it. Requests released from
+   their entries go ahead of new ones, with rotating priority within each group,
+   and a bank that has refused a released request reads only for the oldest
+   refused requester (below). The losers wait.
 5. **Capacity.** A request that may need tracker entries (interface table) passes
    only while free entries, less those reserved by requests in C3 to C5, cover its
    need. While at least ten remain every requester may reserve; below that only the
@@ -183,6 +185,51 @@ A request that waits is parked: the result is registered and returned to its
 host port (or the copy engine) one cycle later, and the request retries from C1,
 decoded and steered again. The directory read starts from the C2 register in the
 same cycle as the decision and is discarded for a parked request.
+
+Bank reads of released requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bank picks its reader from the C2 registers before the stall decision is
+known, so a winner that C2 then parks wastes the read. Without a rule on the
+order, a request released from its entry could lose every read of its full set
+to new requests that C2 parks on the tracker, and its entry would never free
+(``runs/eviction_hang.rst``). Each bank therefore keeps these rules:
+
+* A request released from its entry goes ahead of every new request. While one
+  is at C2 for the bank, even with its set in C3 or C4, the bank reads for no new
+  request, which keeps the set compare out of this choice. Rotating priority
+  orders the requesters within each group.
+* A released request that the bank refuses (C5 writes the bank, a retired-way
+  clear is pending, its set is in C3 or C4, or another requester won) puts its
+  requester in the bank's queue of refused requesters, behind those already
+  there and behind lower-numbered requesters refused in the same cycle.
+* While the queue holds a requester, the bank reads only for the released
+  request of the queue's first requester. New requests and the released
+  requests of later requesters wait.
+* A requester leaves the queue when the bank reads for it, whether C2 then
+  passes or parks the request, or when its released request turns up unmapped,
+  so that a queue entry never outlives its request.
+
+The bound follows from these rules. Let the bank refuse a released request R in
+cycle t, and let L be the longest time between two tries of a parked request at
+C2. Every read that the bank grants after t goes to the first requester in the
+queue, and at most four requesters are ahead of R, so the bank grants at most
+four other reads before R's. After a grant in cycle g the bank's C3, C4 and C5
+are clear of that request from cycle g + 4, and the bank holds only the new first
+requester's read, so that requester is read at its first try from g + 4 on, at the
+latest in g + 3 + L. The requests that the bank held at t leave in the same way by
+t + 3. R is therefore read by cycle t + 5 (L + 3), and each retired-way clear of
+the bank in that time adds at most L + 3 cycles.
+
+For a host, a parked slot is retried in round-robin order over at most 16
+parked slots, with a parked retry at least every fourth cycle and a release from
+an entry taking C1 ahead of it, so L is at most 4 x 16 + 3 = 67 cycles plus one
+cycle for each release to that host in between. The copy engine holds a
+released line in its C2 register until it passes, so it tries in every cycle.
+A released request is therefore
+read within 5 x 70 = 350 cycles of its first refusal, plus the releases and
+retired-way clears in between. The cycle model checks the order and the grant
+count of the bound (at most one grant a requester ahead).
 
 C3 and C4 directory
 ~~~~~~~~~~~~~~~~~~~

@@ -400,17 +400,15 @@ Known weaknesses
   the bench: after the clear, a second host's own read was granted the line
   exclusive while the first still held it. No run in ``tb/runs.txt`` covers it,
   and ``dir_errors`` drops every line before it clears a way.
-* The ``eviction`` run hangs at simulator seed 26: host 3's read of line
-  40003230 waits from cycle 39,515 until the bench's wait check stops the run at
-  cycle 69,632 (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the
-  RTL of ``2108485``, the build of ``85771aa``). A tracker dump on another branch
-  of the same bank logic showed released requests losing the bank's read, again
-  and again, to new requests of the same full set, so no tracker entry frees.
-  Seeds 1 to 4 and the sign-off command's seed pass, and the same run on branches
-  with the same-set bypass hangs at more seeds. The bank's choice among its
-  requesters has no bound on how often a released request can lose, and no run
-  of ``tb/runs.txt`` shows it. A fix belongs in the bank's reader choice (a
-  released request ahead of new ones, or a least-recently-served order) and needs
-  the cycle model's contest bound first. It is open.
+* Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
+  (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
+  ``2108485``). Released requests lost their bank's read, again and again, to
+  new requests of the same full set that C2 then parked on the tracker, so no
+  entry freed. The bank now reads released requests first and, once it has
+  refused one, only the oldest refused requester (specification, bank reads of
+  released requests). The run passes at seeds 1 to 60, and every run of
+  ``tb/runs.txt`` passes at seeds 1 to 8 (``runs/eviction_hang.rst``). No run of
+  ``tb/runs.txt`` aims at this case yet, and the bench's 30,000-cycle wait check is
+  far above the derived bound of about 350 cycles.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
