@@ -41,3 +41,6 @@ marks_review_place,a95ae94,place,-0.0259,-0.1785,0.0033,220,not routed,40992,143
 integrate_place,73b2da8,route_global,-0.0040,-0.0040,-0.0015,2427,not routed,44478,147058,goals2 and decoder merged onto main; placement -0.1 ps; clock at the tree SS 353.0/29.4/17.2 ps and FF 243.7/30.9/15.2 ps; core_reset hangs at sign-off's simulator seed with the rotated maps of branch bench
 place_write_completion,0386090,place,0.026,0.0,0.016,215,not routed,40073,136414,branch cmp: write Cmp at the issue queue with one early ordinary write a host; worst path scan_en to a host 3 line buffer register; one placement with FLOW_THREADS=2
 signoff_85771aa,2108485,final,0.0292,0.0,0.0050,1128,0,44788,136098,whole sign-off run from a clean worktree (layout of 04974bb): SIGNOFF FAIL with 25 checks passing; record failed on the stale figure file; power and ir open (tool); goals open; timing audit 3 h 10 min a mode; every project check and view passes
+released_first_place_first,44420b2,place,-0.0962,-8.2901,0.0153,133,not routed,40255,not recorded,bank reads released requests first and holds for the oldest refused requester (masks after the set compare); worst paths decoder 3 C1 to C2 and host 2 BISnp address; a bank's C3 request register -28.0 ps
+frozen_place_again,2108485,place,-0.0571,-5.1482,0.0156,95,not routed,40094,136118,frozen RTL placed again from an export of 3f59d90 to compare with the bank fix; worst path decoder 2 to host 2 BISnp address; a bank's C3 request register -29.7 ps
+released_first_place,f76f1fb,place,0.0147,0.0,0.0158,394,not routed,40398,138589,bank fix with its masks before the set compare; worst path decoder 2 sums to host 2 BISnp address; a bank's C3 request register +31.4 ps; eviction run passes at seeds 1 to 60 and tb/runs.txt at seeds 1 to 8

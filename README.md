@@ -60,8 +60,12 @@ Work that waits on branches of this repository, not in the design:
 - The testbench's decoder-map check and rotations on main's testbench
   (`bench_main`), which catch 48 of 48 planted decoder faults.
 
-A liveness weakness of the frozen RTL is open: the `eviction` run hangs at
-simulator seed 26 (`doc/verification.rst`, known weaknesses).
+The frozen RTL hung the `eviction` run at simulator seeds 26 and 57. A change to
+the directory bank's reader choice (released requests first, and a queue of
+refused requesters) passes that run at seeds 1 to 60 and every testbench run at
+seeds 1 to 8, and places at +14.7 ps (`runs/eviction_hang.rst`). It has not been
+through the clock tree, routing or sign-off, so the layout figures below are
+those of the frozen RTL.
 
 ## Targets and results
 
