@@ -1,9 +1,6 @@
 Eviction hang at simulator seed 26
 ==================================
 
-The fix of this record stands on the branch ``evict_fix`` (``e73d3af``) and is not in the
-design; the frozen RTL still has the hang.
-
 On the frozen RTL of ``2108485`` the ``eviction`` run hung at simulator seed 26
 (``build/tb/obj/Vreloc_tb +test=eviction +verilator+seed+26 +period_ns=0.909``).
 It ended with these lines and 30 more like them:

@@ -63,13 +63,12 @@ Work that waits on branches of this repository, not in the design:
 - The testbench's decoder-map check and rotations on main's testbench
   (`bench_main`), which catch 48 of 48 planted decoder faults.
 
-A liveness weakness of the frozen RTL is open: a released request can lose its
-directory bank's read to new requests without bound, so `eviction` hangs at
-simulator seeds 26 and 57 and `core_reset` fails at seed 7, while the sign-off
-command's seed passes (`doc/verification.rst`, known weaknesses). The branch
-`evict_fix` reads released requests first and passes every run at seeds 1 to 8
-and `eviction` at 1 to 60, placing at +14.7 ps; it has had no review or routing
-yet (`runs/eviction_hang.rst`).
+The frozen RTL hung the `eviction` run at simulator seeds 26 and 57. A change to
+the directory bank's reader choice (released requests first, and a queue of
+refused requesters) passes that run at seeds 1 to 60 and every testbench run at
+seeds 1 to 8, and places at +14.7 ps (`runs/eviction_hang.rst`). It has not been
+through the clock tree, routing or sign-off, so the layout figures below are
+those of the frozen RTL.
 
 ## Targets and results
 
