@@ -55,9 +55,12 @@ set core_ux [expr {$m + $core_width}]
 set core_uy [expr {$m + $core_height}]
 
 # DIRECTORY MACROS
-# Banks 0 to 3 form the west group and 4 to 7 the east group, each flush with its core edge. A
-# group has two rows of two banks, and the two macros of a bank face each other across a shared
-# pin channel (way 0 mirrored, way 1 upright). The north row is flipped in y as well.
+# Banks 0 to 3 form the west group and 4 to 7 the east group, each flush with its west or east core
+# edge and with the south core edge, so that the floor above them forms one north band for the host
+# ports, decoders and crossbars. A group has two rows of two banks, and the two macros of a bank
+# face each other across a shared pin channel (way 0 mirrored, way 1 upright). The north row is
+# flipped in y as well. The channels of the south row are closed at the core edge, and their wires
+# leave north up the channel and over the north row on M5 and M7.
 proc snap {value grid origin} {
     expr {$origin + round(($value - $origin) / $grid) * $grid}
 }
@@ -81,7 +84,7 @@ set ram_width [expr {double([$ram_master_db getWidth]) / $dbu}]
 set ram_height [expr {double([$ram_master_db getHeight]) / $dbu}]
 set group_width [expr {4 * $ram_width + 2 * $pair_channel + $pair_gap}]
 set group_height [expr {2 * $ram_height + $row_channel}]
-set group_bottom [snap [expr {$core_ly + $south_band}] $row_height $core_ly]
+set group_bottom $core_ly
 set north_band [expr {$core_uy - $group_bottom - $group_height}]
 set spine [expr {$core_width - 2 * $group_width}]
 puts [format "floorplan: directory groups %.2f x %.2f um, spine %.2f um, north band %.2f um" \
@@ -120,37 +123,46 @@ foreach inst $rams {
 }
 
 # STAGING MACROS
-# The four staging macros sit on the south core edge in two pairs, one each side of the media pins
-# at the centre, all in one orientation, so that the pins of each macro face the back of its
-# neighbour or open floor. Each macro has 212 pins of 24 nm at a 0.144 um pitch on one edge, most of
-# them within the wide-metal spacing of an M4 supply stripe of the macro that ends 24 nm from the
-# pin column. A via landed on such a pin breaks that spacing (runs/routing.rst), so the macro is
-# moved until the nearest M5 track runs just outside its pins and none crosses them.
+# The four staging macros stand in the spine between the directory groups, above the band of the
+# media ports' logic along the south edge, since the copy engine reads one media port and writes
+# the other. They form two pairs, one at each side of the spine, so that the media links pass up
+# its centre. All four are placed alike, pins on one edge, so that the pins of each macro face the
+# back of its neighbour, open floor, or the back of a directory macro, always across regfile_gap.
+# Each macro has 212 pins of 24 nm at a 0.144 um pitch on one edge, most of them within the
+# wide-metal spacing of an M4 supply stripe of the macro that ends 24 nm from the pin column. A via
+# landed on such a pin breaks that spacing (runs/routing.rst), so the macro is moved until the
+# nearest M5 track runs just outside its pins and none crosses them.
 set regfiles [macros_of $block $regfile_master]
 if {[llength $regfiles] != 4} {
     error "floorplan: expected 4 $regfile_master instances, found [llength $regfiles]"
 }
 set regfile_master_db [[lindex $regfiles 0] getMaster]
 set regfile_width [expr {double([$regfile_master_db getWidth]) / $dbu}]
-set centre [expr {($core_lx + $core_ux) / 2.0}]
-set pair_width [expr {2 * $regfile_width + $regfile_gap}]
+set regfile_height [expr {double([$regfile_master_db getHeight]) / $dbu}]
+set spine_lx [expr {$core_lx + $group_width}]
+set spine_ux [expr {$core_ux - $group_width}]
+set pins_west [expr {$regfile_orient in {R0 MX}}]
+if {$pins_west} {
+    set pair_x [list [expr {$spine_lx + $regfile_gap}] [expr {$spine_ux - 2 * $macro_halo - 2 * $regfile_width - $regfile_gap}]]
+} else {
+    set pair_x [list [expr {$spine_lx + 2 * $macro_halo}] [expr {$spine_ux - 2 * $regfile_width - 2 * $regfile_gap}]]
+}
+if {[lindex $pair_x 1] - [lindex $pair_x 0] < 2 * ($regfile_width + $regfile_gap)} {
+    error "floorplan: the staging pairs do not fit the spine"
+}
+set regfile_y [snap [expr {$core_ly + $media_band}] $row_height $core_ly]
+if {$regfile_y + $regfile_height + $macro_halo > $group_bottom + $group_height} {
+    error "floorplan: the staging macros reach above the directory groups"
+}
 set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_track_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
 set m5_track_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
-set pins_west [expr {$regfile_orient in {R0 MX}}]
 foreach inst $regfiles {
     set name [$inst getName]
     if {![regexp $regfile_slice_regexp [string map {\\ {}} $name] -> slice]} {
         error "floorplan: $name names no staging slice"
     }
-    if {$slice < 2} {
-        set x [expr {$centre - $media_span / 2.0 - $pair_width}]
-    } else {
-        set x [expr {$centre + $media_span / 2.0}]
-    }
-    if {$slice % 2 == 1} {
-        set x [expr {$x + $regfile_width + $regfile_gap}]
-    }
+    set x [expr {[lindex $pair_x [expr {$slice / 2}]] + ($slice % 2) * ($regfile_width + $regfile_gap)}]
     set x [snap $x $site_width $core_lx]
 
     # PIN ACCESS TRACK
@@ -158,8 +170,10 @@ foreach inst $regfiles {
     set wanted [expr {$pin_outer + ($pins_west ? -1 : 1) * $regfile_access_offset}]
     set track [expr {$m5_track_offset + round(($wanted - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch}]
     set x [expr {round(($x + $track - $wanted) * $dbu) / double($dbu)}]
-    place_macro -macro_name $name -orientation $regfile_orient -location [list $x $core_ly]
+    place_macro -macro_name $name -orientation $regfile_orient -location [list $x $regfile_y]
 }
+puts [format "floorplan: staging macros at x %.2f and %.2f um in pairs, y %.2f um, spine %.2f to %.2f um" \
+          [lindex $pair_x 0] [lindex $pair_x 1] $regfile_y $spine_lx $spine_ux]
 
 # KEEP-OUTS
 # A hard placement blockage covers each macro and its halo, so the placer leaves the pin edges free.

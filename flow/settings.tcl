@@ -23,10 +23,13 @@ set macro_halo 1.5              ;# placement keep-out around every macro
 set pair_channel 18.0           ;# shared pin channel between the two macros of a bank
 set pair_gap 3.0                ;# back-to-back gap between neighbouring banks
 set row_channel 4.0             ;# between the two macro rows of a group
-set south_band 38.0             ;# staging macros and media ports below the directory groups
 set north_band_min 20.0         ;# least height left above the groups for the host ports
 set media_span 80.0             ;# centre of the south edge kept for the media pins
-set regfile_gap 10.0            ;# in front of the pins of a pair's second staging macro
+# The media ports' logic takes a band along the south edge of the spine, under the staging macros.
+# Its height is a multiple of 2.16 um, the common step of the rows and the M4 tracks, so that the
+# staging pins stay on M4 tracks as they did on the core edge.
+set media_band 21.6
+set regfile_gap 10.0            ;# free floor in front of each staging macro's pin column
 set regfile_orient MY           ;# pins on the east edge
 set regfile_access_offset 0.018 ;# from the pin column's outer edge out to the nearest M5 track
 

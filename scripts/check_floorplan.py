@@ -289,7 +289,17 @@ def check_macros(boxes, design, settings, report):
     centre = (design["die"][0] + design["die"][2]) / 2.0
     problems = []
     counts = defaultdict(int)
-    ram_bottom = min([box[1] for master, _, box in boxes.values() if master == ram] or [0.0])
+    # The staging macros stand in the spine, east of the west group and west of the east group.
+    west_edge, east_edge, ram_top = None, None, None
+    for name, (master, _, box) in boxes.items():
+        bank = bank_regexp.search(plain(name))
+        if master != ram or not bank:
+            continue
+        if int(bank.group(1)) < 4:
+            west_edge = box[2] if west_edge is None else max(west_edge, box[2])
+        else:
+            east_edge = box[0] if east_edge is None else min(east_edge, box[0])
+        ram_top = box[3] if ram_top is None else max(ram_top, box[3])
     for name, (master, orient, box) in sorted(boxes.items()):
         counts[master] += 1
         if orient not in ORIENTATIONS:
@@ -303,8 +313,11 @@ def check_macros(boxes, design, settings, report):
             west = int(bank.group(1)) < 4
             if west != (middle < centre):
                 problems.append("%s of bank %s lies in the %s group" % (plain(name), bank.group(1), "east" if west else "west"))
-        elif master == regfile and box[3] > ram_bottom + 0.001:
-            problems.append("%s reaches above the south band" % plain(name))
+        elif master == regfile:
+            if west_edge is None or east_edge is None or box[0] < west_edge - 0.001 or box[2] > east_edge + 0.001:
+                problems.append("%s lies outside the spine between the directory groups" % plain(name))
+            elif box[3] > ram_top + 0.001:
+                problems.append("%s reaches above the directory groups" % plain(name))
     if counts[ram] != 16 or counts[regfile] != 4:
         problems.append("%d %s and %d %s placed, want 16 and 4" % (counts[ram], ram, counts[regfile], regfile))
     report.result("macros", problems, "%d macros placed" % len(boxes))
