@@ -88,10 +88,10 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).sum | $(BUILD)/logs
 	@grep -h "^floorplan:\|^scan:\|^place:" $(BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call stage_rule,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_OUT)))
+$(eval $(call stage_rule,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_OUT),flow/pins.tcl))
 $(eval $(call stage_rule,2_2_grid,flow/grid.tcl,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage_rule,2_3_scan,flow/scan_swap.tcl,$(BUILD)/2_2_grid.odb))
-$(eval $(call stage_rule,3_1_place_initial,flow/place_initial.tcl,$(BUILD)/2_3_scan.odb,flow/scan_stitch.tcl))
+$(eval $(call stage_rule,3_1_place_initial,flow/place_initial.tcl,$(BUILD)/2_3_scan.odb,flow/scan_stitch.tcl flow/pins.tcl))
 $(eval $(call stage_rule,3_2_place_timing,flow/place_timing.tcl,$(BUILD)/3_1_place_initial.odb))
 $(eval $(call stage_rule,3_3_resize,flow/resize.tcl,$(BUILD)/3_2_place_timing.odb))
 $(eval $(call stage_rule,3_4_place,flow/place_detail.tcl,$(BUILD)/3_3_resize.odb,$(SETUP_REPAIR)))
