@@ -157,6 +157,8 @@ if {$regfile_y + $regfile_height + $macro_halo > $group_bottom + $group_height} 
 set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
 set m5_track_offset [expr {double([lindex [$m5_grid getGridPatternX 0] 0]) / $dbu}]
 set m5_track_pitch [expr {double([lindex [$m5_grid getGridPatternX 0] 2]) / $dbu}]
+lassign [[[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M3]] getGridPatternX 0] m3_origin m3_count m3_step
+set m3_clearance [expr {round($regfile_m3_clearance * $dbu)}]
 foreach inst $regfiles {
     set name [$inst getName]
     if {![regexp $regfile_slice_regexp [string map {\\ {}} $name] -> slice]} {
@@ -170,6 +172,19 @@ foreach inst $regfiles {
     set wanted [expr {$pin_outer + ($pins_west ? -1 : 1) * $regfile_access_offset}]
     set track [expr {$m5_track_offset + round(($wanted - $m5_track_offset) / $m5_track_pitch) * $m5_track_pitch}]
     set x [expr {round(($x + $track - $wanted) * $dbu) / double($dbu)}]
+
+    # The only staging macros left with M4 spacing faults at their pins were those with an M3 track
+    # 9 nm inside the pin column, against six clean placements with it 21 or 33 nm inside
+    # (runs/floorplan_south.rst). The macro therefore steps on by M5 tracks until the nearest M3
+    # track inside the column lies regfile_m3_clearance or more from its outer edge.
+    for {set step 0} {$step < 3} {incr step} {
+        set edge [expr {round(($pins_west ? $x : $x + $regfile_width) * $dbu)}]
+        set inside [expr {$pins_west ? ($m3_origin - $edge) % $m3_step : ($edge - $m3_origin) % $m3_step}]
+        if {$inside >= $m3_clearance} {
+            break
+        }
+        set x [expr {$x + ($pins_west ? -1 : 1) * $m5_track_pitch}]
+    }
     place_macro -macro_name $name -orientation $regfile_orient -location [list $x $regfile_y]
 }
 puts [format "floorplan: staging macros at x %.2f and %.2f um in pairs, y %.2f um, spine %.2f to %.2f um" \

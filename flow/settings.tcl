@@ -32,6 +32,7 @@ set media_band 21.6
 set regfile_gap 10.0            ;# free floor in front of each staging macro's pin column
 set regfile_orient MY           ;# pins on the east edge
 set regfile_access_offset 0.018 ;# from the pin column's outer edge out to the nearest M5 track
+set regfile_m3_clearance 0.015  ;# from the pin column's outer edge in to the nearest M3 track
 
 # RESET BYPASS
 set reset_bypass_regexp {_reset_sync\.u_(select|select_n|pin_path)$}
