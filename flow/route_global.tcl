@@ -26,11 +26,15 @@ global_route -start_incremental
 
 # CLOCK BALANCE
 # The tree was balanced on estimated wires. On the global routes, each leaf buffer, and each buffer
-# that drives leaves, whose registers arrive on average more than clock_balance_window from the
-# target takes the size and threshold flavour of the tree's buffers that brings them nearest. All
-# buffers of a kind try one cell at a time, so that the timer updates once a trial. The target is
-# clock_balance_reach before the latest register, or the registers' mean if that is later, so that
+# that drives leaves, whose sinks arrive on average more than clock_balance_window from the target
+# takes the size and threshold flavour of the tree's buffers that brings them nearest. All buffers
+# of a kind try one cell at a time, so that the timer updates once a trial. The target is
+# clock_balance_reach before the latest sink, or the registers' mean if that is later, so that
 # early leaves are slowed towards the late ones.
+# A buffer's group is every register and SRAM clock pin below it, through buffers and clock gates,
+# because a new cell moves all of them. Counting only the registers of its own leaves let a slowed
+# buffer push the subtrees of its other children and the registers behind gates past the latest
+# sink (runs/floorplan_south_main.rst).
 proc timer_pin {iterm} {
     return [get_pins "[string map {\\ {}} [[$iterm getInst] getName]]/[[$iterm getMTerm] getName]"]
 }
@@ -39,8 +43,12 @@ proc is_tree_buffer {inst} {
     return [expr {[string match BUF* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]}]
 }
 
+proc is_clock_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
 proc drive_strength {cell} {
-    regexp {^BUFx(\d+)} $cell match strength
+    regexp {^(BUF|ICG)x(\d+)} $cell match kind strength
     return $strength
 }
 
@@ -57,82 +65,146 @@ proc arrival_range {pins} {
     return [format "%.1f to %.1f ps" [lindex $arrivals 0] [lindex $arrivals end]]
 }
 
-set clock_block [ord::get_db_block]
-set subtree_pins [dict create]
-set register_pins {}
-set leaf_buffers {}
-foreach inst [$clock_block getInsts] {
-    if {![is_tree_buffer $inst]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm getIoType] ne "INPUT"} continue
-        set master [[$iterm getInst] getMaster]
-        if {[string match BUF* [$master getName]] || [string match ICG* [$master getName]]} continue
-        set pin [timer_pin $iterm]
-        lappend pins $pin
+proc latest_arrival {pins} {
+    return [lindex [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]] end]
+}
+
+proc sinks_below {name} {
+    if {![dict exists $::below $name]} {
+        set pins [dict get $::direct_sinks $name]
+        foreach child [dict get $::children $name] {
+            lappend pins {*}[sinks_below $child]
+        }
+        dict set ::below $name $pins
     }
-    if {[llength $pins] && "core_clk" in [lmap clock [get_property [lindex $pins 0] clocks] {get_name $clock}]} {
-        dict set subtree_pins [$inst getName] $pins
-        lappend leaf_buffers [$inst getName]
-        foreach pin $pins {
-            if {![string match fake* [get_property [get_property $pin instance] ref_name]]} {
-                lappend register_pins $pin
-            }
+    return [dict get $::below $name]
+}
+
+# TREE OF THE CORE CLOCK
+set clock_block [ord::get_db_block]
+set direct_sinks [dict create]
+set children [dict create]
+set driver_of [dict create]
+set below [dict create]
+foreach inst [$clock_block getInsts] {
+    if {![is_tree_buffer $inst] && ![is_clock_gate $inst]} continue
+    set name [$inst getName]
+    set net NULL
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getIoType] eq "OUTPUT"} {
+            set net [$iterm getNet]
         }
     }
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set pins {}
+    set driven {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set sink [$iterm getInst]
+        if {[is_tree_buffer $sink] || [is_clock_gate $sink]} {
+            lappend driven [$sink getName]
+            dict set driver_of [$sink getName] $name
+        } else {
+            lappend pins [timer_pin $iterm]
+        }
+    }
+    dict set direct_sinks $name $pins
+    dict set children $name $driven
 }
-set parent_pins [dict create]
+set register_pins {}
+set sink_pins {}
+set leaf_buffers {}
 set leaf_parents {}
-foreach name $leaf_buffers {
-    foreach iterm [[[[$clock_block findInst $name] findITerm A] getNet] getITerms] {
-        if {[$iterm getIoType] eq "OUTPUT" && [is_tree_buffer [$iterm getInst]]} {
-            set parent [[$iterm getInst] getName]
-            dict lappend parent_pins $parent {*}[dict get $subtree_pins $name]
-            lappend leaf_parents $parent
+set leaf_gates {}
+foreach inst [$clock_block getInsts] {
+    if {![is_tree_buffer $inst] || ![dict exists $direct_sinks [$inst getName]]} continue
+    set name [$inst getName]
+    set pins [sinks_below $name]
+    if {![llength $pins] || "core_clk" ni [lmap clock [get_property [lindex $pins 0] clocks] {get_name $clock}]} continue
+
+    # A leaf drives sinks of its own, directly or through a gate with no buffer after it.
+    set own [dict get $direct_sinks $name]
+    foreach child [dict get $children $name] {
+        set gated [dict get $direct_sinks $child]
+        if {[is_clock_gate [$clock_block findInst $child]] && [llength $gated]} {
+            lappend own {*}$gated
+            lappend leaf_gates $child
+        }
+    }
+    if {![llength $own]} continue
+    lappend leaf_buffers $name
+    lappend sink_pins {*}$own
+
+    set upper $name
+    while {[dict exists $driver_of $upper]} {
+        set upper [dict get $driver_of $upper]
+        if {[is_tree_buffer [$clock_block findInst $upper]]} {
+            lappend leaf_parents $upper
+            break
         }
     }
 }
 set leaf_parents [lsort -unique $leaf_parents]
+foreach pin $sink_pins {
+    if {![string match fake* [get_property [get_property $pin instance] ref_name]]} {
+        lappend register_pins $pin
+    }
+}
 
-set latest [lindex [lsort -real [lmap pin $register_pins {get_property $pin arrival_max_rise}]] end]
-puts [format "clock balance: %d leaf buffers under %d parents, registers %s, mean %.1f ps" \
-    [llength $leaf_buffers] [llength $leaf_parents] [arrival_range $register_pins] [mean_arrival $register_pins]]
+# The latest sink counts the SRAM clock pins, as the skew limit does.
+set latest [latest_arrival $sink_pins]
+puts [format "clock balance: %d leaf buffers under %d parents, %d gates with registers of their own, registers %s, sinks up to %.1f ps, mean %.1f ps" \
+    [llength $leaf_buffers] [llength $leaf_parents] [llength $leaf_gates] [arrival_range $register_pins] $latest [mean_arrival $register_pins]]
+
+proc has_chosen_ancestor {name chosen} {
+    while {[dict exists $::driver_of $name]} {
+        set name [dict get $::driver_of $name]
+        if {[dict exists $chosen $name]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 # An early group takes only cells that bring it at most clock_balance_window past the target and
-# keep its latest register before the tree's latest, and a late group only faster ones, so that
+# keep its latest sink before the tree's latest, and a late group only faster ones, so that
 # insertion does not grow. An early group never takes a stronger cell, whose larger input would
-# load the net above it and delay the late groups beside it.
+# load the net above it and delay the late groups beside it. A buffer below another one that is
+# moved in the same step waits for the next step, since both trials would move its sinks. Clock
+# gates that drive registers themselves take other gate cells in a step of their own, after the
+# leaves.
 foreach round {1 2} {
-    foreach kind {parents leaves} {
-        if {$kind eq "parents"} {
-            set names $leaf_parents
-            set pins_of $parent_pins
-        } else {
-            set names $leaf_buffers
-            set pins_of $subtree_pins
-        }
+    foreach kind {parents leaves gates} {
+        set names [dict get [dict create parents $leaf_parents leaves $leaf_buffers gates $leaf_gates] $kind]
+        set cells [expr {$kind eq "gates" ? $clock_balance_gate_cells : $clock_balance_cells}]
         set target [expr {max([mean_arrival $register_pins], $latest - $clock_balance_reach)}]
         set chosen {}
         set room {}
         foreach name $names {
-            set pins [dict get $pins_of $name]
+            set pins [sinks_below $name]
             set offset [expr {[mean_arrival $pins] - $target}]
             if {abs($offset) > $clock_balance_window} {
                 set original [[[$clock_block findInst $name] getMaster] getName]
                 dict set chosen $name [list $original $offset [get_property [lindex $pins 0] arrival_max_rise] $original $offset]
-                set group_latest [lindex [lsort -real [lmap pin $pins {get_property $pin arrival_max_rise}]] end]
-                dict set room $name [expr {$latest - $group_latest}]
+                dict set room $name [expr {$latest - [latest_arrival $pins]}]
             }
         }
-        foreach cell $clock_balance_cells {
+        set deferred {}
+        dict for {name entry} $chosen {
+            if {[has_chosen_ancestor $name $chosen]} {
+                lappend deferred $name
+            }
+        }
+        foreach name $deferred {
+            dict unset chosen $name
+        }
+        foreach cell $cells {
             dict for {name entry} $chosen {
                 replace_cell $name $cell
             }
             dict for {name entry} $chosen {
                 lassign $entry original offset base best best_offset
-                set trial [expr {$offset + [get_property [lindex [dict get $pins_of $name] 0] arrival_max_rise] - $base}]
+                set trial [expr {$offset + [get_property [lindex [sinks_below $name] 0] arrival_max_rise] - $base}]
                 if {$offset < 0 && ($trial > $clock_balance_window || $trial - $offset > [dict get $room $name])} continue
                 if {$offset > 0 && $trial > $offset} continue
                 if {$offset < 0 && [drive_strength $cell] > [drive_strength $original]} continue
@@ -148,8 +220,9 @@ foreach round {1 2} {
                 incr changed
             }
         }
-        puts [format "clock balance round %d, %s: target %.1f ps, %d of %d outside the window, %d changed, registers %s, mean %.1f ps" \
-            $round $kind $target [dict size $chosen] [llength $names] $changed [arrival_range $register_pins] [mean_arrival $register_pins]]
+        puts [format "clock balance round %d, %s: target %.1f ps, %d of %d outside the window, %d below another, %d changed, registers %s, sinks up to %.1f ps, mean %.1f ps" \
+            $round $kind $target [expr {[dict size $chosen] + [llength $deferred]}] [llength $names] [llength $deferred] $changed \
+            [arrival_range $register_pins] [latest_arrival $sink_pins] [mean_arrival $register_pins]]
     }
 }
 

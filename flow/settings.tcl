@@ -121,11 +121,17 @@ set clock_leaf_layers {M4 M5}   ;# horizontal and vertical layer of the register
 set clock_trunk_width {M5 0.12 M6 0.16 M7 0.16}
 set clock_trunk_spacing {M2:M4 *2 M5:M7 0.072}
 set clock_balance_window 4.0    ;# ps around the target that a leaf's mean arrival may lie in
-set clock_balance_reach 24.0    ;# ps from the latest register back to the target
+set clock_balance_reach 24.0    ;# ps from the latest sink back to the target
 set clock_balance_cells {}
 foreach size {BUFx4 BUFx8 BUFx12f BUFx16f} {
     foreach flavour {SL L R} {
         lappend clock_balance_cells ${size}_ASAP7_75t_$flavour
+    }
+}
+set clock_balance_gate_cells {}
+foreach size {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+    foreach flavour {SL L R} {
+        lappend clock_balance_gate_cells ${size}_ASAP7_75t_$flavour
     }
 }
 
