@@ -15,7 +15,13 @@ add_pdn_stripe -grid core -layer M1 -width $grid_m1_width -pitch $grid_rail_pitc
 add_pdn_stripe -grid core -layer M2 -width $grid_m2_width -pitch $grid_rail_pitch -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width $grid_m5_width -pitch $grid_m5_pitch -offset $grid_m5_offset \
     -spacing [expr {$grid_m5_pitch / 2.0 - $grid_m5_width}]
-add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch -offset $grid_m6_offset \
+# The directory macros in the south corners stand at the edge of the bump array, with the other
+# rail's bump 25 um to one side and none to the south, so the pairs nearest the south edge are
+# wider to carry that rail sideways on M6.
+add_pdn_stripe -grid core -layer M6 -width $grid_m6_south_width -pitch $grid_m6_pitch -offset $grid_m6_offset \
+    -spacing [expr {$grid_m6_pitch / 2.0 - $grid_m6_south_width}] -number_of_straps $grid_m6_south_pairs
+add_pdn_stripe -grid core -layer M6 -width $grid_m6_width -pitch $grid_m6_pitch \
+    -offset [expr {$grid_m6_offset + $grid_m6_south_pairs * $grid_m6_pitch}] \
     -spacing [expr {$grid_m6_pitch / 2.0 - $grid_m6_width}]
 for {set pair 0} {$pair < $grid_m7_column_pairs} {incr pair} {
     add_pdn_stripe -grid core -layer M7 -width $grid_m7_width -pitch $grid_m7_column_pitch \

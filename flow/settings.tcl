@@ -48,8 +48,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_L  ;# for inputs that buffer_ports leaves o
 # VDD strap on a track, and each half pitch is a whole number of tracks.
 # Track shares: a strap wider than 0.033 um keeps 0.072 um from other wires, so a minimum-width
 # wire (0.032 um) cannot use a track within 0.088 um of its edge. An M6 strap of 0.288 um closes
-# 7 of the 0.064 um tracks, so a pair every 6.912 um (108 tracks) takes 13% of M6. An M7 strap of
-# 0.544 um closes 11 tracks. M6 widths come from its width table (0.16, 0.288 and up).
+# 7 of the 0.064 um tracks, so a pair every 6.912 um (108 tracks) takes 13% of M6. The four pairs
+# nearest the south edge are 0.544 um wide and close 11 tracks each, which makes 14% of M6. An M7
+# strap of 0.544 um closes 11 tracks. M6 widths come from its width table (0.16, 0.288 and up).
 # M7 straps stand only under the bump columns, which lie 25 um apart with the rails alternating
 # by row, so every strap is a feed point under some pad. Each column holds three VDD/VSS pairs
 # within 7.3 um of its centre (a pad is 16 um), 66 of its 391 tracks, 17% of M7.
@@ -70,6 +71,8 @@ set grid_m5_staging_straps 3   ;# VDD and VSS pairs
 set grid_m6_width 0.288
 set grid_m6_pitch 6.912
 set grid_m6_offset 0.272
+set grid_m6_south_width 0.544
+set grid_m6_south_pairs 4       ;# wide pairs from the south core edge, up to y 27 um
 set grid_m7_width 0.544
 set grid_m7_column_pitch 25.024  ;# 391 tracks, half the bump pitch
 set grid_m7_column_pairs 3
