@@ -256,6 +256,13 @@ ir-estimate: $(FINAL_OUT)
 	  || { echo "ir-estimate: FAIL, a rail is over $(IR_LIMIT_PCT)% or was not judged"; exit 1; }
 	@echo "ir-estimate: both rails within $(IR_LIMIT_PCT)% at the specification's macro power"
 
+# A layout that the last sign-off power check did not see takes that check's table through
+# make ir-powers, then make ir-estimate IR_POWERS=$(BUILD)/ir_powers.tsv.
+IR_POWERS_FROM ?= build/signoff/reloc/power/instances.tsv
+ir-powers: $(FINAL_DEF)
+	$(PYTHON) scripts/map_powers.py --table $(IR_POWERS_FROM) --def $(FINAL_DEF) --out $(BUILD)/ir_powers.tsv
+.PHONY: ir-powers
+
 # The estimate must fail with every instance drawing four times its power.
 test-ir-estimate: $(FINAL_OUT)
 	@if $(MAKE) --no-print-directory ir-estimate IR_POWER_SCALE=4 > $(BUILD)/logs/test_ir_estimate.log 2>&1; then \
