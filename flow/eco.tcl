@@ -22,6 +22,15 @@ extract_and_read $::env(STAGE_OUT)_before
 report_stage before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
+# CLOCK BALANCE
+# The balance on the global routes read some long clock nets up to 38 ps off their extracted
+# delay (runs/floorplan_south_main.rst), so the tree is balanced once more on the extracted wires.
+# Each cell may change its threshold flavour alone, which leaves its outline, its pins and every
+# wire as they are.
+set clock_balance_same_size 1
+source flow/clock_balance.tcl
+report_stage balanced
+
 # REPAIR ON THE ROUTED DATABASE
 # Fillers come out for the repair, which sizes and inserts cells and routes the changed nets again.
 remove_fillers

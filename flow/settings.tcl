@@ -131,6 +131,7 @@ foreach size {BUFx4 BUFx8 BUFx12f BUFx16f} {
         lappend clock_balance_cells ${size}_ASAP7_75t_$flavour
     }
 }
+set clock_balance_flavours {SL L R}   ;# after routing, where a cell keeps its size
 set clock_balance_gate_cells {}
 foreach size {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
     foreach flavour {SL L R} {
