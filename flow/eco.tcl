@@ -39,6 +39,11 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# LEFTOVER VIOLATIONS
+source $::env(CLOCK_ROUTE)
+set cleanup_report $reports/eco_route_drc.rpt
+source flow/route_cleanup.tcl
+
 # RESULT
 extract_and_read $::env(STAGE_OUT)
 report_stage end

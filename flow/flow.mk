@@ -97,8 +97,8 @@ $(eval $(call stage_rule,3_3_resize,flow/resize.tcl,$(BUILD)/3_2_place_timing.od
 $(eval $(call stage_rule,3_4_place,flow/place_detail.tcl,$(BUILD)/3_3_resize.odb,$(SETUP_REPAIR)))
 $(eval $(call stage_rule,4_1_cts,flow/clock.tcl,$(BUILD)/3_4_place.odb,$(SETUP_REPAIR)))
 $(eval $(call stage_rule,5_1_route_global,flow/route_global.tcl,$(BUILD)/4_1_cts.odb,flow/clock_balance.tcl))
-$(eval $(call stage_rule,5_2_route,flow/route_detail.tcl,$(BUILD)/5_1_route_global.odb,$(CLOCK_ROUTE) $(ROUTE_RULES) $(ROUTE_RULES_LEF)))
-$(eval $(call stage_rule,6_1_eco,flow/eco.tcl,$(BUILD)/5_2_route.odb,$(ECO_REPAIR) flow/clock_balance.tcl))
+$(eval $(call stage_rule,5_2_route,flow/route_detail.tcl,$(BUILD)/5_1_route_global.odb,$(CLOCK_ROUTE) $(ROUTE_RULES) $(ROUTE_RULES_LEF) flow/route_cleanup.tcl))
+$(eval $(call stage_rule,6_1_eco,flow/eco.tcl,$(BUILD)/5_2_route.odb,$(ECO_REPAIR) $(CLOCK_ROUTE) flow/clock_balance.tcl flow/route_cleanup.tcl))
 $(eval $(call stage_rule,6_final,flow/final.tcl,$(BUILD)/6_1_eco.odb))
 
 FLOORPLAN_OUT := $(BUILD)/2_3_scan.odb

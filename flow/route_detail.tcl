@@ -11,6 +11,10 @@ source $::env(CLOCK_ROUTE)
 detailed_route -output_drc $reports/route_drc.rpt -bottom_routing_layer $min_routing_layer \
     -top_routing_layer $max_routing_layer -verbose 1 {*}$clock_route_args
 
+# LEFTOVER VIOLATIONS
+set cleanup_report $reports/route_drc.rpt
+source flow/route_cleanup.tcl
+
 # FILL
 # Every gap in the rows gets a filler, so that wells and rails run through.
 filler_placement $fill_cells
