@@ -29,6 +29,10 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 # wire as they are.
 set clock_balance_same_size 1
 source flow/clock_balance.tcl
+
+# The port budgets count from the registers' mean arrival, which the balance moves, so the
+# constraints are read again before the repair.
+read_sdc $::env(FLOW_SDC)
 report_stage balanced
 
 # REPAIR ON THE ROUTED DATABASE
