@@ -233,13 +233,15 @@ Power grid
 The grid uses M1 and M2 rails, M5 straps (wide over the directory and staging
 macros, where they reach the macros' M4 supply pins), and M6 and M7 straps.
 ``make grid-share`` counts a track as taken where a minimum-width wire on it
-would break the spacing of the strap's width. On the routed layout of
-``868385e`` it read:
+would break the spacing of the strap's width. On the routed layout of the
+south-edge floorplan (``runs/floorplan_south_main.rst``) it read:
 
 ============ ================================================= ========= =======
 Layer        Straps                                            Share     Limit
 ============ ================================================= ========= =======
-M6           0.288 um, in VDD/VSS pairs every 6.912 um         12.9%     15%
+M6           VDD/VSS pairs every 6.912 um, 0.544 um wide in    14.0%     15%
+             the four pairs nearest the south edge (up to
+             y = 27 um) and 0.288 um above them
 M7           0.544 um, three VDD/VSS pairs within 7.3 um of    16.9%     20%
              each bump column's centre, columns 25.024 um
              apart
@@ -288,6 +290,12 @@ flow estimate, macros at 3.5 and 2 mW                2.22%    2.18%
 flow estimate, staging macros at their Liberty power 3.03%    3.40%
 left for the top level, from the first estimate      0.28%    0.32%
 ==================================================== ======== ========
+
+With the directory groups on the south edge, the macros in the south corners
+stand at the edge of the bump array, and the wider M6 straps there carry the
+other rail to them. On that layout the first estimate reads 2.14% and 2.07%, and
+the second 2.86% and 3.49% (``runs/floorplan_south_main.rst``, cell powers mapped
+from the power table of ``868385e`` by ``make ir-powers``).
 
 Sign-off's ir check does not run on this layout: its power check refuses the
 locked 0.0 mW added to each ``fakeregfile_128x64`` (``runs/ir_south_band.rst``).

@@ -44,13 +44,19 @@ SRAM clock pins, with up to 30 registers a leaf buffer. Its nets above the
 register nets are routed on M5 to M7, the upper half of its levels with double
 spacing, and every clock net is routed before the signal nets.
 
-The tree is balanced once more on the global routes, before the detailed route.
-Each leaf buffer, and each buffer that drives leaves, whose registers arrive on
-average more than 4 ps from the target takes another size or threshold flavour
-of ``BUFx4`` to ``BUFx16f``. The target lies 24 ps before the latest register, or
-at the registers' mean arrival if that is later. Early groups are only slowed,
-never with a stronger cell, and never past the latest register at the slow
-corner, and late ones are only sped up.
+The tree is balanced twice more: on the global routes, before the detailed
+route, and on the extracted wires of the routed design, before the ECO repair.
+Each leaf buffer, each buffer that drives leaves, and each clock gate that drives
+registers itself is judged by the mean arrival of every register and SRAM clock
+pin below it, through buffers and gates. Where that mean lies more than 4 ps from
+the target, the cell changes. On the global routes a buffer may take any size or
+threshold flavour of ``BUFx4`` to ``BUFx16f`` and a gate any of the gate cells. On
+the routed design a cell changes its threshold flavour alone, which keeps its
+outline and pins, so no wire moves. The target lies 24 ps before the latest sink,
+or at the registers' mean arrival if that is later. Early groups are only slowed,
+never with a stronger cell, and never past the latest sink at the slow corner,
+and late ones are only sped up. A buffer below another that changes in the same
+step waits for the next step.
 
 The insertion delay is at most 380 ps and the skew at most 60 ps at both corners,
 counted over every register and SRAM clock pin. Every register on a port path

@@ -33,3 +33,6 @@ regions_decoders_east,2108485,route_global,-0.0094,-0.0157,0.0100,2386,not route
 regions_decoders_tracker_final,2108485,final,0.0069,0.0,0.0052,2151,0,43918,136118,the branch: strips; decoders under their own hosts and the tracker at the top of the spine in the first placement; clock final SS 383.2/44.8/20.6 ps (insertion over 380) and FF 252.5/32.9/19.6 ps; grid share M6 12.9% and M7 16.9%
 signoff_da051bc,2108485,final,0.0286,0.0,-0.0010,1128,0,44788,136098,whole sign-off run from a clean worktree of da051bc (layout of 712a033 with the trunk's new names): SIGNOFF FAIL; sign-off hold -1.0 ps on 2 scan ends; timing audit timed out; drc lvs gatesim mutants pass
 eco_hold12,2108485,final,0.0193,0.0,0.0120,1128,0,not recorded,136098,ECO hold margin 12 ps; signoff --only slack 42 of 42 (setup +29.2 ps and hold +5.0 ps); lvs equiv electrical routing pass
+fpm_asis,2108485,final,0.0260,0.0,0.0120,497,0,43367,136118,dbc55a9: the south-edge floorplan of branch fp on the frozen RTL; clock final SS 351.7/56.4/32.4 ps (port spread over 30) and FF 228.8/32.1/16.2 ps; drop estimate 2.58%/2.55% at the south corner macros; grid M6 12.90% and M7 16.93%; placement -0.056 ns WNS
+fpm_balance_m6,2108485,final,0.0066,0.0,0.0120,570,1,43450,136118,f5c15bb: balance groups of every sink below a cell; four 0.544 um M6 pairs at the south edge; clock final SS 358.3/55.9/27.8 ps and FF 232.2/35.0/18.5 ps; drop estimate 2.15%/2.08%; M6 13.96%; one router violation on the clock trunk's last net; placement -0.060 ns WNS
+fpm_eco_balance,2108485,final,0.0116,0.0,0.0100,570,0,43565,136118,3a02f83 with its ECO and final stages again at 00a0a40: balance again on the extracted wires by threshold flavour; leftover violations routed again; clock final SS 372.2/52.6/25.3 ps and FF 246.0/46.2/22.4 ps; drop estimate 2.14%/2.07%; M6 13.96% and M7 16.93%; SLVT 8.7%
