@@ -23,12 +23,16 @@ set macro_halo 1.5              ;# placement keep-out around every macro
 set pair_channel 18.0           ;# shared pin channel between the two macros of a bank
 set pair_gap 3.0                ;# back-to-back gap between neighbouring banks
 set row_channel 4.0             ;# between the two macro rows of a group
-set south_band 38.0             ;# staging macros and media ports below the directory groups
 set north_band_min 20.0         ;# least height left above the groups for the host ports
 set media_span 80.0             ;# centre of the south edge kept for the media pins
-set regfile_gap 10.0            ;# in front of the pins of a pair's second staging macro
+# The media ports' logic takes a band along the south edge of the spine, under the staging macros.
+# Its height is a multiple of 2.16 um, the common step of the rows and the M4 tracks, so that the
+# staging pins stay on M4 tracks as they did on the core edge.
+set media_band 21.6
+set regfile_gap 10.0            ;# free floor in front of each staging macro's pin column
 set regfile_orient MY           ;# pins on the east edge
 set regfile_access_offset 0.018 ;# from the pin column's outer edge out to the nearest M5 track
+set regfile_m3_clearance 0.015  ;# from the pin column's outer edge in to the nearest M3 track
 
 # RESET BYPASS
 set reset_bypass_regexp {_reset_sync\.u_(select|select_n|pin_path)$}
@@ -44,8 +48,9 @@ set port_buffer_cell BUFx2_ASAP7_75t_L  ;# for inputs that buffer_ports leaves o
 # VDD strap on a track, and each half pitch is a whole number of tracks.
 # Track shares: a strap wider than 0.033 um keeps 0.072 um from other wires, so a minimum-width
 # wire (0.032 um) cannot use a track within 0.088 um of its edge. An M6 strap of 0.288 um closes
-# 7 of the 0.064 um tracks, so a pair every 6.912 um (108 tracks) takes 13% of M6. An M7 strap of
-# 0.544 um closes 11 tracks. M6 widths come from its width table (0.16, 0.288 and up).
+# 7 of the 0.064 um tracks, so a pair every 6.912 um (108 tracks) takes 13% of M6. The four pairs
+# nearest the south edge are 0.544 um wide and close 11 tracks each, which makes 14% of M6. An M7
+# strap of 0.544 um closes 11 tracks. M6 widths come from its width table (0.16, 0.288 and up).
 # M7 straps stand only under the bump columns, which lie 25 um apart with the rails alternating
 # by row, so every strap is a feed point under some pad. Each column holds three VDD/VSS pairs
 # within 7.3 um of its centre (a pad is 16 um), 66 of its 391 tracks, 17% of M7.
@@ -66,6 +71,8 @@ set grid_m5_staging_straps 3   ;# VDD and VSS pairs
 set grid_m6_width 0.288
 set grid_m6_pitch 6.912
 set grid_m6_offset 0.272
+set grid_m6_south_width 0.544
+set grid_m6_south_pairs 4       ;# wide pairs from the south core edge, up to y 27 um
 set grid_m7_width 0.544
 set grid_m7_column_pitch 25.024  ;# 391 tracks, half the bump pitch
 set grid_m7_column_pairs 3
@@ -117,11 +124,18 @@ set clock_leaf_layers {M4 M5}   ;# horizontal and vertical layer of the register
 set clock_trunk_width {M5 0.12 M6 0.16 M7 0.16}
 set clock_trunk_spacing {M2:M4 *2 M5:M7 0.072}
 set clock_balance_window 4.0    ;# ps around the target that a leaf's mean arrival may lie in
-set clock_balance_reach 24.0    ;# ps from the latest register back to the target
+set clock_balance_reach 24.0    ;# ps from the latest sink back to the target
 set clock_balance_cells {}
 foreach size {BUFx4 BUFx8 BUFx12f BUFx16f} {
     foreach flavour {SL L R} {
         lappend clock_balance_cells ${size}_ASAP7_75t_$flavour
+    }
+}
+set clock_balance_flavours {SL L R}   ;# after routing, where a cell keeps its size
+set clock_balance_gate_cells {}
+foreach size {ICGx2 ICGx3 ICGx4 ICGx5 ICGx5p33DC ICGx6p67DC ICGx8DC} {
+    foreach flavour {SL L R} {
+        lappend clock_balance_gate_cells ${size}_ASAP7_75t_$flavour
     }
 }
 

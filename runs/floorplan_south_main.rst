@@ -1,9 +1,6 @@
 The south-edge floorplan on the frozen RTL
 ==========================================
 
-The scripts of these runs stand on the branch ``fp_main`` (``f870e78``) and are not part of
-the main flow.
-
 Branch ``fp`` put the directory groups flush on the south core edge and the
 staging macros into the spine (its record ``runs/floorplan_south.rst``). On the
 merged bypass RTL that layout routed clean, but it missed the slow-corner skew
