@@ -425,12 +425,17 @@ module reloc_tb;
   endtask
 
   // MOVES
-  int slot0_decoder [HOSTS] = '{0, 3, 0, 1};
+  function automatic logic [31:0] decoder_word2(decoder_t decoder);
+    return {16'd0, decoder.first, 7'd0, decoder.channel};
+  endfunction
+
+  logic [3:0] move_arm = 4'h0;
 
   task automatic start_move(int first, int lines, logic [3:0] arm);
     logic [31:0] data;
     logic [29:0] src_line;
     logic [29:0] dst_line;
+    decoder_t shadow [HOSTS][DECODERS];
     int h;
     src_line = model::region_moved ? 30'(model::dst_place(model::slot_line(0, first))) : 30'(model::slot_line(0, first));
     dst_line = model::region_moved ? 30'(model::slot_line(0, first)) : 30'(model::dst_place(model::slot_line(0, first)));
@@ -441,13 +446,26 @@ module reloc_tb;
     model::reg_write(REG_MOVE_DST, {2'b0, dst_line});
     model::reg_write(REG_MOVE_LINES, 32'(lines));
     model::reg_expect(REG_MOVE_DST, 32'hffff_ffff, {2'b0, dst_line[29:11], 11'd0}, "MOVE_DST");
+
+    // The map is checked before and after the shadow write, with the values written.
+    model::check_map("before the move's shadow write", model::decoders, model::region_moved);
+    if (model::map_stopped)
+      wait (1'b0);
+    shadow = model::decoders;
     for (h = 0; h < HOSTS; h++)
-      if (arm[h])
-        model::reg_write(decoder_addr(h, slot0_decoder[h], 2), {16'd0, model::region_moved ? 8'd0 : 8'(MOVE_DST_GRANULE), 7'd0, !model::region_moved});
+      if (arm[h] && model::host_maps[h][0])
+        shadow[h][model::move_decoder(h)] = model::move_shadow(h, !model::region_moved);
+    model::check_map("after the move's shadow write", shadow, !model::region_moved);
+    if (model::map_stopped)
+      wait (1'b0);
+    for (h = 0; h < HOSTS; h++)
+      if (arm[h] && model::host_maps[h][0])
+        model::reg_write(decoder_addr(h, model::move_decoder(h), 2), decoder_word2(shadow[h][model::move_decoder(h)]));
     model::move_first = first;
     model::move_lines = lines;
     model::move_active = 1;
     model::copy_writes = 0;
+    move_arm = arm;
     model::reg_write(REG_MOVE_CTRL, {20'd0, arm, 8'd1});
     model::note($sformatf("move of %0d lines started", lines));
   endtask
@@ -475,12 +493,12 @@ module reloc_tb;
     model::reg_expect(REG_IRQ_STATUS, 32'h1, 32'h1, "move done interrupt");
     model::reg_write(REG_IRQ_STATUS, 32'h1);
     model::reg_expect(REG_IRQ_STATUS, 32'h1, 32'h0, "move done interrupt after clear");
+    model::commit_move(move_arm);
     for (int h = 0; h < HOSTS; h++)
-      model::reg_expect(decoder_addr(h, slot0_decoder[h], 2) + 12'h100, 32'h0000_ff01,
-                 {16'd0, model::region_moved ? 8'd0 : 8'(MOVE_DST_GRANULE), 7'd0, !model::region_moved},
-                 $sformatf("host %0d active decoder after the commit", h));
-    model::region_moved = !model::region_moved;
-    model::move_active = 0;
+      if (model::host_maps[h][0])
+        model::reg_expect(decoder_addr(h, model::move_decoder(h), 2) + 12'h100, 32'h0000_ff01,
+                          decoder_word2(model::decoders[h][model::move_decoder(h)]),
+                          $sformatf("host %0d active decoder %0d after the commit", h, model::move_decoder(h)));
     model::note($sformatf("move finished, %0d copy writes", model::copy_writes));
     if (model::copy_writes != model::move_lines)
       model::check_fail($sformatf("the copy engine wrote %0d lines of a %0d-line region", model::copy_writes, model::move_lines));
@@ -773,8 +791,7 @@ module reloc_tb;
       model::wait_cycles(64);
       model::reg_read(REG_STATUS, data);
     end while (data[2:1] != 0 && model::cycle - since < 20000);
-    model::region_moved = !model::region_moved;
-    model::move_active = 0;
+    model::commit_move(move_arm);
     model::reg_write(REG_IRQ_ENABLE, 32'h1);
     model::wait_cycles(40);
     if (!apb_irq)
@@ -997,7 +1014,9 @@ module reloc_tb;
     // a link protocol error, so PROTOCOL_ERRORS stays as it was.
     model::reg_write(REG_COMMIT, 32'hf);
     model::reg_expect(REG_PROTOCOL_ERRORS, 32'hffff, 32'h0, "PROTOCOL_ERRORS after COMMIT during the move");
-    model::reg_expect(REG_DEC_ACTIVE + 12'h08, 32'h0000_ff01, 32'h0, "host 0 active decoder after COMMIT during the move");
+    model::reg_expect(decoder_addr(0, model::move_decoder(0), 2) + 12'h100, 32'h0000_ff01,
+                      decoder_word2(model::decoders[0][model::move_decoder(0)]),
+                      "host 0 active move decoder after COMMIT during the move");
     finish_move(20000);
     if (model::done(2, waiting[0]))
       model::check_fail("the parked request finished previous the holder answered");
@@ -2448,6 +2467,8 @@ module reloc_tb;
     if ($test$plusargs("quiet"))
       model::quiet = 1;
     model::plan_maps();
+    if (model::map_stopped)
+      wait (1'b0);
     $display("test %s, core_clk %0.3f ns, %0d tracker entries", test, period_ns, TRACKER_ENTRIES);
 
     // Both resets go low just after time 0 and stay low for their minimum length.

@@ -6,7 +6,7 @@ package reloc_tb_pkg;
   // ADDRESS PLAN
   localparam int SLOTS = 4;                // device granules in use: two per channel
   localparam logic [30:0] NO_LINE = 31'h7fff_ffff;
-  localparam int MOVE_DST_GRANULE = 2;     // destination granule in channel 1
+  localparam int MOVE_DST_GRANULE = 255;   // destination granule in channel 1
 
   typedef struct packed {
     bit enable;
@@ -140,23 +140,29 @@ package reloc_tb_pkg;
 
     static logic [23:0] host_granule [HOSTS][SLOTS];
     static bit host_maps [HOSTS][SLOTS];
+    static logic [23:0] unmapped_granule [HOSTS];   // no decoder of the host maps it
 
-    // Decoder layout of each host: the slot a decoder maps (-1 none), size, and
-    // an extra decoder that overlaps a lower one and must lose to it.
-
+    // The active decoders of each host as the bench programs and commits them
     static decoder_t decoders [HOSTS][DECODERS];
+    static string map_fault = "";
+    static bit map_stopped = 1'b0;                  // a map check failed and the run ends
 
+    // Each host's unmapped granule sits at the limit of one of its decoders, so
+    // that the limit compare decides an unmapped request with no other decoder
+    // to take it.
     static function automatic void plan_maps();
+      void'($value$plusargs("map_fault=%s", map_fault));
       for (int h = 0; h < HOSTS; h++)
         for (int d = 0; d < DECODERS; d++)
           decoders[h][d] = '{enable: 0, base: 0, size: 1, channel: 0, first: 0};
 
-      // host 0: decoder k maps slot k
+      // host 0: decoder k maps slot k, adjacent granules
       for (int k = 0; k < SLOTS; k++) begin
         host_granule[0][k] = 24'h000100 + k;
         host_maps[0][k] = 1;
         decoders[0][k] = '{enable: 1, base: 24'h000100 + k, size: 1, channel: k[1], first: {7'd0, k[0]}};
       end
+      unmapped_granule[0] = 24'h000104;
 
       // host 1: reversed decoder order, spread granules
       for (int k = 0; k < SLOTS; k++) begin
@@ -164,6 +170,7 @@ package reloc_tb_pkg;
         host_maps[1][k] = 1;
         decoders[1][3 - k] = '{enable: 1, base: 24'h0a0010 + 2 * k, size: 1, channel: k[1], first: {7'd0, k[0]}};
       end
+      unmapped_granule[1] = 24'h0a0011;
 
       // host 2: slots 2 and 3 through one decoder of two granules, decoder 3
       // overlaps decoder 0
@@ -171,20 +178,188 @@ package reloc_tb_pkg;
         host_granule[2][k] = 24'h7fff00 + k;
         host_maps[2][k] = 1;
       end
+      unmapped_granule[2] = 24'h7fff04;
       decoders[2][0] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 0, first: 8'd0};
       decoders[2][1] = '{enable: 1, base: 24'h7fff01, size: 1, channel: 0, first: 8'd1};
       decoders[2][2] = '{enable: 1, base: 24'h7fff02, size: 2, channel: 1, first: 8'd0};
       decoders[2][3] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 1, first: 8'd5};
 
-      // host 3: slot 3 not mapped, HPA granule 0 and the top granule used
+      // host 3: slot 3 not mapped, HPA granule 0 and the top granule used, one
+      // decoder disabled
       host_granule[3][2] = 24'h000000;
       host_granule[3][0] = 24'h000001;
       host_granule[3][1] = 24'hffffff;
       host_granule[3][3] = 24'h123456;
       host_maps[3] = '{1, 1, 1, 0};
+      unmapped_granule[3] = 24'h000002;
       decoders[3][0] = '{enable: 1, base: 24'h000000, size: 1, channel: 1, first: 8'd0};
       decoders[3][1] = '{enable: 1, base: 24'h000001, size: 1, channel: 0, first: 8'd0};
       decoders[3][2] = '{enable: 1, base: 24'hffffff, size: 1, channel: 0, first: 8'd1};
+
+      // PLANTED FAULTS
+      // Bad maps that the check below must stop (tests/cases/bench_maps.txt)
+      case (map_fault)
+        "": ;
+        "size_256": decoders[0][1].size = 256;
+        "hpa_end": decoders[3][2].size = 2;
+        "overlap_wins": begin
+          decoder_t swap;
+          swap = decoders[2][3];
+          decoders[2][3] = decoders[2][0];
+          decoders[2][0] = swap;
+        end
+        "alias": decoders[1][0].size = 255;
+        "unmapped": decoders[0][3].size = 2;
+        "shadow", "shadow_back": ;
+        default: begin
+          $display("decoder map: unknown +map_fault=%s", map_fault);
+          $display("BENCH FAIL");
+          map_stopped = 1'b1;
+          $finish;
+          return;
+        end
+      endcase
+      for (int h = 0; h < HOSTS; h++)
+        for (int d = 0; d < DECODERS; d++)
+          if (decoders[h][d].enable)
+            event_note($sformatf("host %0d decoder %0d: base %h, size %0d, channel %0d, first %0d", h, d,
+                                 decoders[h][d].base, decoders[h][d].size, decoders[h][d].channel, decoders[h][d].first));
+
+      // Every move takes slot 0 between the same two places, so these two maps
+      // are every map that a move's shadow write leaves.
+      check_map("as programmed", decoders, 1'b0);
+      if (!map_stopped) begin
+        decoder_t shadow [HOSTS][DECODERS];
+        shadow = decoders;
+        for (int h = 0; h < HOSTS; h++)
+          if (host_maps[h][0])
+            shadow[h][move_decoder(h)] = move_shadow(h, 1'b1);
+        check_map("after a move's shadow write", shadow, 1'b1);
+      end
+    endfunction
+
+    // MAP CHECK
+    // The decode rule of the interface: the lowest numbered enabled decoder with
+    // base <= g < base + size maps HPA granule g to granule g - base + first of its
+    // channel. A channel has 256 granules, so first + size is at most 256.
+    static function automatic int map_winner(decoder_t map [DECODERS], logic [23:0] granule);
+      for (int d = 0; d < DECODERS; d++)
+        if (map[d].enable && longint'(granule) >= longint'(map[d].base)
+            && longint'(granule) < longint'(map[d].base) + longint'(map[d].size))
+          return d;
+      return -1;
+    endfunction
+
+    // Device granule of a decoder's HPA granule, channel in bit 8
+    static function automatic int map_place(decoder_t decoder, logic [23:0] granule);
+      return 256 * int'(decoder.channel) + int'(granule - decoder.base) + int'(decoder.first);
+    endfunction
+
+    // Where slot k lives, channel in bit 8
+    static function automatic int slot_place(int k, bit moved);
+      if (k == 0 && moved)
+        return 256 + MOVE_DST_GRANULE;
+      return 256 * (k / 2) + k % 2;
+    endfunction
+
+    static function automatic string place_name(int place);
+      return $sformatf("channel %0d granule %0d", place / 256, place % 256);
+    endfunction
+
+    // The decoder that maps slot 0, which a move rewrites
+    static function automatic int move_decoder(int h);
+      return map_winner(decoders[h], host_granule[h][0]);
+    endfunction
+
+    // The move decoder of host h with slot 0 at its source (moved 0) or destination
+    static function automatic decoder_t move_shadow(int h, bit moved);
+      decoder_t decoder;
+      int place;
+      decoder = decoders[h][move_decoder(h)];
+      place = slot_place(0, moved);
+      decoder.channel = place / 256;
+      decoder.first = 8'(place % 256 - int'(host_granule[h][0] - decoder.base));
+      if (map_fault == "shadow" && h == 1 && moved)
+        decoder.first = decoder.first - 8'd1;
+      if (map_fault == "shadow_back" && h == 1 && !moved)
+        decoder.first = decoder.first + 8'd1;
+      return decoder;
+    endfunction
+
+    // Stops the bench where a host's map does not give the address plan. Slot 0's
+    // other place is what a move leaves behind, so no decoder may reach it. The
+    // caller must not go on once map_stopped is set, since $finish ends the
+    // simulation only after the current time step.
+    static function automatic void check_map(string when, decoder_t map [HOSTS][DECODERS], bit moved);
+      int slips;
+      if (map_stopped)
+        return;
+      slips = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        int used [SLOTS + 1];
+        for (int d = 0; d < DECODERS; d++) begin
+          decoder_t decoder;
+          decoder = map[h][d];
+          if (!decoder.enable)
+            continue;
+          if (decoder.size < 1 || decoder.size > 256 || int'(decoder.first) + decoder.size > 256
+              || longint'(decoder.base) + longint'(decoder.size) > 64'h100_0000) begin
+            $display("decoder map %s: host %0d decoder %0d has base %h, size %0d, first %0d, past the end of its channel or of the HPA",
+                     when, h, d, decoder.base, decoder.size, decoder.first);
+            slips++;
+          end
+        end
+
+        for (int k = 0; k < SLOTS; k++) begin
+          int winner;
+          winner = map_winner(map[h], host_granule[h][k]);
+          if (!host_maps[h][k]) begin
+            if (winner >= 0) begin
+              $display("decoder map %s: host %0d decoder %0d maps granule %h of slot %0d, which the host leaves unmapped",
+                       when, h, winner, host_granule[h][k], k);
+              slips++;
+            end
+          end else if (winner < 0) begin
+            $display("decoder map %s: host %0d maps no decoder at granule %h of slot %0d", when, h, host_granule[h][k], k);
+            slips++;
+          end else if (map_place(map[h][winner], host_granule[h][k]) != slot_place(k, moved)) begin
+            $display("decoder map %s: host %0d decoder %0d takes granule %h of slot %0d to %s, the plan has %s",
+                     when, h, winner, host_granule[h][k], k, place_name(map_place(map[h][winner], host_granule[h][k])),
+                     place_name(slot_place(k, moved)));
+            slips++;
+          end
+        end
+        if (map_winner(map[h], unmapped_granule[h]) >= 0) begin
+          $display("decoder map %s: host %0d decoder %0d maps granule %h, which stands for an unmapped address",
+                   when, h, map_winner(map[h], unmapped_granule[h]), unmapped_granule[h]);
+          slips++;
+        end
+
+        // reverse decode: each used place is reached by its own slot's decoder alone
+        for (int k = 0; k < SLOTS; k++)
+          used[k] = host_maps[h][k] ? slot_place(k, moved) : -1;
+        used[SLOTS] = host_maps[h][0] ? slot_place(0, !moved) : -1;
+        for (int u = 0; u <= SLOTS; u++)
+          for (int d = 0; d < DECODERS; d++) begin
+            decoder_t decoder;
+            decoder = map[h][d];
+            if (used[u] < 0 || !decoder.enable || int'(decoder.channel) != used[u] / 256)
+              continue;
+            if (used[u] % 256 < int'(decoder.first) || used[u] % 256 >= int'(decoder.first) + decoder.size)
+              continue;
+            if (u < SLOTS && map_winner(map[h], host_granule[h][u]) == d)
+              continue;
+            $display("decoder map %s: host %0d decoder %0d also reaches %s, %s", when, h, d, place_name(used[u]),
+                     u < SLOTS ? $sformatf("the place of slot %0d", u) : "the other place of slot 0");
+            slips++;
+          end
+      end
+      if (slips > 0) begin
+        $display("decoder map %s: %0d slips from the decode rule, the bench stops", when, slips);
+        $display("BENCH FAIL");
+        map_stopped = 1'b1;
+        $finish;
+      end
     endfunction
 
     static function automatic int slot_of(logic [30:0] line);
@@ -218,11 +393,11 @@ package reloc_tb_pkg;
 
     // A host address that no decoder of this host maps
     static function automatic logic [45:0] unmapped_hpa(int h, int offset);
-      return {24'h3c0000 + 24'(h), 22'(offset)};
+      return {unmapped_granule[h], 22'(offset)};
     endfunction
 
     // MOVE PLACEMENT
-    // Slot 0 lines below move_lines may sit in channel 1 granule 2.
+    // Slot 0 lines of the region may sit in channel 1 granule MOVE_DST_GRANULE.
     static bit region_moved = 1'b0;                 // slot 0 region lives at the destination
     static bit move_active = 1'b0;                  // both places are legal
     static int move_lines = 0;
@@ -246,6 +421,15 @@ package reloc_tb_pkg;
       if (move_active)
         return place == line || place == dst_place(line);
       return place == (region_moved ? dst_place(line) : line);
+    endfunction
+
+    // The armed hosts' move decoders take the shadow of the move that completed.
+    static function automatic void commit_move(logic [3:0] arm);
+      for (int h = 0; h < HOSTS; h++)
+        if (arm[h] && host_maps[h][0])
+          decoders[h][move_decoder(h)] = move_shadow(h, !region_moved);
+      region_moved = !region_moved;
+      move_active = 1'b0;
     endfunction
 
     // LINE DATA

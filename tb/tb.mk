@@ -64,3 +64,22 @@ test-bench-faults:
 	    echo "$$name: NOT CAUGHT, $$run"; exit 1; \
 	  fi; \
 	done
+
+# PLANTED DECODER MAPS
+# Each line of the cases file names a bad map that +map_fault plants, the run to start and the
+# message with which the bench's map check must stop that run.
+BENCH_MAPS ?= tests/cases/bench_maps.txt
+
+.PHONY: test-bench-maps
+
+test-bench-maps: $(TB_BINARY)
+	@status=0; while IFS='|' read -r name run expect; do \
+	  name=$$(echo $$name); run=$$(echo $$run); expect=$$(echo "$$expect" | sed 's/^ *//; s/ *$$//'); \
+	  log=$(TB_DIR)/map_$$name.log; \
+	  timeout 120 $(TB_BINARY) $$run +map_fault=$$name +period_ns=$(TB_PERIOD_NS) > $$log 2>&1; \
+	  if [ "$$(grep -v '^- ' $$log | tail -n 1)" = "BENCH FAIL" ] && grep -qF "decoder map $$expect" $$log; then \
+	    echo "$$name: stopped, $$run ($$(grep -m1 '^decoder map' $$log))"; \
+	  else \
+	    echo "$$name: NOT STOPPED, $$run"; status=1; \
+	  fi; \
+	done < $(BENCH_MAPS); exit $$status
