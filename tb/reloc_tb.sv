@@ -2469,7 +2469,8 @@ module reloc_tb;
     model::plan_maps();
     if (model::map_stopped)
       wait (1'b0);
-    $display("test %s, core_clk %0.3f ns, %0d tracker entries", test, period_ns, TRACKER_ENTRIES);
+    $display("test %s, core_clk %0.3f ns, %0d tracker entries, decoder map rotated by %0d", test, period_ns,
+             TRACKER_ENTRIES, model::map_rotate);
 
     // Both resets go low just after time 0 and stay low for their minimum length.
     #0.1;

@@ -144,45 +144,73 @@ package reloc_tb_pkg;
 
     // The active decoders of each host as the bench programs and commits them
     static decoder_t decoders [HOSTS][DECODERS];
+    static int map_rotate = 0;
     static string map_fault = "";
     static bit map_stopped = 1'b0;                  // a map check failed and the run ends
 
     // Each host's unmapped granule sits at the limit of one of its decoders, so
     // that the limit compare decides an unmapped request with no other decoder
-    // to take it.
+    // to take it. With +map_rotate=N the entry of decoder d goes to decoder
+    // d + N modulo 4.
     static function automatic void plan_maps();
+      decoder_t layout [HOSTS][DECODERS];
+      int position [HOSTS][DECODERS];
+      string rotate_arg;
       void'($value$plusargs("map_fault=%s", map_fault));
+      if ($value$plusargs("map_rotate=%s", rotate_arg))
+        map_rotate = rotate_arg.len() == 1 && rotate_arg[0] >= "0" && rotate_arg[0] <= "9" ? rotate_arg.atoi() : -1;
+      if (map_rotate < 0 || map_rotate >= DECODERS) begin
+        $display("decoder map: +map_rotate=%s is not 0 to %0d", rotate_arg, DECODERS - 1);
+        $display("BENCH FAIL");
+        map_stopped = 1'b1;
+        $finish;
+        return;
+      end
       for (int h = 0; h < HOSTS; h++)
-        for (int d = 0; d < DECODERS; d++)
-          decoders[h][d] = '{enable: 0, base: 0, size: 1, channel: 0, first: 0};
+        for (int d = 0; d < DECODERS; d++) begin
+          layout[h][d] = '{enable: 0, base: 0, size: 1, channel: 0, first: 0};
+          position[h][d] = (d + map_rotate) % DECODERS;
+        end
 
-      // host 0: decoder k maps slot k, adjacent granules
+      // host 0: entry k maps slot k, adjacent granules
       for (int k = 0; k < SLOTS; k++) begin
         host_granule[0][k] = 24'h000100 + k;
         host_maps[0][k] = 1;
-        decoders[0][k] = '{enable: 1, base: 24'h000100 + k, size: 1, channel: k[1], first: {7'd0, k[0]}};
+        layout[0][k] = '{enable: 1, base: 24'h000100 + k, size: 1, channel: k[1], first: {7'd0, k[0]}};
       end
       unmapped_granule[0] = 24'h000104;
 
-      // host 1: reversed decoder order, spread granules
+      // host 1: reversed entry order, spread granules
       for (int k = 0; k < SLOTS; k++) begin
         host_granule[1][k] = 24'h0a0010 + 2 * k;
         host_maps[1][k] = 1;
-        decoders[1][3 - k] = '{enable: 1, base: 24'h0a0010 + 2 * k, size: 1, channel: k[1], first: {7'd0, k[0]}};
+        layout[1][3 - k] = '{enable: 1, base: 24'h0a0010 + 2 * k, size: 1, channel: k[1], first: {7'd0, k[0]}};
       end
       unmapped_granule[1] = 24'h0a0011;
 
-      // host 2: slots 2 and 3 through one decoder of two granules, decoder 3
-      // overlaps decoder 0
+      // host 2: slots 2 and 3 through one entry of two granules, and an extra
+      // entry that overlaps a lower one and must lose to it. The slot 0 entry
+      // takes decoder N. The extra one stays above it, or above the two-granule
+      // entry where slot 0 takes decoder 3.
       for (int k = 0; k < SLOTS; k++) begin
         host_granule[2][k] = 24'h7fff00 + k;
         host_maps[2][k] = 1;
       end
       unmapped_granule[2] = 24'h7fff04;
-      decoders[2][0] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 0, first: 8'd0};
-      decoders[2][1] = '{enable: 1, base: 24'h7fff01, size: 1, channel: 0, first: 8'd1};
-      decoders[2][2] = '{enable: 1, base: 24'h7fff02, size: 2, channel: 1, first: 8'd0};
-      decoders[2][3] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 1, first: 8'd5};
+      layout[2][0] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 0, first: 8'd0};
+      layout[2][1] = '{enable: 1, base: 24'h7fff01, size: 1, channel: 0, first: 8'd1};
+      layout[2][2] = '{enable: 1, base: 24'h7fff02, size: 2, channel: 1, first: 8'd0};
+      layout[2][3] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 1, first: 8'd5};
+      position[2][0] = map_rotate;
+      position[2][3] = map_rotate == DECODERS - 1 ? DECODERS - 2 : DECODERS - 1;
+      position[2][1] = 0;
+      while (position[2][1] == position[2][0] || position[2][1] == position[2][3])
+        position[2][1]++;
+      position[2][2] = position[2][1] + 1;
+      while (position[2][2] == position[2][0] || position[2][2] == position[2][3])
+        position[2][2]++;
+      if (position[2][3] < position[2][0])
+        layout[2][3].base = host_granule[2][2];
 
       // host 3: slot 3 not mapped, HPA granule 0 and the top granule used, one
       // decoder disabled
@@ -192,24 +220,24 @@ package reloc_tb_pkg;
       host_granule[3][3] = 24'h123456;
       host_maps[3] = '{1, 1, 1, 0};
       unmapped_granule[3] = 24'h000002;
-      decoders[3][0] = '{enable: 1, base: 24'h000000, size: 1, channel: 1, first: 8'd0};
-      decoders[3][1] = '{enable: 1, base: 24'h000001, size: 1, channel: 0, first: 8'd0};
-      decoders[3][2] = '{enable: 1, base: 24'hffffff, size: 1, channel: 0, first: 8'd1};
+      layout[3][0] = '{enable: 1, base: 24'h000000, size: 1, channel: 1, first: 8'd0};
+      layout[3][1] = '{enable: 1, base: 24'h000001, size: 1, channel: 0, first: 8'd0};
+      layout[3][2] = '{enable: 1, base: 24'hffffff, size: 1, channel: 0, first: 8'd1};
 
       // PLANTED FAULTS
       // Bad maps that the check below must stop (tests/cases/bench_maps.txt)
       case (map_fault)
         "": ;
-        "size_256": decoders[0][1].size = 256;
-        "hpa_end": decoders[3][2].size = 2;
+        "size_256": layout[0][1].size = 256;
+        "hpa_end": layout[3][2].size = 2;
         "overlap_wins": begin
-          decoder_t swap;
-          swap = decoders[2][3];
-          decoders[2][3] = decoders[2][0];
-          decoders[2][0] = swap;
+          int swap;
+          swap = position[2][3];
+          position[2][3] = position[2][0];
+          position[2][0] = swap;
         end
-        "alias": decoders[1][0].size = 255;
-        "unmapped": decoders[0][3].size = 2;
+        "alias": layout[1][0].size = 255;
+        "unmapped": layout[0][3].size = 2;
         "shadow", "shadow_back": ;
         default: begin
           $display("decoder map: unknown +map_fault=%s", map_fault);
@@ -219,6 +247,10 @@ package reloc_tb_pkg;
           return;
         end
       endcase
+
+      for (int h = 0; h < HOSTS; h++)
+        for (int e = 0; e < DECODERS; e++)
+          decoders[h][position[h][e]] = layout[h][e];
       for (int h = 0; h < HOSTS; h++)
         for (int d = 0; d < DECODERS; d++)
           if (decoders[h][d].enable)
