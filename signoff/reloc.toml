@@ -165,6 +165,7 @@ top = "reloc_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/INVx1_ASAP7_75t_R.v", "tb/models/AO21x1_ASAP7_75t_R.v",
          "tb/models/AND2x2_ASAP7_75t_R.v", "tb/models/fakeram_256x64.v", "tb/models/fakeregfile_128x64.v",
          "tb/reloc_tb_pkg.sv", "tb/reloc_tb_host.sv", "tb/reloc_tb_media.sv", "tb/reloc_tb_apb.sv", "tb/reloc_tb.sv"]
-plusargs = ["+test=three_conflicts", "+test=allocation_ring", "+test=retired_write_back",
-            "+test=retired_pending", "+test=retired_copy", "+test=victim_parked"]
+plusargs = ["+test=three_conflicts +map_rotate=3", "+test=allocation_ring +map_rotate=2",
+            "+test=retired_write_back +map_rotate=1", "+test=retired_pending +map_rotate=3",
+            "+test=retired_copy +map_rotate=2", "+test=victim_parked +map_rotate=1"]
 timescale = "1ns/1ps"
