@@ -19,14 +19,25 @@ touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
 together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
 runs' wall times), against a budget of 40 s.
 
-``tb/runs.txt`` holds eighteen runs, and ``make bench`` runs them all. The sign-off
+``tb/runs.txt`` holds eighteen runs, each with its rotation of the decoder map
+(Decoder maps, below), and ``make bench`` runs them all. The sign-off
 command's bench check runs the twelve of ``design.json``, which may hold no more.
 The six directed runs of review findings S-1, S-3, S-4, R3-1 and R3-5 enter the
 sign-off command's coverage and mutant checks as an extra bench
 (``signoff/reloc.toml``). At commit ``66bb35a`` the bench check passed its twelve
 runs in 19.7 s of simulation, and ``make bench`` passed all fifteen runs of then.
 At commit ``9bfb2d4`` the sign-off command's bench check passes its twelve runs
-(58 s with its build, two jobs), and ``make bench`` passes all eighteen.
+(58 s with its build, two jobs), and ``make bench`` passes all eighteen. At
+``3585f97``, with the map check and the rotations, ``make bench`` passes all
+eighteen (three jobs), and the sign-off command's bench check passes its twelve
+runs (125 s with its build, 10.5 s of simulation, three jobs).
+
+The sign-off command gives every run ``+verilator+seed+1`` ahead of its own
+plusargs. At ``3585f97`` we ran each of the eighteen runs by hand with
+``+verilator+seed+N`` ahead of its plusargs for N from 1 to 4, and all 72 passed.
+``random_start`` carries ``+verilator+seed+7`` itself, and the simulator takes the
+last seed option, so its four runs were one run. Given after its plusargs, seeds 1
+to 4 pass in it as well.
 
 ================================ ====================================================================
 Run                              What it covers
@@ -52,6 +63,128 @@ Run                              What it covers
 
 The workload run fails when a figure that meets its goal slips below it. One
 host's write rate (0.800 beats a cycle against 1.0) is not held, since it misses.
+
+Decoder maps
+~~~~~~~~~~~~
+
+The bench names a line by its slot, the device granule in which the line first
+lives: slot k is granule k[0] of channel k[1]. Slot 0 holds the region that
+moves, and its destination is granule 255 of channel 1, the top granule of the
+channel. Each host maps the slots at HPA granules of its own through its own
+decoders (host 3 leaves slot 3 unmapped) and sends its unmapped requests to one
+more granule that no decoder maps.
+
+``plan_maps`` applies the decode rule of ``doc/interface.rst`` to every host's
+map before the first reset, once as programmed and once as a move's shadow write
+leaves it, since every move takes slot 0 between the same two places. Each move
+checks again, with the values that it writes, before and after its shadow write.
+The check asks for the following:
+
+* Every enabled decoder has a size of 1 to 256, first + size at most 256 and
+  base + size at most 2^24.
+* The lowest numbered decoder that maps a slot's HPA granule takes it to the
+  slot's channel and granule, and no decoder maps a granule that the host leaves
+  unmapped or the host's unmapped granule.
+* No decoder but the slot's own reaches a slot's device granule, nor the place
+  that slot 0 does not hold, so each reverse decode has one answer.
+
+Each host's move decoder, and so the shadow word that a move writes, comes from
+the map, and the bench's copy of the active decoders follows each commit. A slip
+prints the decoder and its fields and stops the run with ``BENCH FAIL``.
+``make test-bench-maps`` plants seven bad maps with ``+map_fault``
+(``tests/cases/bench_maps.txt``), and each stops its run with the expected
+message:
+
+================ ================== ==================================================================
+Planted map      Run                First message
+================ ================== ==================================================================
+``size_256``     ``workload``       as programmed: host 0 decoder 1 has base 000101, size 256, first 1
+``hpa_end``      ``workload``       as programmed: host 3 decoder 2 has base ffffff, size 2, first 1
+``overlap_wins`` ``workload``       as programmed: host 2 decoder 0 takes granule 7fff00 of slot 0 to
+                                    channel 1 granule 5
+``alias``        ``workload``       as programmed: host 1 decoder 0 also reaches channel 1 granule
+                                    255, the other place of slot 0
+``unmapped``     ``workload``       as programmed: host 0 decoder 3 maps granule 000104, which stands
+                                    for an unmapped address
+``shadow``       ``workload``       after a move's shadow write: host 1 decoder 3 takes slot 0 to
+                                    channel 1 granule 254
+``shadow_back``  ``retired_copy``   after the move's shadow write (the second move, back to the
+                                    source): host 1 decoder 3 takes slot 0 to channel 0 granule 1
+================ ================== ==================================================================
+
+``size_256`` gives host 0's decoder 1 the size and first granule that would
+reach device granule 256 of channel 0, which the interface does not define.
+Every case but ``shadow_back`` stops at the start-up check, and ``shadow_back``
+shows the check of each move.
+
+The maps are those that the bench had before the check, except that each host's
+unmapped granule now lies at the limit of one of its decoders, so that the
+limit compare alone decides an unmapped request. An entry is a decoder's
+fields. With ``+map_rotate=N``, described below, the entries change decoders but
+not fields.
+
+====== =============================== ========================================================
+Host   Entries (HPA granule: place)    Sites they exercise
+====== =============================== ========================================================
+0      0x100 to 0x103 in order, size   The limit compare at equality: granules 0x101 to 0x103
+       1 each: slots 0 to 3; unmapped  each equal the limit of the entry below, and the
+       0x104                           unmapped granule equals the limit of the last entry with
+                                       no other decoder near it. The lower bound one granule
+                                       below a base, where the entry above sits on a lower
+                                       decoder (the pair that wraps at rotations 1 to 3).
+1      0x0a0010 + 2k: slot k, in       Gaps of one granule between entries. The unmapped
+       reversed decoder order;         granule is the limit of slot 0's entry and one below
+       unmapped 0x0a0011               slot 1's base, so both compares of two decoders decide
+                                       it. Slot 0 sits on decoder 3 at rotation 0, so the
+                                       moving region is not on the lowest decoder.
+2      0x7fff00 and 0x7fff01: slots 0  Priority: the extra entry matches slot 0's granule (slot
+       and 1; 0x7fff02 size 2: slots   2's at rotation 3) and must lose to the entry below it.
+       2 and 3; extra entry 0x7fff00   The only non-zero offset into an entry (slot 3, offset
+       to channel 1 granule 5;         1) and a limit of base + 2, which is also the unmapped
+       unmapped 0x7fff04               granule.
+3      0x000001: slot 0; 0xffffff:     Base 0, a limit of 2^24 one past the last HPA granule,
+       slot 1; 0x000000: slot 2; slot  and a disabled decoder, which the rotations put on each
+       3 unmapped; one entry disabled; decoder in turn. Host 3 cannot reach slot 3, which the
+       unmapped 0x000002               other hosts use, so a BISnp to host 3 for a slot 3 line
+                                       fails the run (a BISnp outside a host's own map).
+====== =============================== ========================================================
+
+At the destination every host's move decoder takes channel 1 and first 255, the
+largest first granule that a size of 1 allows, so C1 gives device granule 255
+(line address bits 29:22 all ones) and the reverse decode maps that granule
+back. Every entry spans one granule or two, so a translation adds an offset of
+0 or 1 into the entry, and none carries or borrows across the granule bits of
+the base or of the first granule. A map with wider entries would be needed to
+reach those bits.
+
+``+map_rotate=N`` moves each entry of hosts 0, 1 and 3 from decoder d to decoder
+d + N modulo 4. Host 2 puts its slot 0 entry at decoder N and its extra entry
+above the entry that it overlaps: decoder 3 over slot 0, or decoder 2 over the
+two-granule entry (whose base it then takes) where slot 0 takes decoder 3. The
+decoder that maps slot 0 at each rotation:
+
+======== ====== ====== ====== ====== ===================================================
+Rotation Host 0 Host 1 Host 2 Host 3 Runs
+======== ====== ====== ====== ====== ===================================================
+0        0      3      0      1      ``workload``, ``move``
+1        1      0      1      2      ``core_reset``, ``commit``, ``dir_errors``,
+                                     ``random +seed=1``, ``retired_write_back``,
+                                     ``victim_parked``
+2        2      1      2      3      ``random_start``, ``tracker_full``,
+                                     ``random +seed=2``, ``allocation_ring``,
+                                     ``retired_copy``
+3        3      2      3      0      ``apb_reset``, ``eviction``, ``coherence``,
+                                     ``three_conflicts``, ``retired_pending``
+======== ====== ====== ====== ====== ===================================================
+
+Every rotation has runs with moves (at 0 ``workload`` and ``move``, at 1
+``commit`` and ``random``, at 2 ``tracker_full``, ``random`` and ``retired_copy``,
+at 3 ``apb_reset`` and ``coherence``), so each of the sixteen decoders decodes
+lines of a moving region in some run, and the twelve runs of ``design.json``
+already cover all sixteen. Before the rotations only four did. Rotation changes no
+timing, since every request decodes to the same place: each of the eighteen runs
+takes the same number of cycles at all four rotations. The throughput figures
+are those of rotation 0. Every move still starts at line 0 of slot 0.
 
 Phases added for the tracker's allocation and completion paths:
 
@@ -287,29 +420,54 @@ or branch that the others miss. The mutant check at the same commit catches 26 o
 30 and 16 of 20 (1,523 s with two jobs), with the eight survivors of the table
 below, so the new runs catch none of them either.
 
+With the decoder map check and the rotations, we ran ``signoff run
+signoff/reloc.toml --only bench,coverage,mutants -j 3`` at ``3585f97``. All
+three checks passed:
+
+=============================== =============================================
+Check                           Result at ``3585f97``
+=============================== =============================================
+bench                           12 of 12 runs, 125 s with the build
+coverage, lines                 1,659 of 1,660 (99.94%)
+coverage, branches              662 of 663 (99.85%)
+mutants, all                    26 of 30 (bar 26), the twelve runs alone too
+mutants, control                16 of 20 (bar 16), the twelve runs alone too
+time                            130 s and 902 s, three jobs
+=============================== =============================================
+
+The one uncovered line and branch is the default arm at
+``rtl/reloc_dir_bank.sv:489``, as before. We compared the eight survivors with
+the table below one by one, and each is one of its rows (mutant numbers of that
+run in the last column), so the rotations neither catch a survivor nor let a
+mutant through that the runs caught before. Mutant 107 hung the ``commit`` run,
+which the check counts as caught. The draw holds one decoder mutant, number 12,
+an address bit of the shadow word select, and ``commit`` catches it. None of the
+range compares, translations or reverse decodes is in this draw, so the figures
+do not measure the map check or the rotations.
+
 The eight survivors change nothing that the interface lets a test observe:
 
-=============================================== ================================================================
-Survivor                                        Why no port shows it
-=============================================== ================================================================
-completion arbiter's pointer held still         every entry completes once per use, and completions have no
+=============================================== ================================================================ ======
+Survivor                                        Why no port shows it                                             Mutant
+=============================================== ================================================================ ======
+completion arbiter's pointer held still         every entry completes once per use, and completions have no      15
                                                 specified order
-a bit of host 0's BISnp arbiter index           the index only moves the round-robin pointer, so only the order
+a bit of host 0's BISnp arbiter index           the index only moves the round-robin pointer, so only the order  17
                                                 of BISnps to different lines changes
-a host requester's compare with the copy kind   a host request never carries the copy kind, so the need is
+a host requester's compare with the copy kind   a host request never carries the copy kind, so the need is       23
 in ``entries_needed``                           unchanged
-reset value of the capacity rotation            the rotation runs freely from reset, so only which requester is
+reset value of the capacity rotation            the rotation runs freely from reset, so only which requester is  95
                                                 first in a cycle moves
-copy engine's pick mask never loaded            staged lines are written lowest slot first instead of in turn;
+copy engine's pick mask never loaded            staged lines are written lowest slot first instead of in turn;   102
                                                 the order of copy writes to different lines is free and the
                                                 watermark still moves in order
-host 0's first write slot claimed through the   in the claim cycle no C2 or C4 event, accept or queue pop can
+host 0's first write slot claimed through the   in the claim cycle no C2 or C4 event, accept or queue pop can    106
 update branch of ``slot_cmp``                   name a free slot, so the branch changes nothing
-host 3's snoop address loaded with no BISnp     it loads only while no snoop is held, and only a held snoop's
+host 3's snoop address loaded with no BISnp     it loads only while no snoop is held, and only a held snoop's    108
                                                 address reaches ``bisnp_addr``
-APB reset synchronizer's select inverter fed    in test mode the pin's reset also clears the second stage at
+APB reset synchronizer's select inverter fed    in test mode the pin's reset also clears the second stage at     21
 a constant low test mode                        once, so the select passes the pin in either case
-=============================================== ================================================================
+=============================================== ================================================================ ======
 
 We checked the copy engine's pick mask by hand: the mutated netlist copies at
 2.000 cycles a line, as the RTL does, both with media latency of 20 to 40 cycles
@@ -390,7 +548,10 @@ Known weaknesses
   and the register block adds it. The phase runs at the end of the ``dir_errors``
   run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
 * ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
-  bench six times, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads.
+  bench six times, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads,
+  and 3 minutes 47 s at ``3585f97`` with three, where every case was caught. The
+  cases run at rotation 0, and each also fails at the rotation that its run has in
+  ``tb/runs.txt``. ``make test-bench-maps`` is run by hand too.
 * The documents do not say when software may clear a retired way. After
   ``DIR_RETIRE_CLEAR`` a line can be held with no directory entry: the line lost
   in the retired way, and a line granted to a released own read whose pending way
