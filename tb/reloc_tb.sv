@@ -359,6 +359,21 @@ module reloc_tb;
     end
   endtask
 
+  // The next rotation of the map, between moves with the hosts idle. Every
+  // decoder is written, the disabled ones too, and one commit makes them active.
+  task automatic rotate_decoders();
+    model::rotate_maps();
+    if (model::map_stopped)
+      wait (1'b0);
+    for (int h = 0; h < HOSTS; h++)
+      for (int d = 0; d < DECODERS; d++)
+        write_decoder(h, d);
+    model::reg_write(REG_COMMIT, 32'hf);
+    model::wait_cycles(8);
+    check_decoders(1);
+    model::note($sformatf("decoder map rotated to %0d", model::map_rotate));
+  endtask
+
   // Every word of every decoder reads back as programmed, the unused fourth as zero.
   task automatic check_decoders(bit active);
     logic [11:0] offset;
@@ -964,7 +979,8 @@ module reloc_tb;
     move_with_traffic(2304);
     model::quiesce();
 
-    // and back again, with host 1 owning lines again
+    // and back again at the next rotation, with host 1 owning lines again
+    rotate_decoders();
     for (int i = 100; i < 200; i += 3)
       if (model::state_of(1, model::slot_line(0, i)) == C_I)
         model::send(1, OP_RD_OWN, model::slot_line(0, i), tag);
@@ -2426,6 +2442,8 @@ module reloc_tb;
       model::media_error_pct[c] = 0;
     lines = $urandom_range(384, 64);
     for (int round = 0; round < 2; round++) begin
+      if (round > 0)
+        rotate_decoders();
       model::move_lines = 64;
       mixed_pools(12);
       for (int h = 0; h < HOSTS; h++)

@@ -148,13 +148,20 @@ package reloc_tb_pkg;
     static string map_fault = "";
     static bit map_stopped = 1'b0;                  // a map check failed and the run ends
 
-    // Each host's unmapped granule sits at the limit of one of its decoders, so
-    // that the limit compare decides an unmapped request with no other decoder
-    // to take it. With +map_rotate=N the entry of decoder d goes to decoder
-    // d + N modulo 4.
+    static function automatic void note_maps();
+      for (int h = 0; h < HOSTS; h++)
+        for (int d = 0; d < DECODERS; d++)
+          if (decoders[h][d].enable)
+            event_note($sformatf("host %0d decoder %0d: base %h, size %0d, channel %0d, first %0d", h, d,
+                                 decoders[h][d].base, decoders[h][d].size, decoders[h][d].channel, decoders[h][d].first));
+    endfunction
+
+    // Every map fault that plan_maps knows, for the planted cases
+    static function automatic bit map_fault_known(string name);
+      return name inside {"", "size_256", "hpa_end", "overlap_wins", "alias", "unmapped", "shadow", "shadow_back", "rotation"};
+    endfunction
+
     static function automatic void plan_maps();
-      decoder_t layout [HOSTS][DECODERS];
-      int position [HOSTS][DECODERS];
       string rotate_arg;
       void'($value$plusargs("map_fault=%s", map_fault));
       if ($value$plusargs("map_rotate=%s", rotate_arg))
@@ -166,10 +173,40 @@ package reloc_tb_pkg;
         $finish;
         return;
       end
+      if (!map_fault_known(map_fault)) begin
+        $display("decoder map: unknown +map_fault=%s", map_fault);
+        $display("BENCH FAIL");
+        map_stopped = 1'b1;
+        $finish;
+        return;
+      end
+      lay_out_maps(map_rotate);
+      note_maps();
+
+      // Every move takes slot 0 between the same two places, so these two maps
+      // are every map that a move's shadow write leaves.
+      check_map("as programmed", decoders, 1'b0);
+      if (!map_stopped) begin
+        decoder_t shadow [HOSTS][DECODERS];
+        shadow = decoders;
+        for (int h = 0; h < HOSTS; h++)
+          if (host_maps[h][0])
+            shadow[h][move_decoder(h)] = move_shadow(h, 1'b1);
+        check_map("after a move's shadow write", shadow, 1'b1);
+      end
+    endfunction
+
+    // Each host's unmapped granule sits at the limit of one of its decoders, so
+    // that the limit compare decides an unmapped request with no other decoder
+    // to take it. At rotation N the entry of decoder d goes to decoder
+    // d + N modulo 4. Slot 0 is laid out at its source.
+    static function automatic void lay_out_maps(int rotation);
+      decoder_t layout [HOSTS][DECODERS];
+      int position [HOSTS][DECODERS];
       for (int h = 0; h < HOSTS; h++)
         for (int d = 0; d < DECODERS; d++) begin
           layout[h][d] = '{enable: 0, base: 0, size: 1, channel: 0, first: 0};
-          position[h][d] = (d + map_rotate) % DECODERS;
+          position[h][d] = (d + rotation) % DECODERS;
         end
 
       // host 0: entry k maps slot k, adjacent granules
@@ -201,8 +238,8 @@ package reloc_tb_pkg;
       layout[2][1] = '{enable: 1, base: 24'h7fff01, size: 1, channel: 0, first: 8'd1};
       layout[2][2] = '{enable: 1, base: 24'h7fff02, size: 2, channel: 1, first: 8'd0};
       layout[2][3] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 1, first: 8'd5};
-      position[2][0] = map_rotate;
-      position[2][3] = map_rotate == DECODERS - 1 ? DECODERS - 2 : DECODERS - 1;
+      position[2][0] = rotation;
+      position[2][3] = rotation == DECODERS - 1 ? DECODERS - 2 : DECODERS - 1;
       position[2][1] = 0;
       while (position[2][1] == position[2][0] || position[2][1] == position[2][3])
         position[2][1]++;
@@ -225,7 +262,7 @@ package reloc_tb_pkg;
       layout[3][2] = '{enable: 1, base: 24'hffffff, size: 1, channel: 0, first: 8'd1};
 
       // PLANTED FAULTS
-      // Bad maps that the check below must stop (tests/cases/bench_maps.txt)
+      // Bad maps that the map check must stop (tests/cases/bench_maps.txt)
       case (map_fault)
         "": ;
         "size_256": layout[0][1].size = 256;
@@ -238,36 +275,25 @@ package reloc_tb_pkg;
         end
         "alias": layout[1][0].size = 255;
         "unmapped": layout[0][3].size = 2;
-        "shadow", "shadow_back": ;
-        default: begin
-          $display("decoder map: unknown +map_fault=%s", map_fault);
-          $display("BENCH FAIL");
-          map_stopped = 1'b1;
-          $finish;
-          return;
-        end
+        default: ;
       endcase
 
       for (int h = 0; h < HOSTS; h++)
         for (int e = 0; e < DECODERS; e++)
           decoders[h][position[h][e]] = layout[h][e];
-      for (int h = 0; h < HOSTS; h++)
-        for (int d = 0; d < DECODERS; d++)
-          if (decoders[h][d].enable)
-            event_note($sformatf("host %0d decoder %0d: base %h, size %0d, channel %0d, first %0d", h, d,
-                                 decoders[h][d].base, decoders[h][d].size, decoders[h][d].channel, decoders[h][d].first));
+    endfunction
 
-      // Every move takes slot 0 between the same two places, so these two maps
-      // are every map that a move's shadow write leaves.
-      check_map("as programmed", decoders, 1'b0);
-      if (!map_stopped) begin
-        decoder_t shadow [HOSTS][DECODERS];
-        shadow = decoders;
+    // The next rotation, with slot 0 where it is now. Every request decodes to the
+    // same place before and after, so the bench may commit it between moves.
+    static function automatic void rotate_maps();
+      map_rotate = (map_rotate + 1) % DECODERS;
+      lay_out_maps(map_rotate);
+      if (region_moved)
         for (int h = 0; h < HOSTS; h++)
-          if (host_maps[h][0])
-            shadow[h][move_decoder(h)] = move_shadow(h, 1'b1);
-        check_map("after a move's shadow write", shadow, 1'b1);
-      end
+          if (host_maps[h][0] && !(map_fault == "rotation" && h == 1))
+            decoders[h][move_decoder(h)] = move_shadow(h, 1'b1);
+      note_maps();
+      check_map($sformatf("after the rotation to %0d", map_rotate), decoders, region_moved);
     endfunction
 
     // MAP CHECK
