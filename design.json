@@ -76,12 +76,12 @@
    "+test=apb_reset +map_rotate=3",
    "+test=random_start +verilator+rand+reset+2 +verilator+seed+7 +map_rotate=2",
    "+test=move",
-   "+test=commit +map_rotate=1",
+   "+test=commit +map_rotate=2",
    "+test=tracker_full +map_rotate=2",
    "+test=eviction +map_rotate=3",
    "+test=dir_errors +map_rotate=1",
    "+test=coherence +map_rotate=3",
-   "+test=random +seed=1 +map_rotate=1",
+   "+test=random +seed=1",
    "+test=random +seed=2 +map_rotate=2"
   ],
   "timescale": "1ns/1ps"
