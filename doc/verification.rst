@@ -30,11 +30,15 @@ At commit ``9bfb2d4`` the sign-off command's bench check passes its twelve runs
 (58 s with its build, two jobs), and ``make bench`` passes all eighteen. At
 ``3585f97``, with the map check and the rotations, ``make bench`` passes all
 eighteen (three jobs), and the sign-off command's bench check passes its twelve
-runs (125 s with its build, 10.5 s of simulation, three jobs).
+runs (125 s with its build, 10.5 s of simulation, three jobs). At ``ba38862``,
+where runs with two moves rotate the map between them, ``make bench`` again
+passes all eighteen and the bench check its twelve (120 s, 11.1 s of
+simulation).
 
 The sign-off command gives every run ``+verilator+seed+1`` ahead of its own
-plusargs. At ``3585f97`` we ran each of the eighteen runs by hand with
-``+verilator+seed+N`` ahead of its plusargs for N from 1 to 4, and all 72 passed.
+plusargs. At ``3585f97`` and again at ``ba38862`` we ran each of the eighteen
+runs by hand with ``+verilator+seed+N`` ahead of its plusargs for N from 1 to 4,
+and all 72 passed both times. No run failed, so no RTL fault is open from it.
 ``random_start`` carries ``+verilator+seed+7`` itself, and the simulator takes the
 last seed option, so its four runs were one run. Given after its plusargs, seeds 1
 to 4 pass in it as well.
@@ -77,8 +81,8 @@ more granule that no decoder maps.
 ``plan_maps`` applies the decode rule of ``doc/interface.rst`` to every host's
 map before the first reset, once as programmed and once as a move's shadow write
 leaves it, since every move takes slot 0 between the same two places. Each move
-checks again, with the values that it writes, before and after its shadow write.
-The check asks for the following:
+checks again, with the values that it writes, before and after its shadow write,
+and so does each rotation between moves (below). The check asks for the following:
 
 * Every enabled decoder has a size of 1 to 256, first + size at most 256 and
   base + size at most 2^24.
@@ -91,7 +95,7 @@ The check asks for the following:
 Each host's move decoder, and so the shadow word that a move writes, comes from
 the map, and the bench's copy of the active decoders follows each commit. A slip
 prints the decoder and its fields and stops the run with ``BENCH FAIL``.
-``make test-bench-maps`` plants seven bad maps with ``+map_fault``
+``make test-bench-maps`` plants eight bad maps with ``+map_fault``
 (``tests/cases/bench_maps.txt``), and each stops its run with the expected
 message:
 
@@ -110,12 +114,15 @@ Planted map      Run                First message
                                     channel 1 granule 254
 ``shadow_back``  ``retired_copy``   after the move's shadow write (the second move, back to the
                                     source): host 1 decoder 3 takes slot 0 to channel 0 granule 1
+``rotation``     ``move``           after the rotation to 1: host 1 decoder 0 takes slot 0 to channel
+                                    0 granule 0, the plan has channel 1 granule 255
 ================ ================== ==================================================================
 
 ``size_256`` gives host 0's decoder 1 the size and first granule that would
 reach device granule 256 of channel 0, which the interface does not define.
-Every case but ``shadow_back`` stops at the start-up check, and ``shadow_back``
-shows the check of each move.
+Every case but ``shadow_back`` and ``rotation`` stops at the start-up check.
+``shadow_back`` shows the check of each move, and ``rotation`` the check of a
+rotation between moves, which here leaves host 1's moved decoder at the source.
 
 The maps are those that the bench had before the check, except that each host's
 unmapped granule now lies at the limit of one of its decoders, so that the
@@ -160,31 +167,58 @@ reach those bits.
 ``+map_rotate=N`` moves each entry of hosts 0, 1 and 3 from decoder d to decoder
 d + N modulo 4. Host 2 puts its slot 0 entry at decoder N and its extra entry
 above the entry that it overlaps: decoder 3 over slot 0, or decoder 2 over the
-two-granule entry (whose base it then takes) where slot 0 takes decoder 3. The
-decoder that maps slot 0 at each rotation:
+two-granule entry (whose base it then takes) where slot 0 takes decoder 3. A run
+with two moves (``move`` and both ``random`` runs) takes the next rotation for
+the second. Between the moves, with the hosts idle, the bench lays the map out
+at that rotation with slot 0 where it is, checks it against the decode rule,
+writes every decoder of every host, commits them with one ``COMMIT`` write and
+reads every word back. The decoder that maps slot 0 at each rotation:
 
 ======== ====== ====== ====== ====== ===================================================
-Rotation Host 0 Host 1 Host 2 Host 3 Runs
+Rotation Host 0 Host 1 Host 2 Host 3 Runs (second move)
 ======== ====== ====== ====== ====== ===================================================
-0        0      3      0      1      ``workload``, ``move``
-1        1      0      1      2      ``core_reset``, ``commit``, ``dir_errors``,
-                                     ``random +seed=1``, ``retired_write_back``,
-                                     ``victim_parked``
-2        2      1      2      3      ``random_start``, ``tracker_full``,
+0        0      3      0      1      ``workload``, ``move``, ``random +seed=1``
+1        1      0      1      2      ``core_reset``, ``dir_errors``,
+                                     ``retired_write_back``, ``victim_parked``
+                                     (``move``, ``random +seed=1``)
+2        2      1      2      3      ``random_start``, ``commit``, ``tracker_full``,
                                      ``random +seed=2``, ``allocation_ring``,
                                      ``retired_copy``
 3        3      2      3      0      ``apb_reset``, ``eviction``, ``coherence``,
                                      ``three_conflicts``, ``retired_pending``
+                                     (``random +seed=2``)
 ======== ====== ====== ====== ====== ===================================================
 
-Every rotation has runs with moves (at 0 ``workload`` and ``move``, at 1
-``commit`` and ``random``, at 2 ``tracker_full``, ``random`` and ``retired_copy``,
-at 3 ``apb_reset`` and ``coherence``), so each of the sixteen decoders decodes
-lines of a moving region in some run, and the twelve runs of ``design.json``
-already cover all sixteen. Before the rotations only four did. Rotation changes no
-timing, since every request decodes to the same place: each of the eighteen runs
-takes the same number of cycles at all four rotations. The throughput figures
-are those of rotation 0. Every move still starts at line 0 of slot 0.
+Every rotation has moves with the hosts active, and the random runs alone take
+slot 0 to all sixteen decoders during a move. The twelve runs of ``design.json``
+hold all of them. Before the rotations only four decoders did. Rotation changes
+no timing, since every request decodes to the same place: each of the eighteen
+runs takes the same number of cycles at all four starting rotations. The
+throughput figures are those of rotation 0. Every move still starts at line 0 of
+slot 0.
+
+We checked what the rotations catch on a scratch copy of the RTL under
+``build/``, not committed, in which plusargs switch on one fault in one decoder
+of one host: its region test never true, its destination one granule too high,
+or its reverse decode of a destination line for a host that has not committed
+never hitting. That makes 48 faults, each run against the nine runs with moves:
+
+=============================================== ============ ============ ============
+Runs                                            Region test  Destination  Reverse
+=============================================== ============ ============ ============
+every run at rotation 0                         4 of 16      4 of 16      4 of 16
+one rotation a run (``3585f97``)                12 of 16     12 of 16     9 of 16
+second moves rotated (``ba38862``)              16 of 16     16 of 16     16 of 16
+=============================================== ============ ============ ============
+
+With one rotation a run, the region test and destination faults of host 1 at
+decoder 3, hosts 0 and 2 at decoder 3 and host 3 at decoder 0 escaped every run, because only the random
+runs reach the destination path of every host. ``move`` drives it for hosts 0, 2
+and 3, ``commit`` for hosts 0 to 2 (host 3's destination too), ``coherence`` for
+host 1 alone, and ``workload``, ``tracker_full``, ``apb_reset`` and
+``retired_copy`` for none. Now each fault is caught by one or two runs, every one
+of them in ``design.json``. The reverse decode of a moved-back line is the
+thinnest, caught by one run alone for 14 of the 16 decoders.
 
 Phases added for the tracker's allocation and completion paths:
 
@@ -445,6 +479,12 @@ an address bit of the shadow word select, and ``commit`` catches it. None of the
 range compares, translations or reverse decodes is in this draw, so the figures
 do not measure the map check or the rotations.
 
+At ``ba38862``, with the second moves rotated, the same command gives the same
+figures: the bench check 12 of 12, coverage 1,659 of 1,660 lines and 662 of 663
+branches with the same uncovered arm, and mutants 26 of 30 and 16 of 20 (128 s
+and 887 s). Each of the fifty mutants has the same verdict as at ``3585f97``, and
+the eight survivors are again those of the table.
+
 The eight survivors change nothing that the interface lets a test observe:
 
 =============================================== ================================================================ ======
@@ -549,7 +589,8 @@ Known weaknesses
   run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
 * ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
   bench six times, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads,
-  and 3 minutes 47 s at ``3585f97`` with three, where every case was caught. The
+  3 minutes 47 s at ``3585f97`` and 3 minutes 38 s at ``ba38862`` with three,
+  where every case was caught both times. The
   cases run at rotation 0, and each also fails at the rotation that its run has in
   ``tb/runs.txt``. ``make test-bench-maps`` is run by hand too.
 * The documents do not say when software may clear a retired way. After
