@@ -240,6 +240,10 @@ module reloc_tb;
       $finish;
     end
 
+  always @(posedge core_clk)
+    if (model::release_watch)
+      model::release_overdue();
+
   // Outstanding requests that wait too long mean a lost response or a deadlock.
 
   always @(posedge core_clk)
@@ -2363,6 +2367,135 @@ module reloc_tb;
     model::sweep();
   endtask
 
+  // RELEASED READS
+  // One set of one bank holds four lines that the hosts pass between them by
+  // own reads, shared reads and writes, so its entries release requests all the
+  // time, while every host also streams current reads of other lines of the set.
+  // Requests parked on the set's entries and the stream contend for the bank's
+  // read in nearly every cycle, and the stream keeps the set in C3 and C4. Each
+  // released request must reach its channel within RELEASE_BOUND cycles of the
+  // last BIRsp of its entry (doc/verification.rst derives it from the bank's
+  // rule for released requests). Only these four lines take ways in the set, so
+  // no request evicts.
+  localparam int RELEASE_BOUND = 150;
+  localparam int RELEASE_ROUNDS = 4;
+  localparam int RELEASE_CYCLES = 4000;    // traffic of one round
+  localparam int RELEASE_STREAM = 12;      // current-read lines of the set
+  localparam int RELEASE_SLOTS = 6;        // slots of a host in use, at most
+  localparam int RELEASE_STREAM_READS = 3; // a host streams while fewer reads are open
+  localparam int RELEASE_LEAST = 60;       // releases a round must see
+  localparam int RELEASE_DRAIN = 4000;
+
+  logic [30:0] release_lines [4];
+  logic [30:0] release_stream [RELEASE_STREAM];
+
+  // Slots that a host may fill, counting a write-back for every line it holds
+  // modified, since a BISnp turns each into one.
+  function automatic int release_slots(int h);
+    int count;
+    count = model::outstanding[h].num();
+    for (int way = 0; way < 4; way++)
+      if (model::state_of(h, release_lines[way]) == C_M)
+        count++;
+    return count;
+  endfunction
+
+  function automatic void release_traffic(int h);
+    logic [30:0] line;
+    int pick;
+    op_e op;
+    if (release_slots(h) >= RELEASE_SLOTS)
+      return;
+    line = release_lines[$urandom_range(3)];
+    case (model::state_of(h, line))
+      C_I: begin
+        pick = $urandom_range(99);
+        op = pick < 45 ? OP_RD_OWN : pick < 75 ? OP_WRITE : pick < 90 ? OP_RD_SHARED : OP_RD_CUR;
+        if (model::can_issue(h, op, line))
+          void'(model::issue(h, op, line));
+      end
+      C_E:
+        if (!model::line_busy(h, line) && !model::snoop_pending(h, line) && $urandom_range(3) == 0)
+          model::modify(h, line);
+      default: ;
+    endcase
+
+    line = release_stream[$urandom_range(RELEASE_STREAM - 1)];
+    if (release_slots(h) < RELEASE_SLOTS && model::open_reqs[h] < RELEASE_STREAM_READS && model::can_issue(h, OP_RD_CUR, line))
+      void'(model::issue(h, OP_RD_CUR, line));
+  endfunction
+
+  task automatic test_released_reads();
+    longint since;
+    start_up();
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 8;
+      model::media_latency_max[c] = 16;
+    end
+    model::release_bound = RELEASE_BOUND;
+    for (int round = 0; round < RELEASE_ROUNDS; round++) begin
+      int offset;
+      int releases;
+      longint shortest;
+      longint longest;
+      offset = 22'h7000 + 8 * 29 * round + 3 * round;
+      for (int way = 0; way < 4; way++)
+        release_lines[way] = model::slot_line(1 + way % 2, offset + 2048 * way);
+      for (int k = 0; k < RELEASE_STREAM; k++)
+        release_stream[k] = model::slot_line(1 + k % 2, offset + 2048 * (8 + k));
+
+      // host 3 takes the whole set first
+      for (int h = 0; h < HOSTS; h++)
+        model::round_trip[h] = 30;
+      for (int way = 0; way < 4; way++)
+        model::access(3, OP_RD_OWN, release_lines[way]);
+      for (int h = 0; h < HOSTS; h++)
+        model::round_trip[h] = 40 + 25 * ((h + round) % 4);
+
+      model::release_waits.delete();
+      model::release_due.delete();
+      model::release_watch = 1;
+      repeat (RELEASE_CYCLES) begin
+        for (int h = 0; h < HOSTS; h++)
+          release_traffic(h);
+        model::wait_cycles(1);
+      end
+      since = model::cycle;
+      while (!model::all_idle() && model::cycle - since < RELEASE_DRAIN)
+        model::wait_cycles(1);
+      if (!model::all_idle()) begin
+        model::check_fail($sformatf("round %0d: hosts not idle %0d cycles after the traffic stopped", round, RELEASE_DRAIN));
+        model::dump_outstanding();
+        model::release_watch = 0;
+        return;
+      end
+      model::release_watch = 0;
+      releases = model::release_waits.size();
+      shortest = RELEASE_BOUND;
+      longest = 0;
+      foreach (model::release_waits[i]) begin
+        if (model::release_waits[i] < shortest)
+          shortest = model::release_waits[i];
+        if (model::release_waits[i] > longest)
+          longest = model::release_waits[i];
+      end
+      model::note($sformatf("round %0d: bank %0d set %0d, %0d released requests at a channel %0d to %0d cycles after their last BIRsp",
+                            round, offset % 8, (offset / 8) % 256, releases, shortest, longest));
+      if (releases < RELEASE_LEAST)
+        model::check_fail($sformatf("round %0d: only %0d released requests reached a channel, the case needs %0d",
+                                    round, releases, RELEASE_LEAST));
+      model::drop_all();
+      model::reg_expect(REG_OCCUPANCY, 32'hff, 32'h0, $sformatf("round %0d: TRACKER_OCCUPANCY", round));
+    end
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 20;
+      model::media_latency_max[c] = 40;
+    end
+    model::sweep();
+  endtask
+
   // ERROR BURSTS
   // Stray BIRsps from all four hosts in successive cycles, then write
   // responses with errors from both channels in successive cycles. Each error
@@ -2527,6 +2660,7 @@ module reloc_tb;
       "retired_pending": test_retired_pending();
       "retired_copy": test_retired_copy();
       "victim_parked": test_victim_parked();
+      "released_reads": test_released_reads();
       "random": test_random();
       "error_bursts": test_error_bursts();
       default: model::check_fail($sformatf("unknown test %s", test));

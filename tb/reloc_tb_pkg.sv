@@ -700,6 +700,54 @@ package reloc_tb_pkg;
       return birsp_busy[h] && birsp_on_wire[h].position >= 0 && birsp_on_wire[h].line[10:0] == line[10:0];
     endfunction
 
+    // RELEASE WAITS
+    // Once the last open BISnp of a line is answered, its entry releases the
+    // request that owns it, and every other request of the line waits on the
+    // tracker match until that one has passed. So the next host access of the
+    // line at a channel, write-backs aside, is the released request.
+    static bit release_watch = 1'b0;
+    static int release_bound = 0;
+    static longint release_due [logic [30:0]];      // cycle of the line's last BIRsp
+    static longint release_waits [$];
+
+    static function automatic bit snoop_open_for_line(logic [30:0] line);
+      for (int h = 0; h < HOSTS; h++) begin
+        foreach (snoops[h][i])
+          if (snoops[h][i].line == line)
+            return 1;
+        foreach (birsp_queue[h][i])
+          if (birsp_queue[h][i].position >= 0 && birsp_queue[h][i].line == line)
+            return 1;
+        if (birsp_busy[h] && birsp_on_wire[h].position >= 0 && birsp_on_wire[h].line == line)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    static function automatic void release_overdue();
+      logic [30:0] late [$];
+      foreach (release_due[line])
+        if (cycle - release_due[line] > release_bound)
+          late.push_back(line);
+      foreach (late[i]) begin
+        check_fail($sformatf("line %h: no request reached its channel %0d cycles after the last BIRsp of its entry in cycle %0d",
+                             late[i], release_bound, release_due[late[i]]));
+        release_due.delete(late[i]);
+      end
+    endfunction
+
+    static function automatic void release_reached_media(int h, op_t record);
+      longint wait_cycles;
+      if (!release_watch || record.op inside {OP_WB_INV, OP_WB_SHARED} || !release_due.exists(record.line))
+        return;
+      wait_cycles = cycle - release_due[record.line];
+      release_due.delete(record.line);
+      release_waits.push_back(wait_cycles);
+      if (wait_cycles > release_bound)
+        check_fail($sformatf("host %0d op %0d line %h reached its channel %0d cycles after the last BIRsp of its entry, bound %0d",
+                             h, record.op, record.line, wait_cycles, release_bound));
+    endfunction
+
     static function automatic bit recently_dropped(int h, logic [30:0] line);
       if (!last_drop[h].exists(line))
         return 0;
@@ -1036,6 +1084,9 @@ package reloc_tb_pkg;
         snoop_tail[h][line] = 0;
         snoop_head[h][line] = 0;
       end
+      // A later BISnp of the same entry: its last answer is still to come.
+      if (release_due.exists(line))
+        release_due.delete(line);
       snoop.position = snoop_tail[h][line];
       snoop_tail[h][line]++;
       snoops[h].push_back(snoop);
@@ -1197,6 +1248,8 @@ package reloc_tb_pkg;
       snoop_head[h][answer.line]++;
       bisnp_count++;
       round_trip_sum += cycle - answer.arrival;
+      if (release_watch && !snoop_open_for_line(answer.line))
+        release_due[answer.line] = cycle;
     endfunction
 
     // CORE RESET
@@ -1271,8 +1324,10 @@ package reloc_tb_pkg;
             check_fail($sformatf("media %0d write %0d for host %0d op %0d", channel, write, source, record.op));
           else if (!placement_ok(record.line, place))
             check_fail($sformatf("media %0d host %0d line %h sent to %h", channel, source, record.line, place));
-          else
+          else begin
             outstanding[source][tag[15:0]].at_media = cycle;
+            release_reached_media(source, record);
+          end
           if (write && data != line_data(record.version, record.line))
             check_fail($sformatf("media %0d host %0d line %h written with other data (version %0d name %h)",
                                  channel, source, record.line, data[31:0], data[62:32]));
