@@ -19,7 +19,7 @@ touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
 together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
 runs' wall times), against a budget of 40 s.
 
-``tb/runs.txt`` holds eighteen runs, each with its rotation of the decoder map
+``tb/runs.txt`` holds nineteen runs, each with its rotation of the decoder map
 (Decoder maps, below), and ``make bench`` runs them all. The sign-off
 command's bench check runs the twelve of ``design.json``, which may hold no more.
 The six directed runs of review findings S-1, S-3, S-4, R3-1 and R3-5 enter the
@@ -33,7 +33,9 @@ eighteen (three jobs), and the sign-off command's bench check passes its twelve
 runs (125 s with its build, 10.5 s of simulation, three jobs). At ``ba38862``,
 where runs with two moves rotate the map between them, ``make bench`` again
 passes all eighteen and the bench check its twelve (120 s, 11.1 s of
-simulation).
+simulation). At ``06950dd``, with ``released_reads`` added, ``make bench`` passes
+all nineteen (13 s, three jobs). The new run is not in ``design.json`` or in the
+extra bench of ``signoff/reloc.toml``, so the sign-off command does not run it.
 
 The sign-off command gives every run ``+verilator+seed+1`` ahead of its own
 plusargs. At ``3585f97`` and again at ``ba38862`` we ran each of the eighteen
@@ -41,7 +43,10 @@ runs by hand with ``+verilator+seed+N`` ahead of its plusargs for N from 1 to 4,
 and all 72 passed both times. No run failed, so no RTL fault is open from it.
 ``random_start`` carries ``+verilator+seed+7`` itself, and the simulator takes the
 last seed option, so its four runs were one run. Given after its plusargs, seeds 1
-to 4 pass in it as well.
+to 4 pass in it as well. At ``06950dd`` we ran each of the nineteen runs with
+``+verilator+seed+N`` ahead of its plusargs for N from 1 to 8 (152 runs),
+``random_start`` with the seed after its plusargs for 1 to 8, and ``eviction``
+alone (``+test=eviction +verilator+seed+N``) for 1 to 60. All 220 passed.
 
 ================================ ====================================================================
 Run                              What it covers
@@ -63,6 +68,7 @@ Run                              What it covers
 ``retired_pending``              review finding R3-1: a released write or own read whose pending way a double-bit error retired
 ``retired_copy``                 review finding R3-1: a released copy line whose pending way a double-bit error retired
 ``victim_parked``                review finding R3-5: a request for an eviction's victim zero to four cycles after the granting C4
+``released_reads``               released requests against new requests of their full set, with a bound on their wait (below)
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
@@ -179,8 +185,8 @@ Rotation Host 0 Host 1 Host 2 Host 3 Runs (second move)
 ======== ====== ====== ====== ====== ===================================================
 0        0      3      0      1      ``workload``, ``move``, ``random +seed=1``
 1        1      0      1      2      ``core_reset``, ``dir_errors``,
-                                     ``retired_write_back``, ``victim_parked``
-                                     (``move``, ``random +seed=1``)
+                                     ``retired_write_back``, ``victim_parked``,
+                                     ``released_reads`` (``move``, ``random +seed=1``)
 2        2      1      2      3      ``random_start``, ``commit``, ``tracker_full``,
                                      ``random +seed=2``, ``allocation_ring``,
                                      ``retired_copy``
@@ -193,7 +199,7 @@ Every rotation has moves with the hosts active, and the random runs alone take
 slot 0 to all sixteen decoders during a move. The twelve runs of ``design.json``
 hold all of them. Before the rotations only four decoders did. Rotation changes
 no timing, since every request decodes to the same place: each of the eighteen
-runs takes the same number of cycles at all four starting rotations. The
+runs of then takes the same number of cycles at all four starting rotations. The
 throughput figures are those of rotation 0. Every move still starts at line 0 of
 slot 0.
 
@@ -419,6 +425,87 @@ and arrive on both channels in every cycle. It fails on the RTL, as described
 under known weaknesses, and is run by hand (``make bench-one
 TEST=+test=error_bursts``).
 
+Directed run of released requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``released_reads`` drives the case of the eviction hang (``runs/eviction_hang.rst``)
+on purpose. Each of its four rounds takes a fresh set, in banks 0, 3, 6 and 1.
+Host 3 first takes the set's four lines with own reads, so the set is full. For
+4,000 cycles every host then sends requests for those four lines: own reads
+(45%), writes (30%), shared reads (15%) and current reads (10%). A host that holds
+one of them exclusive modifies it at random. A request that must back-invalidate a
+holder takes an entry, and the other requests for that line park on it. Every host also
+streams current reads of twelve other lines of the same set while fewer than three
+of its reads are open. These miss without allocating, pass C2 and keep the set in
+C3 and C4. Only the four lines take ways, so no request evicts. Holders answer
+after 40 to 115 cycles, the media models answer after 8 to 16 cycles and are always
+ready, and a host keeps at most six slots in use, counting a write-back for each
+line that it holds modified.
+
+Once the last open BISnp of a line has been answered, the entry releases the
+request that owns it, and every other request for the line waits on the tracker
+match until that one has passed. The next access of the line at a channel,
+write-backs aside, is therefore the released request, and it must come within 150
+cycles of that BIRsp. A line that waits longer fails the run when the 150 cycles
+are up. A round also fails if its hosts are not idle 4,000 cycles after its
+traffic stops, or if fewer than 60 released requests reached a channel, since
+then the case did not arise.
+
+The bound comes from the specification (bank reads of released requests). The
+bank reads a released request within (n + 1)(L + 3) cycles of its first refusal,
+where n requesters are ahead of it in the bank's queue and L is the longest time
+between two tries of a parked request, plus the releases to its host in between
+and L + 3 for each retired-way clear. In this run:
+
+* The copy engine is idle, so at most the three other hosts are ahead (n = 3).
+* No way is retired.
+* A host has at most six slots in use, so a parked slot is retried within
+  L = 4 x 6 + 3 = 27 cycles. At most six releases go to the host in that time.
+* The bank therefore reads the request within 4 x 30 + 6 = 126 cycles of its
+  first refusal.
+* Every request is in one set, so C2 passes at most one request every three cycles
+  into the bank, and the media models are always ready. The bank's issue queue
+  never fills, so no request is parked for queue space after its read.
+* The specification gives no cycle count from a BIRsp to the released request's
+  first try at C2. We allow 24 cycles for that path and for C3 to C7 after the read
+  (five registers and a write's second beat). A request that the bank reads at its
+  first try reaches its channel 10 cycles after the BIRsp.
+
+That gives 150 cycles, where the bench's general wait check allows 30,000. The
+bound holds only for this traffic. A run with the copy engine, retired ways or more
+slots in use gets the specification's general figure of about 350 cycles.
+
+We ran the test on this RTL and on a scratch copy under ``build/``, not committed,
+in which main's ``rtl/reloc_dir_bank.sv`` (the bank before the rule) replaces this
+one. Both runs used the line of ``tb/runs.txt`` with ``+verilator+seed+N`` ahead:
+
+=================================================== ==================== ==================================
+Result, simulator seeds 1 to 20                     this RTL             main's bank
+=================================================== ==================== ==================================
+runs that pass                                      20 of 20             none
+released requests at a channel, one round           85 to 146            not counted, the runs stop early
+wait from the last BIRsp to the channel             10 to 28 cycles      over 150 cycles at every seed
+first failed check                                  none                 cycles 4,799 to 9,512
+runs with a round that never drains                 none                 13 of 20
+=================================================== ==================== ==================================
+
+At seed 1, main's bank fails first with ``line 00407000: no request reached its
+channel 150 cycles after the last BIRsp of its entry in cycle 7436``, in round 0,
+and that round is still not idle 4,000 cycles after its traffic stops. At the seven
+seeds without such a hang, released requests exceed the bound until the run stops
+at its eighth failed check. ``make test-bench-faults`` holds the same case as a
+patch of one line, ``bank_rotation_only``, which lets this bank pick its reader by
+rotation alone:
+
+================================ ======================== ============================================================
+Patch                            Run                      First failed check
+================================ ======================== ============================================================
+``bank_rotation_only``           ``released_reads``       line 00408000: no request reached its channel 150 cycles after the last BIRsp of its entry
+================================ ======================== ============================================================
+
+The patch leaves the queue of refused requesters in place but unused. Its run
+stops at the eighth failed check, all of them this one, at rotations 0 and 1.
+
 Coverage
 --------
 
@@ -588,9 +675,10 @@ Known weaknesses
   and the register block adds it. The phase runs at the end of the ``dir_errors``
   run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
 * ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
-  bench six times, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads,
+  bench once a case, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads,
   3 minutes 47 s at ``3585f97`` and 3 minutes 38 s at ``ba38862`` with three,
-  where every case was caught both times. The
+  where every case was caught both times. With ``bank_rotation_only`` it has seven
+  cases, and at ``06950dd`` it caught all seven in 6 minutes 55 s with three. The
   cases run at rotation 0, and each also fails at the rotation that its run has in
   ``tb/runs.txt``. ``make test-bench-maps`` is run by hand too.
 * The documents do not say when software may clear a retired way. After
@@ -609,8 +697,10 @@ Known weaknesses
   entry freed. The bank now reads released requests first and, once it has
   refused one, only the oldest refused requester (specification, bank reads of
   released requests). The run passes at seeds 1 to 60, and every run of
-  ``tb/runs.txt`` passes at seeds 1 to 8 (``runs/eviction_hang.rst``). No run of
-  ``tb/runs.txt`` aims at this case yet, and the bench's 30,000-cycle wait check is
-  far above the derived bound of about 350 cycles.
+  ``tb/runs.txt`` passes at seeds 1 to 8 (``runs/eviction_hang.rst``).
+  ``released_reads`` now aims at the case with a bound of 150 cycles for its
+  traffic, and fails at seeds 1 to 20 with main's bank (``runs/released_read.rst``).
+  It drives no evictions, so a released request behind a victim's entry is still
+  held only to the 30,000-cycle wait check.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
