@@ -2372,11 +2372,12 @@ module reloc_tb;
   // own reads, shared reads and writes, so its entries release requests all the
   // time, while every host also streams current reads of other lines of the set.
   // Requests parked on the set's entries and the stream contend for the bank's
-  // read in nearly every cycle, and the stream keeps the set in C3 and C4. Each
-  // released request must reach its channel within RELEASE_BOUND cycles of the
-  // last BIRsp of its entry (doc/verification.rst derives it from the bank's
-  // rule for released requests). Only these four lines take ways in the set, so
-  // no request evicts.
+  // read in nearly every cycle, and the stream keeps the set in C3 and C4. Only
+  // these four lines take ways in the set, so no request evicts.
+  // Each released request must reach its channel within RELEASE_BOUND cycles of
+  // the last BIRsp of its entry. With three hosts ahead of it and six slots a host
+  // in use, the bank reads it within 4 x (27 + 3) + 6 cycles of its first refusal,
+  // and 24 cycles cover the path from the BIRsp to C2 and from the read on.
   localparam int RELEASE_BOUND = 150;
   localparam int RELEASE_ROUNDS = 4;
   localparam int RELEASE_CYCLES = 4000;    // traffic of one round
