@@ -600,6 +600,31 @@ We checked the copy engine's pick mask by hand: the mutated netlist copies at
 2.000 cycles a line, as the RTL does, both with media latency of 20 to 40 cycles
 and of 2 to 110 cycles.
 
+On this branch, with the bank's queue of refused requesters, we ran ``signoff run
+signoff/reloc.toml --only mutants -j 3`` at ``a45bb3f`` (1,218 s). The check
+passed, with 26 of 30 caught (at least 85% asked) and 15 of 20 in control logic
+(at least 70% asked). The new RTL moves the draw, so mutant numbers shift:
+
+=============================================== =====================================================
+Survivors at ``a45bb3f``                        Against the table above
+=============================================== =====================================================
+15, 17, 21, 23, 95, 102                         the same rows, same numbers
+107 (``slot_claim[8]`` of host 0 in             row 106, the same change
+``slot_cmp``)
+109 (host 3's ``snoop_addr``)                   row 108, the same change
+104, control                                    new, in the bank's queue of refused requesters
+=============================================== =====================================================
+
+Mutant 104 clears ``ahead[2][1]`` of bank 6 whenever host 2 joins that bank's
+queue, so host 2 is never put behind host 1. Both can then be at the head, and the
+rotation picks between them, so host 1 may lose a read to a later requester but is
+still read after a few others. The ports see only the order of reads of different
+lines, which the interface leaves free. We rebuilt the mutation on a scratch copy
+of the RTL under ``build/``, and ``released_reads``, whose round 2 uses bank 6,
+passes with it at seeds 1 to 8 (10 to 22 cycles in that round). Only a check of
+the queue's order inside the bank would catch it, and no port test does. Mutant 108 hung the
+``commit`` run, which the check counts as caught.
+
 Unit tests and the four-state check
 -----------------------------------
 
