@@ -303,6 +303,10 @@ module reloc_decoder
   end
 
   // C2 REGISTER
+  // A request released from its tracker entry goes to the entry's line, which
+  // the tracker supplies, so its decode here only gives the bank and set bits
+  // (line bits 10:0 of the host address). It is never unmapped or steered again,
+  // even if software has changed the decoders since it took its entry.
   always_ff @(posedge clk) begin
     if (rst) begin
       c2_req.valid <= 1'b0;
@@ -319,9 +323,9 @@ module reloc_decoder
     c2_req.has_entry <= c1_req.has_entry;
     c2_req.entry <= c1_req.entry;
     c2_req.bi_shared <= c1_req.bi_shared;
-    c2_req.mapped <= |hit;
+    c2_req.mapped <= (|hit) || c1_req.has_entry;
     c2_req.src_addr <= {selected_channel, selected_high, c1_req.hpa[21:0]};
-    c2_req.in_region <= region_q.redirect && selected_inside;
+    c2_req.in_region <= region_q.redirect && selected_inside && !c1_req.has_entry;
     c2_req.offset <= {selected_high[0] ^ region_q.src_base[22] ^ low_difference[22], low_difference[21:0]};
     c2_req.dst_addr <= {!region_q.src_channel, selected_destination, destination_low[10:0], c1_req.hpa[10:0]};
   end

@@ -78,16 +78,17 @@ module reloc_dir_bank
   dir_entry_t c5_way [WAYS];
 
   logic [REQUESTERS-1:0] priority_mask;  // requesters at or above the pointer
-  logic [REQUESTERS-1:0] waiting;        // released requesters refused by this bank
-  logic [REQUESTERS-1:0] ahead [REQUESTERS];  // ahead[r][q]: q was refused before r
+  logic [REQUESTERS-1:0] waiting;        // requesters whose released request this bank holds back
+  logic [REQUESTERS-1:0] ahead [REQUESTERS];  // ahead[r][q]: q joined before r
+  logic [SLOT_BITS-1:0] named_slot [REQUESTERS];  // the slot that joined for the requester
   logic [WAYS-1:0] victim_mask;          // ways at or above the victim pointer
 
   // C2 ARBITRATION
   logic [REQUESTERS-1:0] present;
   logic [REQUESTERS-1:0] released;
-  logic [REQUESTERS-1:0] unmapped_release;
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] head;
+  logic [REQUESTERS-1:0] named;
   logic [REQUESTERS-1:0] allowed;
   logic [REQUESTERS-1:0] preferred;
   logic [REQUESTERS-1:0] contenders;
@@ -107,17 +108,17 @@ module reloc_dir_bank
     assign present[r] = requester_c2[r].valid && requester_c2[r].mapped
         && (requester_c2[r].src_addr[2:0] == 3'(BANK));
     assign released[r] = present[r] && requester_c2[r].has_entry;
-    assign unmapped_release[r] = requester_c2[r].valid && requester_c2[r].has_entry
-        && !requester_c2[r].mapped;
     assign eligible[r] = present[r] && !conflict;
     assign head[r] = waiting[r] && ((waiting & ahead[r]) == '0);
+    assign named[r] = requester_c2[r].slot == named_slot[r];
   end
 
-  // While a refused released request waits, the bank reads only for the oldest
-  // refused requester, and only its released request, so that no stream of new
-  // requests of the same set can keep the set busy or win the read ahead of it.
-  // Both masks leave out the set compare, which arrives last.
-  assign allowed = (waiting != '0) ? (head & released) : '1;
+  // While a released request is held back, the bank reads only for the first
+  // requester in the queue, and only for the slot that joined, so that no stream
+  // of new requests of the same set or bank can keep the set busy, win the read
+  // or fill the issue queue ahead of it. Both masks leave out the set compare,
+  // which arrives last.
+  assign allowed = (waiting != '0) ? (head & released & named) : '1;
   assign preferred = ((released & allowed) != '0) ? released : '1;
   assign contenders = eligible & allowed & preferred;
 
@@ -144,17 +145,19 @@ module reloc_dir_bank
     end
   end
 
-  // REFUSED RELEASED REQUESTS
-  // A requester joins behind every waiting one, and behind lower requesters that
-  // join in the same cycle. It leaves when the bank reads for it, or when its
-  // released request turns up unmapped, which would otherwise hold the bank.
-  logic [REQUESTERS-1:0] refused;
+  // HELD-BACK RELEASED REQUESTS
+  // A released request that does not pass C2, refused or parked after its read,
+  // puts its requester behind every waiting one and behind lower requesters that
+  // join in the same cycle, naming its slot. A waiting requester keeps its place
+  // and its slot until that slot passes C2. Only the registers take the C2
+  // decision, so it stays out of the bank's choice.
+  logic [REQUESTERS-1:0] held_back;
   logic [REQUESTERS-1:0] joining;
   logic [REQUESTERS-1:0] leaving;
 
-  assign refused = released & ~dir_ok;
-  assign joining = refused & ~waiting;
-  assign leaving = dir_ok | unmapped_release;
+  assign held_back = released & ~pass;
+  assign joining = held_back & ~waiting;
+  assign leaving = released & pass;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -166,6 +169,9 @@ module reloc_dir_bank
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < REQUESTERS; r++) begin
+      if (joining[r]) begin
+        named_slot[r] <= requester_c2[r].slot;
+      end
       for (int q = 0; q < REQUESTERS; q++) begin
         if (joining[r]) begin
           ahead[r][q] <= waiting[q] || (joining[q] && (q < r));

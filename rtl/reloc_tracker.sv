@@ -73,6 +73,9 @@ module reloc_tracker
     end
   end
 
+  logic [DIR_TAG_BITS-1:0] released_tag [HOSTS];  // the line of a released request's entry
+  logic [HOSTS-1:0] request_channel;
+
   // STEERING
   logic [HOSTS-1:0] at_watermark;
   logic [HOSTS-1:0] at_issue;
@@ -97,7 +100,15 @@ module reloc_tracker
     assign use_destination[h] = request[h].in_region & (~at_watermark[h] | (~at_issue[h] & line_done[h]));
     assign window_wait[h] = request[h].in_region & at_watermark[h] & ~at_issue[h] & ~line_done[h]
                           & (request[h].kind != KIND_WRITE_BACK);
-    assign steered_addr[h] = use_destination[h] ? request[h].dst_addr : request[h].src_addr;
+    always_comb begin
+      if (request[h].has_entry) begin
+        steered_addr[h] = {released_tag[h], request[h].src_addr[SET_BITS-1:0]};
+      end else if (use_destination[h]) begin
+        steered_addr[h] = request[h].dst_addr;
+      end else begin
+        steered_addr[h] = request[h].src_addr;
+      end
+    end
   end
 
   // The copy engine reads its own source line and is never held by the window.
@@ -182,7 +193,7 @@ module reloc_tracker
     end
 
     for (genvar r = 0; r < REQUESTERS; r++) begin : g_own
-      assign own[r] = own_entry[r][e];
+      assign own[r] = (r < HOSTS) ? request[r].has_entry : own_entry[r][e];
     end
 
     reloc_tracker_entry u_entry (
@@ -224,6 +235,21 @@ module reloc_tracker
     );
   end
 
+  // RELEASED REQUESTS
+  // A released host request takes the line of its own entry. No other entry,
+  // place or ring slot can hold that line, so it is compared with none of them,
+  // and its decode may be stale.
+  for (genvar h = 0; h < HOSTS; h++) begin : g_released
+    for (genvar i = 0; i < DIR_TAG_BITS; i++) begin : g_tag_bit
+      logic [TRACKER_ENTRIES-1:0] column;
+      for (genvar e = 0; e < TRACKER_ENTRIES; e++) begin : g_entry
+        assign column[e] = own_entry[h][e] & entry_addr[e][SET_BITS + i];
+      end
+      assign released_tag[h][i] = |column;
+    end
+    assign request_channel[h] = request[h].has_entry ? released_tag[h][DIR_TAG_BITS-1] : request[h].src_addr[DEV_BITS-1];
+  end
+
   // TRACKER MATCH
   // A line allocated at C4 is held a cycle as a place and then waits in the
   // allocation ring until its entry is written, so places and ring slots are
@@ -240,8 +266,10 @@ module reloc_tracker
     end
     for (genvar k = 0; k < PLACES; k++) begin : g_slot_hit
       if (r < HOSTS) begin : g_host
-        assign slot_hits[k] = slot_valid[k] && (slot_addr[k] == source_addr[r]) && !(holder_exempt[r] && slot_snoop[k][r]);
-        assign place_hits[k] = place_valid[k] && (place_addr[k] == source_addr[r]) && !(holder_exempt[r] && place_snoop[k][r]);
+        assign slot_hits[k] = slot_valid[k] && !request[r].has_entry && (slot_addr[k] == source_addr[r])
+                            && !(holder_exempt[r] && slot_snoop[k][r]);
+        assign place_hits[k] = place_valid[k] && !request[r].has_entry && (place_addr[k] == source_addr[r])
+                             && !(holder_exempt[r] && place_snoop[k][r]);
       end else begin : g_copy
         assign slot_hits[k] = slot_valid[k] && (slot_addr[k] == source_addr[r]);
         assign place_hits[k] = place_valid[k] && (place_addr[k] == source_addr[r]);
@@ -258,11 +286,11 @@ module reloc_tracker
       assign entry_hits[e] = entry_match_destination[e][h];
     end
     for (genvar k = 0; k < PLACES; k++) begin : g_slot_hit
-      assign slot_hits[k] = slot_valid[k]
+      assign slot_hits[k] = slot_valid[k] && !request[h].has_entry
                           && (slot_addr[k][SET_BITS-1:0] == source_addr[h][SET_BITS-1:0])
                           && (slot_addr[k][DEV_BITS-1:SET_BITS] == destination_tag[h])
                           && !(holder_exempt[h] && slot_snoop[k][h]);
-      assign place_hits[k] = place_valid[k]
+      assign place_hits[k] = place_valid[k] && !request[h].has_entry
                            && (place_addr[k][SET_BITS-1:0] == source_addr[h][SET_BITS-1:0])
                            && (place_addr[k][DEV_BITS-1:SET_BITS] == destination_tag[h])
                            && !(holder_exempt[h] && place_snoop[k][h]);
@@ -345,9 +373,11 @@ module reloc_tracker
   logic [REQUESTERS-1:0] queue_source;
   logic [HOSTS-1:0] queue_destination;
 
-  for (genvar r = 0; r < REQUESTERS; r++) begin : g_queue
-    assign queue_source[r] = !needs_queue[r] || queue_room[source_addr[r][2:0]][source_addr[r][DEV_BITS-1]];
+  for (genvar h = 0; h < HOSTS; h++) begin : g_queue
+    assign queue_source[h] = !needs_queue[h] || queue_room[source_addr[h][2:0]][request_channel[h]];
   end
+  assign queue_source[COPY_ID] = !needs_queue[COPY_ID]
+      || queue_room[source_addr[COPY_ID][2:0]][source_addr[COPY_ID][DEV_BITS-1]];
 
   for (genvar h = 0; h < HOSTS; h++) begin : g_queue_destination
     assign queue_destination[h] = !needs_queue[h] || queue_room[source_addr[h][2:0]][request[h].dst_addr[DEV_BITS-1]];

@@ -29,7 +29,7 @@ module reloc_tracker_entry
     // C2 COMPARE
     input  logic [DEV_BITS-1:0] source_addr [REQUESTERS],
     input  logic [DIR_TAG_BITS-1:0] destination_tag [HOSTS],
-    input  logic [REQUESTERS-1:0] own,        // the requester was released from this entry
+    input  logic [REQUESTERS-1:0] own,        // a released request, not compared here
     input  logic [HOSTS-1:0] holder_exempt,   // a write-back or clean evict passes a holder's entry
     output logic [REQUESTERS-1:0] match_source,
     output logic [HOSTS-1:0] match_destination,
