@@ -300,6 +300,7 @@ module reloc
   window_t window;
 
   logic [REQUESTERS-1:0] dir_ok;
+  logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS];
   logic [REQUESTERS-1:0] c2_pass;
   logic [DEV_BITS-1:0] steered_addr [REQUESTERS];
   logic [1:0] c2_reserved [REQUESTERS];
@@ -366,6 +367,7 @@ module reloc
     .c2_event(c2_event[0]),
     .c4_event(c4_event[0]),
     .release_entry(host_release[0]),
+    .queue_heads(queue_heads[0]),
     .commit_due(commit_due[0]),
     .commit_boundary(commit_boundary[0]),
     .lb_read_valid(lb_read_valid[0]),
@@ -433,6 +435,7 @@ module reloc
     .c2_event(c2_event[1]),
     .c4_event(c4_event[1]),
     .release_entry(host_release[1]),
+    .queue_heads(queue_heads[1]),
     .commit_due(commit_due[1]),
     .commit_boundary(commit_boundary[1]),
     .lb_read_valid(lb_read_valid[1]),
@@ -500,6 +503,7 @@ module reloc
     .c2_event(c2_event[2]),
     .c4_event(c4_event[2]),
     .release_entry(host_release[2]),
+    .queue_heads(queue_heads[2]),
     .commit_due(commit_due[2]),
     .commit_boundary(commit_boundary[2]),
     .lb_read_valid(lb_read_valid[2]),
@@ -567,6 +571,7 @@ module reloc
     .c2_event(c2_event[3]),
     .c4_event(c4_event[3]),
     .release_entry(host_release[3]),
+    .queue_heads(queue_heads[3]),
     .commit_due(commit_due[3]),
     .commit_boundary(commit_boundary[3]),
     .lb_read_valid(lb_read_valid[3]),
@@ -685,6 +690,7 @@ module reloc
     .host_c2(host_c2),
     .copy_c2(copy_c2),
     .dir_ok(dir_ok),
+    .queue_heads(queue_heads),
     .pass(c2_pass),
     .steered_addr(steered_addr),
     .reserved(c2_reserved),

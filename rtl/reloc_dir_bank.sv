@@ -17,6 +17,8 @@ module reloc_dir_bank
     input  logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     input  logic [1:0] reserved [REQUESTERS],
     output logic [REQUESTERS-1:0] dir_ok,
+    output logic [HOSTS-1:0] queue_head,            // the host heads this bank's queue ...
+    output logic [SLOT_BITS-1:0] queue_head_slot [HOSTS],  // ... with this slot
 
     // INITIALIZATION AND RETIRE CLEAR
     input  logic init_active,
@@ -143,6 +145,11 @@ module reloc_dir_bank
       // lone reader never pushes a contender that loses the next contest back.
       priority_mask <= ~(winner | (winner - 1'b1));
     end
+  end
+
+  for (genvar h = 0; h < HOSTS; h++) begin : g_queue_head
+    assign queue_head[h] = head[h];
+    assign queue_head_slot[h] = named_slot[h];
   end
 
   // HELD-BACK RELEASED REQUESTS

@@ -10,6 +10,7 @@ module reloc_directory
     input  c2_req_t host_c2 [HOSTS],
     input  c2_req_t copy_c2,
     output logic [REQUESTERS-1:0] dir_ok,
+    output logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS],  // slots that head a bank's queue
     input  logic [REQUESTERS-1:0] pass,
     input  logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     input  logic [1:0] reserved [REQUESTERS],
@@ -90,6 +91,8 @@ module reloc_directory
 
   // BANKS
   logic [REQUESTERS-1:0] bank_dir_ok [BANKS];
+  logic [HOSTS-1:0] bank_queue_head [BANKS];
+  logic [SLOT_BITS-1:0] bank_queue_head_slot [BANKS][HOSTS];
   logic [BANKS-1:0] bank_event_valid;
   logic [2:0] bank_event_requester [BANKS];
   c4_event_t bank_event [BANKS];
@@ -110,6 +113,8 @@ module reloc_directory
         .steered_addr(steered_addr),
         .reserved(reserved),
         .dir_ok(bank_dir_ok[b]),
+        .queue_head(bank_queue_head[b]),
+        .queue_head_slot(bank_queue_head_slot[b]),
         .init_active(init_active),
         .init_addr(init_addr),
         .retire_valid(retire_pending && (retire_bank == 3'(b))),
@@ -141,6 +146,18 @@ module reloc_directory
     dir_ok = '0;
     for (int b = 0; b < BANKS; b++) begin
       dir_ok = dir_ok | bank_dir_ok[b];
+    end
+  end
+
+  // A host's slot has one bank, so each slot heads at most one queue.
+  always_comb begin
+    for (int h = 0; h < HOSTS; h++) begin
+      queue_heads[h] = '0;
+      for (int b = 0; b < BANKS; b++) begin
+        if (bank_queue_head[b][h]) begin
+          queue_heads[h][bank_queue_head_slot[b][h]] = 1'b1;
+        end
+      end
     end
   end
 

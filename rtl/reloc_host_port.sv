@@ -18,6 +18,7 @@ module reloc_host_port
     input  c4_event_t c4_event,
     input  release_t release_entry,
     /* verilator lint_on UNUSEDSIGNAL */
+    input  logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads,  // slots that head a bank's queue
     input  logic commit_due,
     output logic commit_boundary,
 
@@ -321,7 +322,14 @@ module reloc_host_port
   // The round-robin choice is made a cycle ahead from the next parked set, so
   // that the C1 choice only selects between registered slot numbers. Both
   // outcomes of this cycle's choice are ranked side by side. A parked slot has
-  // nothing to send, so it is never freed while parked.
+  // nothing to send, so it is never freed while parked. A parked slot that heads
+  // a bank's queue of held-back released requests is ranked ahead of the others
+  // and sent ahead of new requests, because that bank reads for nothing else
+  // until it passes.
+  logic [SLOTS-1:0] heads;                // a cycle behind the banks
+  logic [SLOTS-1:0] rank_kept;
+  logic [SLOTS-1:0] rank_held;
+  logic parked_head;                      // parked_slot heads a bank's queue
   logic [SLOT_BITS-1:0] park_pointer;     // last parked slot sent
   logic [1:0] retry_wait;                 // cycles without a parked retry
   logic [SLOTS-1:0] park_set;
@@ -344,23 +352,25 @@ module reloc_host_port
   end
 
   assign parked_next = pick_parked ? parked_kept : parked_held;
+  assign rank_kept = ((parked_kept & heads) != '0) ? (parked_kept & heads) : parked_kept;
+  assign rank_held = ((parked_held & heads) != '0) ? (parked_held & heads) : parked_held;
 
   always_comb begin
     parked_slot_kept = '0;
     parked_slot_held = '0;
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (parked_kept[s]) begin
+      if (rank_kept[s]) begin
         parked_slot_kept = 4'(s);
       end
-      if (parked_held[s]) begin
+      if (rank_held[s]) begin
         parked_slot_held = 4'(s);
       end
     end
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (parked_kept[s] && (4'(s) > parked_slot)) begin
+      if (rank_kept[s] && (4'(s) > parked_slot)) begin
         parked_slot_kept = 4'(s);
       end
-      if (parked_held[s] && (4'(s) > park_pointer)) begin
+      if (rank_held[s] && (4'(s) > park_pointer)) begin
         parked_slot_held = 4'(s);
       end
     end
@@ -372,10 +382,14 @@ module reloc_host_port
       parked_any <= 1'b0;
       parked_slot <= '0;
       park_pointer <= '0;
+      heads <= '0;
+      parked_head <= 1'b0;
     end else begin
       slot_parked <= parked_next;
       parked_any <= |parked_next;
       parked_slot <= pick_parked ? parked_slot_kept : parked_slot_held;
+      heads <= queue_heads;
+      parked_head <= ((parked_next & heads) != '0);
       if (pick_parked) begin
         park_pointer <= parked_slot;
       end
@@ -391,8 +405,8 @@ module reloc_host_port
 
   assign retry_now = parked_any && ((retry_wait == 2'd3) || (new_count == '0));
   assign pick_release = release_entry.valid;
-  assign pick_parked = !pick_release && retry_now;
-  assign pop_new = !pick_release && !retry_now && (new_count != '0);
+  assign pick_parked = !pick_release && (retry_now || parked_head);
+  assign pop_new = !pick_release && !pick_parked && (new_count != '0);
   assign pick_valid = pick_release || pick_parked || pop_new;
   assign pop_unsupported = pop_new && slot_unsupported[head_slot];
 

@@ -10,6 +10,7 @@ module reloc_directory_tb;
   c2_req_t host_c2 [HOSTS];
   c2_req_t copy_c2;
   logic [REQUESTERS-1:0] dir_ok;
+  logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS];
   logic [REQUESTERS-1:0] pass;
   logic [DEV_BITS-1:0] steered_addr [REQUESTERS];
   logic [1:0] reserved [REQUESTERS];
@@ -389,6 +390,45 @@ module reloc_directory_tb;
     host_c2[0] = '0;
     host_c2[1] = '0;
     host_c2[2] = '0;
+    repeat (6) @(posedge clk);
+
+    // HELD-BACK RELEASED REQUEST: read, parked after the read, kept at the head
+    @(negedge clk);
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(80, 50, 6), 2, 1, 3);
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(81, 51, 6), 1);
+    park[0] = 1;
+    #0.2;
+    if (!dir_ok[0] || dir_ok[1]) fail($sformatf("released request not read first: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[0] = '0;
+    park[0] = 0;
+    #0.2;
+    if (dir_ok[1]) fail("new request read while a parked released request heads the queue");
+    if (queue_heads[0] != 16'h0004) fail($sformatf("queue head of host 0 %h", queue_heads[0]));
+    @(negedge clk);
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(82, 52, 6), 5, 1, 4);
+    #0.2;
+    if (dir_ok[0] || dir_ok[1]) fail($sformatf("read for a slot that is not named: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(80, 50, 6), 2, 1, 3);
+    #0.2;
+    if (!pass[0] || dir_ok[1]) fail($sformatf("named slot not read: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[0] = '0;
+    begin
+      int guard;
+      guard = 0;
+      #0.2;
+      while (!dir_ok[1] && guard < 6) begin
+        @(negedge clk);
+        #0.2;
+        guard++;
+      end
+      if (!dir_ok[1]) fail("new request not read after the named slot passed");
+      if (queue_heads[0] != '0) fail("host 0 kept its place after its pass");
+    end
+    @(negedge clk);
+    host_c2[1] = '0;
     repeat (6) @(posedge clk);
 
     // SUSTAINED: one request a cycle over the banks

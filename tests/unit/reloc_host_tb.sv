@@ -80,7 +80,7 @@ module reloc_host_tb;
 
   reloc_host_port #(.HOST(HOST)) u_port (
     .clk, .rst, .scan_en(1'b0), .enable,
-    .c1_req, .c2_event, .c4_event, .release_entry, .commit_due, .commit_boundary,
+    .c1_req, .c2_event, .c4_event, .release_entry, .queue_heads('0), .commit_due, .commit_boundary,
     .lb_read_valid, .lb_read_slot, .lb_read_data,
     .accept_valid, .accept_tag, .drs_in, .drs_in_ready,
     .bisnp_in, .bisnp_in_ready, .rev_addr, .rev_hpa, .rev_mapped, .birsp_out, .protocol_error,
