@@ -225,8 +225,12 @@ line or resource, the outcome is as follows.
 * **Write-back against its own BIRsp.** A holder's write-back is never held behind a
   BISnp, a tracker entry or the copy window. It can wait at RwD while both of the
   host port's conflict registers hold a ``BIConflict``, until the DRS of one of
-  their reads has been sent. Its ``Cmp`` is sent when the channel
-  accepts it. The host's BIRsp after that ``Cmp`` is the last event of the holder in
+  their reads has been sent. Inside the block it can wait for the other requests
+  of its directory set and bank, among them the requests of other hosts released
+  from their tracker entries, which its bank serves first. Those need nothing from
+  any host, so the wait is bounded (specification, bank reads of released
+  requests), and it lengthens the snooping entry's round trip by as much. Its
+  ``Cmp`` is sent when the channel accepts it. The host's BIRsp after that ``Cmp`` is the last event of the holder in
   the back-invalidation.
 * **Current read against a holder.** A current read of a line that another host
   holds exclusive returns the line's value at some point between the holder's BIRsp
@@ -244,7 +248,13 @@ line or resource, the outcome is as follows.
   accepted, and to the destination afterwards.
 * **The watermark passing a waiting request.** A request is steered by the watermark
   of the cycle in which it is at C2. A parked request is decoded and steered again
-  when it retries.
+  when it retries, except a request released from its tracker entry, which goes to
+  the device line of its entry.
+* **Decoder change against a request under back-invalidation.** A request that has
+  taken a tracker entry is served at the device line that it was decoded to when it
+  took the entry, even if software changes, disables or commits the host's
+  decoders before the holders have answered. It never completes as unmapped after
+  it has taken an entry, and its entry frees when it is served.
 * **Commit against traffic.** A host's shadow decoders commit in one cycle between two
   of its requests, never between the two beats of a RwD line. Requests decoded by
   the old copy before the commit stay redirected, because the redirect stays on

@@ -115,7 +115,10 @@ two-beat line). A slot holds its request from acceptance to its response. Req is
 ready while a read slot is free. RwD is ready while a write slot and a conflict
 register are both free, or while the second beat of a line is due. Hosts keep at
 most 6 ordinary writes waiting for ``Cmp``, so the two other write slots are always
-reached by write-backs, which wait only for the channel. A ``BIConflict`` takes no
+reached by write-backs. A write-back needs no tracker entry and never waits on a
+BISnp, an entry or the copy window. At C2 it can wait for its set, for room in its
+issue queue, and while its bank serves the released requests that it holds back
+(bank reads of released requests, which bound that wait). A ``BIConflict`` takes no
 slot: it is held in one of two conflict registers of the host port until its
 ``BIConflictAck`` is sent, which follows the DRS of that line's read. RwD stays
 low while both registers are full, because a third ``BIConflict`` would have no
@@ -128,10 +131,17 @@ cycle (an assertion in the host port checks this), so a write reaches C1 in the
 cycle after its first beat, as a read does. The port chooses one slot a cycle for
 C1:
 
-* a request released from a tracker entry;
+* a request released from a tracker entry, in the cycle after the tracker releases
+  it (the tracker releases at most one entry a cycle);
+* else a parked slot that heads a bank's queue of held-back released requests
+  (bank reads of released requests), round-robin among such slots;
 * else the oldest new request;
-* else a parked request, round-robin, with at least one parked retry every fourth
-  cycle while new requests wait.
+* else a parked request, round-robin over every parked slot, with at least one
+  parked retry every fourth cycle while new requests wait.
+
+A released request that C2 parks again keeps its entry index, but goes ahead of
+other parked slots only while it heads a bank's queue. The host port learns the
+heads one cycle late, from the banks' queue registers.
 
 An unsupported request also takes the queue, so that the opcode decode stays off
 its write path. It leaves the queue without going to C1, and its ``Cmp`` follows.
@@ -142,7 +152,10 @@ C1 decode
 Four range compares at granule boundaries choose the active decoder and give the
 device line address. If the address lies in the region being moved, C1 also forms
 the line offset in the region and the destination address, and the request
-carries both addresses to C2. The decoders keep their own registered copy of the region, so they see a
+carries both addresses to C2. A request released from its tracker entry is not
+decoded again: it goes to its entry's device line address, which the tracker
+supplies at C2, so it is never unmapped and never steered, even if software has
+changed the decoders since it took the entry. The decoders keep their own registered copy of the region, so they see a
 move's start and end one cycle after the copy engine. A request decoded in the
 first cycle of a move goes to the source, as every line at or above the issue
 pointer does, and the redirect lasts one cycle longer at the end. The destination
@@ -167,29 +180,32 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
    write-back takes the source; any other request waits.
 2. **Tracker match.** The chosen device line address is compared with every valid
    tracker entry. A match parks the request, except a write-back from one of the
-   entry's holders and a request released from that very entry.
+   entry's holders. A request released from its entry takes that entry's line,
+   which no other entry, place or ring slot can hold, so it skips steering and
+   this compare.
 3. **Directory pipeline.** A request whose bank and set equal those of a request
    in C3 or C4 waits.
 4. **Bank.** Each bank picks one reader from the bank bits of the C2 registers
-   and is not read in a cycle in which C5 writes it. Requests released from
-   their entries go ahead of new ones, with rotating priority within each group,
-   and a bank that has refused a released request reads only for the oldest
-   refused requester (below). The losers wait.
+   and is not read in a cycle in which C5 writes it or a retired-way clear waits.
+   Requests released from their entries go ahead of new ones, with rotating
+   priority within each group, and a bank that holds back a released request
+   reads only for it (below). The losers wait.
 5. **Capacity.** A request that may need tracker entries (interface table) passes
    only while free entries, less those reserved by requests in C3 to C5, cover its
    need. While at least ten remain every requester may reserve; below that only the
    first requester in rotating order that needs entries may. The copy engine also
    waits while any host has a request parked for capacity, so that freed entries go
-   to hosts first; a copy line released from its entry needs none and never waits.
-   A request released from its entry keeps the entry number in its slot across every
-   retry until it has passed C4.
+   to hosts first. A request released from its entry, from a host or the copy
+   engine, needs none and never waits here. It keeps the entry number in its slot
+   across every retry until it has passed C4.
 6. **Queue space.** A request that may go to a channel passes only while its bank's
    issue queue for that channel has room for it and for the requests of that bank
    in C3 and C4.
 
 A request that waits is parked: the result is registered and returned to its
 host port (or the copy engine) one cycle later, and the request retries from C1,
-decoded and steered again. The directory read starts from the C2 register in the
+decoded and steered again unless it is released from its entry. After its read, a
+released request can be parked only for queue space. The directory read starts from the C2 register in the
 same cycle as the decision and is discarded for a parked request.
 
 Bank reads of released requests
@@ -199,43 +215,81 @@ The bank picks its reader from the C2 registers before the stall decision is
 known, so a winner that C2 then parks wastes the read. Without a rule on the
 order, a request released from its entry could lose every read of its full set
 to new requests that C2 parks on the tracker, and its entry would never free
-(``runs/eviction_hang.rst``). Each bank therefore keeps these rules:
+(``runs/eviction_hang.rst``). A requester is one of the four hosts or the copy
+engine. Each bank keeps a queue with at most one place for each requester, which
+names the slot that took the place, and keeps these rules:
 
-* A request released from its entry goes ahead of every new request. While one
-  is at C2 for the bank, even with its set in C3 or C4, the bank reads for no new
-  request, which keeps the set compare out of this choice. Rotating priority
-  orders the requesters within each group.
-* A released request that the bank refuses (C5 writes the bank, a retired-way
-  clear is pending, its set is in C3 or C4, or another requester won) puts its
-  requester in the bank's queue of refused requesters, behind those already
-  there and behind lower-numbered requesters refused in the same cycle.
-* While the queue holds a requester, the bank reads only for the released
-  request of the queue's first requester. New requests and the released
-  requests of later requesters wait.
-* A requester leaves the queue when the bank reads for it, whether C2 then
-  passes or parks the request, or when its released request turns up unmapped,
-  so that a queue entry never outlives its request.
+* A released request goes ahead of every new request. While one is at C2 for the
+  bank, the bank reads for no new request. Rotating priority orders the
+  requesters within each group. A request whose set is in C3 or C4 is never read.
+* A released request that is at C2 for the bank and does not pass C2 for any
+  reason (C5 writes the bank, a retired-way clear waits, its set is in C3 or C4,
+  another requester is read or heads the queue, or its issue queue has no room
+  after the read) puts its requester at the tail of the queue with that request's
+  slot, unless the requester already has a place there. Requesters that join in
+  the same cycle join in ascending order (hosts 0 to 3, then the copy engine).
+* While the queue holds a requester, the bank reads only for the named slot of
+  the first requester. New requests, other requesters and the first requester's
+  other released requests wait.
+* A requester keeps its place and its named slot until that slot passes C2. No
+  refusal and no park moves it.
+* A retired-way clear of the bank takes the bank ahead of every requester and of
+  the queue. While one waits, the bank reads for no requester. The clear reads its
+  set once the set is clear of C3 and C4 and writes the word at C5, a
+  read-modify-write of the word that holds the way and its neighbour.
 
-The bound follows from these rules. Let the bank refuse a released request R in
-cycle t, and let L be the longest time between two tries of a parked request at
-C2. Every read that the bank grants after t goes to the first requester in the
-queue, and at most four requesters are ahead of R, so the bank grants at most
-four other reads before R's. After a grant in cycle g the bank's C3, C4 and C5
-are clear of that request from cycle g + 4, and the bank holds only the new first
-requester's read, so that requester is read at its first try from g + 4 on, at the
-latest in g + 3 + L. The requests that the bank held at t leave in the same way by
-t + 3. R is therefore read by cycle t + 5 (L + 3), and each retired-way clear of
-the bank in that time adds at most L + 3 cycles.
+The bank's choice uses only the C2 registers' bank bits, released bits and slots,
+the queue registers and the C5 and clear flags, with the set compare last. Only
+the queue's update takes the C2 decision.
 
-For a host, a parked slot is retried in round-robin order over at most 16
-parked slots, with a parked retry at least every fourth cycle and a release from
-an entry taking C1 ahead of it, so L is at most 4 x 16 + 3 = 67 cycles plus one
-cycle for each release to that host in between. The copy engine holds a
-released line in its C2 register until it passes, so it tries in every cycle.
-A released request is therefore
-read within 5 x 70 = 350 cycles of its first refusal, plus the releases and
-retired-way clears in between. The cycle model checks the order and the grant
-count of the bound (at most one grant a requester ahead).
+Let D be the time in which a channel accepts 16 lines. C5 serves a bank's issue
+queue for a channel within eight issues of that channel, because it rotates over
+the banks, and C6 takes whole lines from the crossbar and the copy engine in
+turn, so an issue queue that receives nothing new gains a free place within D.
+
+Let H be the longest time between two tries at C2 of a slot that heads a queue. A
+parked slot is chosen for C1 two cycles after its park at C2 at the earliest and
+is at C2 two cycles after that. A host's head slots are sent in turn, at most one
+for each other bank ahead of it, and each release to the host takes one C1
+cycle, so H is at most 4 + 7 = 11 cycles plus one cycle for each release to that
+host in between. The copy engine holds a released line in its C2 register until
+it passes, so for it H is 1.
+
+Let requester q head the queue from cycle g with slot S. The bank reads for no
+other request from g on, so the requests of the bank in C3, C4 and C5 have left
+by g + 3 and its issue queues receive nothing after g + 2. The host port sees the
+head by g + 2, so S is at C2 by g + 2 + H and again at most H cycles after each
+try. S is read at each try from g + 3 on, and passes at the first such try at
+which its issue queue has room, which it has from g + 2 + D on. S therefore passes
+by g + 2 + D + H. Each retired-way clear of the bank in that time adds at most
+H + 4 cycles.
+
+A released request R that joins the queue in cycle t has at most four requesters
+ahead of it, and each of them passes its named slot once and leaves. R therefore
+passes C2 by t + 5 (D + H + 2), plus H + 4 for each retired-way clear of the bank
+in that time, and its entry frees when it passes C4, two cycles later. A release
+takes C1 in the next cycle, so R's first try, and its first failure if it does
+not pass, come two cycles after its release. For a host request that takes its
+host's place, the wait from the release to the pass is at most
+2 + 5 x (D + 13) = 67 + 5D cycles, plus the releases and retired-way clears in
+between.
+
+A host can hold several released requests of one bank. Only one of them holds
+the host's place at a time. The others are ordinary parked slots, retried in
+round-robin order over at most 16 parked slots with a parked retry at least
+every fourth cycle, so one of them is at C2 at least every L = 4 x 16 + 3 = 67
+cycles plus one cycle for each release and head slot sent in between. After the
+named one has passed, each of the others takes the place at its next failure,
+unless another released request of the same host and bank fails first. Which one
+takes the place follows the order of the host port's releases and retries, not
+the order of their releases, and each one named ahead of R adds at most
+5 (D + H + 2) + L cycles. A host holds at most ``TRACKER_ENTRIES`` released
+requests at once, so at most 15 others are named ahead of R, plus those of the
+host's later releases of the same bank that fail at C2 before R does.
+
+The cycle model checks the order of the queue and the bound in passes: while a
+released request waits, at most one request of each other requester passes at
+its bank.
 
 C3 and C4 directory
 ~~~~~~~~~~~~~~~~~~~
@@ -323,7 +377,8 @@ issue arbiter over the entries. A BIRsp clears the host's bit in the entry that
 its bitag names; a BIRsp that names a free entry, or a host that entry does not wait
 for, is counted in ``PROTOCOL_ERRORS`` and dropped. An entry with no answers left
 (and whose victim entry is free) releases its owner. A victim entry then frees at
-once; any other entry frees when its released request passes C4.
+once. Any other entry frees when its released request passes C4, within the bound
+of the bank reads of released requests.
 
 The BISnp address is the holder's own host physical address: the reverse decode
 of each host maps the device address back through that host's active decoders.
