@@ -105,12 +105,19 @@ One rule is the clock. It evaluates C2 for every requester against the tables of
 that cycle (steering against the watermark, issue pointer and done bits, tracker
 match with the exceptions for a holder's write-back and a released request, the
 set check against C3 and C4, capacity less the reservations of C3 and C4, the
-copy engine's wait behind hosts parked for capacity, no read while C5 writes the
-bank). As in the RTL, the bank picks its reader before that decision is known:
-among the requesters whose set is clear, released requests go ahead of new ones,
-and while a refused released request waits only the oldest refused requester may
-be read. Rotating priority orders the rest. The winner enters C3 only if C2
-passes it, otherwise its read is lost. The rule parks the rest, moves C3 to C4
+copy engine's wait behind hosts parked for capacity, issue-queue room, no read
+while C5 writes the bank). A released request goes to its entry's line, skips
+steering and the tracker match, and needs no entries. As in the RTL, the bank
+picks its reader before that decision is known: among the requesters whose set
+is clear, released requests go ahead of new ones, and while a released request
+is held back only the first requester of the bank's queue may be read. A
+released request that does not pass C2 puts its requester in the queue, and the
+requester leaves when that request passes. Rotating priority orders the rest.
+The winner enters C3 only if C2 passes it, otherwise its read is lost. The issue
+queue is not modelled as a queue: an environment rule may take its room away for
+one cycle in any cycle in which a released request would be read and pass, which
+covers every pattern of room that a channel can give for the cases that matter to
+the bank's rule. The rule parks the rest, moves C3 to C4
 and makes the C4 decision. Parked requests return to the host port
 and are decoded again at C1. The environment rules between clocks offer host
 requests, let holders answer (a holder with a write-back under way answers only
@@ -130,11 +137,11 @@ no free tracker entry at C4              the reservations
 pending way has its entry                an eviction's new line is held
 one holder per line                      no two hosts hold one line
 no host holds a copied source line       the copy invalidated every holder
-bank read only for the oldest refused    while a refused released request waits, every
+bank read only for the first queued      while a released request is held back, every
 requester                                read goes to the first requester of the queue
-released request read within its bound   after its first refusal, at most 2 reads (one a
-                                         requester ahead of it) go to others before it
-                                         is read
+released request passes within its bound after its first failure at C2, at most 2 requests
+                                         of others (one a requester ahead of it) pass at
+                                         the bank before it passes
 every request completes                  liveness: from every state the pipeline can empty,
                                          with the move done and every host committed
 ======================================== ==================================================
@@ -245,6 +252,20 @@ turn each into a directed case.
    *Test:* a directed run in which hosts send new requests to a full set in every
    cycle while entries of that set release their requests (see the record).
 
+8. **A released request parked after its read loses its place.** With the rule of
+   finding 7, a requester left the bank's queue when the bank read for it. A
+   released request that C2 then parks for issue-queue room is back at C2 only a
+   few cycles later, and new requests of other requesters take the room in
+   between (``model_pipe_leave_on_read``). The same happens when a refusal for a
+   set in C3 or C4 is taken as a read (``model_pipe_busy_set_not_held``), and a
+   released host request that waits for tracker capacity can wait for entries
+   that only released requests free (``model_pipe_released_capacity``). *Rule:* any
+   failure of a released request at C2 puts its requester in the queue, which it
+   leaves only when that request passes, and released requests need no entries
+   (specification, bank reads of released requests). The model carries these rules.
+   *Test:* the directory unit test parks a released request after its read and
+   requires the bank to read for nothing else until that slot passes.
+
 Decisions
 ---------
 
@@ -291,12 +312,16 @@ What the models leave out
 * The data of a current read that snooped a holder that kept its line is not
   checked (finding 6).
 * The cycle model carries no data. Its steering checks stand in for it.
-* The bound on a released request's wait is checked as a count of reads granted
-  to others, not in cycles, and the host port's round-robin retry of parked slots
-  is not modelled (a host has one request at a time). At this size rotating
-  priority alone stays within that count, so only the order check catches
-  ``model_pipe_bank_rotation_only``. Retired-way clears and released requests that
-  turn up unmapped are not modelled.
+* The bound on a released request's wait is checked as a count of passes of
+  others at its bank, not in cycles. The host port's retry order, its preference
+  for slots that head a bank's queue and several released requests of one host
+  on one bank are not modelled, because a host has one request at a time, so the
+  slot that a queue place names is always the host's only request. Retired-way
+  clears and decoder changes are not modelled.
+* The issue queue's room is taken away for at most one cycle at a time, and only
+  in a cycle in which a released request would otherwise be read and pass. Longer
+  waits are sequences of such cycles. New requests never see a full queue, which
+  only removes passes of others from the count.
 
 Review cases
 ------------
@@ -318,6 +343,9 @@ eviction leaves its new line unguarded (6)       cycle model, pending way check 
 holder's write-back of an owned window line (14) message model, write-back check              ``model_msg_writeback_waits``
 set check                                        cycle model                                  ``model_pipe_no_set_check``
 released request against new requests at a bank  cycle model, bank order and its bound        ``model_pipe_bank_rotation_only``
+released request parked after its read           cycle model, bound in passes                 ``model_pipe_leave_on_read``
+refusal for a set in C3 or C4                    cycle model, bound in passes                 ``model_pipe_busy_set_not_held``
+released request and tracker capacity            cycle model, liveness                        ``model_pipe_released_capacity``
 ================================================ ============================================ ===========================================
 
 Seeded faults
@@ -339,7 +367,11 @@ Case                                   Fault                                    
 ``model_pipe_new_line_unguarded``      an eviction takes no entry for the new line                    pending way has its entry
 ``model_pipe_no_reservation``          capacity ignores the reservations of C3 and C4                 no free tracker entry at C4
 ``model_pipe_no_set_check``            no set check against C3 and C4, at the bank or at C2           one operation per set in C3 and C4
-``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the RTL did      bank read only for the oldest refused requester
+``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the frozen RTL   bank read only for the first queued requester, or the
+                                       did                                                            bound in passes
+``model_pipe_leave_on_read``           a requester joins only on a refused read and leaves on a read  released request passes within its bound
+``model_pipe_busy_set_not_held``       a refusal for a set in C3 or C4 does not join the queue        released request passes within its bound
+``model_pipe_released_capacity``       a released host request needs entries by its kind              every request completes
 ``model_pipe_redirect_early``          the redirect holds 1 cycle after the last commit               request steered to a source line that is already copied
 ``model_pipe_steer_at_c1``             the target is chosen at C1 by the watermark alone              request steered to a source line that is already copied
 ====================================== ============================================================== =========================================================

@@ -7,7 +7,6 @@ const
   HOST_REQUESTS: 2;               -- requests a host may start
   REDIRECT_HOLD: 3;               -- cycles the redirect stays on after the last commit
   COPY: HOST_COUNT;               -- requester index of the copy engine
-  PASS_LIMIT: HOST_COUNT;         -- other reads granted while a refused released request waits
 
 type
   HostId: 0..HOST_COUNT-1;
@@ -18,7 +17,7 @@ type
   Position: 0..SET_COUNT;
   QueueIndex: 0..HOST_COUNT;
   QueueLength: 0..HOST_COUNT+1;
-  PassCount: 0..PASS_LIMIT+1;
+  Passes: array[Requester] of boolean;
 
   Where: enum { Source, Destination, Other };   -- the lines of one set
   Kind: enum { KRead, KWrite, KWriteBack, KCopy };
@@ -77,10 +76,11 @@ var
   c4Who: Requester;
   c5Write: boolean;                         -- C5 writes the bank this cycle
   priority: Requester;                      -- bank arbitration pointer
-  refusedQueue: array[QueueIndex] of Requester;   -- released requesters refused, oldest first
+  refusedQueue: array[QueueIndex] of Requester;   -- requesters held back, oldest first
   refusedLength: QueueLength;
-  starving: array[Requester] of boolean;    -- a released request refused and not yet read
-  passedOver: array[Requester] of PassCount;  -- reads granted to others since its refusal
+  queueFull: boolean;                       -- the issue queue has no room this cycle
+  starving: array[Requester] of boolean;    -- a released request at C2 that has not passed
+  passedOver: array[Requester] of array[Requester] of boolean;  -- others that passed since it first failed
   way: array[SetId] of Way;
   tracker: array[EntryId] of Entry;
   watermark: Position;
@@ -161,6 +161,23 @@ begin
          & copyState[r.set] != YDone & r.kind != KWriteBack;
 end;
 
+-- A released request goes to the line of its own entry and is not steered again.
+function EntryTarget(who: Requester): Where;
+var t: Where;
+begin
+  undefine t;
+  for e: EntryId do
+    if OwnEntry(e, who) then t := tracker[e].tag; endif;
+  endfor;
+  return t;
+end;
+
+function Target(who: Requester; r: Request): Where;
+begin
+  if r.released then return EntryTarget(who); endif;
+  return Steer(r);
+end;
+
 function TrackerBlocks(who: Requester; r: Request; t: Where): boolean;
 begin
   for e: EntryId do
@@ -193,8 +210,8 @@ begin
   return exists i: QueueIndex do i < refusedLength & refusedQueue[i] = who end;
 end;
 
--- A released request goes ahead of new ones. While a refused released request
--- waits, only the oldest refused requester's released request may be read.
+-- A released request goes ahead of new ones. While a released request is held
+-- back, only the first queued requester's released request may be read.
 function BankAllows(who: Requester): boolean;
 begin
   if refusedLength > 0 then
@@ -228,14 +245,17 @@ begin
   refusedLength := j;
 end;
 
--- Checks of one requester but the bank and capacity
+-- Checks of one requester but the bank and capacity. A released request is
+-- compared with no entry, since only its own can hold its line.
 function C2Clear(who: Requester): boolean;
 var t: Where;
 begin
   if !c2[who].valid then return false; endif;
-  if InFlight(c2[who]) then return false; endif;
-  t := Steer(c2[who]);
-  if TrackerBlocks(who, c2[who], t) then return false; endif;
+  if !c2[who].released then
+    if InFlight(c2[who]) then return false; endif;
+    t := Steer(c2[who]);
+    if TrackerBlocks(who, c2[who], t) then return false; endif;
+  endif;
   return !SetBusy(c2[who].set);
 end;
 
@@ -252,23 +272,31 @@ begin
   if !C2Clear(who) then return false; endif;
   if Need(c2[who]) + Reserved() > FreeEntries() then return false; endif;
   if who = COPY & !c2[who].released & HostWaitsForCapacity() then return false; endif;
+  if queueFull then return false; endif;
   return !c5Write;
 end;
 
-procedure RecordRead(found: boolean; winner: Requester);
+-- A released request that does not pass, refused or parked after its read,
+-- queues its requester; the requester leaves when that request passes.
+procedure RecordPass(found: boolean; winner: Requester; passes: Passes);
 begin
   if found & refusedLength > 0 then
-    assert winner = refusedQueue[0] "bank read only for the oldest refused requester";
+    assert winner = refusedQueue[0] "bank read only for the first queued requester";
+  endif;
+  if found & c2[winner].released & !passes[winner] then
+    assert queueFull "released request parked after its read only for queue room";
   endif;
 
-  -- the bound check counts reads granted to others while a request starves
+  -- the bound check: while a released request waits, each other requester
+  -- passes at its bank at most once
   for q: Requester do
-    if starving[q] & found & winner != q & passedOver[q] < PASS_LIMIT + 1 then
-      passedOver[q] := passedOver[q] + 1;
+    if starving[q] & found & passes[winner] & winner != q then
+      assert !passedOver[q][winner] "released request passes within its bound";
+      passedOver[q][winner] := true;
     endif;
   endfor;
   for q: Requester do
-    if c2[q].valid & c2[q].released & !(found & winner = q) then
+    if c2[q].valid & c2[q].released & !passes[q] then
       starving[q] := true;
       if !Queued(q) then
         refusedQueue[refusedLength] := q;
@@ -276,9 +304,9 @@ begin
       endif;
     endif;
   endfor;
-  if found then
+  if found & passes[winner] then
     starving[winner] := false;
-    passedOver[winner] := 0;
+    for o: Requester do passedOver[winner][o] := false; endfor;
     if Queued(winner) then Dequeue(winner); endif;
   endif;
 end;
@@ -445,9 +473,10 @@ begin
   priority := 0;
   for i: QueueIndex do undefine refusedQueue[i]; endfor;
   refusedLength := 0;
+  queueFull := false;
   for q: Requester do
     starving[q] := false;
-    passedOver[q] := 0;
+    for o: Requester do passedOver[q][o] := false; endfor;
   endfor;
   for s: SetId do
     undefine way[s];
@@ -536,6 +565,19 @@ ruleset e: EntryId do
   end;
 end;
 
+-- The issue queue may lack room in any cycle, which covers every pattern of
+-- room that the channel can give. To keep the state count down, it lacks room
+-- for one cycle at a time, and only in a cycle in which a released request
+-- would otherwise be read and pass.
+rule "issue queue full this cycle"
+  !queueFull
+  & exists q: Requester do
+      c2[q].valid & c2[q].released & Contender(q) & C2Passes(q)
+    end
+==>
+  queueFull := true;
+end;
+
 ruleset s: SetId do
   rule "destination write accepted"
     copyState[s] = YRead
@@ -561,7 +603,7 @@ rule "clock"
 var winner: Requester;
     found: boolean;
     contenders: 0..HOST_COUNT+1;
-    passes: array[Requester] of boolean;
+    passes: Passes;
     next4: Request;
     next4Who: Requester;
     wmNext: Position;
@@ -586,7 +628,7 @@ begin
   for q: Requester do
     passes[q] := found & q = winner & C2Passes(q);
   endfor;
-  RecordRead(found, winner);
+  RecordPass(found, winner, passes);
 
   -- C4 decision, then the directory write at C5
   c5Write := c4.valid;
@@ -606,7 +648,7 @@ begin
     if c2[q].valid then
       if passes[q] then
         c3 := c2[q];
-        c3.target := Steer(c2[q]);
+        c3.target := Target(q, c2[q]);
         c3.reserve := Need(c2[q]);
         c3Who := q;
         assert c3.target != Destination | copyState[c3.set] = YDone | c3.set < watermark
@@ -701,6 +743,7 @@ begin
   endif;
   watermark := wmNext;
   issue := ipNext;
+  queueFull := false;
   if redirectCount > 0 then
     redirectCount := redirectCount - 1;
     if redirectCount = 0 then redirect := false; endif;
@@ -748,9 +791,6 @@ invariant "no host holds a copied source line"
       holds[h][s] -> !(holdTag[h][s] = Source & copyRead[s])
     end
   end;
-
-invariant "released request read within its bound"
-  forall q: Requester do passedOver[q] <= PASS_LIMIT end;
 
 liveness "every request completes"
   !Busy();

@@ -103,6 +103,19 @@ module reloc_directory_tb;
     return q;
   endfunction
 
+  // Waits up to six cycles for the bank to read for a requester.
+  task automatic wait_read(int r, string what);
+    int guard;
+    guard = 0;
+    #0.2;
+    while (!dir_ok[r] && guard < 6) begin
+      @(negedge clk);
+      #0.2;
+      guard++;
+    end
+    if (!dir_ok[r]) fail(what);
+  endtask
+
   task automatic drive(int r, c2_req_t q);
     if (r == COPY_ID) copy_c2 = q;
     else host_c2[r] = q;
@@ -415,20 +428,40 @@ module reloc_directory_tb;
     if (!pass[0] || dir_ok[1]) fail($sformatf("named slot not read: dir_ok %b", dir_ok));
     @(negedge clk);
     host_c2[0] = '0;
-    begin
-      int guard;
-      guard = 0;
-      #0.2;
-      while (!dir_ok[1] && guard < 6) begin
-        @(negedge clk);
-        #0.2;
-        guard++;
-      end
-      if (!dir_ok[1]) fail("new request not read after the named slot passed");
-      if (queue_heads[0] != '0) fail("host 0 kept its place after its pass");
-    end
+    wait_read(1, "new request not read after the named slot passed");
+    if (queue_heads[0] != '0) fail("host 0 kept its place after its pass");
     @(negedge clk);
     host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+
+    // HELD-BACK RELEASED REQUEST: refused while its set is in C3
+    @(negedge clk);
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(83, 53, 7), 1);
+    #0.2;
+    if (!pass[1]) fail("new request of bank 7 not read");
+    @(negedge clk);
+    host_c2[1] = '0;
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(84, 53, 7), 6, 1, 5);
+    #0.2;
+    if (dir_ok[0]) fail("released request read while its set is in C3");
+    @(negedge clk);
+    host_c2[0] = '0;
+    host_c2[2] = make_req(KIND_RD_CUR, line_addr(85, 54, 7), 1);
+    #0.2;
+    if (queue_heads[0] != 16'h0040) fail($sformatf("refusal for a busy set not queued: head %h", queue_heads[0]));
+    repeat (4) begin
+      if (dir_ok[2]) fail("new request read while a refused released request heads the queue");
+      @(negedge clk);
+      #0.2;
+    end
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(84, 53, 7), 6, 1, 5);
+    #0.2;
+    if (!pass[0] || dir_ok[2]) fail($sformatf("named slot not read after the refusal: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[0] = '0;
+    wait_read(2, "new request not read after the refused slot passed");
+    @(negedge clk);
+    host_c2[2] = '0;
     repeat (6) @(posedge clk);
 
     // SUSTAINED: one request a cycle over the banks
