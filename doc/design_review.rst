@@ -414,3 +414,131 @@ names, and its eviction run hangs under some simulator seeds
      - medium
      - Bypass only. No marks remain on ``v3``.
      - text only
+
+Review of the bank's rule for released requests
+-----------------------------------------------
+
+The fix of the eviction hang (``runs/eviction_hang.rst``) added a rule for the
+directory bank's reader: released requests first, and a queue of refused
+requesters. A reader who had no part in it read the requirements and the changed
+specification and interface and worked cases through them. For each finding we
+read the RTL of the fix to see which reading it built and whether the failing
+case could happen in it. Where it could, the design changed, not only the text.
+The model faults are run by ``make model-faults`` and the unit tests by
+``make unit`` (``doc/models.rst``, ``doc/verification.rst``). Each unit check
+named below was seen to fail on a copy of the RTL without the rule it checks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 34 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R5-1
+     - The text lists a set in C3 or C4 both as a case in which the bank still
+       reads for a released request and as a refusal. Built as a read, the
+       requester leaves the queue at that read, and a second host's new requests
+       of the set keep the set busy at every try, so the entry never frees. It is
+       also not said whether a queued requester that is refused again keeps its
+       place. The RTL built the other reading: the set compare is part of the
+       bank's choice, so a released request whose set is busy is not read and
+       joins the queue, and a queued requester keeps its place. The case could not
+       happen in the RTL.
+     - high (text)
+     - The text now says that a request whose set is in C3 or C4 is never read,
+       that every failure of a released request at C2 queues its requester, and
+       that no refusal or park moves a queued requester.
+     - directory unit test (a released request refused while its set is in C3
+       keeps the bank for its slot, which fails when such a refusal does not
+       join); the cycle model does not reach the case at its size
+   * - R5-2
+     - The protection ends at the bank's read, not at the pass. A released write
+       read by its bank and then parked for issue-queue room left the queue in the
+       RTL, and in the cycles before its next try new requests of other hosts took
+       each place that the channel freed, so its entry need never free. The case
+       could happen in the RTL. A second case, a released own read that waits for
+       tracker capacity while every entry is held by released requests, could not
+       happen, because the RTL gives a released request a need of zero.
+     - high
+     - A released request that does not pass C2 for any reason queues its
+       requester, and the requester stays at the head until that request passes,
+       so the bank reads for nothing else and its issue queue drains. Released
+       host and copy requests need no entries. The bound is derived up to the pass
+       and includes the time D in which a channel accepts 16 lines.
+     - model faults ``model_pipe_leave_on_read`` and
+       ``model_pipe_released_capacity``; directory unit test (a released request
+       parked after its read keeps the bank for its slot, which fails with the
+       old rule)
+   * - R5-3
+     - The C1 choice does not say how a released request is retried after a park.
+       If release priority lasted and the lowest released slot went first, two
+       hosts could each keep presenting released slots that the other's queue
+       refuses, and two banks would never read again. The RTL built the other
+       reading: release priority applies in the cycle after the release only, and
+       a parked released request is then an ordinary parked slot of the
+       round-robin, which visits every parked slot. The deadlock could not happen,
+       but the bank waited up to 67 cycles for each queued host.
+     - high (text)
+     - The C1 choice now states that reading, and the host port sends a parked
+       slot that heads a bank's queue ahead of other parked slots and new
+       requests, round-robin among such slots. The banks report the heads, which
+       the port sees one cycle late. The time between two tries of a head slot
+       falls from 67 to 11 cycles, and the bound of a request that takes its
+       host's place from about 350 + 5D to 67 + 5D cycles.
+     - not yet tested directly; the bench runs pass with the head-first choice.
+       A bench run with two hosts each holding released requests of two banks is
+       still to be written
+   * - R5-4
+     - One host can hold several released requests of one bank, and the RTL read
+       for any released request of the first queued host. A sibling could take
+       the host's turn, after which the waiting request joined at the tail again,
+       so its wait grew with the number of siblings. The case could happen in the
+       RTL.
+     - medium
+     - A queue place names the slot that took it, and the bank reads only for
+       that slot. The others of the host wait until it has passed and take the
+       place at a later failure, in the order of the host port's retries. Each one
+       named ahead adds one turn of the queue. At most 15 are held at once, but
+       the host's later releases of the same bank can still be named ahead, so no
+       fixed bound is stated for that case.
+     - directory unit test (a second released slot of the queued host is not
+       read, which fails without the slot compare); the order among one host's
+       released requests of one bank is open and has no test
+   * - R5-5
+     - A released request was decoded again at C1. If software had disabled the
+       host's decoder in the meantime, it completed as unmapped, its entry never
+       freed and its way stayed pending, so every later request of the line
+       parked. A remap gave another tag, so C4 did not find the pending way. The
+       case could happen in the RTL.
+     - medium
+     - A released request takes its entry's device line address at C2. The
+       decoder marks it mapped and outside the region, and the tracker compares it
+       with no entry, place or ring slot, since no other can hold its line.
+     - tracker unit test (a released request with a stale decode goes to its
+       entry's line, which fails on the tracker before the change); a bench run
+       that disables a decoder while a request waits on its entry is still to be
+       written
+   * - R5-6
+     - A directory word holds two ways, so a retired-way clear built as a
+       read-modify-write would need the bank's read, which the queue forbids
+       while the clear refuses the queue's head. The RTL gave a waiting clear the
+       bank ahead of every requester and of the queue, so no deadlock could form.
+     - low (text)
+     - The text states that a waiting clear takes the bank ahead of the queue,
+       reads its set once the set is clear and writes the word at C5. Each clear
+       adds at most H + 4 cycles to the bound.
+     - bench ``dir_errors`` (retire clears); no case with a queued requester
+   * - R5-7
+     - The text said that write-backs wait only for the channel and are never
+       held behind a tracker entry. A holder's write-back to a bank that holds
+       back another host's released request waits behind it, which lengthens the
+       snooping entry's round trip. No deadlock, because the queue's head needs
+       nothing from any host.
+     - low (text)
+     - The specification's C0 section and the interface now say that a write-back
+       can wait at C2 for its set, its issue queue and the bank's held-back
+       released requests, for a bounded time.
+     - text only

@@ -139,9 +139,11 @@ one holder per line                      no two hosts hold one line
 no host holds a copied source line       the copy invalidated every holder
 bank read only for the first queued      while a released request is held back, every
 requester                                read goes to the first requester of the queue
-released request passes within its bound after its first failure at C2, at most 2 requests
-                                         of others (one a requester ahead of it) pass at
-                                         the bank before it passes
+released request passes within its bound after its first failure at C2, no other
+                                         requester passes twice at the bank before it
+                                         passes (one pass a requester ahead of it)
+released request parked after its read   a released request that the bank reads fails C2
+only for queue room                      only when its issue queue has no room
 every request completes                  liveness: from every state the pipeline can empty,
                                          with the move done and every host committed
 ======================================== ==================================================
@@ -256,15 +258,15 @@ turn each into a directed case.
    finding 7, a requester left the bank's queue when the bank read for it. A
    released request that C2 then parks for issue-queue room is back at C2 only a
    few cycles later, and new requests of other requesters take the room in
-   between (``model_pipe_leave_on_read``). The same happens when a refusal for a
-   set in C3 or C4 is taken as a read (``model_pipe_busy_set_not_held``), and a
-   released host request that waits for tracker capacity can wait for entries
-   that only released requests free (``model_pipe_released_capacity``). *Rule:* any
-   failure of a released request at C2 puts its requester in the queue, which it
-   leaves only when that request passes, and released requests need no entries
-   (specification, bank reads of released requests). The model carries these rules.
-   *Test:* the directory unit test parks a released request after its read and
-   requires the bank to read for nothing else until that slot passes.
+   between (``model_pipe_leave_on_read``). A released host request that waited
+   for tracker capacity would wait for entries that only released requests free
+   (``model_pipe_released_capacity``). *Rule:* any failure of a released request
+   at C2 puts its requester in the queue, which it leaves only when that request
+   passes, and released requests need no entries (specification, bank reads of
+   released requests). The model carries these rules.
+   *Test:* the directory unit test parks a released request after its read, and
+   refuses one whose set is in C3, and requires the bank to read for nothing else
+   until that slot passes.
 
 Decisions
 ---------
@@ -318,6 +320,11 @@ What the models leave out
   on one bank are not modelled, because a host has one request at a time, so the
   slot that a queue place names is always the host's only request. Retired-way
   clears and decoder changes are not modelled.
+* A refusal for a set in C3 or C4 that does not queue the requester, as if it
+  were a read, is not caught at this size (the seeded fault ran to the end with no
+  error at 6,198,810 states). The case needs another host to send three or more
+  requests of the set while the released request waits, and a host here starts
+  two. The directory unit test covers it instead.
 * The issue queue's room is taken away for at most one cycle at a time, and only
   in a cycle in which a released request would otherwise be read and pass. Longer
   waits are sequences of such cycles. New requests never see a full queue, which
@@ -344,8 +351,7 @@ holder's write-back of an owned window line (14) message model, write-back check
 set check                                        cycle model                                  ``model_pipe_no_set_check``
 released request against new requests at a bank  cycle model, bank order and its bound        ``model_pipe_bank_rotation_only``
 released request parked after its read           cycle model, bound in passes                 ``model_pipe_leave_on_read``
-refusal for a set in C3 or C4                    cycle model, bound in passes                 ``model_pipe_busy_set_not_held``
-released request and tracker capacity            cycle model, liveness                        ``model_pipe_released_capacity``
+released request and tracker capacity            cycle model, park after the read             ``model_pipe_released_capacity``
 ================================================ ============================================ ===========================================
 
 Seeded faults
@@ -370,8 +376,8 @@ Case                                   Fault                                    
 ``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the frozen RTL   bank read only for the first queued requester, or the
                                        did                                                            bound in passes
 ``model_pipe_leave_on_read``           a requester joins only on a refused read and leaves on a read  released request passes within its bound
-``model_pipe_busy_set_not_held``       a refusal for a set in C3 or C4 does not join the queue        released request passes within its bound
-``model_pipe_released_capacity``       a released host request needs entries by its kind              every request completes
+``model_pipe_released_capacity``       a released host request needs entries by its kind              released request parked after its read only for queue
+                                                                                                      room
 ``model_pipe_redirect_early``          the redirect holds 1 cycle after the last commit               request steered to a source line that is already copied
 ``model_pipe_steer_at_c1``             the target is chosen at C1 by the watermark alone              request steered to a source line that is already copied
 ====================================== ============================================================== =========================================================

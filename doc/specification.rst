@@ -205,8 +205,9 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
 A request that waits is parked: the result is registered and returned to its
 host port (or the copy engine) one cycle later, and the request retries from C1,
 decoded and steered again unless it is released from its entry. After its read, a
-released request can be parked only for queue space. The directory read starts from the C2 register in the
-same cycle as the decision and is discarded for a parked request.
+released request can be parked only for queue space. The directory read starts
+from the C2 register in the same cycle as the decision and is discarded for a
+parked request.
 
 Bank reads of released requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

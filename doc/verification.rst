@@ -518,7 +518,10 @@ Unit tests and the four-state check
 
 ``make unit`` runs the five unit tests (host port and decoder, directory, tracker,
 copy engine with crossbar and media ports, registers with the APB slave) in the
-four-state simulator; ``make xcheck`` simulates the whole block from unknown
+four-state simulator. The directory test parks a released request after its
+read and requires its bank to read for nothing but that slot until it passes,
+and the tracker test sends a released request with a stale decode, which must go
+to its entry's line; ``make xcheck`` simulates the whole block from unknown
 registers with idle inputs and fails if any valid, ready, APB or scan output is
 unknown after reset. Both run in CI, each with a test that shows it failing on a
 planted fault.
@@ -606,11 +609,16 @@ Known weaknesses
   (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
   ``2108485``). Released requests lost their bank's read, again and again, to
   new requests of the same full set that C2 then parked on the tracker, so no
-  entry freed. The bank now reads released requests first and, once it has
-  refused one, only the oldest refused requester (specification, bank reads of
-  released requests). The run passes at seeds 1 to 60, and every run of
-  ``tb/runs.txt`` passes at seeds 1 to 8 (``runs/eviction_hang.rst``). No run of
-  ``tb/runs.txt`` aims at this case yet, and the bench's 30,000-cycle wait check is
-  far above the derived bound of about 350 cycles.
+  entry freed. The bank now reads released requests first and, once one has
+  failed at C2, only the named slot of the first requester in its queue, until
+  that slot passes (specification, bank reads of released requests, and review
+  rows R5-1 to R5-7). The directory unit test checks a released request that is
+  parked after its read. No run of ``tb/runs.txt`` aims at this case yet, and the
+  bench's 30,000-cycle wait check is far above the derived bound of 67 + 5D
+  cycles.
+* Among several released requests of one host in one bank, the order in which
+  they take the host's place in the bank's queue is that of the host port's
+  releases and retries, so a host's later releases of the bank can go ahead of
+  an earlier one, and that case has no fixed bound. No run aims at it.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
