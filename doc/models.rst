@@ -152,16 +152,20 @@ Results
 -------
 
 These are the runs of ``make model MODEL_THREADS=2`` on this machine with the
-bank rule in the cycle model, and of ``make model-faults MODEL_THREADS=2``. No
-run is near the 300 s limit, so nothing was cut down. Before the rule the cycle
-model had 2,370,015 states and took 52 s on 4 threads.
+held-back queue in the cycle model, and of ``make model-faults MODEL_THREADS=2``,
+beside other jobs. No run reached the 300 s limit, so nothing was cut down, but
+the issue queue's room is modelled only as far as the bank's rule needs it (below).
+Two freer forms of that rule gave 6.8 and 6.2 million states and liveness passes
+on course to run past the limit, and we stopped them. With the
+first bank rule the cycle model had 4,865,753 states (119 s), and before it
+2,370,015 states (52 s on 4 threads).
 
 ================= ============ ============= ======== ======== ===============
 Run               States       Rules fired   Time     Memory   Result
 ================= ============ ============= ======== ======== ===============
-reloc_msg         6,035,798    23,581,495    179 s    322 MB   no error
-reloc_msg_evict   2,735,298    10,524,377    65 s     137 MB   no error
-reloc_pipe        4,865,753    9,409,163     119 s    339 MB   no error
+reloc_msg         6,035,798    23,581,495    197 s    322 MB   no error
+reloc_msg_evict   2,735,298    10,524,377    71 s     138 MB   no error
+reloc_pipe        6,181,522    12,106,431    180 s    411 MB   no error
 ================= ============ ============= ======== ======== ===============
 
 With 3 host operations a host (stores counted) the one-set message model had

@@ -66,9 +66,14 @@ Work that waits on branches of this repository, not in the design:
 The frozen RTL hung the `eviction` run at simulator seeds 26 and 57. A change to
 the directory bank's reader choice (released requests first, and a queue of
 refused requesters) passes that run at seeds 1 to 60 and every testbench run at
-seeds 1 to 8, and places at +14.7 ps (`runs/eviction_hang.rst`). It has not been
-through the clock tree, routing or sign-off, so the layout figures below are
-those of the frozen RTL.
+seeds 1 to 8, and places at +14.7 ps (`runs/eviction_hang.rst`). A review of
+that rule found three cases that the RTL could fail (design review rows R5-1 to
+R5-7). The requester now keeps the bank until its released request passes C2,
+the queue names the slot, released requests go to their entry's line, and host
+ports send queue heads first. With the south-edge floorplan this passes the same
+runs and places at +14.3 ps with 143,380 synthesized cells
+(`runs/released_queue.rst`). Neither change has been through the clock tree,
+routing or sign-off, so the layout figures below are those of the frozen RTL.
 
 ## Targets and results
 
