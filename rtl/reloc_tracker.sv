@@ -266,16 +266,20 @@ module reloc_tracker
     end
     for (genvar k = 0; k < PLACES; k++) begin : g_slot_hit
       if (r < HOSTS) begin : g_host
-        assign slot_hits[k] = slot_valid[k] && !request[r].has_entry && (slot_addr[k] == source_addr[r])
-                            && !(holder_exempt[r] && slot_snoop[k][r]);
-        assign place_hits[k] = place_valid[k] && !request[r].has_entry && (place_addr[k] == source_addr[r])
-                             && !(holder_exempt[r] && place_snoop[k][r]);
+        assign slot_hits[k] = slot_valid[k] && (slot_addr[k] == source_addr[r]) && !(holder_exempt[r] && slot_snoop[k][r]);
+        assign place_hits[k] = place_valid[k] && (place_addr[k] == source_addr[r]) && !(holder_exempt[r] && place_snoop[k][r]);
       end else begin : g_copy
         assign slot_hits[k] = slot_valid[k] && (slot_addr[k] == source_addr[r]);
         assign place_hits[k] = place_valid[k] && (place_addr[k] == source_addr[r]);
       end
     end
-    assign source_match[r] = (|entry_hits) | (|slot_hits) | (|place_hits);
+    // A released host request meets no place or ring slot. Its gate follows the
+    // place compare, which is shallower than the entry tree.
+    if (r < HOSTS) begin : g_host_match
+      assign source_match[r] = (|entry_hits) | (!request[r].has_entry && ((|slot_hits) | (|place_hits)));
+    end else begin : g_copy_match
+      assign source_match[r] = (|entry_hits) | (|slot_hits) | (|place_hits);
+    end
   end
 
   for (genvar h = 0; h < HOSTS; h++) begin : g_destination_match
@@ -286,16 +290,16 @@ module reloc_tracker
       assign entry_hits[e] = entry_match_destination[e][h];
     end
     for (genvar k = 0; k < PLACES; k++) begin : g_slot_hit
-      assign slot_hits[k] = slot_valid[k] && !request[h].has_entry
+      assign slot_hits[k] = slot_valid[k]
                           && (slot_addr[k][SET_BITS-1:0] == source_addr[h][SET_BITS-1:0])
                           && (slot_addr[k][DEV_BITS-1:SET_BITS] == destination_tag[h])
                           && !(holder_exempt[h] && slot_snoop[k][h]);
-      assign place_hits[k] = place_valid[k] && !request[h].has_entry
+      assign place_hits[k] = place_valid[k]
                            && (place_addr[k][SET_BITS-1:0] == source_addr[h][SET_BITS-1:0])
                            && (place_addr[k][DEV_BITS-1:SET_BITS] == destination_tag[h])
                            && !(holder_exempt[h] && place_snoop[k][h]);
     end
-    assign destination_match[h] = (|entry_hits) | (|slot_hits) | (|place_hits);
+    assign destination_match[h] = (|entry_hits) | (!request[h].has_entry && ((|slot_hits) | (|place_hits)));
   end
 
   // CAPACITY
