@@ -24,6 +24,7 @@ module reloc_host_tb;
   c1_req_t c1_req;
   c2_req_t c2_req;
   c2_event_t c2_event = '0;
+  logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads = '0;  // the banks' queue heads, set by the test
   c4_event_t c4_event = '0;
   release_t release_entry = '0;
   logic commit_due, commit_boundary, committed;
@@ -80,7 +81,7 @@ module reloc_host_tb;
 
   reloc_host_port #(.HOST(HOST)) u_port (
     .clk, .rst, .scan_en(1'b0), .enable,
-    .c1_req, .c2_event, .c4_event, .release_entry, .queue_heads('0), .commit_due, .commit_boundary,
+    .c1_req, .c2_event, .c4_event, .release_entry, .queue_heads, .commit_due, .commit_boundary,
     .lb_read_valid, .lb_read_slot, .lb_read_data,
     .accept_valid, .accept_tag, .drs_in, .drs_in_ready,
     .bisnp_in, .bisnp_in_ready, .rev_addr, .rev_hpa, .rev_mapped, .birsp_out, .protocol_error,
@@ -193,6 +194,7 @@ module reloc_host_tb;
   pipe_t c3_q, c4_q;
   logic c3_v = 0, c4_v = 0;
   int park_percent = 25;
+  bit force_park [int];                   // tags that C2 always parks
   int wait_percent = 10;
   int retry_percent = 5;
 
@@ -237,14 +239,17 @@ module reloc_host_tb;
       logic [30:0] dev;
       bit mapped;
       mapped = ref_decode(tag_hpa[c2_req.tag], dev);
-      check(c2_req.mapped == mapped, "c2 mapped");
-      if (mapped) check(c2_req.src_addr == dev, $sformatf("c2 src_addr %h != %h", c2_req.src_addr, dev));
+      // A released request keeps its entry's line, so it is never unmapped or
+      // steered, and only its bank and set bits come from the decode.
+      check(c2_req.mapped == (mapped || c2_req.has_entry), "c2 mapped");
+      if (mapped && !c2_req.has_entry) check(c2_req.src_addr == dev, $sformatf("c2 src_addr %h != %h", c2_req.src_addr, dev));
+      if (c2_req.has_entry) check(c2_req.src_addr[10:0] == tag_hpa[c2_req.tag][10:0], "released bank and set bits");
       check(c2_req.kind == tag_kind[c2_req.tag], "c2 kind");
       if (region_d1.redirect && !region_d2.redirect)
         first_cycle_decodes++;
       if (!region_d1.redirect && region_d2.redirect)
         last_cycle_decodes++;
-      if (region_d2.redirect && mapped && dev[30] == region_d2.src_channel && dev[29:0] >= region_d2.src_base
+      if (region_d2.redirect && mapped && !c2_req.has_entry && dev[30] == region_d2.src_channel && dev[29:0] >= region_d2.src_base
           && dev[29:0] < region_d2.src_base + region_d2.lines) begin
         logic [29:0] off;
         off = dev[29:0] - region_d2.src_base;
@@ -259,7 +264,7 @@ module reloc_host_tb;
       end
       if (!c2_req.mapped) begin
         c2_event <= '{result: C2_UNMAPPED, slot: c2_req.slot};
-      end else if ($urandom_range(99) < park_percent) begin
+      end else if (force_park.exists(c2_req.tag) || ($urandom_range(99) < park_percent)) begin
         c2_event <= '{result: C2_PARK, slot: c2_req.slot};
       end else begin
         c2_event <= '{result: C2_PASS, slot: c2_req.slot};
@@ -434,6 +439,20 @@ module reloc_host_tb;
     if (rwd_valid && rwd_ready) begin
       if (!rwd_half) rwd_half = !rwd_last && !(rwd_opcode == RWD_BI_CONFLICT);
       else rwd_half = 0;
+    end
+  end
+
+  // PICKS OF ONE WATCHED TAG
+  int watch_tag = -1;
+  int watch_last = -1;
+  int watch_gap = 0;                      // longest time between two C1 picks
+  logic [3:0] watch_slot;
+
+  always @(posedge clk) begin
+    if (c1_req.valid && (int'(c1_req.tag) == watch_tag)) begin
+      if ((watch_last >= 0) && (cycle - watch_last > watch_gap)) watch_gap = cycle - watch_last;
+      watch_last = cycle;
+      watch_slot = c1_req.slot;
     end
   end
 
@@ -665,6 +684,61 @@ module reloc_host_tb;
     repeat (60) @(posedge clk);
     check(expect_kind.size() == 0, $sformatf("directed requests complete (%0d left)", expect_kind.size()));
     check(errors_seen == unsupported_sent, $sformatf("protocol errors %0d of %0d", errors_seen, unsupported_sent));
+
+    // QUEUE HEAD FIRST
+    // Two reads stay parked while reads and writes keep new requests waiting, so
+    // parked retries come every fourth cycle and alternate. Once a bank reports
+    // one of them as its queue's head, the port sends it in every retry loop.
+    begin
+      int tag_a;
+      int tag_b;
+      int gap_plain;
+      logic [30:0] dev;
+      for (int i = 0; i < 2; i++) begin
+        tag = next_tag;
+        tag_kind[tag] = KIND_RD_CUR;
+        expect_grant[tag] = 0;
+        expect_kind[tag] = EXP_DRS;
+        force_park[tag] = 1;
+        if (i == 0) tag_a = tag;
+        else tag_b = tag;
+        send_req(REQ_MEM_RD, SNP_CUR, 0, {24'h100, 22'(16 + i)}, tag);
+      end
+      check(ref_decode({24'h100, 22'd16}, dev), "parked reads are mapped");
+      watch_tag = tag_a;
+      fork
+        begin
+          for (int i = 0; i < 60; i++) begin
+            while (expect_kind.size() > 12) @(posedge clk);
+            random_read();
+          end
+        end
+        begin
+          for (int i = 0; i < 60; i++) begin
+            while (expect_kind.size() > 12) @(posedge clk);
+            random_write();
+          end
+        end
+        begin
+          repeat (20) @(posedge clk);
+          watch_gap = 0;
+          repeat (100) @(posedge clk);
+          gap_plain = watch_gap;
+          queue_heads = 16'(1) << watch_slot;
+          repeat (4) @(posedge clk);
+          watch_gap = 0;
+          repeat (100) @(posedge clk);
+          $display("ok   parked read sent every %0d cycles at most, %0d while it heads a queue", gap_plain, watch_gap);
+          check(watch_gap <= 6, $sformatf("queue head sent every %0d cycles", watch_gap));
+          check(gap_plain > 6, $sformatf("parked read without a head already sent every %0d cycles", gap_plain));
+          queue_heads = '0;
+        end
+      join
+      watch_tag = -1;
+      force_park.delete();
+      repeat (100) @(posedge clk);
+      check(expect_kind.size() == 0, $sformatf("head-first requests complete (%0d left)", expect_kind.size()));
+    end
 
     // Random traffic with parking, entries and retries, and two commits
     park_percent = 25;
