@@ -488,8 +488,9 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
        the port sees one cycle late. The time between two tries of a head slot
        falls from 67 to 11 cycles, and the bound of a request that takes its
        host's place from about 350 + 5D to 67 + 5D cycles.
-     - not yet tested directly; the bench runs pass with the head-first choice.
-       A bench run with two hosts each holding released requests of two banks is
+     - host port unit test (a parked read is sent every 4 cycles once it heads a
+       queue, against 11 before, and every 12 when the port ignores the heads); a
+       bench run with two hosts each holding released requests of two banks is
        still to be written
    * - R5-4
      - One host can hold several released requests of one bank, and the RTL read
@@ -501,9 +502,9 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
      - A queue place names the slot that took it, and the bank reads only for
        that slot. The others of the host wait until it has passed and take the
        place at a later failure, in the order of the host port's retries. Each one
-       named ahead adds one turn of the queue. At most 15 are held at once, but
-       the host's later releases of the same bank can still be named ahead, so no
-       fixed bound is stated for that case.
+       named ahead adds one turn of the queue and a retry. At most 15 are held
+       when the request first fails, and the bound counts the host's later
+       releases of the same bank, which can still be named ahead of it.
      - directory unit test (a second released slot of the queued host is not
        read, which fails without the slot compare); the order among one host's
        released requests of one bank is open and has no test

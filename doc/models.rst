@@ -253,8 +253,8 @@ turn each into a directed case.
    set takes the read ahead of it (``model_pipe_bank_rotation_only``, 2,309,341
    states). *Rule:* the bank reads released requests ahead of new ones and, once
    it has refused one, reads only for the oldest refused requester until that
-   one is read (specification, bank reads of released requests). The model
-   carries this rule.
+   one is read (specification, bank reads of released requests). Finding 8
+   changed the rule to hold the bank until the request passes.
    *Test:* a directed run in which hosts send new requests to a full set in every
    cycle while entries of that set release their requests (see the record).
 
@@ -262,12 +262,13 @@ turn each into a directed case.
    finding 7, a requester left the bank's queue when the bank read for it. A
    released request that C2 then parks for issue-queue room is back at C2 only a
    few cycles later, and new requests of other requesters take the room in
-   between (``model_pipe_leave_on_read``). A released host request that waited
-   for tracker capacity would wait for entries that only released requests free
-   (``model_pipe_released_capacity``). *Rule:* any failure of a released request
-   at C2 puts its requester in the queue, which it leaves only when that request
-   passes, and released requests need no entries (specification, bank reads of
-   released requests). The model carries these rules.
+   between (``model_pipe_leave_on_read``, 2,889,980 states). A released host
+   request that waited for tracker capacity would wait for entries that only
+   released requests free (``model_pipe_released_capacity``, 5,641 states).
+   *Rule:* any failure of a released request at C2 puts its requester in the
+   queue, which it leaves only when that request passes, and released requests
+   need no entries (specification, bank reads of released requests). The model
+   carries these rules.
    *Test:* the directory unit test parks a released request after its read, and
    refuses one whose set is in C3, and requires the bank to read for nothing else
    until that slot passes.

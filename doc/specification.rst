@@ -278,15 +278,17 @@ between.
 A host can hold several released requests of one bank. Only one of them holds
 the host's place at a time. The others are ordinary parked slots, retried in
 round-robin order over at most 16 parked slots with a parked retry at least
-every fourth cycle, so one of them is at C2 at least every L = 4 x 16 + 3 = 67
+every fourth cycle, so each of them is at C2 at least every L = 4 x 16 + 3 = 67
 cycles plus one cycle for each release and head slot sent in between. After the
 named one has passed, each of the others takes the place at its next failure,
 unless another released request of the same host and bank fails first. Which one
 takes the place follows the order of the host port's releases and retries, not
-the order of their releases, and each one named ahead of R adds at most
-5 (D + H + 2) + L cycles. A host holds at most ``TRACKER_ENTRIES`` released
-requests at once, so at most 15 others are named ahead of R, plus those of the
-host's later releases of the same bank that fail at C2 before R does.
+the order of their releases. Each one named ahead of R adds at most
+5 (D + H + 2) + L cycles, and each is named once. When R first fails, its host
+holds at most ``TRACKER_ENTRIES`` - 1 = 15 other released requests, so R passes
+within (16 + n) (5 (D + H + 2) + L) cycles of its first failure, where n counts
+the host's releases of the same bank after that failure. Only n has no fixed
+limit, since a host's later releases can be named ahead of an earlier one.
 
 The cycle model checks the order of the queue and the bound in passes: while a
 released request waits, at most one request of each other requester passes at

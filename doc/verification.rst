@@ -520,8 +520,9 @@ Unit tests and the four-state check
 copy engine with crossbar and media ports, registers with the APB slave) in the
 four-state simulator. The directory test parks a released request after its
 read and requires its bank to read for nothing but that slot until it passes,
-and the tracker test sends a released request with a stale decode, which must go
-to its entry's line; ``make xcheck`` simulates the whole block from unknown
+the tracker test sends a released request with a stale decode, which must go to
+its entry's line, and the host port test requires a parked slot that heads a
+bank's queue to be sent in every retry loop; ``make xcheck`` simulates the whole block from unknown
 registers with idle inputs and fails if any valid, ready, APB or scan output is
 unknown after reset. Both run in CI, each with a test that shows it failing on a
 planted fault.
@@ -619,6 +620,7 @@ Known weaknesses
 * Among several released requests of one host in one bank, the order in which
   they take the host's place in the bank's queue is that of the host port's
   releases and retries, so a host's later releases of the bank can go ahead of
-  an earlier one, and that case has no fixed bound. No run aims at it.
+  an earlier one. The bound of that case grows with the number of such releases.
+  No run aims at it.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.

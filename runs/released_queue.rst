@@ -91,5 +91,6 @@ What was not run
   issue-queue room while other hosts stream to its bank, two hosts holding
   released requests of two banks, several released requests of one host in one
   bank, and a decoder disabled while a request waits on its entry.
-* The order among one host's released requests of one bank has no fixed bound
-  and no test.
+* The order among one host's released requests of one bank follows the host
+  port's retries, so the bound of that case grows with the host's later releases
+  of the bank. It has no test.
