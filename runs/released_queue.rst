@@ -34,27 +34,28 @@ bank still take the place in the order of the host port's retries, which is open
 
 The cycle model carries the new rules. The seeded faults
 ``model_pipe_leave_on_read`` and ``model_pipe_released_capacity`` are caught,
-and the directory and tracker unit tests gained checks that fail on the RTL
-without the rules.
+and the directory, tracker and host port unit tests gained checks that fail on
+the RTL without the rules.
 
 Results
 -------
 
 =============================================== ===================== =====================
-Check                                           bank fix (``f76f1fb``) this change (``b8010eb``)
+Check                                           bank fix (``f76f1fb``) this change (``bb9f40b``)
 =============================================== ===================== =====================
 ``eviction``, simulator seeds 1 to 60           60 of 60              60 of 60
 every run of ``tb/runs.txt``, seeds 1 to 8      144 of 144            144 of 144
 ``make bench TB_THREADS=3``                     18 of 18              18 of 18
+``make test-bench-faults``                      not run               6 of 6 caught
 ``make unit``, ``make test-unit``               5 of 5, fault caught  5 of 5, fault caught
 ``make xcheck``                                 pass                  pass
 cycle model states                              4,865,753             6,181,522
 cycle model time, 2 threads                     119 s                 180 s
-placement worst setup                           +14.7 ps              +14.3 ps
+placement worst setup                           +14.7 ps              +16.6 ps
 placement TNS                                   0                     0
-placement worst hold                            +15.8 ps              +8.6 ps
-placement trial route overflow                  394 tracks            85 tracks
-synthesized cells                               138,589               143,380
+placement worst hold                            +15.8 ps              +8.7 ps
+placement trial route overflow                  394 tracks            143 tracks
+synthesized cells                               138,589               141,146
 =============================================== ===================== =====================
 
 The two placements are not a like-for-like comparison. The bank fix was placed
@@ -65,18 +66,26 @@ change:
 
 .. code-block:: text
 
-   worst slack max 14.3
+   worst slack max 16.6
    tns max 0.0
-   worst slack min 8.6
-   Design area 40777 um^2 73% utilization.
-   [INFO GRT-9038] Overflow: 85 tracks on 85 gcell edges, 0 edges short of tracks.
+   worst slack min 8.7
+   Design area 40752 um^2 73% utilization.
+   [INFO GRT-9038] Overflow: 143 tracks on 142 gcell edges, 0 edges short of tracks.
 
-Its worst path runs from host 0's snoop address register to its BISnp address
-register, outside the changed logic. The new registers place with room to spare:
-the banks' queue order at +27.9 ps and named slots at +38.4 ps (both take the C2
-decision), a bank's C3 request register at +33.7 ps, the host ports' parked
-choice at +265.5 ps and C1 register at +259.4 ps. The change adds 4,791
-synthesized cells (3.5%), which we have not broken down by unit.
+Its worst path runs from a directory macro of bank 3 through SEC-DED to the C4
+presence register, outside the changed logic. The next, at +17.0 ps, runs from the
+tracker's C2 result to host 3's precomputed parked slot, through the new
+ranking of head slots. The other new registers place at +26.6 ps (the banks'
+queue bits), +26.9 ps (named slots) and +29.3 ps (queue order), all of which take
+the C2 decision, and a bank's C3 request register at +29.8 ps. The change adds
+2,557 synthesized cells (1.8%), which we have not broken down by unit. The bank
+fix and branch ``candidate`` have the same RTL and synthesis inputs, so the
+138,589 cells of ``f76f1fb`` are also candidate's count.
+
+An earlier form of the change (``b8010eb``), which gated the tracker's place and
+ring compares for released requests inside each compare, gave 143,380 cells and
+placed at +14.3 ps. It also passed the 204 runs above. That form broke the bench
+fault patch ``ring_unmatched``, so we moved the gate after the compares.
 
 The bench figures are unchanged: one host 0.800 beats a cycle, four hosts 2.000,
 copy 2.000 cycles a line, owned ratio 67.294 x 16 / 1,108.6 = 0.971, 8 cycles

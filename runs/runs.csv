@@ -47,4 +47,5 @@ fpm_eco_balance,2108485,final,0.0116,0.0,0.0100,570,0,43565,136118,3a02f83 with 
 released_first_place_first,44420b2,place,-0.0962,-8.2901,0.0153,133,not routed,40255,not recorded,bank reads released requests first and holds for the oldest refused requester (masks after the set compare); worst paths decoder 3 C1 to C2 and host 2 BISnp address; a bank's C3 request register -28.0 ps
 frozen_place_again,2108485,place,-0.0571,-5.1482,0.0156,95,not routed,40094,136118,frozen RTL placed again from an export of 3f59d90 to compare with the bank fix; worst path decoder 2 to host 2 BISnp address; a bank's C3 request register -29.7 ps
 released_first_place,f76f1fb,place,0.0147,0.0,0.0158,394,not routed,40398,138589,bank fix with its masks before the set compare; worst path decoder 2 sums to host 2 BISnp address; a bank's C3 request register +31.4 ps; eviction run passes at seeds 1 to 60 and tb/runs.txt at seeds 1 to 8
-released_queue_place,b8010eb,place,0.0143,0.0,0.0086,85,not routed,40777,143380,held-back queue of released requests (any failure at C2 joins; the head leaves on its pass; named slots; head slots first at the host ports; released requests at their entry's line) on the south-edge floorplan of candidate; worst path host 0 snoop address to BISnp address; a bank's C3 request register +33.7 ps; eviction run passes at seeds 1 to 60 and tb/runs.txt at seeds 1 to 8
+released_queue_place,b8010eb,place,0.0143,0.0,0.0086,85,not routed,40777,143380,held-back queue of released requests (any failure at C2 joins; the head leaves on its pass; named slots; head slots first at the host ports; released requests at their entry's line) on the south-edge floorplan of candidate; worst path host 0 snoop address to BISnp address; eviction run passes at seeds 1 to 60 and tb/runs.txt at seeds 1 to 8
+released_queue_place_gate,bb9f40b,place,0.0166,0.0,0.0087,143,not routed,40752,141146,the same with the released request's place and ring gate after the compares; worst path bank 3 macro through SEC-DED to C4 presence; tracker C2 result to host 3 parked slot +17.0 ps; a bank's C3 request register +29.8 ps; eviction run passes at seeds 1 to 60 and tb/runs.txt at seeds 1 to 8

@@ -71,7 +71,7 @@ that rule found three cases that the RTL could fail (design review rows R5-1 to
 R5-7). The requester now keeps the bank until its released request passes C2,
 the queue names the slot, released requests go to their entry's line, and host
 ports send queue heads first. With the south-edge floorplan this passes the same
-runs and places at +14.3 ps with 143,380 synthesized cells
+runs and places at +16.6 ps with 141,146 synthesized cells
 (`runs/released_queue.rst`). Neither change has been through the clock tree,
 routing or sign-off, so the layout figures below are those of the frozen RTL.
 
