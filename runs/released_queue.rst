@@ -40,23 +40,23 @@ the RTL without the rules.
 Results
 -------
 
-=============================================== ===================== =====================
-Check                                           bank fix (``f76f1fb``) this change (``bb9f40b``)
-=============================================== ===================== =====================
-``eviction``, simulator seeds 1 to 60           60 of 60              60 of 60
-every run of ``tb/runs.txt``, seeds 1 to 8      144 of 144            144 of 144
-``make bench TB_THREADS=3``                     18 of 18              18 of 18
-``make test-bench-faults``                      not run               6 of 6 caught
-``make unit``, ``make test-unit``               5 of 5, fault caught  5 of 5, fault caught
-``make xcheck``                                 pass                  pass
-cycle model states                              4,865,753             6,181,522
-cycle model time, 2 threads                     119 s                 180 s
-placement worst setup                           +14.7 ps              +16.6 ps
-placement TNS                                   0                     0
-placement worst hold                            +15.8 ps              +8.7 ps
-placement trial route overflow                  394 tracks            143 tracks
-synthesized cells                               138,589               141,146
-=============================================== ===================== =====================
+========================================== ====================== =========================
+Check                                      bank fix (``f76f1fb``) this change (``bb9f40b``)
+========================================== ====================== =========================
+``eviction``, simulator seeds 1 to 60      60 of 60               60 of 60
+every run of ``tb/runs.txt``, seeds 1 to 8 144 of 144             144 of 144
+``make bench TB_THREADS=3``                18 of 18               18 of 18
+``make test-bench-faults``                 not run                6 of 6 caught
+``make unit``, ``make test-unit``          5 of 5, fault caught   5 of 5, fault caught
+``make xcheck``                            pass                   pass
+cycle model states                         4,865,753              6,181,522
+cycle model time, 2 threads                119 s                  180 s
+placement worst setup                      +14.7 ps               +16.6 ps
+placement TNS                              0                      0
+placement worst hold                       +15.8 ps               +8.7 ps
+placement trial route overflow             394 tracks             143 tracks
+synthesized cells                          138,589                141,146
+========================================== ====================== =========================
 
 The two placements are not a like-for-like comparison. The bank fix was placed
 on main's floorplan, and this change on the south-edge floorplan of branch
