@@ -105,12 +105,19 @@ One rule is the clock. It evaluates C2 for every requester against the tables of
 that cycle (steering against the watermark, issue pointer and done bits, tracker
 match with the exceptions for a holder's write-back and a released request, the
 set check against C3 and C4, capacity less the reservations of C3 and C4, the
-copy engine's wait behind hosts parked for capacity, no read while C5 writes the
-bank). As in the RTL, the bank picks its reader before that decision is known:
-among the requesters whose set is clear, released requests go ahead of new ones,
-and while a refused released request waits only the oldest refused requester may
-be read. Rotating priority orders the rest. The winner enters C3 only if C2
-passes it, otherwise its read is lost. The rule parks the rest, moves C3 to C4
+copy engine's wait behind hosts parked for capacity, issue-queue room, no read
+while C5 writes the bank). A released request goes to its entry's line, skips
+steering and the tracker match, and needs no entries. As in the RTL, the bank
+picks its reader before that decision is known: among the requesters whose set
+is clear, released requests go ahead of new ones, and while a released request
+is held back only the first requester of the bank's queue may be read. A
+released request that does not pass C2 puts its requester in the queue, and the
+requester leaves when that request passes. Rotating priority orders the rest.
+The winner enters C3 only if C2 passes it, otherwise its read is lost. The issue
+queue is not modelled as a queue: an environment rule may take its room away for
+one cycle in any cycle in which a released request would be read and pass, which
+covers every pattern of room that a channel can give for the cases that matter to
+the bank's rule. The rule parks the rest, moves C3 to C4
 and makes the C4 decision. Parked requests return to the host port
 and are decoded again at C1. The environment rules between clocks offer host
 requests, let holders answer (a holder with a write-back under way answers only
@@ -130,11 +137,13 @@ no free tracker entry at C4              the reservations
 pending way has its entry                an eviction's new line is held
 one holder per line                      no two hosts hold one line
 no host holds a copied source line       the copy invalidated every holder
-bank read only for the oldest refused    while a refused released request waits, every
+bank read only for the first queued      while a released request is held back, every
 requester                                read goes to the first requester of the queue
-released request read within its bound   after its first refusal, at most 2 reads (one a
-                                         requester ahead of it) go to others before it
-                                         is read
+released request passes within its bound after its first failure at C2, no other
+                                         requester passes twice at the bank before it
+                                         passes (one pass a requester ahead of it)
+released request parked after its read   a released request that the bank reads fails C2
+only for queue room                      only when its issue queue has no room
 every request completes                  liveness: from every state the pipeline can empty,
                                          with the move done and every host committed
 ======================================== ==================================================
@@ -143,16 +152,20 @@ Results
 -------
 
 These are the runs of ``make model MODEL_THREADS=2`` on this machine with the
-bank rule in the cycle model, and of ``make model-faults MODEL_THREADS=2``. No
-run is near the 300 s limit, so nothing was cut down. Before the rule the cycle
-model had 2,370,015 states and took 52 s on 4 threads.
+held-back queue in the cycle model, and of ``make model-faults MODEL_THREADS=2``,
+beside other jobs. No run reached the 300 s limit, so nothing was cut down, but
+the issue queue's room is modelled only as far as the bank's rule needs it (below).
+Two freer forms of that rule gave 6.8 and 6.2 million states and liveness passes
+on course to run past the limit, and we stopped them. With the
+first bank rule the cycle model had 4,865,753 states (119 s), and before it
+2,370,015 states (52 s on 4 threads).
 
 ================= ============ ============= ======== ======== ===============
 Run               States       Rules fired   Time     Memory   Result
 ================= ============ ============= ======== ======== ===============
-reloc_msg         6,035,798    23,581,495    179 s    322 MB   no error
-reloc_msg_evict   2,735,298    10,524,377    65 s     137 MB   no error
-reloc_pipe        4,865,753    9,409,163     119 s    339 MB   no error
+reloc_msg         6,035,798    23,581,495    197 s    322 MB   no error
+reloc_msg_evict   2,735,298    10,524,377    71 s     138 MB   no error
+reloc_pipe        6,181,522    12,106,431    180 s    411 MB   no error
 ================= ============ ============= ======== ======== ===============
 
 With 3 host operations a host (stores counted) the one-set message model had
@@ -240,10 +253,25 @@ turn each into a directed case.
    set takes the read ahead of it (``model_pipe_bank_rotation_only``, 2,309,341
    states). *Rule:* the bank reads released requests ahead of new ones and, once
    it has refused one, reads only for the oldest refused requester until that
-   one is read (specification, bank reads of released requests). The model
-   carries this rule.
+   one is read (specification, bank reads of released requests). Finding 8
+   changed the rule to hold the bank until the request passes.
    *Test:* a directed run in which hosts send new requests to a full set in every
    cycle while entries of that set release their requests (see the record).
+
+8. **A released request parked after its read loses its place.** With the rule of
+   finding 7, a requester left the bank's queue when the bank read for it. A
+   released request that C2 then parks for issue-queue room is back at C2 only a
+   few cycles later, and new requests of other requesters take the room in
+   between (``model_pipe_leave_on_read``, 2,889,980 states). A released host
+   request that waited for tracker capacity would wait for entries that only
+   released requests free (``model_pipe_released_capacity``, 5,641 states).
+   *Rule:* any failure of a released request at C2 puts its requester in the
+   queue, which it leaves only when that request passes, and released requests
+   need no entries (specification, bank reads of released requests). The model
+   carries these rules.
+   *Test:* the directory unit test parks a released request after its read, and
+   refuses one whose set is in C3, and requires the bank to read for nothing else
+   until that slot passes.
 
 Decisions
 ---------
@@ -291,12 +319,21 @@ What the models leave out
 * The data of a current read that snooped a holder that kept its line is not
   checked (finding 6).
 * The cycle model carries no data. Its steering checks stand in for it.
-* The bound on a released request's wait is checked as a count of reads granted
-  to others, not in cycles, and the host port's round-robin retry of parked slots
-  is not modelled (a host has one request at a time). At this size rotating
-  priority alone stays within that count, so only the order check catches
-  ``model_pipe_bank_rotation_only``. Retired-way clears and released requests that
-  turn up unmapped are not modelled.
+* The bound on a released request's wait is checked as a count of passes of
+  others at its bank, not in cycles. The host port's retry order, its preference
+  for slots that head a bank's queue and several released requests of one host
+  on one bank are not modelled, because a host has one request at a time, so the
+  slot that a queue place names is always the host's only request. Retired-way
+  clears and decoder changes are not modelled.
+* A refusal for a set in C3 or C4 that does not queue the requester, as if it
+  were a read, is not caught at this size (the seeded fault ran to the end with no
+  error at 6,198,810 states). The case needs another host to send three or more
+  requests of the set while the released request waits, and a host here starts
+  two. The directory unit test covers it instead.
+* The issue queue's room is taken away for at most one cycle at a time, and only
+  in a cycle in which a released request would otherwise be read and pass. Longer
+  waits are sequences of such cycles. New requests never see a full queue, which
+  only removes passes of others from the count.
 
 Review cases
 ------------
@@ -318,6 +355,8 @@ eviction leaves its new line unguarded (6)       cycle model, pending way check 
 holder's write-back of an owned window line (14) message model, write-back check              ``model_msg_writeback_waits``
 set check                                        cycle model                                  ``model_pipe_no_set_check``
 released request against new requests at a bank  cycle model, bank order and its bound        ``model_pipe_bank_rotation_only``
+released request parked after its read           cycle model, bound in passes                 ``model_pipe_leave_on_read``
+released request and tracker capacity            cycle model, park after the read             ``model_pipe_released_capacity``
 ================================================ ============================================ ===========================================
 
 Seeded faults
@@ -339,7 +378,11 @@ Case                                   Fault                                    
 ``model_pipe_new_line_unguarded``      an eviction takes no entry for the new line                    pending way has its entry
 ``model_pipe_no_reservation``          capacity ignores the reservations of C3 and C4                 no free tracker entry at C4
 ``model_pipe_no_set_check``            no set check against C3 and C4, at the bank or at C2           one operation per set in C3 and C4
-``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the RTL did      bank read only for the oldest refused requester
+``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the frozen RTL   bank read only for the first queued requester, or the
+                                       did                                                            bound in passes
+``model_pipe_leave_on_read``           a requester joins only on a refused read and leaves on a read  released request passes within its bound
+``model_pipe_released_capacity``       a released host request needs entries by its kind              released request parked after its read only for queue
+                                                                                                      room
 ``model_pipe_redirect_early``          the redirect holds 1 cycle after the last commit               request steered to a source line that is already copied
 ``model_pipe_steer_at_c1``             the target is chosen at C1 by the watermark alone              request steered to a source line that is already copied
 ====================================== ============================================================== =========================================================
