@@ -2497,6 +2497,589 @@ module reloc_tb;
     model::sweep();
   endtask
 
+  // RELEASED REQUESTS UNDER LOAD
+  // Directed runs of review rows R5-2 to R5-5. Each released request must reach
+  // its channel within a bound taken from the specification (bank reads of
+  // released requests), counted from the last BIRsp of its entry. A request that
+  // takes its host's place in a bank's queue passes C2 at most 67 + 5D cycles
+  // after its release, plus one cycle for each release to its host in between,
+  // where D is the time in which its channel accepts 16 lines. The specification
+  // gives no figure from the BIRsp to the release, for which we allow PLACE_PATH
+  // cycles (3 are seen). After the pass at most three requests are ahead of it in
+  // its issue queue, and C5 serves that queue within eight issues of the channel,
+  // so at most 36 lines reach the channel before it, fewer than the 48 of 3D.
+  // C3 to C7 and a write's second beat add six cycles.
+  localparam int PLACE_PATH = 8;
+
+  // D for a channel whose ready is held low for hold cycles and then is high in
+  // the first high cycles of each period, or always with period 0. A line takes
+  // two beats.
+  function automatic longint lines_time(int hold, int period, int high);
+    return longint'(hold) + longint'(period == 0 ? 32 : ((32 + high - 1) / high) * period);
+  endfunction
+
+  function automatic longint place_bound(longint lines_cycles, int releases);
+    return PLACE_PATH + 67 + 5 * lines_cycles + releases + 3 * lines_cycles + 6;
+  endfunction
+
+  // A line of the given bank and set in a slot's granule; way sets the tag.
+  function automatic logic [30:0] bank_line(int slot, int bank, int set, int way);
+    return model::slot_line(slot, 2048 * way + 8 * set + bank);
+  endfunction
+
+  task automatic short_media();
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 8;
+      model::media_latency_max[c] = 16;
+    end
+  endtask
+
+  task automatic released_finish();
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    for (int c = 0; c < CHANNELS; c++) begin
+      model::media_latency_min[c] = 20;
+      model::media_latency_max[c] = 40;
+    end
+    model::sweep();
+  endtask
+
+  function automatic void release_start(int bound);
+    model::release_bound = bound;
+    model::release_log.delete();
+    model::release_due.delete();
+    model::release_watch = 1;
+  endfunction
+
+  task automatic hold_channel(int channel, bit hold);
+    model::media_ready_period[channel] = hold ? 1 : 0;
+    model::media_ready_high[channel] = 0;
+  endtask
+
+  // Released requests of the round that reached a channel, against the count due
+  function automatic void release_summary(string what, int due);
+    longint shortest;
+    longint longest;
+    shortest = 0;
+    longest = 0;
+    foreach (model::release_log[i]) begin
+      longint waited;
+      waited = model::release_log[i].arrival - model::release_log[i].birsp;
+      if (i == 0 || waited < shortest)
+        shortest = waited;
+      if (waited > longest)
+        longest = waited;
+    end
+    model::note($sformatf("%s: %0d released requests at a channel %0d to %0d cycles after their last BIRsp, bound %0d",
+                          what, model::release_log.size(), shortest, longest, model::release_bound));
+    if (model::release_log.size() != due)
+      model::check_fail($sformatf("%s: %0d released requests reached a channel, %0d are due", what, model::release_log.size(), due));
+  endfunction
+
+  function automatic longint release_arrival(logic [30:0] line);
+    foreach (model::release_log[i])
+      if (model::release_log[i].line == line)
+        return model::release_log[i].arrival;
+    return -1;
+  endfunction
+
+  function automatic longint release_birsp(logic [30:0] line);
+    foreach (model::release_log[i])
+      if (model::release_log[i].line == line)
+        return model::release_log[i].birsp;
+    return -1;
+  endfunction
+
+  task automatic release_round_end(string what);
+    longint since;
+    since = model::cycle;
+    while (!model::all_idle() && model::cycle - since < 20000)
+      model::wait_cycles(1);
+    if (!model::all_idle()) begin
+      model::check_fail($sformatf("%s: hosts not idle 20000 cycles after the traffic stopped", what));
+      model::dump_outstanding();
+    end
+    model::release_watch = 0;
+    model::release_due.delete();
+    model::drop_all();
+    model::reg_expect(REG_OCCUPANCY, 32'hff, 32'h0, {what, ": TRACKER_OCCUPANCY"});
+  endtask
+
+  // Writes of two hosts to other sets of one bank and channel, while on
+  bit room_on = 0;
+  bit [HOSTS-1:0] room_streamers;
+  int room_slot;
+  int room_bank;
+  int room_way;
+  int room_next [HOSTS];
+
+  always @(posedge core_clk)
+    if (room_on)
+      for (int h = 0; h < HOSTS; h++)
+        if (room_streamers[h]) begin
+          logic [30:0] line;
+          line = bank_line(room_slot, room_bank, 64 + 16 * (h % 2) + room_next[h] % 16, room_way + h);
+          if (model::can_issue(h, OP_WRITE, line)) begin
+            void'(model::issue(h, OP_WRITE, line));
+            room_next[h]++;
+          end
+        end
+
+  // RELEASED REQUEST PARKED FOR QUEUE ROOM (R5-2)
+  // A host writes or own-reads a line of one bank that another host holds
+  // exclusive. Once its request has taken an entry, the two other hosts stream
+  // writes to other sets of the same bank and channel, whose ready is high in
+  // only a few cycles of each period, so the bank's issue queue for that channel
+  // is nearly always full when the holder answers. The released request is read
+  // by its bank and parked for queue room, and new writes of the stream are at C2
+  // in nearly every cycle to take each place that the channel frees. The round
+  // trip changes with the round, so the release meets the ready pattern at
+  // different phases.
+  localparam int ROOM_ROUNDS = 16;
+  localparam int ROOM_PATTERNS = 4;
+
+  task automatic test_released_room();
+    int periods [ROOM_PATTERNS];
+    int highs [ROOM_PATTERNS];
+    periods = '{8, 12, 6, 10};
+    highs = '{1, 2, 1, 2};
+    start_up();
+    short_media();
+    for (int round = 0; round < ROOM_ROUNDS; round++) begin
+      int channel;
+      int requester;
+      int holder;
+      int pattern;
+      logic [30:0] line;
+      logic [15:0] tag;
+      longint since;
+      string what;
+      what = $sformatf("round %0d", round);
+      room_slot = 1 + round % 2;
+      channel = room_slot / 2;
+      room_bank = (3 * round + 2) % 8;
+      room_way = 16 * round + 1;
+      pattern = round % ROOM_PATTERNS;
+      requester = round % HOSTS;
+      holder = (round + 1) % HOSTS;
+      room_streamers = 4'b1111 & ~(4'b1 << requester) & ~(4'b1 << holder);
+      line = bank_line(room_slot, room_bank, 8 + round, 16 * round);
+      model::access(holder, OP_RD_OWN, line);
+      model::round_trip[holder] = 150 + 7 * round;
+      release_start(int'(place_bound(lines_time(0, periods[pattern], highs[pattern]), 1)));
+      model::send(requester, round % 3 == 0 ? OP_RD_OWN : OP_WRITE, line, tag);
+      since = model::cycle;
+      while (model::snoops_for(holder, line) < 1 && model::cycle - since < 200)
+        model::wait_cycles(1);
+      if (model::snoops_for(holder, line) < 1)
+        model::check_fail($sformatf("%s: host %0d saw no BISnp for line %h, so the request took no entry", what, holder, line));
+
+      // the stream lasts until the request is done, or past its bound
+      model::media_ready_period[channel] = periods[pattern];
+      model::media_ready_high[channel] = highs[pattern];
+      room_on = 1;
+      since = model::cycle;
+      while (!model::done(requester, tag) && model::cycle - since < model::round_trip[holder] + model::release_bound + 200)
+        model::wait_cycles(1);
+      room_on = 0;
+      model::media_ready_period[channel] = 0;
+      release_round_end(what);
+      release_summary($sformatf("%s: bank %0d channel %0d, ready %0d of %0d cycles", what, room_bank, channel,
+                                highs[pattern], periods[pattern]), 1);
+    end
+    released_finish();
+  endtask
+
+  // NEW REQUESTS BEHIND A STREAM
+  // The stream of the run above, ready high in one cycle of eight, with a third
+  // host's writes and own reads of six lines of the bank that the fourth host
+  // holds exclusive, sent one at a time into the stream. The specification
+  // states no bound for a new request, so only the bench's general wait check of
+  // 30,000 cycles applies. This run is not in tb/runs.txt, because on this RTL
+  // the last own read waits as long as the stream lasts (verification notes,
+  // known weaknesses).
+  task automatic test_new_behind_stream();
+    logic [30:0] lines [6];
+    start_up();
+    short_media();
+    room_slot = 1;
+    room_bank = 2;
+    room_way = 1;
+    room_streamers = 4'b1100;
+    for (int k = 0; k < 6; k++) begin
+      lines[k] = bank_line(room_slot, room_bank, 8 + k, 0);
+      model::access(1, OP_RD_OWN, lines[k]);
+    end
+    model::round_trip[1] = 30;
+    model::media_ready_period[0] = 8;
+    model::media_ready_high[0] = 1;
+    room_on = 1;
+    model::wait_cycles(300);
+    for (int k = 0; k < 6; k++) begin
+      longint since;
+      logic [15:0] tag;
+      op_e op;
+      op = k % 2 == 0 ? OP_WRITE : OP_RD_OWN;
+      model::wait_cycles($urandom_range(40));
+      since = model::cycle;
+      model::send(0, op, lines[k], tag);
+      model::wait_done(0, tag);
+      model::note($sformatf("host 0 op %0d line %h %s after %0d cycles", op, lines[k], model::done(0, tag) ? "done" : "not done",
+                            model::cycle - since));
+    end
+    room_on = 0;
+    model::media_ready_period[0] = 0;
+    model::quiesce();
+    model::round_trip[1] = 24;
+    model::sweep();
+  endtask
+
+  // Current reads and writes that fill the issue queues of a channel held low
+  task automatic fill_queue(int h, int slot, int bank, int set, int way, int reads, int writes);
+    logic [15:0] tag;
+    for (int i = 0; i < reads; i++)
+      model::send(h, OP_RD_CUR, bank_line(slot, bank, set + i, way), tag);
+    for (int i = 0; i < writes; i++)
+      model::send(h, OP_WRITE, bank_line(slot, bank, set + reads + i, way), tag);
+  endtask
+
+  // TWO HOSTS WITH RELEASED REQUESTS OF TWO BANKS (R5-3)
+  // Hosts A and B each write a line of the other's bank and then own-read a line
+  // of their own bank, all four held exclusive by a third host. The channel is
+  // held low while the answers come, with both banks' issue queues full, so each
+  // released request fails at C2 and the writes are the first in their banks'
+  // queues. Each host then holds a released write (a higher slot) that heads one
+  // bank's queue and a released read (a lower slot) second in the other. A host
+  // port that kept sending its lowest released slot would present only the reads,
+  // which neither bank reads, and both banks would wait for ever.
+  localparam int BANKS_ROUNDS = 4;
+  localparam int BANKS_ROUND_TRIP = 150;
+  localparam int BANKS_HOLD = 200;
+
+  task automatic test_released_banks();
+    start_up();
+    short_media();
+    for (int round = 0; round < BANKS_ROUNDS; round++) begin
+      int slot;
+      int channel;
+      int bank [2];
+      int host [2];
+      int holder;
+      int filler;
+      logic [30:0] write_line [2];
+      logic [30:0] read_line [2];
+      logic [15:0] tag;
+      longint hold_end;
+      string what;
+      what = $sformatf("round %0d", round);
+      slot = 1 + round % 2;
+      channel = slot / 2;
+      bank = '{(2 * round + 1) % 8, (2 * round + 4) % 8};
+      host = '{round % HOSTS, (round + 1) % HOSTS};
+      holder = (round + 2) % HOSTS;
+      filler = (round + 3) % HOSTS;
+      for (int i = 0; i < 2; i++) begin
+        write_line[i] = bank_line(slot, bank[1 - i], 16, 100 + round);
+        read_line[i] = bank_line(slot, bank[i], 17 + i, 100 + round);
+        model::access(holder, OP_RD_OWN, write_line[i]);
+        model::access(holder, OP_RD_OWN, read_line[i]);
+      end
+      model::round_trip[holder] = BANKS_ROUND_TRIP;
+      release_start(int'(place_bound(lines_time(BANKS_HOLD, 0, 0), 2)));
+
+      // writes first, so that they are released first
+      for (int i = 0; i < 2; i++)
+        model::send(host[i], OP_WRITE, write_line[i], tag);
+      model::wait_cycles(30);
+      for (int i = 0; i < 2; i++)
+        model::send(host[i], OP_RD_OWN, read_line[i], tag);
+      model::wait_cycles(20);
+      hold_channel(channel, 1);
+      hold_end = model::cycle + BANKS_HOLD;
+      fork
+        fill_queue(filler, slot, bank[0], 40, 100 + round, 8, 2);
+        fill_queue(holder, slot, bank[1], 40, 100 + round, 8, 2);
+      join
+      while (model::cycle < hold_end)
+        model::wait_cycles(1);
+      for (int i = 0; i < 2; i++)
+        if (model::snoop_open_for_line(write_line[i]) || model::snoop_open_for_line(read_line[i]) ||
+            release_arrival(write_line[i]) >= 0 || release_arrival(read_line[i]) >= 0)
+          model::check_fail($sformatf("%s: host %0d's requests were answered late or passed while the channel was held, so the case did not arise",
+                                      what, host[i]));
+      hold_channel(channel, 0);
+      release_round_end(what);
+      release_summary($sformatf("%s: hosts %0d and %0d, banks %0d and %0d, channel %0d", what, host[0], host[1], bank[0], bank[1],
+                                channel), 4);
+    end
+    released_finish();
+  endtask
+
+  // SEVERAL RELEASED REQUESTS OF ONE HOST IN ONE BANK (R5-4)
+  // Host A sends requests for SIBLINGS lines of one bank, and host G one request
+  // between A's first and second, all for lines that a third host holds
+  // exclusive. Their channel is held low with the bank's issue queue full while
+  // the answers come, 12 to 16 cycles apart, so A's first released request (R)
+  // fails at C2 with no other released request of A in the bank and takes A's
+  // place, G's joins behind it, and A's later ones fail while A is queued.
+  // R keeps its place and its slot until it passes, and meanwhile the bank reads
+  // for no other request, so R reaches the channel before A's later ones. G then
+  // heads the queue, so its request comes before them too. Each request must
+  // also meet the bound for several released requests of one host in one bank:
+  // (16 + n)(5(D + H + 2) + L) cycles from its first failure, with n A's releases
+  // in the bank after it, H = 11 and L = 67 plus the releases to A.
+  localparam int SIBLING_ROUNDS = 6;
+  localparam int SIBLINGS = 4;
+  localparam int SIBLING_ROUND_TRIP = 200;
+  localparam int SIBLING_HOLD = 260;
+
+  function automatic longint sibling_bound(int later);
+    longint lines_cycles;
+    longint turn;
+    lines_cycles = lines_time(SIBLING_HOLD, 0, 0);
+    turn = 5 * (lines_cycles + 11 + SIBLINGS + 2) + 67 + SIBLINGS;
+    return PLACE_PATH + 2 + (16 + later) * turn + 3 * lines_cycles + 6;
+  endfunction
+
+  task automatic test_released_siblings();
+    start_up();
+    short_media();
+    for (int round = 0; round < SIBLING_ROUNDS; round++) begin
+      int slot;
+      int channel;
+      int bank;
+      int host_a;
+      int host_g;
+      int holder;
+      int filler;
+      logic [30:0] lines [SIBLINGS];
+      logic [30:0] line_g;
+      logic [15:0] tag;
+      longint hold_end;
+      string what;
+      what = $sformatf("round %0d", round);
+      slot = 1 + round % 2;
+      channel = slot / 2;
+      bank = (5 * round + 3) % 8;
+      host_a = round % HOSTS;
+      host_g = (round + 1) % HOSTS;
+      holder = (round + 2) % HOSTS;
+      filler = (round + 3) % HOSTS;
+      for (int k = 0; k < SIBLINGS; k++) begin
+        lines[k] = bank_line(slot, bank, 24 + k, 200 + round);
+        model::access(holder, OP_RD_OWN, lines[k]);
+      end
+      line_g = bank_line(slot, bank, 30, 200 + round);
+      model::access(holder, OP_RD_OWN, line_g);
+      model::round_trip[holder] = SIBLING_ROUND_TRIP;
+      release_start(int'(sibling_bound(SIBLINGS)));
+
+      for (int k = 0; k < SIBLINGS; k++) begin
+        model::send(host_a, (k + round) % 2 == 0 ? OP_WRITE : OP_RD_OWN, lines[k], tag);
+        model::wait_cycles(6 + $urandom_range(2));
+        if (k == 0)
+          model::send(host_g, round % 2 == 0 ? OP_RD_OWN : OP_WRITE, line_g, tag);
+        model::wait_cycles(6 + $urandom_range(2));
+      end
+      model::wait_cycles(20);
+      hold_channel(channel, 1);
+      hold_end = model::cycle + SIBLING_HOLD;
+      fill_queue(filler, slot, bank, 40, 200 + round, 8, 6);
+      while (model::cycle < hold_end)
+        model::wait_cycles(1);
+      if (model::snoop_open_for_line(lines[SIBLINGS - 1]) || release_arrival(lines[0]) >= 0)
+        model::check_fail($sformatf("%s: the last answer came after the channel was held, or a request passed while it was held, so the case did not arise",
+                                    what));
+      hold_channel(channel, 0);
+      release_round_end(what);
+      release_summary($sformatf("%s: host %0d with %0d requests and host %0d in bank %0d, channel %0d", what, host_a, SIBLINGS,
+                                host_g, bank, channel), SIBLINGS + 1);
+
+      // order and bound
+      for (int k = 1; k < SIBLINGS; k++) begin
+        if (release_arrival(lines[k]) < release_arrival(lines[0]))
+          model::check_fail($sformatf("%s: host %0d line %h reached its channel in cycle %0d, before line %h, which held the host's place, in cycle %0d",
+                                      what, host_a, lines[k], release_arrival(lines[k]), lines[0], release_arrival(lines[0])));
+        if (release_arrival(lines[k]) < release_arrival(line_g))
+          model::check_fail($sformatf("%s: host %0d line %h reached its channel in cycle %0d, before host %0d's line %h, queued ahead, in cycle %0d",
+                                      what, host_a, lines[k], release_arrival(lines[k]), host_g, line_g, release_arrival(line_g)));
+      end
+      for (int k = 0; k < SIBLINGS; k++) begin
+        int later;
+        later = 0;
+        for (int j = 0; j < SIBLINGS; j++)
+          if (release_birsp(lines[j]) > release_birsp(lines[k]))
+            later++;
+        if (release_arrival(lines[k]) - release_birsp(lines[k]) > sibling_bound(later))
+          model::check_fail($sformatf("%s: host %0d line %h reached its channel %0d cycles after its last BIRsp, bound %0d with %0d later releases",
+                                      what, host_a, lines[k], release_arrival(lines[k]) - release_birsp(lines[k]),
+                                      sibling_bound(later), later));
+      end
+    end
+    released_finish();
+  endtask
+
+  // ORDER OF A BANK'S QUEUE
+  // In each bank, every host requests a line that the next host holds
+  // exclusive, 12 cycles after the previous host, so the four entries release
+  // their requests in that order. The channel is held low, with the bank's issue
+  // queue full, from before the first release until after the last, so each
+  // released request fails at C2 and its host joins the bank's queue in release
+  // order. The bank reads only for the first requester in its queue until that
+  // one passes, and every request goes to the same issue queue, so the four must
+  // reach their channel in release order. Each bank takes twelve orders, one for
+  // each pair of hosts at the front of the queue, because the first two of a
+  // queue meet at C2 in every retry while the channel is held, and the bank's
+  // rotating priority picks between them whenever both are allowed.
+  localparam int ORDER_ROUNDS = 96;
+  localparam int ORDER_ROUND_TRIP = 100;
+  localparam int ORDER_HOLD = 180;
+
+  task automatic test_released_order();
+    start_up();
+    short_media();
+    for (int round = 0; round < ORDER_ROUNDS; round++) begin
+      int slot;
+      int channel;
+      int bank;
+      int order [HOSTS];
+      int pair;
+      int next;
+      logic [30:0] lines [HOSTS];
+      logic [15:0] tag;
+      longint hold_end;
+      string what;
+      slot = 1 + (round / 8) % 2;
+      channel = slot / 2;
+      bank = round % 8;
+      pair = round / 8;
+      order[0] = pair / 3;
+      order[1] = (order[0] + 1 + pair % 3) % HOSTS;
+      next = 2;
+      for (int h = 0; h < HOSTS; h++)
+        if (h != order[0] && h != order[1]) begin
+          order[next] = h;
+          next++;
+        end
+      what = $sformatf("round %0d", round);
+      for (int h = 0; h < HOSTS; h++) begin
+        lines[h] = bank_line(slot, bank, 32 + h, 500 + round);
+        model::access((h + 1) % HOSTS, OP_RD_OWN, lines[h]);
+      end
+      for (int h = 0; h < HOSTS; h++)
+        model::round_trip[h] = ORDER_ROUND_TRIP;
+      release_start(int'(place_bound(lines_time(ORDER_HOLD, 0, 0), 1)));
+      for (int i = 0; i < HOSTS; i++) begin
+        model::send(order[i], (i + round) % 2 == 0 ? OP_WRITE : OP_RD_OWN, lines[order[i]], tag);
+        model::wait_cycles(12);
+      end
+      model::wait_cycles(10);
+      hold_channel(channel, 1);
+      hold_end = model::cycle + ORDER_HOLD;
+      for (int h = 0; h < HOSTS; h++)
+        fill_queue(h, slot, bank, 40 + 4 * h, 500 + round, 3, 0);
+      while (model::cycle < hold_end)
+        model::wait_cycles(1);
+      foreach (lines[h])
+        if (model::snoop_open_for_line(lines[h]) || release_arrival(lines[h]) >= 0)
+          model::check_fail($sformatf("%s: host %0d's request was answered late or passed while the channel was held, so the case did not arise",
+                                      what, h));
+      hold_channel(channel, 0);
+      release_round_end(what);
+      release_summary($sformatf("%s: bank %0d channel %0d, hosts in order %0d %0d %0d %0d", what, bank, channel, order[0], order[1],
+                                order[2], order[3]), HOSTS);
+      for (int i = 1; i < HOSTS; i++)
+        if (release_arrival(lines[order[i]]) < release_arrival(lines[order[i - 1]]))
+          model::check_fail($sformatf("%s: host %0d's released request reached channel %0d in cycle %0d, before host %0d's, queued ahead of it, in cycle %0d",
+                                      what, order[i], channel, release_arrival(lines[order[i]]), order[i - 1],
+                                      release_arrival(lines[order[i - 1]])));
+    end
+    released_finish();
+  endtask
+
+  // DECODER CHANGED UNDER A WAITING REQUEST (R5-5)
+  // A host sends a write, an own read, a shared read or a current read of a line
+  // that another host holds exclusive. While the holder takes 400 cycles to
+  // answer, software disables the decoder that maps the line for the requester
+  // (cases 0 to 3), or points it at an unused granule (cases 4 to 7), and commits
+  // that host. The released request must still be served at its line within the
+  // bound with the channel always ready, its entry must free, and after the
+  // decoder is restored a third host's own read of the line must complete.
+  localparam int DECODER_CASES = 8;
+  localparam int DECODER_ROUND_TRIP = 400;
+
+  task automatic test_released_decoder();
+    op_e kinds [4];
+    kinds = '{OP_WRITE, OP_RD_OWN, OP_RD_SHARED, OP_RD_CUR};
+    start_up();
+    for (int c = 0; c < DECODER_CASES; c++) begin
+      int requester;
+      int holder;
+      int later;
+      int decoder;
+      bit remap;
+      logic [30:0] line;
+      logic [15:0] tag;
+      longint since;
+      decoder_t changed;
+      string change;
+      string what;
+      requester = c % HOSTS;
+      holder = (c + 1) % HOSTS;
+      later = (c + 2) % HOSTS;
+      remap = c >= 4;
+      what = $sformatf("case %0d", c);
+      line = bank_line(1, c % 8, 60 + c, 300 + c);
+      decoder = model::map_winner(model::decoders[requester], model::host_granule[requester][1]);
+      changed = model::decoders[requester][decoder];
+      if (remap && changed.size != 1) begin
+        model::check_fail($sformatf("%s: host %0d decoder %0d maps %0d granules, the case needs one", what, requester, decoder,
+                                    changed.size));
+        continue;
+      end
+      model::access(holder, OP_RD_OWN, line);
+      model::round_trip[holder] = DECODER_ROUND_TRIP;
+      release_start(int'(place_bound(lines_time(0, 0, 0), 1)));
+      model::send(requester, kinds[c % 4], line, tag);
+      since = model::cycle;
+      while (model::snoops_for(holder, line) < 1 && model::cycle - since < 200)
+        model::wait_cycles(1);
+      if (model::snoops_for(holder, line) < 1)
+        model::check_fail($sformatf("%s: host %0d saw no BISnp for line %h, so the request took no entry", what, holder, line));
+
+      if (remap) begin
+        changed.first = 8'(100 + c);
+        model::reg_write(decoder_addr(requester, decoder, 2), decoder_word2(changed));
+      end else
+        model::reg_write(decoder_addr(requester, decoder, 0), {1'b0, 7'd0, changed.base});
+      model::reg_write(REG_COMMIT, 32'(4'b1 << requester));
+      model::wait_done(requester, tag);
+      model::release_watch = 0;
+      model::quiesce();
+      change = remap ? "moved to another granule" : "disabled";
+      release_summary($sformatf("%s: host %0d op %0d, decoder %0d %s", what, requester, kinds[c % 4], decoder, change), 1);
+      model::reg_expect(REG_OCCUPANCY, 32'hff, 32'h0, {what, ": TRACKER_OCCUPANCY after the released request"});
+
+      // restore the decoder, then a third host takes the line
+      write_decoder(requester, decoder);
+      model::reg_write(REG_COMMIT, 32'(4'b1 << requester));
+      model::reg_expect(decoder_addr(requester, decoder, 0) + 12'h100, 32'h80ff_ffff,
+                        {changed.enable, 7'd0, changed.base}, {what, ": restored decoder word 0"});
+      model::reg_expect(decoder_addr(requester, decoder, 2) + 12'h100, 32'h0000_ff01,
+                        decoder_word2(model::decoders[requester][decoder]), {what, ": restored decoder word 2"});
+      for (int h = 0; h < HOSTS; h++)
+        model::round_trip[h] = 24;
+      since = model::cycle;
+      model::send(later, OP_RD_OWN, line, tag);
+      model::wait_done(later, tag);
+      if (model::cycle - since > 2000)
+        model::check_fail($sformatf("%s: host %0d's own read of line %h took %0d cycles, so its way stayed pending", what, later, line,
+                                    model::cycle - since));
+      model::drop_all();
+    end
+    model::sweep();
+  endtask
+
   // ERROR BURSTS
   // Stray BIRsps from all four hosts in successive cycles, then write
   // responses with errors from both channels in successive cycles. Each error
@@ -2662,6 +3245,12 @@ module reloc_tb;
       "retired_copy": test_retired_copy();
       "victim_parked": test_victim_parked();
       "released_reads": test_released_reads();
+      "released_room": test_released_room();
+      "released_banks": test_released_banks();
+      "released_siblings": test_released_siblings();
+      "released_decoder": test_released_decoder();
+      "released_order": test_released_order();
+      "new_behind_stream": test_new_behind_stream();
       "random": test_random();
       "error_bursts": test_error_bursts();
       default: model::check_fail($sformatf("unknown test %s", test));

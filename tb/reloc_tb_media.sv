@@ -125,7 +125,10 @@ module reloc_tb_media
         schedule(0, req_tag, req_addr, read_line(req_addr));
       end
     end
-    req_ready <= link_up && $urandom_range(99) >= model::media_stall_pct[CHANNEL];
+    if (model::media_ready_period[CHANNEL] > 0)
+      req_ready <= link_up && model::cycle % model::media_ready_period[CHANNEL] < model::media_ready_high[CHANNEL];
+    else
+      req_ready <= link_up && $urandom_range(99) >= model::media_stall_pct[CHANNEL];
 
     // RESPONSES
     if (!link_up) begin

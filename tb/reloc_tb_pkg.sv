@@ -51,6 +51,15 @@ package reloc_tb_pkg;
     logic [1:0] variant;                   // which unsupported field combination a bad op carries
   } op_t;
 
+  // a released request at its channel
+  typedef struct packed {
+    int host;
+    op_e op;
+    logic [30:0] line;
+    longint birsp;                         // cycle of the last BIRsp of its entry
+    longint arrival;                       // cycle it reached its channel
+  } release_t;
+
   typedef enum int { SNOOP_NEW, SNOOP_WAIT_ACK, SNOOP_WAIT_TIME, SNOOP_WAIT_WB, SNOOP_QUEUED } snoop_state_e;
 
   typedef struct packed {
@@ -130,6 +139,11 @@ package reloc_tb_pkg;
     static int media_latency_min [CHANNELS] = '{default: 20};
     static int media_latency_max [CHANNELS] = '{default: 40};
     static int media_stall_pct [CHANNELS] = '{default: 0};
+    // With a period, ready is high in the first media_ready_high cycles of each
+    // period and the stall knob is not used. A period with no high cycle holds
+    // ready low.
+    static int media_ready_period [CHANNELS] = '{default: 0};
+    static int media_ready_high [CHANNELS] = '{default: 0};
     static int media_error_pct [CHANNELS] = '{default: 0};
     static bit drop_on_snoop_data = 1'b1;           // hosts may drop a clean line on BISnpCur or BISnpData
 
@@ -709,6 +723,7 @@ package reloc_tb_pkg;
     static int release_bound = 0;
     static longint release_due [logic [30:0]];      // cycle of the line's last BIRsp
     static longint release_waits [$];
+    static release_t release_log [$];
 
     static function automatic bit snoop_open_for_line(logic [30:0] line);
       for (int h = 0; h < HOSTS; h++) begin
@@ -741,6 +756,7 @@ package reloc_tb_pkg;
       if (!release_watch || record.op inside {OP_WB_INV, OP_WB_SHARED} || !release_due.exists(record.line))
         return;
       wait_cycles = cycle - release_due[record.line];
+      release_log.push_back('{host: h, op: record.op, line: record.line, birsp: release_due[record.line], arrival: cycle});
       release_due.delete(record.line);
       release_waits.push_back(wait_cycles);
       if (wait_cycles > release_bound)
