@@ -471,7 +471,8 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
      - model faults ``model_pipe_leave_on_read`` and
        ``model_pipe_released_capacity``; directory unit test (a released request
        parked after its read keeps the bank for its slot, which fails with the
-       old rule)
+       old rule); bench ``released_room`` (bound 82 + 8D from the last BIRsp,
+       fault patch ``released_leaves_on_read``)
    * - R5-3
      - The C1 choice does not say how a released request is retried after a park.
        If release priority lasted and the lowest released slot went first, two
@@ -489,9 +490,9 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
        falls from 67 to 11 cycles, and the bound of a request that takes its
        host's place from about 350 + 5D to 67 + 5D cycles.
      - host port unit test (a parked read is sent every 4 cycles once it heads a
-       queue, against 11 before, and every 12 when the port ignores the heads); a
-       bench run with two hosts each holding released requests of two banks is
-       still to be written
+       queue, against 11 before, and every 12 when the port ignores the heads);
+       bench ``released_banks`` (two hosts with released requests of two banks,
+       fault patch ``released_lowest_first``)
    * - R5-4
      - One host can hold several released requests of one bank, and the RTL read
        for any released request of the first queued host. A sibling could take
@@ -506,8 +507,10 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
        when the request first fails, and the bound counts the host's later
        releases of the same bank, which can still be named ahead of it.
      - directory unit test (a second released slot of the queued host is not
-       read, which fails without the slot compare); the order among one host's
-       released requests of one bank is open and has no test
+       read, which fails without the slot compare); bench ``released_siblings``
+       (the stated bound, and the place-holder before the host's later releases,
+       fault patch ``released_any_slot``); the order among the host's other
+       released requests of the bank stays free
    * - R5-5
      - A released request was decoded again at C1. If software had disabled the
        host's decoder in the meantime, it completed as unmapped, its entry never
@@ -519,9 +522,9 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
        decoder marks it mapped and outside the region, and the tracker compares it
        with no entry, place or ring slot, since no other can hold its line.
      - tracker unit test (a released request with a stale decode goes to its
-       entry's line, which fails on the tracker before the change); a bench run
-       that disables a decoder while a request waits on its entry is still to be
-       written
+       entry's line, which fails on the tracker before the change); bench
+       ``released_decoder`` (decoder disabled or moved and committed, fault patch
+       ``released_decoded_again``)
    * - R5-6
      - A directory word holds two ways, so a retired-way clear built as a
        read-modify-write would need the bank's read, which the queue forbids

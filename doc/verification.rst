@@ -19,10 +19,11 @@ touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
 together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
 runs' wall times), against a budget of 40 s.
 
-``tb/runs.txt`` holds nineteen runs, each with its rotation of the decoder map
+``tb/runs.txt`` holds twenty-four runs, each with its rotation of the decoder map
 (Decoder maps, below), and ``make bench`` runs them all. The sign-off
 command's bench check runs the twelve of ``design.json``, which may hold no more.
-The six directed runs of review findings S-1, S-3, S-4, R3-1 and R3-5 enter the
+The twelve directed runs (review findings S-1, S-3, S-4, R3-1, R3-5 and R5-2 to
+R5-5, released requests' bank reads and the order of a bank's queue) enter the
 sign-off command's coverage and mutant checks as an extra bench
 (``signoff/reloc.toml``). At commit ``66bb35a`` the bench check passed its twelve
 runs in 19.7 s of simulation, and ``make bench`` passed all fifteen runs of then.
@@ -34,8 +35,7 @@ runs (125 s with its build, 10.5 s of simulation, three jobs). At ``ba38862``,
 where runs with two moves rotate the map between them, ``make bench`` again
 passes all eighteen and the bench check its twelve (120 s, 11.1 s of
 simulation). At ``06950dd``, with ``released_reads`` added, ``make bench`` passes
-all nineteen (13 s, three jobs). The new run is not in ``design.json`` or in the
-extra bench of ``signoff/reloc.toml``, so the sign-off command does not run it.
+all nineteen (13 s, three jobs). The run entered the extra bench at ``4aaa88b``.
 
 The sign-off command gives every run ``+verilator+seed+1`` ahead of its own
 plusargs. At ``3585f97`` and again at ``ba38862`` we ran each of the eighteen
@@ -69,6 +69,11 @@ Run                              What it covers
 ``retired_copy``                 review finding R3-1: a released copy line whose pending way a double-bit error retired
 ``victim_parked``                review finding R3-5: a request for an eviction's victim zero to four cycles after the granting C4
 ``released_reads``               released requests against new requests of their full set, with a bound on their wait (below)
+``released_room``                review finding R5-2: a released request parked for issue-queue room while two hosts stream to its bank
+``released_banks``               review finding R5-3: two hosts each holding released requests of two banks
+``released_siblings``            review finding R5-4: several released requests of one host in one bank
+``released_decoder``             review finding R5-5: a decoder disabled or moved and committed while a request waits on its entry
+``released_order``               the order of a bank's queue of held-back released requests, every bank and every pair of hosts at its front
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
@@ -506,6 +511,140 @@ Patch                            Run                      First failed check
 The patch leaves the queue of refused requesters in place but unused. Its run
 stops at the eighth failed check, all of them this one, at rotations 0 and 1.
 
+Directed runs of the bank queue review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review rows R5-2 to R5-5 (``doc/design_review.rst``) each got a run that drives
+the failing case of the row, and ``released_order`` checks the order of the bank's
+queue itself. A knob of the media model holds a channel's ready low, or high only
+in the first few cycles of each period, so the runs know D, the time in which a
+channel accepts 16 lines (32 beats). Every run measures each released request
+from the last BIRsp of its entry to its channel and fails when a request is later
+than its bound.
+
+The bound comes from the specification (bank reads of released requests). A
+request that takes its host's place passes C2 at most 67 + 5D cycles after its
+release, plus one cycle for each release to its host in between. To that we add:
+
+* 8 cycles from the last BIRsp to the release, which the specification does not
+  give (3 are seen);
+* 3D + 6 cycles from the pass to the channel. At the pass at most three requests
+  are ahead in its issue queue, and C5 serves that queue within eight issues of the
+  channel, so at most 36 lines reach the channel first, fewer than the 48 of 3D.
+  C3 to C7 and a write's second beat take six cycles.
+
+With one release to the host this gives 82 + 8D cycles.
+
+* **released_room** (R5-2). A host writes or own-reads a line that another host
+  holds exclusive. Once its request has taken an entry, the two other hosts stream
+  writes to other sets of the same bank and channel, whose ready is high in 1 of 8,
+  2 of 12, 1 of 6 or 2 of 10 cycles (D of 256, 192, 192 and 160 cycles). The issue
+  queue is then nearly always full when the holder answers, so the released
+  request is read and parked for queue room while new writes are at C2 in nearly
+  every cycle. Sixteen rounds, with round trips of 150 to 255 cycles, so the
+  release meets the ready pattern at different phases. Bounds 1,362 to 2,130 cycles.
+* **released_banks** (R5-3). Hosts A and B each write a line of the other's bank,
+  and 30 cycles later own-read a line of their own bank, all held by a third host
+  that answers after 150 cycles. The channel is held low for 200 cycles from
+  before the first answer, while the other host and the holder fill both banks'
+  issue queues. Each released request fails at C2, so each host holds a released
+  write (a higher slot) at the head of one bank's queue and a released read (a
+  lower slot) second in the other. D is 232 and the bound 1,939 cycles with two
+  releases to the host. Four rounds over four pairs of banks.
+* **released_siblings** (R5-4). Host A sends four requests for lines of one bank,
+  and host G one request after A's first, all for lines that a third host holds.
+  The answers come 12 to 16 cycles apart while the channel is held low for 260
+  cycles with the bank's issue queue full. A's first released request (R) fails
+  with no other released request of A in the bank, so it takes A's place, G joins
+  behind it, and A's later three fail while A is queued. Two checks follow from
+  the specification. R keeps its place and its slot until it passes and the bank
+  reads for nothing else meanwhile, so R must reach the channel before A's later
+  three, and so must G's request, which heads the queue next. Each request must
+  also meet the stated bound for several released requests of one host in one
+  bank, (16 + n)(5(D + H + 2) + L) cycles from its first failure, with n A's
+  releases in the bank after it, D = 292, H = 11 and L = 67, each plus the four
+  releases to A, and the same 8 + 2 cycles to the first failure and 3D + 6 after
+  the pass as above. We do not count head slots sent in between, which the text
+  also adds to L. The bound is 31,596 cycles for R (n = 3). Six rounds.
+* **released_decoder** (R5-5). A host sends a write, an own read, a shared read or
+  a current read of a line that another host holds exclusive. While the holder
+  takes 400 cycles to answer, software disables the requester's decoder for the
+  line (cases 0 to 3) or points it at an unused granule (cases 4 to 7), and
+  commits that host. The released request must reach the line's own place within
+  82 + 8D = 338 cycles (the channel is always ready, D = 32), with its normal
+  response, ``TRACKER_OCCUPANCY`` must read zero after it, and once the decoder is
+  restored a third host's own read of the line must complete within 2,000 cycles,
+  so no way stays pending.
+* **released_order**. In each bank, every host requests a line that the next host
+  holds, 12 cycles after the previous one, and the channel is held low for 180
+  cycles with the bank's issue queue full while the four entries release. Each
+  released request fails at C2, and its host joins the bank's queue in release
+  order. The bank reads only for the first requester until it passes, and all
+  four go to one issue queue, so they must reach the channel in release order.
+  Each bank takes twelve orders, one for each ordered pair of hosts at the front
+  of the queue, because the first two meet at C2 in every retry while the channel
+  is held, and the bank's rotating priority picks between them whenever both are
+  allowed (96 rounds). D is 212 and the bound 1,778 cycles.
+
+Each run also checks that its case arose. The runs that hold a channel check that
+every answer came while it was held and that no request reached the channel
+before the hold ended, and every run counts the released requests that reached a
+channel. On this RTL (rotation 0) they pass, with these waits from the last BIRsp
+to the channel:
+
+====================== ============= ====================
+Run                    waits         bound
+====================== ============= ====================
+``released_room``      51 to 101     1,362 to 2,130
+``released_banks``     66 to 105     1,939
+``released_siblings``  95 to 136     31,596 and more
+``released_decoder``   10 and 11     338
+``released_order``     110 to 135    1,778
+====================== ============= ====================
+
+Each check was seen to fail once on the RTL that its row describes, as a patch of
+``tests/cases/bench`` run by ``make test-bench-faults``. The bank before the fix
+(branch ``candidate`` at ``4aaa88b``) has no queue-head outputs, so it does not
+build with this RTL, and the patches stand in for it:
+
+============================== ===================== ===============================================================
+Patch                          Run                   First failed check
+============================== ===================== ===============================================================
+``released_leaves_on_read``    ``released_room``     round 12: line 004600a6: no request reached its channel 2130
+                                                     cycles after the last BIRsp of its entry
+``released_lowest_first``      ``released_banks``    round 0: line 00432081: no request reached its channel 1939
+                                                     cycles after the last BIRsp of its entry
+``released_any_slot``          ``released_siblings`` round 0: host 0 line 004640cb reached its channel in cycle 4734,
+                                                     before line 004640c3, which held the host's place
+``released_decoded_again``     ``released_decoder``  case 0: host 0 Cmp for op 5 of line 004961e0 before the write
+                                                     reached its channel
+============================== ===================== ===============================================================
+
+* ``released_leaves_on_read`` lets a requester leave the queue when the bank reads
+  it, as the bank did before row R5-2. With ready in 1 of 6 cycles the released
+  request waits 1,192 to 1,268 cycles (57 to 84 without the patch), and with 1 of
+  8 in round 12 it never passes while the stream lasts.
+* ``released_lowest_first`` makes a host port send its lowest parked released slot
+  ahead of every other parked slot, and no other while that one has its entry, the
+  reading of row R5-3 that deadlocks. Both banks wait for ever and round 0 never
+  drains.
+* ``released_any_slot`` drops the named-slot compare, so the bank reads for any
+  released request of the first queued host, as before row R5-4. A later request
+  of host A passes ahead of R in every round.
+* ``released_decoded_again`` decodes a released request again at C1, as before row
+  R5-5. The disabled write completes as unmapped, its entry stays in use
+  (``TRACKER_OCCUPANCY`` reads 1) and the third host's own read waits 30,000
+  cycles. The moved decoder is not caught by this patch, because the tracker still
+  supplies the entry's line.
+
+``released_order`` was written for mutant 104 of the sign-off draw (below). On a
+scratch copy of the RTL under ``build/``, in which bank 6 clears ``ahead[2][1]``
+whenever host 2 joins, it fails in rounds 6, 30 and 78 with ``host 2's released
+request reached channel 0 in cycle 7515, before host 1's, queued ahead of it, in
+cycle 7518``, at rotations 0 and 3 and simulator seeds 1 to 3. A first form with
+three orders a bank did not catch it, because host 1 and host 2 then met at the
+front of the queue only when the rotating priority favoured host 1.
+
 Coverage
 --------
 
@@ -621,9 +760,29 @@ rotation picks between them, so host 1 may lose a read to a later requester but 
 still read after a few others. The ports see only the order of reads of different
 lines, which the interface leaves free. We rebuilt the mutation on a scratch copy
 of the RTL under ``build/``, and ``released_reads``, whose round 2 uses bank 6,
-passes with it at seeds 1 to 8 (10 to 22 cycles in that round). Only a check of
-the queue's order inside the bank would catch it, and no port test does. Mutant 108 hung the
+passes with it at seeds 1 to 8 (10 to 22 cycles in that round). Mutant 108 hung the
 ``commit`` run, which the check counts as caught.
+
+At ``1d0add8``, with the reviewed bank queue, ``signoff run signoff/reloc.toml
+--only mutants -j 3`` passed in 1,113 s with 26 of 30 caught (at least 85% asked)
+and 15 of 20 in control logic (at least 70% asked), the bench of ``design.json``
+alone giving 86.7% and 75.0%. Its survivors are 15, 17, 21, 23, 95 and 102 (the
+same rows and numbers), 107 (row 106), 109 (row 108) and 104, the same change of
+bank 6's ``ahead[2][1]`` as above. Mutant 108, the copy engine's next-line valid
+held low, hung ``commit`` and counts as caught. So 104 was the one survivor
+outside the table.
+
+For 104 we wrote ``released_order`` (directed runs of the bank queue review,
+above). The interface leaves the order of requests to different lines free, but
+the specification fixes it in this arrangement: the bank reads only for the first
+requester of its queue, whose requesters join in the order in which their
+released requests fail, and every request of one bank and channel leaves through
+one ordered issue queue. Released requests of four hosts that fail while the
+channel is held must therefore reach it in the order in which they were
+released. The run checks that in every bank and for every ordered pair of hosts
+at the front of the queue, and fails on the scratch copy with mutant 104 in
+rounds 6, 30 and 78. It tests the design as the specification builds it, not a
+promise of the interface.
 
 Unit tests and the four-state check
 -----------------------------------
@@ -730,14 +889,29 @@ Known weaknesses
   parked after its read. ``released_reads`` aims at the case with a bound of 150
   cycles for its traffic, and fails at seeds 1 to 20 with main's bank
   (``runs/released_read.rst``, run on the bank before rows R5-1 to R5-7). It
-  drives no evictions and no lack of issue-queue room, so a released request
-  behind a victim's entry or parked for queue room after its read is still held
-  only to the 30,000-cycle wait check, far above the derived bound of 67 + 5D
-  cycles.
+  drives no evictions and no lack of issue-queue room. ``released_room`` now
+  parks released requests for queue room after their read, but a released
+  request behind a victim's entry is still held only to the 30,000-cycle wait
+  check.
 * Among several released requests of one host in one bank, the order in which
   they take the host's place in the bank's queue is that of the host port's
   releases and retries, so a host's later releases of the bank can go ahead of
   an earlier one. The bound of that case grows with the number of such releases.
-  No run aims at it.
+  ``released_siblings`` checks the stated bound, which is far above what it sees
+  (95 to 136 cycles against 31,596), and the order that the text does fix: the
+  request that holds the host's place passes before the host's later ones.
+* Miss: a new request can wait as long as other hosts stream to its bank. In
+  ``new_behind_stream`` (``make bench-one TEST=+test=new_behind_stream``), two
+  hosts stream writes to bank 2 of channel 0, whose ready is high in one cycle of
+  eight, and a third host's own read of a line of the bank, sent into the stream,
+  has not completed after 30,000 cycles (``CHECK FAILED cycle 36090: host 0 tag
+  0006 never completed``). It completes once the stream stops. On a scratch copy
+  of the RTL that prints each try of that read at C2, all 7,488 tries in the
+  stream found the issue queue full (3,538 of them won the bank's read): the
+  channel frees a place every 16 cycles,
+  a write of the stream is at C2 in nearly every cycle to take it, and the read
+  returns every four cycles at a phase that never meets a free place. The
+  specification states no bound for a new request, so the run is not in
+  ``tb/runs.txt``. It fails on this RTL and stays listed here as a miss.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
