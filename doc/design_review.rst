@@ -523,8 +523,8 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
        with no entry, place or ring slot, since no other can hold its line.
      - tracker unit test (a released request with a stale decode goes to its
        entry's line, which fails on the tracker before the change); bench
-       ``released_decoder`` (decoder disabled or moved and committed, fault patch
-       ``released_decoded_again``)
+       ``released_decoder`` (decoder disabled or moved and committed, fault
+       patches ``released_decoded_again`` and ``released_steered_again``)
    * - R5-6
      - A directory word holds two ways, so a retired-way clear built as a
        read-modify-write would need the bank's read, which the queue forbids

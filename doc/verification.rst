@@ -46,7 +46,10 @@ last seed option, so its four runs were one run. Given after its plusargs, seeds
 to 4 pass in it as well. At ``06950dd`` we ran each of the nineteen runs with
 ``+verilator+seed+N`` ahead of its plusargs for N from 1 to 8 (152 runs),
 ``random_start`` with the seed after its plusargs for 1 to 8, and ``eviction``
-alone (``+test=eviction +verilator+seed+N``) for 1 to 60. All 220 passed.
+alone (``+test=eviction +verilator+seed+N``) for 1 to 60. All 220 passed. At
+``5e904cc``, with the five runs of the bank queue review, the same set has 260
+runs (192, 8 and 60), and all 260 passed. ``make bench`` passes all twenty-four
+(36.9 s of simulation, three jobs), of which ``released_order`` takes 2.8 s.
 
 ================================ ====================================================================
 Run                              What it covers
@@ -618,6 +621,7 @@ Patch                          Run                   First failed check
                                                      before line 004640c3, which held the host's place
 ``released_decoded_again``     ``released_decoder``  case 0: host 0 Cmp for op 5 of line 004961e0 before the write
                                                      reached its channel
+``released_steered_again``     ``released_decoder``  case 0: media 0 host 0 line 004961e0 sent to 000961e0
 ============================== ===================== ===============================================================
 
 * ``released_leaves_on_read`` lets a requester leave the queue when the bank reads
@@ -634,8 +638,13 @@ Patch                          Run                   First failed check
 * ``released_decoded_again`` decodes a released request again at C1, as before row
   R5-5. The disabled write completes as unmapped, its entry stays in use
   (``TRACKER_OCCUPANCY`` reads 1) and the third host's own read waits 30,000
-  cycles. The moved decoder is not caught by this patch, because the tracker still
-  supplies the entry's line.
+  cycles. It does not reach the moved decoder, because the tracker still supplies
+  the entry's line.
+* ``released_steered_again`` lets the tracker send a released request to the
+  address of its decode again, as before row R5-5. The run stops in case 0. With
+  ``+error_limit=200`` it goes on to the moved decoder, where case 4 fails with
+  ``media 0 host 0 line 00498204 sent to 1a098204`` (granule 104 of channel 0)
+  and its way stays pending.
 
 ``released_order`` was written for mutant 104 of the sign-off draw (below). On a
 scratch copy of the RTL under ``build/``, in which bank 6 clears ``ahead[2][1]``
@@ -784,6 +793,15 @@ at the front of the queue, and fails on the scratch copy with mutant 104 in
 rounds 6, 30 and 78. It tests the design as the specification builds it, not a
 promise of the interface.
 
+With the five new runs in the extra bench, the same command on the bench of
+``5e904cc`` (the RTL of ``1d0add8``) passed in 1,111 s with 26 of 30 and 16 of
+20 caught, the bench of ``design.json`` alone again giving 86.7% and 75.0%.
+``released_order`` at rotation 3 catches mutant 104, and every other mutant has
+the verdict it had at ``1d0add8``. The eight survivors are the rows of the table
+above: 15, 17, 21, 23, 95, 102, 107 (row 106) and 109 (row 108). The new runs
+catch no other mutant of this draw, and none of the draw lies in the logic that
+their patches change.
+
 Unit tests and the four-state check
 -----------------------------------
 
@@ -866,7 +884,10 @@ Known weaknesses
   bench once a case, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads,
   3 minutes 47 s at ``3585f97`` and 3 minutes 38 s at ``ba38862`` with three,
   where every case was caught both times. With ``bank_rotation_only`` it has seven
-  cases, and at ``06950dd`` it caught all seven in 6 minutes 55 s with three. The
+  cases, and at ``06950dd`` it caught all seven in 6 minutes 55 s with three.
+  With the four patches of the bank queue runs it has eleven, and at ``5e904cc``
+  it caught all eleven in about 11 minutes with three. ``released_steered_again``,
+  added after that run, was caught alone by the same target. The
   cases run at rotation 0, and each also fails at the rotation that its run has in
   ``tb/runs.txt``. ``make test-bench-maps`` is run by hand too.
 * The documents do not say when software may clear a retired way. After

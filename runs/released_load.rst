@@ -27,6 +27,7 @@ its patch, and ``released_order`` on a scratch copy with mutant 104:
    released_lowest_first: caught, +test=released_banks (CHECK FAILED cycle 6465: line 00432081: no request reached its channel 1939 cycles after the last BIRsp of its entry in cycle 4525)
    released_any_slot: caught, +test=released_siblings (CHECK FAILED cycle 4867: round 0: host 0 line 004640cb reached its channel in cycle 4734, before line 004640c3, which held the host's place, in cycle 4746)
    released_decoded_again: caught, +test=released_decoder (CHECK FAILED cycle 4733: host 0 Cmp for op 5 of line 004961e0 before the write reached its channel)
+   released_steered_again: caught, +test=released_decoder (CHECK FAILED cycle 4736: media 0 host 0 line 004961e0 sent to 000961e0)
    CHECK FAILED cycle 7647: round 6: host 2's released request reached channel 0 in cycle 7515, before host 1's, queued ahead of it, in cycle 7518
 
 The first form of ``released_room`` sent six requests of one host, one at a time,
@@ -53,14 +54,20 @@ every run, seeds 1 to 8, and ``random_start``    not run here            200 of 
 with the seed after its plusargs
 ``eviction``, seeds 1 to 60                      not run here            60 of 60
 ``make unit``, ``make test-unit``                5 of 5, fault caught    not run (no RTL change)
-``make test-bench-faults``                       not run here            11 of 11 caught
-mutants, all                                     26 of 30                see below
-mutants, control                                 15 of 20                see below
+``make test-bench-faults``                       not run here            11 of 11 caught, and
+                                                                         the twelfth alone
+mutants, all                                     26 of 30                26 of 30
+mutants, control                                 15 of 20                16 of 20 (104 caught)
 ``new_behind_stream``                            not written             fails (a miss)
 ================================================ ======================= =======================
 
 The column of ``1d0add8`` is from the first steps of this work, before the bench
 changed. The seed runs took 700.6 s of simulation in all, with three at a time.
+Both mutant checks are ``signoff run signoff/reloc.toml --only mutants -j 3``
+(1,113 s and 1,111 s). The second differs from the first only in mutant 104,
+which ``released_order`` catches at rotation 3. The twelfth patch,
+``released_steered_again``, covers the moved decoder of ``released_decoder``,
+which ``released_decoded_again`` does not reach.
 
 What was not run
 ----------------
