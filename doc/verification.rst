@@ -631,7 +631,12 @@ Patch                          Run                   First failed check
 * ``released_lowest_first`` makes a host port send its lowest parked released slot
   ahead of every other parked slot, and no other while that one has its entry, the
   reading of row R5-3 that deadlocks. Both banks wait for ever and round 0 never
-  drains.
+  drains. The host port of before row R5-3, which ignores the heads and retries
+  parked slots in plain round robin, passes ``released_banks``,
+  ``released_siblings``, ``released_order`` and ``released_room`` on a scratch
+  copy with the same waits (67 to 105 cycles in ``released_banks``), because the
+  hosts of these runs hold few parked slots. The host port unit test stays the
+  only check of how soon a head slot is sent.
 * ``released_any_slot`` drops the named-slot compare, so the bank reads for any
   released request of the first queued host, as before row R5-4. A later request
   of host A passes ahead of R in every round.
@@ -663,7 +668,10 @@ The sign-off command's coverage check over the twelve runs, in the CI run of
 ``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
 released from its tracker entry. Only kinds that may need an entry are ever
 released, and write-backs and clean evicts need none, so no input reaches it.
-Coverage runs in CI from this commit on.
+Coverage runs in CI from this commit on. At ``9583b7e``, with the twelve extra
+runs, ``signoff run signoff/reloc.toml --only bench,coverage -j 3`` passes (120 s):
+the bench check its twelve runs, and coverage 1,698 of 1,699 lines and 684 of 685
+branches. The one arm not reached is the same default arm, now at line 556.
 
 Mutants
 -------
