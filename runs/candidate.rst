@@ -1,0 +1,80 @@
+The candidate for the next whole run
+====================================
+
+Branch ``candidate`` takes main's design and merges three branches that waited
+for it: the directory bank fix for released requests (``evict_fix``,
+``runs/eviction_hang.rst``), the south-edge floorplan with the subtree clock
+balance and the wider south M6 pairs (``fp_main``,
+``runs/floorplan_south_main.rst``), and the testbench's decoder-map check and
+rotations (``bench_main``). On top of these came the directed run
+``released_reads`` (``runs/released_read.rst``) and the answer to the review of
+the bank's rule, rows R5-1 to R5-7 of ``doc/design_review.rst``
+(``runs/released_queue.rst``), and the directed runs of those rows
+(``runs/released_load.rst``).
+
+We ran the layout flow twice on this branch, each time ``make final`` on four
+threads in a build folder of its own, then ``make check-route clock-report-final
+grid-share check-floorplan gds vt-report check-gds-layers scan-sim``. The drop
+estimate used ``make ir-powers`` with the power table of the whole run of
+``85771aa`` mapped onto each layout by instance name and cell, so every drop
+figure is an estimate on the typical-only SRAM models and on another layout's
+activity. The sign-off command ran only ``--only slack,electrical,routing``, each
+with its own ``--out``. Other runs shared the machine, among them the release
+run of ``85771aa``.
+
+Results
+-------
+
+============================================= ================= ================= =================
+Figure                                        whole run         ``b6e0b8e``       ``1d0add8``
+                                              ``85771aa``       (three merges)    (review fix)
+============================================= ================= ================= =================
+synthesized cells                             136,098           138,589           141,146
+placement worst setup, ideal clocks           -57.1 ps          -46.3 ps          +16.6 ps
+global-route overflow, first route            1,128             302               305
+router violations                             0                 0                 0
+flow setup / hold after extraction            +19.3 / +12.0 ps  +24.0 / +8.8 ps   +25.8 / +12.0 ps
+clock slow: insertion / skew / port spread    371.4/37.1/18.7   347.9/25.9/11.3   361.7/27.5/18.9
+clock fast: insertion / skew / port spread    252.9/40.3/25.4   233.2/31.7/13.5   235.5/27.2/13.3
+grid share M6 / M7                            12.90 / 16.93%    13.96 / 16.93%    13.96 / 16.93%
+SLVT share                                    11.6%             9.2%              9.5%
+drop estimate VDD / VSS, specified macros     2.18 / 2.12%      2.10 / 2.08%      2.11 / 2.08%
+drop estimate, staging macros at Liberty      2.98 / 3.34%      3.00 / 3.58%      2.93 / 3.58%
+scan chains shifted                           16 of 16          16 of 16          16 of 16
+shapes on M8, M9, V7, V8                      0                 0                 0
+sign-off slack, setup / hold                  +29.2 / +5.0 ps   +30.6 / +9.5 ps   +26.8 / +6.4 ps
+sign-off electrical, routing                  pass              pass              pass
+``make equiv``                                proved            not run           proved
+============================================= ================= ================= =================
+
+Clock figures are from ``make clock-report-final`` on the extracted layout. The
+placement figure of ``b6e0b8e`` is the resize stage's worst path, from host 1's
+snoop address to its BISnp address register (the reverse decode ahead of BISnp
+that ``signoff/pending`` names). On ``1d0add8`` the worst path at placement runs
+from a bank 3 macro through SEC-DED to C4.
+
+The overflow stays above zero. The drop with the staging macros at their Liberty
+power stays over 2.5% at the staging macros, as on main.
+
+Checks of the design
+--------------------
+
+With the directed runs of ``runs/released_load.rst`` in the extra bench, the
+sign-off command's bench, coverage and mutant checks pass at ``9583b7e``
+(``--only`` runs with their own ``--out``): coverage 1,698 of 1,699 lines and 684
+of 685 branches, mutants 26 of 30 and 16 of 20 with no survivor outside the table
+of ``doc/verification.rst``. Every run of ``tb/runs.txt`` passes at simulator
+seeds 1 to 8 and ``eviction`` at seeds 1 to 60 (260 of 260).
+
+One miss is open. A new request of a bank whose channel accepts one line in
+eight can wait without bound while two other hosts stream writes to the same
+bank, since each place that the channel frees goes to a stream write
+(``new_behind_stream``, kept out of ``tb/runs.txt`` and listed in
+``doc/verification.rst``). The specification states no bound for new requests.
+
+Not run on this branch
+----------------------
+
+The whole sign-off command, its timing audit, drc, lvs, gatesim and the views.
+A run of the layout checks (drc, lvs, gatesim and others) was stopped when the
+machine's memory ran short beside the release run of ``85771aa``.
