@@ -72,9 +72,22 @@ bank, since each place that the channel frees goes to a stream write
 (``new_behind_stream``, kept out of ``tb/runs.txt`` and listed in
 ``doc/verification.rst``). The specification states no bound for new requests.
 
+Sign-off checks of the layout
+-----------------------------
+
+On the layout of ``1d0add8`` the sign-off command passed every check that we ran,
+each in ``--only`` runs with their own ``--out``: ``slack`` (42 of 42), ``electrical``
+(13 of 13), ``routing``, ``drc`` (3 of 3; the deck ran on 118 of 589 windows, as
+in the whole run), ``lvs`` (7 of 7), ``gatesim`` (24 of 24), ``macros``, ``rtl``,
+``equiv``, ``crossings``, ``structure``, ``design``, ``size``, ``grid``,
+``placement``, ``corners`` and ``parasitics``. Synthesis gave 141,130 cells there
+against the flow's 141,146. A first try of the layout checks was stopped when
+the machine's memory ran short beside the release run of ``85771aa``, and run
+again after it.
+
 Not run on this branch
 ----------------------
 
-The whole sign-off command, its timing audit, drc, lvs, gatesim and the views.
-A run of the layout checks (drc, lvs, gatesim and others) was stopped when the
-machine's memory ran short beside the release run of ``85771aa``.
+The whole sign-off command in one run, its timing audit (``clocks``, ``sdc``,
+``constrained``, ``exceptions``, about 3 h 10 min a mode), ``power`` and ``ir``
+(open ``tool:`` rows on main), and the views.
