@@ -80,7 +80,7 @@ each in ``--only`` runs with their own ``--out``: ``slack`` (42 of 42), ``electr
 (13 of 13), ``routing``, ``drc`` (3 of 3; the deck ran on 118 of 589 windows, as
 in the whole run), ``lvs`` (7 of 7), ``gatesim`` (24 of 24), ``macros``, ``rtl``,
 ``equiv``, ``crossings``, ``structure``, ``design``, ``size``, ``grid``,
-``placement``, ``corners`` and ``parasitics``. Synthesis gave 141,130 cells there
+``placement``, ``corners`` and ``parasitics``. The command counted 141,126 synthesized cells there
 against the flow's 141,146. A first try of the layout checks was stopped when
 the machine's memory ran short beside the release run of ``85771aa``, and run
 again after it.
