@@ -89,5 +89,8 @@ Not run on this branch
 ----------------------
 
 The whole sign-off command in one run, its timing audit (``clocks``, ``sdc``,
-``constrained``, ``exceptions``, about 3 h 10 min a mode), ``power`` and ``ir``
-(open ``tool:`` rows on main), and the views.
+``constrained``, ``exceptions``, about 3 h 10 min a mode), and ``power`` and ``ir``
+(open ``tool:`` rows on main). ``make views`` on the same layout built every
+view and read each back without a fault (4,468 pins, 8,874 port checks a
+corner, resolved SDC at most 36.8 ps below against 50.2 ps allowed at the slow
+corner), in 4 min 40 s.
