@@ -85,12 +85,13 @@ against the flow's 141,146. A first try of the layout checks was stopped when
 the machine's memory ran short beside the release run of ``85771aa``, and run
 again after it.
 
+``make views`` on the same layout built every view and read each back without a
+fault (4,468 pins, 8,874 port checks a corner, the resolved SDC at most 36.8 ps
+below against 50.2 ps allowed at the slow corner), in 4 min 40 s.
+
 Not run on this branch
 ----------------------
 
 The whole sign-off command in one run, its timing audit (``clocks``, ``sdc``,
 ``constrained``, ``exceptions``, about 3 h 10 min a mode), and ``power`` and ``ir``
-(open ``tool:`` rows on main). ``make views`` on the same layout built every
-view and read each back without a fault (4,468 pins, 8,874 port checks a
-corner, resolved SDC at most 36.8 ps below against 50.2 ps allowed at the slow
-corner), in 4 min 40 s.
+(open ``tool:`` rows on main).
