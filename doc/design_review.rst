@@ -418,9 +418,6 @@ names, and its eviction run hangs under some simulator seeds
 Review of the bank's rule for released requests
 -----------------------------------------------
 
-The change and its fixes stand on branch ``candidate`` (``runs/candidate.rst``)
-and are not yet in main's design, whose bank is the frozen one.
-
 The fix of the eviction hang (``runs/eviction_hang.rst``) added a rule for the
 directory bank's reader: released requests first, and a queue of refused
 requesters. A reader who had no part in it read the requirements and the changed

@@ -19,14 +19,37 @@ touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
 together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
 runs' wall times), against a budget of 40 s.
 
-``tb/runs.txt`` holds eighteen runs, and ``make bench`` runs them all. The sign-off
+``tb/runs.txt`` holds twenty-four runs, each with its rotation of the decoder map
+(Decoder maps, below), and ``make bench`` runs them all. The sign-off
 command's bench check runs the twelve of ``design.json``, which may hold no more.
-The six directed runs of review findings S-1, S-3, S-4, R3-1 and R3-5 enter the
+The twelve directed runs (review findings S-1, S-3, S-4, R3-1, R3-5 and R5-2 to
+R5-5, released requests' bank reads and the order of a bank's queue) enter the
 sign-off command's coverage and mutant checks as an extra bench
 (``signoff/reloc.toml``). At commit ``66bb35a`` the bench check passed its twelve
 runs in 19.7 s of simulation, and ``make bench`` passed all fifteen runs of then.
 At commit ``9bfb2d4`` the sign-off command's bench check passes its twelve runs
-(58 s with its build, two jobs), and ``make bench`` passes all eighteen.
+(58 s with its build, two jobs), and ``make bench`` passes all eighteen. At
+``3585f97``, with the map check and the rotations, ``make bench`` passes all
+eighteen (three jobs), and the sign-off command's bench check passes its twelve
+runs (125 s with its build, 10.5 s of simulation, three jobs). At ``ba38862``,
+where runs with two moves rotate the map between them, ``make bench`` again
+passes all eighteen and the bench check its twelve (120 s, 11.1 s of
+simulation). At ``06950dd``, with ``released_reads`` added, ``make bench`` passes
+all nineteen (13 s, three jobs). The run entered the extra bench at ``4aaa88b``.
+
+The sign-off command gives every run ``+verilator+seed+1`` ahead of its own
+plusargs. At ``3585f97`` and again at ``ba38862`` we ran each of the eighteen
+runs by hand with ``+verilator+seed+N`` ahead of its plusargs for N from 1 to 4,
+and all 72 passed both times. No run failed, so no RTL fault is open from it.
+``random_start`` carries ``+verilator+seed+7`` itself, and the simulator takes the
+last seed option, so its four runs were one run. Given after its plusargs, seeds 1
+to 4 pass in it as well. At ``06950dd`` we ran each of the nineteen runs with
+``+verilator+seed+N`` ahead of its plusargs for N from 1 to 8 (152 runs),
+``random_start`` with the seed after its plusargs for 1 to 8, and ``eviction``
+alone (``+test=eviction +verilator+seed+N``) for 1 to 60. All 220 passed. At
+``5e904cc``, with the five runs of the bank queue review, the same set has 260
+runs (192, 8 and 60), and all 260 passed. ``make bench`` passes all twenty-four
+(36.9 s of simulation, three jobs), of which ``released_order`` takes 2.8 s.
 
 ================================ ====================================================================
 Run                              What it covers
@@ -48,10 +71,168 @@ Run                              What it covers
 ``retired_pending``              review finding R3-1: a released write or own read whose pending way a double-bit error retired
 ``retired_copy``                 review finding R3-1: a released copy line whose pending way a double-bit error retired
 ``victim_parked``                review finding R3-5: a request for an eviction's victim zero to four cycles after the granting C4
+``released_reads``               released requests against new requests of their full set, with a bound on their wait (below)
+``released_room``                review finding R5-2: a released request parked for issue-queue room while two hosts stream to its bank
+``released_banks``               review finding R5-3: two hosts each holding released requests of two banks
+``released_siblings``            review finding R5-4: several released requests of one host in one bank
+``released_decoder``             review finding R5-5: a decoder disabled or moved and committed while a request waits on its entry
+``released_order``               the order of a bank's queue of held-back released requests, every bank and every pair of hosts at its front
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
 host's write rate (0.800 beats a cycle against 1.0) is not held, since it misses.
+
+Decoder maps
+~~~~~~~~~~~~
+
+The bench names a line by its slot, the device granule in which the line first
+lives: slot k is granule k[0] of channel k[1]. Slot 0 holds the region that
+moves, and its destination is granule 255 of channel 1, the top granule of the
+channel. Each host maps the slots at HPA granules of its own through its own
+decoders (host 3 leaves slot 3 unmapped) and sends its unmapped requests to one
+more granule that no decoder maps.
+
+``plan_maps`` applies the decode rule of ``doc/interface.rst`` to every host's
+map before the first reset, once as programmed and once as a move's shadow write
+leaves it, since every move takes slot 0 between the same two places. Each move
+checks again, with the values that it writes, before and after its shadow write,
+and so does each rotation between moves (below). The check asks for the following:
+
+* Every enabled decoder has a size of 1 to 256, first + size at most 256 and
+  base + size at most 2^24.
+* The lowest numbered decoder that maps a slot's HPA granule takes it to the
+  slot's channel and granule, and no decoder maps a granule that the host leaves
+  unmapped or the host's unmapped granule.
+* No decoder but the slot's own reaches a slot's device granule, nor the place
+  that slot 0 does not hold, so each reverse decode has one answer.
+
+Each host's move decoder, and so the shadow word that a move writes, comes from
+the map, and the bench's copy of the active decoders follows each commit. A slip
+prints the decoder and its fields and stops the run with ``BENCH FAIL``.
+``make test-bench-maps`` plants eight bad maps with ``+map_fault``
+(``tests/cases/bench_maps.txt``), and each stops its run with the expected
+message:
+
+================ ================== ==================================================================
+Planted map      Run                First message
+================ ================== ==================================================================
+``size_256``     ``workload``       as programmed: host 0 decoder 1 has base 000101, size 256, first 1
+``hpa_end``      ``workload``       as programmed: host 3 decoder 2 has base ffffff, size 2, first 1
+``overlap_wins`` ``workload``       as programmed: host 2 decoder 0 takes granule 7fff00 of slot 0 to
+                                    channel 1 granule 5
+``alias``        ``workload``       as programmed: host 1 decoder 0 also reaches channel 1 granule
+                                    255, the other place of slot 0
+``unmapped``     ``workload``       as programmed: host 0 decoder 3 maps granule 000104, which stands
+                                    for an unmapped address
+``shadow``       ``workload``       after a move's shadow write: host 1 decoder 3 takes slot 0 to
+                                    channel 1 granule 254
+``shadow_back``  ``retired_copy``   after the move's shadow write (the second move, back to the
+                                    source): host 1 decoder 3 takes slot 0 to channel 0 granule 1
+``rotation``     ``move``           after the rotation to 1: host 1 decoder 0 takes slot 0 to channel
+                                    0 granule 0, the plan has channel 1 granule 255
+================ ================== ==================================================================
+
+``size_256`` gives host 0's decoder 1 the size and first granule that would
+reach device granule 256 of channel 0, which the interface does not define.
+Every case but ``shadow_back`` and ``rotation`` stops at the start-up check.
+``shadow_back`` shows the check of each move, and ``rotation`` the check of a
+rotation between moves, which here leaves host 1's moved decoder at the source.
+
+The maps are those that the bench had before the check, except that each host's
+unmapped granule now lies at the limit of one of its decoders, so that the
+limit compare alone decides an unmapped request. An entry is a decoder's
+fields. With ``+map_rotate=N``, described below, the entries change decoders but
+not fields.
+
+====== =============================== ========================================================
+Host   Entries (HPA granule: place)    Sites they exercise
+====== =============================== ========================================================
+0      0x100 to 0x103 in order, size   The limit compare at equality: granules 0x101 to 0x103
+       1 each: slots 0 to 3; unmapped  each equal the limit of the entry below, and the
+       0x104                           unmapped granule equals the limit of the last entry with
+                                       no other decoder near it. The lower bound one granule
+                                       below a base, where the entry above sits on a lower
+                                       decoder (the pair that wraps at rotations 1 to 3).
+1      0x0a0010 + 2k: slot k, in       Gaps of one granule between entries. The unmapped
+       reversed decoder order;         granule is the limit of slot 0's entry and one below
+       unmapped 0x0a0011               slot 1's base, so both compares of two decoders decide
+                                       it. Slot 0 sits on decoder 3 at rotation 0, so the
+                                       moving region is not on the lowest decoder.
+2      0x7fff00 and 0x7fff01: slots 0  Priority: the extra entry matches slot 0's granule (slot
+       and 1; 0x7fff02 size 2: slots   2's at rotation 3) and must lose to the entry below it.
+       2 and 3; extra entry 0x7fff00   The only non-zero offset into an entry (slot 3, offset
+       to channel 1 granule 5;         1) and a limit of base + 2, which is also the unmapped
+       unmapped 0x7fff04               granule.
+3      0x000001: slot 0; 0xffffff:     Base 0, a limit of 2^24 one past the last HPA granule,
+       slot 1; 0x000000: slot 2; slot  and a disabled decoder, which the rotations put on each
+       3 unmapped; one entry disabled; decoder in turn. Host 3 cannot reach slot 3, which the
+       unmapped 0x000002               other hosts use, so a BISnp to host 3 for a slot 3 line
+                                       fails the run (a BISnp outside a host's own map).
+====== =============================== ========================================================
+
+At the destination every host's move decoder takes channel 1 and first 255, the
+largest first granule that a size of 1 allows, so C1 gives device granule 255
+(line address bits 29:22 all ones) and the reverse decode maps that granule
+back. Every entry spans one granule or two, so a translation adds an offset of
+0 or 1 into the entry, and none carries or borrows across the granule bits of
+the base or of the first granule. A map with wider entries would be needed to
+reach those bits.
+
+``+map_rotate=N`` moves each entry of hosts 0, 1 and 3 from decoder d to decoder
+d + N modulo 4. Host 2 puts its slot 0 entry at decoder N and its extra entry
+above the entry that it overlaps: decoder 3 over slot 0, or decoder 2 over the
+two-granule entry (whose base it then takes) where slot 0 takes decoder 3. A run
+with two moves (``move`` and both ``random`` runs) takes the next rotation for
+the second. Between the moves, with the hosts idle, the bench lays the map out
+at that rotation with slot 0 where it is, checks it against the decode rule,
+writes every decoder of every host, commits them with one ``COMMIT`` write and
+reads every word back. The decoder that maps slot 0 at each rotation:
+
+======== ====== ====== ====== ====== ===================================================
+Rotation Host 0 Host 1 Host 2 Host 3 Runs (second move)
+======== ====== ====== ====== ====== ===================================================
+0        0      3      0      1      ``workload``, ``move``, ``random +seed=1``
+1        1      0      1      2      ``core_reset``, ``dir_errors``,
+                                     ``retired_write_back``, ``victim_parked``,
+                                     ``released_reads`` (``move``, ``random +seed=1``)
+2        2      1      2      3      ``random_start``, ``commit``, ``tracker_full``,
+                                     ``random +seed=2``, ``allocation_ring``,
+                                     ``retired_copy``
+3        3      2      3      0      ``apb_reset``, ``eviction``, ``coherence``,
+                                     ``three_conflicts``, ``retired_pending``
+                                     (``random +seed=2``)
+======== ====== ====== ====== ====== ===================================================
+
+Every rotation has moves with the hosts active, and the random runs alone take
+slot 0 to all sixteen decoders during a move. The twelve runs of ``design.json``
+hold all of them. Before the rotations only four decoders did. Rotation changes
+no timing, since every request decodes to the same place: each of the eighteen
+runs of then takes the same number of cycles at all four starting rotations. The
+throughput figures are those of rotation 0. Every move still starts at line 0 of
+slot 0.
+
+We checked what the rotations catch on a scratch copy of the RTL under
+``build/``, not committed, in which plusargs switch on one fault in one decoder
+of one host: its region test never true, its destination one granule too high,
+or its reverse decode of a destination line for a host that has not committed
+never hitting. That makes 48 faults, each run against the nine runs with moves:
+
+=============================================== ============ ============ ============
+Runs                                            Region test  Destination  Reverse
+=============================================== ============ ============ ============
+every run at rotation 0                         4 of 16      4 of 16      4 of 16
+one rotation a run (``3585f97``)                12 of 16     12 of 16     9 of 16
+second moves rotated (``ba38862``)              16 of 16     16 of 16     16 of 16
+=============================================== ============ ============ ============
+
+With one rotation a run, the region test and destination faults of host 1 at
+decoder 3, hosts 0 and 2 at decoder 3 and host 3 at decoder 0 escaped every run, because only the random
+runs reach the destination path of every host. ``move`` drives it for hosts 0, 2
+and 3, ``commit`` for hosts 0 to 2 (host 3's destination too), ``coherence`` for
+host 1 alone, and ``workload``, ``tracker_full``, ``apb_reset`` and
+``retired_copy`` for none. Now each fault is caught by one or two runs, every one
+of them in ``design.json``. The reverse decode of a moved-back line is the
+thinnest, caught by one run alone for 14 of the 16 decoders.
 
 Phases added for the tracker's allocation and completion paths:
 
@@ -252,6 +433,232 @@ and arrive on both channels in every cycle. It fails on the RTL, as described
 under known weaknesses, and is run by hand (``make bench-one
 TEST=+test=error_bursts``).
 
+Directed run of released requests
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``released_reads`` drives the case of the eviction hang (``runs/eviction_hang.rst``)
+on purpose. Each of its four rounds takes a fresh set, in banks 0, 3, 6 and 1.
+Host 3 first takes the set's four lines with own reads, so the set is full. For
+4,000 cycles every host then sends requests for those four lines: own reads
+(45%), writes (30%), shared reads (15%) and current reads (10%). A host that holds
+one of them exclusive modifies it at random. A request that must back-invalidate a
+holder takes an entry, and the other requests for that line park on it. Every host also
+streams current reads of twelve other lines of the same set while fewer than three
+of its reads are open. These miss without allocating, pass C2 and keep the set in
+C3 and C4. Only the four lines take ways, so no request evicts. Holders answer
+after 40 to 115 cycles, the media models answer after 8 to 16 cycles and are always
+ready, and a host keeps at most six slots in use, counting a write-back for each
+line that it holds modified.
+
+Once the last open BISnp of a line has been answered, the entry releases the
+request that owns it, and every other request for the line waits on the tracker
+match until that one has passed. The next access of the line at a channel,
+write-backs aside, is therefore the released request, and it must come within 150
+cycles of that BIRsp. A line that waits longer fails the run when the 150 cycles
+are up. A round also fails if its hosts are not idle 4,000 cycles after its
+traffic stops, or if fewer than 60 released requests reached a channel, since
+then the case did not arise.
+
+The bound comes from the specification (bank reads of released requests). The
+bank reads a released request within (n + 1)(L + 3) cycles of its first refusal,
+where n requesters are ahead of it in the bank's queue and L is the longest time
+between two tries of a parked request, plus the releases to its host in between
+and L + 3 for each retired-way clear. In this run:
+
+* The copy engine is idle, so at most the three other hosts are ahead (n = 3).
+* No way is retired.
+* A host has at most six slots in use, so a parked slot is retried within
+  L = 4 x 6 + 3 = 27 cycles. At most six releases go to the host in that time.
+* The bank therefore reads the request within 4 x 30 + 6 = 126 cycles of its
+  first refusal.
+* Every request is in one set, so C2 passes at most one request every three cycles
+  into the bank, and the media models are always ready. The bank's issue queue
+  never fills, so no request is parked for queue space after its read.
+* The specification gives no cycle count from a BIRsp to the released request's
+  first try at C2. We allow 24 cycles for that path and for C3 to C7 after the read
+  (five registers and a write's second beat). A request that the bank reads at its
+  first try reaches its channel 10 cycles after the BIRsp.
+
+That gives 150 cycles, where the bench's general wait check allows 30,000. The
+bound holds only for this traffic. A run with the copy engine, retired ways or more
+slots in use gets the specification's general figure of about 350 cycles.
+
+We ran the test on this RTL and on a scratch copy under ``build/``, not committed,
+in which main's ``rtl/reloc_dir_bank.sv`` (the bank before the rule) replaces this
+one. Both runs used the line of ``tb/runs.txt`` with ``+verilator+seed+N`` ahead:
+
+=================================================== ==================== ==================================
+Result, simulator seeds 1 to 20                     this RTL             main's bank
+=================================================== ==================== ==================================
+runs that pass                                      20 of 20             none
+released requests at a channel, one round           85 to 146            not counted, the runs stop early
+wait from the last BIRsp to the channel             10 to 28 cycles      over 150 cycles at every seed
+first failed check                                  none                 cycles 4,799 to 9,512
+runs with a round that never drains                 none                 13 of 20
+=================================================== ==================== ==================================
+
+At seed 1, main's bank fails first with ``line 00407000: no request reached its
+channel 150 cycles after the last BIRsp of its entry in cycle 7436``, in round 0,
+and that round is still not idle 4,000 cycles after its traffic stops. At the seven
+seeds without such a hang, released requests exceed the bound until the run stops
+at its eighth failed check. ``make test-bench-faults`` holds the same case as a
+patch of one line, ``bank_rotation_only``, which lets this bank pick its reader by
+rotation alone:
+
+================================ ======================== ============================================================
+Patch                            Run                      First failed check
+================================ ======================== ============================================================
+``bank_rotation_only``           ``released_reads``       line 00408000: no request reached its channel 150 cycles after the last BIRsp of its entry
+================================ ======================== ============================================================
+
+The patch leaves the queue of refused requesters in place but unused. Its run
+stops at the eighth failed check, all of them this one, at rotations 0 and 1.
+
+Directed runs of the bank queue review
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Review rows R5-2 to R5-5 (``doc/design_review.rst``) each got a run that drives
+the failing case of the row, and ``released_order`` checks the order of the bank's
+queue itself. A knob of the media model holds a channel's ready low, or high only
+in the first few cycles of each period, so the runs know D, the time in which a
+channel accepts 16 lines (32 beats). Every run measures each released request
+from the last BIRsp of its entry to its channel and fails when a request is later
+than its bound.
+
+The bound comes from the specification (bank reads of released requests). A
+request that takes its host's place passes C2 at most 67 + 5D cycles after its
+release, plus one cycle for each release to its host in between. To that we add:
+
+* 8 cycles from the last BIRsp to the release, which the specification does not
+  give (3 are seen);
+* 3D + 6 cycles from the pass to the channel. At the pass at most three requests
+  are ahead in its issue queue, and C5 serves that queue within eight issues of the
+  channel, so at most 36 lines reach the channel first, fewer than the 48 of 3D.
+  C3 to C7 and a write's second beat take six cycles.
+
+With one release to the host this gives 82 + 8D cycles.
+
+* **released_room** (R5-2). A host writes or own-reads a line that another host
+  holds exclusive. Once its request has taken an entry, the two other hosts stream
+  writes to other sets of the same bank and channel, whose ready is high in 1 of 8,
+  2 of 12, 1 of 6 or 2 of 10 cycles (D of 256, 192, 192 and 160 cycles). The issue
+  queue is then nearly always full when the holder answers, so the released
+  request is read and parked for queue room while new writes are at C2 in nearly
+  every cycle. Sixteen rounds, with round trips of 150 to 255 cycles, so the
+  release meets the ready pattern at different phases. Bounds 1,362 to 2,130 cycles.
+* **released_banks** (R5-3). Hosts A and B each write a line of the other's bank,
+  and 30 cycles later own-read a line of their own bank, all held by a third host
+  that answers after 150 cycles. The channel is held low for 200 cycles from
+  before the first answer, while the other host and the holder fill both banks'
+  issue queues. Each released request fails at C2, so each host holds a released
+  write (a higher slot) at the head of one bank's queue and a released read (a
+  lower slot) second in the other. D is 232 and the bound 1,939 cycles with two
+  releases to the host. Four rounds over four pairs of banks.
+* **released_siblings** (R5-4). Host A sends four requests for lines of one bank,
+  and host G one request after A's first, all for lines that a third host holds.
+  The answers come 12 to 16 cycles apart while the channel is held low for 260
+  cycles with the bank's issue queue full. A's first released request (R) fails
+  with no other released request of A in the bank, so it takes A's place, G joins
+  behind it, and A's later three fail while A is queued. Two checks follow from
+  the specification. R keeps its place and its slot until it passes and the bank
+  reads for nothing else meanwhile, so R must reach the channel before A's later
+  three, and so must G's request, which heads the queue next. Each request must
+  also meet the stated bound for several released requests of one host in one
+  bank, (16 + n)(5(D + H + 2) + L) cycles from its first failure, with n A's
+  releases in the bank after it, D = 292, H = 11 and L = 67, each plus the four
+  releases to A, and the same 8 + 2 cycles to the first failure and 3D + 6 after
+  the pass as above. We do not count head slots sent in between, which the text
+  also adds to L. The bound is 31,596 cycles for R (n = 3). Six rounds.
+* **released_decoder** (R5-5). A host sends a write, an own read, a shared read or
+  a current read of a line that another host holds exclusive. While the holder
+  takes 400 cycles to answer, software disables the requester's decoder for the
+  line (cases 0 to 3) or points it at an unused granule (cases 4 to 7), and
+  commits that host. The released request must reach the line's own place within
+  82 + 8D = 338 cycles (the channel is always ready, D = 32), with its normal
+  response, ``TRACKER_OCCUPANCY`` must read zero after it, and once the decoder is
+  restored a third host's own read of the line must complete within 2,000 cycles,
+  so no way stays pending.
+* **released_order**. In each bank, every host requests a line that the next host
+  holds, 12 cycles after the previous one, and the channel is held low for 180
+  cycles with the bank's issue queue full while the four entries release. Each
+  released request fails at C2, and its host joins the bank's queue in release
+  order. The bank reads only for the first requester until it passes, and all
+  four go to one issue queue, so they must reach the channel in release order.
+  Each bank takes twelve orders, one for each ordered pair of hosts at the front
+  of the queue, because the first two meet at C2 in every retry while the channel
+  is held, and the bank's rotating priority picks between them whenever both are
+  allowed (96 rounds). D is 212 and the bound 1,778 cycles.
+
+Each run also checks that its case arose. The runs that hold a channel check that
+every answer came while it was held and that no request reached the channel
+before the hold ended, and every run counts the released requests that reached a
+channel. On this RTL (rotation 0) they pass, with these waits from the last BIRsp
+to the channel:
+
+====================== ============= ====================
+Run                    waits         bound
+====================== ============= ====================
+``released_room``      51 to 101     1,362 to 2,130
+``released_banks``     66 to 105     1,939
+``released_siblings``  95 to 136     31,596 and more
+``released_decoder``   10 and 11     338
+``released_order``     110 to 135    1,778
+====================== ============= ====================
+
+Each check was seen to fail once on the RTL that its row describes, as a patch of
+``tests/cases/bench`` run by ``make test-bench-faults``. The bank before the fix
+(branch ``candidate`` at ``4aaa88b``) has no queue-head outputs, so it does not
+build with this RTL, and the patches stand in for it:
+
+============================== ===================== ===============================================================
+Patch                          Run                   First failed check
+============================== ===================== ===============================================================
+``released_leaves_on_read``    ``released_room``     round 12: line 004600a6: no request reached its channel 2130
+                                                     cycles after the last BIRsp of its entry
+``released_lowest_first``      ``released_banks``    round 0: line 00432081: no request reached its channel 1939
+                                                     cycles after the last BIRsp of its entry
+``released_any_slot``          ``released_siblings`` round 0: host 0 line 004640cb reached its channel in cycle 4734,
+                                                     before line 004640c3, which held the host's place
+``released_decoded_again``     ``released_decoder``  case 0: host 0 Cmp for op 5 of line 004961e0 before the write
+                                                     reached its channel
+``released_steered_again``     ``released_decoder``  case 0: media 0 host 0 line 004961e0 sent to 000961e0
+============================== ===================== ===============================================================
+
+* ``released_leaves_on_read`` lets a requester leave the queue when the bank reads
+  it, as the bank did before row R5-2. With ready in 1 of 6 cycles the released
+  request waits 1,192 to 1,268 cycles (57 to 84 without the patch), and with 1 of
+  8 in round 12 it never passes while the stream lasts.
+* ``released_lowest_first`` makes a host port send its lowest parked released slot
+  ahead of every other parked slot, and no other while that one has its entry, the
+  reading of row R5-3 that deadlocks. Both banks wait for ever and round 0 never
+  drains. The host port of before row R5-3, which ignores the heads and retries
+  parked slots in plain round robin, passes ``released_banks``,
+  ``released_siblings``, ``released_order`` and ``released_room`` on a scratch
+  copy with the same waits (67 to 105 cycles in ``released_banks``), because the
+  hosts of these runs hold few parked slots. The host port unit test stays the
+  only check of how soon a head slot is sent.
+* ``released_any_slot`` drops the named-slot compare, so the bank reads for any
+  released request of the first queued host, as before row R5-4. A later request
+  of host A passes ahead of R in every round.
+* ``released_decoded_again`` decodes a released request again at C1, as before row
+  R5-5. The disabled write completes as unmapped, its entry stays in use
+  (``TRACKER_OCCUPANCY`` reads 1) and the third host's own read waits 30,000
+  cycles. It does not reach the moved decoder, because the tracker still supplies
+  the entry's line.
+* ``released_steered_again`` lets the tracker send a released request to the
+  address of its decode again, as before row R5-5. The run stops in case 0. With
+  ``+error_limit=200`` it goes on to the moved decoder, where case 4 fails with
+  ``media 0 host 0 line 00498204 sent to 1a098204`` (granule 104 of channel 0)
+  and its way stays pending.
+
+``released_order`` was written for mutant 104 of the sign-off draw (below). On a
+scratch copy of the RTL under ``build/``, in which bank 6 clears ``ahead[2][1]``
+whenever host 2 joins, it fails in rounds 6, 30 and 78 with ``host 2's released
+request reached channel 0 in cycle 7515, before host 1's, queued ahead of it, in
+cycle 7518``, at rotations 0 and 3 and simulator seeds 1 to 3. A first form with
+three orders a bank did not catch it, because host 1 and host 2 then met at the
+front of the queue only when the rotating priority favoured host 1.
+
 Coverage
 --------
 
@@ -261,7 +668,10 @@ The sign-off command's coverage check over the twelve runs, in the CI run of
 ``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
 released from its tracker entry. Only kinds that may need an entry are ever
 released, and write-backs and clean evicts need none, so no input reaches it.
-Coverage runs in CI from this commit on.
+Coverage runs in CI from this commit on. At ``9583b7e``, with the twelve extra
+runs, ``signoff run signoff/reloc.toml --only bench,coverage -j 3`` passes (120 s):
+the bench check its twelve runs, and coverage 1,698 of 1,699 lines and 684 of 685
+branches. The one arm not reached is the same default arm, now at line 556.
 
 Mutants
 -------
@@ -287,40 +697,129 @@ or branch that the others miss. The mutant check at the same commit catches 26 o
 30 and 16 of 20 (1,523 s with two jobs), with the eight survivors of the table
 below, so the new runs catch none of them either.
 
+With the decoder map check and the rotations, we ran ``signoff run
+signoff/reloc.toml --only bench,coverage,mutants -j 3`` at ``3585f97``. All
+three checks passed:
+
+=============================== =============================================
+Check                           Result at ``3585f97``
+=============================== =============================================
+bench                           12 of 12 runs, 125 s with the build
+coverage, lines                 1,659 of 1,660 (99.94%)
+coverage, branches              662 of 663 (99.85%)
+mutants, all                    26 of 30 (bar 26), the twelve runs alone too
+mutants, control                16 of 20 (bar 16), the twelve runs alone too
+time                            130 s and 902 s, three jobs
+=============================== =============================================
+
+The one uncovered line and branch is the default arm at
+``rtl/reloc_dir_bank.sv:489``, as before. We compared the eight survivors with
+the table below one by one, and each is one of its rows (mutant numbers of that
+run in the last column), so the rotations neither catch a survivor nor let a
+mutant through that the runs caught before. Mutant 107 hung the ``commit`` run,
+which the check counts as caught. The draw holds one decoder mutant, number 12,
+an address bit of the shadow word select, and ``commit`` catches it. None of the
+range compares, translations or reverse decodes is in this draw, so the figures
+do not measure the map check or the rotations.
+
+At ``ba38862``, with the second moves rotated, the same command gives the same
+figures: the bench check 12 of 12, coverage 1,659 of 1,660 lines and 662 of 663
+branches with the same uncovered arm, and mutants 26 of 30 and 16 of 20 (128 s
+and 887 s). Each of the fifty mutants has the same verdict as at ``3585f97``, and
+the eight survivors are again those of the table.
+
 The eight survivors change nothing that the interface lets a test observe:
 
-=============================================== ================================================================
-Survivor                                        Why no port shows it
-=============================================== ================================================================
-completion arbiter's pointer held still         every entry completes once per use, and completions have no
+=============================================== ================================================================ ======
+Survivor                                        Why no port shows it                                             Mutant
+=============================================== ================================================================ ======
+completion arbiter's pointer held still         every entry completes once per use, and completions have no      15
                                                 specified order
-a bit of host 0's BISnp arbiter index           the index only moves the round-robin pointer, so only the order
+a bit of host 0's BISnp arbiter index           the index only moves the round-robin pointer, so only the order  17
                                                 of BISnps to different lines changes
-a host requester's compare with the copy kind   a host request never carries the copy kind, so the need is
+a host requester's compare with the copy kind   a host request never carries the copy kind, so the need is       23
 in ``entries_needed``                           unchanged
-reset value of the capacity rotation            the rotation runs freely from reset, so only which requester is
+reset value of the capacity rotation            the rotation runs freely from reset, so only which requester is  95
                                                 first in a cycle moves
-copy engine's pick mask never loaded            staged lines are written lowest slot first instead of in turn;
+copy engine's pick mask never loaded            staged lines are written lowest slot first instead of in turn;   102
                                                 the order of copy writes to different lines is free and the
                                                 watermark still moves in order
-host 0's first write slot claimed through the   in the claim cycle no C2 or C4 event, accept or queue pop can
+host 0's first write slot claimed through the   in the claim cycle no C2 or C4 event, accept or queue pop can    106
 update branch of ``slot_cmp``                   name a free slot, so the branch changes nothing
-host 3's snoop address loaded with no BISnp     it loads only while no snoop is held, and only a held snoop's
+host 3's snoop address loaded with no BISnp     it loads only while no snoop is held, and only a held snoop's    108
                                                 address reaches ``bisnp_addr``
-APB reset synchronizer's select inverter fed    in test mode the pin's reset also clears the second stage at
+APB reset synchronizer's select inverter fed    in test mode the pin's reset also clears the second stage at     21
 a constant low test mode                        once, so the select passes the pin in either case
-=============================================== ================================================================
+=============================================== ================================================================ ======
 
 We checked the copy engine's pick mask by hand: the mutated netlist copies at
 2.000 cycles a line, as the RTL does, both with media latency of 20 to 40 cycles
 and of 2 to 110 cycles.
+
+On this branch, with the bank's queue of refused requesters, we ran ``signoff run
+signoff/reloc.toml --only mutants -j 3`` at ``a45bb3f`` (1,218 s). The check
+passed, with 26 of 30 caught (at least 85% asked) and 15 of 20 in control logic
+(at least 70% asked). The new RTL moves the draw, so mutant numbers shift:
+
+=============================================== =====================================================
+Survivors at ``a45bb3f``                        Against the table above
+=============================================== =====================================================
+15, 17, 21, 23, 95, 102                         the same rows, same numbers
+107 (``slot_claim[8]`` of host 0 in             row 106, the same change
+``slot_cmp``)
+109 (host 3's ``snoop_addr``)                   row 108, the same change
+104, control                                    new, in the bank's queue of refused requesters
+=============================================== =====================================================
+
+Mutant 104 clears ``ahead[2][1]`` of bank 6 whenever host 2 joins that bank's
+queue, so host 2 is never put behind host 1. Both can then be at the head, and the
+rotation picks between them, so host 1 may lose a read to a later requester but is
+still read after a few others. The ports see only the order of reads of different
+lines, which the interface leaves free. We rebuilt the mutation on a scratch copy
+of the RTL under ``build/``, and ``released_reads``, whose round 2 uses bank 6,
+passes with it at seeds 1 to 8 (10 to 22 cycles in that round). Mutant 108 hung the
+``commit`` run, which the check counts as caught.
+
+At ``1d0add8``, with the reviewed bank queue, ``signoff run signoff/reloc.toml
+--only mutants -j 3`` passed in 1,113 s with 26 of 30 caught (at least 85% asked)
+and 15 of 20 in control logic (at least 70% asked), the bench of ``design.json``
+alone giving 86.7% and 75.0%. Its survivors are 15, 17, 21, 23, 95 and 102 (the
+same rows and numbers), 107 (row 106), 109 (row 108) and 104, the same change of
+bank 6's ``ahead[2][1]`` as above. Mutant 108, the copy engine's next-line valid
+held low, hung ``commit`` and counts as caught. So 104 was the one survivor
+outside the table.
+
+For 104 we wrote ``released_order`` (directed runs of the bank queue review,
+above). The interface leaves the order of requests to different lines free, but
+the specification fixes it in this arrangement: the bank reads only for the first
+requester of its queue, whose requesters join in the order in which their
+released requests fail, and every request of one bank and channel leaves through
+one ordered issue queue. Released requests of four hosts that fail while the
+channel is held must therefore reach it in the order in which they were
+released. The run checks that in every bank and for every ordered pair of hosts
+at the front of the queue, and fails on the scratch copy with mutant 104 in
+rounds 6, 30 and 78. It tests the design as the specification builds it, not a
+promise of the interface.
+
+With the five new runs in the extra bench, the same command on the bench of
+``5e904cc`` (the RTL of ``1d0add8``) passed in 1,111 s with 26 of 30 and 16 of
+20 caught, the bench of ``design.json`` alone again giving 86.7% and 75.0%.
+``released_order`` at rotation 3 catches mutant 104, and every other mutant has
+the verdict it had at ``1d0add8``. The eight survivors are the rows of the table
+above: 15, 17, 21, 23, 95, 102, 107 (row 106) and 109 (row 108). The new runs
+catch no other mutant of this draw, and none of the draw lies in the logic that
+their patches change.
 
 Unit tests and the four-state check
 -----------------------------------
 
 ``make unit`` runs the five unit tests (host port and decoder, directory, tracker,
 copy engine with crossbar and media ports, registers with the APB slave) in the
-four-state simulator; ``make xcheck`` simulates the whole block from unknown
+four-state simulator. The directory test parks a released request after its
+read and requires its bank to read for nothing but that slot until it passes,
+the tracker test sends a released request with a stale decode, which must go to
+its entry's line, and the host port test requires a parked slot that heads a
+bank's queue to be sent in every retry loop; ``make xcheck`` simulates the whole block from unknown
 registers with idle inputs and fails if any valid, ready, APB or scan output is
 unknown after reset. Both run in CI, each with a test that shows it failing on a
 planted fault.
@@ -390,7 +889,15 @@ Known weaknesses
   and the register block adds it. The phase runs at the end of the ``dir_errors``
   run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
 * ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
-  bench six times, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads.
+  bench once a case, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads,
+  3 minutes 47 s at ``3585f97`` and 3 minutes 38 s at ``ba38862`` with three,
+  where every case was caught both times. With ``bank_rotation_only`` it has seven
+  cases, and at ``06950dd`` it caught all seven in 6 minutes 55 s with three.
+  With the four patches of the bank queue runs it has eleven, and at ``5e904cc``
+  it caught all eleven in about 11 minutes with three. ``released_steered_again``,
+  added after that run, was caught alone by the same target. The
+  cases run at rotation 0, and each also fails at the rotation that its run has in
+  ``tb/runs.txt``. ``make test-bench-maps`` is run by hand too.
 * The documents do not say when software may clear a retired way. After
   ``DIR_RETIRE_CLEAR`` a line can be held with no directory entry: the line lost
   in the retired way, and a line granted to a released own read whose pending way
@@ -400,32 +907,40 @@ Known weaknesses
   the bench: after the clear, a second host's own read was granted the line
   exclusive while the first still held it. No run in ``tb/runs.txt`` covers it,
   and ``dir_errors`` drops every line before it clears a way.
-* The ``eviction`` run hangs at simulator seed 26: host 3's read of line
-  40003230 waits from cycle 39,515 until the bench's wait check stops the run at
-  cycle 69,632 (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the
-  RTL of ``2108485``, the build of ``85771aa``). A tracker dump on another branch
-  of the same bank logic showed released requests losing the bank's read, again
-  and again, to new requests of the same full set, so no tracker entry frees.
-  Seeds 1 to 4 and the sign-off command's seed pass, and the same run on branches
-  with the same-set bypass hangs at more seeds. Over seeds 1 to 60 it hangs at 26
-  and 57, and over seeds 1 to 8 of every run ``core_reset`` fails at seed 7 ("hosts
-  never became idle"). The branch ``evict_fix`` reads released requests ahead of
-  new ones and queues refused requesters; there every run passes at seeds 1 to 8
-  and ``eviction`` at 1 to 60 (``runs/eviction_hang.rst``). The bank's choice among its
-  requesters has no bound on how often a released request can lose, and no run
-  of ``tb/runs.txt`` shows it. On branch ``candidate`` the fix was reviewed
-  (``doc/design_review.rst``, rows R5-1 to R5-7), changed to hold the bank for a
-  refused released request until it passes, and given directed runs
-  (``runs/candidate.rst``). It has had no whole sign-off run, so it is open on
-  main.
-* A new request of a bank whose channel accepts one line in eight can wait
-  without bound while two other hosts stream writes to that bank: each place
-  that the channel frees in the bank's issue queue goes to a stream write, and the
-  parked request's retries never meet one. The run ``new_behind_stream`` of
-  branch ``candidate`` (``c9911b9``), built on a scratch copy with main's RTL,
-  ends in ``BENCH FAIL`` with host 0's read waiting from cycle 4,988 until the
-  wait check at cycle 35,840; it fails on the branch's RTL too. The
-  specification states no bound for a new request, and no run of main's
-  ``tb/runs.txt`` aims at it.
+* Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
+  (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
+  ``2108485``). Released requests lost their bank's read, again and again, to
+  new requests of the same full set that C2 then parked on the tracker, so no
+  entry freed. The bank now reads released requests first and, once one has
+  failed at C2, only the named slot of the first requester in its queue, until
+  that slot passes (specification, bank reads of released requests, and review
+  rows R5-1 to R5-7). The directory unit test checks a released request that is
+  parked after its read. ``released_reads`` aims at the case with a bound of 150
+  cycles for its traffic, and fails at seeds 1 to 20 with main's bank
+  (``runs/released_read.rst``, run on the bank before rows R5-1 to R5-7). It
+  drives no evictions and no lack of issue-queue room. ``released_room`` now
+  parks released requests for queue room after their read, but a released
+  request behind a victim's entry is still held only to the 30,000-cycle wait
+  check.
+* Among several released requests of one host in one bank, the order in which
+  they take the host's place in the bank's queue is that of the host port's
+  releases and retries, so a host's later releases of the bank can go ahead of
+  an earlier one. The bound of that case grows with the number of such releases.
+  ``released_siblings`` checks the stated bound, which is far above what it sees
+  (95 to 136 cycles against 31,596), and the order that the text does fix: the
+  request that holds the host's place passes before the host's later ones.
+* Miss: a new request can wait as long as other hosts stream to its bank. In
+  ``new_behind_stream`` (``make bench-one TEST=+test=new_behind_stream``), two
+  hosts stream writes to bank 2 of channel 0, whose ready is high in one cycle of
+  eight, and a third host's own read of a line of the bank, sent into the stream,
+  has not completed after 30,000 cycles (``CHECK FAILED cycle 36090: host 0 tag
+  0006 never completed``). It completes once the stream stops. On a scratch copy
+  of the RTL that prints each try of that read at C2, all 7,488 tries in the
+  stream found the issue queue full (3,538 of them won the bank's read): the
+  channel frees a place every 16 cycles,
+  a write of the stream is at C2 in nearly every cycle to take it, and the read
+  returns every four cycles at a phase that never meets a free place. The
+  specification states no bound for a new request, so the run is not in
+  ``tb/runs.txt``. It fails on this RTL and stays listed here as a miss.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.

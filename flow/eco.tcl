@@ -22,6 +22,19 @@ extract_and_read $::env(STAGE_OUT)_before
 report_stage before
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_electrical_before.rpt
 
+# CLOCK BALANCE
+# The balance on the global routes read some long clock nets up to 38 ps off their extracted
+# delay (runs/floorplan_south_main.rst), so the tree is balanced once more on the extracted wires.
+# Each cell may change its threshold flavour alone, which leaves its outline, its pins and every
+# wire as they are.
+set clock_balance_same_size 1
+source flow/clock_balance.tcl
+
+# The port budgets count from the registers' mean arrival, which the balance moves, so the
+# constraints are read again before the repair.
+read_sdc $::env(FLOW_SDC)
+report_stage balanced
+
 # REPAIR ON THE ROUTED DATABASE
 # Fillers come out for the repair, which sizes and inserts cells and routes the changed nets again.
 remove_fillers
@@ -29,6 +42,11 @@ source $::env(ECO_REPAIR)
 filler_placement $fill_cells
 global_connect
 check_placement
+
+# LEFTOVER VIOLATIONS
+source $::env(CLOCK_ROUTE)
+set cleanup_report $reports/eco_route_drc.rpt
+source flow/route_cleanup.tcl
 
 # RESULT
 extract_and_read $::env(STAGE_OUT)

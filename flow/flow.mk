@@ -88,17 +88,17 @@ $(BUILD)/$(1).odb: $(BUILD)/stamps/$(1).sum | $(BUILD)/logs
 	@grep -h "^floorplan:\|^scan:\|^place:" $(BUILD)/logs/$(1).log || true
 endef
 
-$(eval $(call stage_rule,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_OUT)))
+$(eval $(call stage_rule,2_1_floorplan,flow/floorplan.tcl,$(SYNTH_OUT),flow/pins.tcl))
 $(eval $(call stage_rule,2_2_grid,flow/grid.tcl,$(BUILD)/2_1_floorplan.odb))
 $(eval $(call stage_rule,2_3_scan,flow/scan_swap.tcl,$(BUILD)/2_2_grid.odb))
-$(eval $(call stage_rule,3_1_place_initial,flow/place_initial.tcl,$(BUILD)/2_3_scan.odb,flow/scan_stitch.tcl))
+$(eval $(call stage_rule,3_1_place_initial,flow/place_initial.tcl,$(BUILD)/2_3_scan.odb,flow/scan_stitch.tcl flow/pins.tcl))
 $(eval $(call stage_rule,3_2_place_timing,flow/place_timing.tcl,$(BUILD)/3_1_place_initial.odb))
 $(eval $(call stage_rule,3_3_resize,flow/resize.tcl,$(BUILD)/3_2_place_timing.odb))
 $(eval $(call stage_rule,3_4_place,flow/place_detail.tcl,$(BUILD)/3_3_resize.odb,$(SETUP_REPAIR)))
 $(eval $(call stage_rule,4_1_cts,flow/clock.tcl,$(BUILD)/3_4_place.odb,$(SETUP_REPAIR)))
-$(eval $(call stage_rule,5_1_route_global,flow/route_global.tcl,$(BUILD)/4_1_cts.odb))
-$(eval $(call stage_rule,5_2_route,flow/route_detail.tcl,$(BUILD)/5_1_route_global.odb,$(CLOCK_ROUTE) $(ROUTE_RULES) $(ROUTE_RULES_LEF)))
-$(eval $(call stage_rule,6_1_eco,flow/eco.tcl,$(BUILD)/5_2_route.odb,$(ECO_REPAIR)))
+$(eval $(call stage_rule,5_1_route_global,flow/route_global.tcl,$(BUILD)/4_1_cts.odb,flow/clock_balance.tcl))
+$(eval $(call stage_rule,5_2_route,flow/route_detail.tcl,$(BUILD)/5_1_route_global.odb,$(CLOCK_ROUTE) $(ROUTE_RULES) $(ROUTE_RULES_LEF) flow/route_cleanup.tcl))
+$(eval $(call stage_rule,6_1_eco,flow/eco.tcl,$(BUILD)/5_2_route.odb,$(ECO_REPAIR) $(CLOCK_ROUTE) flow/clock_balance.tcl flow/route_cleanup.tcl))
 $(eval $(call stage_rule,6_final,flow/final.tcl,$(BUILD)/6_1_eco.odb))
 
 FLOORPLAN_OUT := $(BUILD)/2_3_scan.odb
@@ -255,6 +255,13 @@ ir-estimate: $(FINAL_OUT)
 	@test "$$(grep -c '^ir_estimate: specified .*: pass$$' $(BUILD)/logs/ir_specified.log)" = 2 \
 	  || { echo "ir-estimate: FAIL, a rail is over $(IR_LIMIT_PCT)% or was not judged"; exit 1; }
 	@echo "ir-estimate: both rails within $(IR_LIMIT_PCT)% at the specification's macro power"
+
+# A layout that the last sign-off power check did not see takes that check's table through
+# make ir-powers, then make ir-estimate IR_POWERS=$(BUILD)/ir_powers.tsv.
+IR_POWERS_FROM ?= build/signoff/reloc/power/instances.tsv
+ir-powers: $(FINAL_DEF)
+	$(PYTHON) scripts/map_powers.py --table $(IR_POWERS_FROM) --def $(FINAL_DEF) --out $(BUILD)/ir_powers.tsv
+.PHONY: ir-powers
 
 # The estimate must fail with every instance drawing four times its power.
 test-ir-estimate: $(FINAL_OUT)

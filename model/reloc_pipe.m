@@ -15,6 +15,9 @@ type
   EntryId: 0..ENTRY_COUNT-1;
   EntryCount: 0..ENTRY_COUNT;
   Position: 0..SET_COUNT;
+  QueueIndex: 0..HOST_COUNT;
+  QueueLength: 0..HOST_COUNT+1;
+  Passes: array[Requester] of boolean;
 
   Where: enum { Source, Destination, Other };   -- the lines of one set
   Kind: enum { KRead, KWrite, KWriteBack, KCopy };
@@ -73,6 +76,11 @@ var
   c4Who: Requester;
   c5Write: boolean;                         -- C5 writes the bank this cycle
   priority: Requester;                      -- bank arbitration pointer
+  refusedQueue: array[QueueIndex] of Requester;   -- requesters held back, oldest first
+  refusedLength: QueueLength;
+  queueFull: boolean;                       -- the issue queue has no room this cycle
+  starving: array[Requester] of boolean;    -- a released request at C2 that has not passed
+  passedOver: array[Requester] of array[Requester] of boolean;  -- others that passed since it first failed
   way: array[SetId] of Way;
   tracker: array[EntryId] of Entry;
   watermark: Position;
@@ -153,6 +161,23 @@ begin
          & copyState[r.set] != YDone & r.kind != KWriteBack;
 end;
 
+-- A released request goes to the line of its own entry and is not steered again.
+function EntryTarget(who: Requester): Where;
+var t: Where;
+begin
+  undefine t;
+  for e: EntryId do
+    if OwnEntry(e, who) then t := tracker[e].tag; endif;
+  endfor;
+  return t;
+end;
+
+function Target(who: Requester; r: Request): Where;
+begin
+  if r.released then return EntryTarget(who); endif;
+  return Steer(r);
+end;
+
 function TrackerBlocks(who: Requester; r: Request; t: Where): boolean;
 begin
   for e: EntryId do
@@ -171,14 +196,66 @@ begin
   return (c3.valid & c3.set = s) | (c4.valid & c4.set = s);
 end;
 
--- Checks of one requester but the bank and capacity
+-- BANK READ
+
+-- The bank picks its reader before the C2 decision, so a winner that C2 parks
+-- has its read discarded.
+function BankReads(who: Requester): boolean;
+begin
+  return c2[who].valid & !SetBusy(c2[who].set) & !c5Write;
+end;
+
+function Queued(who: Requester): boolean;
+begin
+  return exists i: QueueIndex do i < refusedLength & refusedQueue[i] = who end;
+end;
+
+-- A released request goes ahead of new ones. While a released request is held
+-- back, only the first queued requester's released request may be read.
+function BankAllows(who: Requester): boolean;
+begin
+  if refusedLength > 0 then
+    return refusedQueue[0] = who & c2[who].released;
+  endif;
+  return true;
+end;
+
+function Contender(who: Requester): boolean;
+begin
+  if !BankReads(who) | !BankAllows(who) then return false; endif;
+  if c2[who].released then return true; endif;
+  return !exists q: Requester do
+            c2[q].valid & BankAllows(q) & c2[q].released
+          end;
+end;
+
+procedure Dequeue(who: Requester);
+var j: QueueLength;
+begin
+  j := 0;
+  for i: QueueIndex do
+    if i < refusedLength & refusedQueue[i] != who then
+      refusedQueue[j] := refusedQueue[i];
+      j := j + 1;
+    endif;
+  endfor;
+  for i: QueueIndex do
+    if i >= j then undefine refusedQueue[i]; endif;
+  endfor;
+  refusedLength := j;
+end;
+
+-- Checks of one requester but the bank and capacity. A released request is
+-- compared with no entry, since only its own can hold its line.
 function C2Clear(who: Requester): boolean;
 var t: Where;
 begin
   if !c2[who].valid then return false; endif;
-  if InFlight(c2[who]) then return false; endif;
-  t := Steer(c2[who]);
-  if TrackerBlocks(who, c2[who], t) then return false; endif;
+  if !c2[who].released then
+    if InFlight(c2[who]) then return false; endif;
+    t := Steer(c2[who]);
+    if TrackerBlocks(who, c2[who], t) then return false; endif;
+  endif;
   return !SetBusy(c2[who].set);
 end;
 
@@ -195,7 +272,43 @@ begin
   if !C2Clear(who) then return false; endif;
   if Need(c2[who]) + Reserved() > FreeEntries() then return false; endif;
   if who = COPY & !c2[who].released & HostWaitsForCapacity() then return false; endif;
+  if queueFull then return false; endif;
   return !c5Write;
+end;
+
+-- A released request that does not pass, refused or parked after its read,
+-- queues its requester; the requester leaves when that request passes.
+procedure RecordPass(found: boolean; winner: Requester; passes: Passes);
+begin
+  if found & refusedLength > 0 then
+    assert winner = refusedQueue[0] "bank read only for the first queued requester";
+  endif;
+  if found & c2[winner].released & !passes[winner] then
+    assert queueFull "released request parked after its read only for queue room";
+  endif;
+
+  -- the bound check: while a released request waits, each other requester
+  -- passes at its bank at most once
+  for q: Requester do
+    if starving[q] & found & passes[winner] & winner != q then
+      assert !passedOver[q][winner] "released request passes within its bound";
+      passedOver[q][winner] := true;
+    endif;
+  endfor;
+  for q: Requester do
+    if c2[q].valid & c2[q].released & !passes[q] then
+      starving[q] := true;
+      if !Queued(q) then
+        refusedQueue[refusedLength] := q;
+        refusedLength := refusedLength + 1;
+      endif;
+    endif;
+  endfor;
+  if found & passes[winner] then
+    starving[winner] := false;
+    for o: Requester do passedOver[winner][o] := false; endfor;
+    if Queued(winner) then Dequeue(winner); endif;
+  endif;
 end;
 
 -- C4 DECISION
@@ -358,6 +471,13 @@ begin
   undefine c4Who;
   c5Write := false;
   priority := 0;
+  for i: QueueIndex do undefine refusedQueue[i]; endfor;
+  refusedLength := 0;
+  queueFull := false;
+  for q: Requester do
+    starving[q] := false;
+    for o: Requester do passedOver[q][o] := false; endfor;
+  endfor;
   for s: SetId do
     undefine way[s];
     way[s].state := WInvalid;
@@ -445,6 +565,19 @@ ruleset e: EntryId do
   end;
 end;
 
+-- The issue queue may lack room in any cycle, which covers every pattern of
+-- room that the channel can give. To keep the state count down, it lacks room
+-- for one cycle at a time, and only in a cycle in which a released request
+-- would otherwise be read and pass.
+rule "issue queue full this cycle"
+  !queueFull
+  & exists q: Requester do
+      c2[q].valid & c2[q].released & Contender(q) & C2Passes(q)
+    end
+==>
+  queueFull := true;
+end;
+
 ruleset s: SetId do
   rule "destination write accepted"
     copyState[s] = YRead
@@ -469,7 +602,8 @@ rule "clock"
 ==>
 var winner: Requester;
     found: boolean;
-    passes: array[Requester] of boolean;
+    contenders: 0..HOST_COUNT+1;
+    passes: Passes;
     next4: Request;
     next4Who: Requester;
     wmNext: Position;
@@ -477,18 +611,24 @@ var winner: Requester;
     nextC2: array[Requester] of Request;
     load: boolean;
 begin
-  -- C2 decision against this cycle's tables
-  for q: Requester do
-    passes[q] := C2Passes(q);
-  endfor;
+  -- Bank read by rotating priority, then the C2 decision against this
+  -- cycle's tables. Only the winner can pass.
   found := false;
   undefine winner;
+  contenders := 0;
   for i := 0 to HOST_COUNT do
-    if !found & passes[(priority + i) % (HOST_COUNT + 1)] then
-      found := true;
-      winner := (priority + i) % (HOST_COUNT + 1);
+    if Contender((priority + i) % (HOST_COUNT + 1)) then
+      contenders := contenders + 1;
+      if !found then
+        found := true;
+        winner := (priority + i) % (HOST_COUNT + 1);
+      endif;
     endif;
   endfor;
+  for q: Requester do
+    passes[q] := found & q = winner & C2Passes(q);
+  endfor;
+  RecordPass(found, winner, passes);
 
   -- C4 decision, then the directory write at C5
   c5Write := c4.valid;
@@ -506,9 +646,9 @@ begin
   ipNext := issue;
   for q: Requester do
     if c2[q].valid then
-      if found & q = winner then
+      if passes[q] then
         c3 := c2[q];
-        c3.target := Steer(c2[q]);
+        c3.target := Target(q, c2[q]);
         c3.reserve := Need(c2[q]);
         c3Who := q;
         assert c3.target != Destination | copyState[c3.set] = YDone | c3.set < watermark
@@ -522,7 +662,7 @@ begin
       endif;
     endif;
   endfor;
-  if found then priority := (winner + 1) % (HOST_COUNT + 1); endif;
+  if contenders > 1 then priority := (winner + 1) % (HOST_COUNT + 1); endif;
   c4 := next4;
   if next4.valid then c4Who := next4Who; else undefine c4Who; endif;
 
@@ -568,7 +708,7 @@ begin
     else
       Empty(c1[h]);
     endif;
-    if port[h].state = PReturning & !(c2[h].valid & !(found & winner = h)) then
+    if port[h].state = PReturning & !(c2[h].valid & !passes[h]) then
       port[h].state := PRetry;
     endif;
   endfor;
@@ -603,6 +743,7 @@ begin
   endif;
   watermark := wmNext;
   issue := ipNext;
+  queueFull := false;
   if redirectCount > 0 then
     redirectCount := redirectCount - 1;
     if redirectCount = 0 then redirect := false; endif;

@@ -17,6 +17,8 @@ module reloc_dir_bank
     input  logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     input  logic [1:0] reserved [REQUESTERS],
     output logic [REQUESTERS-1:0] dir_ok,
+    output logic [HOSTS-1:0] queue_head,            // the host heads this bank's queue ...
+    output logic [SLOT_BITS-1:0] queue_head_slot [HOSTS],  // ... with this slot
 
     // INITIALIZATION AND RETIRE CLEAR
     input  logic init_active,
@@ -78,10 +80,20 @@ module reloc_dir_bank
   dir_entry_t c5_way [WAYS];
 
   logic [REQUESTERS-1:0] priority_mask;  // requesters at or above the pointer
+  logic [REQUESTERS-1:0] waiting;        // requesters whose released request this bank holds back
+  logic [REQUESTERS-1:0] ahead [REQUESTERS];  // ahead[r][q]: q joined before r
+  logic [SLOT_BITS-1:0] named_slot [REQUESTERS];  // the slot that joined for the requester
   logic [WAYS-1:0] victim_mask;          // ways at or above the victim pointer
 
   // C2 ARBITRATION
+  logic [REQUESTERS-1:0] present;
+  logic [REQUESTERS-1:0] released;
   logic [REQUESTERS-1:0] eligible;
+  logic [REQUESTERS-1:0] head;
+  logic [REQUESTERS-1:0] named;
+  logic [REQUESTERS-1:0] allowed;
+  logic [REQUESTERS-1:0] preferred;
+  logic [REQUESTERS-1:0] contenders;
   logic [REQUESTERS-1:0] masked;
   logic [REQUESTERS-1:0] pick;
   logic [REQUESTERS-1:0] winner;
@@ -95,17 +107,30 @@ module reloc_dir_bank
     logic conflict;
     assign set = requester_c2[r].src_addr[10:3];
     assign conflict = (c3_busy && (c3_set == set)) || (c4_busy && (c4_set == set));
-    assign eligible[r] = requester_c2[r].valid && requester_c2[r].mapped
-        && (requester_c2[r].src_addr[2:0] == 3'(BANK)) && !conflict;
+    assign present[r] = requester_c2[r].valid && requester_c2[r].mapped
+        && (requester_c2[r].src_addr[2:0] == 3'(BANK));
+    assign released[r] = present[r] && requester_c2[r].has_entry;
+    assign eligible[r] = present[r] && !conflict;
+    assign head[r] = waiting[r] && ((waiting & ahead[r]) == '0);
+    assign named[r] = requester_c2[r].slot == named_slot[r];
   end
 
-  assign masked = eligible & priority_mask;
-  assign pick = (masked != '0) ? masked : eligible;
+  // While a released request is held back, the bank reads only for the first
+  // requester in the queue, and only for the slot that joined, so that no stream
+  // of new requests of the same set or bank can keep the set busy, win the read
+  // or fill the issue queue ahead of it. Both masks leave out the set compare,
+  // which arrives last.
+  assign allowed = (waiting != '0) ? (head & released & named) : '1;
+  assign preferred = ((released & allowed) != '0) ? released : '1;
+  assign contenders = eligible & allowed & preferred;
+
+  assign masked = contenders & priority_mask;
+  assign pick = (masked != '0) ? masked : contenders;
   assign winner = pick & (~pick + 1'b1);
 
   // A pending retire clear holds off every requester, so it wins within three cycles.
   assign bank_free = !init_active && !c5_write && !retire_valid;
-  assign read_request = bank_free && (eligible != '0);
+  assign read_request = bank_free && (contenders != '0);
   assign dir_ok = bank_free ? winner : '0;
 
   assign retire_taken = retire_valid && !init_active && !c5_write
@@ -115,10 +140,52 @@ module reloc_dir_bank
   always_ff @(posedge clk) begin
     if (rst) begin
       priority_mask <= '1;
-    end else if (read_request && ((eligible & (eligible - 1'b1)) != '0)) begin
+    end else if (read_request && ((contenders & (contenders - 1'b1)) != '0)) begin
       // The pointer moves only past a winner that beat another requester, so a
       // lone reader never pushes a contender that loses the next contest back.
       priority_mask <= ~(winner | (winner - 1'b1));
+    end
+  end
+
+  for (genvar h = 0; h < HOSTS; h++) begin : g_queue_head
+    assign queue_head[h] = head[h];
+    assign queue_head_slot[h] = named_slot[h];
+  end
+
+  // HELD-BACK RELEASED REQUESTS
+  // A released request that does not pass C2, refused or parked after its read,
+  // puts its requester behind every waiting one and behind lower requesters that
+  // join in the same cycle, naming its slot. A waiting requester keeps its place
+  // and its slot until that slot passes C2. Only the registers take the C2
+  // decision, so it stays out of the bank's choice.
+  logic [REQUESTERS-1:0] held_back;
+  logic [REQUESTERS-1:0] joining;
+  logic [REQUESTERS-1:0] leaving;
+
+  assign held_back = released & ~pass;
+  assign joining = held_back & ~waiting;
+  assign leaving = released & pass;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      waiting <= '0;
+    end else begin
+      waiting <= (waiting | joining) & ~leaving;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < REQUESTERS; r++) begin
+      if (joining[r]) begin
+        named_slot[r] <= requester_c2[r].slot;
+      end
+      for (int q = 0; q < REQUESTERS; q++) begin
+        if (joining[r]) begin
+          ahead[r][q] <= waiting[q] || (joining[q] && (q < r));
+        end else if (joining[q]) begin
+          ahead[r][q] <= 1'b0;
+        end
+      end
     end
   end
 

@@ -1,9 +1,6 @@
 The candidate for the next whole run
 ====================================
 
-This record and the records it names stand on branch ``candidate``
-(``624d5d4``); main's design is unchanged by it.
-
 Branch ``candidate`` takes main's design and merges three branches that waited
 for it: the directory bank fix for released requests (``evict_fix``,
 ``runs/eviction_hang.rst``), the south-edge floorplan with the subtree clock

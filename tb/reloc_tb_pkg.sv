@@ -6,7 +6,7 @@ package reloc_tb_pkg;
   // ADDRESS PLAN
   localparam int SLOTS = 4;                // device granules in use: two per channel
   localparam logic [30:0] NO_LINE = 31'h7fff_ffff;
-  localparam int MOVE_DST_GRANULE = 2;     // destination granule in channel 1
+  localparam int MOVE_DST_GRANULE = 255;   // destination granule in channel 1
 
   typedef struct packed {
     bit enable;
@@ -50,6 +50,15 @@ package reloc_tb_pkg;
     bit snoop_write_back;                  // answers a BISnp
     logic [1:0] variant;                   // which unsupported field combination a bad op carries
   } op_t;
+
+  // a released request at its channel
+  typedef struct packed {
+    int host;
+    op_e op;
+    logic [30:0] line;
+    longint birsp;                         // cycle of the last BIRsp of its entry
+    longint arrival;                       // cycle it reached its channel
+  } release_t;
 
   typedef enum int { SNOOP_NEW, SNOOP_WAIT_ACK, SNOOP_WAIT_TIME, SNOOP_WAIT_WB, SNOOP_QUEUED } snoop_state_e;
 
@@ -130,6 +139,11 @@ package reloc_tb_pkg;
     static int media_latency_min [CHANNELS] = '{default: 20};
     static int media_latency_max [CHANNELS] = '{default: 40};
     static int media_stall_pct [CHANNELS] = '{default: 0};
+    // With a period, ready is high in the first media_ready_high cycles of each
+    // period and the stall knob is not used. A period with no high cycle holds
+    // ready low.
+    static int media_ready_period [CHANNELS] = '{default: 0};
+    static int media_ready_high [CHANNELS] = '{default: 0};
     static int media_error_pct [CHANNELS] = '{default: 0};
     static bit drop_on_snoop_data = 1'b1;           // hosts may drop a clean line on BISnpCur or BISnpData
 
@@ -140,51 +154,284 @@ package reloc_tb_pkg;
 
     static logic [23:0] host_granule [HOSTS][SLOTS];
     static bit host_maps [HOSTS][SLOTS];
+    static logic [23:0] unmapped_granule [HOSTS];   // no decoder of the host maps it
 
-    // Decoder layout of each host: the slot a decoder maps (-1 none), size, and
-    // an extra decoder that overlaps a lower one and must lose to it.
-
+    // The active decoders of each host as the bench programs and commits them
     static decoder_t decoders [HOSTS][DECODERS];
+    static int map_rotate = 0;
+    static string map_fault = "";
+    static bit map_stopped = 1'b0;                  // a map check failed and the run ends
 
-    static function automatic void plan_maps();
+    static function automatic void note_maps();
       for (int h = 0; h < HOSTS; h++)
         for (int d = 0; d < DECODERS; d++)
-          decoders[h][d] = '{enable: 0, base: 0, size: 1, channel: 0, first: 0};
+          if (decoders[h][d].enable)
+            event_note($sformatf("host %0d decoder %0d: base %h, size %0d, channel %0d, first %0d", h, d,
+                                 decoders[h][d].base, decoders[h][d].size, decoders[h][d].channel, decoders[h][d].first));
+    endfunction
 
-      // host 0: decoder k maps slot k
+    // Every map fault that plan_maps knows, for the planted cases
+    static function automatic bit map_fault_known(string name);
+      return name inside {"", "size_256", "hpa_end", "overlap_wins", "alias", "unmapped", "shadow", "shadow_back", "rotation"};
+    endfunction
+
+    static function automatic void plan_maps();
+      string rotate_arg;
+      void'($value$plusargs("map_fault=%s", map_fault));
+      if ($value$plusargs("map_rotate=%s", rotate_arg))
+        map_rotate = rotate_arg.len() == 1 && rotate_arg[0] >= "0" && rotate_arg[0] <= "9" ? rotate_arg.atoi() : -1;
+      if (map_rotate < 0 || map_rotate >= DECODERS) begin
+        $display("decoder map: +map_rotate=%s is not 0 to %0d", rotate_arg, DECODERS - 1);
+        $display("BENCH FAIL");
+        map_stopped = 1'b1;
+        $finish;
+        return;
+      end
+      if (!map_fault_known(map_fault)) begin
+        $display("decoder map: unknown +map_fault=%s", map_fault);
+        $display("BENCH FAIL");
+        map_stopped = 1'b1;
+        $finish;
+        return;
+      end
+      lay_out_maps(map_rotate);
+      note_maps();
+
+      // Every move takes slot 0 between the same two places, so these two maps
+      // are every map that a move's shadow write leaves.
+      check_map("as programmed", decoders, 1'b0);
+      if (!map_stopped) begin
+        decoder_t shadow [HOSTS][DECODERS];
+        shadow = decoders;
+        for (int h = 0; h < HOSTS; h++)
+          if (host_maps[h][0])
+            shadow[h][move_decoder(h)] = move_shadow(h, 1'b1);
+        check_map("after a move's shadow write", shadow, 1'b1);
+      end
+    endfunction
+
+    // Each host's unmapped granule sits at the limit of one of its decoders, so
+    // that the limit compare decides an unmapped request with no other decoder
+    // to take it. At rotation N the entry of decoder d goes to decoder
+    // d + N modulo 4. Slot 0 is laid out at its source.
+    static function automatic void lay_out_maps(int rotation);
+      decoder_t layout [HOSTS][DECODERS];
+      int position [HOSTS][DECODERS];
+      for (int h = 0; h < HOSTS; h++)
+        for (int d = 0; d < DECODERS; d++) begin
+          layout[h][d] = '{enable: 0, base: 0, size: 1, channel: 0, first: 0};
+          position[h][d] = (d + rotation) % DECODERS;
+        end
+
+      // host 0: entry k maps slot k, adjacent granules
       for (int k = 0; k < SLOTS; k++) begin
         host_granule[0][k] = 24'h000100 + k;
         host_maps[0][k] = 1;
-        decoders[0][k] = '{enable: 1, base: 24'h000100 + k, size: 1, channel: k[1], first: {7'd0, k[0]}};
+        layout[0][k] = '{enable: 1, base: 24'h000100 + k, size: 1, channel: k[1], first: {7'd0, k[0]}};
       end
+      unmapped_granule[0] = 24'h000104;
 
-      // host 1: reversed decoder order, spread granules
+      // host 1: reversed entry order, spread granules
       for (int k = 0; k < SLOTS; k++) begin
         host_granule[1][k] = 24'h0a0010 + 2 * k;
         host_maps[1][k] = 1;
-        decoders[1][3 - k] = '{enable: 1, base: 24'h0a0010 + 2 * k, size: 1, channel: k[1], first: {7'd0, k[0]}};
+        layout[1][3 - k] = '{enable: 1, base: 24'h0a0010 + 2 * k, size: 1, channel: k[1], first: {7'd0, k[0]}};
       end
+      unmapped_granule[1] = 24'h0a0011;
 
-      // host 2: slots 2 and 3 through one decoder of two granules, decoder 3
-      // overlaps decoder 0
+      // host 2: slots 2 and 3 through one entry of two granules, and an extra
+      // entry that overlaps a lower one and must lose to it. The slot 0 entry
+      // takes decoder N. The extra one stays above it, or above the two-granule
+      // entry where slot 0 takes decoder 3.
       for (int k = 0; k < SLOTS; k++) begin
         host_granule[2][k] = 24'h7fff00 + k;
         host_maps[2][k] = 1;
       end
-      decoders[2][0] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 0, first: 8'd0};
-      decoders[2][1] = '{enable: 1, base: 24'h7fff01, size: 1, channel: 0, first: 8'd1};
-      decoders[2][2] = '{enable: 1, base: 24'h7fff02, size: 2, channel: 1, first: 8'd0};
-      decoders[2][3] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 1, first: 8'd5};
+      unmapped_granule[2] = 24'h7fff04;
+      layout[2][0] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 0, first: 8'd0};
+      layout[2][1] = '{enable: 1, base: 24'h7fff01, size: 1, channel: 0, first: 8'd1};
+      layout[2][2] = '{enable: 1, base: 24'h7fff02, size: 2, channel: 1, first: 8'd0};
+      layout[2][3] = '{enable: 1, base: 24'h7fff00, size: 1, channel: 1, first: 8'd5};
+      position[2][0] = rotation;
+      position[2][3] = rotation == DECODERS - 1 ? DECODERS - 2 : DECODERS - 1;
+      position[2][1] = 0;
+      while (position[2][1] == position[2][0] || position[2][1] == position[2][3])
+        position[2][1]++;
+      position[2][2] = position[2][1] + 1;
+      while (position[2][2] == position[2][0] || position[2][2] == position[2][3])
+        position[2][2]++;
+      if (position[2][3] < position[2][0])
+        layout[2][3].base = host_granule[2][2];
 
-      // host 3: slot 3 not mapped, HPA granule 0 and the top granule used
+      // host 3: slot 3 not mapped, HPA granule 0 and the top granule used, one
+      // decoder disabled
       host_granule[3][2] = 24'h000000;
       host_granule[3][0] = 24'h000001;
       host_granule[3][1] = 24'hffffff;
       host_granule[3][3] = 24'h123456;
       host_maps[3] = '{1, 1, 1, 0};
-      decoders[3][0] = '{enable: 1, base: 24'h000000, size: 1, channel: 1, first: 8'd0};
-      decoders[3][1] = '{enable: 1, base: 24'h000001, size: 1, channel: 0, first: 8'd0};
-      decoders[3][2] = '{enable: 1, base: 24'hffffff, size: 1, channel: 0, first: 8'd1};
+      unmapped_granule[3] = 24'h000002;
+      layout[3][0] = '{enable: 1, base: 24'h000000, size: 1, channel: 1, first: 8'd0};
+      layout[3][1] = '{enable: 1, base: 24'h000001, size: 1, channel: 0, first: 8'd0};
+      layout[3][2] = '{enable: 1, base: 24'hffffff, size: 1, channel: 0, first: 8'd1};
+
+      // PLANTED FAULTS
+      // Bad maps that the map check must stop (tests/cases/bench_maps.txt)
+      case (map_fault)
+        "": ;
+        "size_256": layout[0][1].size = 256;
+        "hpa_end": layout[3][2].size = 2;
+        "overlap_wins": begin
+          int swap;
+          swap = position[2][3];
+          position[2][3] = position[2][0];
+          position[2][0] = swap;
+        end
+        "alias": layout[1][0].size = 255;
+        "unmapped": layout[0][3].size = 2;
+        default: ;
+      endcase
+
+      for (int h = 0; h < HOSTS; h++)
+        for (int e = 0; e < DECODERS; e++)
+          decoders[h][position[h][e]] = layout[h][e];
+    endfunction
+
+    // The next rotation, with slot 0 where it is now. Every request decodes to the
+    // same place before and after, so the bench may commit it between moves.
+    static function automatic void rotate_maps();
+      map_rotate = (map_rotate + 1) % DECODERS;
+      lay_out_maps(map_rotate);
+      if (region_moved)
+        for (int h = 0; h < HOSTS; h++)
+          if (host_maps[h][0] && !(map_fault == "rotation" && h == 1))
+            decoders[h][move_decoder(h)] = move_shadow(h, 1'b1);
+      note_maps();
+      check_map($sformatf("after the rotation to %0d", map_rotate), decoders, region_moved);
+    endfunction
+
+    // MAP CHECK
+    // The decode rule of the interface: the lowest numbered enabled decoder with
+    // base <= g < base + size maps HPA granule g to granule g - base + first of its
+    // channel. A channel has 256 granules, so first + size is at most 256.
+    static function automatic int map_winner(decoder_t map [DECODERS], logic [23:0] granule);
+      for (int d = 0; d < DECODERS; d++)
+        if (map[d].enable && longint'(granule) >= longint'(map[d].base)
+            && longint'(granule) < longint'(map[d].base) + longint'(map[d].size))
+          return d;
+      return -1;
+    endfunction
+
+    // Device granule of a decoder's HPA granule, channel in bit 8
+    static function automatic int map_place(decoder_t decoder, logic [23:0] granule);
+      return 256 * int'(decoder.channel) + int'(granule - decoder.base) + int'(decoder.first);
+    endfunction
+
+    // Where slot k lives, channel in bit 8
+    static function automatic int slot_place(int k, bit moved);
+      if (k == 0 && moved)
+        return 256 + MOVE_DST_GRANULE;
+      return 256 * (k / 2) + k % 2;
+    endfunction
+
+    static function automatic string place_name(int place);
+      return $sformatf("channel %0d granule %0d", place / 256, place % 256);
+    endfunction
+
+    // The decoder that maps slot 0, which a move rewrites
+    static function automatic int move_decoder(int h);
+      return map_winner(decoders[h], host_granule[h][0]);
+    endfunction
+
+    // The move decoder of host h with slot 0 at its source (moved 0) or destination
+    static function automatic decoder_t move_shadow(int h, bit moved);
+      decoder_t decoder;
+      int place;
+      decoder = decoders[h][move_decoder(h)];
+      place = slot_place(0, moved);
+      decoder.channel = place / 256;
+      decoder.first = 8'(place % 256 - int'(host_granule[h][0] - decoder.base));
+      if (map_fault == "shadow" && h == 1 && moved)
+        decoder.first = decoder.first - 8'd1;
+      if (map_fault == "shadow_back" && h == 1 && !moved)
+        decoder.first = decoder.first + 8'd1;
+      return decoder;
+    endfunction
+
+    // Stops the bench where a host's map does not give the address plan. Slot 0's
+    // other place is what a move leaves behind, so no decoder may reach it. The
+    // caller must not go on once map_stopped is set, since $finish ends the
+    // simulation only after the current time step.
+    static function automatic void check_map(string when, decoder_t map [HOSTS][DECODERS], bit moved);
+      int slips;
+      if (map_stopped)
+        return;
+      slips = 0;
+      for (int h = 0; h < HOSTS; h++) begin
+        int used [SLOTS + 1];
+        for (int d = 0; d < DECODERS; d++) begin
+          decoder_t decoder;
+          decoder = map[h][d];
+          if (!decoder.enable)
+            continue;
+          if (decoder.size < 1 || decoder.size > 256 || int'(decoder.first) + decoder.size > 256
+              || longint'(decoder.base) + longint'(decoder.size) > 64'h100_0000) begin
+            $display("decoder map %s: host %0d decoder %0d has base %h, size %0d, first %0d, past the end of its channel or of the HPA",
+                     when, h, d, decoder.base, decoder.size, decoder.first);
+            slips++;
+          end
+        end
+
+        for (int k = 0; k < SLOTS; k++) begin
+          int winner;
+          winner = map_winner(map[h], host_granule[h][k]);
+          if (!host_maps[h][k]) begin
+            if (winner >= 0) begin
+              $display("decoder map %s: host %0d decoder %0d maps granule %h of slot %0d, which the host leaves unmapped",
+                       when, h, winner, host_granule[h][k], k);
+              slips++;
+            end
+          end else if (winner < 0) begin
+            $display("decoder map %s: host %0d maps no decoder at granule %h of slot %0d", when, h, host_granule[h][k], k);
+            slips++;
+          end else if (map_place(map[h][winner], host_granule[h][k]) != slot_place(k, moved)) begin
+            $display("decoder map %s: host %0d decoder %0d takes granule %h of slot %0d to %s, the plan has %s",
+                     when, h, winner, host_granule[h][k], k, place_name(map_place(map[h][winner], host_granule[h][k])),
+                     place_name(slot_place(k, moved)));
+            slips++;
+          end
+        end
+        if (map_winner(map[h], unmapped_granule[h]) >= 0) begin
+          $display("decoder map %s: host %0d decoder %0d maps granule %h, which stands for an unmapped address",
+                   when, h, map_winner(map[h], unmapped_granule[h]), unmapped_granule[h]);
+          slips++;
+        end
+
+        // reverse decode: each used place is reached by its own slot's decoder alone
+        for (int k = 0; k < SLOTS; k++)
+          used[k] = host_maps[h][k] ? slot_place(k, moved) : -1;
+        used[SLOTS] = host_maps[h][0] ? slot_place(0, !moved) : -1;
+        for (int u = 0; u <= SLOTS; u++)
+          for (int d = 0; d < DECODERS; d++) begin
+            decoder_t decoder;
+            decoder = map[h][d];
+            if (used[u] < 0 || !decoder.enable || int'(decoder.channel) != used[u] / 256)
+              continue;
+            if (used[u] % 256 < int'(decoder.first) || used[u] % 256 >= int'(decoder.first) + decoder.size)
+              continue;
+            if (u < SLOTS && map_winner(map[h], host_granule[h][u]) == d)
+              continue;
+            $display("decoder map %s: host %0d decoder %0d also reaches %s, %s", when, h, d, place_name(used[u]),
+                     u < SLOTS ? $sformatf("the place of slot %0d", u) : "the other place of slot 0");
+            slips++;
+          end
+      end
+      if (slips > 0) begin
+        $display("decoder map %s: %0d slips from the decode rule, the bench stops", when, slips);
+        $display("BENCH FAIL");
+        map_stopped = 1'b1;
+        $finish;
+      end
     endfunction
 
     static function automatic int slot_of(logic [30:0] line);
@@ -218,11 +465,11 @@ package reloc_tb_pkg;
 
     // A host address that no decoder of this host maps
     static function automatic logic [45:0] unmapped_hpa(int h, int offset);
-      return {24'h3c0000 + 24'(h), 22'(offset)};
+      return {unmapped_granule[h], 22'(offset)};
     endfunction
 
     // MOVE PLACEMENT
-    // Slot 0 lines below move_lines may sit in channel 1 granule 2.
+    // Slot 0 lines of the region may sit in channel 1 granule MOVE_DST_GRANULE.
     static bit region_moved = 1'b0;                 // slot 0 region lives at the destination
     static bit move_active = 1'b0;                  // both places are legal
     static int move_lines = 0;
@@ -246,6 +493,15 @@ package reloc_tb_pkg;
       if (move_active)
         return place == line || place == dst_place(line);
       return place == (region_moved ? dst_place(line) : line);
+    endfunction
+
+    // The armed hosts' move decoders take the shadow of the move that completed.
+    static function automatic void commit_move(logic [3:0] arm);
+      for (int h = 0; h < HOSTS; h++)
+        if (arm[h] && host_maps[h][0])
+          decoders[h][move_decoder(h)] = move_shadow(h, !region_moved);
+      region_moved = !region_moved;
+      move_active = 1'b0;
     endfunction
 
     // LINE DATA
@@ -456,6 +712,56 @@ package reloc_tb_pkg;
         if (birsp_queue[h][i].position >= 0 && birsp_queue[h][i].line[10:0] == line[10:0])
           return 1;
       return birsp_busy[h] && birsp_on_wire[h].position >= 0 && birsp_on_wire[h].line[10:0] == line[10:0];
+    endfunction
+
+    // RELEASE WAITS
+    // Once the last open BISnp of a line is answered, its entry releases the
+    // request that owns it, and every other request of the line waits on the
+    // tracker match until that one has passed. So the next host access of the
+    // line at a channel, write-backs aside, is the released request.
+    static bit release_watch = 1'b0;
+    static int release_bound = 0;
+    static longint release_due [logic [30:0]];      // cycle of the line's last BIRsp
+    static longint release_waits [$];
+    static release_t release_log [$];
+
+    static function automatic bit snoop_open_for_line(logic [30:0] line);
+      for (int h = 0; h < HOSTS; h++) begin
+        foreach (snoops[h][i])
+          if (snoops[h][i].line == line)
+            return 1;
+        foreach (birsp_queue[h][i])
+          if (birsp_queue[h][i].position >= 0 && birsp_queue[h][i].line == line)
+            return 1;
+        if (birsp_busy[h] && birsp_on_wire[h].position >= 0 && birsp_on_wire[h].line == line)
+          return 1;
+      end
+      return 0;
+    endfunction
+
+    static function automatic void release_overdue();
+      logic [30:0] late [$];
+      foreach (release_due[line])
+        if (cycle - release_due[line] > release_bound)
+          late.push_back(line);
+      foreach (late[i]) begin
+        check_fail($sformatf("line %h: no request reached its channel %0d cycles after the last BIRsp of its entry in cycle %0d",
+                             late[i], release_bound, release_due[late[i]]));
+        release_due.delete(late[i]);
+      end
+    endfunction
+
+    static function automatic void release_reached_media(int h, op_t record);
+      longint wait_cycles;
+      if (!release_watch || record.op inside {OP_WB_INV, OP_WB_SHARED} || !release_due.exists(record.line))
+        return;
+      wait_cycles = cycle - release_due[record.line];
+      release_log.push_back('{host: h, op: record.op, line: record.line, birsp: release_due[record.line], arrival: cycle});
+      release_due.delete(record.line);
+      release_waits.push_back(wait_cycles);
+      if (wait_cycles > release_bound)
+        check_fail($sformatf("host %0d op %0d line %h reached its channel %0d cycles after the last BIRsp of its entry, bound %0d",
+                             h, record.op, record.line, wait_cycles, release_bound));
     endfunction
 
     static function automatic bit recently_dropped(int h, logic [30:0] line);
@@ -794,6 +1100,9 @@ package reloc_tb_pkg;
         snoop_tail[h][line] = 0;
         snoop_head[h][line] = 0;
       end
+      // A later BISnp of the same entry: its last answer is still to come.
+      if (release_due.exists(line))
+        release_due.delete(line);
       snoop.position = snoop_tail[h][line];
       snoop_tail[h][line]++;
       snoops[h].push_back(snoop);
@@ -955,6 +1264,8 @@ package reloc_tb_pkg;
       snoop_head[h][answer.line]++;
       bisnp_count++;
       round_trip_sum += cycle - answer.arrival;
+      if (release_watch && !snoop_open_for_line(answer.line))
+        release_due[answer.line] = cycle;
     endfunction
 
     // CORE RESET
@@ -1029,8 +1340,10 @@ package reloc_tb_pkg;
             check_fail($sformatf("media %0d write %0d for host %0d op %0d", channel, write, source, record.op));
           else if (!placement_ok(record.line, place))
             check_fail($sformatf("media %0d host %0d line %h sent to %h", channel, source, record.line, place));
-          else
+          else begin
             outstanding[source][tag[15:0]].at_media = cycle;
+            release_reached_media(source, record);
+          end
           if (write && data != line_data(record.version, record.line))
             check_fail($sformatf("media %0d host %0d line %h written with other data (version %0d name %h)",
                                  channel, source, record.line, data[31:0], data[62:32]));
