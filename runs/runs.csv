@@ -58,3 +58,4 @@ grt_routability,0660700,final,0.0103,0.0,0.0121,227,0,44095,141146,timing-driven
 grt_boundary_strips,0660700 with edits,route_global,0.0020,0.0,0.0096,346,not routed,43394,141146,the same with cell density at most 50% in strips 10 um wide and 24 um deep across the three host boundaries at the north edge during the timing-driven placement; x 225 um column down to about 30 tracks but the rest spread; not kept
 grt_m2,0660700 with edits,route_global,-0.0114,-0.0686,0.0093,325,not routed,43414,141146,40% of M2 held back in the global-route stage instead of half; the router stopped after 16 rounds with 152 tracks on M2; not kept
 grt_drs_regions,0660700 with edits,route_global,0.0142,0.0,0.0091,433,not routed,43728,141146,each host's DRS data registers held in a region 4.32 um deep under its own DRS pins during the timing-driven placement; placement +22.0 ps; the cells pushed out of the top rows crowded the rows below (150 tracks at x 200 to 230 um); not kept
+ci_f94d491,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,.ci/run on a clean worktree of f94d491 (main with candidate merged) with an empty HOME: 34 of 34 in 37 min 43 s; final DEF equal to the whole run's build of 624d5d4

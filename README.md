@@ -42,7 +42,7 @@ rate. Every project check of `make signoff` and every hand-off view passed on
 that build.
 
 The CI run of `9d8eb8f` passed 34 of 34 steps in 34 minutes and rebuilt the
-layout of the release build byte for byte (`runs/ci_9d8eb8f.rst`).
+layout of the release build byte for byte (since renamed; `runs/ci_f94d491.rst` keeps both runs).
 
 Two liveness weaknesses of the released RTL are open (`doc/verification.rst`,
 known weaknesses). A released request can lose its directory bank's read to new
