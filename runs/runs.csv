@@ -59,3 +59,9 @@ grt_boundary_strips,0660700 with edits,route_global,0.0020,0.0,0.0096,346,not ro
 grt_m2,0660700 with edits,route_global,-0.0114,-0.0686,0.0093,325,not routed,43414,141146,40% of M2 held back in the global-route stage instead of half; the router stopped after 16 rounds with 152 tracks on M2; not kept
 grt_drs_regions,0660700 with edits,route_global,0.0142,0.0,0.0091,433,not routed,43728,141146,each host's DRS data registers held in a region 4.32 um deep under its own DRS pins during the timing-driven placement; placement +22.0 ps; the cells pushed out of the top rows crowded the rows below (150 tracks at x 200 to 230 um); not kept
 ci_f94d491,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,.ci/run on a clean worktree of f94d491 (main with candidate merged) with an empty HOME: 34 of 34 in 37 min 43 s; final DEF equal to the whole run's build of 624d5d4
+merged_base,f94d491,route_global,0.0111,0.0,0.0093,305,not routed,43573,141146,merged design as it is; the router ended in round 23 with free tracks on every overflowed edge and its own fill estimate at 108% (0.7% of the die over 100%); the same database ended in round 23 at 305 with round limits of 50 100 and 300 and with overflow accepted; 482 after the stage's repair; placement +16.6 ps
+merged_no_adjustments,f94d491 with edits,route_global (outside the flow),not measured,not measured,not measured,0,not routed,not measured,141146,clock-tree database of merged_base routed again in a session with every layer adjustment at zero; no overflow after five rounds but the router's own estimate at 119% with 6.8% of the die over 100%; adjustments kept
+merged_routability,2dca307,final,0.0103,0.0,0.0121,227,0,44095,141146,0660700 of candidate_grt taken over; ended in round 22 at 107% (0.6%); 520 after the stage's repair; stage end -8.7 ps; clock final SS 358.8/27.1/11.6 ps and FF 240.1/33.8/12.0 ps; grid 13.96/16.93%
+merged_target,2dca307 with edits,route_global,0.0090,0.0,0.0098,482,not routed,43399,141146,the same with the placer's routability target at 0.9 of the adjusted capacity; the router rated it better (0.4% of the die over 100%) and ended in round 13; 459 after the stage's repair; placement +25.9 ps; not kept
+merged_anneal,c6be676,final,0.0223,0.0,0.0079,294,0,43727,141146,routability with annealing after the placement's setup repair; ended in round 18 at 108% (0.7%); 348 after the stage's repair; placement +23.9 ps; stage end +13.6/+10.0 ps; clock final SS 356.2/33.6/19.9 ps and FF 236.0/35.6/15.7 ps; grid 13.96/16.93%; kept
+merged_seed,c6be676 with edits,route_global,0.0201,0.0,0.0098,330,not routed,43798,141146,merged_anneal with the timing-driven placement seed at 2 instead of 1; ended in round 21 at 110% (0.8% of the die over 100%); 464 after the stage's repair; placement -54.1 ps; not kept
