@@ -126,6 +126,50 @@ no independent review (row R6-1 on that branch), no clock tree, routing or
 sign-off check, and the released runs' bounds in the bench still use the older
 head-slot time.
 
+Review of the queue-room rule and its bench (branches ``candidate_nbs_fix`` and ``candidate_nbs_tb``)
+--------------------------------------------------------------------------------------------------
+
+A reader who had no part in the queue-room rule read the requirements and the
+changed specification and interface of ``57d0c2a`` and worked cases through them.
+Five findings are serious and two low:
+
+- R6-1 (high): marks and the turn are kept for the bank, not for its issue queue
+  of one channel, so a slow channel throttles the bank's new requests to the
+  other channel (a read to an empty channel-1 queue waits about 90 cycles behind
+  eleven turns of channel-0 writes).
+- R6-2 (high): a turn holder that waits for tracker capacity loses its mark, and
+  the capacity order among requesters is not defined, so with few free entries
+  the turn bounds nothing.
+- R6-3 (medium): the copy engine keeps its turn while it presents released lines
+  of other banks, so one turn can last about 12,100 cycles at D = 128.
+- R6-4 (medium): the text leaves open whether a busy set clears a mark.
+- R6-5 (medium): the cycle model counts passes per requester where the rule
+  orders places (host and slot).
+- R6-6 (low): turn slots can starve a host's own new requests at its port.
+- R6-7 (low): the bound is written for 16 tracker entries only.
+
+Branch ``candidate_nbs_fix`` (``d076c19``, from ``57d0c2a``) answers all seven
+(``runs/queue_turn_review.rst`` on that branch): marks and a turn for each bank and
+channel, a capacity order in the tracker that stays on a place until it reserves,
+the copy engine giving up its turn while it presents a released line, the list of
+waits that clear a mark, the model's count per place with two slots a host, turn
+slots ahead of new requests only while their queue has room, and every bound in
+terms of the tracker entries. The bound from a mark is no longer a fixed number:
+about 54,800 cycles at 16 entries and D = 32, and none once the other channel's
+released requests can fill the back-invalidation round trip. Four of its six new
+model faults are not caught by the cut-down models. It passes ``make bench`` (24 of
+24), ``new_behind_stream`` (147 to 202 cycles a request) and 252 of 252 seed runs,
+but places at -47.9 ps with 159,396 synthesized cells.
+
+Branch ``candidate_nbs_tb`` (``9e82cc0``, from ``57d0c2a``) renews the released
+runs' bounds for H = 19, gives ``new_behind_stream`` a check of 153D + 3,276 cycles,
+makes ``released_room`` catch ``released_leaves_on_read`` again (a second host's
+release six cycles after the first), and adds ``refused_turns`` for two mutants of
+the turn that survived: ``make bench`` 26 of 26, 13 of 13 fault patches caught,
+208 of 208 seed runs, sign-off mutants 26 of 30 and 17 of 20, coverage 1,727 of
+1,728 lines (``runs/queue_room_bench.rst`` on that branch). Its bounds are those of
+``57d0c2a`` and are not yet restated for the review's answer.
+
 Global-route overflow (branch ``candidate_grt``)
 ------------------------------------------------
 
