@@ -127,7 +127,7 @@ sign-off check, and the released runs' bounds in the bench still use the older
 head-slot time.
 
 Review of the queue-room rule and its bench (branches ``candidate_nbs_fix`` and ``candidate_nbs_tb``)
---------------------------------------------------------------------------------------------------
+-----------------------------------------------------------------------------------------------------
 
 A reader who had no part in the queue-room rule read the requirements and the
 changed specification and interface of ``57d0c2a`` and worked cases through them.
