@@ -78,31 +78,32 @@ Ports                           Edge   Layers   Span along the edge (um)
 Clocks
 ------
 
-``core_clk`` enters on the west edge and reaches 42,655 registers and the 24
+``core_clk`` enters on the west edge and reaches 43,123 registers and the 24
 clock pins of the 20 SRAM macros. ``apb_clk`` reaches the 95 registers of the APB
 slave and is asynchronous to ``core_clk``. The figures below come from
-``make clock-report-final`` on the build of ``85771aa`` (the same tree as the layout
-of ``712a033`` in ``runs/clock_trunk.rst``), with
+``make clock-report-final`` on the build of ``624d5d4`` (the trunk of
+``runs/clock_trunk.rst`` with the subtree balance of
+``runs/floorplan_south_main.rst``), with
 the port driven by a ``BUFx4_ASAP7_75t_L`` and 5% on-chip variation, late rising
 arrivals:
 
 =========================== ============ ============ =========
 Figure                      Slow (SS)    Fast (FF)    Limit
 =========================== ============ ============ =========
-registers                   334.3 to     212.5 to
-                            371.4 ps     252.9 ps
-SRAM clock pins             343.2 to     217.4 to
-                            361.5 ps     236.2 ps
-mean of the registers       350.3 ps     227.5 ps
-insertion delay             371.4 ps     252.9 ps     380 ps
-skew                        37.1 ps      40.3 ps      60 ps
-port registers off the mean 18.7 ps      25.4 ps      30 ps
+registers                   334.2 to     208.3 to
+                            361.7 ps     235.5 ps
+SRAM clock pins             336.9 to     214.3 to
+                            346.5 ps     224.6 ps
+mean of the registers       342.8 ps     222.1 ps
+insertion delay             361.7 ps     235.5 ps     380 ps
+skew                        27.5 ps      27.2 ps      60 ps
+port registers off the mean 18.9 ps      13.3 ps      30 ps
 =========================== ============ ============ =========
 
 The clock enters through a trunk of three ``BUFx24_ASAP7_75t_SL`` from the west
 pin to the core centre on M5 to M7. These figures are ``make clock-report-final``
-on the build of ``85771aa`` (the layout of ``04974bb``), from which ``make views``
-also built every view named here.
+on the build of ``624d5d4`` (``runs/signoff.rst``), from which ``make views`` also
+built every view named here.
 
 ------------
 
@@ -137,28 +138,28 @@ The resolved files add those arrivals into the delays:
 ================ ============ ============ ============ ============
 Reference        Slow, early  Slow, late   Fast, early  Fast, late
 ================ ============ ============ ============ ============
-``core_clk``     298.6 ps     349.2 ps     196.2 ps     227.1 ps
-``apb_clk``      82.2 ps      96.0 ps      54.0 ps      62.5 ps
+``core_clk``     294.1 ps     344.2 ps     197.1 ps     229.0 ps
+``apb_clk``      89.8 ps      106.5 ps     59.1 ps      69.1 ps
 ================ ============ ============ ============ ============
 
-So a host input at the slow corner reads ``-max 709.2`` (360 + 349.2) and
-``-min 298.6``, and a host output ``-max 61.4`` (360 - 298.6) and ``-min -349.2``.
+So a host input at the slow corner reads ``-max 704.2`` (360 + 344.2) and
+``-min 294.1``, and a host output ``-max 65.9`` (360 - 294.1) and ``-min -344.2``.
 The first lines of each file name the reference registers with their clock and
-arrivals, and the mean register arrival (326.2 ps for ``core_clk`` at the slow
-corner, 212.4 ps at the fast one). These figures are from ``make views`` on the
-build of ``85771aa`` (``runs/signoff.rst``).
+arrivals, and the mean register arrival (319.0 ps for ``core_clk`` at the slow
+corner, 207.4 ps at the fast one). These figures are from ``make views`` on the
+build of ``624d5d4`` (``runs/signoff.rst``).
 
 Read back, the resolved files give the block's own slack at every port or less,
-by up to 28.9 ps at the slow corner (``m0_req_last``) and 17.4 ps at the fast one
-(``scan_out[7]``), because numbers cannot carry the common-path credit between
+by up to 36.8 ps at the slow corner (``m0_req_last``) and 17.9 ps at the fast one
+(``h2_drs_data[120]``), because numbers cannot carry the common-path credit between
 the reference register and the port's own. That credit is at most the reference
-register's late less early arrival (50.6 and 30.9 ps for ``core_clk``), which is
+register's late less early arrival (50.1 and 31.9 ps for ``core_clk``), which is
 the most pessimism an integrator should expect from the resolved file.
 The resets keep their ``set_max_delay -ignore_clock_latency`` of one period of
 their own clock, with no hold check.
 
 The block buffers every port (sign-off's electrical check passed on the whole
-run of ``85771aa``).
+run of ``624d5d4``).
 
 Timing models
 -------------
@@ -173,19 +174,19 @@ model slack exceeds the block's by more than 2 ps or falls short of it by more
 than 40 ps:
 
 ========================================= ============ ============
-Figure, ``make views`` on ``85771aa``     Slow         Fast
+Figure, ``make views`` on ``624d5d4``     Slow         Fast
 ========================================= ============ ============
 port checks compared                      8,874        8,874
-model above the block, worst              -0.8 ps      -0.6 ps
-model below the block, worst setup        35.1 ps      21.1 ps
-model below the block, worst hold         31.2 ps      20.5 ps
-against the block with 5% OCV, worst      +22.3 ps     +12.7 ps
-clock tree, early and late (core_clk)     292.7, 344.5 192.1, 236.3
+model above the block, worst              -0.4 ps      -0.2 ps
+model below the block, worst setup        34.4 ps      21.0 ps
+model below the block, worst hold         31.7 ps      20.6 ps
+against the block with 5% OCV, worst      +23.9 ps     +14.5 ps
+clock tree, early and late (core_clk)     292.1, 334.3 187.3, 219.3
 ========================================= ============ ============
 
 The model is pessimistic at the host inputs by 20 to 35 ps and within 1 ps of
 the block at its most optimistic port. Against the derated timing that sign-off
-uses, the model is up to 22.3 ps optimistic (at ``scan_out``), which is the
+uses, the model is up to 23.9 ps optimistic (at ``scan_out``), which is the
 variation that the top level's own derate on the instance adds back. The reset ports' bound is not in
 the model and must come from the SDC. The clock ports carry only their tree,
 period and pulse-width arcs.
@@ -215,8 +216,8 @@ Decoders come out of reset disabled: program the shadow decoders and write
 Scan
 ----
 
-Full scan has 16 chains. Chains 0 to 13 hold 2,844 flops each and chain 14 holds
-2,837, all on ``core_clk``. Chain 15 holds the 93 ``apb_clk`` flops, so no chain
+Full scan has 16 chains. Chains 0 to 13 hold 2,875 flops each and chain 14 holds
+2,871, all on ``core_clk``. Chain 15 holds the 93 ``apb_clk`` flops, so no chain
 crosses clocks and none needs a lockup latch. Chain ``i`` runs from
 ``scan_in[i]`` to ``scan_out[i]``.
 
@@ -227,7 +228,7 @@ crosses clocks and none needs a lockup latch. Chain ``i`` runs from
   chain's polarity from the netlist and shifts a random stream through all 16
   chains of the final netlist.
 - The scan ports have 4 ns of the 10 ns period. Sign-off's slack check passed
-  every mode and corner on the whole run of ``85771aa`` (``runs/signoff.rst``).
+  every mode and corner on the whole run of ``624d5d4`` (``runs/signoff.rst``).
 
 Power grid
 ----------
@@ -286,11 +287,11 @@ The specification allows 2.5% static drop per rail, and the drops of the levels
 add. The block is held to the 2.5% on its own:
 
 ==================================================== ======== ========
-Figure, build of ``85771aa``                         VDD      VSS
+Figure, build of ``624d5d4``                         VDD      VSS
 ==================================================== ======== ========
-flow estimate, macros at 3.5 and 2 mW                2.18%    2.12%
-flow estimate, staging macros at their Liberty power 2.98%    3.34%
-left for the top level, from the first estimate      0.32%    0.38%
+flow estimate, macros at 3.5 and 2 mW                2.13%    2.08%
+flow estimate, staging macros at their Liberty power 3.21%    3.61%
+left for the top level, from the first estimate      0.37%    0.42%
 ==================================================== ======== ========
 
 With the directory groups on the south edge, the macros in the south corners
@@ -301,7 +302,7 @@ from the power table of ``868385e`` by ``make ir-powers``).
 
 Sign-off's ir check does not run on this layout: its power check refuses the
 locked 0.0 mW added to each ``fakeregfile_128x64`` (``runs/ir_south_band.rst``,
-and again on the whole run of ``85771aa``).
+and again on the whole runs of ``85771aa`` and ``624d5d4``).
 On the layout ``grid_bumps`` (``868385e``) it read 4.06% and 4.56%, when the limits
 still added 3.5 and 2 mW to the macros' Liberty power. The staging macros' Liberty
 power of 6.04 mW is three times the specification's 2 mW, so the second estimate

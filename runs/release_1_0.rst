@@ -12,7 +12,7 @@ How it was built
 ``make signoff`` ran on a clean worktree of ``85771aa`` with an empty build
 folder (``FLOW_THREADS=4``, ``SIGNOFF_JOBS=4``). It built the layout to GDS in
 about 15 minutes, ran the whole sign-off command for 3 h 19 min, then every
-project check and ``make views``, each of which passed (``runs/signoff.rst``).
+project check and ``make views``, each of which passed (``runs/signoff_85771aa.rst``).
 
 The release verdict then ran in the same worktree on the same build folder,
 checked out at ``b40508b``, which differs from ``85771aa`` only in records and
@@ -84,7 +84,7 @@ Figures of the release build
 
 Each figure of the README's table, as this build gave it. The sign-off figures
 are from the release run, which equal the whole run's; the project checks and
-views are those of ``make signoff`` on the same build (``runs/signoff.rst``). No
+views are those of ``make signoff`` on the same build (``runs/signoff_85771aa.rst``). No
 figure differs from the README's.
 
 ============================================ ==========================================

@@ -110,7 +110,7 @@ shift fast  30.9 ps, 8.5 ps                  17.35 ps, ``scan_out[1]``    0
 
 These were read from that build's resolved files with the clock added to each
 reference comment, as the SDC is now written. ``make views`` on the build of
-``85771aa`` (``runs/signoff.rst``) then wrote the comments itself and gave the same
+``85771aa`` (``runs/signoff_85771aa.rst``) then wrote the comments itself and gave the same
 figures, with 0 faults in all four files; its largest fast-corner loss is 17.35 ps
 at ``scan_out[7]``.
 

@@ -10,74 +10,68 @@ block on ASAP7 with the metal stack cut at M7, clocked at 1.1 GHz.
 
 ![Routed layout](runs/reloc_layout.png)
 
-The picture is the final routed layout of `04974bb` (`make picture`), with the
-standard cells coloured by unit, the macros in black and the M7 straps in brown.
-Only 43,479 of its 201,975 cells carry their unit's instance name. Each of the
-others (synthesis, repair and hold cells) takes the unit held by most of its
-neighbours on nets of fewer than 32 pins, round by round, and the clock tree is
-grey. `make picture` also draws the global router's overflow by gcell into
-`runs/reloc_congestion.png`. The host ports' line buffers and the crossbars lie
-south of the centre rather than in the north band that the specification plans
-(`runs/routing.rst`, `runs/floorplan_regions.rst`).
+The picture is the final routed layout of the whole sign-off run's build of
+`624d5d4` (`make picture`), with the standard cells coloured by unit, the macros
+in black and the M7 straps in brown. Only 43,946 of its 196,778 cells carry their
+unit's instance name. Each of the others (synthesis, repair and hold cells) takes
+the unit held by most of its neighbours on nets of fewer than 32 pins, round by
+round, and the clock tree is grey. The directory's two macro groups stand on the
+south edge with the staging macros in the spine between them
+(`runs/floorplan_south.rst`); the host ports fill the north band, and the
+decoders and the tracker lie below them in the west half. `make picture` also
+draws the global router's overflow by gcell into `runs/reloc_congestion.png`.
 
-**State: not signed off.** Release 1.0 is made (section below): the design of
-`85771aa` as one `make signoff` built it from a clean worktree, with both
-verdicts of the sign-off command on that build `SIGNOFF FAIL` on the rows that
-`signoff/pending` lists. The RTL is frozen at commit `2108485`; later RTL
-changes need a reason from a report, a review or a failing test. The full-size
-design goes through synthesis, placement, clock tree, global and detailed
-routing, an ECO stage and a merged GDS from a clean checkout (`make final gds`),
-with no router violation, setup and hold met and the clock within its insertion,
-skew and port-spread limits. Every figure below is that of the release build
-(`runs/release_1_0.rst`, `runs/signoff.rst`; layout of `04974bb`) unless a row
-names another source.
+**State: not signed off.** Main holds the design of branch `candidate` (merged
+at `fe0f414`, RTL `bb9f40b`): the directory bank's reviewed rule for released
+requests (design review rows R5-1 to R5-7), the south-edge floorplan with the
+subtree clock balance, the testbench's decoder-map rotations and directed runs of
+the bank's rules (`runs/candidate.rst`). One `make signoff` from a clean worktree
+of `624d5d4`, whose design files are those of main, ended in `SIGNOFF FAIL` with
+25 checks passing (`runs/signoff.rst`): `record` failed on the figure file of the
+older design, since written from this run, and `power`, `ir` (`tool:` rows) and
+`goals` (one host's write rate) stay open as `signoff/pending` lists them. Every
+project check of `make signoff` and every hand-off view passed on that build.
+Every figure below is that of this build unless a row names another source.
 
-The release run (`signoff run --release` on that build) passed 26 checks: slack
-in every mode and corner (setup +29.2 ps, hold +5.0 ps), the timing audit
-(`clocks`, `sdc`, `constrained`, `exceptions`), drc, lvs, gatesim, mutants,
-equiv, electrical, routing and record among them. It failed `power` and `ir`,
-which are `tool:` rows (the command refuses the locked 0.0 mW for the staging
-macros) with `make ir-estimate` standing in, and `goals` on one host's write
-rate. Every project check of `make signoff` and every hand-off view passed on
-that build.
+The run passed slack in every mode and corner (setup +26.8 ps, hold +6.4 ps), the
+timing audit (`clocks`, `sdc`, `constrained`, `exceptions`), drc, lvs, gatesim,
+mutants, equiv, electrical and routing. The CI run of `f94d491` (main with the
+merge) passed 34 of 34 steps in 38 minutes and rebuilt that build's layout byte
+for byte (`runs/ci_f94d491.rst`). No `signoff run --release` has been made on it,
+so the release is still 1.0, the design before the merge (section below).
 
-The CI run of `9d8eb8f` passed 34 of 34 steps in 34 minutes and rebuilt the
-layout of the release build byte for byte (since renamed; `runs/ci_f94d491.rst` keeps both runs).
+The merged bank reads released requests ahead of new ones and holds a refused
+one's place until it passes, so the `eviction` run passes at simulator seeds 1
+to 60 and every testbench run at seeds 1 to 8; on the frozen RTL `eviction` hung
+at seeds 26 and 57 (`runs/eviction_hang.rst`, `runs/released_queue.rst`). Two
+liveness points stay open (`doc/verification.rst`, known weaknesses). A new
+request of a bank whose channel accepts one line in eight can wait without bound
+while two other hosts stream writes to that bank (`new_behind_stream`, a listed
+miss), and among several released requests of one host in one bank the bound
+grows with the host's later releases (row R5-4).
 
-Two liveness weaknesses of the released RTL are open (`doc/verification.rst`,
-known weaknesses). A released request can lose its directory bank's read to new
-requests without bound, so `eviction` hangs at simulator seeds 26 and 57 and
-`core_reset` fails at seed 7, while the sign-off command's seed passes
-(`runs/eviction_hang.rst`). A new request of a bank whose channel accepts one
-line in eight can wait without bound while two other hosts stream writes to that
-bank (`new_behind_stream` of branch `candidate`, run on this RTL in
-`runs/release_1_0.rst`).
+Work that waits on branches (`runs/candidate.rst`):
 
-Branch `candidate` (`624d5d4`, `runs/candidate.rst`) holds the next design, not
-yet in main: the bank fix for released requests with the answer to its review
-(rows R5-1 to R5-7 of `doc/design_review.rst`), the south-edge floorplan with
-the subtree clock balance, the testbench's decoder-map rotations and directed
-runs of the bank's rules. It places at +16.6 ps, overflows global routing by 305
-tracks, routes clean, meets sign-off slack (+26.8 / +6.4 ps) with the clock at
-361.7 / 27.5 / 18.9 ps (slow), passes the bench, coverage and mutant checks and
-`make equiv`, drc, lvs, gatesim and every other check of the sign-off command
-but the timing audit, `power` and `ir`, and builds every view; it has had no whole
-sign-off run. It still has the new-request wait behind a write stream, which
-branch `candidate_nbs` answers with a turn over the bank's refused places (the
-run passes, 147,428 cells, placement +17.3 ps; no review, routing or sign-off
-yet). Branch `candidate_grt` takes the candidate's global-route overflow from 305
-to 227 tracks with a routability-driven placement, at +10.3 ps setup
-(`runs/candidate.rst`).
-
-Other work that waits on branches:
-
+- The new-request wait. Branch `candidate_nbs` gives a new request refused for
+  issue-queue room a turn over the bank's marked places (`new_behind_stream`
+  passes, 147,428 cells, placement +17.3 ps). An independent review of it found
+  five serious faults (rows R6-1 to R6-5, among them one slow channel throttling
+  the bank's other channel, and a turn lost to a wait for tracker capacity).
+  Branch `candidate_nbs_fix` answers all seven findings and places at -47.9 ps
+  with 159,396 cells; `candidate_nbs_tb` renews the bench's bounds and adds the
+  run `refused_turns`. None of them has been routed.
+- Global-route overflow. The router ends its rounds on its own estimate of what
+  detailed routing can fill and counts overflow over the capacity that the layer
+  adjustments keep back; a routability-driven placement with annealing (branch
+  `overflow2`) gives 294 tracks on the first route and routes at +22.3 ps setup
+  (`runs/overflow_merged.rst`).
 - One host's write rate. Four designs reach 1.000 beats a cycle in the bench and
   none is sound yet: the same-set bypass with its copy hold (`goals2`), with marked
   retries (`integrate`, review rows R4-1 to R4-5), with a spacing rule and a
   least-recently-served bank order (`v3`, a lone request starves and the eviction
   run hangs at some simulator seeds), and write completion at the ordering point
   (`cmp`, a core reset can lose a completed write, no review yet)
-  (`runs/host_rate.rst`).
+  (`runs/host_rate.rst`). They are built on the frozen RTL.
 - The decoder logic as trees (`decoder`; merged with the bypass it places at
   -0.1 ps).
 
@@ -86,10 +80,10 @@ Other work that waits on branches:
 | Target | Goal | Measured | Source | State |
 |---|---|---|---|---|
 | Testbench, twelve runs | all pass | 12 of 12 | `runs/signoff.rst`, `signoff --only bench` | closed |
-| Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5 | all pass | 6 of 6, each seen to fail on its fault patch | `make bench`, `make test-bench-faults`, `doc/verification.rst` | closed |
-| Coverage, lines / branches | at least 90% | 99.94% / 99.85% | CI run | closed |
-| Mutants, all modules | 26 of 30 | 26 of 30 | CI run | closed |
-| Mutants, control logic | 14 of 20 | 16 of 20 | CI run | closed |
+| Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5, R5-2 to R5-5 and of the bank's rules | all pass | 12 of 12, each seen to fail on its fault patch (12 of 12 patches caught); `make bench` 24 of 24 | `make bench`, `make test-bench-faults` on branch `candidate`, `runs/released_load.rst`, `doc/verification.rst` | closed |
+| Coverage, lines / branches | at least 90% | 99.94% / 99.85% (1,698 of 1,699, 684 of 685) | `runs/signoff.rst` | closed |
+| Mutants, all modules | 26 of 30 | 26 of 30 | `runs/signoff.rst` | closed |
+| Mutants, control logic | 14 of 20 | 16 of 20 | `runs/signoff.rst` | closed |
 | One host, write beats a cycle | at least 1.0 | 0.800 (1.000 on four branches, none sound yet) | bench workload, `runs/host_rate.rst` | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
 | Unowned copy, cycles a line | at most 2.0 | 2.000 | bench workload | closed |
@@ -97,30 +91,30 @@ Other work that waits on branches:
 | BI round trip of the host model | at least 1,100 | 1,109 | bench workload | closed |
 | Host port to media port | at most 8 cycles | 8 | bench workload | closed |
 | Tracker entries | 16 to 72 | 16 | `rtl/reloc_pkg.sv`, `runs/sizing.rst` | closed |
-| Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 136,098 synthesized | `runs/signoff.rst` (size) | as derived |
+| Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 141,126 synthesized (136,098 before the bank's rule for released requests) | `runs/signoff.rst` (size) | as derived |
 | Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` | closed |
 | Router violations, unrouted nets | none | 0, 0 | `make check-route` | closed |
-| Setup / hold, flow's extraction | at least 0 | +19.3 / +12.0 ps | `make check-route` on `04974bb` | closed in the flow |
-| Insertion delay, slow / fast | at most 380 ps | 371.4 / 252.9 ps | `make clock-report-final`, `runs/clock_trunk.rst` | closed in the flow |
-| Skew, slow / fast | at most 60 ps | 37.1 / 40.3 ps | the same | closed in the flow |
-| Port registers around the mean arrival, slow / fast | within 30 ps | 18.7 / 25.4 ps | the same | closed in the flow |
-| Grid track share, M6 / M7, routed | at most 15% / 20% | 12.9% / 16.9% | `make grid-share` | closed |
+| Setup / hold, flow's extraction | at least 0 | +25.8 / +12.0 ps | `make check-route` | closed in the flow |
+| Insertion delay, slow / fast | at most 380 ps | 361.7 / 235.5 ps | `make clock-report-final`, `runs/clock_trunk.rst`, `runs/floorplan_south_main.rst` | closed in the flow |
+| Skew, slow / fast | at most 60 ps | 27.5 / 27.2 ps | the same | closed in the flow |
+| Port registers around the mean arrival, slow / fast | within 30 ps | 18.9 / 13.3 ps | the same | closed in the flow |
+| Grid track share, M6 / M7, routed | at most 15% / 20% | 13.96% / 16.93% | `make grid-share` | closed |
 | No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` | closed |
-| SLVT share | at most 35% | 11.6% | `make vt-report` | closed |
+| SLVT share | at most 35% | 9.5% | `make vt-report` | closed |
 | Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `85771aa`: 25 pass; record fails on the stale figure file (since renewed); power, ir, goals open | `runs/signoff.rst`, `runs/signoff.csv` | open |
-| Release run on the same build | SIGNOFF PASS | SIGNOFF FAIL at `b40508b`: 26 pass (record among them); power, ir (tool) and goals fail | `runs/release_1_0.rst` | open |
-| Sign-off setup / hold, all modes and corners | at least 0 | +29.2 / +5.0 ps | `runs/signoff.rst` | closed |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `624d5d4`: 25 pass; record fails on the figure file of `85771aa` (since written from this run); power, ir, goals open | `runs/signoff.rst`, `runs/signoff.csv` | open |
+| Release run on the same build | SIGNOFF PASS | not run on `624d5d4`; release 1.0 (`85771aa`, at `b40508b`): SIGNOFF FAIL, 26 pass (record among them), power, ir (tool) and goals fail | `runs/release_1_0.rst` | open |
+| Sign-off setup / hold, all modes and corners | at least 0 | +26.8 / +6.4 ps | `runs/signoff.rst` | closed |
 | Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants, routing | pass | pass | `runs/signoff.rst` | closed |
-| Sign-off clocks, sdc, constrained, exceptions | pass | pass (audit about 3 h 10 min a mode) | `runs/signoff.rst` | closed |
+| Sign-off clocks, sdc, constrained, exceptions | pass | pass (audit 2 h 12 min, both modes side by side) | `runs/signoff.rst` | closed |
 | Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff.rst` | closed |
 | Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff.rst` | closed |
-| Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.18% / 2.12% at the specification's macro power, 2.98% / 3.34% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
-| DRC | no marker beyond a stock block's | pass (whole run of `85771aa`); none on two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
-| Placement-stage setup, ideal clocks | at least 0 | -57.1 ps (-19.0 ps on branch `decoder`, -0.1 ps merged with the bypass on `integrate`, +16.6 ps on `candidate`) | `make place-report`, `runs/placement_timing.rst`, `runs/host_rate.rst`, `runs/candidate.rst` | open |
-| Global-route overflow before detailed routing | 0 | 1,128 (regions tried: 1,016 to 7,012; south-edge groups on branch `fp`: 201, on `candidate`: 305, routability-driven placement on `candidate_grt`: 227) | route log, `runs/routing.rst`, `runs/floorplan_regions.rst`, `runs/floorplan_south.rst`, `runs/candidate.rst`, `runs/reloc_congestion.png` | open |
-| Hand-off views built and read back | every view | all pass; the resolved SDC reads at most 28.9 ps below the mode's SDC, within the reference register's spread of 50.6 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
+| Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.13% / 2.08% at the specification's macro power, 3.21% / 3.61% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
+| DRC | no marker beyond a stock block's | pass (118 of 589 windows); also on the whole run of `85771aa` and two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
+| Placement-stage setup, ideal clocks | at least 0 | +16.6 ps (-57.1 ps on the frozen RTL) | `make place-report`, `runs/ci_f94d491.rst`, `runs/candidate.rst`, `runs/placement_timing.rst` | closed |
+| Global-route overflow before detailed routing | 0 | 305 (1,128 on the frozen RTL's floorplan; 227 on branch `candidate_grt`, 294 on `overflow2`) | route log, `runs/overflow_merged.rst`, `runs/candidate.rst`, `runs/floorplan_south.rst`, `runs/reloc_congestion.png` | open |
+| Hand-off views built and read back | every view | all pass; the resolved SDC reads at most 36.8 ps below the mode's SDC, within the reference register's spread of 50.1 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
@@ -136,12 +130,14 @@ build at `b40508b`, which differs only in records and documents. Its state:
   figure file and three open rows, the release run (3 h 42 min) on `power`, `ir`
   and `goals` alone.
 - Every other check of the sign-off command passes, as do every project check
-  and every hand-off view (`make views`), and the integration notes
-  (`doc/integration.rst`) give that build's figures.
+  and every hand-off view (`make views`).
 - Open: the `tool:` rows `power` and `ir` (`make ir-estimate` stands in: 2.18% /
   2.12%, estimates on the typical-only SRAM models), one host's write rate
   (0.800 against 1.0), placement-stage setup (-57.1 ps), global-route overflow
-  (1,128), and the two liveness weaknesses above.
+  (1,128), and two liveness weaknesses: `eviction` hangs at simulator seeds 26
+  and 57 and `core_reset` fails at seed 7 while the sign-off command's seed
+  passes (`runs/eviction_hang.rst`), and the new-request wait behind a write
+  stream (`new_behind_stream` fails on its RTL).
 
 `runs/release_1_0.rst` holds both verdicts' lines, the build's figures and what
 failed or was not run.
