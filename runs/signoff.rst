@@ -124,6 +124,8 @@ The drop estimate takes each instance's power from the table that the sign-off
 power check writes from the bench's activity before it stops on the macro power,
 and its figures are estimates on the typical-only SRAM models. With the staging
 macros at their Liberty power, 6.04 mW each, the worst VSS drop stands at staging
-macro 1 and the worst VDD drop at a clock trunk buffer beside the staging macros.
+macro 1 and the worst VDD drop at a clock buffer 9 um south of staging macro 0.
+Read from the estimate's voltage maps, every point over 2.5% lies in the band
+under the staging macros (x 115 to 188 um, y 28 to 58 um).
 
 Not run: ``signoff run --release`` on this build.
