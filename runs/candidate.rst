@@ -10,7 +10,8 @@ rotations (``bench_main``). On top of these came the directed run
 ``released_reads`` (``runs/released_read.rst``) and the answer to the review of
 the bank's rule, rows R5-1 to R5-7 of ``doc/design_review.rst``
 (``runs/released_queue.rst``), and the directed runs of those rows
-(``runs/released_load.rst``).
+(``runs/released_load.rst``). Main took the branch at ``fe0f414``, and its whole
+sign-off run, on ``624d5d4``, is ``runs/signoff.rst``.
 
 We ran the layout flow twice on this branch, each time ``make final`` on four
 threads in a build folder of its own, then ``make check-route clock-report-final
