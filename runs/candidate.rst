@@ -160,7 +160,14 @@ about 54,800 cycles at 16 entries and D = 32, and none once the other channel's
 released requests can fill the back-invalidation round trip. Four of its six new
 model faults are not caught by the cut-down models. It passes ``make bench`` (24 of
 24), ``new_behind_stream`` (147 to 202 cycles a request) and 252 of 252 seed runs,
-but places at -47.9 ps with 159,396 synthesized cells.
+but places at -47.9 ps with 159,396 synthesized cells. A reading of that
+placement against its base (``3a4d24e``) found the failing paths no longer in wire
+but slower in cells and denser around them: the directory banks grew by a third
+and the tracker's C2 decision now sets about twice as many registers, so the
+placement's setup repair stopped at -55.4 ps where the base reached -28.9 ps and
+then closed. The same repair with its setting that also closes reachable ends
+read -15.1 ps in one run; two RTL forms of the turn placed worse (-88.9 and -82.6
+ps) and were not kept.
 
 Branch ``candidate_nbs_tb`` (``9e82cc0``, from ``57d0c2a``) renews the released
 runs' bounds for H = 19, gives ``new_behind_stream`` a check of 153D + 3,276 cycles,
