@@ -810,6 +810,12 @@ above: 15, 17, 21, 23, 95, 102, 107 (row 106) and 109 (row 108). The new runs
 catch no other mutant of this draw, and none of the draw lies in the logic that
 their patches change.
 
+The whole sign-off run of ``624d5d4`` (``runs/signoff.rst``), with the same RTL and
+bench, gave the same figures: 26 of 30 and 16 of 20 (86.7% and 75.0% by the bench
+of ``design.json`` alone), the same eight survivors (15, 17, 21, 23, 95, 102, 107
+and 109), and coverage of 1,698 of 1,699 lines and 684 of 685 branches with the
+same uncovered arm.
+
 Unit tests and the four-state check
 -----------------------------------
 
