@@ -66,3 +66,4 @@ merged_target,2dca307 with edits,route_global,0.0090,0.0,0.0098,482,not routed,4
 merged_anneal,c6be676,final,0.0223,0.0,0.0079,294,0,43727,141146,routability with annealing after the placement's setup repair; ended in round 18 at 108% (0.7%); 348 after the stage's repair; placement +23.9 ps; stage end +13.6/+10.0 ps; clock final SS 356.2/33.6/19.9 ps and FF 236.0/35.6/15.7 ps; grid 13.96/16.93%; kept
 merged_seed,c6be676 with edits,route_global,0.0201,0.0,0.0098,330,not routed,43798,141146,merged_anneal with the timing-driven placement seed at 2 instead of 1; ended in round 21 at 110% (0.8% of the die over 100%); 464 after the stage's repair; placement -54.1 ps; not kept
 signoff_624d5d4,1d0add8,final,0.0268,0.0,0.0064,305,0,43956,141126,whole sign-off run from a clean worktree of 624d5d4 (branch candidate; design files equal to main's from the merge): SIGNOFF FAIL with 25 checks passing; record fails on the figure file of 85771aa (since written from this run); power and ir (tool) and goals open; every project check and make views pass; 3 h 22 min
+ci_1d62b73,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,.ci/run on a clean worktree of 1d62b73 (main with the records of the whole run) with an empty HOME: 34 of 34 in 31 min 57 s; final DEF equal to the whole run's build of 624d5d4

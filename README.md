@@ -35,9 +35,9 @@ Every figure below is that of this build unless a row names another source.
 
 The run passed slack in every mode and corner (setup +26.8 ps, hold +6.4 ps), the
 timing audit (`clocks`, `sdc`, `constrained`, `exceptions`), drc, lvs, gatesim,
-mutants, equiv, electrical and routing. The CI run of `f94d491` (main with the
-merge) passed 34 of 34 steps in 38 minutes and rebuilt that build's layout byte
-for byte (`runs/ci_f94d491.rst`). No `signoff run --release` has been made on it,
+mutants, equiv, electrical and routing. The CI run of `1d62b73` passed 34 of 34
+steps in 32 minutes and rebuilt that build's layout byte for byte, as the run of
+`f94d491`, the merge itself, had (`runs/ci_1d62b73.rst`). No `signoff run --release` has been made on it,
 so the release is still 1.0, the design before the merge (section below).
 
 The merged bank reads released requests ahead of new ones and holds a refused
@@ -112,7 +112,7 @@ Work that waits on branches (`runs/candidate.rst`):
 | Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff.rst` | closed |
 | Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.13% / 2.08% at the specification's macro power, 3.21% / 3.61% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
 | DRC | no marker beyond a stock block's | pass (118 of 589 windows); also on the whole run of `85771aa` and two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
-| Placement-stage setup, ideal clocks | at least 0 | +16.6 ps (-57.1 ps on the frozen RTL) | `make place-report`, `runs/ci_f94d491.rst`, `runs/candidate.rst`, `runs/placement_timing.rst` | closed |
+| Placement-stage setup, ideal clocks | at least 0 | +16.6 ps (-57.1 ps on the frozen RTL) | `make place-report`, `runs/ci_1d62b73.rst`, `runs/candidate.rst`, `runs/placement_timing.rst` | closed |
 | Global-route overflow before detailed routing | 0 | 305 (1,128 on the frozen RTL's floorplan; 227 on branch `candidate_grt`, 294 on `overflow2`) | route log, `runs/overflow_merged.rst`, `runs/candidate.rst`, `runs/floorplan_south.rst`, `runs/reloc_congestion.png` | open |
 | Hand-off views built and read back | every view | all pass; the resolved SDC reads at most 36.8 ps below the mode's SDC, within the reference register's spread of 50.1 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
