@@ -167,7 +167,14 @@ and the tracker's C2 decision now sets about twice as many registers, so the
 placement's setup repair stopped at -55.4 ps where the base reached -28.9 ps and
 then closed. The same repair with its setting that also closes reachable ends
 read -15.1 ps in one run; two RTL forms of the turn placed worse (-88.9 and -82.6
-ps) and were not kept.
+ps) and were not kept. On branch ``candidate_nbs_place`` (``7e8415c``) the
+placement's setup repair closes reachable ends: placement -15.1 ps (three ends,
+the host reverse decode and two decoders' C1 to C2 paths), and the routed layout
+meets setup and hold (+12.1 / +10.2 ps, no router violation) with the clock at
+344.4 / 23.4 / 13.4 ps (slow) and SLVT at 12.6%, and ``make equiv`` proves it.
+Its global route overflowed by 996 tracks, and ``make check-floorplan`` fails on
+the starting utilization (0.774 against 0.750), as it did before the setting
+(0.771), because of the cells that the answer adds.
 
 Branch ``candidate_nbs_tb`` (``9e82cc0``, from ``57d0c2a``) renews the released
 runs' bounds for H = 19, gives ``new_behind_stream`` a check of 153D + 3,276 cycles,
