@@ -58,8 +58,11 @@ Work that waits on branches (`runs/candidate.rst`):
   five serious faults (rows R6-1 to R6-5, among them one slow channel throttling
   the bank's other channel, and a turn lost to a wait for tracker capacity).
   Branch `candidate_nbs_fix` answers all seven findings and places at -47.9 ps
-  with 159,396 cells; `candidate_nbs_tb` renews the bench's bounds and adds the
-  run `refused_turns`. None of them has been routed.
+  with 159,396 cells; with a setup repair that closes reachable ends
+  (`candidate_nbs_place`) it routes at +12.1 / +10.2 ps, but its starting
+  utilization of 0.774 fails the floorplan check (0.750) and global routing
+  overflows by 996 tracks. `candidate_nbs_tb` renews the bench's bounds and adds
+  the run `refused_turns`. None of them has had a sign-off check.
 - Global-route overflow. The router ends its rounds on its own estimate of what
   detailed routing can fill and counts overflow over the capacity that the layer
   adjustments keep back; a routability-driven placement with annealing (branch
