@@ -185,6 +185,19 @@ the turn that survived: ``make bench`` 26 of 26, 13 of 13 fault patches caught,
 1,728 lines (``runs/queue_room_bench.rst`` on that branch). Its bounds are those of
 ``57d0c2a`` and are not yet restated for the review's answer.
 
+Branch ``candidate_nbs2`` (``9b98d34``, from ``candidate_nbs_fix`` at ``3a4d24e``)
+merges ``candidate_nbs_tb`` and restates its bounds for the answer: a turn lasts
+at most D + 83 cycles, and with no request of the bank on the other channel (each
+round now checks that) the wait from a mark is 145D + 7,075 cycles, so
+``new_behind_stream`` checks 153D + 7,241 cycles from acceptance and
+``refused_turns`` 11,817 cycles. ``make bench`` passes 26 of 26, ``make
+test-bench-faults`` catches 16 of 16 (four patches renewed for the turn of each
+channel), and every run at seeds 1 to 4 passes (104 of 104)
+(``runs/queue_turn_bench.rst`` on that branch). With traffic on the other channel
+the specification's closed form gives no bound at the bench's round trips, and no
+run aims at the failing cases of rows R6-1 to R6-6 or at the capacity order's
+bound.
+
 Global-route overflow (branch ``candidate_grt``)
 ------------------------------------------------
 
