@@ -37,8 +37,10 @@ The run passed slack in every mode and corner (setup +26.8 ps, hold +6.4 ps), th
 timing audit (`clocks`, `sdc`, `constrained`, `exceptions`), drc, lvs, gatesim,
 mutants, equiv, electrical and routing. The CI run of `1d62b73` passed 34 of 34
 steps in 32 minutes and rebuilt that build's layout byte for byte, as the run of
-`f94d491`, the merge itself, had (`runs/ci_1d62b73.rst`). No `signoff run --release` has been made on it,
-so the release is still 1.0, the design before the merge (section below).
+`f94d491`, the merge itself, had (`runs/ci_1d62b73.rst`). The release run on
+the same build makes it release 1.1 (section below): `SIGNOFF FAIL` with 26
+checks passing, `record` among them, and `power`, `ir` and `goals` failing as
+the release bars fail every open row.
 
 The merged bank reads released requests ahead of new ones and holds a refused
 one's place until it passes, so the `eviction` run passes at simulator seeds 1
@@ -107,7 +109,7 @@ Work that waits on branches (`runs/candidate.rst`):
 | Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
 | Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `624d5d4`: 25 pass; record fails on the figure file of `85771aa` (since written from this run); power, ir, goals open | `runs/signoff.rst`, `runs/signoff.csv` | open |
-| Release run on the same build | SIGNOFF PASS | not run on `624d5d4`; release 1.0 (`85771aa`, at `b40508b`): SIGNOFF FAIL, 26 pass (record among them), power, ir (tool) and goals fail | `runs/release_1_0.rst` | open |
+| Release run on the same build | SIGNOFF PASS | release 1.1 (`624d5d4`, at `22da298`): SIGNOFF FAIL, 26 pass (record among them), power, ir (tool) and goals fail; control mutants 15 of 20 by the own bench | `runs/release_1_1.rst` | open |
 | Sign-off setup / hold, all modes and corners | at least 0 | +26.8 / +6.4 ps | `runs/signoff.rst` | closed |
 | Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants, routing | pass | pass | `runs/signoff.rst` | closed |
 | Sign-off clocks, sdc, constrained, exceptions | pass | pass (audit 2 h 12 min, both modes side by side) | `runs/signoff.rst` | closed |
@@ -122,6 +124,28 @@ Work that waits on branches (`runs/candidate.rst`):
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
 `signoff/pending`.
+
+## Release 1.1
+
+Release 1.1 is commit `624d5d4` (RTL `bb9f40b`), whose design files are main's,
+built by `make signoff` from a clean worktree (`runs/signoff.rst`), with `signoff
+run signoff/reloc.toml --release` run on the same build at `22da298`, which
+differs only in records, documents and pending reasons. The 43 input hashes of
+both verdicts are equal. Its state:
+
+- Not signed off. The release verdict (2 h 43 min) is `SIGNOFF FAIL` on `power`,
+  `ir` and `goals` alone; `record` passes on the figure file of the whole run.
+- Every other check of the sign-off command passes, as do every project check
+  and every hand-off view (`make views`). At a release only the bench of
+  `design.json` counts for mutants: 26 of 30 and 15 of 20 (bars 85% and 70%),
+  since mutant 104 is caught by the extra bench's `released_order`.
+- Open: the `tool:` rows `power` and `ir` (`make ir-estimate` stands in: 2.13% /
+  2.08%, estimates on the typical-only SRAM models), one host's write rate (0.800
+  against 1.0), global-route overflow (305 tracks; detailed routing ends clean),
+  and two liveness weaknesses, `new_behind_stream` and row R5-4.
+
+`runs/release_1_1.rst` holds the verdict's lines, the build's figures and what
+failed or was not run.
 
 ## Release 1.0
 
