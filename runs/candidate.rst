@@ -228,3 +228,110 @@ ps of setup. The router stopped after 15 to 23 of its rounds in every run, so a
 few tens of tracks between runs are within its noise. Zero is not reached, and the
 drop estimate, scan simulation, equivalence and sign-off checks were not run on
 that layout.
+
+A lean queue turn (branches ``nbs_lean``, ``nbs_lean_tb`` and ``nbs_lean_r7``)
+------------------------------------------------------------------------------
+
+The answer on ``candidate_nbs2`` keeps 65 marked places for each issue queue and
+adds about 18,000 cells over main. Branch ``nbs_lean`` (``3cd4553``, from
+``22da298``) tries a leaner rule for the same failing case: each issue queue (one
+per bank and channel) keeps a waiting bit for each of the five requesters and a
+turn pointer, and while any requester waits it takes no new request but the turn
+request. Each host port keeps for each slot the queue at which it was refused
+and its rank among the host's slots refused there, and sends only its oldest one
+as its turn slot, so a host's refused requests of one queue pass oldest first. A
+read hold keeps the bank for a turn request that lost its read, and the capacity
+order stays on a host starved for entries. The record is ``runs/queue_lean.rst``
+on that branch.
+
+============================================= ============= ==================== ==============
+Figure                                        main          ``candidate_nbs2``   ``nbs_lean``
+============================================= ============= ==================== ==============
+synthesized cells                             141,146       159,396              147,404
+placement worst setup / hold (ps)             +16.6 / +8.7  -47.9 / not read     -44.0 / +22.8
+starting utilization                          passes        0.774, fails         0.748, passes
+``new_behind_stream``                         fails         passes               passes
+``make bench``                                24 of 24      26 of 26             25 of 25
+every run at seeds 1 to 4                     not run       104 of 104           100 of 100
+cycle model runs, model faults caught         3, 16 of 16   4, not read          5, 18 of 18
+bench fault patches caught                    12 of 12      16 of 16             12 of 12
+============================================= ============= ==================== ==============
+
+The placement's three worst ends are host 0's reverse decode from ``snoop_addr``
+to ``bisnp_addr``, outside the new rule, as on ``candidate_nbs_fix``: the added
+cells stop the placement's setup repair earlier. The cost target of about 3,000
+cells is missed by about 3,300; the refusal records take about 2,560 of the
+6,258.
+
+A reader who had no part in the change read only the requirements and the
+changed specification and interface of ``b7fabda`` and worked cases through it.
+Five findings are serious:
+
+- R7-1 (high): a host's write-back refused at a queue ranks behind the host's
+  older request, and a turn request that waits for tracker capacity keeps rank 0,
+  so two hosts whose turn requests take every entry, each holding lines that the
+  other snoops, deadlock the block.
+- R7-2 (medium): a slot whose record ends at another queue can leave a gap in the
+  ranks, and the queue then waits for a rank 0 slot that does not exist.
+- R7-3 (medium): the capacity order stays on a host, not on the starved slot,
+  which can starve while the host's other requests reserve.
+- R7-4 (medium): a lost read and a failed capacity check in one cycle are not
+  ordered, and one reading lets the turn never end.
+- R7-5 (medium): the interface promised the order of first refusal, which a match
+  or a steer breaks.
+
+Branch ``nbs_lean_r7`` (``884a7fb``) answers all five in the specification,
+interface and design review only: a yield bit gives the host's next turn to its
+oldest refused write-back after a capacity wait, ranks move down whenever a
+record ends, a registered capacity claim per slot, one outcome order at C2, and
+the order of the current refusal. Its restated bound is N (D + 4H + 5) plus the
+released terms, with N = m (r + 1 + 2K) turns, where K counts the host's capacity
+waits at the queue and has no fixed limit. No RTL or test of these answers exists
+on that branch.
+
+Branch ``nbs_lean_tb`` (``7a6b537``) holds five directed runs written from the
+specification by a tester who had no part in the RTL: ``other_channel_free``,
+``host_age_order``, ``capacity_turn``, ``copy_turn`` and ``turn_no_starve``, each
+with a fault patch that it catches on the RTL of ``nbs_lean``. With ``nbs_lean``
+merged, ``make bench`` passes 30 of 30 and every run passes at seeds 1 to 8 (240
+of 240). On main's RTL ``host_age_order``, ``capacity_turn`` and ``copy_turn``
+fail, since main retries parked slots round-robin and its capacity order steps
+every cycle. Open points there: ``turn_no_starve`` allows 10% more cycles, a
+figure of the bench and not of the specification, and the sign-off bench,
+coverage and mutant checks did not run with the new runs.
+
+None of these branches has had a clock tree, routing or sign-off check.
+
+Global-route overflow at its local causes (branch ``overflow3``)
+----------------------------------------------------------------
+
+Branch ``overflow3`` (``1d36fcd``, from ``22da298``, main's design) traced the nets
+and cells of each hot column of main's first global route
+(``runs/overflow_local.rst`` on that branch). At the host 2/3 boundary 186 of the
+424 nets crossing the top 10 um were host 3's DRS data, whose registers sat in the
+top rows 20 to 60 um west of its pins, since density alone placed them. At the
+host 1/2 boundary the timing-driven placement strung hosts 0 and 1's write-data
+repeaters along the top rows. The kept flow starts each host's DRS registers in a
+band below its own pin span, places the write-data port buffers at their pins
+with the repeaters on the straight line to their loads, caps the density of the
+staging macros' pin channels during the routability-driven placement and anneals
+after the setup repair.
+
+================================ ================= ================= ===============
+Figure                           main              ``overflow3``     limit
+================================ ================= ================= ===============
+first global route (tracks)      305               117               0
+after ten rounds (tracks)        1,474             117
+after the stage's repair         482               111               0
+routed setup / hold (flow)       +25.8 / +12.0 ps  +8.1 / +11.0 ps   0 / 0
+router violations                0                 0                 0
+clock slow (ps)                  361.7, 27.5, 18.9 350.9, 38.7, 20.3 380, 60, 30
+clock fast (ps)                  235.5, 27.2, 13.3 233.8, 32.8, 17.9 380, 60, 30
+sign-off slack (``--only``)      +26.8 / +6.4 ps   +21.4 / +7.5 ps   0 / 0
+starting utilization             passes            0.735, passes     0.63 to 0.75
+================================ ================= ================= ===============
+
+Zero is not reached; the largest group left, 27 tracks, is at the north mouth of
+staging macro 2. Another placement seed gave 127 tracks. The drop estimate, SLVT
+share, GDS, scan simulation, equivalence and every sign-off check but slack were
+not run on that layout, and it keeps less setup margin than main.

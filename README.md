@@ -55,21 +55,26 @@ grows with the host's later releases (row R5-4).
 Work that waits on branches (`runs/candidate.rst`):
 
 - The new-request wait. Branch `candidate_nbs` gives a new request refused for
-  issue-queue room a turn over the bank's marked places (`new_behind_stream`
-  passes, 147,428 cells, placement +17.3 ps). An independent review of it found
-  five serious faults (rows R6-1 to R6-5, among them one slow channel throttling
-  the bank's other channel, and a turn lost to a wait for tracker capacity).
-  Branch `candidate_nbs_fix` answers all seven findings and places at -47.9 ps
-  with 159,396 cells; with a setup repair that closes reachable ends
-  (`candidate_nbs_place`) it routes at +12.1 / +10.2 ps, but its starting
-  utilization of 0.774 fails the floorplan check (0.750) and global routing
-  overflows by 996 tracks. `candidate_nbs_tb` renews the bench's bounds and adds
-  the run `refused_turns`. None of them has had a sign-off check.
+  issue-queue room a turn over the bank's marked places; after its review (rows
+  R6-1 to R6-7) `candidate_nbs_fix` and `candidate_nbs2` answer every finding
+  but add about 18,000 cells, place at -47.9 ps and fail the floorplan's
+  utilization check (0.774 against 0.750). The leaner rule of `nbs_lean` keeps
+  one waiting bit a requester and a turn for each issue queue and the age order
+  of each host's refused slots at its port: `new_behind_stream` passes, `make
+  bench` 25 of 25, 147,404 cells (+6,258), placement -44.0 ps on host 0's
+  reverse decode. Its independent review found five serious faults, a deadlock
+  among them (rows R7-1 to R7-5, answered in the specification on
+  `nbs_lean_r7`, RTL to follow), and `nbs_lean_tb` adds five directed runs
+  written from its specification (30 of 30 with `nbs_lean`). None of these has
+  been routed.
 - Global-route overflow. The router ends its rounds on its own estimate of what
   detailed routing can fill and counts overflow over the capacity that the layer
-  adjustments keep back; a routability-driven placement with annealing (branch
-  `overflow2`) gives 294 tracks on the first route and routes at +22.3 ps setup
-  (`runs/overflow_merged.rst`).
+  adjustments keep back (`runs/overflow_merged.rst`). Branch `overflow3` moved
+  the logic that crowded the hot columns (host 3's DRS registers under its own
+  pin span, hosts 0 and 1's write-data repeaters off the top rows, density caps
+  at the staging macros' pin channels): 117 tracks on the first route against
+  305, routed with no violation at +8.1 / +11.0 ps in the flow and +21.4 / +7.5
+  ps in sign-off slack; no other sign-off check ran on it.
 - One host's write rate. Four designs reach 1.000 beats a cycle in the bench and
   none is sound yet: the same-set bypass with its copy hold (`goals2`), with marked
   retries (`integrate`, review rows R4-1 to R4-5), with a spacing rule and a
@@ -118,7 +123,7 @@ Work that waits on branches (`runs/candidate.rst`):
 | Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.13% / 2.08% at the specification's macro power, 3.21% / 3.61% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
 | DRC | no marker beyond a stock block's | pass (118 of 589 windows); also on the whole run of `85771aa` and two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
 | Placement-stage setup, ideal clocks | at least 0 | +16.6 ps (-57.1 ps on the frozen RTL) | `make place-report`, `runs/ci_1d62b73.rst`, `runs/candidate.rst`, `runs/placement_timing.rst` | closed |
-| Global-route overflow before detailed routing | 0 | 305 (1,128 on the frozen RTL's floorplan; 227 on branch `candidate_grt`, 294 on `overflow2`) | route log, `runs/overflow_merged.rst`, `runs/candidate.rst`, `runs/floorplan_south.rst`, `runs/reloc_congestion.png` | open |
+| Global-route overflow before detailed routing | 0 | 305 (117 on branch `overflow3`, 227 on `candidate_grt`, 294 on `overflow2`) | route log, `runs/overflow_merged.rst`, `runs/candidate.rst`, `runs/floorplan_south.rst`, `runs/reloc_congestion.png` | open |
 | Hand-off views built and read back | every view | all pass; the resolved SDC reads at most 36.8 ps below the mode's SDC, within the reference register's spread of 50.1 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
