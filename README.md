@@ -128,7 +128,28 @@ Work that waits on branches (`runs/candidate.rst`):
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
-`signoff/pending`.
+`signoff/pending`. What each of them is, plainly:
+
+- `power` and `ir` are `tool:` rows. The command refuses the locked 0.0 mW for
+  `fakeregfile_128x64` in every run, the release run of 1.1 among them, so it
+  computes no power and no drop. The project's stand-in, `make ir-estimate`,
+  passes in `make signoff`: 2.13% and 2.08% at the specification's macro power
+  (estimates on the typical-only SRAM models).
+- `goals`, one host's write rate, is a target that four different designs have
+  missed as sound designs: each reaches 1.000 beats a cycle in the bench, and
+  each broke a liveness property or, for write completion at the ordering point,
+  lost a completed write on a core reset (`runs/host_rate.rst`). The best sound figure is main's 0.800, limited by
+  the writes that park at C2 on a same-set write of the other channel in C4
+  (37.5% of one host's writes).
+- Outside `signoff/pending`, the global-route overflow target (none before
+  detailed routing) is missed after four attempts: the south-edge floorplan,
+  routability-driven placement, annealing and the local fixes of branch
+  `overflow3`, whose 117 tracks are the best figure. The router counts overflow
+  over the capacity that its layer adjustments keep back and ends its rounds on
+  its own estimate; detailed routing ends with no violation in every case.
+- Two liveness weaknesses stay listed in `doc/verification.rst`: the new-request
+  wait behind a write stream (`new_behind_stream`, answered on branch
+  `nbs_lean` and its review, not yet merged) and row R5-4.
 
 ## Release 1.1
 
