@@ -305,7 +305,7 @@ None of these branches has had a clock tree, routing or sign-off check.
 Global-route overflow at its local causes (branch ``overflow3``)
 ----------------------------------------------------------------
 
-Branch ``overflow3`` (``1d36fcd``, from ``22da298``, main's design) traced the nets
+Branch ``overflow3`` (``fea7348``, from ``22da298``, main's design) traced the nets
 and cells of each hot column of main's first global route
 (``runs/overflow_local.rst`` on that branch). At the host 2/3 boundary 186 of the
 424 nets crossing the top 10 um were host 3's DRS data, whose registers sat in the
@@ -334,4 +334,8 @@ starting utilization             passes            0.735, passes     0.63 to 0.7
 Zero is not reached; the largest group left, 27 tracks, is at the north mouth of
 staging macro 2. Another placement seed gave 127 tracks. The drop estimate, SLVT
 share, GDS, scan simulation, equivalence and every sign-off check but slack were
-not run on that layout, and it keeps less setup margin than main.
+not run on that layout by the branch's own runs. On its build ``make vt-report scan-sim equiv gds
+check-gds-layers`` then passed (SLVT 8.2%, 16 of 16 chains, netlist proved equal
+to the RTL, no shape above M7), and ``make ir-estimate`` on the whole run's cell
+powers mapped onto it read 2.10% and 2.08% (estimates). Every sign-off check but
+slack is still to be run on it, and it keeps less setup margin than main.
