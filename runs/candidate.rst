@@ -302,6 +302,38 @@ coverage and mutant checks did not run with the new runs.
 
 None of these branches has had a clock tree, routing or sign-off check.
 
+Branch ``nbs_lean3`` (``df94436``, from ``nbs_lean``) merges ``nbs_lean_tb`` and
+``nbs_lean_r7`` and carries the answers into the RTL: a yield bit for each issue
+queue at each host port that gives the host's next turn to its oldest refused
+write-back after a capacity wait (R7-1), a slot refused at another queue recorded
+there at once with an assertion that ranks stay dense (R7-2), one outcome order
+at C2 (R7-4), and a capacity bit for each slot with one registered claim a host
+port, on which the capacity order rests (R7-3). The claim goes round a host's
+slots in circular order rather than by age, and the copy engine gives way to
+claims only below ten free entries, since with the reviewed text ``random``
+stalled at seeds 1 and 2. ``new_behind_stream`` now checks the wait of its own
+case (three turns, 15,105 cycles at D = 256). Each new unit check fails on a copy
+of the RTL without its answer. ``make bench`` passes 31 of 31 with the new run
+``turn_write_back`` (the reviewer's R7-1 case, written by the RTL's author; the
+patch ``turn_no_yield`` deadlocks it), every run passes at seeds 1 and 2 (62 of
+62) and ``make test-bench-faults`` catches 19 of 19.
+
+================================ ============= ============= =============
+Placement                        ``nbs_lean``  ``9caa955``   ``af5689c``
+================================ ============= ============= =============
+answers in the RTL               none          R7-1, 2, 4    R7-1 to R7-4
+synthesized cells                147,404       153,502       156,780
+worst setup / hold (ps)          -44.0 / +22.8 +17.7 / +8.5  +23.7 / +20.4
+starting utilization (0.750)     0.748         0.763, fails  0.766, fails
+================================ ============= ============= =============
+
+The answers add about 9,400 cells, about 1,500 a host port for the yield alone,
+whose search for the oldest write-back compares every pair of write slots; no
+cheaper form was tried. The utilization check fails. Not done: the cycle model of
+the yield and the claims, bench runs for R7-2, R7-3 and R7-5, and any clock tree,
+routing or sign-off check.
+
+
 Global-route overflow at its local causes (branch ``overflow3``)
 ----------------------------------------------------------------
 

@@ -63,10 +63,11 @@ Work that waits on branches (`runs/candidate.rst`):
   of each host's refused slots at its port: `new_behind_stream` passes, `make
   bench` 25 of 25, 147,404 cells (+6,258), placement -44.0 ps on host 0's
   reverse decode. Its independent review found five serious faults, a deadlock
-  among them (rows R7-1 to R7-5, answered in the specification on
-  `nbs_lean_r7`, RTL to follow), and `nbs_lean_tb` adds five directed runs
-  written from its specification (30 of 30 with `nbs_lean`). None of these has
-  been routed.
+  among them (rows R7-1 to R7-5), and `nbs_lean_tb` adds five directed runs
+  written from its specification. Branch `nbs_lean3` carries the answers into
+  the RTL: `make bench` 31 of 31, 19 of 19 fault patches caught, placement
+  +23.7 ps, but 156,780 cells and a starting utilization of 0.766 that fails
+  the floorplan check (0.750). None of these has been routed.
 - Global-route overflow. The router ends its rounds on its own estimate of what
   detailed routing can fill and counts overflow over the capacity that the layer
   adjustments keep back (`runs/overflow_merged.rst`). Branch `overflow3` moved
