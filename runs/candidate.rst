@@ -337,7 +337,7 @@ routing or sign-off check.
 Global-route overflow at its local causes (branch ``overflow3``)
 ----------------------------------------------------------------
 
-Branch ``overflow3`` (``08d9525``, from ``22da298``, main's design) traced the nets
+Branch ``overflow3`` (``4e9b744``, from ``22da298``, main's design) traced the nets
 and cells of each hot column of main's first global route
 (``runs/overflow_local.rst`` on that branch). At the host 2/3 boundary 186 of the
 424 nets crossing the top 10 um were host 3's DRS data, whose registers sat in the
@@ -370,6 +370,7 @@ not run on that layout by the branch's own runs. On its build ``make vt-report s
 check-gds-layers`` then passed (SLVT 8.2%, 16 of 16 chains, netlist proved equal
 to the RTL, no shape above M7), and ``make ir-estimate`` on the whole run's cell
 powers mapped onto it read 2.10% and 2.08% (estimates). ``signoff run --only
-electrical,routing,drc,lvs`` passed all four on it (drc on 118 of 589 windows).
-The timing audit, gate simulation and the command's other checks are still to be
-run on it, and it keeps less setup margin than main.
+electrical,routing,drc,lvs`` passed all four on it (drc on 118 of 589 windows),
+and ``--only gatesim,slack,corners,parasitics`` all four (gatesim 24 of 24). The
+timing audit, mutants and the command's other checks are still to be run on it,
+and it keeps less setup margin than main.

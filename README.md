@@ -75,8 +75,8 @@ Work that waits on branches (`runs/candidate.rst`):
   pin span, hosts 0 and 1's write-data repeaters off the top rows, density caps
   at the staging macros' pin channels): 117 tracks on the first route against
   305, routed with no violation at +8.1 / +11.0 ps in the flow and +21.4 / +7.5
-  ps in sign-off slack; sign-off electrical, routing, drc and lvs pass on it, and
-  the timing audit and gate simulation have not run.
+  ps in sign-off slack; sign-off electrical, routing, drc, lvs and gatesim pass on
+  it, and the timing audit has not run.
 - One host's write rate. Four designs reach 1.000 beats a cycle in the bench and
   none is sound yet: the same-set bypass with its copy hold (`goals2`), with marked
   retries (`integrate`, review rows R4-1 to R4-5), with a spacing rule and a
