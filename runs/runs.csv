@@ -68,3 +68,4 @@ merged_seed,c6be676 with edits,route_global,0.0201,0.0,0.0098,330,not routed,437
 signoff_624d5d4,1d0add8,final,0.0268,0.0,0.0064,305,0,43956,141126,whole sign-off run from a clean worktree of 624d5d4 (branch candidate; design files equal to main's from the merge): SIGNOFF FAIL with 25 checks passing; record fails on the figure file of 85771aa (since written from this run); power and ir (tool) and goals open; every project check and make views pass; 3 h 22 min
 ci_1d62b73,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,.ci/run on a clean worktree of 1d62b73 (main with the records of the whole run) with an empty HOME: 34 of 34 in 31 min 57 s; final DEF equal to the whole run's build of 624d5d4
 release_1_1,1d0add8,release,0.0268,0.0,0.0064,305,0,43956,141126,signoff run --release on the build of make signoff of 624d5d4 (checked out at 22da298): SIGNOFF FAIL with 26 checks passing (record among them); power and ir (tool) and goals fail; 43 input hashes equal the whole run's; control mutants 15 of 20 by the own bench (mutant 104 left to the extra bench); 2 h 43 min
+ci_5353b21,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,.ci/run on a clean worktree of 5353b21 (main with the records of release 1.1) with an empty HOME: 34 of 34 in 33 min 46 s; final DEF equal to the release 1.1 build

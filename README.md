@@ -35,9 +35,10 @@ Every figure below is that of this build unless a row names another source.
 
 The run passed slack in every mode and corner (setup +26.8 ps, hold +6.4 ps), the
 timing audit (`clocks`, `sdc`, `constrained`, `exceptions`), drc, lvs, gatesim,
-mutants, equiv, electrical and routing. The CI run of `1d62b73` passed 34 of 34
-steps in 32 minutes and rebuilt that build's layout byte for byte, as the run of
-`f94d491`, the merge itself, had (`runs/ci_1d62b73.rst`). The release run on
+mutants, equiv, electrical and routing. The CI run of `5353b21` passed 34 of 34
+steps in 34 minutes and rebuilt that build's layout byte for byte, as the runs of
+`1d62b73` and of `f94d491`, the merge itself, had (`runs/ci_5353b21.rst`,
+`runs/ci_1d62b73.rst`). The release run on
 the same build makes it release 1.1 (section below): `SIGNOFF FAIL` with 26
 checks passing, `record` among them, and `power`, `ir` and `goals` failing as
 the release bars fail every open row.
