@@ -204,10 +204,14 @@ released through a two-stage synchronizer in their own clock domain
   low. After the release the block clears its directory for 256 cycles, then the
   ready outputs rise and ``STATUS[0]`` sets.
 - An APB transfer during the directory's initialization ends with ``PSLVERR``. One
-  during a core reset ends with ``PSLVERR`` within 15 ``apb_clk`` cycles.
+  during a core reset ends with ``PSLVERR`` at the latest 18 ``apb_clk`` cycles
+  after it starts, its setup cycle counted.
 - The two resets may be asserted in either order, together or apart, at any time.
 - The hosts must treat a core reset as the loss of every outstanding request and
   drop the lines that they cached before it.
+- Reset the DRAM controllers with the core, so that no channel returns a response
+  to a request from before the reset after it, and a write cut off between its two
+  beats is dropped by the channel.
 - With ``test_mode`` high, the reset pins drive both domains directly.
 
 Decoders come out of reset disabled: program the shadow decoders and write

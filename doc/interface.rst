@@ -24,54 +24,56 @@ Ports
 Host ports (``i`` = 0 to 3)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-=================== ====== ===== ==========================================================
-Signal              Dir    Width Meaning
-=================== ====== ===== ==========================================================
-``hi_req_valid``    in     1     M2S Req valid
-``hi_req_ready``    out    1     M2S Req ready
-``hi_req_opcode``   in     4     M2S Req opcode (table below)
-``hi_req_snp_type`` in     3     snoop type
-``hi_req_meta_field`` in   2     0: Meta0-State, 3: no-op
-``hi_req_meta_value`` in   2     0: invalid, 2: any (exclusive), 3: shared
-``hi_req_tag``      in     16    host tag, returned with the response
-``hi_req_addr``     in     46    host physical line address
-``hi_rwd_valid``    in     1     M2S RwD valid, one beat per cycle
-``hi_rwd_ready``    out    1
-``hi_rwd_opcode``   in     4     M2S RwD opcode
-``hi_rwd_meta_field`` in   2
-``hi_rwd_meta_value`` in   2
-``hi_rwd_tag``      in     16
-``hi_rwd_addr``     in     46
-``hi_rwd_data``     in     256   beat 0 holds bytes 0 to 31 of the line, beat 1 bytes 32 to 63
-``hi_rwd_last``     in     1     high on the second beat of a line and on a BIConflict
-``hi_rwd_poison``   in     1     ignored: the media links carry no poison, so the data is written as sent
-``hi_ndr_valid``    out    1     S2M NDR
-``hi_ndr_ready``    in     1
-``hi_ndr_opcode``   out    3
-``hi_ndr_meta_value`` out  2     always 0
-``hi_ndr_tag``      out    16
-``hi_drs_valid``    out    1     S2M DRS, two beats per line
-``hi_drs_ready``    in     1
-``hi_drs_opcode``   out    3
-``hi_drs_meta_value`` out  2     state granted to the requester
-``hi_drs_tag``      out    16
-``hi_drs_data``     out    256
-``hi_drs_last``     out    1
-``hi_drs_poison``   out    1     the media reported an error, or the address was not mapped
-``hi_bisnp_valid``  out    1     S2M BISnp
-``hi_bisnp_ready``  in     1
-``hi_bisnp_opcode`` out    4
-``hi_bisnp_bitag``  out    12    tracker entry index
-``hi_bisnp_addr``   out    46    host physical line address, in this host's own map
-``hi_birsp_valid``  in     1     M2S BIRsp
-``hi_birsp_ready``  out    1
-``hi_birsp_opcode`` in     4
-``hi_birsp_bitag``  in     12    the bitag of the BISnp answered
-=================== ====== ===== ==========================================================
+====================== ====== ===== ==========================================================
+Signal                 Dir    Width Meaning
+====================== ====== ===== ==========================================================
+``hi_req_valid``       in     1     M2S Req valid
+``hi_req_ready``       out    1     M2S Req ready
+``hi_req_opcode``      in     4     M2S Req opcode (table below)
+``hi_req_snp_type``    in     3     snoop type
+``hi_req_meta_field``  in     2     0: Meta0-State, 3: no-op
+``hi_req_meta_value``  in     2     0: invalid, 2: any (exclusive), 3: shared
+``hi_req_tag``         in     16    host tag, returned with the response
+``hi_req_addr``        in     46    host physical line address
+``hi_rwd_valid``       in     1     M2S RwD valid, one beat per cycle
+``hi_rwd_ready``       out    1
+``hi_rwd_opcode``      in     4     M2S RwD opcode
+``hi_rwd_meta_field``  in     2
+``hi_rwd_meta_value``  in     2
+``hi_rwd_tag``         in     16
+``hi_rwd_addr``        in     46
+``hi_rwd_data``        in     256   beat 0 holds bytes 0 to 31 of the line, beat 1 bytes 32 to 63
+``hi_rwd_last``        in     1     high on the second beat of a line and on a BIConflict
+``hi_rwd_poison``      in     1     ignored: the media links carry no poison, so the data is written as sent
+``hi_ndr_valid``       out    1     S2M NDR
+``hi_ndr_ready``       in     1
+``hi_ndr_opcode``      out    3
+``hi_ndr_meta_value``  out    2     always 0
+``hi_ndr_tag``         out    16
+``hi_drs_valid``       out    1     S2M DRS, two beats per line
+``hi_drs_ready``       in     1
+``hi_drs_opcode``      out    3
+``hi_drs_meta_value``  out    2     state granted to the requester
+``hi_drs_tag``         out    16
+``hi_drs_data``        out    256
+``hi_drs_last``        out    1
+``hi_drs_poison``      out    1     per beat: the media reported an error on this beat, or the address was not mapped
+``hi_bisnp_valid``     out    1     S2M BISnp
+``hi_bisnp_ready``     in     1
+``hi_bisnp_opcode``    out    4
+``hi_bisnp_bitag``     out    12    tracker entry index
+``hi_bisnp_addr``      out    46    host physical line address, in this host's own map
+``hi_birsp_valid``     in     1     M2S BIRsp
+``hi_birsp_ready``     out    1
+``hi_birsp_opcode``    in     4
+``hi_birsp_bitag``     in     12    the bitag of the BISnp answered
+====================== ====== ===== ==========================================================
 
 The RwD header fields (opcode, meta, tag, address) are read on the first beat of
 a line. The second beat carries data, ``last`` and ``poison`` only. The RwD
-``ready`` is never low between the two beats of a line.
+``ready`` is never low between the two beats of a line. The two DRS beats of a
+line are never interleaved with another line's. A media read with an error on one
+beat poisons that DRS beat only, and ``MEDIA_ERRORS`` counts the response once.
 
 Media ports (``j`` = 0, 1)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -97,10 +99,11 @@ Signal              Dir    Width Meaning
 
 The block keeps the two beats of a write together on ``mj_req``. The ``Cmp`` of a
 host write leaves on NDR after ``mj_req`` has accepted the write's second beat, at
-the earliest in the second cycle after that acceptance. A channel must
-keep the order of requests to one line address and may return responses of
-different lines in any order. Write responses are accepted and discarded; an
-error on one is counted in ``MEDIA_ERRORS``.
+the earliest in the second cycle after that acceptance. A channel must keep the
+order of requests to one line address and may return responses of different lines in
+any order. It returns the two beats of a read response together, never interleaved
+with another response. Write responses are accepted and discarded; an error on one
+is counted in ``MEDIA_ERRORS``.
 
 APB and test
 ~~~~~~~~~~~~
@@ -128,6 +131,8 @@ Signal              Dir    Width Meaning
 ``scan_out``        out    16    chain outputs
 =================== ====== ===== ==========================================================
 
+``apb_clk`` may stop between APB transfers.
+
 Opcodes
 -------
 
@@ -138,14 +143,14 @@ unsupported.
 Message                Encoding   Use
 ====================== ========== ============================================================
 Req ``MemRd``          0001       read. ``snp_type`` and ``meta_value`` choose the kind below
-Req ``MemRdData``      0010       shared read, as ``MemRd`` with ``SnpData``
+Req ``MemRdData``      0010       shared read, whatever its snoop type
 Req ``MemClnEvct``     1010       the host drops a clean line it holds; completes with ``Cmp``
 RwD ``MemWr``          0001       full line write; ``meta_field`` chooses the kind below
 RwD ``BIConflict``     0100       one beat; the host saw a BISnp for a line it has a request for
 NDR ``Cmp``            000        write or clean-evict completion
 NDR ``BIConflictAck``  100        answer to ``BIConflict``
 DRS ``MemData``        000        read data
-DRS ``MemData-NXM``    001        no decoder maps the address; data zero, poison set
+DRS ``MemData-NXM``    001        no decoder maps the address; data zero, poison set, meta value 0
 BISnp ``BISnpCur``     0000       write back modified data, keep the line
 BISnp ``BISnpData``    0001       write back modified data, keep at most a shared copy
 BISnp ``BISnpInv``     0010       write back modified data, drop the line
@@ -158,22 +163,23 @@ Snoop types: 000 no-op, 001 ``SnpData``, 010 ``SnpCur``, 011 ``SnpInv``.
 Request kinds
 ~~~~~~~~~~~~~
 
-======================================================= =========== ============== ==============
-Message                                                 Kind        Granted state  Tracker need
-======================================================= =========== ============== ==============
-``MemRd``, ``SnpInv`` (meta any)                        own read    exclusive      up to 2
-``MemRd``, ``SnpData``, or ``MemRdData``                shared read shared         up to 2
-``MemRd``, no-op or ``SnpCur``                          current read invalid       up to 1
-``MemClnEvct``                                          clean evict (none)         0
-``MemWr``, ``meta_field`` no-op                         write       (none)         up to 1
-``MemWr``, ``meta_field`` Meta0-State, meta invalid     write-back  invalid        0
-``MemWr``, ``meta_field`` Meta0-State, meta shared      write-back  shared         0
-======================================================= =========== ============== ==============
+======================================================= ============ ============== ==============
+Message                                                 Kind         Granted state  Tracker need
+======================================================= ============ ============== ==============
+``MemRd``, ``SnpInv`` (meta any)                        own read     exclusive      up to 2
+``MemRd``, ``SnpData``, or ``MemRdData``                shared read  shared         up to 2
+``MemRd``, no-op or ``SnpCur``                          current read invalid        up to 1
+``MemClnEvct``                                          clean evict  (none)         0
+``MemWr``, ``meta_field`` no-op                         write        (none)         up to 1
+``MemWr``, ``meta_field`` Meta0-State, meta invalid     write-back   invalid        0
+``MemWr``, ``meta_field`` Meta0-State, meta shared      write-back   shared         0
+======================================================= ============ ============== ==============
 
-Other combinations are unsupported: ``MemRd`` with ``SnpInv`` and a meta value other
-than any, snoop types 100 to 111, ``MemWr`` with ``meta_field`` 1 or 2 or with
-Meta0-State and meta any, a ``MemWr`` whose first beat has ``last`` set, and a
-``BIConflict`` without ``last``.
+The meta fields of shared and current reads, and the snoop type and meta fields
+of ``MemClnEvct``, are ignored. Other combinations are unsupported: ``MemRd`` with
+``SnpInv`` and a meta value other than any, ``MemRd`` with snoop types 100 to 111,
+``MemWr`` with ``meta_field`` 1 or 2 or with Meta0-State and meta any, a ``MemWr``
+whose first beat has ``last`` set, and a ``BIConflict`` without ``last``.
 
 The granted state is returned in ``hi_drs_meta_value``: 3 shared, 2 exclusive, 0
 invalid. An unsupported Req opcode completes with ``Cmp`` and no effect; an
@@ -189,7 +195,8 @@ These are the block's requirements on every host. The testbench host models keep
   The block keeps RwD ready high between the two beats.
 * A host has at most one request outstanding for a given line, except that it
   may write a line back while it has a BIConflict outstanding for it. It does not
-  request a line that it holds exclusive.
+  request a line that it holds exclusive, and it sends an ordinary write, a shared
+  read or a current read only for a line that it does not hold.
 * At most ``MAX_HOST_WRITES`` = 6 ordinary writes (not write-backs) of a host wait
   for ``Cmp`` at a time. Write-backs have no limit.
 * At most ``MAX_HOST_READS`` = 8 Req messages of a host wait for their response at a time.
@@ -205,7 +212,8 @@ These are the block's requirements on every host. The testbench host models keep
   with Meta0-State shared and the host answers ``BIRspS``; a clean line may be kept
   shared (``BIRspS``) or dropped (``BIRspI``). ``BISnpInv`` always ends in ``BIRspI``.
 * A host that receives a BISnp for a line whose write-back it has already sent answers
-  after that write-back's ``Cmp``.
+  after that write-back's ``Cmp``. One that receives a BISnp for a line whose
+  ``MemClnEvct`` it has sent answers ``BIRspI`` without waiting for the ``Cmp``.
 * A host accepts NDR and DRS beats without waiting on any message that it sends.
 
 Ordering and outcomes
@@ -274,39 +282,44 @@ Registers
 ---------
 
 The APB slave decodes ``apb_paddr[11:2]``. Reads of unlisted addresses return zero
-with ``PSLVERR`` low; writes to them are ignored. A transfer during core reset or
+with ``PSLVERR`` low; writes to them are ignored. Write-only registers, and bits
+that a register does not list, read as zero. Writes to read-only registers and to
+unlisted bits are ignored, with ``PSLVERR`` low. Every counter saturates at 0xFFFF,
+and a write with any of bits 15:0 set clears it. A transfer during core reset or
 directory initialization ends with ``PSLVERR`` high and has no effect. Byte strobes
 apply to writes of every register, the write-only ones included. A counter that is
 cleared in the cycle of an event keeps that event. In ``IRQ_STATUS`` a new event
 wins over a clear in the same cycle. ``DIR_ERR_WHERE[31]`` stays set until core
-reset. A ``COMMIT`` write while a move is active is ignored and counts no error.
+reset. A way retired by an earlier error that software has not cleared stays retired
+until a core reset. A ``COMMIT`` write, and a start written to ``MOVE_CTRL``, while
+a move is active are ignored and count no error.
 
-====== ======================= ===== ==========================================================
+====== ======================= ====== ==========================================================
 Offset Name                    Access Fields
-====== ======================= ===== ==========================================================
-0x000  ``ID``                  RO    0x52454c43
-0x004  ``STATUS``              RO    [0] directory initialized, [2:1] move state (0 idle, 1 copy, 2 commit), [11:4] tracker entries
-0x008  ``TRACKER_OCCUPANCY``   RO    [7:0] entries in use
-0x00C  ``PROTOCOL_ERRORS``     RW1C  [15:0] count, saturating; a write of any set bit clears it
-0x010  ``MEDIA_ERRORS``        RW1C  [15:0] count of responses with ``error`` set
-0x020  ``MOVE_SRC``            RW    [29:0] first line of the region in the source channel, [31] source channel
-0x024  ``MOVE_DST``            RW    [29:11] first line of the region in the other channel; bits 10:0 read as zero and are those of ``MOVE_SRC``
-0x028  ``MOVE_LINES``          RW    [22:0] lines in the region, 1 to 2^22
-0x02C  ``MOVE_CTRL``           RW    [0] start (write 1, reads 0), [11:8] commit arm bit per host
-0x030  ``MOVE_STATUS``         RO    [22:0] watermark
-0x034  ``COMMIT``              WO    [3:0] commit the shadows of these hosts now (ignored while a move is active)
-0x040  ``IRQ_STATUS``          RW1C  [0] move done, [1] uncorrectable directory error
-0x044  ``IRQ_ENABLE``          RW    [1:0]
-0x050  ``DIR_CORRECTED``       RW1C  [15:0] corrected directory errors, saturating
-0x054  ``DIR_UNCORRECTED``     RW1C  [15:0] uncorrectable directory errors, saturating
-0x058  ``DIR_ERR_WHERE``       RO    last uncorrectable error: [2:0] bank, [10:3] set, [13:12] way, [31] valid
-0x05C  ``DIR_RETIRE_CLEAR``    WO    [2:0] bank, [10:3] set, [13:12] way: write the way invalid again
-0x060  ``INJECT_MASK_LO``      RW    bits 31:0 of the flip mask
-0x064  ``INJECT_MASK_HI``      RW    bits 63:32 of the flip mask
-0x068  ``INJECT_CTRL``         RW    [0] armed: the next directory macro write is flipped by the mask, then this bit clears; [1] macro (0 ways 0-1, 1 ways 2-3)
-0x100  ``DEC_SHADOW``          RW    host ``h`` decoder ``d`` at 0x100 + 0x40 h + 0x10 d: +0 [23:0] base granule (HPA bits 51:28), [31] enable; +4 [8:0] size in granules, 1 to 256; +8 [0] channel, [15:8] first granule in the channel
-0x200  ``DEC_ACTIVE``          RO    the active copies, laid out as ``DEC_SHADOW``
-====== ======================= ===== ==========================================================
+====== ======================= ====== ==========================================================
+0x000  ``ID``                  RO     0x52454c43
+0x004  ``STATUS``              RO     [0] directory initialized, [2:1] move state (0 idle, 1 copy, 2 commit), [11:4] tracker entries
+0x008  ``TRACKER_OCCUPANCY``   RO     [7:0] entries in use
+0x00C  ``PROTOCOL_ERRORS``     RW1C   [15:0] count, saturating
+0x010  ``MEDIA_ERRORS``        RW1C   [15:0] count of responses with ``error`` set, saturating
+0x020  ``MOVE_SRC``            RW     [29:0] first line of the region in the source channel, [31] source channel
+0x024  ``MOVE_DST``            RW     [29:11] first line of the region in the other channel; bits 10:0 read as zero and are those of ``MOVE_SRC``
+0x028  ``MOVE_LINES``          RW     [22:0] lines in the region, 1 to 2^22
+0x02C  ``MOVE_CTRL``           RW     [0] start (write 1, reads 0), [11:8] commit arm bit per host
+0x030  ``MOVE_STATUS``         RO     [22:0] watermark
+0x034  ``COMMIT``              WO     [3:0] commit the shadows of these hosts now (ignored while a move is active)
+0x040  ``IRQ_STATUS``          RW1C   [0] move done, [1] uncorrectable directory error
+0x044  ``IRQ_ENABLE``          RW     [1:0]
+0x050  ``DIR_CORRECTED``       RW1C   [15:0] corrected directory errors, saturating
+0x054  ``DIR_UNCORRECTED``     RW1C   [15:0] uncorrectable directory errors, saturating
+0x058  ``DIR_ERR_WHERE``       RO     the last uncorrectable error only: [2:0] bank, [10:3] set, [13:12] way, [31] valid
+0x05C  ``DIR_RETIRE_CLEAR``    WO     [2:0] bank, [10:3] set, [13:12] way: write the way invalid again; written only while no host holds a line of that set
+0x060  ``INJECT_MASK_LO``      RW     bits 31:0 of the flip mask
+0x064  ``INJECT_MASK_HI``      RW     bits 63:32 of the flip mask
+0x068  ``INJECT_CTRL``         RW     [0] armed: the next directory macro write is flipped by the mask, then this bit clears; [1] macro (0 ways 0-1, 1 ways 2-3)
+0x100  ``DEC_SHADOW``          RW     host ``h`` decoder ``d`` at 0x100 + 0x40 h + 0x10 d: +0 [23:0] base granule (HPA bits 51:28), [31] enable; +4 [8:0] size in granules, 1 to 256; +8 [0] channel, [15:8] first granule in the channel
+0x200  ``DEC_ACTIVE``          RO     the active copies, laid out as ``DEC_SHADOW``
+====== ======================= ====== ==========================================================
 
 Offset +0xC of each decoder reads zero. A ``MemClnEvct`` that no decoder maps
 completes with ``Cmp``.
@@ -314,6 +327,7 @@ completes with ``Cmp``.
 A decoder ``d`` of host ``h`` maps HPA granule ``g`` when it is enabled and
 ``base <= g < base + size``, to device granule ``g - base + first``. The lowest
 numbered decoder that maps an address wins. Decoders come out of reset disabled.
+Software keeps ``base + size`` at most 2^24 and ``first + size`` at most 256.
 
 The destination keeps the source's bank and set bits (line address bits 10:0), so a
 line and its copy share a directory set and only their tags differ.
@@ -321,13 +335,14 @@ line and its copy share a directory set and only their tags differ.
 A move is started by writing ``MOVE_CTRL`` with bit 0 set while ``STATUS`` shows the
 move state idle. The copy engine then walks the region from line 0 upward. When the
 watermark reaches ``MOVE_LINES``, ``IRQ_STATUS[0]`` is set, each host whose arm bit
-is set commits its shadow decoders at its next request boundary, and the move
-returns to idle once every armed host has committed. Software programs the shadows
-of armed hosts before the start so that the region maps to the destination, and
-changes nothing else in them. Decoders map whole granules, so a region smaller than
-a granule leaves the other lines of that granule stale in the destination after the
-commit; a production move covers whole granules. A source read that returns an
-error is copied as it came and counted in ``MEDIA_ERRORS``.
+is set commits its shadow decoders at its next request boundary (at once if it has
+no request in flight), and the move returns to idle once every armed host has
+committed. Software programs the shadows of armed hosts before the start so that the
+region maps to the destination, and changes nothing else in them. Decoders map whole
+granules, so a region smaller than a granule leaves the other lines of that granule
+stale in the destination after the commit; a production move covers whole granules.
+A source read that returns an error is copied as it came and counted in
+``MEDIA_ERRORS``.
 
 Resets
 ------
@@ -339,15 +354,27 @@ drive the domains directly.
 **Core reset.** Every core register takes its reset value, every outstanding request
 is lost, and every ready output of the host and media ports is low. After the
 release, the block clears the directory (256 cycles); ready outputs rise and
-``STATUS[0]`` sets when that ends. An APB transfer during initialization
-ends with ``PSLVERR`` and has no effect; one during a core reset ends with
-``PSLVERR`` at the latest 15 ``apb_clk`` cycles after it starts. The minimum assertion is
-4 ``core_clk`` cycles.
+``STATUS[0]`` sets when that ends. An APB transfer during initialization ends with
+``PSLVERR`` and has no effect; one during a core reset ends with ``PSLVERR`` at the
+latest 18 ``apb_clk`` cycles after it starts, its setup cycle counted. The minimum
+assertion is 4 ``core_clk`` cycles.
+
+Valid outputs drop at the first ``core_clk`` edge after ``core_rst_n`` falls. A beat
+sent at that edge belongs to a request that the reset loses.
 
 The hosts must treat a core reset as the loss of every outstanding request:
 writes that were in flight may or may not have reached the channel, and no
 response of a request from before the reset is sent after it. Lines that the
 hosts cached before the reset are no longer tracked, so the hosts drop them.
+The DRAM controllers are reset with the core, so that no channel returns a
+response to a request from before the reset after it, and a write cut off
+between its two beats is dropped by the channel. The block forwards every media
+response by its tag.
+
+A core reset during a move ends the move. Lines below the watermark, and every
+write to them since, are then at the destination and the other lines at the
+source. No register keeps the watermark, so the region's content is lost, as the
+lines that the hosts cached are.
 
 **APB reset.** The APB slave returns to idle and ``apb_irq`` goes low; no core
 register changes. An APB write that was in progress is either done completely or

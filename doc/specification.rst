@@ -79,7 +79,7 @@ crossbar                     ``reloc_xbar``             issue queues, C5 media a
 media port (x2)              ``reloc_media_port``       C6 merge with the copy engine, C7 output register, response input register
 APB                          ``reloc_apb``              APB slave in ``apb_clk``, handshake to the core
 registers                    ``reloc_regs``             register file in ``core_clk``
-wrappers                     ``reloc_sync``, ``reloc_reset_sync``, ``reloc_clock_gate``, ``reloc_sram_256x64``, ``reloc_sram_128x64_2p``
+wrappers                     five modules               ``reloc_sync``, ``reloc_reset_sync``, ``reloc_clock_gate``, ``reloc_sram_256x64``, ``reloc_sram_128x64_2p``
 ============================ ========================== ===================================================
 
 ``reloc_pkg`` holds the parameters and the types passed between units.
@@ -377,8 +377,9 @@ still to answer, the hosts that answered shared, the snoop opcode, its owner (a
 host slot, a copy window line, or none for a victim) and, for the entry that holds
 an evicted set's new line, the victim entry it waits for. Each host has a BISnp
 issue arbiter over the entries. A BIRsp clears the host's bit in the entry that
-its bitag names; a BIRsp that names a free entry, or a host that entry does not wait
-for, is counted in ``PROTOCOL_ERRORS`` and dropped. An entry with no answers left
+its bitag names. A BIRsp whose bitag names no entry in use, ``TRACKER_ENTRIES`` or
+above included, or a host that its entry does not wait for, is counted in
+``PROTOCOL_ERRORS`` and dropped. An entry with no answers left
 (and whose victim entry is free) releases its owner. A victim entry then frees at
 once. Any other entry frees when its released request passes C4, within the bound
 of the bank reads of released requests.
@@ -470,8 +471,8 @@ APB side synchronizes before it completes the transfer and drops the request. Th
 core drops the acknowledge when it sees the request low. Every crossing is flop to
 flop. While the core initializes its directory it answers each transfer with an
 error and no effect. The APB side also synchronizes a core-alive level, low while
-the core is in reset or initializing. A transfer that is still unanswered after 15
-``apb_clk`` cycles with that level low (a core held in reset) ends with
+the core is in reset or initializing. A transfer that has been open for 15
+``apb_clk`` cycles while that level is low (a core held in reset) ends with
 ``PSLVERR``. ``apb_irq`` is the interrupt level synchronized into ``apb_clk``.
 
 Clock gating and scan
@@ -497,7 +498,7 @@ Figure               How it is reached                                          
 one host, writes     a line every two cycles; 8 write slots against a slot life of      1.0 beat a cycle
                      about 10 cycles
 four hosts           two channels each take one beat a cycle; 16 queues feed C5         2.0 beats a cycle
-unowned copy         one line presented every cycle, 64 staging slots                   at most 2.0 cycles a line
+unowned copy         one line presented every cycle, 64 staging slots, hosts idle       at most 2.0 cycles a line
 owned copy           every entry busy; about 15 cycles of overhead per entry on a       ratio at most 1.03
                      1,100-cycle round trip
 latency              C0 to C7                                                           at most 8 cycles

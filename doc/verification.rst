@@ -904,15 +904,6 @@ Known weaknesses
   added after that run, was caught alone by the same target. The
   cases run at rotation 0, and each also fails at the rotation that its run has in
   ``tb/runs.txt``. ``make test-bench-maps`` is run by hand too.
-* The documents do not say when software may clear a retired way. After
-  ``DIR_RETIRE_CLEAR`` a line can be held with no directory entry: the line lost
-  in the retired way, and a line granted to a released own read whose pending way
-  was retired in a set with no free way, which the RTL grants with no way written.
-  While the set keeps its retired way, every miss of such a line back-invalidates
-  it at all four hosts. We saw the second case once in a scratch run on a copy of
-  the bench: after the clear, a second host's own read was granted the line
-  exclusive while the first still held it. No run in ``tb/runs.txt`` covers it,
-  and ``dir_errors`` drops every line before it clears a way.
 * Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
   (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
   ``2108485``). Released requests lost their bank's read, again and again, to

@@ -99,7 +99,7 @@ Work that waits on branches (`runs/candidate.rst`):
 | Mutants, control logic | 14 of 20 | 16 of 20 | `runs/signoff.rst` | closed |
 | One host, write beats a cycle | at least 1.0 | 0.800 (1.000 on four branches, none sound yet) | bench workload, `runs/host_rate.rst` | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
-| Unowned copy, cycles a line | at most 2.0 | 2.000 | bench workload | closed |
+| Unowned copy with the hosts idle, cycles a line | at most 2.0 | 2.000 | bench workload | closed |
 | Owned copy, cycles a line x entries / round trip | at most 1.03 | 0.971 | bench workload, `runs/signoff.csv` | closed |
 | BI round trip of the host model | at least 1,100 | 1,109 | bench workload | closed |
 | Host port to media port | at most 8 cycles | 8 | bench workload | closed |
