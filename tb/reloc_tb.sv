@@ -251,8 +251,9 @@ module reloc_tb;
       for (int h = 0; h < HOSTS; h++)
         foreach (model::outstanding[h][tag])
           if (model::outstanding[h][tag].start >= 0 && model::cycle - model::outstanding[h][tag].start > model::stuck_limit) begin
-            model::check_fail($sformatf("host %0d op %0d line %h tag %h waits since cycle %0d", h, model::outstanding[h][tag].op,
-                                 model::outstanding[h][tag].line, tag, model::outstanding[h][tag].start));
+            model::check_fail($sformatf("host %0d op %0d line %h tag %h waits since cycle %0d, beyond the limit of %0d cycles", h,
+                                 model::outstanding[h][tag].op, model::outstanding[h][tag].line, tag, model::outstanding[h][tag].start,
+                                 model::stuck_limit));
             model::outstanding[h][tag].start = model::cycle;
           end
 
@@ -2695,9 +2696,9 @@ module reloc_tb;
   // host's writes and own reads of six lines of the bank that the fourth host
   // holds exclusive, sent one at a time into the stream. The specification
   // states no bound for a new request, so only the bench's general wait check of
-  // 30,000 cycles applies. This run is not in tb/runs.txt, because on this RTL
-  // the last own read waits as long as the stream lasts (verification notes,
-  // known weaknesses).
+  // 30,000 cycles applies. The run is listed in tb/runs.txt and fails while the
+  // last own read waits as long as the stream lasts (verification notes, known
+  // weaknesses).
   task automatic test_new_behind_stream();
     logic [30:0] lines [6];
     start_up();
@@ -3179,6 +3180,646 @@ module reloc_tb;
     model::sweep();
   endtask
 
+  // WRITE-BACKS BEHIND PARKED REQUESTS OF THEIR SET
+  // Lines P and Q (channel 0 lines 0x03f1d62 and 0x0575d62) share bank 2 and set
+  // 0xac (the set moves up by one each round). Hosts 0 and 3 hold P and Q modified and keep BISnp ready low while
+  // host 1 reads P and host 0 own-reads Q, so that both take entries, and three more
+  // requests park on those entries. Host 3 then takes its BISnp and writes Q back,
+  // and host 0 writes P back five cycles later.
+  // A holder's write-back needs nothing from any host, so inside the block it waits
+  // only for the bank reads of released requests: 67 + 5D cycles from C2, plus eight
+  // for C0 to C2 and C5 to C7. D is 32 cycles, since both channels are always ready
+  // and 16 lines take 32 beats. Each parked request then follows at most four
+  // back-invalidations of its line or set in turn, each within a round trip, the
+  // same bank bound, the media latency (40) and 24 cycles of response path.
+  localparam int PARKED_D = 32;
+  localparam int PARKED_WB_BOUND = 67 + 5 * PARKED_D + 8;
+  localparam int PARKED_ROUND_TRIP = 20;
+  localparam int PARKED_DONE_BOUND = 4 * (PARKED_ROUND_TRIP + PARKED_WB_BOUND + 40 + 24);
+  localparam int PARKED_ROUNDS = 8;
+
+  function automatic int write_back_tag(int h, logic [30:0] line);
+    foreach (model::outstanding[h][tag])
+      if (model::outstanding[h][tag].op inside {OP_WB_INV, OP_WB_SHARED} && model::outstanding[h][tag].line == line)
+        return int'(tag);
+    return -1;
+  endfunction
+
+  task automatic test_write_back_parked();
+    logic [30:0] line_p;
+    logic [30:0] line_q;
+    logic [15:0] tags [5];
+    int hosts [5];
+    logic [30:0] lines [5];
+    int wb_host [2];
+    logic [30:0] wb_line [2];
+    bit wb_late [2];
+    longint wb_accepted [2];
+    longint released;
+    bit all_done;
+    start_up();
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = PARKED_ROUND_TRIP;
+    for (int round = 0; round < PARKED_ROUNDS; round++) begin
+      string what;
+      line_p = model::slot_line(0, 22'h03f1d62 + 8 * round);
+      line_q = model::slot_line(1, 22'h0175d62 + 8 * round);
+      what = $sformatf("round %0d, P %h, Q %h", round, line_p, line_q);
+      model::own_line(0, line_p, 1);
+      model::own_line(3, line_q, 1);
+      model::bisnp_hold[0] = 1;
+      model::bisnp_hold[3] = 1;
+
+      // two entries, then three requests parked on them
+      hosts = '{1, 0, 2, 1, 3};
+      lines = '{line_p, line_q, line_p, line_q, line_p};
+      tags[0] = model::issue(1, OP_RD_DATA, line_p);
+      model::wait_cycles($urandom_range(30, 1));
+      tags[1] = model::issue(0, OP_RD_OWN, line_q);
+      model::wait_cycles($urandom_range(10, 1));
+      tags[2] = model::issue(2, OP_WRITE, line_p);
+      model::wait_cycles($urandom_range(10));
+      tags[3] = model::issue(1, OP_RD_DATA, line_q);
+      model::wait_cycles($urandom_range(10));
+      tags[4] = model::issue(3, OP_WRITE, line_p);
+
+      // host 3 answers, then host 0 five cycles later
+      model::wait_cycles($urandom_range(120, 20));
+      model::round_trip[0] = 1;
+      model::round_trip[3] = 1;
+      model::bisnp_hold[3] = 0;
+      model::wait_cycles(5);
+      model::bisnp_hold[0] = 0;
+      released = model::cycle;
+      wb_host = '{3, 0};
+      wb_line = '{line_q, line_p};
+      wb_late = '{0, 0};
+      wb_accepted = '{-1, -1};
+      do begin
+        model::wait_cycles(1);
+        for (int k = 0; k < 2; k++) begin
+          int tag;
+          tag = write_back_tag(wb_host[k], wb_line[k]);
+          if (tag < 0)
+            continue;
+          wb_accepted[k] = model::outstanding[wb_host[k]][16'(tag)].accepted;
+          if (wb_accepted[k] >= 0 && model::outstanding[wb_host[k]][16'(tag)].at_media < 0) begin
+            if (!wb_late[k] && model::cycle - wb_accepted[k] > PARKED_WB_BOUND) begin
+              model::check_fail($sformatf("%s: host %0d write-back of line %h accepted in cycle %0d has not reached its channel after %0d cycles (bound 67 + 5D + 8, D = %0d)",
+                                          what, wb_host[k], wb_line[k], wb_accepted[k], PARKED_WB_BOUND, PARKED_D));
+              wb_late[k] = 1;
+            end
+          end
+        end
+        all_done = 1;
+        for (int k = 0; k < 5; k++)
+          if (!model::done(hosts[k], tags[k]))
+            all_done = 0;
+      end while (!all_done && model::cycle - released < PARKED_DONE_BOUND);
+      for (int k = 0; k < 5; k++)
+        if (!model::done(hosts[k], tags[k]))
+          model::check_fail($sformatf("%s: host %0d op %0d of line %h has no response %0d cycles after the holders answered (bound %0d)",
+                                      what, hosts[k], model::outstanding[hosts[k]][tags[k]].op, lines[k],
+                                      model::cycle - released, PARKED_DONE_BOUND));
+      if (!all_done) begin
+        logic [31:0] occupancy;
+        model::reg_read(REG_OCCUPANCY, occupancy);
+        model::note($sformatf("%s: %0d tracker entries in use", what, occupancy[7:0]));
+        model::dump_outstanding();
+        return;
+      end
+      model::note($sformatf("%s: done %0d cycles after the holders answered", what, model::cycle - released));
+      model::round_trip[0] = PARKED_ROUND_TRIP;
+      model::round_trip[3] = PARKED_ROUND_TRIP;
+      model::drop_all();
+    end
+    for (int h = 0; h < HOSTS; h++)
+      model::round_trip[h] = 24;
+    model::sweep();
+  endtask
+
+  // CONTENTION ON ONE SET
+  // Four hosts (three with +three_hosts) work on two or three lines of one set with
+  // legal but irregular timing. Each episode gives some lines a holder, often
+  // modified, whose BISnp ready is held low for a while, sends a burst of own,
+  // shared, current and plain reads and writes from random hosts with random gaps,
+  // then lets the holders answer in random order after random round trips, so that
+  // write-backs meet requests parked on entries of their set. Between episodes the
+  // hosts run the ordinary generator on the same lines with BISnp ready stalls and
+  // spread round trips. The set, the lines and the knobs follow +seed.
+  // The interface bounds the wait of write-backs and released requests, not of a
+  // new request against other hosts' traffic on its line, so the run allows a
+  // generous CONTENTION_BOUND for every request: far beyond the eight
+  // back-invalidations in turn that a burst can queue on a line, each within a
+  // round trip of at most 240 cycles and the 67 + 5D bank bound with D = 32.
+  localparam int CONTENTION_BOUND = 10000;
+  localparam int CONTENTION_EPISODES = 40;
+
+  task automatic test_set_contention();
+    int active;
+    int count;
+    int slot;
+    int bank;
+    int set;
+    logic [30:0] lines [3];
+    start_up();
+    active = $test$plusargs("three_hosts") ? 3 : 4;
+    count = $urandom_range(3, 2);
+    slot = $urandom_range(2);
+    bank = $urandom_range(BANKS - 1);
+    set = $urandom_range(255);
+    for (int k = 0; k < 3; k++)
+      lines[k] = bank_line(slot, bank, set, 3 * k + 1);
+    for (int h = 0; h < HOSTS; h++) begin
+      pool[h].delete();
+      if (h < active)
+        for (int k = 0; k < count; k++)
+          pool_add(h, lines[k]);
+      generate_pct[h] = $urandom_range(90, 10);
+    end
+    write_pct = $urandom_range(40, 10);
+    own_pct = $urandom_range(70, 20);
+    current_pct = $urandom_range(20, 5);
+    modify_pct = $urandom_range(70, 30);
+    model::note($sformatf("%0d hosts on %0d lines of slot %0d bank %0d set %h", active, count, slot, bank, set));
+    model::stuck_limit = CONTENTION_BOUND;
+    for (int episode = 0; episode < CONTENTION_EPISODES; episode++) begin
+      int holder [3];
+      int burst;
+      bit [HOSTS-1:0] held;
+
+      // holders, most of them modified
+      held = 0;
+      for (int h = 0; h < HOSTS; h++)
+        model::round_trip[h] = $urandom_range(20, 1);
+      for (int k = 0; k < count; k++) begin
+        holder[k] = $urandom_range(active - 1);
+        if ($urandom_range(3) != 0 && model::state_of(holder[k], lines[k]) != C_S) begin
+          model::own_line(holder[k], lines[k], $urandom_range(3) != 0);
+          held[holder[k]] = 1;
+        end
+      end
+      for (int h = 0; h < HOSTS; h++)
+        model::bisnp_hold[h] = held[h];
+
+      // a burst of requests
+      burst = $urandom_range(8, 3);
+      for (int i = 0; i < burst; i++) begin
+        int h;
+        logic [30:0] line;
+        op_e op;
+        int pick;
+        h = $urandom_range(active - 1);
+        line = lines[$urandom_range(count - 1)];
+        pick = $urandom_range(99);
+        op = pick < 25 ? OP_WRITE : pick < 50 ? OP_RD_OWN : pick < 70 ? OP_RD_DATA : pick < 85 ? OP_RD_SHARED : OP_RD_CUR;
+        if (model::can_issue(h, op, line))
+          void'(model::issue(h, op, line));
+        model::wait_cycles($urandom_range(30));
+      end
+
+      // the holders answer in random order
+      model::wait_cycles($urandom_range(120, 10));
+      for (int h = 0; h < HOSTS; h++) begin
+        model::round_trip[h] = $urandom_range(40, 1);
+        model::round_trip_spread[h] = $urandom_range(200);
+      end
+      for (int i = 0; i < HOSTS; i++) begin
+        int h;
+        h = (i + episode) % HOSTS;
+        model::bisnp_hold[h] = 0;
+        model::wait_cycles($urandom_range(10));
+      end
+
+      // the generator on the same lines
+      model::bisnp_stall_pct = $urandom_range(60);
+      model::req_gap_pct = $urandom_range(30);
+      for (int h = 0; h < active; h++)
+        model::generate_on[h] = 1;
+      model::wait_cycles($urandom_range(1500, 200));
+      model::quiesce();
+      model::bisnp_stall_pct = 0;
+      model::req_gap_pct = 0;
+      if (model::error_count > 0)
+        return;
+    end
+    model::stuck_limit = 30000;
+    for (int h = 0; h < HOSTS; h++) begin
+      model::round_trip[h] = 24;
+      model::round_trip_spread[h] = 0;
+    end
+    model::sweep();
+  endtask
+
+  // RETIRED-WAY CLEAR UNDER TRAFFIC
+  // Each round retires way 0 of set S of one bank by a flipped directory write and
+  // a current read that decodes it, with S one of 0x00, 0x40, 0x80 and 0xc0. Hosts 0
+  // and 1 then hold two lines each of sets S + 1 to S + 4 exclusive, and hosts 2 and
+  // 3 stream current reads of other lines of those sets while DIR_RETIRE_CLEAR names
+  // the retired way. The bits of S lie within those of each other set, so a clear
+  // that reached the wrong set would change an entry of a held line. Afterwards host
+  // 2 writes every held line, and each write must snoop its holder, and host 2 takes
+  // four new lines of S, which must fill the four ways without any BISnp. With
+  // +clear_idle the current reads are left out, so each clear finds the bank idle.
+  localparam int CLEAR_ROUNDS = 18;
+
+  bit clear_stream_on = 0;
+  int clear_slot;
+  int clear_bank;
+  int clear_set;
+
+  always @(posedge core_clk)
+    if (clear_stream_on)
+      for (int h = 2; h < HOSTS; h++) begin
+        logic [30:0] line;
+        line = bank_line(clear_slot, clear_bank, clear_set + 1 + $urandom_range(3), 16 + $urandom_range(15));
+        if (model::can_issue(h, OP_RD_CUR, line))
+          void'(model::issue(h, OP_RD_CUR, line));
+      end
+
+  task automatic test_retire_clear_busy();
+    logic [31:0] data;
+    logic [30:0] held [8];
+    int holders [8];
+    int way;
+    int stale;
+    start_up();
+    for (int round = 0; round < CLEAR_ROUNDS; round++) begin
+      string what;
+      int seen [8];
+      clear_slot = 1 + round % 2;
+      clear_bank = round % BANKS;
+      clear_set = 64 * (round % 4);
+      what = $sformatf("round %0d, bank %0d set %h of slot %0d", round, clear_bank, clear_set, clear_slot);
+
+      // retire way 0 of the set
+      model::strict_snoops = 0;
+      model::reg_write(REG_INJECT_MASK_LO, 32'h0000_0003);
+      model::reg_write(REG_INJECT_MASK_HI, 32'h0);
+      model::reg_write(REG_INJECT_CTRL, 32'h1);
+      model::access(2, OP_RD_OWN, bank_line(clear_slot, clear_bank, clear_set, 1));
+      model::wait_cycles(20);
+      model::reg_expect(REG_INJECT_CTRL, 32'h1, 32'h0, {what, ": INJECT_CTRL after the flipped write"});
+      model::access(3, OP_RD_CUR, bank_line(clear_slot, clear_bank, clear_set, 2));
+      model::reg_read(REG_DIR_ERR_WHERE, data);
+      if (!data[31] || data[10:0] != {8'(clear_set), 3'(clear_bank)}) begin
+        model::check_fail($sformatf("%s: DIR_ERR_WHERE %h does not name the set", what, data));
+        return;
+      end
+      way = data[13:12];
+      model::drop_all();
+      model::strict_snoops = 1;
+
+      // held lines of the next four sets, then the clear under current reads
+      for (int k = 0; k < 8; k++) begin
+        holders[k] = k % 2;
+        held[k] = bank_line(clear_slot, clear_bank, clear_set + 1 + k / 2, 4 + k % 2);
+        model::access(holders[k], OP_RD_OWN, held[k]);
+      end
+      clear_stream_on = !$test$plusargs("clear_idle");
+      model::wait_cycles($urandom_range(60, 20));
+      model::reg_write(REG_DIR_RETIRE_CLEAR, {18'd0, 2'(way), 1'b0, 8'(clear_set), 3'(clear_bank)});
+      model::wait_cycles($urandom_range(100, 40));
+      clear_stream_on = 0;
+      model::quiesce();
+      model::reg_write(REG_DIR_UNCORRECTED, 32'hffff);
+      model::reg_write(REG_IRQ_STATUS, 32'h2);
+
+      // every held line is still tracked
+      for (int k = 0; k < 8; k++) begin
+        logic [15:0] tag;
+        seen[k] = model::snoops_for(holders[k], held[k]);
+        model::send(2, OP_WRITE, held[k], tag);
+        model::wait_done(2, tag);
+        if (model::snoops_for(holders[k], held[k]) == seen[k])
+          model::check_fail($sformatf("%s: host 2 wrote line %h of set %h with no BISnp to host %0d, which held it exclusive",
+                                      what, held[k], held[k][10:3], holders[k]));
+      end
+
+      // the cleared way takes a new line
+      model::strict_snoops = 0;
+      for (int h = 0; h < HOSTS; h++)
+        seen[h] = model::snoops_seen[h];
+      for (int k = 0; k < 4; k++)
+        model::access(2, OP_RD_OWN, bank_line(clear_slot, clear_bank, clear_set, 8 + k));
+      stale = 0;
+      for (int h = 0; h < HOSTS; h++)
+        stale += int'(model::snoops_seen[h] - seen[h]);
+      if (stale != 0) begin
+        model::check_fail($sformatf("%s: four own reads of new lines of the set drew %0d BISnps, so way %0d was not freed by DIR_RETIRE_CLEAR",
+                                    what, stale, way));
+        model::drop_all();
+        model::reg_write(REG_DIR_RETIRE_CLEAR, {18'd0, 2'(way), 1'b0, 8'(clear_set), 3'(clear_bank)});
+      end
+      model::drop_all();
+      model::strict_snoops = 1;
+    end
+    model::sweep();
+  endtask
+
+  // MOVE UNDER AN OVERSUBSCRIBED TRACKER
+  // The four hosts keep six writes and eight reads outstanding each to 512 lines of
+  // channel 1, only own reads and ordinary writes, so that each request snoops the
+  // line's last owner, and every host answers a BISnp 900 to 1,100 cycles after it
+  // arrives. After 3,000 cycles a move of 256 lines of channel 0 that no host holds
+  // starts, and must finish while the load goes on. The interface gives no copy rate
+  // under host load. Unowned lines need no tracker entry, and at the idle rate of
+  // two cycles a line the move takes 512 cycles; the run allows LOAD_MOVE_BOUND,
+  // five requesters sharing each bank and channel with room to spare, plus one
+  // round trip.
+  localparam int LOAD_LINES = 512;
+  localparam int LOAD_MOVE_LINES = 256;
+  localparam int LOAD_MOVE_BOUND = 20000;
+
+  bit load_on = 0;
+
+  always @(posedge core_clk)
+    if (load_on)
+      for (int h = 0; h < HOSTS; h++)
+        for (int attempt = 0; attempt < 4; attempt++) begin
+          logic [30:0] line;
+          line = model::slot_line(2, 22'h010000 + $urandom_range(LOAD_LINES - 1));
+          if (model::can_issue(h, OP_WRITE, line) && $urandom_range(1) == 0)
+            void'(model::issue(h, OP_WRITE, line));
+          else if (model::can_issue(h, OP_RD_OWN, line))
+            void'(model::issue(h, OP_RD_OWN, line));
+        end
+
+  task automatic test_copy_under_load();
+    logic [31:0] data;
+    longint since;
+    start_up();
+    for (int h = 0; h < HOSTS; h++) begin
+      model::round_trip[h] = 900;
+      model::round_trip_spread[h] = 200;
+    end
+    load_on = 1;
+    model::wait_cycles(3000);
+    model::reg_read(REG_OCCUPANCY, data);
+    model::note($sformatf("load running, %0d tracker entries in use", data[7:0]));
+    since = model::cycle;
+    start_move(0, LOAD_MOVE_LINES, 4'hf);
+    finish_move(LOAD_MOVE_BOUND);
+    if (model::error_count == 0)
+      model::note($sformatf("move of %0d lines done in %0d cycles under load", LOAD_MOVE_LINES, model::cycle - since));
+    load_on = 0;
+    for (int h = 0; h < HOSTS; h++) begin
+      model::round_trip[h] = 24;
+      model::round_trip_spread[h] = 0;
+    end
+    if (model::error_count > 0) begin
+      model::note($sformatf("load stopped, %0d copy writes so far", model::copy_writes));
+      model::quiesce();
+      finish_move(40000);
+      return;
+    end
+    model::quiesce();
+    model::sweep();
+  endtask
+
+  // FULLY RETIRED SET
+  // Two flipped writes, one to each macro, retire all four ways of one set. Then a
+  // shared read (MemRdData) and an own read (MemRd SnpInv) of lines of the set that
+  // no host holds must each be served after a BISnp to every host, within
+  // RETIRED_SET_BOUND: a round trip, the 67 + 5D bank bound with D = 32, the media
+  // latency and the response path, with room to spare.
+  localparam int RETIRED_SET_BOUND = 2000;
+
+  task automatic test_retired_set_read();
+    logic [31:0] data;
+    logic [3:0] retired;
+    int bank;
+    int set;
+    start_up();
+    model::reg_write(REG_IRQ_ENABLE, 32'h2);
+    for (int pass = 0; pass < 2; pass++) begin
+      string what;
+      bank = 3 + 2 * pass;
+      set = 8'h5a + 33 * pass;
+      what = $sformatf("pass %0d, bank %0d set %h", pass, bank, set);
+      model::strict_snoops = 0;
+
+      // both codewords of one word of each macro get two flipped bits
+      retired = 0;
+      for (int macro = 0; macro < 2; macro++) begin
+        model::reg_write(REG_INJECT_MASK_LO, 32'h0000_0003);
+        model::reg_write(REG_INJECT_MASK_HI, 32'h0000_0003);
+        model::reg_write(REG_INJECT_CTRL, {30'd0, 1'(macro), 1'b1});
+        model::access(macro, OP_RD_OWN, bank_line(1, bank, set, 1 + macro));
+        model::wait_cycles(20);
+        model::reg_expect(REG_INJECT_CTRL, 32'h1, 32'h0, {what, ": INJECT_CTRL after the flipped write"});
+        model::access(2, OP_RD_CUR, bank_line(1, bank, set, 9 + macro));
+        model::reg_read(REG_DIR_ERR_WHERE, data);
+        if (!data[31] || data[10:0] != {8'(set), 3'(bank)})
+          model::check_fail($sformatf("%s: DIR_ERR_WHERE %h does not name the set", what, data));
+        else if (data[13] != 1'(macro))
+          model::check_fail($sformatf("%s: DIR_ERR_WHERE %h names way %0d after the flip of macro %0d", what, data, data[13:12], macro));
+        retired[2 * macro +: 2] = 2'b11;
+      end
+      model::reg_read(REG_DIR_UNCORRECTED, data);
+      model::note($sformatf("%s: DIR_UNCORRECTED %0d after both flips", what, data[15:0]));
+      if (data[15:0] < 2)
+        model::check_fail($sformatf("%s: DIR_UNCORRECTED is %0d after a double-bit error in each macro", what, data[15:0]));
+
+      // a shared read and an own read of lines that no host holds
+      for (int k = 0; k < 2; k++) begin
+        logic [30:0] line;
+        logic [15:0] tag;
+        int seen [HOSTS];
+        longint since;
+        op_e op;
+        op = k == 0 ? OP_RD_DATA : OP_RD_OWN;
+        line = bank_line(2 - k, bank, set, 20 + k);
+        for (int h = 0; h < HOSTS; h++)
+          seen[h] = model::snoops_for(h, line);
+        since = model::cycle;
+        tag = model::issue(3, op, line);
+        while (!model::done(3, tag) && model::cycle - since < RETIRED_SET_BOUND)
+          model::wait_cycles(1);
+        if (!model::done(3, tag)) begin
+          model::check_fail($sformatf("%s: host 3 op %0d of line %h in a set with all four ways retired has no response after %0d cycles",
+                                      what, op, line, RETIRED_SET_BOUND));
+          // Clearing a way lets the read finish, so that the run can end.
+          model::reg_write(REG_DIR_RETIRE_CLEAR, {18'd0, 2'd3, 1'b0, 8'(set), 3'(bank)});
+          retired[3] = 0;
+          model::wait_done(3, tag);
+          continue;
+        end
+        for (int h = 0; h < HOSTS; h++)
+          if (model::host_can_map(h, line) && model::snoops_for(h, line) == seen[h])
+            model::check_fail($sformatf("%s: host 3 op %0d of line %h was served with no BISnp to host %0d", what, op, line, h));
+      end
+      model::drop_all();
+      for (int w = 0; w < 4; w++)
+        if (retired[w])
+          model::reg_write(REG_DIR_RETIRE_CLEAR, {18'd0, 2'(w), 1'b0, 8'(set), 3'(bank)});
+      model::reg_write(REG_DIR_UNCORRECTED, 32'hffff);
+      model::reg_write(REG_IRQ_STATUS, 32'h2);
+      model::strict_snoops = 1;
+    end
+    model::sweep();
+  endtask
+
+  // READY OUTPUTS AT A CORE RESET
+  // While hosts stream and the channels answer, core_rst_n falls in the middle of a
+  // core_clk cycle. Every ready output of the host and media ports must be low just
+  // after the fall and at the next rising edge, so that a beat offered at that edge
+  // is not taken.
+  localparam int READY_ROUNDS = 8;
+
+  function automatic string ready_names();
+    string names;
+    names = "";
+    if (h0_req_ready) names = {names, " h0_req_ready"};
+    if (h1_req_ready) names = {names, " h1_req_ready"};
+    if (h2_req_ready) names = {names, " h2_req_ready"};
+    if (h3_req_ready) names = {names, " h3_req_ready"};
+    if (h0_rwd_ready) names = {names, " h0_rwd_ready"};
+    if (h1_rwd_ready) names = {names, " h1_rwd_ready"};
+    if (h2_rwd_ready) names = {names, " h2_rwd_ready"};
+    if (h3_rwd_ready) names = {names, " h3_rwd_ready"};
+    if (h0_birsp_ready) names = {names, " h0_birsp_ready"};
+    if (h1_birsp_ready) names = {names, " h1_birsp_ready"};
+    if (h2_birsp_ready) names = {names, " h2_birsp_ready"};
+    if (h3_birsp_ready) names = {names, " h3_birsp_ready"};
+    if (m0_rsp_ready) names = {names, " m0_rsp_ready"};
+    if (m1_rsp_ready) names = {names, " m1_rsp_ready"};
+    return names;
+  endfunction
+
+  function automatic string taken_names();
+    string names;
+    names = "";
+    if (h0_req_valid && h0_req_ready) names = {names, " h0 Req"};
+    if (h1_req_valid && h1_req_ready) names = {names, " h1 Req"};
+    if (h2_req_valid && h2_req_ready) names = {names, " h2 Req"};
+    if (h3_req_valid && h3_req_ready) names = {names, " h3 Req"};
+    if (h0_rwd_valid && h0_rwd_ready) names = {names, " h0 RwD"};
+    if (h1_rwd_valid && h1_rwd_ready) names = {names, " h1 RwD"};
+    if (h2_rwd_valid && h2_rwd_ready) names = {names, " h2 RwD"};
+    if (h3_rwd_valid && h3_rwd_ready) names = {names, " h3 RwD"};
+    if (h0_birsp_valid && h0_birsp_ready) names = {names, " h0 BIRsp"};
+    if (h1_birsp_valid && h1_birsp_ready) names = {names, " h1 BIRsp"};
+    if (h2_birsp_valid && h2_birsp_ready) names = {names, " h2 BIRsp"};
+    if (h3_birsp_valid && h3_birsp_ready) names = {names, " h3 BIRsp"};
+    if (m0_rsp_valid && m0_rsp_ready) names = {names, " m0 response"};
+    if (m1_rsp_valid && m1_rsp_ready) names = {names, " m1 response"};
+    return names;
+  endfunction
+
+  task automatic test_ready_in_reset();
+    real phase;
+    string names;
+    start_up();
+    mixed_pools(0);
+    for (int round = 0; round < READY_ROUNDS; round++) begin
+      for (int h = 0; h < HOSTS; h++) begin
+        model::stream_on[h] = h < 2;
+        model::generate_on[h] = h >= 2;
+      end
+      model::wait_cycles(400 + 37 * round);
+      for (int h = 0; h < HOSTS; h++) begin
+        model::stream_on[h] = 0;
+        model::generate_on[h] = 0;
+      end
+
+      // the fall, a quarter to three quarters into the cycle
+      phase = 0.25 + 0.5 * round / (READY_ROUNDS - 1);
+      @(posedge core_clk);
+      #(period_ns * phase);
+      core_rst_n = 0;
+      model::core_in_reset = 1;
+      model::lose_everything();
+      #(0.01);
+      names = ready_names();
+      if (names != "")
+        model::check_fail($sformatf("round %0d: just after core_rst_n fell%s high", round, names));
+      #(period_ns * (1.0 - phase) - 0.02);
+      names = ready_names();
+      if (names != "")
+        model::check_fail($sformatf("round %0d: at the first rising edge in core reset%s high", round, names));
+      names = taken_names();
+      if (names != "")
+        model::check_fail($sformatf("round %0d: a beat offered at the first rising edge in core reset is taken:%s", round, names));
+      #(period_ns * (CORE_RESET_MIN - 1) + 0.02);
+      core_rst_n = 1;
+      model::core_in_reset = 0;
+      start_up();
+    end
+    mixed_pools(0);
+    traffic(1000);
+    model::quiesce();
+    model::sweep();
+  endtask
+
+  // APB READ AGAINST A SHORT CORE RESET
+  // An APB read of ID, with a core reset of the minimum length (4 core_clk cycles)
+  // placed after the core's acknowledge rises, swept over the rest of the transfer.
+  // At the ports the answer must be the ID with PSLVERR low, or PSLVERR high. The
+  // bench also watches the crossing: from the apb_clk edge at which the first stage
+  // of the APB side's acknowledge synchronizer (u_apb.u_ack_sync.stage1) takes the
+  // acknowledge until the request (u_apb.req) falls, the core's answer (core_rdata,
+  // core_err) must not change, because the APB side samples it without
+  // synchronizing. The core's acknowledge (core_ack) only times the reset.
+  localparam int SHORT_RESET_STEPS = 24;
+  localparam real SHORT_RESET_STEP_NS = 1.3;
+
+  bit answer_window = 0;
+  bit answer_watch = 0;
+  real answer_window_start = 0.0;
+  logic [32:0] answer_last = '0;
+
+  // The window is sampled just after each apb_clk edge, the answer just after each core_clk edge.
+  always @(posedge apb_clk) begin
+    #0.01;
+    if (!dut.u_apb.req)
+      answer_window = 0;
+    else if (answer_watch && dut.u_apb.u_ack_sync.stage1 && !answer_window) begin
+      answer_window = 1;
+      answer_window_start = $realtime - 0.01;
+    end
+  end
+
+  always @(posedge core_clk) begin
+    #0.01;
+    if (answer_window && {dut.core_err, dut.core_rdata} != answer_last)
+      model::check_fail($sformatf("core answer changed to rdata %h err %0d at %0.3f ns, %0.3f ns after the APB side's synchronizer took the acknowledge and before the request fell",
+                                  dut.core_rdata, dut.core_err, $realtime, $realtime - answer_window_start));
+    answer_last = {dut.core_err, dut.core_rdata};
+  end
+
+  task automatic test_apb_short_reset();
+    logic [31:0] data;
+    bit error;
+    start_up();
+    for (int step = 0; step < SHORT_RESET_STEPS; step++) begin
+      real offset;
+      offset = 0.4 + SHORT_RESET_STEP_NS * step;
+      answer_watch = 1;
+      fork
+        model::apb_transfer(0, REG_ID, 0, 0, data, error);
+        begin
+          @(posedge dut.core_ack);
+          #(offset);
+          core_rst_n = 0;
+          model::core_in_reset = 1;
+          model::lose_everything();
+          #(period_ns * CORE_RESET_MIN);
+          core_rst_n = 1;
+          model::core_in_reset = 0;
+        end
+      join
+      answer_watch = 0;
+      if (!error && data != ID_VALUE)
+        model::check_fail($sformatf("core reset %0.1f ns after the core's acknowledge: ID read returned %h with PSLVERR low",
+                                    offset, data));
+      model::note($sformatf("core reset %0.1f ns after the core's acknowledge: ID read %h, PSLVERR %0d", offset, data, error));
+      wait_ports_up();
+      model::wait_cycles(8);
+    end
+    model::reg_expect(REG_ID, 32'hffff_ffff, ID_VALUE, "ID after the sweep");
+  endtask
+
   // MAIN
   string test;
   int seed;
@@ -3253,6 +3894,13 @@ module reloc_tb;
       "new_behind_stream": test_new_behind_stream();
       "random": test_random();
       "error_bursts": test_error_bursts();
+      "write_back_parked": test_write_back_parked();
+      "set_contention": test_set_contention();
+      "retire_clear_busy": test_retire_clear_busy();
+      "copy_under_load": test_copy_under_load();
+      "retired_set_read": test_retired_set_read();
+      "ready_in_reset": test_ready_in_reset();
+      "apb_short_reset": test_apb_short_reset();
       default: model::check_fail($sformatf("unknown test %s", test));
     endcase
 

@@ -222,7 +222,7 @@ module reloc_tb_host
       // BISNP
       if (bisnp_valid && bisnp_ready)
         model::on_bisnp(HOST, bisnp_opcode, bisnp_bitag, bisnp_addr);
-      bisnp_ready <= $urandom_range(99) >= model::bisnp_stall_pct;
+      bisnp_ready <= $urandom_range(99) >= model::bisnp_stall_pct && !model::bisnp_hold[HOST];
       model::snoop_step(HOST);
 
       // BIRSP

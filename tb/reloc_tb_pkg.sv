@@ -72,6 +72,7 @@ package reloc_tb_pkg;
     logic [15:0] wb_tag;
     int position;                          // order among the snoops of one line
     logic [3:0] answer;
+    int spread;                            // added to the host's round trip
   } snoop_t;
 
   typedef struct packed {
@@ -132,6 +133,8 @@ package reloc_tb_pkg;
 
     // KNOBS
     static int round_trip [HOSTS] = '{default: 24};  // BISnp accepted to BIRsp valid
+    static int round_trip_spread [HOSTS] = '{default: 0};  // each snoop adds 0 to this many cycles
+    static bit bisnp_hold [HOSTS] = '{default: 0};  // BISnp ready held low
     static int drs_stall_pct = 0;
     static int ndr_stall_pct = 0;
     static int bisnp_stall_pct = 0;
@@ -1095,6 +1098,8 @@ package reloc_tb_pkg;
       snoop.bitag = bitag;
       snoop.line = line;
       snoop.arrival = cycle;
+      if (round_trip_spread[h] > 0)
+        snoop.spread = $urandom_range(round_trip_spread[h]);
       snoop.state = SNOOP_NEW;
       if (!snoop_tail[h].exists(line)) begin
         snoop_tail[h][line] = 0;
@@ -1202,7 +1207,7 @@ package reloc_tb_pkg;
             snoops[h][index].state = SNOOP_WAIT_TIME;
           snoop = snoops[h][index];
         end
-        if (snoop.state == SNOOP_WAIT_TIME && cycle >= snoop.arrival + round_trip[h]) begin
+        if (snoop.state == SNOOP_WAIT_TIME && cycle >= snoop.arrival + round_trip[h] + snoop.spread) begin
           decide(h, index);
           snoop = snoops[h][index];
         end
