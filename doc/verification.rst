@@ -51,6 +51,12 @@ alone (``+test=eviction +verilator+seed+N``) for 1 to 60. All 220 passed. At
 runs (192, 8 and 60), and all 260 passed. ``make bench`` passes all twenty-four
 (36.9 s of simulation, three jobs), of which ``released_order`` takes 2.8 s.
 
+The last nine runs of the table below, with ``new_behind_stream``, drive RTL
+faults that are still open. ``tb/runs.txt`` now has 34 lines. On the RTL of
+``ee9d564`` the first twenty-four and ``set_contention +seed=3`` pass, and the
+other nine fail, each on its own fault (known weaknesses). No run takes more
+than 5 s.
+
 ================================ ====================================================================
 Run                              What it covers
 ================================ ====================================================================
@@ -77,6 +83,14 @@ Run                              What it covers
 ``released_siblings``            review finding R5-4: several released requests of one host in one bank
 ``released_decoder``             review finding R5-5: a decoder disabled or moved and committed while a request waits on its entry
 ``released_order``               the order of a bank's queue of held-back released requests, every bank and every pair of hosts at its front
+``new_behind_stream``            a new own read or write sent into two hosts' write streams to its bank, channel ready one cycle in eight; the 30,000-cycle wait check
+``write_back_parked``            two holders' write-backs of lines P and Q of one set while five requests hold or park on the set's two entries; each write-back at its channel within 67 + 5D + 8 = 235 cycles, every request done within 1,276 cycles
+``set_contention``               three or four hosts on two or three lines of one set, bursts against held BISnps, random gaps, stalls and round trips (``+seed``); every request done within 10,000 cycles
+``retire_clear_busy``            18 clears of a retired way while hosts hold and read the next four sets of its bank; every held line still snooped, the cleared way free again
+``copy_under_load``              a move of 256 unowned lines while four hosts oversubscribe 16 entries with round trips of 900 to 1,100 cycles; the move done within 20,000 cycles
+``retired_set_read``             all four ways of a set retired; a shared read and an own read of the set served within 2,000 cycles after a BISnp to every host
+``ready_in_reset``               core_rst_n falling mid-cycle under streams and answers; every host and media ready low at once and at the next edge, no beat taken there
+``apb_short_reset``              a minimum core reset swept over an APB read of ID after the core's answer; a consistent answer at the ports and a steady core answer while the APB side samples it
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
@@ -946,7 +960,42 @@ Known weaknesses
   channel frees a place every 16 cycles,
   a write of the stream is at C2 in nearly every cycle to take it, and the read
   returns every four cycles at a phase that never meets a free place. The
-  specification states no bound for a new request, so the run is not in
-  ``tb/runs.txt``. It fails on this RTL and stays listed here as a miss.
+  specification states no bound for a new request. The run is in
+  ``tb/runs.txt``, fails on this RTL and stays listed here as a miss.
+* Misses: eight more runs in ``tb/runs.txt`` fail on this RTL, each with the
+  first message below.
+
+  - ``write_back_parked``: two holders' write-backs of one set never win their
+    bank's read while requests of other hosts are parked on the set's two entries
+    (``round 5, P 003f1d8a, Q 00575d8a: host 3 write-back of line 00575d8a accepted
+    in cycle 6135 has not reached its channel after 235 cycles``).
+  - ``set_contention +seed=6`` and ``+three_hosts +seed=5``: the same hang with
+    irregular traffic on two or three lines of one set (``host 0 op 0 line
+    00400a3f tag 00b0 waits since cycle 21237, beyond the limit of 10000
+    cycles``). Of seeds 1 to 24, nine fail with four hosts, and one of seeds 1 to
+    12 with three.
+  - ``retire_clear_busy``: a retired-way clear taken while another set of its
+    bank wins the bank's read rewrites a way of that set (``host 2 write of line
+    00402008 completed while host 0 kept its copy from cycle 4842``). Eight of
+    the 18 clears leave the way retired. With ``+clear_idle``, which leaves the
+    bank idle at each clear, the run passes.
+  - ``copy_under_load``: the copy engine waits while any host is parked for
+    capacity, so the move stops for as long as the hosts oversubscribe the
+    tracker (``move not finished after 20000 cycles (STATUS 00000103, watermark
+    1, 16 tracker entries in use)``).
+  - ``retired_set_read``: a shared or own read of a set whose four ways are
+    retired is never served (``host 3 op 2 of line 4000a2d3 in a set with all
+    four ways retired has no response after 2000 cycles``).
+  - ``ready_in_reset``: the ready outputs are registers with a synchronous reset
+    and stay high until the first core_clk edge in reset (``round 0: just after
+    core_rst_n fell h0_req_ready ... m1_rsp_ready high``).
+  - ``apb_short_reset``: after a core reset of 4 core_clk cycles the core captures
+    the still open APB request again and reloads its answer while the APB side's
+    synchronizer already holds the first acknowledge (``core answer changed to
+    rdata 00000000 err 1 at 5325.785 ns, 7.085 ns after the APB side's
+    synchronizer took the acknowledge and before the request fell``). The answer
+    at the ports stays consistent in the RTL simulation, which has no wire
+    delay, so the run judges ``core_rdata`` and ``core_err`` against
+    ``u_apb.u_ack_sync.stage1`` and ``u_apb.req``.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
