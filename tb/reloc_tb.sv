@@ -3182,10 +3182,11 @@ module reloc_tb;
 
   // WRITE-BACKS BEHIND PARKED REQUESTS OF THEIR SET
   // Lines P and Q (channel 0 lines 0x03f1d62 and 0x0575d62) share bank 2 and set
-  // 0xac (the set moves up by one each round). Hosts 0 and 3 hold P and Q modified and keep BISnp ready low while
-  // host 1 reads P and host 0 own-reads Q, so that both take entries, and three more
-  // requests park on those entries. Host 3 then takes its BISnp and writes Q back,
-  // and host 0 writes P back five cycles later.
+  // 0xac, and the set moves up by one each round. Hosts 0 and 3 hold P and Q
+  // modified and keep BISnp ready low while host 1 reads P and host 0 own-reads Q,
+  // so that both take entries, and three more requests park on those entries.
+  // Host 3 then takes its BISnp and writes Q back, and host 0 writes P back five
+  // cycles later.
   // A holder's write-back needs nothing from any host, so inside the block it waits
   // only for the bank reads of released requests: 67 + 5D cycles from C2, plus eight
   // for C0 to C2 and C5 to C7. D is 32 cycles, since both channels are always ready
