@@ -41,8 +41,9 @@ reading of the plan added the cases marked R2.
      - No free tracker entry when a request reaches its decision stage.
      - medium
      - C2 passes a request that may need entries only while free entries less
-       reservations cover it; write-backs need none; freed entries go to hosts first;
-       C4 parks a request that finds no finder left.
+       reservations cover it; write-backs need none; freed entries go to hosts first,
+       with a turn for the copy engine after each host reservation that a copy line
+       waited through; C4 parks a request that finds no finder left.
      - bench ``tracker_full``
    * - 5
      - The shadow commit can be put off forever by a host that sends every cycle.

@@ -193,11 +193,16 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
 5. **Capacity.** A request that may need tracker entries (interface table) passes
    only while free entries, less those reserved by requests in C3 to C5, cover its
    need. While at least ten remain every requester may reserve; below that only the
-   first requester in rotating order that needs entries may. The copy engine also
-   waits while any host has a request parked for capacity, so that freed entries go
-   to hosts first. A request released from its entry, from a host or the copy
-   engine, needs none and never waits here. It keeps the entry number in its slot
-   across every retry until it has passed C4.
+   first requester in rotating order that needs entries may. Below ten, hosts and
+   the copy engine take turns. While any host has a request parked for capacity, a
+   copy line that needs an entry waits. Once a host request reserves entries while
+   a copy line waits, the copy engine has the turn: it waits for no parked host and
+   comes first in the capacity order until one of its lines reserves. A copy line
+   that was parked in the cycle before on a tracker match or for queue space keeps
+   the turn but does not come first, to avoid holding the hosts' reservations
+   behind a back-invalidation. A request released from its entry, from a host or
+   the copy engine, needs none and never waits here. It keeps the entry number in
+   its slot across every retry until it has passed C4.
 6. **Queue space.** A request that may go to a channel passes only while its bank's
    issue queue for that channel has room for it and for the requests of that bank
    in C3 and C4.
@@ -446,6 +451,16 @@ watermark advances past done lines, at most one line a cycle, so lines complete
 out of order but the watermark moves in order. The staging buffer is four
 ``fakeregfile_128x64`` side by side: a 256-bit beat across the four, 64 slots of
 two beats.
+
+A copy line needs one entry, and the engine keeps a new line at C2 until it
+passes, so the capacity turns bound its wait under any host load. With fewer than
+ten entries free, at most one host request reserves entries while the line waits
+for capacity in cycles in which it is clear of the tracker match and has queue
+space. After that the line comes first and reserves in the first such cycle in
+which an entry is free and its bank reads for it. Since a host request reserves
+at most two entries, a copy line waits for capacity no longer than it takes three
+entries to free, and the move keeps progressing while the hosts keep the tracker
+short of entries.
 
 Commit
 ~~~~~~

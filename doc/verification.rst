@@ -825,7 +825,10 @@ four-state simulator. The directory test parks a released request after its
 read and requires its bank to read for nothing but that slot until it passes,
 the tracker test sends a released request with a stale decode, which must go to
 its entry's line, and the host port test requires a parked slot that heads a
-bank's queue to be sent in every retry loop; ``make xcheck`` simulates the whole block from unknown
+bank's queue to be sent in every retry loop. The tracker test also keeps one host
+short of entries while another takes every free one, and requires a copy line to
+reserve at every second turn and a copy line parked on a held line to leave the
+hosts their entries; ``make xcheck`` simulates the whole block from unknown
 registers with idle inputs and fails if any valid, ready, APB or scan output is
 unknown after reset. Both run in CI, each with a test that shows it failing on a
 planted fault.

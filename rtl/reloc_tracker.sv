@@ -311,6 +311,10 @@ module reloc_tracker
   // requesters, every requester may reserve. Below that only the first in
   // rotating order that needs entries may, which keeps adders out of the path
   // behind the request decode.
+  //
+  // Under a shortage the hosts go first, but once a host reserves entries while
+  // a copy line waits for them, the copy engine has the next turn (copy_turn).
+  // The turn and its exception are registers, which keeps them off the adders.
   logic [2:0] rotate;                         // requester first in capacity order
   logic [2:0] position [REQUESTERS];
   logic [1:0] reserved_c3 [REQUESTERS];
@@ -326,6 +330,10 @@ module reloc_tracker
   logic fits_one;
   logic fits_two;
   logic [HOSTS-1:0] starved;
+  logic copy_turn;                            // the copy engine is owed the next entries
+  logic copy_blocked;                         // its line was parked on a match or queue space
+  logic copy_first;
+  logic copy_gated;
   logic [REQUESTERS-1:0] claimant;
   logic [REQUESTERS-1:0] first_claimant;
   logic [REQUESTERS-1:0] capacity_ok;
@@ -345,12 +353,18 @@ module reloc_tracker
     assign position[r] = (3'(r) >= rotate) ? (3'(r) - rotate) : (3'(r) + 3'(REQUESTERS) - rotate);
   end
 
-  // A copy line gives way while a host is short of entries.
+  // A copy line gives way while a host is short of entries, unless it has its
+  // turn. With its turn it also goes first, except while its line is parked on
+  // a tracker match or queue space, to avoid holding every host allocation
+  // behind a back-invalidation round trip.
+  assign copy_gated = (|starved) & ~copy_turn;
+  assign copy_first = copy_turn & ~copy_blocked;
+
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_claimant
     if (r < HOSTS) begin : g_host
       assign claimant[r] = active[r] & (need[r] != 2'd0);
     end else begin : g_copy
-      assign claimant[r] = active[r] & (need[r] != 2'd0) & ~(|starved);
+      assign claimant[r] = active[r] & (need[r] != 2'd0) & ~copy_gated;
     end
   end
 
@@ -359,6 +373,10 @@ module reloc_tracker
     for (genvar q = 0; q < REQUESTERS; q++) begin : g_ahead
       if (q == r) begin : g_self
         assign ahead[q] = 1'b0;
+      end else if (q == COPY_ID) begin : g_copy_ahead
+        assign ahead[q] = claimant[q] & (copy_first | (position[q] < position[r]));
+      end else if (r == COPY_ID) begin : g_host_ahead
+        assign ahead[q] = claimant[q] & ~copy_first & (position[q] < position[r]);
       end else begin : g_other
         assign ahead[q] = claimant[q] & (position[q] < position[r]);
       end
@@ -369,7 +387,7 @@ module reloc_tracker
     end else begin : g_copy
       // A released copy line needs no entry and frees one, so it never gives way.
       assign capacity_ok[r] = (need[r] == 2'd0)
-                            || (!(|starved) && (plenty || (first_claimant[r] && (need[r][1] ? fits_two : fits_one))));
+                            || (!copy_gated && (plenty || (first_claimant[r] && (need[r][1] ? fits_two : fits_one))));
     end
   end
 
@@ -406,6 +424,13 @@ module reloc_tracker
     assign reserved[r] = pass[r] ? need[r] : 2'd0;
   end
 
+  // COPY TURN
+  logic copy_waits;
+  logic host_reserves;
+
+  assign copy_waits = active[COPY_ID] & (need[COPY_ID] != 2'd0) & copy_gated;
+  assign host_reserves = (reserved[0] != 2'd0) | (reserved[1] != 2'd0) | (reserved[2] != 2'd0) | (reserved[3] != 2'd0);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       for (int r = 0; r < REQUESTERS; r++) begin
@@ -414,6 +439,8 @@ module reloc_tracker
         room_c3[r] <= '0;
       end
       starved <= '0;
+      copy_turn <= 1'b0;
+      copy_blocked <= 1'b0;
       rotate <= '0;
       reserved_c4 <= '0;
       reserved_c5 <= '0;
@@ -437,6 +464,12 @@ module reloc_tracker
           starved[h] <= active[h] & dir_ok[h] & ~window_wait[h] & clear_of_match[h] & ~capacity_ok[h];
         end
       end
+      if (reserved[COPY_ID] != 2'd0) begin
+        copy_turn <= 1'b0;
+      end else if (copy_waits && host_reserves) begin
+        copy_turn <= 1'b1;
+      end
+      copy_blocked <= active[COPY_ID] & ~clear_of_match[COPY_ID];
       rotate <= (rotate == 3'(REQUESTERS - 1)) ? 3'd0 : rotate + 3'd1;
       reserved_c4 <= c3_sum;
       reserved_c5 <= reserved_c4;

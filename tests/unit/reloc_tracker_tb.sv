@@ -128,6 +128,9 @@ module reloc_tracker_tb;
   int victim;
   int new_line;
   int copy_entry;
+  int copy_passes;
+  int host_passes;
+  bit copy_twice;
 
   initial begin
     clear_inputs();
@@ -459,6 +462,28 @@ module reloc_tracker_tb;
     check(dut.room == 1, "reservation and claim returned");
     copy_c2 = '0;
 
+    // COPY TURN
+    // Host 2 stays short of two entries while host 1 takes the one free entry
+    // whenever it can. The copy line must get every second turn, and a copy
+    // line parked on a held line must not stop host 1.
+    host_c2[2] = host_request(KIND_RD_OWN, 31'h0000_0104, 4'd0);
+    host_c2[1] = host_request(KIND_WRITE, 31'h0000_0205, 4'd1);
+    copy_c2 = host_request(KIND_COPY, 31'h0000_0106, 4'd0);
+    copy_c2.in_region = 1'b1;
+    count_turns(60);
+    check(copy_passes >= 3, $sformatf("copy line gets entries while a host is starved (%0d passes)", copy_passes));
+    check(host_passes >= 3, $sformatf("hosts keep taking entries between copy lines (%0d passes)", host_passes));
+    check(!copy_twice, "copy line never takes two turns in a row under a shortage");
+    copy_c2.src_addr = 31'h7000_0000;
+    count_turns(40);
+    check(copy_passes == 0, "copy line of a held line is parked");
+    check(host_passes >= 3, $sformatf("host takes entries while the copy line waits on a held line (%0d passes)", host_passes));
+    host_c2[1] = '0;
+    host_c2[2] = '0;
+    copy_c2 = '0;
+    repeat (6) step();
+    check(dut.room == 1, "turn test leaves the room as it found it");
+
     repeat (4) step();
     $display("reloc_tracker_tb: %0d checks, %0d failed, %0d entries", checks, errors, TRACKER_ENTRIES);
     if (errors != 0)
@@ -471,6 +496,29 @@ module reloc_tracker_tb;
     $error("reloc_tracker_tb: watchdog");
     $finish;
   end
+
+  // Counts the passes that reserve entries, of host 1 and of the copy line, and
+  // notes two copy passes with no host pass between them.
+  task automatic count_turns(input int cycles);
+    bit last_was_copy;
+    copy_passes = 0;
+    host_passes = 0;
+    copy_twice = 1'b0;
+    last_was_copy = 1'b0;
+    repeat (cycles) begin
+      settle();
+      if (pass[1] && reserved[1] != 2'd0) begin
+        host_passes++;
+        last_was_copy = 1'b0;
+      end
+      if (pass[COPY_ID] && reserved[COPY_ID] != 2'd0) begin
+        copy_twice |= last_was_copy;
+        copy_passes++;
+        last_was_copy = 1'b1;
+      end
+      step();
+    end
+  endtask
 
   task automatic wait_release(input int host, input int entry);
     int cycles = 0;
