@@ -200,15 +200,21 @@ released through a two-stage synchronizer in their own clock domain
 
 - Assert ``core_rst_n`` for at least 4 ``core_clk`` cycles and ``apb_rst_n`` for
   at least 4 ``apb_clk`` cycles, with the clocks running.
-- While the core is in reset, every ready output of the host and media ports is
-  low. After the release the block clears its directory for 256 cycles, then the
-  ready outputs rise and ``STATUS[0]`` sets.
+- Every ready output of the host and media ports is low from the assertion of
+  ``core_rst_n``, and ``apb_pready`` from that of ``apb_rst_n``. After the core's
+  release the block clears its directory for 256 cycles, then the ready outputs
+  rise and ``STATUS[0]`` sets.
 - An APB transfer during the directory's initialization ends with ``PSLVERR``. One
   during a core reset ends with ``PSLVERR`` within 15 ``apb_clk`` cycles.
 - The two resets may be asserted in either order, together or apart, at any time.
 - The hosts must treat a core reset as the loss of every outstanding request and
   drop the lines that they cached before it.
 - With ``test_mode`` high, the reset pins drive both domains directly.
+- The ready outputs fall from the reset pin through the synchronizer's
+  asynchronous clear and one gate. That path is timed by the reset pin's maximum
+  delay, one period of its clock less the port's output budget, so a ready output
+  sampled at an edge that comes sooner than that after the assertion may still
+  read high.
 
 Decoders come out of reset disabled: program the shadow decoders and write
 ``COMMIT`` before the hosts start.

@@ -337,7 +337,9 @@ two-stage synchronizer in their own domain. With ``test_mode`` high, the reset p
 drive the domains directly.
 
 **Core reset.** Every core register takes its reset value, every outstanding request
-is lost, and every ready output of the host and media ports is low. After the
+is lost, and every ready output of the host and media ports is low from the
+assertion of ``core_rst_n``, so no transfer completes at a ``core_clk`` edge in
+reset. After the
 release, the block clears the directory (256 cycles); ready outputs rise and
 ``STATUS[0]`` sets when that ends. An APB transfer during initialization
 ends with ``PSLVERR`` and has no effect; one during a core reset ends with
@@ -350,8 +352,9 @@ response of a request from before the reset is sent after it. Lines that the
 hosts cached before the reset are no longer tracked, so the hosts drop them.
 
 **APB reset.** The APB slave returns to idle and ``apb_irq`` goes low; no core
-register changes. An APB write that was in progress is either done completely or
-not at all. The core side finishes any handshake in progress by itself. The
-minimum assertion is 4 ``apb_clk`` cycles.
+register changes. ``apb_pready`` is low from the assertion of ``apb_rst_n``. An
+APB write that was in progress is either done completely or not at all. The core
+side finishes any handshake in progress by itself. The minimum assertion is 4
+``apb_clk`` cycles.
 
 Both resets may be asserted together, in either order and at any time.

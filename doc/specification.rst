@@ -31,7 +31,11 @@ at FF for hold, with 5% OCV. The modes are ``func`` (``scan_en`` = 0,
 The only crossing between the clocks is the APB handshake (below) and the
 interrupt level. Flops behind the synchronized resets use synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. Only the reset synchronizers
-use asynchronous flops.
+use asynchronous flops. A synchronous reset acts only at the next clock edge, so
+every ready output (``hN_req_ready``, ``hN_rwd_ready``, ``hN_birsp_ready``,
+``mN_rsp_ready`` and ``apb_pready``) is its register ANDed with its domain's
+synchronized reset, which asserts asynchronously. It is low from the assertion of
+the reset pin, and no transfer completes at an edge in reset.
 
 Clock tree
 ~~~~~~~~~~

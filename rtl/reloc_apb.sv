@@ -65,8 +65,9 @@ module reloc_apb (
   logic abort;
   logic answer;
   logic [3:0] open_cycles;
+  logic pready_q;
 
-  assign start = psel && !pready && !req && !ack_sync && !rst;
+  assign start = psel && !pready_q && !req && !ack_sync && !rst;
   assign finish = req && ack_sync;
   assign abort = req && !ack_sync && !alive_sync && (open_cycles == 4'hf);
   assign answer = finish || abort;
@@ -75,7 +76,7 @@ module reloc_apb (
     if (rst) begin
       req <= 1'b0;
       open_cycles <= '0;
-      pready <= 1'b0;
+      pready_q <= 1'b0;
       pslverr <= 1'b0;
       irq_out <= 1'b0;
     end else begin
@@ -87,11 +88,15 @@ module reloc_apb (
         open_cycles <= '0;
       else if (req && open_cycles != 4'hf)
         open_cycles <= open_cycles + 4'd1;
-      pready <= answer;
+      pready_q <= answer;
       pslverr <= abort || (finish && err);
       irq_out <= irq_sync;
     end
   end
+
+  // rst is the synchronized APB reset, which asserts asynchronously, so PREADY
+  // drops at once and no transfer ends at the first edge of a reset.
+  assign pready = pready_q && !rst;
 
   // Read data is zero unless a read completed without error
   always_ff @(posedge clk) begin

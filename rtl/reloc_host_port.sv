@@ -115,6 +115,9 @@ module reloc_host_port
   logic [SLOTS-1:0] slot_claim;
   logic [SLOTS-1:0] slot_free;
 
+  logic req_ready_q;
+  logic rwd_ready_q;
+  logic birsp_ready_q;
   logic second_due;                       // RwD: the second beat of a line is next
   logic commit_hold;
   logic [2:0] read_target;                // free read slot for the next Req
@@ -126,7 +129,7 @@ module reloc_host_port
   logic req_supported;
   kind_e req_kind;
 
-  assign req_take = req_valid && req_ready;
+  assign req_take = req_valid && req_ready_q;
 
   always_comb begin
     req_supported = 1'b1;
@@ -171,7 +174,7 @@ module reloc_host_port
   kind_e rwd_kind;
   logic rwd_keep_shared;
 
-  assign rwd_take = rwd_valid && rwd_ready;
+  assign rwd_take = rwd_valid && rwd_ready_q;
   assign rwd_first = rwd_take && !second_due;
   assign conflict_beat = (rwd_opcode == RWD_BI_CONFLICT) && rwd_last;
   assign conflict_take = rwd_first && conflict_beat;
@@ -831,16 +834,16 @@ module reloc_host_port
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      req_ready <= 1'b0;
-      rwd_ready <= 1'b0;
+      req_ready_q <= 1'b0;
+      rwd_ready_q <= 1'b0;
       second_due <= 1'b0;
       commit_hold <= 1'b0;
       read_target <= '0;
       write_target <= '0;
       conflict_target <= 1'b0;
     end else begin
-      req_ready <= enable && (|read_open) && !commit_hold_next;
-      rwd_ready <= enable && (second_due_next || ((|write_open) && (|conflict_open) && !commit_hold_next));
+      req_ready_q <= enable && (|read_open) && !commit_hold_next;
+      rwd_ready_q <= enable && (second_due_next || ((|write_open) && (|conflict_open) && !commit_hold_next));
       second_due <= second_due_next;
       commit_hold <= commit_hold_next;
       read_target <= read_target_next;
@@ -850,6 +853,14 @@ module reloc_host_port
   end
 
   assign commit_boundary = commit_hold;
+
+  // READY OUTPUTS
+  // rst is the synchronized core reset, which asserts asynchronously. Gating the
+  // pins with it drops them at once, so no beat is taken at the first edge of a
+  // reset. The slot logic keeps the registers, because rst resets it anyway.
+  assign req_ready = req_ready_q && !rst;
+  assign rwd_ready = rwd_ready_q && !rst;
+  assign birsp_ready = birsp_ready_q && !rst;
 
   // BISNP
   // A BISnp waits one cycle in the snoop register, which drives the reverse
@@ -865,7 +876,7 @@ module reloc_host_port
   logic birsp_take;
 
   assign rev_addr = snoop_addr;
-  assign birsp_take = birsp_valid && birsp_ready;
+  assign birsp_take = birsp_valid && birsp_ready_q;
   assign snoop_send = snoop_valid && rev_mapped && (!bisnp_valid || bisnp_ready);
   assign snoop_answer = snoop_valid && !rev_mapped && !birsp_take;
   assign snoop_done = snoop_send || snoop_answer;
@@ -918,10 +929,10 @@ module reloc_host_port
   always_ff @(posedge clk) begin
     if (rst) begin
       birsp_out.valid <= 1'b0;
-      birsp_ready <= 1'b0;
+      birsp_ready_q <= 1'b0;
     end else begin
       birsp_out.valid <= birsp_take || snoop_answer;
-      birsp_ready <= enable && !(birsp_take && snoop_valid && !rev_mapped);
+      birsp_ready_q <= enable && !(birsp_take && snoop_valid && !rev_mapped);
     end
   end
 

@@ -233,7 +233,9 @@ module reloc_media_port
     response_skid <= pin;
   end
 
-  assign rsp_ready = rsp_ready_q;
+  // rst is the synchronized core reset, which asserts asynchronously, so the pin
+  // drops at once and no response is taken at the first edge of a reset.
+  assign rsp_ready = rsp_ready_q && !rst;
   assign rsp_out = '{response_valid, response.write, response.tag, response.data, response.last, response.error};
 
 endmodule

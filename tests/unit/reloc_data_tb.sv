@@ -646,6 +646,16 @@ module reloc_data_tb;
     check(writes_done == writes_issued, "one host's writes are accepted");
     check(line_reads == writes_issued, "one line buffer read a streamed write");
 
+    // Response readies in reset
+    // The reset input asserts between two edges, as the synchronized reset does,
+    // and both media response readies fall before the next edge.
+    check(rsp_ready[0] && rsp_ready[1], "response readies high while idle");
+    @(negedge clk);
+    #0.2;
+    rst = 1;
+    #0.1;
+    check(!rsp_ready[0] && !rsp_ready[1], "response readies low from the assertion of reset");
+
     $display("reloc_data_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)
       $error("reloc_data_tb failed");

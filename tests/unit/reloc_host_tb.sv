@@ -959,6 +959,20 @@ module reloc_host_tb;
       check(boundaries == boundaries_before + 1, "commit reached under continuous writes");
     end
 
+    // READIES IN RESET
+    // The reset input asserts between two edges, as the synchronized reset does,
+    // and every ready output falls before the next edge.
+    repeat (4) @(posedge clk);
+    check(req_ready && rwd_ready && birsp_ready, "readies high while idle");
+    @(negedge clk);
+    #0.2;
+    rst = 1;
+    #0.1;
+    check(!req_ready && !rwd_ready && !birsp_ready, "readies low from the assertion of reset");
+    repeat (3) @(posedge clk);
+    #0.1;
+    check(!req_ready && !rwd_ready && !birsp_ready, "readies low during reset");
+
     check(unknown_cycles == 0, $sformatf("control outputs known after reset (%0d cycles unknown)", unknown_cycles));
     $display("reloc_host_tb: %0d passed, %0d failed", passed, failed);
     if (failed != 0)

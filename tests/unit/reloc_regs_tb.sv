@@ -490,6 +490,23 @@ module reloc_regs_tb;
     end_initialization();
     read_word(12'h028, 32'h0);
 
+    // APB reset asserted in the cycle in which PREADY is high: PREADY falls at
+    // once, so the transfer does not end at the next edge. It runs again after
+    // the reset, as the master still selects the slave.
+    fork
+      transfer(1'b0, 12'h000, 32'd0, 4'h0, 1'b0, read_data, error);
+      begin
+        @(posedge pready);
+        #2;
+        apb_rst_n = 1'b0;
+        #0.1;
+        check(!pready, "PREADY low from the assertion of APB reset");
+        #40;
+        apb_rst_n = 1'b1;
+      end
+    join
+    check(read_data == 32'h5245_4c43 && !error, "read across an APB reset in its last cycle");
+
     // APB reset alone in the middle of a write: done completely or not at all
     write_word(12'h028, 32'h0);
     fork
