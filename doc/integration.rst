@@ -205,7 +205,8 @@ released through a two-stage synchronizer in their own clock domain
   release the block clears its directory for 256 cycles, then the ready outputs
   rise and ``STATUS[0]`` sets.
 - An APB transfer during the directory's initialization ends with ``PSLVERR``. One
-  during a core reset ends with ``PSLVERR`` within 15 ``apb_clk`` cycles.
+  during a core reset ends with ``PSLVERR`` within 15 ``apb_clk`` cycles. One that
+  the core answered before a core reset ends with that answer or with ``PSLVERR``.
 - The two resets may be asserted in either order, together or apart, at any time.
 - The hosts must treat a core reset as the loss of every outstanding request and
   drop the lines that they cached before it.

@@ -343,8 +343,10 @@ reset. After the
 release, the block clears the directory (256 cycles); ready outputs rise and
 ``STATUS[0]`` sets when that ends. An APB transfer during initialization
 ends with ``PSLVERR`` and has no effect; one during a core reset ends with
-``PSLVERR`` at the latest 15 ``apb_clk`` cycles after it starts. The minimum assertion is
-4 ``core_clk`` cycles.
+``PSLVERR`` at the latest 15 ``apb_clk`` cycles after it starts. A transfer that
+the core answered before a core reset ends with that answer, which stays steady
+until the transfer ends, or with ``PSLVERR``. The core never answers it a second
+time. The minimum assertion is 4 ``core_clk`` cycles.
 
 The hosts must treat a core reset as the loss of every outstanding request:
 writes that were in flight may or may not have reached the channel, and no

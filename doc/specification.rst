@@ -493,6 +493,14 @@ the core is in reset or initializing. A transfer that is still unanswered after 
 ``apb_clk`` cycles with that level low (a core held in reset) ends with
 ``PSLVERR``. ``apb_irq`` is the interrupt level synchronized into ``apb_clk``.
 
+The read data and error registers of the core have no reset, and after a core
+reset the core takes no request until it has seen the request level low. The
+answer to a request that was open across a core reset therefore stays as it was
+until the request falls. The APB side ends that transfer with it, or with
+``PSLVERR`` after 15 cycles if it has not seen the acknowledge. The minimum core
+reset of 4 ``core_clk`` cycles needs to cover only the reset synchronizer, since
+the handshake waits for the request to fall by itself.
+
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
 

@@ -90,9 +90,15 @@ module reloc_regs
   // The request is synchronized, and the APB registers are copied once it is seen
   // high. The access runs from the copy in the next cycle (pending), so no path
   // from the APB domain reaches anything beyond these capture registers.
+  //
+  // After a core reset the core captures nothing until it has seen the request
+  // low. A request still open from before the reset may already have its answer
+  // on the way to the APB side, and a second access would change that answer
+  // while the APB side samples it.
   logic req_sync;
   logic capture;
   logic pending;
+  logic request_low_seen;
   logic [11:2] cmd_addr;
   logic [31:0] cmd_data;
   logic [3:0] cmd_strobe;
@@ -104,13 +110,16 @@ module reloc_regs
     .q(req_sync)
   );
 
-  assign capture = req_sync && !core_ack && !pending;
+  assign capture = req_sync && request_low_seen && !core_ack && !pending;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       pending <= 1'b0;
       core_ack <= 1'b0;
+      request_low_seen <= 1'b0;
     end else begin
+      if (!req_sync)
+        request_low_seen <= 1'b1;
       pending <= capture;
       if (pending)
         core_ack <= 1'b1;

@@ -120,7 +120,7 @@ reason = "the APB command is held from before the request rises until the acknow
 [[crossing]]
 scheme = "qualified"
 from = ["u_regs.core_err", "u_regs.core_rdata"]
-reason = "the core's answer is held from before the acknowledge rises until the request falls; the APB side captures it on the synchronized acknowledge"
+reason = "the core's answer has no reset and is held from before the acknowledge rises until the request falls, across a core reset too, since after a reset the core takes no request until it has seen the request low; the APB side captures it on the synchronized acknowledge"
 
 [[crossing]]
 scheme = "reset"

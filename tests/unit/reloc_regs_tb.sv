@@ -186,6 +186,27 @@ module reloc_regs_tb;
     end
   end
 
+  // The core's answer holds from its acknowledge until the request falls, core
+  // resets included, because the APB side may sample it at any time in between
+  bit answer_given = 1'b0;
+  logic [32:0] given_answer;
+
+  always @(negedge core_clk) begin
+    if (!apb_req) begin
+      answer_given = 1'b0;
+    end else if (answer_given) begin
+      if ({core_err, core_rdata} !== given_answer) begin
+        failed++;
+        $display("FAIL answer changed from %h to %h before the request fell at %0t ns", given_answer,
+                 {core_err, core_rdata}, $time);
+        given_answer = {core_err, core_rdata};
+      end
+    end else if (core_ack) begin
+      answer_given = 1'b1;
+      given_answer = {core_err, core_rdata};
+    end
+  end
+
   // Pulses seen on the core side
   int decoder_writes = 0;
   int starts = 0;
@@ -527,6 +548,27 @@ module reloc_regs_tb;
     check(move_lines == '0 || move_lines == 23'h55, "write across an APB reset is whole or absent");
     read_word(12'h028, {9'd0, move_lines});
     read_word(12'h000, 32'h5245_4c43);
+
+    // Core reset of the minimum length at each point of a read's acknowledge on
+    // its way to the APB side. The read ends with the answer given before the
+    // reset or with an error, and the next read after initialization succeeds.
+    for (int step = 0; step < 20; step++) begin
+      fork
+        transfer(1'b0, 12'h000, 32'd0, 4'h0, 1'b0, read_data, error);
+        begin
+          wait (core_ack);
+          #(1.3ns * step);
+          core_rst_n = 1'b0;
+          init_done = 1'b0;
+          repeat (4) @(posedge core_clk);
+          core_rst_n = 1'b1;
+        end
+      join
+      check(error ? read_data == 32'd0 : read_data == 32'h5245_4c43,
+            $sformatf("read across a core reset %0d steps after its acknowledge: 0x%08x, error %0d", step, read_data, error));
+      end_initialization();
+      read_word(12'h000, 32'h5245_4c43);
+    end
 
     // Core clock slower than the APB clock: back-to-back transfers must still wait
     // for the acknowledge to fall
