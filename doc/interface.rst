@@ -352,12 +352,15 @@ two-stage synchronizer in their own domain. With ``test_mode`` high, the reset p
 drive the domains directly.
 
 **Core reset.** Every core register takes its reset value, every outstanding request
-is lost, and every ready output of the host and media ports is low. After the
-release, the block clears the directory (256 cycles); ready outputs rise and
-``STATUS[0]`` sets when that ends. An APB transfer during initialization ends with
-``PSLVERR`` and has no effect; one during a core reset ends with ``PSLVERR`` at the
-latest 18 ``apb_clk`` cycles after it starts, its setup cycle counted. The minimum
-assertion is 4 ``core_clk`` cycles.
+is lost, and every ready output of the host and media ports is low from the
+assertion of ``core_rst_n``, so no transfer completes at a ``core_clk`` edge in
+reset. After the release, the block clears the directory (256 cycles); ready outputs
+rise and ``STATUS[0]`` sets when that ends. An APB transfer during initialization
+ends with ``PSLVERR`` and has no effect; one during a core reset ends with
+``PSLVERR`` at the latest 18 ``apb_clk`` cycles after it starts, its setup cycle
+counted. A transfer that the core answered before a core reset ends with that
+answer, which stays steady until the transfer ends, or with ``PSLVERR``. The core
+never answers it a second time. The minimum assertion is 4 ``core_clk`` cycles.
 
 Valid outputs drop at the first ``core_clk`` edge after ``core_rst_n`` falls. A beat
 sent at that edge belongs to a request that the reset loses.
@@ -377,8 +380,9 @@ source. No register keeps the watermark, so the region's content is lost, as the
 lines that the hosts cached are.
 
 **APB reset.** The APB slave returns to idle and ``apb_irq`` goes low; no core
-register changes. An APB write that was in progress is either done completely or
-not at all. The core side finishes any handshake in progress by itself. The
-minimum assertion is 4 ``apb_clk`` cycles.
+register changes. ``apb_pready`` is low from the assertion of ``apb_rst_n``. An APB
+write that was in progress is either done completely or not at all. The core side
+finishes any handshake in progress by itself. The minimum assertion is 4 ``apb_clk``
+cycles.
 
 Both resets may be asserted together, in either order and at any time.

@@ -31,7 +31,11 @@ at FF for hold, with 5% OCV. The modes are ``func`` (``scan_en`` = 0,
 The only crossing between the clocks is the APB handshake (below) and the
 interrupt level. Flops behind the synchronized resets use synchronous reset,
 because no ASAP7 scan flop has an asynchronous one. Only the reset synchronizers
-use asynchronous flops.
+use asynchronous flops. A synchronous reset acts only at the next clock edge, so
+every ready output (``hN_req_ready``, ``hN_rwd_ready``, ``hN_birsp_ready``,
+``mN_rsp_ready`` and ``apb_pready``) is its register ANDed with its domain's
+synchronized reset, which asserts asynchronously. It is low from the assertion of
+the reset pin, and no transfer completes at an edge in reset.
 
 Clock tree
 ~~~~~~~~~~
@@ -193,11 +197,16 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
 5. **Capacity.** A request that may need tracker entries (interface table) passes
    only while free entries, less those reserved by requests in C3 to C5, cover its
    need. While at least ten remain every requester may reserve; below that only the
-   first requester in rotating order that needs entries may. The copy engine also
-   waits while any host has a request parked for capacity, so that freed entries go
-   to hosts first. A request released from its entry, from a host or the copy
-   engine, needs none and never waits here. It keeps the entry number in its slot
-   across every retry until it has passed C4.
+   first requester in rotating order that needs entries may. Below ten, hosts and
+   the copy engine take turns. While any host has a request parked for capacity, a
+   copy line that needs an entry waits. Once a host request reserves entries while
+   a copy line waits, the copy engine has the turn: it waits for no parked host and
+   comes first in the capacity order until one of its lines reserves. A copy line
+   that was parked in the cycle before on a tracker match or for queue space keeps
+   the turn but does not come first, to avoid holding the hosts' reservations
+   behind a back-invalidation. A request released from its entry, from a host or
+   the copy engine, needs none and never waits here. It keeps the entry number in
+   its slot across every retry until it has passed C4.
 6. **Queue space.** A request that may go to a channel passes only while its bank's
    issue queue for that channel has room for it and for the requests of that bank
    in C3 and C4.
@@ -448,6 +457,16 @@ out of order but the watermark moves in order. The staging buffer is four
 ``fakeregfile_128x64`` side by side: a 256-bit beat across the four, 64 slots of
 two beats.
 
+A copy line needs one entry, and the engine keeps a new line at C2 until it
+passes, so the capacity turns bound its wait under any host load. With fewer than
+ten entries free, at most one host request reserves entries while the line waits
+for capacity in cycles in which it is clear of the tracker match and has queue
+space. After that the line comes first and reserves in the first such cycle in
+which an entry is free and its bank reads for it. Since a host request reserves
+at most two entries, a copy line waits for capacity no longer than it takes three
+entries to free, and the move keeps progressing while the hosts keep the tracker
+short of entries.
+
 Commit
 ~~~~~~
 
@@ -474,6 +493,14 @@ error and no effect. The APB side also synchronizes a core-alive level, low whil
 the core is in reset or initializing. A transfer that has been open for 15
 ``apb_clk`` cycles while that level is low (a core held in reset) ends with
 ``PSLVERR``. ``apb_irq`` is the interrupt level synchronized into ``apb_clk``.
+
+The read data and error registers of the core have no reset, and after a core
+reset the core takes no request until it has seen the request level low. The
+answer to a request that was open across a core reset therefore stays as it was
+until the request falls. The APB side ends that transfer with it, or with
+``PSLVERR`` after 15 cycles if it has not seen the acknowledge. The minimum core
+reset of 4 ``core_clk`` cycles needs to cover only the reset synchronizer, since
+the handshake waits for the request to fall by itself.
 
 Clock gating and scan
 ~~~~~~~~~~~~~~~~~~~~~
