@@ -211,11 +211,13 @@ module reloc_dir_bank
     };
   end
 
+  // Only a granted requester gives the address. The pick is still formed while
+  // a clear or C5 holds the bank, and its set must not reach the macros then.
   always_comb begin
     c3_next = '0;
     read_set = retire_taken ? retire_set : '0;
     for (int r = 0; r < REQUESTERS; r++) begin
-      if (winner[r]) begin
+      if (dir_ok[r]) begin
         c3_next = c3_next | candidate[r];
         read_set = read_set | requester_c2[r].src_addr[10:3];
       end

@@ -477,6 +477,37 @@ module reloc_directory_tb;
       @(negedge clk);
       host_c2[0] = '0;
     end
+    repeat (6) @(posedge clk);
+
+    // RETIRE CLEAR WHILE ANOTHER SET OF THE BANK CONTENDS
+    // Sets 1 and 2 of bank 3 OR to set 3, which must keep its line.
+    send(0, make_req(KIND_RD_OWN, line_addr(110, 1, 3), 1), ev);
+    send(0, make_req(KIND_RD_OWN, line_addr(111, 3, 3), 1), ev);
+    @(negedge clk);
+    retire_clear_valid = 1;
+    retire_clear_where = {2'd0, 1'b0, 8'd1, 3'd3};
+    @(negedge clk);
+    retire_clear_valid = 0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(112, 2, 3), 1);
+    #0.2;
+    if (!dut.g_bank[3].u_bank.retire_taken || dir_ok[1]) fail("clear and request not in the same cycle");
+    begin
+      int guard;
+      guard = 0;
+      #0.2;
+      while (!pass[1] && guard < 10) begin
+        @(negedge clk);
+        #0.2;
+        guard++;
+      end
+      if (!pass[1]) fail("request of another set not read after the clear");
+    end
+    @(negedge clk);
+    host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+    expect_way(3, 1, 0, 0, 4'b0000, STATE_INVALID, "clear under contention writes its own set");
+    expect_way(3, 3, 0, 111, 4'b0001, STATE_EXCLUSIVE, "clear under contention leaves the other set");
+    expect_way(3, 2, 0, 0, 4'b0000, STATE_INVALID, "contending read allocated nothing");
 
     repeat (10) @(posedge clk);
     $display("reloc_directory_tb: %0d failed", errors);
