@@ -268,7 +268,9 @@ line or resource, the outcome is as follows.
   copy line that misses in that set back-invalidates the requested line at all four
   hosts before it is served. A write-back or clean evict that misses there is
   written without back-invalidation. A request already released from its tracker entry
-  when its way is retired is served without a second back-invalidation.
+  when its way is retired is served without a second back-invalidation. In a set
+  whose four ways are all retired, an own or shared read is served after the
+  back-invalidation and the directory does not record the line.
 
 Registers
 ---------

@@ -320,8 +320,11 @@ copy            any presence bit is set                 invalid (BISnpInv)
 
 A caching read that misses allocates a way: an invalid way first, else a victim
 chosen by the bank's rotating pointer among shared and exclusive ways. A pending or
-retired way is never a victim; a miss with no allocatable way is parked and
-retries. An eviction takes two tracker entries: one back-invalidates the victim
+retired way is never a victim. A miss that finds no allocatable way is parked and
+retries while a way of its set is pending, because that way resolves when the
+request of its entry passes C4. In a set whose four ways are all retired, the miss
+back-invalidates its line at all four hosts through its entry, as below, and when
+released it is served without a way and writes nothing. An eviction takes two tracker entries: one back-invalidates the victim
 (BISnpInv to its holders) and one holds the new line; the way takes the new tag in
 the pending state at once.
 

@@ -72,6 +72,7 @@ module reloc_dir_bank
   logic [WAYS-1:0] c4_free;
   logic [WAYS-1:0] c4_candidate;
   logic c4_set_retired;
+  logic c4_all_retired;                  // no way of the set can ever be allocated
   logic [HOSTS-1:0] c4_hit_presence;
   logic [1:0] c4_hit_state;
 
@@ -360,6 +361,7 @@ module reloc_dir_bank
     c4_free <= c3_free;
     c4_candidate <= c3_candidate;
     c4_set_retired <= c3_retired != '0;
+    c4_all_retired <= c3_retired == '1;
     c4_hit_presence <= c3_hit_presence;
     c4_hit_state <= c3_hit_state;
   end
@@ -472,14 +474,16 @@ module reloc_dir_bank
   // from reading a line under back-invalidation. A host request that needs an
   // entry while its word is being corrected retries, so that a refused grant
   // never has to undo the pending mark in a word that is written anyway. The
-  // copy engine is always granted, because it is served first.
+  // copy engine is always granted, because it is served first. A miss with no
+  // allocatable way waits only for a pending way. When all four ways are retired
+  // it takes the retired-miss entry and is served without a way when released.
   assign error_fix = c4_busy && ((c4_sec | c4_ded) != '0);
   assign snoop_needed = !reexecute && snoop_kind && (others != '0);
   assign retired_miss = !reexecute && coherent && !hit_any && c4_set_retired;
   assign need_way = caching && !hit_any;
   assign evict = !reexecute && need_way && !free_any && victim_any;
   assign blocked = !reexecute
-      && ((coherent && hit_pending) || (need_way && !free_any && !victim_any)
+      && ((coherent && hit_pending) || (need_way && !free_any && !victim_any && !c4_all_retired)
       || (error_fix && is_host && (snoop_needed || retired_miss || evict)));
   assign allocate = request && !blocked && (snoop_needed || retired_miss || evict);
   assign granted = alloc_rsp.grant;
@@ -565,7 +569,7 @@ module reloc_dir_bank
       new_entry.state = STATE_PENDING;
     end else if (need_way) begin
       target = free_any ? free_way : victim_way;
-      update = 1'b1;
+      update = free_any || victim_any;
       new_entry.tag = c4_req.addr[DEV_BITS-1:11];
       if (retired_miss || evict) begin
         new_entry.presence = '0;

@@ -509,6 +509,30 @@ module reloc_directory_tb;
     expect_way(3, 3, 0, 111, 4'b0001, STATE_EXCLUSIVE, "clear under contention leaves the other set");
     expect_way(3, 2, 0, 0, 4'b0000, STATE_INVALID, "contending read allocated nothing");
 
+    // SET WITH ALL FOUR WAYS RETIRED
+    // Ways 0 and 1 are flipped by the first write, ways 2 and 3 by the correcting write.
+    inject_mask = {32'h3, 32'h3};
+    inject_macro = 0;
+    inject_armed = 1;
+    send(0, make_req(KIND_RD_OWN, line_addr(120, 60, 0), 1), ev);
+    @(negedge clk);
+    inject_macro = 1;
+    send(3, make_req(KIND_WRITE_BACK, line_addr(121, 60, 0), 9), ev);
+    @(negedge clk);
+    inject_armed = 0;
+    send(3, make_req(KIND_WRITE_BACK, line_addr(122, 60, 0), 9), ev);
+    for (int v = 0; v < WAYS; v++)
+      expect_way(0, 60, v, 0, 4'b1111, STATE_INVALID, $sformatf("way %0d of set 60 retired", v));
+    send(1, make_req(KIND_RD_SHARED, line_addr(123, 60, 0), 2), ev);
+    expect_event(ev, C4_WAIT_ENTRY, 0, "miss in a fully retired set snoops");
+    if (seen_alloc[1].snoop != 4'b1111 || seen_alloc[1].evict) fail("fully retired set snoop");
+    send(1, make_req(KIND_RD_SHARED, line_addr(123, 60, 0), 2, 1, 6, 4'b0000), ev);
+    expect_event(ev, C4_COMMIT, META_SHARED, "released read of a fully retired set is served");
+    send(2, make_req(KIND_RD_OWN, line_addr(124, 60, 0), 3, 1, 7), ev);
+    expect_event(ev, C4_COMMIT, META_ANY, "released own read of a fully retired set is served");
+    for (int v = 0; v < WAYS; v++)
+      expect_way(0, 60, v, 0, 4'b1111, STATE_INVALID, $sformatf("way %0d of set 60 still retired", v));
+
     repeat (10) @(posedge clk);
     $display("reloc_directory_tb: %0d failed", errors);
     if (errors != 0)
