@@ -14,6 +14,7 @@ module reloc_dir_bank
     input  c2_req_t requester_c2 [REQUESTERS],
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [REQUESTERS-1:0] pass,
+    input  logic [REQUESTERS-1:0] queue_keep,
     input  logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     input  logic [1:0] reserved [REQUESTERS],
     output logic [REQUESTERS-1:0] dir_ok,
@@ -81,7 +82,7 @@ module reloc_dir_bank
   dir_entry_t c5_way [WAYS];
 
   logic [REQUESTERS-1:0] priority_mask;  // requesters at or above the pointer
-  logic [REQUESTERS-1:0] waiting;        // requesters whose released request this bank holds back
+  logic [REQUESTERS-1:0] waiting;        // requesters that hold a place in this bank's queue
   logic [REQUESTERS-1:0] ahead [REQUESTERS];  // ahead[r][q]: q joined before r
   logic [SLOT_BITS-1:0] named_slot [REQUESTERS];  // the slot that joined for the requester
   logic [WAYS-1:0] victim_mask;          // ways at or above the victim pointer
@@ -89,6 +90,7 @@ module reloc_dir_bank
   // C2 ARBITRATION
   logic [REQUESTERS-1:0] present;
   logic [REQUESTERS-1:0] released;
+  logic [REQUESTERS-1:0] first_group;    // released requests, write-backs and clean evicts
   logic [REQUESTERS-1:0] eligible;
   logic [REQUESTERS-1:0] head;
   logic [REQUESTERS-1:0] named;
@@ -111,18 +113,20 @@ module reloc_dir_bank
     assign present[r] = requester_c2[r].valid && requester_c2[r].mapped
         && (requester_c2[r].src_addr[2:0] == 3'(BANK));
     assign released[r] = present[r] && requester_c2[r].has_entry;
+    assign first_group[r] = released[r] || (present[r]
+        && ((requester_c2[r].kind == KIND_WRITE_BACK) || (requester_c2[r].kind == KIND_CLEAN_EVICT)));
     assign eligible[r] = present[r] && !conflict;
     assign head[r] = waiting[r] && ((waiting & ahead[r]) == '0);
     assign named[r] = requester_c2[r].slot == named_slot[r];
   end
 
-  // While a released request is held back, the bank reads only for the first
-  // requester in the queue, and only for the slot that joined, so that no stream
-  // of new requests of the same set or bank can keep the set busy, win the read
-  // or fill the issue queue ahead of it. Both masks leave out the set compare,
-  // which arrives last.
-  assign allowed = (waiting != '0) ? (head & released & named) : '1;
-  assign preferred = ((released & allowed) != '0) ? released : '1;
+  // While the queue holds a requester, the bank reads only for the first one,
+  // and only for the slot that took the place, so that no stream of other
+  // requests of the same set or bank can keep the set busy, win the read or fill
+  // the issue queue ahead of it. Both masks leave out the set compare, which
+  // arrives last.
+  assign allowed = (waiting != '0) ? (head & named) : '1;
+  assign preferred = ((first_group & allowed) != '0) ? first_group : '1;
   assign contenders = eligible & allowed & preferred;
 
   assign masked = contenders & priority_mask;
@@ -153,19 +157,34 @@ module reloc_dir_bank
     assign queue_head_slot[h] = named_slot[h];
   end
 
-  // HELD-BACK RELEASED REQUESTS
-  // A released request that does not pass C2, refused or parked after its read,
-  // puts its requester behind every waiting one and behind lower requesters that
-  // join in the same cycle, naming its slot. A waiting requester keeps its place
-  // and its slot until that slot passes C2. Only the registers take the C2
+  // BANK QUEUE
+  // A request that does not pass C2 and that the tracker lets hold a place puts
+  // its requester behind every waiting one and behind lower requesters that join
+  // in the same cycle, naming its slot. Released requests, write-backs and clean
+  // evicts join at any refusal. A new request joins after its read, or while the
+  // queue holds a requester, so that it is never passed over for want of a read.
+  // A released request, write-back or clean evict whose requester holds a place
+  // for a new request takes that place over at the tail. A requester keeps its
+  // place until the named slot passes C2, gives the place up, or is seen unmapped
+  // (it will not come back to this bank). Only the registers take the C2
   // decision, so it stays out of the bank's choice.
+  logic [REQUESTERS-1:0] place_new;      // the place names a new request
   logic [REQUESTERS-1:0] held_back;
   logic [REQUESTERS-1:0] joining;
+  logic [REQUESTERS-1:0] retaking;
+  logic [REQUESTERS-1:0] moving;
+  logic [REQUESTERS-1:0] named_seen;
   logic [REQUESTERS-1:0] leaving;
 
-  assign held_back = released & ~pass;
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_named_seen
+    assign named_seen[r] = requester_c2[r].valid && named[r];
+  end
+
+  assign held_back = present & ~pass & queue_keep & (first_group | dir_ok | {REQUESTERS{waiting != '0}});
   assign joining = held_back & ~waiting;
-  assign leaving = released & pass;
+  assign retaking = held_back & waiting & place_new & first_group;
+  assign moving = joining | retaking;
+  assign leaving = waiting & named_seen & (~present | pass | ~queue_keep);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -177,13 +196,14 @@ module reloc_dir_bank
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < REQUESTERS; r++) begin
-      if (joining[r]) begin
+      if (moving[r]) begin
         named_slot[r] <= requester_c2[r].slot;
+        place_new[r] <= !first_group[r];
       end
       for (int q = 0; q < REQUESTERS; q++) begin
-        if (joining[r]) begin
-          ahead[r][q] <= waiting[q] || (joining[q] && (q < r));
-        end else if (joining[q]) begin
+        if (moving[r]) begin
+          ahead[r][q] <= (q != r) && ((waiting[q] && !moving[q]) || (moving[q] && (q < r)));
+        end else if (moving[q]) begin
           ahead[r][q] <= 1'b0;
         end
       end

@@ -18,6 +18,7 @@ module reloc_tracker
     output logic [REQUESTERS-1:0] pass,
     output logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     output logic [1:0] reserved [REQUESTERS],
+    output logic [REQUESTERS-1:0] queue_keep,     // the request may take or keep a place at its bank
     output c2_event_t c2_event [REQUESTERS],
 
     // C4 ALLOCATION AND FREE
@@ -404,6 +405,22 @@ module reloc_tracker
     end
     assign pass[r] = ready_but_match[r] & clear_of_match[r];
     assign reserved[r] = pass[r] ? need[r] : 2'd0;
+  end
+
+  // BANK QUEUE PLACES
+  // A request may hold a place at its bank only while its wait needs nothing
+  // from the bank's other requests, so one parked by a tracker match, the window
+  // or capacity gives its place up. Write-backs, clean evicts and released
+  // requests need no capacity.
+  logic [REQUESTERS-1:0] matched;
+
+  for (genvar r = 0; r < REQUESTERS; r++) begin : g_queue_place
+    if (r < HOSTS) begin : g_host
+      assign matched[r] = use_destination[r] ? destination_match[r] : source_match[r];
+    end else begin : g_copy
+      assign matched[r] = source_match[r];
+    end
+    assign queue_keep[r] = request[r].has_entry || (~window_wait[r] & ~matched[r] & capacity_ok[r]);
   end
 
   always_ff @(posedge clk) begin

@@ -12,6 +12,7 @@ module reloc_directory_tb;
   logic [REQUESTERS-1:0] dir_ok;
   logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS];
   logic [REQUESTERS-1:0] pass;
+  logic [REQUESTERS-1:0] queue_keep;
   logic [DEV_BITS-1:0] steered_addr [REQUESTERS];
   logic [1:0] reserved [REQUESTERS];
   alloc_req_t alloc_req [BANKS];
@@ -33,7 +34,8 @@ module reloc_directory_tb;
   reloc_directory dut (.*, .scan_en(1'b0));
 
   c2_req_t c2_all [REQUESTERS];
-  logic park [REQUESTERS];
+  logic park [REQUESTERS];                // refused for issue-queue room
+  logic match_park [REQUESTERS];          // parked by a tracker match
   logic grant_enable = 1;
   int next_entry = 1;
   int errors = 0;
@@ -51,7 +53,8 @@ module reloc_directory_tb;
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
       steered_addr[r] = c2_all[r].src_addr;
-      pass[r] = c2_all[r].valid && dir_ok[r] && !park[r];
+      pass[r] = c2_all[r].valid && dir_ok[r] && !park[r] && !match_park[r];
+      queue_keep[r] = c2_all[r].has_entry || !match_park[r];
       reserved[r] = (pass[r] && !c2_all[r].has_entry) ? entries_needed(c2_all[r].kind) : 2'd0;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -204,7 +207,10 @@ module reloc_directory_tb;
   initial begin
     for (int r = 0; r < HOSTS; r++) host_c2[r] = '0;
     copy_c2 = '0;
-    for (int r = 0; r < REQUESTERS; r++) park[r] = 0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      park[r] = 0;
+      match_park[r] = 0;
+    end
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst = 0;
@@ -532,6 +538,135 @@ module reloc_directory_tb;
     expect_event(ev, C4_COMMIT, META_ANY, "released own read of a fully retired set is served");
     for (int v = 0; v < WAYS; v++)
       expect_way(0, 60, v, 0, 4'b1111, STATE_INVALID, $sformatf("way %0d of set 60 still retired", v));
+
+    // BANK QUEUE: WRITE-BACKS AND NEW REQUESTS REFUSED FOR ROOM
+    // Bank 4 is fresh, so its pointer would pick host 0 first.
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(130, 80, 4), 1);
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(131, 81, 4), 1);
+    host_c2[2] = make_req(KIND_WRITE_BACK, line_addr(132, 82, 4), 9);
+    match_park[0] = 1;
+    #0.2;
+    if (dir_ok != 5'b00100) fail($sformatf("write-back not read ahead of new requests: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[2] = '0;
+    match_park[0] = 0;
+    host_c2[0] = '0;
+    host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+
+    // A write-back refused after its read keeps a place.
+    @(negedge clk);
+    host_c2[2] = make_req(KIND_WRITE_BACK, line_addr(133, 83, 4), 9);
+    park[2] = 1;
+    #0.2;
+    if (!dir_ok[2]) fail("write-back not read");
+    @(negedge clk);
+    host_c2[2] = '0;
+    park[2] = 0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(134, 84, 4), 1);
+    #0.2;
+    if (dir_ok[1]) fail("new request read while a refused write-back heads the queue");
+    if (queue_heads[2] != 16'h0200) fail($sformatf("queue head of host 2 %h", queue_heads[2]));
+    @(negedge clk);
+    host_c2[2] = make_req(KIND_WRITE_BACK, line_addr(133, 83, 4), 9);
+    #0.2;
+    if (!pass[2] || dir_ok[1]) fail($sformatf("named write-back not read: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[2] = '0;
+    wait_read(1, "new request not read after the write-back passed");
+    @(negedge clk);
+    host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+
+    // A new request refused for room alone keeps a place ahead of a stream.
+    @(negedge clk);
+    host_c2[3] = make_req(KIND_RD_CUR, line_addr(135, 85, 4), 3);
+    park[3] = 1;
+    #0.2;
+    if (!dir_ok[3]) fail("new request of host 3 not read");
+    @(negedge clk);
+    host_c2[3] = '0;
+    park[3] = 0;
+    for (int i = 0; i < 4; i++) begin
+      host_c2[1] = make_req(KIND_WRITE, line_addr(140 + i, 86 + i, 4), 8 + i);
+      #0.2;
+      if (dir_ok[1]) fail("stream write read while a new request refused for room heads the queue");
+      @(negedge clk);
+    end
+    if (queue_heads[3] != 16'h0008) fail($sformatf("queue head of host 3 %h", queue_heads[3]));
+    host_c2[3] = make_req(KIND_RD_CUR, line_addr(135, 85, 4), 3);
+    #0.2;
+    if (!pass[3] || dir_ok[1]) fail($sformatf("named new request not read: dir_ok %b", dir_ok));
+    // The stream took its own place behind host 3, with its first write.
+    @(negedge clk);
+    host_c2[3] = '0;
+    #0.2;
+    if (queue_heads[1] != 16'h0100) fail($sformatf("stream write not queued behind host 3: head %h", queue_heads[1]));
+    host_c2[1] = make_req(KIND_WRITE, line_addr(140, 86, 4), 8);
+    wait_read(1, "stream not read after the new request passed");
+    @(negedge clk);
+    host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+
+    // A released request takes over its host's place for a new request, at the tail.
+    @(negedge clk);
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(160, 92, 4), 2);
+    park[0] = 1;
+    #0.2;
+    if (!dir_ok[0]) fail("new request of host 0 not read");
+    @(negedge clk);
+    park[0] = 0;
+    host_c2[0] = '0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(161, 93, 4), 1);
+    #0.2;
+    if (dir_ok[1]) fail("new request read while host 0 heads the queue");
+    @(negedge clk);
+    host_c2[1] = '0;
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(162, 94, 4), 5, 1, 8);
+    #0.2;
+    if (dir_ok[0]) fail("released request read for a slot that is not named");
+    @(negedge clk);
+    host_c2[0] = '0;
+    #0.2;
+    if (queue_heads[0] != '0 || queue_heads[1] != 16'h0002)
+      fail($sformatf("released request did not move host 0 behind host 1: heads %h %h", queue_heads[0], queue_heads[1]));
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(161, 93, 4), 1);
+    wait_read(1, "host 1 not read at the head");
+    @(negedge clk);
+    host_c2[1] = '0;
+    #0.2;
+    if (queue_heads[0] != 16'h0020) fail($sformatf("released slot does not head the queue: head %h", queue_heads[0]));
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(162, 94, 4), 5, 1, 8);
+    wait_read(0, "released request not read at the head");
+    @(negedge clk);
+    host_c2[0] = '0;
+    repeat (6) @(posedge clk);
+
+    // A head parked by a match gives its place up, as does a head seen unmapped.
+    for (int way_out = 0; way_out < 2; way_out++) begin
+      @(negedge clk);
+      host_c2[3] = make_req(KIND_RD_CUR, line_addr(150, 90, 4), 3);
+      park[3] = 1;
+      #0.2;
+      if (!dir_ok[3]) fail("new request of host 3 not read");
+      @(negedge clk);
+      park[3] = 0;
+      if (way_out == 0) match_park[3] = 1;
+      else host_c2[3].mapped = 0;
+      #0.2;
+      if (queue_heads[3] != 16'h0008) fail($sformatf("queue head of host 3 %h", queue_heads[3]));
+      @(negedge clk);
+      host_c2[3] = '0;
+      match_park[3] = 0;
+      host_c2[1] = make_req(KIND_RD_CUR, line_addr(151, 91, 4), 1);
+      wait_read(1, way_out == 0 ? "place kept after a match" : "place kept after an unmapped try");
+      if (queue_heads[3] != '0) fail("host 3 still heads the queue");
+      @(negedge clk);
+      host_c2[1] = '0;
+      repeat (6) @(posedge clk);
+    end
 
     repeat (10) @(posedge clk);
     $display("reloc_directory_tb: %0d failed", errors);
