@@ -160,14 +160,12 @@ module reloc_dir_bank
   // BANK QUEUE
   // A request that does not pass C2 and that the tracker lets hold a place puts
   // its requester behind every waiting one and behind lower requesters that join
-  // in the same cycle, naming its slot. Released requests, write-backs and clean
-  // evicts join at any refusal. A new request joins after its read, or while the
-  // queue holds a requester, so that it is never passed over for want of a read.
-  // A released request, write-back or clean evict whose requester holds a place
-  // for a new request takes that place over at the tail. A requester keeps its
-  // place until the named slot passes C2, gives the place up, or is seen unmapped
-  // (it will not come back to this bank). Only the registers take the C2
-  // decision, so it stays out of the bank's choice.
+  // in the same cycle, naming its slot. A released request, write-back or clean
+  // evict whose requester holds a place for a new request takes that place over
+  // at the tail, so released requests keep the order of their refusals. A
+  // requester keeps its place until the named slot passes C2, gives the place up,
+  // or is seen unmapped (it will not come back to this bank). Only the registers
+  // take the C2 decision, so it stays out of the bank's choice.
   logic [REQUESTERS-1:0] place_new;      // the place names a new request
   logic [REQUESTERS-1:0] held_back;
   logic [REQUESTERS-1:0] joining;
@@ -180,7 +178,7 @@ module reloc_dir_bank
     assign named_seen[r] = requester_c2[r].valid && named[r];
   end
 
-  assign held_back = present & ~pass & queue_keep & (first_group | dir_ok | {REQUESTERS{waiting != '0}});
+  assign held_back = present & ~pass & queue_keep;
   assign joining = held_back & ~waiting;
   assign retaking = held_back & waiting & place_new & first_group;
   assign moving = joining | retaking;

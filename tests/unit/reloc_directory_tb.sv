@@ -554,6 +554,26 @@ module reloc_directory_tb;
     match_park[0] = 0;
     host_c2[0] = '0;
     host_c2[1] = '0;
+    // Host 1 lost the read and holds a place; host 0 was parked by a match and does not.
+    #0.2;
+    if (queue_heads[1] != 16'h0002 || queue_heads[0] != '0)
+      fail($sformatf("after a lost read: heads %h %h", queue_heads[0], queue_heads[1]));
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(130, 80, 4), 1);
+    #0.2;
+    if (dir_ok[0]) fail("request read while another requester heads the queue");
+    @(negedge clk);
+    host_c2[0] = '0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(131, 81, 4), 1);
+    wait_read(1, "host 1 not read at the head");
+    @(negedge clk);
+    host_c2[1] = '0;
+    // Host 0 joined behind host 1 when it was not read.
+    #0.2;
+    if (queue_heads[0] != 16'h0002) fail($sformatf("host 0 not queued behind host 1: head %h", queue_heads[0]));
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(130, 80, 4), 1);
+    wait_read(0, "host 0 not read at the head");
+    @(negedge clk);
+    host_c2[0] = '0;
     repeat (6) @(posedge clk);
 
     // A write-back refused after its read keeps a place.
