@@ -226,12 +226,15 @@ line or resource, the outcome is as follows.
   BISnp, a tracker entry or the copy window. It can wait at RwD while both of the
   host port's conflict registers hold a ``BIConflict``, until the DRS of one of
   their reads has been sent. Inside the block it can wait for the other requests
-  of its directory set and bank, among them the requests of other hosts released
-  from their tracker entries, which its bank serves first. Those need nothing from
-  any host, so the wait is bounded (specification, bank reads of released
-  requests), and it lengthens the snooping entry's round trip by as much. Its
-  ``Cmp`` is sent when the channel accepts it. The host's BIRsp after that ``Cmp`` is the last event of the holder in
-  the back-invalidation.
+  of its directory set and for the requesters ahead of it in its bank's queue, at
+  most four, each of which leaves after one pass or after giving up its place.
+  None of those waits needs anything from a host, so the write-back passes C2
+  within 5 (D + 13) cycles of its first refusal, plus the releases to its host,
+  its host's other released requests, write-backs and clean evicts of the bank,
+  and the retired-way clears in between (specification, bank queue, which
+  defines D). The wait lengthens the snooping entry's round trip by as much. Its
+  ``Cmp`` is sent when the channel accepts it. The host's BIRsp after that ``Cmp``
+  is the last event of the holder in the back-invalidation.
 * **Current read against a holder.** A current read of a line that another host
   holds exclusive returns the line's value at some point between the holder's BIRsp
   and the read's data.

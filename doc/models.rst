@@ -253,7 +253,7 @@ turn each into a directed case.
    set takes the read ahead of it (``model_pipe_bank_rotation_only``, 2,309,341
    states). *Rule:* the bank reads released requests ahead of new ones and, once
    it has refused one, reads only for the oldest refused requester until that
-   one is read (specification, bank reads of released requests). Finding 8
+   one is read (specification, bank queue). Finding 8
    changed the rule to hold the bank until the request passes.
    *Test:* a directed run in which hosts send new requests to a full set in every
    cycle while entries of that set release their requests (see the record).
@@ -267,7 +267,7 @@ turn each into a directed case.
    released requests free (``model_pipe_released_capacity``, 5,641 states).
    *Rule:* any failure of a released request at C2 puts its requester in the
    queue, which it leaves only when that request passes, and released requests
-   need no entries (specification, bank reads of released requests). The model
+   need no entries (specification, bank queue). The model
    carries these rules.
    *Test:* the directory unit test parks a released request after its read, and
    refuses one whose set is in C3, and requires the bank to read for nothing else

@@ -117,8 +117,8 @@ register are both free, or while the second beat of a line is due. Hosts keep at
 most 6 ordinary writes waiting for ``Cmp``, so the two other write slots are always
 reached by write-backs. A write-back needs no tracker entry and never waits on a
 BISnp, an entry or the copy window. At C2 it can wait for its set, for room in its
-issue queue, and while its bank serves the released requests that it holds back
-(bank reads of released requests, which bound that wait). A ``BIConflict`` takes no
+issue queue and for the requesters ahead of it in its bank's queue (bank queue,
+which bounds that wait). A ``BIConflict`` takes no
 slot: it is held in one of two conflict registers of the host port until its
 ``BIConflictAck`` is sent, which follows the DRS of that line's read. RwD stays
 low while both registers are full, because a third ``BIConflict`` would have no
@@ -133,8 +133,8 @@ C1:
 
 * a request released from a tracker entry, in the cycle after the tracker releases
   it (the tracker releases at most one entry a cycle);
-* else a parked slot that heads a bank's queue of held-back released requests
-  (bank reads of released requests), round-robin among such slots;
+* else a parked slot that heads a bank's queue (bank queue), round-robin among
+  such slots;
 * else the oldest new request;
 * else a parked request, round-robin over every parked slot, with at least one
   parked retry every fourth cycle while new requests wait.
@@ -187,9 +187,10 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
    in C3 or C4 waits.
 4. **Bank.** Each bank picks one reader from the bank bits of the C2 registers
    and is not read in a cycle in which C5 writes it or a retired-way clear waits.
-   Requests released from their entries go ahead of new ones, with rotating
-   priority within each group, and a bank that holds back a released request
-   reads only for it (below). The losers wait.
+   Released requests, write-backs and clean evicts go ahead of other new
+   requests, with rotating priority within each group, and a bank whose queue
+   holds a requester reads only for the slot that it names (bank queue). The
+   losers wait.
 5. **Capacity.** A request that may need tracker entries (interface table) passes
    only while free entries, less those reserved by requests in C3 to C5, cover its
    need. While at least ten remain every requester may reserve; below that only the
@@ -209,39 +210,50 @@ released request can be parked only for queue space. The directory read starts
 from the C2 register in the same cycle as the decision and is discarded for a
 parked request.
 
-Bank reads of released requests
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Bank queue
+~~~~~~~~~~
 
 The bank picks its reader from the C2 registers before the stall decision is
 known, so a winner that C2 then parks wastes the read. Without a rule on the
-order, a request released from its entry could lose every read of its full set
-to new requests that C2 parks on the tracker, and its entry would never free
-(``runs/eviction_hang.rst``). A requester is one of the four hosts or the copy
-engine. Each bank keeps a queue with at most one place for each requester, which
-names the slot that took the place, and keeps these rules:
+order, a request released from its entry could lose every read of its full set to
+new requests that C2 parks on the tracker (``runs/eviction_hang.rst``), a holder's
+write-back could lose every read to requests parked on the entry that waits for
+it, and a new request could lose every free place of its issue queue to other
+hosts' streams. A requester is one of the four hosts or the copy engine. Each bank
+keeps a queue with at most one place for each requester, which names the slot
+that took the place, and keeps these rules:
 
-* A released request goes ahead of every new request. While one is at C2 for the
-  bank, the bank reads for no new request. Rotating priority orders the
-  requesters within each group. A request whose set is in C3 or C4 is never read.
-* A released request that is at C2 for the bank and does not pass C2 for any
-  reason (C5 writes the bank, a retired-way clear waits, its set is in C3 or C4,
-  another requester is read or heads the queue, or its issue queue has no room
-  after the read) puts its requester at the tail of the queue with that request's
-  slot, unless the requester already has a place there. Requesters that join in
-  the same cycle join in ascending order (hosts 0 to 3, then the copy engine).
+* Released requests, write-backs and clean evicts (the first group) go ahead of
+  other new requests. While one of them is at C2 for the bank, the bank reads for
+  no other new request. Rotating priority orders the requesters within each
+  group. A request whose set is in C3 or C4 is never read.
+* A request that is at C2 for the bank and does not pass puts its requester at
+  the tail of the queue with that request's slot, unless the requester already
+  has a place there or the tracker parks the request on a match, the copy window
+  or capacity. Requesters that join in the same cycle join in ascending order
+  (hosts 0 to 3, then the copy engine).
+* A first-group request that does not pass while its requester's place names a
+  new request takes the place over. The requester moves to the tail with the new
+  slot, and the new request waits as an ordinary parked slot. Released requests
+  therefore keep the order of their refusals.
 * While the queue holds a requester, the bank reads only for the named slot of
-  the first requester. New requests, other requesters and the first requester's
-  other released requests wait.
-* A requester keeps its place and its named slot until that slot passes C2. No
-  refusal and no park moves it.
+  the first requester. Every other request waits.
+* A requester keeps its place and its named slot until that slot passes C2, is
+  parked on a match, the window or capacity, or is seen unmapped. No other
+  refusal and no park moves it. The place is given up in those cases because
+  such a wait can last until other requests of the bank pass.
 * A retired-way clear of the bank takes the bank ahead of every requester and of
   the queue. While one waits, the bank reads for no requester. The clear reads its
   set once the set is clear of C3 and C4 and writes the word at C5, a
-  read-modify-write of the word that holds the way and its neighbour.
+  read-modify-write of the word that holds the way and its neighbour. Only the
+  clear gives the read address then.
 
-The bank's choice uses only the C2 registers' bank bits, released bits and slots,
-the queue registers and the C5 and clear flags, with the set compare last. Only
-the queue's update takes the C2 decision.
+The bank's choice uses only the C2 registers' bank bits, kinds, released bits and
+slots, the queue registers and the C5 and clear flags, with the set compare last.
+Only the queue's update takes the C2 decision, through a bit per requester that
+the tracker forms from the terms of the pass and that is clear for a request
+parked on a match, the window or capacity. A released request and a holder's
+write-back are never parked for those.
 
 Let D be the time in which a channel accepts 16 lines. C5 serves a bank's issue
 queue for a channel within eight issues of that channel, because it rotates over
@@ -253,42 +265,53 @@ parked slot is chosen for C1 two cycles after its park at C2 at the earliest and
 is at C2 two cycles after that. A host's head slots are sent in turn, at most one
 for each other bank ahead of it, and each release to the host takes one C1
 cycle, so H is at most 4 + 7 = 11 cycles plus one cycle for each release to that
-host in between. The copy engine holds a released line in its C2 register until
-it passes, so for it H is 1.
+host in between. The copy engine keeps a line in its C2 register until it
+passes or, for a new line, until a released line replaces it, so for it H is 1.
 
 Let requester q head the queue from cycle g with slot S. The bank reads for no
 other request from g on, so the requests of the bank in C3, C4 and C5 have left
 by g + 3 and its issue queues receive nothing after g + 2. The host port sees the
 head by g + 2, so S is at C2 by g + 2 + H and again at most H cycles after each
-try. S is read at each try from g + 3 on, and passes at the first such try at
-which its issue queue has room, which it has from g + 2 + D on. S therefore passes
-by g + 2 + D + H. Each retired-way clear of the bank in that time adds at most
-H + 4 cycles.
+try. S is read at each try from g + 3 on. It gives up the place at the first try
+at which the tracker parks it on a match, the window or capacity, and otherwise
+passes at the first such try at which its issue queue has room, which it has
+from g + 2 + D on. q therefore leaves the head by g + 2 + D + H. Each retired-way
+clear of the bank in that time adds at most H + 4 cycles.
 
-A released request R that joins the queue in cycle t has at most four requesters
-ahead of it, and each of them passes its named slot once and leaves. R therefore
-passes C2 by t + 5 (D + H + 2), plus H + 4 for each retired-way clear of the bank
-in that time, and its entry frees when it passes C4, two cycles later. A release
-takes C1 in the next cycle, so R's first try, and its first failure if it does
-not pass, come two cycles after its release. For a host request that takes its
-host's place, the wait from the release to the pass is at most
-2 + 5 x (D + 13) = 67 + 5D cycles, plus the releases and retired-way clears in
-between.
+A requester that joins in cycle t has at most four requesters ahead of it. Each
+of them heads the queue once and leaves, and one that rejoins or moves goes to
+the tail. The named slot therefore passes C2 or gives up the place by
+t + 5 (D + H + 2), plus H + 4 for each retired-way clear of the bank in that time.
+This holds for all three kinds:
 
-A host can hold several released requests of one bank. Only one of them holds
+* A released request is never parked on a match, the window or capacity, so it
+  passes. A release takes C1 in the next cycle, so its first try, and its first
+  failure if it does not pass, come two cycles after the release. For a host
+  request that takes its host's place, the wait from the release to the pass is
+  at most 2 + 5 x (D + 13) = 67 + 5D cycles, plus the releases and retired-way
+  clears in between. Its entry frees when it passes C4, two cycles later.
+* A holder's write-back is never parked on a match, the window or capacity
+  either, so it takes its host's place at its first failure and passes within
+  5 (D + 13) cycles of it, on the same terms.
+* A new request takes its host's place at its first failure that is not a park
+  on a match, the window or capacity, and passes within 5 (D + 13) cycles of it,
+  on the same terms, unless a first-group request of its own host at the bank
+  takes the place over. It then joins again at its next failure.
+
+A host can have several first-group requests of one bank. Only one of them holds
 the host's place at a time. The others are ordinary parked slots, retried in
 round-robin order over at most 16 parked slots with a parked retry at least
 every fourth cycle, so each of them is at C2 at least every L = 4 x 16 + 3 = 67
 cycles plus one cycle for each release and head slot sent in between. After the
 named one has passed, each of the others takes the place at its next failure,
-unless another released request of the same host and bank fails first. Which one
-takes the place follows the order of the host port's releases and retries, not
-the order of their releases. Each one named ahead of R adds at most
-5 (D + H + 2) + L cycles, and each is named once. When R first fails, its host
-holds at most ``TRACKER_ENTRIES`` - 1 = 15 other released requests, so R passes
-within (16 + n) (5 (D + H + 2) + L) cycles of its first failure, where n counts
-the host's releases of the same bank after that failure. Only n has no fixed
-limit, since a host's later releases can be named ahead of an earlier one.
+unless another first-group request of the same host and bank fails first. Which
+one takes the place follows the order of the host port's releases and retries.
+Each one named ahead of a request R adds at most 5 (D + H + 2) + L cycles, and
+each is named once. When R first fails, its host holds at most 15 other slots,
+so R passes within (16 + n) (5 (D + H + 2) + L) cycles of its first failure,
+where n counts the host's releases, write-backs and clean evicts of the same bank
+after that failure. Only n has no fixed limit, since a host's later requests of
+the first group can be named ahead of an earlier one.
 
 The cycle model checks the order of the queue and the bound in passes: while a
 released request waits, at most one request of each other requester passes at
@@ -384,7 +407,7 @@ its bitag names; a BIRsp that names a free entry, or a host that entry does not 
 for, is counted in ``PROTOCOL_ERRORS`` and dropped. An entry with no answers left
 (and whose victim entry is free) releases its owner. A victim entry then frees at
 once. Any other entry frees when its released request passes C4, within the bound
-of the bank reads of released requests.
+of the bank queue.
 
 The BISnp address is the holder's own host physical address: the reverse decode
 of each host maps the device address back through that host's active decoders.

@@ -459,7 +459,7 @@ are up. A round also fails if its hosts are not idle 4,000 cycles after its
 traffic stops, or if fewer than 60 released requests reached a channel, since
 then the case did not arise.
 
-The bound comes from the specification (bank reads of released requests). The
+The bound comes from the specification (bank queue). The
 bank reads a released request within (n + 1)(L + 3) cycles of its first refusal,
 where n requesters are ahead of it in the bank's queue and L is the longest time
 between two tries of a parked request, plus the releases to its host in between
@@ -525,7 +525,7 @@ channel accepts 16 lines (32 beats). Every run measures each released request
 from the last BIRsp of its entry to its channel and fails when a request is later
 than its bound.
 
-The bound comes from the specification (bank reads of released requests). A
+The bound comes from the specification (bank queue). A
 request that takes its host's place passes C2 at most 67 + 5D cycles after its
 release, plus one cycle for each release to its host in between. To that we add:
 
@@ -919,7 +919,7 @@ Known weaknesses
   new requests of the same full set that C2 then parked on the tracker, so no
   entry freed. The bank now reads released requests first and, once one has
   failed at C2, only the named slot of the first requester in its queue, until
-  that slot passes (specification, bank reads of released requests, and review
+  that slot passes (specification, bank queue, and review
   rows R5-1 to R5-7). The directory unit test checks a released request that is
   parked after its read. ``released_reads`` aims at the case with a bound of 150
   cycles for its traffic, and fails at seeds 1 to 20 with main's bank
