@@ -302,7 +302,7 @@ module reloc
   logic [REQUESTERS-1:0] dir_ok;
   logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS];
   logic [REQUESTERS-1:0] c2_pass;
-  logic [REQUESTERS-1:0] queue_keep;
+  logic [REQUESTERS-1:0] queue_hold;
   logic [DEV_BITS-1:0] steered_addr [REQUESTERS];
   logic [1:0] c2_reserved [REQUESTERS];
   logic queue_room [BANKS][CHANNELS];
@@ -669,7 +669,7 @@ module reloc
     .pass(c2_pass),
     .steered_addr(steered_addr),
     .reserved(c2_reserved),
-    .queue_keep(queue_keep),
+    .queue_hold(queue_hold),
     .c2_event(c2_event),
     .alloc_req(alloc_req),
     .alloc_rsp(alloc_rsp),
@@ -694,7 +694,7 @@ module reloc
     .dir_ok(dir_ok),
     .queue_heads(queue_heads),
     .pass(c2_pass),
-    .queue_keep(queue_keep),
+    .queue_hold(queue_hold),
     .steered_addr(steered_addr),
     .reserved(c2_reserved),
     .alloc_req(alloc_req),

@@ -14,7 +14,7 @@ module reloc_dir_bank
     input  c2_req_t requester_c2 [REQUESTERS],
     /* verilator lint_on UNUSEDSIGNAL */
     input  logic [REQUESTERS-1:0] pass,
-    input  logic [REQUESTERS-1:0] queue_keep,
+    input  logic [REQUESTERS-1:0] queue_hold,
     input  logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     input  logic [1:0] reserved [REQUESTERS],
     output logic [REQUESTERS-1:0] dir_ok,
@@ -178,11 +178,11 @@ module reloc_dir_bank
     assign named_seen[r] = requester_c2[r].valid && named[r];
   end
 
-  assign held_back = present & ~pass & queue_keep;
+  assign held_back = present & queue_hold;
   assign joining = held_back & ~waiting;
   assign retaking = held_back & waiting & place_new & first_group;
   assign moving = joining | retaking;
-  assign leaving = waiting & named_seen & (~present | pass | ~queue_keep);
+  assign leaving = waiting & named_seen & (~present | ~queue_hold);
 
   always_ff @(posedge clk) begin
     if (rst) begin

@@ -12,7 +12,7 @@ module reloc_directory
     output logic [REQUESTERS-1:0] dir_ok,
     output logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS],  // slots that head a bank's queue
     input  logic [REQUESTERS-1:0] pass,
-    input  logic [REQUESTERS-1:0] queue_keep,
+    input  logic [REQUESTERS-1:0] queue_hold,
     input  logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     input  logic [1:0] reserved [REQUESTERS],
 
@@ -111,8 +111,8 @@ module reloc_directory
         .scan_en(scan_en),
         .requester_c2(requester_c2),
         .pass(pass),
-        .queue_keep(queue_keep),
-            .steered_addr(steered_addr),
+        .queue_hold(queue_hold),
+        .steered_addr(steered_addr),
         .reserved(reserved),
         .dir_ok(bank_dir_ok[b]),
         .queue_head(bank_queue_head[b]),

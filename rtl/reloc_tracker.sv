@@ -18,7 +18,7 @@ module reloc_tracker
     output logic [REQUESTERS-1:0] pass,
     output logic [DEV_BITS-1:0] steered_addr [REQUESTERS],
     output logic [1:0] reserved [REQUESTERS],
-    output logic [REQUESTERS-1:0] queue_keep,     // the request may take or keep a place at its bank
+    output logic [REQUESTERS-1:0] queue_hold,     // the request does not pass and may hold a place at its bank
     output c2_event_t c2_event [REQUESTERS],
 
     // C4 ALLOCATION AND FREE
@@ -411,8 +411,10 @@ module reloc_tracker
   // A request may hold a place at its bank only while its wait needs nothing
   // from the bank's other requests, so one parked by a tracker match, the window
   // or capacity gives its place up. Write-backs, clean evicts and released
-  // requests need no capacity.
+  // requests need no capacity. The bank takes this one bit in place of pass and
+  // the keep term, to keep the load on the match tree as it was.
   logic [REQUESTERS-1:0] matched;
+  logic [REQUESTERS-1:0] queue_keep;
 
   for (genvar r = 0; r < REQUESTERS; r++) begin : g_queue_place
     if (r < HOSTS) begin : g_host
@@ -421,6 +423,7 @@ module reloc_tracker
       assign matched[r] = source_match[r];
     end
     assign queue_keep[r] = request[r].has_entry || (~window_wait[r] & ~matched[r] & capacity_ok[r]);
+    assign queue_hold[r] = queue_keep[r] & ~pass[r];
   end
 
   always_ff @(posedge clk) begin

@@ -12,7 +12,7 @@ module reloc_directory_tb;
   logic [REQUESTERS-1:0] dir_ok;
   logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS];
   logic [REQUESTERS-1:0] pass;
-  logic [REQUESTERS-1:0] queue_keep;
+  logic [REQUESTERS-1:0] queue_hold;
   logic [DEV_BITS-1:0] steered_addr [REQUESTERS];
   logic [1:0] reserved [REQUESTERS];
   alloc_req_t alloc_req [BANKS];
@@ -54,7 +54,7 @@ module reloc_directory_tb;
     for (int r = 0; r < REQUESTERS; r++) begin
       steered_addr[r] = c2_all[r].src_addr;
       pass[r] = c2_all[r].valid && dir_ok[r] && !park[r] && !match_park[r];
-      queue_keep[r] = c2_all[r].has_entry || !match_park[r];
+      queue_hold[r] = !pass[r] && (c2_all[r].has_entry || !match_park[r]);
       reserved[r] = (pass[r] && !c2_all[r].has_entry) ? entries_needed(c2_all[r].kind) : 2'd0;
     end
     for (int b = 0; b < BANKS; b++) begin
