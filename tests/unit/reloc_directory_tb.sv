@@ -12,6 +12,7 @@ module reloc_directory_tb;
   logic [REQUESTERS-1:0] dir_ok;
   logic [READ_SLOTS+WRITE_SLOTS-1:0] queue_heads [HOSTS];
   logic [REQUESTERS-1:0] pass;
+  logic [REQUESTERS-1:0] queue_hold;
   logic [DEV_BITS-1:0] steered_addr [REQUESTERS];
   logic [1:0] reserved [REQUESTERS];
   alloc_req_t alloc_req [BANKS];
@@ -33,7 +34,8 @@ module reloc_directory_tb;
   reloc_directory dut (.*, .scan_en(1'b0));
 
   c2_req_t c2_all [REQUESTERS];
-  logic park [REQUESTERS];
+  logic park [REQUESTERS];                // refused for issue-queue room
+  logic match_park [REQUESTERS];          // parked by a tracker match
   logic grant_enable = 1;
   int next_entry = 1;
   int errors = 0;
@@ -51,7 +53,8 @@ module reloc_directory_tb;
   always_comb begin
     for (int r = 0; r < REQUESTERS; r++) begin
       steered_addr[r] = c2_all[r].src_addr;
-      pass[r] = c2_all[r].valid && dir_ok[r] && !park[r];
+      pass[r] = c2_all[r].valid && dir_ok[r] && !park[r] && !match_park[r];
+      queue_hold[r] = !pass[r] && (c2_all[r].has_entry || !match_park[r]);
       reserved[r] = (pass[r] && !c2_all[r].has_entry) ? entries_needed(c2_all[r].kind) : 2'd0;
     end
     for (int b = 0; b < BANKS; b++) begin
@@ -204,7 +207,10 @@ module reloc_directory_tb;
   initial begin
     for (int r = 0; r < HOSTS; r++) host_c2[r] = '0;
     copy_c2 = '0;
-    for (int r = 0; r < REQUESTERS; r++) park[r] = 0;
+    for (int r = 0; r < REQUESTERS; r++) begin
+      park[r] = 0;
+      match_park[r] = 0;
+    end
     repeat (4) @(posedge clk);
     @(negedge clk);
     rst = 0;
@@ -476,6 +482,210 @@ module reloc_directory_tb;
       end
       @(negedge clk);
       host_c2[0] = '0;
+    end
+    repeat (6) @(posedge clk);
+
+    // RETIRE CLEAR WHILE ANOTHER SET OF THE BANK CONTENDS
+    // Sets 1 and 2 of bank 3 OR to set 3, which must keep its line.
+    send(0, make_req(KIND_RD_OWN, line_addr(110, 1, 3), 1), ev);
+    send(0, make_req(KIND_RD_OWN, line_addr(111, 3, 3), 1), ev);
+    @(negedge clk);
+    retire_clear_valid = 1;
+    retire_clear_where = {2'd0, 1'b0, 8'd1, 3'd3};
+    @(negedge clk);
+    retire_clear_valid = 0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(112, 2, 3), 1);
+    #0.2;
+    if (!dut.g_bank[3].u_bank.retire_taken || dir_ok[1]) fail("clear and request not in the same cycle");
+    begin
+      int guard;
+      guard = 0;
+      #0.2;
+      while (!pass[1] && guard < 10) begin
+        @(negedge clk);
+        #0.2;
+        guard++;
+      end
+      if (!pass[1]) fail("request of another set not read after the clear");
+    end
+    @(negedge clk);
+    host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+    expect_way(3, 1, 0, 0, 4'b0000, STATE_INVALID, "clear under contention writes its own set");
+    expect_way(3, 3, 0, 111, 4'b0001, STATE_EXCLUSIVE, "clear under contention leaves the other set");
+    expect_way(3, 2, 0, 0, 4'b0000, STATE_INVALID, "contending read allocated nothing");
+
+    // SET WITH ALL FOUR WAYS RETIRED
+    // Ways 0 and 1 are flipped by the first write, ways 2 and 3 by the correcting write.
+    inject_mask = {32'h3, 32'h3};
+    inject_macro = 0;
+    inject_armed = 1;
+    send(0, make_req(KIND_RD_OWN, line_addr(120, 60, 0), 1), ev);
+    @(negedge clk);
+    inject_macro = 1;
+    send(3, make_req(KIND_WRITE_BACK, line_addr(121, 60, 0), 9), ev);
+    @(negedge clk);
+    inject_armed = 0;
+    send(3, make_req(KIND_WRITE_BACK, line_addr(122, 60, 0), 9), ev);
+    for (int v = 0; v < WAYS; v++)
+      expect_way(0, 60, v, 0, 4'b1111, STATE_INVALID, $sformatf("way %0d of set 60 retired", v));
+    send(1, make_req(KIND_RD_SHARED, line_addr(123, 60, 0), 2), ev);
+    expect_event(ev, C4_WAIT_ENTRY, 0, "miss in a fully retired set snoops");
+    if (seen_alloc[1].snoop != 4'b1111 || seen_alloc[1].evict) fail("fully retired set snoop");
+    send(1, make_req(KIND_RD_SHARED, line_addr(123, 60, 0), 2, 1, 6, 4'b0000), ev);
+    expect_event(ev, C4_COMMIT, META_SHARED, "released read of a fully retired set is served");
+    send(2, make_req(KIND_RD_OWN, line_addr(124, 60, 0), 3, 1, 7), ev);
+    expect_event(ev, C4_COMMIT, META_ANY, "released own read of a fully retired set is served");
+    for (int v = 0; v < WAYS; v++)
+      expect_way(0, 60, v, 0, 4'b1111, STATE_INVALID, $sformatf("way %0d of set 60 still retired", v));
+
+    // BANK QUEUE: WRITE-BACKS AND NEW REQUESTS REFUSED FOR ROOM
+    // Bank 4 is fresh, so its pointer would pick host 0 first.
+    repeat (6) @(posedge clk);
+    @(negedge clk);
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(130, 80, 4), 1);
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(131, 81, 4), 1);
+    host_c2[2] = make_req(KIND_WRITE_BACK, line_addr(132, 82, 4), 9);
+    match_park[0] = 1;
+    #0.2;
+    if (dir_ok != 5'b00100) fail($sformatf("write-back not read ahead of new requests: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[2] = '0;
+    match_park[0] = 0;
+    host_c2[0] = '0;
+    host_c2[1] = '0;
+    // Host 1 lost the read and holds a place; host 0 was parked by a match and does not.
+    #0.2;
+    if (queue_heads[1] != 16'h0002 || queue_heads[0] != '0)
+      fail($sformatf("after a lost read: heads %h %h", queue_heads[0], queue_heads[1]));
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(130, 80, 4), 1);
+    #0.2;
+    if (dir_ok[0]) fail("request read while another requester heads the queue");
+    @(negedge clk);
+    host_c2[0] = '0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(131, 81, 4), 1);
+    wait_read(1, "host 1 not read at the head");
+    @(negedge clk);
+    host_c2[1] = '0;
+    // Host 0 joined behind host 1 when it was not read.
+    #0.2;
+    if (queue_heads[0] != 16'h0002) fail($sformatf("host 0 not queued behind host 1: head %h", queue_heads[0]));
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(130, 80, 4), 1);
+    wait_read(0, "host 0 not read at the head");
+    @(negedge clk);
+    host_c2[0] = '0;
+    repeat (6) @(posedge clk);
+
+    // A write-back refused after its read keeps a place.
+    @(negedge clk);
+    host_c2[2] = make_req(KIND_WRITE_BACK, line_addr(133, 83, 4), 9);
+    park[2] = 1;
+    #0.2;
+    if (!dir_ok[2]) fail("write-back not read");
+    @(negedge clk);
+    host_c2[2] = '0;
+    park[2] = 0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(134, 84, 4), 1);
+    #0.2;
+    if (dir_ok[1]) fail("new request read while a refused write-back heads the queue");
+    if (queue_heads[2] != 16'h0200) fail($sformatf("queue head of host 2 %h", queue_heads[2]));
+    @(negedge clk);
+    host_c2[2] = make_req(KIND_WRITE_BACK, line_addr(133, 83, 4), 9);
+    #0.2;
+    if (!pass[2] || dir_ok[1]) fail($sformatf("named write-back not read: dir_ok %b", dir_ok));
+    @(negedge clk);
+    host_c2[2] = '0;
+    wait_read(1, "new request not read after the write-back passed");
+    @(negedge clk);
+    host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+
+    // A new request refused for room alone keeps a place ahead of a stream.
+    @(negedge clk);
+    host_c2[3] = make_req(KIND_RD_CUR, line_addr(135, 85, 4), 3);
+    park[3] = 1;
+    #0.2;
+    if (!dir_ok[3]) fail("new request of host 3 not read");
+    @(negedge clk);
+    host_c2[3] = '0;
+    park[3] = 0;
+    for (int i = 0; i < 4; i++) begin
+      host_c2[1] = make_req(KIND_WRITE, line_addr(140 + i, 86 + i, 4), 8 + i);
+      #0.2;
+      if (dir_ok[1]) fail("stream write read while a new request refused for room heads the queue");
+      @(negedge clk);
+    end
+    if (queue_heads[3] != 16'h0008) fail($sformatf("queue head of host 3 %h", queue_heads[3]));
+    host_c2[3] = make_req(KIND_RD_CUR, line_addr(135, 85, 4), 3);
+    #0.2;
+    if (!pass[3] || dir_ok[1]) fail($sformatf("named new request not read: dir_ok %b", dir_ok));
+    // The stream took its own place behind host 3, with its first write.
+    @(negedge clk);
+    host_c2[3] = '0;
+    #0.2;
+    if (queue_heads[1] != 16'h0100) fail($sformatf("stream write not queued behind host 3: head %h", queue_heads[1]));
+    host_c2[1] = make_req(KIND_WRITE, line_addr(140, 86, 4), 8);
+    wait_read(1, "stream not read after the new request passed");
+    @(negedge clk);
+    host_c2[1] = '0;
+    repeat (6) @(posedge clk);
+
+    // A released request takes over its host's place for a new request, at the tail.
+    @(negedge clk);
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(160, 92, 4), 2);
+    park[0] = 1;
+    #0.2;
+    if (!dir_ok[0]) fail("new request of host 0 not read");
+    @(negedge clk);
+    park[0] = 0;
+    host_c2[0] = '0;
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(161, 93, 4), 1);
+    #0.2;
+    if (dir_ok[1]) fail("new request read while host 0 heads the queue");
+    @(negedge clk);
+    host_c2[1] = '0;
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(162, 94, 4), 5, 1, 8);
+    #0.2;
+    if (dir_ok[0]) fail("released request read for a slot that is not named");
+    @(negedge clk);
+    host_c2[0] = '0;
+    #0.2;
+    if (queue_heads[0] != '0 || queue_heads[1] != 16'h0002)
+      fail($sformatf("released request did not move host 0 behind host 1: heads %h %h", queue_heads[0], queue_heads[1]));
+    host_c2[1] = make_req(KIND_RD_CUR, line_addr(161, 93, 4), 1);
+    wait_read(1, "host 1 not read at the head");
+    @(negedge clk);
+    host_c2[1] = '0;
+    #0.2;
+    if (queue_heads[0] != 16'h0020) fail($sformatf("released slot does not head the queue: head %h", queue_heads[0]));
+    host_c2[0] = make_req(KIND_RD_CUR, line_addr(162, 94, 4), 5, 1, 8);
+    wait_read(0, "released request not read at the head");
+    @(negedge clk);
+    host_c2[0] = '0;
+    repeat (6) @(posedge clk);
+
+    // A head parked by a match gives its place up, as does a head seen unmapped.
+    for (int way_out = 0; way_out < 2; way_out++) begin
+      @(negedge clk);
+      host_c2[3] = make_req(KIND_RD_CUR, line_addr(150, 90, 4), 3);
+      park[3] = 1;
+      #0.2;
+      if (!dir_ok[3]) fail("new request of host 3 not read");
+      @(negedge clk);
+      park[3] = 0;
+      if (way_out == 0) match_park[3] = 1;
+      else host_c2[3].mapped = 0;
+      #0.2;
+      if (queue_heads[3] != 16'h0008) fail($sformatf("queue head of host 3 %h", queue_heads[3]));
+      @(negedge clk);
+      host_c2[3] = '0;
+      match_park[3] = 0;
+      host_c2[1] = make_req(KIND_RD_CUR, line_addr(151, 91, 4), 1);
+      wait_read(1, way_out == 0 ? "place kept after a match" : "place kept after an unmapped try");
+      if (queue_heads[3] != '0) fail("host 3 still heads the queue");
+      @(negedge clk);
+      host_c2[1] = '0;
+      repeat (6) @(posedge clk);
     end
 
     repeat (10) @(posedge clk);
