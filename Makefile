@@ -56,7 +56,7 @@ test-check-flow:
 # CI
 # Every step runs; the last line counts them.
 CI_FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
-CI_STEPS := ci-function ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds test-merge-gds test-route-rules check-gds-layers test-check-gds-layers grid-share test-grid-share vt-report test-vt-report scan-sim test-scan-sim check-power-sources ci-early ci-floorplan test-check-floorplan test-check-flow test-picture test-derive-tech xcheck test-xcheck unit test-unit test-views
+CI_STEPS := ci-function bench ci-place ci-check-place cts clock-report test-clock-report ci-route ci-check-route clock-report-final equiv test-equiv gds test-merge-gds test-route-rules check-gds-layers test-check-gds-layers grid-share test-grid-share vt-report test-vt-report scan-sim test-scan-sim check-power-sources ci-early ci-floorplan test-check-floorplan test-check-flow test-picture test-derive-tech xcheck test-xcheck unit test-unit test-views
 
 # run_steps name, steps: runs every step to the end, then counts them in build/name.results
 define run_steps

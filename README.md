@@ -201,8 +201,8 @@ failed or was not run.
 ## Building and testing
 
 The test command is `make ci`, which `.ci/run` calls on a clean checkout. It runs
-the sign-off command's lock, design, bench, coverage and mutants checks;
-synthesis and the layout flow at full size through placement, the clock tree,
+the sign-off command's lock, design, bench, coverage and mutants checks; every
+run of the project testbench (`make bench`, `tb/runs.txt`); synthesis and the layout flow at full size through placement, the clock tree,
 global and detailed routing, the ECO stage and the final views; the flow checks
 of the placed and of the routed design (unconstrained endpoints, illegal macros,
 unconnected supplies, placement, unrouted nets, router violations, slack); the
