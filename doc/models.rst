@@ -109,15 +109,17 @@ copy engine's wait behind hosts parked for capacity, issue-queue room, no read
 while C5 writes the bank). A released request goes to its entry's line, skips
 steering and the tracker match, and needs no entries. As in the RTL, the bank
 picks its reader before that decision is known: among the requesters whose set
-is clear, released requests go ahead of new ones, and while a released request
-is held back only the first requester of the bank's queue may be read. A
-released request that does not pass C2 puts its requester in the queue, and the
-requester leaves when that request passes. Rotating priority orders the rest.
-The winner enters C3 only if C2 passes it, otherwise its read is lost. The issue
-queue is not modelled as a queue: an environment rule may take its room away for
-one cycle in any cycle in which a released request would be read and pass, which
-covers every pattern of room that a channel can give for the cases that matter to
-the bank's rule. The rule parks the rest, moves C3 to C4
+is clear, released requests and write-backs go ahead of new ones, and while the
+bank's queue holds a requester only its first requester may be read. A request
+that does not pass C2 puts its requester in the queue unless C2 parks it on a
+match, the window or capacity, and the requester leaves when that request passes
+or is parked so. A released copy line that replaces a queued new line moves the
+copy engine's place to the tail. Rotating priority orders the rest. The winner
+enters C3 only if C2 passes it, otherwise its read is lost. The issue queue is
+not modelled as a queue: an environment rule may take its room away for one cycle
+in any cycle in which a released request would be read and pass, which covers
+every pattern of room that a channel can give for the cases that matter to the
+released requests. The rule parks the rest, moves C3 to C4
 and makes the C4 decision. Parked requests return to the host port
 and are decoded again at C1. The environment rules between clocks offer host
 requests, let holders answer (a holder with a write-back under way answers only
@@ -137,11 +139,12 @@ no free tracker entry at C4              the reservations
 pending way has its entry                an eviction's new line is held
 one holder per line                      no two hosts hold one line
 no host holds a copied source line       the copy invalidated every holder
-bank read only for the first queued      while a released request is held back, every
-requester                                read goes to the first requester of the queue
-released request passes within its bound after its first failure at C2, no other
-                                         requester passes twice at the bank before it
-                                         passes (one pass a requester ahead of it)
+bank read only for the first queued      while the queue holds a requester, every read
+requester                                goes to its first requester
+queued request passes within its bound   after a request's first failure at C2 that
+                                         takes a place, no other requester passes twice
+                                         at the bank before it passes or gives the place
+                                         up (one pass a requester ahead of it)
 released request parked after its read   a released request that the bank reads fails C2
 only for queue room                      only when its issue queue has no room
 every request completes                  liveness: from every state the pipeline can empty,
@@ -151,21 +154,20 @@ every request completes                  liveness: from every state the pipeline
 Results
 -------
 
-These are the runs of ``make model MODEL_THREADS=2`` on this machine with the
-held-back queue in the cycle model, and of ``make model-faults MODEL_THREADS=2``,
-beside other jobs. No run reached the 300 s limit, so nothing was cut down, but
-the issue queue's room is modelled only as far as the bank's rule needs it (below).
-Two freer forms of that rule gave 6.8 and 6.2 million states and liveness passes
-on course to run past the limit, and we stopped them. With the
-first bank rule the cycle model had 4,865,753 states (119 s), and before it
+These are the runs of ``make model`` (4 threads) on this machine with the bank
+queue of write-backs and new requests in the cycle model, beside other jobs. No
+run reached the 300 s limit, but the issue queue's room is modelled only as far as
+the released requests need it, which cuts the cycle model down (below). With only
+released requests in the queue the cycle model had 6,181,522 states (180 s on 2
+threads), with the first bank rule 4,865,753 states (119 s), and before it
 2,370,015 states (52 s on 4 threads).
 
 ================= ============ ============= ======== ======== ===============
 Run               States       Rules fired   Time     Memory   Result
 ================= ============ ============= ======== ======== ===============
-reloc_msg         6,035,798    23,581,495    197 s    322 MB   no error
-reloc_msg_evict   2,735,298    10,524,377    71 s     138 MB   no error
-reloc_pipe        6,181,522    12,106,431    180 s    411 MB   no error
+reloc_msg         6,035,798    23,581,495    94 s     323 MB   no error
+reloc_msg_evict   2,735,298    10,524,377    35 s     138 MB   no error
+reloc_pipe        9,571,634    17,931,579    262 s    665 MB   no error
 ================= ============ ============= ======== ======== ===============
 
 With 3 host operations a host (stores counted) the one-set message model had
@@ -319,11 +321,12 @@ What the models leave out
 * The data of a current read that snooped a holder that kept its line is not
   checked (finding 6).
 * The cycle model carries no data. Its steering checks stand in for it.
-* The bound on a released request's wait is checked as a count of passes of
+* The bound on a queued request's wait is checked as a count of passes of
   others at its bank, not in cycles. The host port's retry order, its preference
-  for slots that head a bank's queue and several released requests of one host
-  on one bank are not modelled, because a host has one request at a time, so the
-  slot that a queue place names is always the host's only request. Retired-way
+  for slots that head a bank's queue, several requests of one host on one bank
+  and a host's take-over of its own place are not modelled, because a host has
+  one request at a time, so the slot that a queue place names is always the
+  host's only request. Clean evicts are not modelled. Retired-way
   clears and decoder changes are not modelled.
 * A refusal for a set in C3 or C4 that does not queue the requester, as if it
   were a read, is not caught at this size (the seeded fault ran to the end with no
@@ -332,8 +335,12 @@ What the models leave out
   two. The directory unit test covers it instead.
 * The issue queue's room is taken away for at most one cycle at a time, and only
   in a cycle in which a released request would otherwise be read and pass. Longer
-  waits are sequences of such cycles. New requests never see a full queue, which
-  only removes passes of others from the count.
+  waits are sequences of such cycles. Write-backs and new requests never see a
+  full queue, so they take places only when they are not read, their set is in
+  C3 or C4, or C5 writes the bank. With the rule also for them the model reached
+  11.4 million states (write-backs) and 29.8 million (every request) with no
+  error, and rumur's liveness pass then ran past the 300 s limit, so the rule was
+  cut back to released requests.
 
 Review cases
 ------------
@@ -380,7 +387,7 @@ Case                                   Fault                                    
 ``model_pipe_no_set_check``            no set check against C3 and C4, at the bank or at C2           one operation per set in C3 and C4
 ``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the frozen RTL   bank read only for the first queued requester, or the
                                        did                                                            bound in passes
-``model_pipe_leave_on_read``           a requester joins only on a refused read and leaves on a read  released request passes within its bound
+``model_pipe_leave_on_read``           a requester joins only on a refused read and leaves on a read  queued request passes within its bound
 ``model_pipe_released_capacity``       a released host request needs entries by its kind              released request parked after its read only for queue
                                                                                                       room
 ``model_pipe_redirect_early``          the redirect holds 1 cycle after the last commit               request steered to a source line that is already copied

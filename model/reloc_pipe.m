@@ -79,7 +79,8 @@ var
   refusedQueue: array[QueueIndex] of Requester;   -- requesters held back, oldest first
   refusedLength: QueueLength;
   queueFull: boolean;                       -- the issue queue has no room this cycle
-  starving: array[Requester] of boolean;    -- a released request at C2 that has not passed
+  starving: array[Requester] of boolean;    -- the requester holds a place in the bank's queue
+  placeNew: array[Requester] of boolean;    -- its place names a new request
   passedOver: array[Requester] of array[Requester] of boolean;  -- others that passed since it first failed
   way: array[SetId] of Way;
   tracker: array[EntryId] of Entry;
@@ -210,12 +211,17 @@ begin
   return exists i: QueueIndex do i < refusedLength & refusedQueue[i] = who end;
 end;
 
--- A released request goes ahead of new ones. While a released request is held
--- back, only the first queued requester's released request may be read.
+-- Released requests and write-backs go ahead of new ones. While the bank's
+-- queue holds a requester, only the first one may be read.
+function FirstGroup(who: Requester): boolean;
+begin
+  return c2[who].released | c2[who].kind = KWriteBack;
+end;
+
 function BankAllows(who: Requester): boolean;
 begin
   if refusedLength > 0 then
-    return refusedQueue[0] = who & c2[who].released;
+    return refusedQueue[0] = who;
   endif;
   return true;
 end;
@@ -223,9 +229,9 @@ end;
 function Contender(who: Requester): boolean;
 begin
   if !BankReads(who) | !BankAllows(who) then return false; endif;
-  if c2[who].released then return true; endif;
+  if FirstGroup(who) then return true; endif;
   return !exists q: Requester do
-            c2[q].valid & BankAllows(q) & c2[q].released
+            c2[q].valid & BankAllows(q) & FirstGroup(q)
           end;
 end;
 
@@ -276,8 +282,30 @@ begin
   return !c5Write;
 end;
 
--- A released request that does not pass, refused or parked after its read,
--- queues its requester; the requester leaves when that request passes.
+-- A request may hold a place unless C2 parks it on a match, the window or
+-- capacity, since those waits can need the bank's other requests.
+function Keeps(who: Requester): boolean;
+begin
+  if c2[who].released then return true; endif;
+  if InFlight(c2[who]) then return false; endif;
+  if TrackerBlocks(who, c2[who], Steer(c2[who])) then return false; endif;
+  if Need(c2[who]) + Reserved() > FreeEntries() then return false; endif;
+  if who = COPY & HostWaitsForCapacity() then return false; endif;
+  return true;
+end;
+
+procedure Enqueue(who: Requester);
+begin
+  refusedQueue[refusedLength] := who;
+  refusedLength := refusedLength + 1;
+  placeNew[who] := !FirstGroup(who);
+end;
+
+-- A request that does not pass and may hold a place queues its requester. A
+-- released line of the copy engine that replaced a queued new line moves its
+-- place to the tail (a host has one request at a time here). A requester
+-- leaves when its request passes or may no longer hold the place. The bound
+-- is counted from a request's first failure until it passes or gives up.
 procedure RecordPass(found: boolean; winner: Requester; passes: Passes);
 begin
   if found & refusedLength > 0 then
@@ -287,28 +315,36 @@ begin
     assert queueFull "released request parked after its read only for queue room";
   endif;
 
-  -- the bound check: while a released request waits, each other requester
+  -- the bound check: while a request waits with a place, each other requester
   -- passes at its bank at most once
   for q: Requester do
     if starving[q] & found & passes[winner] & winner != q then
-      assert !passedOver[q][winner] "released request passes within its bound";
+      assert !passedOver[q][winner] "queued request passes within its bound";
       passedOver[q][winner] := true;
     endif;
   endfor;
   for q: Requester do
-    if c2[q].valid & c2[q].released & !passes[q] then
-      starving[q] := true;
-      if !Queued(q) then
-        refusedQueue[refusedLength] := q;
-        refusedLength := refusedLength + 1;
+    if c2[q].valid & (passes[q] | !Keeps(q)) then
+      if Queued(q) then
+        Dequeue(q);
+        placeNew[q] := false;
       endif;
+      starving[q] := false;
+      for o: Requester do passedOver[q][o] := false; endfor;
     endif;
   endfor;
-  if found & passes[winner] then
-    starving[winner] := false;
-    for o: Requester do passedOver[winner][o] := false; endfor;
-    if Queued(winner) then Dequeue(winner); endif;
-  endif;
+  for q: Requester do
+    if c2[q].valid & !passes[q] & Keeps(q) then
+      if !Queued(q) then
+        Enqueue(q);
+      elsif placeNew[q] & FirstGroup(q) then
+        Dequeue(q);
+        Enqueue(q);
+        for o: Requester do passedOver[q][o] := false; endfor;
+      endif;
+      starving[q] := true;
+    endif;
+  endfor;
 end;
 
 -- C4 DECISION
@@ -476,6 +512,7 @@ begin
   queueFull := false;
   for q: Requester do
     starving[q] := false;
+    placeNew[q] := false;
     for o: Requester do passedOver[q][o] := false; endfor;
   endfor;
   for s: SetId do
