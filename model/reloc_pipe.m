@@ -110,8 +110,10 @@ begin
   return n;
 end;
 
-function Reserved(): EntryCount;
-var n: EntryCount;
+-- Wide enough for a seeded fault that reserves beyond the entries, so that the
+-- fault reaches the check at C4 rather than this sum.
+function Reserved(): 0..2 * ENTRY_COUNT;
+var n: 0..2 * ENTRY_COUNT;
 begin
   n := 0;
   if c3.valid then n := n + c3.reserve; endif;
