@@ -203,9 +203,10 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
    copy line that needs an entry waits. Once a host request reserves entries while
    a copy line waits, the copy engine has the turn: it waits for no parked host and
    comes first in the capacity order until one of its lines reserves. A copy line
-   that was parked in the cycle before on a tracker match or for queue space keeps
-   the turn but does not come first, to avoid holding the hosts' reservations
-   behind a back-invalidation. A request released from its entry, from a host or
+   that was parked in the cycle before on a tracker match keeps the turn but does
+   not come first, to avoid holding the hosts' reservations behind a
+   back-invalidation. One that waits only for queue space still comes first, so it
+   keeps its place in its bank's queue. A request released from its entry, from a host or
    the copy engine, needs none and never waits here. It keeps the entry number in
    its slot across every retry until it has passed C4.
 6. **Queue space.** A request that may go to a channel passes only while its bank's
@@ -486,8 +487,7 @@ two beats.
 A copy line needs one entry, and the engine keeps a new line at C2 until it
 passes, so the capacity turns bound its wait under any host load. With fewer than
 ten entries free, at most one host request reserves entries while the line waits
-for capacity in cycles in which it is clear of the tracker match and has queue
-space. After that the line comes first and reserves in the first such cycle in
+for capacity in cycles in which it is clear of the tracker match. After that the line comes first and reserves in the first such cycle in
 which an entry is free and its bank reads for it. Since a host request reserves
 at most two entries, a copy line waits for capacity no longer than it takes three
 entries to free, and the move keeps progressing while the hosts keep the tracker

@@ -332,7 +332,7 @@ module reloc_tracker
   logic fits_two;
   logic [HOSTS-1:0] starved;
   logic copy_turn;                            // the copy engine is owed the next entries
-  logic copy_blocked;                         // its line was parked on a match or queue space
+  logic copy_blocked;                         // its line was parked on a tracker match
   logic copy_first;
   logic copy_gated;
   logic [REQUESTERS-1:0] claimant;
@@ -356,8 +356,9 @@ module reloc_tracker
 
   // A copy line gives way while a host is short of entries, unless it has its
   // turn. With its turn it also goes first, except while its line is parked on
-  // a tracker match or queue space, to avoid holding every host allocation
-  // behind a back-invalidation round trip.
+  // a tracker match, to avoid holding every host allocation behind a
+  // back-invalidation round trip. A line that waits for queue space stays first,
+  // or it would lose its bank queue place to the capacity check.
   assign copy_gated = (|starved) & ~copy_turn;
   assign copy_first = copy_turn & ~copy_blocked;
 
@@ -489,7 +490,7 @@ module reloc_tracker
       end else if (copy_waits && host_reserves) begin
         copy_turn <= 1'b1;
       end
-      copy_blocked <= active[COPY_ID] & ~clear_of_match[COPY_ID];
+      copy_blocked <= active[COPY_ID] & source_match[COPY_ID];
       rotate <= (rotate == 3'(REQUESTERS - 1)) ? 3'd0 : rotate + 3'd1;
       reserved_c4 <= c3_sum;
       reserved_c5 <= reserved_c4;

@@ -132,6 +132,8 @@ module reloc_tracker_tb;
   int copy_passes;
   int host_passes;
   bit copy_twice;
+  bit hold_seen;
+  bit hold_lost;
 
   initial begin
     clear_inputs();
@@ -485,6 +487,26 @@ module reloc_tracker_tb;
     count_turns(40);
     check(copy_passes == 0, "copy line of a held line is parked");
     check(host_passes >= 3, $sformatf("host takes entries while the copy line waits on a held line (%0d passes)", host_passes));
+
+    // A copy line that has the turn and waits only for queue space must stay first
+    // in the capacity order, or the capacity check takes its bank queue place.
+    copy_c2.src_addr = 31'h0000_0106;
+    queue_room[6][0] = 1'b0;
+    hold_seen = 1'b0;
+    hold_lost = 1'b0;
+    repeat (40) begin
+      settle();
+      if (queue_hold[COPY_ID])
+        hold_seen = 1'b1;
+      else if (hold_seen)
+        hold_lost = 1'b1;
+      step();
+    end
+    check(hold_seen, "copy line waiting for queue space takes a bank place");
+    check(!hold_lost, "copy line waiting for queue space keeps its bank place");
+    queue_room[6][0] = 1'b1;
+    count_turns(20);
+    check(copy_passes >= 1, "copy line passes once its queue has room");
     host_c2[1] = '0;
     host_c2[2] = '0;
     copy_c2 = '0;
