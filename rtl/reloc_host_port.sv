@@ -326,15 +326,19 @@ module reloc_host_port
   // that the C1 choice only selects between registered slot numbers. Both
   // outcomes of this cycle's choice are ranked side by side. A parked slot has
   // nothing to send, so it is never freed while parked. A parked slot that heads
-  // a bank's queue of held-back released requests is ranked ahead of the others
-  // and sent ahead of new requests, because that bank reads for nothing else
-  // until it passes.
+  // a bank's queue is ranked ahead of the others and sent ahead of new requests,
+  // because that bank reads for nothing else until it passes. Every fourth cycle
+  // without one, a retry goes round all parked slots from its own pointer, heads
+  // or not, so that a host that keeps heading queues still retries its other
+  // parked slots.
   logic [SLOTS-1:0] heads;                // a cycle behind the banks
   logic [SLOTS-1:0] rank_kept;
   logic [SLOTS-1:0] rank_held;
   logic parked_head;                      // parked_slot heads a bank's queue
-  logic [SLOT_BITS-1:0] park_pointer;     // last parked slot sent
-  logic [1:0] retry_wait;                 // cycles without a parked retry
+  logic [SLOT_BITS-1:0] park_pointer;     // last slot sent by a round-robin retry
+  logic [1:0] retry_wait;                 // cycles without a round-robin retry
+  logic round_kept;                       // the next choice is a round-robin retry, if a parked slot is sent
+  logic round_held;                       // the same otherwise
   logic [SLOTS-1:0] park_set;
   logic [SLOTS-1:0] parked_kept;          // next parked set if a parked slot is sent
   logic [SLOTS-1:0] parked_held;          // next parked set otherwise
@@ -354,9 +358,12 @@ module reloc_host_port
     end
   end
 
+  // A parked slot sent in a cycle with retry_wait at 3 is the round-robin retry.
+  assign round_kept = (retry_wait == 2'd2);
+  assign round_held = (retry_wait == 2'd2) || (retry_wait == 2'd3);
   assign parked_next = pick_parked ? parked_kept : parked_held;
-  assign rank_kept = ((parked_kept & heads) != '0) ? (parked_kept & heads) : parked_kept;
-  assign rank_held = ((parked_held & heads) != '0) ? (parked_held & heads) : parked_held;
+  assign rank_kept = (!round_kept && ((parked_kept & heads) != '0)) ? (parked_kept & heads) : parked_kept;
+  assign rank_held = (!round_held && ((parked_held & heads) != '0)) ? (parked_held & heads) : parked_held;
 
   always_comb begin
     parked_slot_kept = '0;
@@ -370,7 +377,7 @@ module reloc_host_port
       end
     end
     for (int s = SLOTS - 1; s >= 0; s--) begin
-      if (rank_kept[s] && (4'(s) > parked_slot)) begin
+      if (rank_kept[s] && (4'(s) > (round_kept ? park_pointer : parked_slot))) begin
         parked_slot_kept = 4'(s);
       end
       if (rank_held[s] && (4'(s) > park_pointer)) begin
@@ -393,7 +400,7 @@ module reloc_host_port
       parked_slot <= pick_parked ? parked_slot_kept : parked_slot_held;
       heads <= queue_heads;
       parked_head <= ((parked_next & heads) != '0);
-      if (pick_parked) begin
+      if (pick_parked && (retry_wait == 2'd3)) begin
         park_pointer <= parked_slot;
       end
     end
@@ -427,7 +434,7 @@ module reloc_host_port
     if (rst) begin
       retry_wait <= '0;
     end else begin
-      if (pick_parked || !parked_any) begin
+      if ((pick_parked && (retry_wait == 2'd3)) || !parked_any) begin
         retry_wait <= '0;
       end else if (retry_wait != 2'd3) begin
         retry_wait <= retry_wait + 2'd1;

@@ -447,12 +447,19 @@ module reloc_host_tb;
   int watch_last = -1;
   int watch_gap = 0;                      // longest time between two C1 picks
   logic [3:0] watch_slot;
+  int other_tag = -1;                     // a second watched tag, never a queue head
+  int other_last = -1;
+  int other_gap = 0;
 
   always @(posedge clk) begin
     if (c1_req.valid && (int'(c1_req.tag) == watch_tag)) begin
       if ((watch_last >= 0) && (cycle - watch_last > watch_gap)) watch_gap = cycle - watch_last;
       watch_last = cycle;
       watch_slot = c1_req.slot;
+    end
+    if (c1_req.valid && (int'(c1_req.tag) == other_tag)) begin
+      if ((other_last >= 0) && (cycle - other_last > other_gap)) other_gap = cycle - other_last;
+      other_last = cycle;
     end
   end
 
@@ -706,6 +713,7 @@ module reloc_host_tb;
       end
       check(ref_decode({24'h100, 22'd16}, dev), "parked reads are mapped");
       watch_tag = tag_a;
+      other_tag = tag_b;
       fork
         begin
           for (int i = 0; i < 60; i++) begin
@@ -727,14 +735,20 @@ module reloc_host_tb;
           queue_heads = 16'(1) << watch_slot;
           repeat (4) @(posedge clk);
           watch_gap = 0;
+          other_gap = 0;
+          other_last = -1;
           repeat (100) @(posedge clk);
           $display("ok   parked read sent every %0d cycles at most, %0d while it heads a queue", gap_plain, watch_gap);
           check(watch_gap <= 6, $sformatf("queue head sent every %0d cycles", watch_gap));
+          // The other parked read still gets the round-robin retry every fourth cycle.
+          check((other_last >= 0) && (other_gap <= 12),
+              $sformatf("parked read beside a queue head sent every %0d cycles (last in cycle %0d)", other_gap, other_last));
           check(gap_plain > 6, $sformatf("parked read without a head already sent every %0d cycles", gap_plain));
           queue_heads = '0;
         end
       join
       watch_tag = -1;
+      other_tag = -1;
       force_park.delete();
       repeat (100) @(posedge clk);
       check(expect_kind.size() == 0, $sformatf("head-first requests complete (%0d left)", expect_kind.size()));
