@@ -449,7 +449,7 @@ module reloc_tracker
   logic copy_waits;
   logic host_reserves;
 
-  assign copy_waits = active[COPY_ID] & (need[COPY_ID] != 2'd0) & copy_gated;
+  assign copy_waits = active[COPY_ID] & (need[COPY_ID] != 2'd0) & ~capacity_ok[COPY_ID];
   assign host_reserves = (reserved[0] != 2'd0) | (reserved[1] != 2'd0) | (reserved[2] != 2'd0) | (reserved[3] != 2'd0);
 
   always_ff @(posedge clk) begin

@@ -132,6 +132,7 @@ module reloc_tracker_tb;
   int copy_passes;
   int host_passes;
   bit copy_twice;
+  bit host_twice;
   bit hold_seen;
   bit hold_lost;
 
@@ -483,6 +484,7 @@ module reloc_tracker_tb;
     check(copy_passes >= 3, $sformatf("copy line gets entries while a host is starved (%0d passes)", copy_passes));
     check(host_passes >= 3, $sformatf("hosts keep taking entries between copy lines (%0d passes)", host_passes));
     check(!copy_twice, "copy line never takes two turns in a row under a shortage");
+    check(!host_twice, "host 1 never takes two turns in a row while the copy line waits");
     copy_c2.src_addr = 31'h7000_0000;
     count_turns(40);
     check(copy_passes == 0, "copy line of a held line is parked");
@@ -507,6 +509,14 @@ module reloc_tracker_tb;
     queue_room[6][0] = 1'b1;
     count_turns(20);
     check(copy_passes >= 1, "copy line passes once its queue has room");
+
+    // The turns must not rest on a starved host: host 2 is never read, so it is
+    // never marked starved, and the copy line must still alternate with host 1.
+    dir_ok[2] = 1'b0;
+    count_turns(60);
+    check(copy_passes >= 3, $sformatf("copy line gets entries with no host marked starved (%0d passes)", copy_passes));
+    check(!host_twice, "host 1 never takes two turns in a row while the copy line waits, no host starved");
+    dir_ok[2] = 1'b1;
     host_c2[1] = '0;
     host_c2[2] = '0;
     copy_c2 = '0;
@@ -530,20 +540,26 @@ module reloc_tracker_tb;
   // notes two copy passes with no host pass between them.
   task automatic count_turns(input int cycles);
     bit last_was_copy;
+    bit last_was_host;
     copy_passes = 0;
     host_passes = 0;
     copy_twice = 1'b0;
+    host_twice = 1'b0;
     last_was_copy = 1'b0;
+    last_was_host = 1'b0;
     repeat (cycles) begin
       settle();
       if (pass[1] && reserved[1] != 2'd0) begin
+        host_twice |= last_was_host;
         host_passes++;
         last_was_copy = 1'b0;
+        last_was_host = 1'b1;
       end
       if (pass[COPY_ID] && reserved[COPY_ID] != 2'd0) begin
         copy_twice |= last_was_copy;
         copy_passes++;
         last_was_copy = 1'b1;
+        last_was_host = 1'b0;
       end
       step();
     end
