@@ -547,3 +547,100 @@ named below was seen to fail on a copy of the RTL without the rule it checks.
        can wait at C2 for its set, its issue queue and the bank's held-back
        released requests, for a bounded time.
      - text only
+
+Review of the RTL mends
+-----------------------
+
+The mends of ``runs/rtl_mends.rst`` (the bank queue for write-backs, clean evicts
+and new requests, the copy engine's capacity turn, the retired-set read, the
+retired-way clear, the ready outputs in reset and the APB capture after reset)
+were read by a reviewer with no part in them, from the specification, the
+interface and the RTL of the bank, tracker, host port and registers. The reader
+ran no simulation. Nine findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 34 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R8-1
+     - A copy line with the capacity turn that waited only for issue-queue room
+       counted as blocked, lost its first place in the capacity order, failed the
+       capacity check and gave its bank queue place up. With write-back streams on
+       its bank and channel it could wait without bound, and the move stopped.
+     - high
+     - Only a tracker match takes the copy line out of first place. A line that
+       waits for queue space stays first and keeps its place.
+     - tracker unit test (the place is kept over 40 cycles without room, which
+       fails on the RTL before the fix); no bench run drives the case
+   * - R8-2
+     - A new request's place is dropped at a later try that C2 refuses for
+       capacity. Below ten free entries the capacity order rotates every cycle,
+       so a new request behind write streams can lose its place again and again.
+       The mend of ``new_behind_stream`` holds only while ten or more entries are
+       free.
+     - medium
+     - Open. The specification states the new request's bound only with ten or
+       more entries free (bank queue).
+     - no run; listed in ``doc/verification.rst``, known weaknesses
+   * - R8-3
+     - Every pick of a parked slot that heads a bank queue moves the host port's
+       parked pointer and restarts its retry counter, so another parked slot, a
+       second write-back of the bank among them, can wait longer than L while its
+       host keeps a head. The bound for several requests of one host rests on L.
+     - medium
+     - The host port sends a round-robin retry in every fourth cycle without one,
+       from a pointer that only such retries move, heads or not. H becomes 14
+       cycles and the bank queue bounds grow from 5 (D + 13) to 5 (D + 16).
+     - host unit test (a parked read beside a queue head is sent every 12 cycles
+       at most; 30 on the RTL before the fix)
+   * - R8-4
+     - The copy engine earns its turn only while a host is marked starved, and a
+       host whose try its bank does not read is not marked. Below ten free
+       entries the copy line then competes in the rotating order only, and the
+       stated limit of one host reservation while it waits does not hold.
+     - medium
+     - The copy engine earns the turn whenever a host reserves entries while a
+       copy line is refused for capacity, for any reason.
+     - tracker unit test (host 1 never reserves twice in a row while a copy line
+       waits, which fails on the RTL before the fix, and the same with no host
+       marked starved); ``copy_under_load``
+   * - R8-5
+     - The copy engine's H of one cycle does not hold while a released copy line
+       at another bank replaces the new line that holds a place.
+     - low (text)
+     - Open.
+     - text only
+   * - R8-6
+     - A released host request is still subject to the copy window term, which the
+       specification says it skips. No path that sets it was found.
+     - low
+     - Open.
+     - text only
+   * - R8-7
+     - Clean evicts rank with released requests but are parked on the copy window
+       and then give their place up; the text covers them only in part.
+     - low (text)
+     - Open.
+     - text only
+   * - R8-8
+     - The ready outputs gated by the synchronized reset add a path from the reset
+       to ports with 360 and 455 ps budgets, with no stated timing treatment.
+     - low
+     - With ``test_mode`` low the path starts at the synchronizer's flop and is
+       timed against the clock in every mode. The reset pin's bypass reaches the
+       outputs only with ``test_mode`` high, in shift, at 10 ns; the layout flow,
+       which leaves ``test_mode`` free, gives that path the shift bound
+       (``constraints/resets.sdc``). No separate reset copy drives the gates.
+     - ``ready_in_reset``; sign-off slack in both modes
+   * - R8-9
+     - An APB transfer held open by a master that is not reset with ``apb_rst_n``
+       can be performed twice, since the slave's start needs no setup phase.
+     - low
+     - Open. The interface does not say whether the master is reset with the
+       slave.
+     - no run

@@ -237,7 +237,7 @@ line or resource, the outcome is as follows.
   of its directory set and for the requesters ahead of it in its bank's queue, at
   most four, each of which leaves after one pass or after giving up its place.
   None of those waits needs anything from a host, so the write-back passes C2
-  within 5 (D + 13) cycles of its first refusal, plus the releases to its host,
+  within 5 (D + 16) cycles of its first refusal, plus the releases to its host,
   its host's other released requests, write-backs and clean evicts of the bank,
   and the retired-way clears in between (specification, bank queue, which
   defines D). The wait lengthens the snooping entry's round trip by as much. Its

@@ -137,11 +137,12 @@ C1:
 
 * a request released from a tracker entry, in the cycle after the tracker releases
   it (the tracker releases at most one entry a cycle);
+* else, in the fourth cycle without one, a round-robin retry: the next parked slot
+  after the last one that such a retry sent, whether or not it heads a queue;
 * else a parked slot that heads a bank's queue (bank queue), round-robin among
   such slots;
 * else the oldest new request;
-* else a parked request, round-robin over every parked slot, with at least one
-  parked retry every fourth cycle while new requests wait.
+* else a parked slot, heads first.
 
 A released request that C2 parks again keeps its entry index, but goes ahead of
 other parked slots only while it heads a bank's queue. The host port learns the
@@ -200,15 +201,15 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
    need. While at least ten remain every requester may reserve; below that only the
    first requester in rotating order that needs entries may. Below ten, hosts and
    the copy engine take turns. While any host has a request parked for capacity, a
-   copy line that needs an entry waits. Once a host request reserves entries while
-   a copy line waits, the copy engine has the turn: it waits for no parked host and
-   comes first in the capacity order until one of its lines reserves. A copy line
-   that was parked in the cycle before on a tracker match keeps the turn but does
-   not come first, to avoid holding the hosts' reservations behind a
-   back-invalidation. One that waits only for queue space still comes first, so it
-   keeps its place in its bank's queue. A request released from its entry, from a host or
-   the copy engine, needs none and never waits here. It keeps the entry number in
-   its slot across every retry until it has passed C4.
+   copy line that needs an entry waits. Once a host request reserves entries while a
+   copy line is refused for capacity, whatever the reason, the copy engine has the
+   turn: it waits for no parked host and comes first in the capacity order until one
+   of its lines reserves. A copy line that was parked in the cycle before on a
+   tracker match keeps the turn but does not come first, to avoid holding the hosts'
+   reservations behind a back-invalidation. One that waits only for queue space
+   still comes first, so it keeps its place in its bank's queue. A request released
+   from its entry, from a host or the copy engine, needs none and never waits here.
+   It keeps the entry number in its slot across every retry until it has passed C4.
 6. **Queue space.** A request that may go to a channel passes only while its bank's
    issue queue for that channel has room for it and for the requests of that bank
    in C3 and C4.
@@ -273,9 +274,9 @@ turn, so an issue queue that receives nothing new gains a free place within D.
 Let H be the longest time between two tries at C2 of a slot that heads a queue. A
 parked slot is chosen for C1 two cycles after its park at C2 at the earliest and
 is at C2 two cycles after that. A host's head slots are sent in turn, at most one
-for each other bank ahead of it, and each release to the host takes one C1
-cycle, so H is at most 4 + 7 = 11 cycles plus one cycle for each release to that
-host in between. The copy engine keeps a line in its C2 register until it
+for each other bank ahead of it, each release to the host takes one C1 cycle,
+and a round-robin retry takes one cycle in four, so H is at most 4 + 7 + 3 = 14
+cycles plus one cycle for each release to that host in between. The copy engine keeps a line in its C2 register until it
 passes or, for a new line, until a released line replaces it, so for it H is 1.
 
 Let requester q head the queue from cycle g with slot S. The bank reads for no
@@ -298,21 +299,23 @@ This holds for all three kinds:
   passes. A release takes C1 in the next cycle, so its first try, and its first
   failure if it does not pass, come two cycles after the release. For a host
   request that takes its host's place, the wait from the release to the pass is
-  at most 2 + 5 x (D + 13) = 67 + 5D cycles, plus the releases and retired-way
+  at most 2 + 5 x (D + 16) = 82 + 5D cycles, plus the releases and retired-way
   clears in between. Its entry frees when it passes C4, two cycles later.
 * A holder's write-back is never parked on a match, the window or capacity
   either, so it takes its host's place at its first failure and passes within
-  5 (D + 13) cycles of it, on the same terms.
+  5 (D + 16) cycles of it, on the same terms.
 * A new request takes its host's place at its first failure that is not a park
-  on a match, the window or capacity, and passes within 5 (D + 13) cycles of it,
-  on the same terms, unless a first-group request of its own host at the bank
-  takes the place over. It then joins again at its next failure.
+  on a match, the window or capacity, and passes within 5 (D + 16) cycles of it,
+  on the same terms, while ten or more tracker entries are free, unless a
+  first-group request of its own host at the bank takes the place over. It then
+  joins again at its next failure. With fewer entries free, a later try that
+  capacity refuses gives the place up, and the wait has no stated bound.
 
 A host can have several first-group requests of one bank. Only one of them holds
-the host's place at a time. The others are ordinary parked slots, retried in
-round-robin order over at most 16 parked slots with a parked retry at least
-every fourth cycle, so each of them is at C2 at least every L = 4 x 16 + 3 = 67
-cycles plus one cycle for each release and head slot sent in between. After the
+the host's place at a time. The others are ordinary parked slots. The round-robin
+retry of the host port comes at least every fourth cycle, heads or not, and goes
+round at most 16 parked slots, so each of them is at C2 at least every L = 4 x 16
++ 3 = 67 cycles plus one cycle for each release sent in between. After the
 named one has passed, each of the others takes the place at its next failure,
 unless another first-group request of the same host and bank fails first. Which
 one takes the place follows the order of the host port's releases and retries.

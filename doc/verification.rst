@@ -51,11 +51,11 @@ alone (``+test=eviction +verilator+seed+N``) for 1 to 60. All 220 passed. At
 runs (192, 8 and 60), and all 260 passed. ``make bench`` passes all twenty-four
 (36.9 s of simulation, three jobs), of which ``released_order`` takes 2.8 s.
 
-The last nine runs of the table below, with ``new_behind_stream``, drive RTL
-faults that are still open. ``tb/runs.txt`` now has 34 lines. On the RTL of
-``ee9d564`` the first twenty-four and ``set_contention +seed=3`` pass, and the
-other nine fail, each on its own fault (known weaknesses). No run takes more
-than 5 s.
+The last nine runs of the table below, with ``new_behind_stream``, were written
+for faults of the RTL of ``ee9d564``. On that RTL the first twenty-four runs and
+``set_contention +seed=3`` pass and the other nine fail, each on its own fault. On
+the mended RTL all 34 lines of ``tb/runs.txt`` pass (``runs/rtl_mends.rst``), and
+``make ci`` runs ``make bench``. No run takes more than 6 s.
 
 ================================ ====================================================================
 Run                              What it covers
@@ -539,9 +539,12 @@ channel accepts 16 lines (32 beats). Every run measures each released request
 from the last BIRsp of its entry to its channel and fails when a request is later
 than its bound.
 
-The bound comes from the specification (bank queue). A
-request that takes its host's place passes C2 at most 67 + 5D cycles after its
-release, plus one cycle for each release to its host in between. To that we add:
+The bound comes from the specification (bank queue) as it stood before the host
+port's round-robin retry every fourth cycle: a request that takes its host's place
+passes C2 at most 67 + 5D cycles after its release, plus one cycle for each release
+to its host in between. The specification now gives 82 + 5D, so these runs, and
+``write_back_parked``, check a bound 15 cycles tighter than the stated one, which
+they meet. To that we add:
 
 * 8 cycles from the last BIRsp to the release, which the specification does not
   give (3 are seen);
@@ -943,53 +946,52 @@ Known weaknesses
   ``released_siblings`` checks the stated bound, which is far above what it sees
   (95 to 136 cycles against 31,596), and the order that the text does fix: the
   request that holds the host's place passes before the host's later ones.
-* Miss: a new request can wait as long as other hosts stream to its bank. In
-  ``new_behind_stream`` (``make bench-one TEST=+test=new_behind_stream``), two
-  hosts stream writes to bank 2 of channel 0, whose ready is high in one cycle of
-  eight, and a third host's own read of a line of the bank, sent into the stream,
-  has not completed after 30,000 cycles (``CHECK FAILED cycle 36090: host 0 tag
-  0006 never completed``). It completes once the stream stops. On a scratch copy
-  of the RTL that prints each try of that read at C2, all 7,488 tries in the
-  stream found the issue queue full (3,538 of them won the bank's read): the
-  channel frees a place every 16 cycles,
-  a write of the stream is at C2 in nearly every cycle to take it, and the read
-  returns every four cycles at a phase that never meets a free place. The
-  specification states no bound for a new request. The run is in
-  ``tb/runs.txt``, fails on this RTL and stays listed here as a miss.
-* Misses: eight more runs in ``tb/runs.txt`` fail on this RTL, each with the
-  first message below.
+* Fixed: nine runs of ``tb/runs.txt`` failed on the RTL of ``ee9d564``, each
+  with the first message below, and pass on the mended RTL (``runs/rtl_mends.rst``).
 
-  - ``write_back_parked``: two holders' write-backs of one set never win their
-    bank's read while requests of other hosts are parked on the set's two entries
-    (``round 5, P 003f1d8a, Q 00575d8a: host 3 write-back of line 00575d8a accepted
-    in cycle 6135 has not reached its channel after 235 cycles``).
+  - ``new_behind_stream``: a third host's own read sent into two hosts' write
+    streams to one bank never found room in its issue queue (``host 0 tag 0006
+    never completed``). A new request refused for issue-queue room now takes its
+    host's place in the bank queue.
+  - ``write_back_parked``: two holders' write-backs of one set never won their
+    bank's read while requests of other hosts were parked on the set's two
+    entries (``host 3 write-back of line 00575d8a accepted in cycle 6135 has not
+    reached its channel after 235 cycles``). Write-backs and clean evicts now rank
+    with released requests and take a place in the bank queue when they fail.
   - ``set_contention +seed=6`` and ``+three_hosts +seed=5``: the same hang with
-    irregular traffic on two or three lines of one set (``host 0 op 0 line
-    00400a3f tag 00b0 waits since cycle 21237, beyond the limit of 10000
-    cycles``). Of seeds 1 to 24, nine fail with four hosts, and one of seeds 1 to
-    12 with three.
+    irregular traffic on two or three lines of one set. Of seeds 1 to 24, eight
+    fail with four hosts on that RTL, and one of seeds 1 to 12 with three. All 36
+    pass on the mended RTL.
   - ``retire_clear_busy``: a retired-way clear taken while another set of its
-    bank wins the bank's read rewrites a way of that set (``host 2 write of line
-    00402008 completed while host 0 kept its copy from cycle 4842``). Eight of
-    the 18 clears leave the way retired. With ``+clear_idle``, which leaves the
-    bank idle at each clear, the run passes.
-  - ``copy_under_load``: the copy engine waits while any host is parked for
-    capacity, so the move stops for as long as the hosts oversubscribe the
-    tracker (``move not finished after 20000 cycles (STATUS 00000103, watermark
-    1, 16 tracker entries in use)``).
-  - ``retired_set_read``: a shared or own read of a set whose four ways are
-    retired is never served (``host 3 op 2 of line 4000a2d3 in a set with all
-    four ways retired has no response after 2000 cycles``).
-  - ``ready_in_reset``: the ready outputs are registers with a synchronous reset
-    and stay high until the first core_clk edge in reset (``round 0: just after
-    core_rst_n fell h0_req_ready ... m1_rsp_ready high``).
-  - ``apb_short_reset``: after a core reset of 4 core_clk cycles the core captures
-    the still open APB request again and reloads its answer while the APB side's
-    synchronizer already holds the first acknowledge (``core answer changed to
-    rdata 00000000 err 1 at 5325.785 ns, 7.085 ns after the APB side's
-    synchronizer took the acknowledge and before the request fell``). The answer
-    at the ports stays consistent in the RTL simulation, which has no wire
+    bank won the bank's pick rewrote the OR of the two sets (``host 2 write of
+    line 00402008 completed while host 0 kept its copy from cycle 4842``). Only a
+    granted requester now gives the read address.
+  - ``copy_under_load``: the copy engine waited while any host was parked for
+    capacity (``move not finished after 20000 cycles``). It now takes turns with
+    the starved hosts.
+  - ``retired_set_read``: a read of a set whose four ways are retired was blocked
+    for ever (``in a set with all four ways retired has no response after 2000
+    cycles``). It is now served without a way after the back-invalidation.
+  - ``ready_in_reset``: the ready outputs were registers with a synchronous reset
+    and stayed high until the first core_clk edge in reset. They are now gated
+    by the synchronized reset, which asserts asynchronously.
+  - ``apb_short_reset``: after a core reset of 4 core_clk cycles the core captured
+    the still open APB request again and reloaded its answer while the APB side
+    sampled it (``core answer changed to rdata 00000000 err 1``). The core now
+    captures nothing after a reset until it has seen the request low. The answer
+    at the ports stayed consistent in the RTL simulation, which has no wire
     delay, so the run judges ``core_rdata`` and ``core_err`` against
     ``u_apb.u_ack_sync.stage1`` and ``u_apb.req``.
+* ``set_contention`` and ``copy_under_load`` judge against allowances of 10,000
+  and 20,000 cycles, not against bounds derived from the documents.
+* A new request's place in its bank's queue holds only while its host sends no
+  released request, write-back or clean evict to the same bank, which take the
+  place over, and while ten or more tracker entries are free: below that a later
+  try that capacity refuses gives the place up (specification, bank queue;
+  design review R8-2). The cycle model gives issue-queue room to released
+  requests only (``doc/models.rst``).
+* The review of the mends left R8-2 and R8-5 to R8-7 and R8-9 open
+  (``doc/design_review.rst``). R8-1, R8-3 and R8-4 are fixed with unit checks
+  only: no bench run drives their cases.
 * Gate-level simulation has covered scan shift alone. The timing of a built
   clock tree has not been run yet.
