@@ -1,0 +1,120 @@
+Mends of seven RTL faults
+=========================
+
+Tests driven at the ports found seven faults in the RTL of ``ee9d564``. Each now
+has a run in ``tb/runs.txt`` written from the interface by someone other than the
+RTL's author, and each mend has a fault patch under ``tests/cases/bench`` that
+puts the fault back and is caught by that run.
+
+Faults and causes
+-----------------
+
+=========================== ======================================================================================
+Run                         Fault and cause
+=========================== ======================================================================================
+``write_back_parked``,      Holders' write-backs never won their bank's read while other hosts' requests were
+``set_contention``          parked on the set's entries. The bank picks its reader before the stall decision,
+                            a write-back had no precedence over requests that the tracker match parks, and a
+                            host's parked request and its write-back counted as one requester. Deadlock.
+``retire_clear_busy``       A retired-way clear taken while another set of the bank won the pick read and
+                            rewrote the OR of the two sets, because the read address took the pick's set while
+                            the clear held the bank.
+``copy_under_load``         The copy engine waited while any host was parked for capacity, so a move stopped
+                            for as long as the hosts oversubscribed the tracker.
+``retired_set_read``        A caching miss in a set with four retired ways had no free way and no victim and
+                            was blocked for ever.
+``new_behind_stream``       A new request refused for issue-queue room had no place and no age, so two other
+                            hosts' write streams took every place that the channel freed.
+``ready_in_reset``          The ready outputs were registers with a synchronous reset and stayed high until
+                            the first core_clk edge in reset.
+``apb_short_reset``         After a core reset of the minimum length the core captured the still open APB
+                            request again and reloaded its answer while the APB side sampled it.
+=========================== ======================================================================================
+
+Mends
+-----
+
+* The bank queue (specification, bank queue) now takes three more kinds of
+  request: a write-back or clean evict that fails at C2 for any reason but a
+  tracker match or the copy window, and a new request refused for anything but a
+  match, the window or capacity. Write-backs and clean evicts rank with released
+  requests ahead of new ones. A head that is then parked on a match, the window
+  or capacity gives its place up, so the queue never waits on an entry. A
+  released request, write-back or clean evict takes its host's place over from a
+  new request of the host. The tracker sends each bank one bit a requester
+  (``queue_hold``), which kept the queue registers off the critical path.
+* Only a requester granted the bank gives the directory read address and the C3
+  load.
+* A caching miss in a set whose four ways are retired takes the retired-miss
+  entry and is served without a way once released.
+* Under a shortage of entries the copy engine takes turns with the starved hosts
+  (``copy_turn``): after a host reserves entries while a copy line waits, the copy
+  line goes first, unless it was parked on a match or for queue space in the
+  cycle before.
+* Each ready output of the host, media and APB ports is its register ANDed with
+  the port's synchronized reset, which asserts asynchronously. The layout flow,
+  which leaves ``test_mode`` free, gives the reset pin's bypass path to the ready
+  outputs the shift mode's 10 ns bound, since only shift has that path.
+* The core captures no APB request after a reset until it has seen the request
+  low.
+
+A review of the mends by a reader with no part in them found one high, three
+medium and five low faults and no deadlock (``doc/design_review.rst``, rows R8-1
+to R8-9). Three were mended in the same RTL, each with a unit check that fails
+without it:
+
+* R8-1 (high): a copy line with the capacity turn that waited only for
+  issue-queue room lost its first place in the capacity order, failed the
+  capacity check and gave its bank queue place up, so write-back streams on its
+  bank could stall the move. Only a tracker match now takes it out of first place.
+* R8-3: every send of a queue head moved the host port's parked pointer and
+  restarted its retry count, so another parked slot could wait as long as its
+  host kept a head. A round-robin retry now comes in every fourth cycle without
+  one, from its own pointer. H grows from 11 to 14 cycles.
+* R8-4: the copy engine earned its turn only while a host was marked starved. It
+  now earns it whenever a host reserves while a copy line is refused for
+  capacity.
+
+R8-2 stays open: a new request's place holds only while ten or more tracker
+entries are free, since a later try that capacity refuses gives it up. The
+specification states the bound with that condition. R8-5 to R8-7 and R8-9 are
+open text or corner points.
+
+Results
+-------
+
+The testbench of branch ``bench_defects`` on the RTL of ``ee9d564``, and the
+same testbench on the mended RTL (``make bench TB_THREADS=4``):
+
+=========================================== =================== ==============
+Runs                                        RTL of ``ee9d564``  mended RTL
+=========================================== =================== ==============
+``tb/runs.txt``, 34 lines                   25 pass, 9 fail     34 pass
+``set_contention``, four hosts, seeds 1-24  16 pass, 8 fail     24 pass
+``set_contention``, three hosts, seeds 1-12 11 pass, 1 fail     12 pass
+=========================================== =================== ==============
+
+The bench figures did not move: one host 0.800 beats a cycle, four hosts 2.000,
+host port to media port 8 cycles, unowned copy 2.000 cycles a line, owned copy
+67.25 cycles a line at a round trip of 1,108 cycles.
+
+``make test-bench-faults``: FAULTS_RESULT. ``make unit`` 5 of 5, ``make lint``
+clean, ``make xcheck`` and ``make test-xcheck`` pass. ``make model`` at
+``c4dc402``: ``reloc_pipe`` 9,571,634 states, ``reloc_msg`` 6,035,798 and
+``reloc_msg_evict`` 2,735,298, no error; the eight cycle-model fault cases are
+caught. The cycle model gives issue-queue room to released requests only: with
+it on write-backs or on every request the state space grew past 11 and 29
+million and the liveness pass ran over the five-minute limit.
+
+LAYOUT_RESULTS
+
+What was not checked
+--------------------
+
+* ``set_contention`` and ``copy_under_load`` judge against allowances of 10,000
+  and 20,000 cycles, not bounds derived from the documents.
+* No run drives a new request whose host keeps sending released requests,
+  write-backs or clean evicts to the same bank, which take its place over, nor
+  the cases of R8-1, R8-3 and R8-4, which unit checks cover.
+* The bench's bank bounds are the older 67 + 5D cycles, 15 cycles tighter than
+  the 82 + 5D that the specification now states, and the runs meet them.
