@@ -3771,6 +3771,10 @@ module reloc_tb;
   logic [32:0] answer_last = '0;
 
   // The window is sampled just after each apb_clk edge, the answer just after each core_clk edge.
+  // The crossing watch reads signals inside the block, so it is built only where the block keeps its
+  // hierarchy (RELOC_TB_INTERNAL, set by tb/tb.mk). Benches on a flattened or gate-level design keep
+  // the check at the ports.
+`ifdef RELOC_TB_INTERNAL
   always @(posedge apb_clk) begin
     #0.01;
     if (!dut.u_apb.req)
@@ -3788,6 +3792,7 @@ module reloc_tb;
                                   dut.core_rdata, dut.core_err, $realtime, $realtime - answer_window_start));
     answer_last = {dut.core_err, dut.core_rdata};
   end
+`endif
 
   task automatic test_apb_short_reset();
     logic [31:0] data;
@@ -3800,7 +3805,14 @@ module reloc_tb;
       fork
         model::apb_transfer(0, REG_ID, 0, 0, data, error);
         begin
+`ifdef RELOC_TB_INTERNAL
           @(posedge dut.core_ack);
+`else
+          // Without the block's hierarchy the reset is timed from the setup cycle: the
+          // core answers about one apb_clk cycle and five core_clk cycles later.
+          @(posedge apb_psel);
+          #(10.0 + 5.0 * period_ns);
+`endif
           #(offset);
           core_rst_n = 0;
           model::core_in_reset = 1;

@@ -14,7 +14,7 @@ bench-build: $(TB_BINARY)
 
 $(TB_BINARY): $(TB_RTL) $(TB_MODELS) $(TB_FILES)
 	mkdir -p $(TB_DIR)
-	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module reloc_tb \
+	verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+RELOC_TB_INTERNAL --top-module reloc_tb \
 	  -Mdir $(TB_DIR)/obj -j $(TB_THREADS) $(TB_RTL) $(TB_MODELS) $(TB_FILES) > $(TB_DIR)/build.log 2>&1 \
 	  || (tail -40 $(TB_DIR)/build.log; exit 1)
 
@@ -54,7 +54,7 @@ test-bench-faults:
 	  patch -s -p1 -d $$dir < $$patch || exit 1; \
 	  run=$$(sed -n 's/^Run: //p' $$patch); \
 	  expect=$$(sed -n 's/^Expect: //p' $$patch); \
-	  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --top-module reloc_tb \
+	  verilator --binary --timing -Wno-fatal --timescale 1ns/1ps +define+RELOC_TB_INTERNAL --top-module reloc_tb \
 	    -Mdir $$dir/obj -j $(TB_THREADS) $(addprefix $$dir/,$(TB_RTL)) $(TB_MODELS) $(TB_FILES) > $$dir/build.log 2>&1 \
 	    || { tail -20 $$dir/build.log; exit 1; }; \
 	  timeout 300 $$dir/obj/Vreloc_tb $$run +period_ns=$(TB_PERIOD_NS) > $$dir/run.log 2>&1; \
