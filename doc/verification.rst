@@ -83,7 +83,7 @@ Run                              What it covers
 ``released_siblings``            review finding R5-4: several released requests of one host in one bank
 ``released_decoder``             review finding R5-5: a decoder disabled or moved and committed while a request waits on its entry
 ``released_order``               the order of a bank's queue of held-back released requests, every bank and every pair of hosts at its front
-``new_behind_stream``            a new own read or write sent into two hosts' write streams to its bank, channel ready one cycle in eight; the 30,000-cycle wait check
+``new_behind_stream``            new own, shared and current reads and writes sent one at a time into two or three hosts' write streams to their bank, in 16 rounds over four ready patterns, both channels and every requesting host; each past C2 within the new request's bound (below)
 ``write_back_parked``            two holders' write-backs of lines P and Q of one set while five requests hold or park on the set's two entries; each write-back at its channel within 67 + 5D + 8 = 235 cycles, every request done within 1,276 cycles
 ``set_contention``               three or four hosts on two or three lines of one set, bursts against held BISnps, random gaps, stalls and round trips (``+seed``); every request done within 10,000 cycles
 ``retire_clear_busy``            18 clears of a retired way while hosts hold and read the next four sets of its bank; every held line still snooped, the cleared way free again
@@ -95,6 +95,27 @@ Run                              What it covers
 
 The workload run fails when a figure that meets its goal slips below it. One
 host's write rate (0.800 beats a cycle against 1.0) is not held, since it misses.
+
+``new_behind_stream`` holds each new request to the specification's bound for a
+new request in the bank queue, which applies while ten or more tracker entries
+are free. No more than one request of a round keeps an entry past C4, so the
+condition holds. A request accepted in cycle a is at C2 by a + 2 and passes
+within 5 (D + 16) cycles of its first refusal there. A request for a line that
+another host holds exclusive must have its BISnp within 16 more cycles, an
+allowance of the bench, since the specification gives no figure for that path
+(14 cycles are seen from the send to the BISnp when nothing waits). Any other
+request must reach its channel within 3D + 6 more cycles, as in
+``released_room``. With D from 192 to 320 cycles the bounds are 1,058 to 2,648
+cycles. The longest wait seen is 157 cycles (178 over simulator seeds 1 to 8).
+Without its place a new request passes only when one of its retries meets a free
+place of the issue queue, and that depends on the phase of the retries against
+the ready pattern. The rounds therefore change the pattern (ready in 1 of 8, 1
+of 6, 2 of 12 and 1 of 10 cycles), the channel, the bank, the requester, the
+kind and the send offset. The patch ``new_request_unplaced``, which gives a new
+request no place, fails the check in eight of the first nine rounds, where the
+run stops at eight failed checks. At seeds 1 to 8, with rotations 0 to 3 in
+turn, it fails in four to eight rounds, and the unpatched RTL passes at all
+eight.
 
 Decoder maps
 ~~~~~~~~~~~~
@@ -951,8 +972,8 @@ Known weaknesses
 
   - ``new_behind_stream``: a third host's own read sent into two hosts' write
     streams to one bank never found room in its issue queue (``host 0 tag 0006
-    never completed``). A new request refused for issue-queue room now takes its
-    host's place in the bank queue.
+    never completed``, in the run's first form). A new request refused for
+    issue-queue room now takes its host's place in the bank queue.
   - ``write_back_parked``: two holders' write-backs of one set never won their
     bank's read while requests of other hosts were parked on the set's two
     entries (``host 3 write-back of line 00575d8a accepted in cycle 6135 has not

@@ -2692,47 +2692,147 @@ module reloc_tb;
   endtask
 
   // NEW REQUESTS BEHIND A STREAM
-  // The stream of the run above, ready high in one cycle of eight, with a third
-  // host's writes and own reads of six lines of the bank that the fourth host
-  // holds exclusive, sent one at a time into the stream. The specification
-  // states no bound for a new request, so only the bench's general wait check of
-  // 30,000 cycles applies. The run is listed in tb/runs.txt and fails while the
-  // last own read waits as long as the stream lasts (verification notes, known
-  // weaknesses).
+  // Other hosts stream writes to other sets of one bank and channel, whose ready
+  // is high in only a few cycles of each period, so the bank's issue queue for
+  // that channel is nearly always full. A third host sends new requests of that
+  // bank into the stream one at a time. Each is refused for queue room, must
+  // take its host's place in the bank queue and pass within the bound below.
+  // Without the place it passes only if one of its retries meets a free place,
+  // which depends on the phase of its retries against the ready pattern, so the
+  // rounds vary the pattern, the channel, the bank, the requester, the kind and
+  // the send offset. Lines that the holder has exclusive are back-invalidated, so
+  // the BISnp marks the pass at C2. Other lines are marked by their arrival at the
+  // channel.
+  //
+  // The bound is the specification's for a new request in the bank queue, which
+  // holds while ten or more entries are free. Here at most one request of the
+  // round keeps an entry past C4. A request accepted in cycle a is first at C2
+  // by a + 2. It either passes there or is first refused there, and then passes
+  // within 5 (D + 16) cycles. On the way to the channel at most 3D + 6 cycles
+  // follow the pass, as for a released request (place_bound). The specification
+  // gives no figure from the pass to the BISnp, for which we allow BEHIND_SNOOP
+  // cycles (14 are seen from the send to the BISnp when nothing waits).
+  localparam int BEHIND_ROUNDS = 16;
+  localparam int BEHIND_SENDS = 3;
+  localparam int BEHIND_PATTERNS = 4;
+  localparam int BEHIND_SNOOP = 16;
+
+  function automatic longint behind_bound(longint lines_cycles, bit held);
+    return 2 + 5 * (lines_cycles + 16) + (held ? BEHIND_SNOOP : 3 * lines_cycles + 6);
+  endfunction
+
   task automatic test_new_behind_stream();
-    logic [30:0] lines [6];
+    int periods [BEHIND_PATTERNS];
+    int highs [BEHIND_PATTERNS];
+    op_e kinds [4];
+    int rounds;
+    periods = '{8, 6, 12, 10};
+    highs = '{1, 1, 2, 1};
+    kinds = '{OP_RD_OWN, OP_RD_SHARED, OP_WRITE, OP_RD_CUR};
+    rounds = BEHIND_ROUNDS;
+    void'($value$plusargs("behind_rounds=%d", rounds));
     start_up();
     short_media();
-    room_slot = 1;
-    room_bank = 2;
-    room_way = 1;
-    room_streamers = 4'b1100;
-    for (int k = 0; k < 6; k++) begin
-      lines[k] = bank_line(room_slot, room_bank, 8 + k, 0);
-      model::access(1, OP_RD_OWN, lines[k]);
+    for (int round = 0; round < rounds; round++) begin
+      int channel;
+      int requester;
+      int holder;
+      int pattern;
+      bit held;
+      longint lines_cycles;
+      longint bound;
+      longint longest;
+      string what;
+      what = $sformatf("round %0d", round);
+      pattern = (round / 4) % BEHIND_PATTERNS;
+      held = (round + round / 4) % 2 == 0;
+      room_slot = 1 + (round / 2) % 2;
+      channel = room_slot / 2;
+      room_bank = (3 * round + 2) % 8;
+      room_way = 16 * round + 1;
+      requester = round % HOSTS;
+      holder = (round + 1) % HOSTS;
+      room_streamers = 4'b1111 & ~(4'b1 << requester);
+      if (held)
+        room_streamers &= ~(4'b1 << holder);
+      lines_cycles = lines_time(0, periods[pattern], highs[pattern]);
+      bound = behind_bound(lines_cycles, held);
+
+      for (int k = 0; k < BEHIND_SENDS; k++)
+        if (held)
+          model::access(holder, OP_RD_OWN, bank_line(room_slot, room_bank, 8 + BEHIND_SENDS * round + k, 300 + round));
+      model::round_trip[holder] = 30;
+      model::media_ready_period[channel] = periods[pattern];
+      model::media_ready_high[channel] = highs[pattern];
+      room_on = 1;
+      model::wait_cycles(150 + round);
+
+      longest = 0;
+      for (int k = 0; k < BEHIND_SENDS; k++) begin
+        logic [30:0] line;
+        logic [15:0] tag;
+        op_e op;
+        longint since;
+        longint accepted;
+        longint marked;
+        line = bank_line(room_slot, room_bank, 8 + BEHIND_SENDS * round + k, 300 + round);
+        op = kinds[(round + k) % 4];
+        model::wait_cycles(20 + (5 * round + 3 * k) % 16);
+        since = model::cycle;
+        model::send(requester, op, line, tag);
+        accepted = -1;
+        marked = -1;
+        while (marked < 0 && model::cycle - since < bound + 200) begin
+          model::wait_cycles(1);
+          if (!model::outstanding[requester].exists(tag))
+            marked = model::cycle;
+          else begin
+            if (accepted < 0)
+              accepted = model::outstanding[requester][tag].accepted;
+            if (held && model::snoops_for(holder, line) > 0)
+              marked = model::cycle;
+            else if (!held && model::outstanding[requester][tag].at_media >= 0)
+              marked = model::outstanding[requester][tag].at_media;
+          end
+        end
+        if (accepted < 0)
+          accepted = since;
+        if (marked < 0 || marked - accepted > bound) begin
+          string event_name;
+          string path;
+          if (held)
+            path = $sformatf("%0d", BEHIND_SNOOP);
+          else
+            path = "3D + 6";
+          if (held && marked < 0)
+            event_name = "had no BISnp";
+          else if (held)
+            event_name = "had its BISnp";
+          else if (marked < 0)
+            event_name = "had not reached its channel";
+          else
+            event_name = "reached its channel";
+          model::check_fail($sformatf("%s: host %0d op %0d line %h %s %0d cycles after its acceptance in cycle %0d, over the new request bound %0d = 2 + 5 (D + 16) + %s with D = %0d (ready %0d of %0d)",
+                                      what, requester, op, line, event_name, (marked < 0 ? model::cycle : marked) - accepted,
+                                      accepted, bound, path, lines_cycles, highs[pattern], periods[pattern]));
+        end
+        else if (marked - accepted > longest)
+          longest = marked - accepted;
+
+        // a late request is let through, so that the rounds after it still run
+        if (marked < 0)
+          room_on = 0;
+        model::wait_done(requester, tag);
+        room_on = 1;
+      end
+
+      room_on = 0;
+      model::media_ready_period[channel] = 0;
+      release_round_end(what);
+      model::note($sformatf("%s: host %0d, %s lines, bank %0d channel %0d, ready %0d of %0d, longest wait %0d, bound %0d",
+                            what, requester, held ? "held" : "free", room_bank, channel, highs[pattern], periods[pattern], longest, bound));
     end
-    model::round_trip[1] = 30;
-    model::media_ready_period[0] = 8;
-    model::media_ready_high[0] = 1;
-    room_on = 1;
-    model::wait_cycles(300);
-    for (int k = 0; k < 6; k++) begin
-      longint since;
-      logic [15:0] tag;
-      op_e op;
-      op = k % 2 == 0 ? OP_WRITE : OP_RD_OWN;
-      model::wait_cycles($urandom_range(40));
-      since = model::cycle;
-      model::send(0, op, lines[k], tag);
-      model::wait_done(0, tag);
-      model::note($sformatf("host 0 op %0d line %h %s after %0d cycles", op, lines[k], model::done(0, tag) ? "done" : "not done",
-                            model::cycle - since));
-    end
-    room_on = 0;
-    model::media_ready_period[0] = 0;
-    model::quiesce();
-    model::round_trip[1] = 24;
-    model::sweep();
+    released_finish();
   endtask
 
   // Current reads and writes that fill the issue queues of a channel held low
