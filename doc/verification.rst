@@ -942,9 +942,11 @@ Known weaknesses
   cases, and at ``06950dd`` it caught all seven in 6 minutes 55 s with three.
   With the four patches of the bank queue runs it has eleven, and at ``5e904cc``
   it caught all eleven in about 11 minutes with three. ``released_steered_again``,
-  added after that run, was caught alone by the same target. The
-  cases run at rotation 0, and each also fails at the rotation that its run has in
-  ``tb/runs.txt``. ``make test-bench-maps`` is run by hand too.
+  added after that run, was caught alone by the same target. With the patches of
+  the RTL mends it has twenty, and at ``a7bf5b1`` it caught all twenty in 33
+  minutes with three, beside other runs. The cases run at rotation 0, and the
+  older ones also fail at the rotation that their run has in ``tb/runs.txt``.
+  ``make test-bench-maps`` is run by hand too.
 * Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
   (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
   ``2108485``). Released requests lost their bank's read, again and again, to
