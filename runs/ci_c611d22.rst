@@ -10,6 +10,8 @@ in ``ci-function`` passed with 26 of 30 (86.7%) and 16 of 20 (80.0%) caught by
 ``design.json``'s bench alone. Its final DEF equals that of the sign-off run's
 build, byte for byte (md5 ``1db993a53cd07349bc9cde4075e34f26``).
 
-Commits after ``c611d22`` change the testbench's ``new_behind_stream``, its fault
-patch's expected message and the records; they were not run through ``.ci/run``
-here.
+``a7bf5b1`` adds the 16-round ``new_behind_stream`` and its fault patch's expected
+message to that commit. ``.ci/run`` on a clean worktree of ``a7bf5b1``, with an empty
+HOME, passed 35 of 35 steps in 48 minutes 30 s at a peak of 4.8 GB, again beside
+the sign-off run, with the same mutant figures and the same final DEF. Later
+commits change records and the README only.
