@@ -98,7 +98,8 @@ The bench figures did not move: one host 0.800 beats a cycle, four hosts 2.000,
 host port to media port 8 cycles, unowned copy 2.000 cycles a line, owned copy
 67.25 cycles a line at a round trip of 1,108 cycles.
 
-``make test-bench-faults``: FAULTS_RESULT. ``make unit`` 5 of 5, ``make lint``
+``make test-bench-faults`` at ``a7bf5b1``: 20 of 20 patches caught, in 33 minutes
+with three build threads beside other runs. ``make unit`` 5 of 5, ``make lint``
 clean, ``make xcheck`` and ``make test-xcheck`` pass. ``make model`` at
 ``c4dc402``: ``reloc_pipe`` 9,571,634 states, ``reloc_msg`` 6,035,798 and
 ``reloc_msg_evict`` 2,735,298, no error; the eight cycle-model fault cases are
@@ -106,7 +107,31 @@ caught. The cycle model gives issue-queue room to released requests only: with
 it on write-backs or on every request the state space grew past 11 and 29
 million and the liveness pass ran over the five-minute limit.
 
-LAYOUT_RESULTS
+The layout is a new run of the flow on the mended RTL, at four threads; no ECO or
+metal-change script of the earlier layout was needed or kept. On the build of
+``c611d22``:
+
+=================================== =================== =================
+Figure                              ``624d5d4``         ``c611d22``
+=================================== =================== =================
+Synthesized cells                   141,126             140,766
+Placement setup, ideal clocks       +16.6 ps            +24.5 ps
+First global route, overflow        305 tracks          633 tracks
+Detailed route violations           0                   0
+Setup / hold, flow's extraction     +25.8 / +12.0 ps    +25.7 / +12.0 ps
+Insertion delay, slow / fast        361.7 / 235.5 ps    344.1 / 228.7 ps
+SLVT share                          9.5%                10.2%
+=================================== =================== =================
+
+The ready outputs gated by the reset first left the flow at -117 ps on the reset
+pin's test-mode bypass, a path that only the 10 ns shift mode has; the flow's
+constraint now gives it the shift bound. A first synthesis of the bank queue with
+``pass`` and a keep term placed the queue registers 250 ps short at synthesis, and
+the single ``queue_hold`` bit from the tracker took them off the critical path.
+Placement slack on this design moves by tens of picoseconds between netlists that
+differ in unrelated logic (the hosts' reverse decode and the C1 decode adders), so
+the figure is of this build only. The whole sign-off run is in
+``runs/signoff_c611d22.rst``.
 
 What was not checked
 --------------------

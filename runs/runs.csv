@@ -69,3 +69,5 @@ signoff_624d5d4,1d0add8,final,0.0268,0.0,0.0064,305,0,43956,141126,whole sign-of
 ci_1d62b73,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,.ci/run on a clean worktree of 1d62b73 (main with the records of the whole run) with an empty HOME: 34 of 34 in 31 min 57 s; final DEF equal to the whole run's build of 624d5d4
 release_1_1,1d0add8,release,0.0268,0.0,0.0064,305,0,43956,141126,signoff run --release on the build of make signoff of 624d5d4 (checked out at 22da298): SIGNOFF FAIL with 26 checks passing (record among them); power and ir (tool) and goals fail; 43 input hashes equal the whole run's; control mutants 15 of 20 by the own bench (mutant 104 left to the extra bench); 2 h 43 min
 ci_5353b21,1d0add8,final,0.0258,0.0,0.0120,305,0,not recorded,141146,.ci/run on a clean worktree of 5353b21 (main with the records of release 1.1) with an empty HOME: 34 of 34 in 33 min 46 s; final DEF equal to the release 1.1 build
+signoff_c611d22,c611d22,signoff,not reported,not reported,not reported,633,pass (118 of 589 windows),40523,140766,make signoff on the build of c611d22: not ended when the state was recorded; after 4 h 13 min 20 checks passed (slack 42 of 42; equiv; rtl; lvs; drc; gatesim; mutants 26 of 30 and 16 of 20) and the timing audit had run 3 h 7 min
+ci_c611d22,c611d22,final,0.0257,0.0,0.0120,633,0,40523,140766,.ci/run on clean worktrees of c611d22 and a7bf5b1 with an empty HOME: 35 of 35 in 52 and 48 min beside the sign-off run; final DEF equal to the sign-off build

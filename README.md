@@ -10,93 +10,74 @@ block on ASAP7 with the metal stack cut at M7, clocked at 1.1 GHz.
 
 ![Routed layout](runs/reloc_layout.png)
 
-The picture is the final routed layout of the whole sign-off run's build of
-`624d5d4` (`make picture`), with the standard cells coloured by unit, the macros
-in black and the M7 straps in brown. Only 43,946 of its 196,778 cells carry their
-unit's instance name. Each of the others (synthesis, repair and hold cells) takes
-the unit held by most of its neighbours on nets of fewer than 32 pins, round by
-round, and the clock tree is grey. The directory's two macro groups stand on the
-south edge with the staging macros in the spine between them
-(`runs/floorplan_south.rst`); the host ports fill the north band, and the
-decoders and the tracker lie below them in the west half. `make picture` also
-draws the global router's overflow by gcell into `runs/reloc_congestion.png`.
+The picture is the final routed layout of the build of `c611d22` that the whole
+sign-off run of this state used (`make picture`), with the standard cells coloured by
+unit, the macros in black and the M7 straps in brown. Only 43,998 of its 194,711
+cells carry their unit's instance name. Each of the others (synthesis, repair and
+hold cells) takes the unit held by most of its neighbours on nets of fewer than 32
+pins, round by round, and the clock tree is grey. The directory's two macro groups
+stand on the south edge with the staging macros in the spine between them
+(`runs/floorplan_south.rst`); the host ports fill the north band, and the decoders
+and the tracker lie below them in the west half. `make picture` also draws the
+global router's overflow by gcell into `runs/reloc_congestion.png`.
 
-**State: not signed off.** Main holds the design of branch `candidate` (merged
-at `fe0f414`, RTL `bb9f40b`): the directory bank's reviewed rule for released
-requests (design review rows R5-1 to R5-7), the south-edge floorplan with the
-subtree clock balance, the testbench's decoder-map rotations and directed runs of
-the bank's rules (`runs/candidate.rst`). One `make signoff` from a clean worktree
-of `624d5d4`, whose design files are those of main, ended in `SIGNOFF FAIL` with
-25 checks passing (`runs/signoff.rst`): `record` failed on the figure file of the
-older design, since written from this run, and `power`, `ir` (`tool:` rows) and
-`goals` (one host's write rate) stay open as `signoff/pending` lists them. Every
-project check of `make signoff` and every hand-off view passed on that build.
-Every figure below is that of this build unless a row names another source.
+**State: not signed off.** The whole sign-off run of `c611d22` (`make signoff`
+on its build, `runs/signoff_c611d22.rst`) had not ended when this state was
+recorded. After 4 h 13 min, 20 checks had passed, among them slack (42 of 42 items
+in both modes at three corners), equiv, rtl, lvs, drc, gatesim, crossings,
+electrical, coverage and mutants, and frozen, rebuilt and antenna had nothing to
+judge. The timing audit (clocks, sdc, constrained and exceptions), which took 2 h
+12 min on release 1.1's build, had run for 3 h 7 min, and routing, power, ir,
+levels, goals, faults and record had not reported. The project checks that `make
+signoff` runs after the command were not reached in that run; CI ran them on the
+same layout (`runs/ci_c611d22.rst`), and the table names which rows come from it.
+Release 1.1 (`624d5d4`, section below) is the last build with a whole run and a
+release run.
 
-The run passed slack in every mode and corner (setup +26.8 ps, hold +6.4 ps), the
-timing audit (`clocks`, `sdc`, `constrained`, `exceptions`), drc, lvs, gatesim,
-mutants, equiv, electrical and routing. The CI run of `5353b21` passed 34 of 34
-steps in 34 minutes and rebuilt that build's layout byte for byte, as the runs of
-`1d62b73` and of `f94d491`, the merge itself, had (`runs/ci_5353b21.rst`,
-`runs/ci_1d62b73.rst`). The release run on
-the same build makes it release 1.1 (section below): `SIGNOFF FAIL` with 26
-checks passing, `record` among them, and `power`, `ir` and `goals` failing as
-the release bars fail every open row.
+Main carries the mends of seven RTL faults that port-level tests found in the
+design of release 1.1, each with a run in `tb/runs.txt` that fails on the older
+RTL and passes now, and a fault patch that puts the fault back and is caught
+(`runs/rtl_mends.rst`): a holder's write-back that never won its bank's read
+while other requests of its set were parked (a deadlock), a retired-way clear that
+rewrote another set, a move that stopped while the hosts oversubscribed the
+tracker, a read of a set with four retired ways that was never served, a new
+request that waited without bound behind two write streams (`new_behind_stream`),
+ready outputs that stayed high at the first edge of a core reset, and the core
+answering an APB read again after a short core reset. The bank queue now takes
+write-backs, clean evicts and new requests as well as released requests; the copy
+engine takes turns with the hosts for tracker entries; the host port retries every
+parked slot in turn at least every fourth cycle. A review of the mends by a reader
+with no part in them found nine faults (`doc/design_review.rst`, rows R8-1 to
+R8-9); R8-1, R8-3 and R8-4 are mended in the same RTL, and R8-2 (a new request's
+place holds only while ten or more tracker entries are free), R8-5 to R8-7 and
+R8-9 stay open. `make bench` passes all 34 runs, `set_contention` every seed of 1
+to 24 with four hosts and 1 to 12 with three (8 and 1 failed before), `make
+test-bench-faults` catches all 20 fault patches, and CI runs `make bench`.
 
-The merged bank reads released requests ahead of new ones and holds a refused
-one's place until it passes, so the `eviction` run passes at simulator seeds 1
-to 60 and every testbench run at seeds 1 to 8; on the frozen RTL `eviction` hung
-at seeds 26 and 57 (`runs/eviction_hang.rst`, `runs/released_queue.rst`). Two
-liveness points stay open (`doc/verification.rst`, known weaknesses). A new
-request of a bank whose channel accepts one line in eight can wait without bound
-while two other hosts stream writes to that bank (`new_behind_stream`, a listed
-miss), and among several released requests of one host in one bank the bound
-grows with the host's later releases (row R5-4).
+The layout of these mends is a new run of the flow from synthesis; the earlier
+layout had no ECO or metal-change script of its own, so none is kept.
 
-Work that waits on branches (`runs/candidate.rst`):
+Commit `a7bf5b1`, made after the sign-off run started, changes only the testbench's
+`new_behind_stream` (16 rounds against the stated bound, so that the fault patch
+`new_request_unplaced` is caught again) and the records; its runs are in the sign-off
+command's extra bench but not in `design.json`'s.
 
-- The new-request wait. Branch `candidate_nbs` gives a new request refused for
-  issue-queue room a turn over the bank's marked places; after its review (rows
-  R6-1 to R6-7) `candidate_nbs_fix` and `candidate_nbs2` answer every finding
-  but add about 18,000 cells, place at -47.9 ps and fail the floorplan's
-  utilization check (0.774 against 0.750). The leaner rule of `nbs_lean` keeps
-  one waiting bit a requester and a turn for each issue queue and the age order
-  of each host's refused slots at its port: `new_behind_stream` passes, `make
-  bench` 25 of 25, 147,404 cells (+6,258), placement -44.0 ps on host 0's
-  reverse decode. Its independent review found five serious faults, a deadlock
-  among them (rows R7-1 to R7-5), and `nbs_lean_tb` adds five directed runs
-  written from its specification. Branch `nbs_lean3` carries the answers into
-  the RTL: `make bench` 31 of 31, 19 of 19 fault patches caught, placement
-  +23.7 ps, but 156,780 cells and a starting utilization of 0.766 that fails
-  the floorplan check (0.750). None of these has been routed.
-- Global-route overflow. The router ends its rounds on its own estimate of what
-  detailed routing can fill and counts overflow over the capacity that the layer
-  adjustments keep back (`runs/overflow_merged.rst`). Branch `overflow3` moved
-  the logic that crowded the hot columns (host 3's DRS registers under its own
-  pin span, hosts 0 and 1's write-data repeaters off the top rows, density caps
-  at the staging macros' pin channels): 117 tracks on the first route against
-  305, routed with no violation at +8.1 / +11.0 ps in the flow and +21.4 / +7.5
-  ps in sign-off slack; sign-off electrical, routing, drc, lvs and gatesim pass on
-  it, and the timing audit has not run.
-- One host's write rate. Four designs reach 1.000 beats a cycle in the bench and
-  none is sound yet: the same-set bypass with its copy hold (`goals2`), with marked
-  retries (`integrate`, review rows R4-1 to R4-5), with a spacing rule and a
-  least-recently-served bank order (`v3`, a lone request starves and the eviction
-  run hangs at some simulator seeds), and write completion at the ordering point
-  (`cmp`, a core reset can lose a completed write, no review yet)
-  (`runs/host_rate.rst`). They are built on the frozen RTL.
-- The decoder logic as trees (`decoder`; merged with the bypass it places at
-  -0.1 ps).
+Earlier work that did not reach main is recorded in `runs/candidate.rst` and
+`runs/host_rate.rst`: four designs that reach one host's write rate of 1.000 beats
+a cycle and were not sound, the lean turn rules for the new-request wait (branches
+`candidate_nbs`, `nbs_lean`, `nbs_lean3`, answered here by the bank queue), and the
+local placement changes of `overflow3` that took the first global route to 117
+tracks. Those branches are not kept in this repository.
 
 ## Targets and results
 
 | Target | Goal | Measured | Source | State |
 |---|---|---|---|---|
-| Testbench, twelve runs | all pass | 12 of 12 | `runs/signoff.rst`, `signoff --only bench` | closed |
-| Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5, R5-2 to R5-5 and of the bank's rules | all pass | 12 of 12, each seen to fail on its fault patch (12 of 12 patches caught); `make bench` 24 of 24 | `make bench`, `make test-bench-faults` on branch `candidate`, `runs/released_load.rst`, `doc/verification.rst` | closed |
-| Coverage, lines / branches | at least 90% | 99.94% / 99.85% (1,698 of 1,699, 684 of 685) | `runs/signoff.rst` | closed |
-| Mutants, all modules | 26 of 30 | 26 of 30 | `runs/signoff.rst` | closed |
-| Mutants, control logic | 14 of 20 | 16 of 20 | `runs/signoff.rst` | closed |
+| Testbench, twelve runs and the extra bench's 22 | all pass | 16 of 16 items | sign-off run of `c611d22` (bench) | closed |
+| Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5, R5-2 to R5-5, of the bank's rules and of the RTL mends | all pass | `make bench` 34 of 34; 20 of 20 fault patches caught at `a7bf5b1` | `make bench`, `make test-bench-faults`, `runs/rtl_mends.rst`, `doc/verification.rst` | closed |
+| Coverage, lines / branches | at least 90% | 99.9% / 99.9% | sign-off run of `c611d22` (coverage), `runs/ci_c611d22.rst` | closed |
+| Mutants, all modules | 26 of 30 | 26 of 30 by `design.json`'s bench alone | sign-off run of `c611d22` (mutants), `runs/ci_c611d22.rst` | closed |
+| Mutants, control logic | 14 of 20 | 16 of 20 by `design.json`'s bench alone | the same | closed |
 | One host, write beats a cycle | at least 1.0 | 0.800 (1.000 on four branches, none sound yet) | bench workload, `runs/host_rate.rst` | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
 | Unowned copy with the hosts idle, cycles a line | at most 2.0 | 2.000 | bench workload | closed |
@@ -104,30 +85,30 @@ Work that waits on branches (`runs/candidate.rst`):
 | BI round trip of the host model | at least 1,100 | 1,109 | bench workload | closed |
 | Host port to media port | at most 8 cycles | 8 | bench workload | closed |
 | Tracker entries | 16 to 72 | 16 | `rtl/reloc_pkg.sv`, `runs/sizing.rst` | closed |
-| Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 141,126 synthesized (136,098 before the bank's rule for released requests) | `runs/signoff.rst` (size) | as derived |
-| Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` | closed |
-| Router violations, unrouted nets | none | 0, 0 | `make check-route` | closed |
-| Setup / hold, flow's extraction | at least 0 | +25.8 / +12.0 ps | `make check-route` | closed in the flow |
-| Insertion delay, slow / fast | at most 380 ps | 361.7 / 235.5 ps | `make clock-report-final`, `runs/clock_trunk.rst`, `runs/floorplan_south_main.rst` | closed in the flow |
-| Skew, slow / fast | at most 60 ps | 27.5 / 27.2 ps | the same | closed in the flow |
-| Port registers around the mean arrival, slow / fast | within 30 ps | 18.9 / 13.3 ps | the same | closed in the flow |
-| Grid track share, M6 / M7, routed | at most 15% / 20% | 13.96% / 16.93% | `make grid-share` | closed |
-| No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` | closed |
-| SLVT share | at most 35% | 9.5% | `make vt-report` | closed |
-| Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` | closed |
+| Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 140,766 synthesized | synthesis of `c611d22` (FLOW-040 line of the log) | as derived |
+| Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` in `runs/ci_c611d22.rst`; sign-off equiv and rtl of `c611d22` | closed |
+| Router violations, unrouted nets | none | 0, 0 | `make check-route` in `runs/ci_c611d22.rst` (the same layout) | closed |
+| Setup / hold, flow's extraction | at least 0 | +25.7 / +12.0 ps | the same | closed in the flow |
+| Insertion delay, slow / fast | at most 380 ps | 344.1 / 228.7 ps | `make clock-report-final` in `runs/ci_c611d22.rst` | closed in the flow |
+| Skew, slow / fast | at most 60 ps | 25.4 / 28.6 ps | the same | closed in the flow |
+| Port registers around the mean arrival, slow / fast | within 30 ps | 17.1 / 15.9 ps | the same | closed in the flow |
+| Grid track share, M6 / M7, routed | at most 15% / 20% | 13.96% / 16.93% | `make grid-share` in `runs/ci_c611d22.rst` | closed |
+| No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` in `runs/ci_c611d22.rst` | closed |
+| SLVT share | at most 35% | 10.2% | `make vt-report` in `runs/ci_c611d22.rst` | closed |
+| Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` in `runs/ci_c611d22.rst` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL on `624d5d4`: 25 pass; record fails on the figure file of `85771aa` (since written from this run); power, ir, goals open | `runs/signoff.rst`, `runs/signoff.csv` | open |
+| Whole sign-off run | SIGNOFF PASS | run of `c611d22` not ended: 20 pass, 3 N/A, 11 not reported (the timing audit past 3 h); on `624d5d4` SIGNOFF FAIL with 25 pass | `runs/signoff_c611d22.rst` | open |
 | Release run on the same build | SIGNOFF PASS | release 1.1 (`624d5d4`, at `22da298`): SIGNOFF FAIL, 26 pass (record among them), power, ir (tool) and goals fail; control mutants 15 of 20 by the own bench | `runs/release_1_1.rst` | open |
-| Sign-off setup / hold, all modes and corners | at least 0 | +26.8 / +6.4 ps | `runs/signoff.rst` | closed |
-| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants, routing | pass | pass | `runs/signoff.rst` | closed |
-| Sign-off clocks, sdc, constrained, exceptions | pass | pass (audit 2 h 12 min, both modes side by side) | `runs/signoff.rst` | closed |
-| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff.rst` | closed |
-| Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff.rst` | closed |
-| Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); estimate 2.13% / 2.08% at the specification's macro power, 3.21% / 3.61% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
-| DRC | no marker beyond a stock block's | pass (118 of 589 windows); also on the whole run of `85771aa` and two draws of `drc_v1s2` | `runs/signoff.rst`, `runs/drc_v1s2.rst` | closed |
-| Placement-stage setup, ideal clocks | at least 0 | +16.6 ps (-57.1 ps on the frozen RTL) | `make place-report`, `runs/ci_1d62b73.rst`, `runs/candidate.rst`, `runs/placement_timing.rst` | closed |
-| Global-route overflow before detailed routing | 0 | 305 (117 on branch `overflow3`, 227 on `candidate_grt`, 294 on `overflow2`) | route log, `runs/overflow_merged.rst`, `runs/candidate.rst`, `runs/floorplan_south.rst`, `runs/reloc_congestion.png` | open |
-| Hand-off views built and read back | every view | all pass; the resolved SDC reads at most 36.8 ps below the mode's SDC, within the reference register's spread of 50.1 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
+| Sign-off setup / hold, all modes and corners | at least 0 | pass, 42 of 42 items, both modes at the slow, typical and fast corners | `runs/signoff_c611d22.rst` | closed |
+| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical, mutants | pass | pass | `runs/signoff_c611d22.rst` | closed |
+| Sign-off clocks, sdc, constrained, exceptions | pass | not reported on `c611d22` (audit past 3 h) | `runs/signoff_c611d22.rst`; on `624d5d4` pass (`runs/signoff.rst`) | open |
+| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff_c611d22.rst` | closed |
+| Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff_c611d22.rst` | closed |
+| Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); not run on `c611d22`; estimate on `624d5d4` 2.13% / 2.08% at the specification's macro power, 3.21% / 3.61% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
+| DRC | no marker beyond a stock block's | pass (118 of 589 windows) | `runs/signoff_c611d22.rst`; earlier draws in `runs/drc_v1s2.rst` | closed |
+| Placement-stage setup, ideal clocks | at least 0 | +24.5 ps | `make check-place` in `runs/ci_c611d22.rst` | closed |
+| Global-route overflow before detailed routing | 0 | 633 tracks on this build (305 on `624d5d4`; 117 on branch `overflow3`) | route log, `runs/reloc_congestion.png`, `runs/overflow_merged.rst`, `runs/candidate.rst` | open |
+| Hand-off views built and read back | every view | not run on `c611d22`; all pass on `624d5d4`; the resolved SDC reads at most 36.8 ps below the mode's SDC, within the reference register's spread of 50.1 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
@@ -150,9 +131,11 @@ The misses that CI and `make signoff` tolerate are listed with their figures in
   `overflow3`, whose 117 tracks are the best figure. The router counts overflow
   over the capacity that its layer adjustments keep back and ends its rounds on
   its own estimate; detailed routing ends with no violation in every case.
-- Two liveness weaknesses stay listed in `doc/verification.rst`: the new-request
-  wait behind a write stream (`new_behind_stream`, answered on branch
-  `nbs_lean` and its review, not yet merged) and row R5-4.
+- Liveness points listed in `doc/verification.rst` and `doc/design_review.rst`:
+  a new request's place in its bank's queue holds only while ten or more tracker
+  entries are free (R8-2), several first-group requests of one host in one bank
+  take the host's place in the order of its retries (R5-4), and the text points
+  R8-5 to R8-7 and R8-9.
 
 ## Release 1.1
 
