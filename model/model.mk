@@ -26,6 +26,10 @@ model-rumur:
 # The message model runs twice: two sets of one way (two lines under
 # back-invalidation at once), and one set of one way with two entries, where
 # every caching miss of the other line evicts.
+# The cycle model also runs twice. The full-size run leaves out the liveness
+# property, because the verifier's final liveness pass is single-threaded and
+# does not end within the limit at 10 million states. The liveness run lets
+# host 1 start one request.
 model: model-rumur
 	$(call model_run,model/reloc_msg.m,$(MODEL_OUT),reloc_msg)
 	mkdir -p $(MODEL_OUT)/evict
@@ -34,7 +38,17 @@ model: model-rumur
 	grep -q '^  SET_COUNT: 1; ' $(MODEL_OUT)/evict/reloc_msg_evict.m
 	grep -q '^  ENTRY_COUNT: 2; ' $(MODEL_OUT)/evict/reloc_msg_evict.m
 	$(call model_run,$(MODEL_OUT)/evict/reloc_msg_evict.m,$(MODEL_OUT)/evict,reloc_msg_evict)
-	$(call model_run,model/reloc_pipe.m,$(MODEL_OUT),reloc_pipe)
+	mkdir -p $(MODEL_OUT)/safety
+	sed -e '/^liveness "every request completes"/,/^  !Busy();/d' \
+	  model/reloc_pipe.m > $(MODEL_OUT)/safety/reloc_pipe.m
+	! grep -q '^liveness' $(MODEL_OUT)/safety/reloc_pipe.m
+	$(call model_run,$(MODEL_OUT)/safety/reloc_pipe.m,$(MODEL_OUT)/safety,reloc_pipe)
+	mkdir -p $(MODEL_OUT)/live
+	sed -e 's/^  SECOND_HOST_REQUESTS: 2; /  SECOND_HOST_REQUESTS: 1; /' \
+	  model/reloc_pipe.m > $(MODEL_OUT)/live/reloc_pipe_live.m
+	grep -q '^  SECOND_HOST_REQUESTS: 1; ' $(MODEL_OUT)/live/reloc_pipe_live.m
+	grep -q '^liveness' $(MODEL_OUT)/live/reloc_pipe_live.m
+	$(call model_run,$(MODEL_OUT)/live/reloc_pipe_live.m,$(MODEL_OUT)/live,reloc_pipe_live)
 .PHONY: model
 
 # Each case seeds one fault into a copy of the models. The verifier must fail

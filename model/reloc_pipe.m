@@ -4,7 +4,8 @@ const
   HOST_COUNT: 2;
   SET_COUNT: 2;                   -- one bank, region line k lies in set k
   ENTRY_COUNT: 2;
-  HOST_REQUESTS: 2;               -- requests a host may start
+  HOST_REQUESTS: 2;               -- requests host 0 may start
+  SECOND_HOST_REQUESTS: 2;        -- requests host 1 may start
   REDIRECT_HOLD: 3;               -- cycles the redirect stays on after the last commit
   COPY: HOST_COUNT;               -- requester index of the copy engine
 
@@ -81,6 +82,8 @@ var
   rotate: Requester;                        -- first in the capacity order
   nextHost: HostId;                         -- where the hosts' round robin of claims starts
   copyLast: boolean;                        -- the copy engine had the last claim
+  turnCopy: boolean;                        -- the order last went to the copy engine's claim (check only)
+  lastHost: HostId;                         -- the host whose claim the order last went to (check only)
   claim: array[Requester] of ClaimState;
   copyBlocked: boolean;                     -- the copy line was parked on a tracker match in the cycle before
   moveStarted: boolean;                     -- the copy engine presents lines from the second cycle
@@ -142,6 +145,12 @@ end;
 function OwnEntry(e: EntryId; who: Requester): boolean;
 begin
   return tracker[e].valid & tracker[e].owner = who & !tracker[e].victim;
+end;
+
+function RequestLimit(h: HostId): 0..HOST_REQUESTS;
+begin
+  if h = 0 then return HOST_REQUESTS; endif;
+  return SECOND_HOST_REQUESTS;
 end;
 
 function IsHolder(h: HostId; s: SetId; t: Where): boolean;
@@ -407,6 +416,7 @@ end;
 procedure UpdateClaims(passes: Passes);
 var next: array[Requester] of boolean;
     other: array[Requester] of boolean;
+    moving: boolean;
     picked: boolean;
     h: HostId;
 begin
@@ -443,7 +453,8 @@ begin
       claim[q] := COpen;
     endif;
   endfor;
-  if !next[rotate] then
+  moving := !next[rotate];
+  if moving then
     if other[COPY] & (!copyLast | !exists o: HostId do other[o] end) then
       rotate := COPY;
       copyLast := true;
@@ -461,6 +472,22 @@ begin
     else
       rotate := (rotate + 1) % (HOST_COUNT + 1);
     endif;
+  endif;
+
+  -- the check: while claims of both kinds are open, the order goes to the kind
+  -- that it did not go to last, and it takes the hosts' claims in round robin
+  if moving & other[rotate] then
+    if other[COPY] & exists o: HostId do other[o] end then
+      assert (rotate = COPY) != turnCopy "order takes the copy engine's and the hosts' claims in turn";
+    endif;
+    if rotate != COPY then
+      assert forall o: HostId do
+               other[o] -> (o + HOST_COUNT - lastHost - 1) % HOST_COUNT
+                           >= (rotate + HOST_COUNT - lastHost - 1) % HOST_COUNT
+             end "order takes the hosts' claims in round robin";
+      lastHost := rotate;
+    endif;
+    turnCopy := rotate = COPY;
   endif;
 end;
 
@@ -629,6 +656,8 @@ begin
   rotate := 0;
   nextHost := 0;
   copyLast := false;
+  turnCopy := false;
+  lastHost := HOST_COUNT - 1;
   for q: Requester do claim[q] := CNone; endfor;
   copyBlocked := false;
   moveStarted := false;
@@ -664,7 +693,7 @@ end;
 ruleset h: HostId; s: SetId; region: boolean do
 
   rule "host offers read"
-    port[h].state = PIdle & started[h] < HOST_REQUESTS & !holds[h][s]
+    port[h].state = PIdle & started[h] < RequestLimit(h) & !holds[h][s]
     & (region | (h = 1 & s = 0))
   ==>
     started[h] := started[h] + 1;
@@ -675,7 +704,7 @@ ruleset h: HostId; s: SetId; region: boolean do
   end;
 
   rule "host offers write"
-    port[h].state = PIdle & started[h] < HOST_REQUESTS
+    port[h].state = PIdle & started[h] < RequestLimit(h)
     & !holds[h][s] & region & h = 0
   ==>
     started[h] := started[h] + 1;
