@@ -12,7 +12,9 @@ specification states. Both run at the smallest size at which requests collide.
 ``make model`` runs them outside CI. It installs the Debian package ``rumur`` if
 it is missing, generates each verifier into ``build/model/``, compiles it with
 ``cc -O2 -mcx16`` and runs it on 4 threads with a 300 s limit. A verifier that
-fails to build, times out or reports an error fails the target.
+fails to build, times out or reports an error fails the target. Each model runs
+twice at the sizes given under Results, and the second file is made from the
+first by ``sed`` in ``model/model.mk``.
 ``make model-faults`` applies each patch of ``tests/cases/model/`` to a copy of
 the models and requires the verifier to fail with the message that the patch's
 ``Expect`` line names.
@@ -98,9 +100,10 @@ tracker        2 entries with their reservations, the rotating capacity order an
 copy engine    2 lines, watermark, issue pointer, done bits; the first line reaches C2
                in the second cycle, so a host's first read can take it first
 hosts          one request at a time through the host port, C1 and C2; 2 requests
-               each, write-backs not counted; a host may hold one line per set; only
-               host 0 writes, and only region lines; only host 1 reads the line
-               outside the region, and only in set 0
+               each (``HOST_REQUESTS``, ``SECOND_HOST_REQUESTS``), write-backs not
+               counted; a host may hold one line per set; only host 0 writes, and
+               only region lines; only host 1 reads the line outside the region,
+               and only in set 0
 commit         both hosts armed, host 1 after host 0; the redirect stays on for 3
                cycles after the last commit
 ============== =======================================================================
@@ -152,6 +155,13 @@ slot, and the model keeps no slot number. The copy engine has no wait of its own
 behind the hosts. Eight cover properties name the cases of the rule that the run must
 reach, and a cover that no state reaches fails the run.
 
+The order is checked against the rule by two registers of its own, which the
+order update never reads: the kind of claim that the order last went to and the
+last host whose claim it went to. A turn counts only when the order leaves a
+closed claim, or a requester without one, for an open claim. A claim that opens
+at the requester where the order already stands is not a turn, as in the RTL
+(see Decisions).
+
 ======================================== ==================================================
 Check                                    Meaning
 ======================================== ==================================================
@@ -180,43 +190,74 @@ claiming request keeps its capacity      from the first cycle in which the order
                                          the claiming request has capacity at every try
                                          until it passes; the cycle after a copy line's
                                          match starts the copy engine's count again
+order takes the copy engine's and the     when the order goes to a claim while claims of
+hosts' claims in turn                    both kinds are open, it goes to the kind that it
+                                         did not go to last
+order takes the hosts' claims in round   it goes to the first open host claim after the
+robin                                    last host that it went to
 capacity cases (covers)                  reached: the order at a host's and at the copy
                                          engine's claim, each claimant with its capacity
                                          kept, a copy line after a match under its claim,
                                          a released copy line under that claim, a
                                          claiming request at C4, and a request that fits
                                          but is refused for the spare
-every request completes                  liveness: from every state the pipeline can empty,
-                                         with the move done and every host committed
+every request completes                  liveness, in the cut-down run only: from every
+                                         state the pipeline can empty, with the move done
+                                         and every host committed
 ======================================== ==================================================
 
 Results
 -------
 
-These are the runs of ``make model`` (4 threads) on this machine, beside other
-jobs (load average 5 to 15). The message models and the cycle model of the
-claim's first form, whose order moved on by one requester in every cycle that
-ended with no open claim at it (the RTL of ``1c6eb39``), ended within the 300 s
-limit with every cover reached:
+The cycle model runs at two sizes. The verifier's final liveness pass is
+single-threaded, and at the full size of the table (10.3 million states, commit
+``304206c``) it had not ended after 900 s, although the search before it takes
+about a minute. The
+full-size run therefore leaves out the liveness property, and a second run
+checks liveness with host 1 limited to one request:
+
+================= ============= ===========================================================
+Run               Model         Size
+================= ============= ===========================================================
+reloc_msg         message       as in its table: 2 sets of 1 way, 3 entries
+reloc_msg_evict   message       1 set of 1 way, 2 entries
+reloc_pipe        cycle         as in its table, without the liveness property
+reloc_pipe_live   cycle         as in its table, but host 1 starts one request
+                                (``SECOND_HOST_REQUESTS`` = 1); with the liveness property
+================= ============= ===========================================================
+
+Both cycle runs keep what the capacity claim needs: two hosts that can claim
+(a host read needs two entries) and the copy engine, two entries, the reservations
+and the two-entries-spare rule. Every cover is reached in both runs.
+
+These are the runs of ``make model`` (4 threads) at commit ``82e5497``, beside
+the sign-off run (load average 10 to 11). The whole target took 5 min 24 s.
 
 ================= ============ ============= ======== ======== ===============
 Run               States       Rules fired   Time     Memory   Result
 ================= ============ ============= ======== ======== ===============
-reloc_msg         6,035,798    23,581,495    102 s    322 MB   no error
-reloc_msg_evict   2,735,298    10,589,261    37 s     138 MB   no error
-reloc_pipe        6,194,637    11,010,703    229 s    415 MB   no error
+reloc_msg         6,035,798    23,581,495    101 s    323 MB   no error
+reloc_msg_evict   2,735,298    10,589,261    37 s     137 MB   no error
+reloc_pipe        10,311,120   17,425,994    65 s     623 MB   no error
+reloc_pipe_live   2,213,457    3,671,617     73 s     157 MB   no error
 ================= ============ ============= ======== ======== ===============
 
-With the order of the RTL of this state (the next open claim, copy engine and
-hosts in turn) the cycle model has about 10.3 million states. Its search took
-88 s beside the whole sign-off run and found no error, with every cover reached,
-but rumur's liveness pass then proved its 10.3 million constraints at 4,000 to
-30,000 a second and had not ended after 900 s, so ``make model`` fails the cycle
-model at its 300 s limit. The liveness of the claim is therefore checked on the
-first form only. The model is cut down to fit (host limits in its table).
-Without those limits the first form has 56,256,244 states; its search alone,
-with the liveness property taken out, took 375 s and found no error, with every
-cover reached.
+In ``reloc_pipe_live`` the search takes 14 s and the liveness pass the rest. With
+both hosts at one request the cycle model has 417,561 states, but it no longer
+reaches the cover of a copy line after a match under its claim. With host 0 at
+one request and host 1 at two (2,424,709 states) the same cover is missed, so the
+cut falls on host 1.
+
+The environment limits of the hosts' table apply to both runs. Without them the
+claim's first form (the RTL of ``1c6eb39``) had 56,256,244 states, and its
+search alone took 375 s and found no error, with every cover reached.
+
+We checked that each case of the order checks is reached, by variants of
+``reloc_pipe`` at ``82e5497`` that fail when it is. The order went to the copy
+engine's claim past an open host claim at 48 states, to a host claim past an
+open copy claim at 5,239,957 states, and to a host claim with both hosts' claims
+open at 83 states. These variants are not kept. With four threads the state
+count at which a verifier stops on an error varies from run to run.
 
 With 3 host operations a host (stores counted) the one-set message model had
 15,202,105 states and took 242 s with 3 entries and 190 s with 2. Without a bound
@@ -266,7 +307,8 @@ turn each into a directed case.
    the bank, was parked and retried as a new request. Its own entry then matched
    it, and that entry frees only when the released request passes C4, so it
    waited forever (liveness, 1,455,237 states). *Rule:* the host slot keeps the
-   entry index until the released request has passed C4, across every retry.
+   entry index until the released request has passed C4, across every retry
+   (``model_pipe_released_retry_new``, in the liveness run).
    *Test:* a released request whose second pass loses C2 to a bank conflict or
    to the C5 write.
 
@@ -355,6 +397,13 @@ should follow it or the models should change.
 * The copy engine's claim belongs to whichever new line it has at C2, as in the
   RTL. A later line therefore holds the order that an earlier line opened, until
   the C4 decision of a line that passed while the claim was open.
+* A turn of the order is a move to an open claim, as the RTL's ``copy_last``
+  counts it. When the copy engine's claim closes with no other claim open, the
+  order moves on by one and can stop at a host whose claim opens there. When that
+  claim closes, the order goes to another host's claim even if the copy engine's
+  is open, so the copy engine waits behind two host claims once. A variant of the
+  check that counted every claim the order stood at failed this way at 6,148,640
+  states. The specification should say which of the two it means.
 
 What the models leave out
 -------------------------
@@ -388,13 +437,18 @@ What the models leave out
 * Claims of a host's other slots (design review R9-3), the close of a claim on
   an unmapped request, and the allocation ring, whose refusal at C4 keeps a claim
   open. A host has one request at a time and every allocation succeeds.
-* The order reaches a claim after at most the other two requesters, which
-  follows from the rotation and is not checked as such. The order moves every
-  cycle over three requesters and a parked host request is back at C2 every four
-  cycles, so the model sees only the phases between them that this size gives.
+* The order's turns between the copy engine and the hosts, and among the hosts,
+  are checked, but the wait for a claim is not checked in cycles. The order moves
+  every cycle over three requesters and a parked host request is back at C2
+  every four cycles, so the model sees only the phases between them that this
+  size gives.
 * In the cycle model, writes by host 1, writes outside the region, reads of the
   line outside the region by host 0 or in set 1, and a commit of host 1 before
-  host 0. These are checked only without the liveness property (Results).
+  host 0. Neither run has them (Results).
+* In the cycle model's liveness run, every sequence in which host 1 starts a
+  second request, such as host 1 reading both region lines, the line outside the
+  region and then a region line, or a line again after its write-back. Those
+  sequences are searched for safety and covers at full size only.
 * The issue queue's room is taken away for at most one cycle at a time, and only
   in a cycle in which a released request would otherwise be read and pass. Longer
   waits are sequences of such cycles. Write-backs and new requests never see a
@@ -429,15 +483,19 @@ released request and tracker capacity            cycle model, park after the rea
 set refusal and the bank queue                   cycle model, bound in passes                 ``model_pipe_set_refusal_unqueued``
 new request's capacity under a shortage (R8-2)   cycle model, capacity kept at the claim,     ``model_pipe_order_passes_claims``
                                                  capacity covers
+copy engine's share of the claims                cycle model, turns of the order              ``model_pipe_order_walks_requesters``
+released request's entry across retries          cycle model, liveness run                    ``model_pipe_released_retry_new``
 ================================================ ============================================ ===========================================
 
 Seeded faults
 -------------
 
-Every case was run with ``make model-faults`` on the cycle model of the claim's
-first form and was caught (18 of 18). On the model of this state they were not
-run, since its liveness pass does not end within the limit, and
-``model_pipe_order_passes_claims`` was rewritten for its order update.
+Every case was run with ``make model-faults`` at commit ``82e5497`` and was
+caught (20 of 20, 5 min 49 s in all). Each patch is applied to the model file as
+it stands, at full size and with the liveness property. Every case but one is
+caught by a safety property during the search, before the liveness pass. The
+exception, ``model_pipe_released_retry_new``, sets host 1 to one request in its
+own patch and is caught by the liveness pass (2,241,473 states, 94 s).
 
 ====================================== ============================================================== =========================================================
 Case                                   Fault                                                          Caught by
@@ -458,9 +516,12 @@ Case                                   Fault                                    
 ``model_pipe_leave_on_read``           a requester joins only on a refused read and leaves on a read  queued request passes within its bound
 ``model_pipe_released_capacity``       a released host request needs entries by its kind              released request parked after its read only for queue
                                                                                                       room
+``model_pipe_released_retry_new``      a released host request that C2 parks retries as a new one     every request completes (liveness)
 ``model_pipe_set_refusal_unqueued``    a request refused for its set in C3 or C4 takes no place in    queued request passes within its bound
                                        the bank queue
 ``model_pipe_order_passes_claims``     the capacity order moves on every cycle, past open claims      claiming request keeps its capacity
+``model_pipe_order_walks_requesters``  the order walks the requesters one a cycle from a closed       order takes the copy engine's and the hosts' claims in
+                                       claim (the claim's first form)                                 turn
 ``model_pipe_redirect_early``          the redirect holds 1 cycle after the last commit               request steered to a source line that is already copied
 ``model_pipe_steer_at_c1``             the target is chosen at C1 by the watermark alone              request steered to a source line that is already copied
 ====================================== ============================================================== =========================================================

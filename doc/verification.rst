@@ -1029,8 +1029,10 @@ Known weaknesses
   passes with it in the bench's own build (its move ran past 20,000 cycles only
   in the sign-off command's coverage and mutant builds), and ``copy_below_ten``'s
   bound allows four host claims a copy line. The tracker unit test catches it (9
-  copy passes against 25 host passes). The case stays out of ``make
-  test-bench-faults`` until a run holds a move to the copy engine's share.
+  copy passes against 25 host passes), and so does the cycle model's
+  ``model_pipe_order_walks_requesters`` (``doc/models.rst``). The case stays out
+  of ``make test-bench-faults`` until a run holds a move to the copy engine's
+  share.
 * Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
   (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
   ``2108485``). Released requests lost their bank's read, again and again, to

@@ -138,10 +138,11 @@ The misses that CI and `make signoff` tolerate are listed with their figures in
   behind its own later requests (R9-3), several first-group requests of one host
   in one bank take the host's place in the order of its retries (R5-4), and the
   text points R8-5 to R8-7 and R8-9.
-- The cycle model carries the claim, but with the order of this RTL its liveness
-  pass does not end within the five-minute limit (10.3 million states, safety
-  search clean), so `make model` fails the cycle model; the claim's liveness was
-  checked on its first form (`doc/models.rst`).
+- The cycle model checks liveness only cut down, with host 1 starting one
+  request (2,213,457 states, 73 s at `82e5497`), because the verifier's liveness
+  pass does not end within the five-minute limit at full size. The full-size run
+  checks safety and the covers (10,311,120 states, 65 s), and `make model` passes
+  (`doc/models.rst`).
 - At a release only `design.json`'s bench counts for mutants, and it catches 25
   of 30 (bar 85%) on this netlist's draw.
 
@@ -223,7 +224,7 @@ Other targets: `make lint`, `make bench`, `make unit`, `make xcheck`, `make synt
 `make clock-report-final`, `make scan-sim`, `make grid-share`, `make vt-report`,
 `make ir-estimate` (the flow's drop analysis, outside CI),
 `make picture` (with `make test-picture`, part of `make ci`), and `make model`, which runs the two Murphi models of the
-protocol outside CI (Debian package rumur).
+protocol outside CI, each at two sizes (Debian package rumur).
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME/platforms/asap7`), Verilator, Yosys, KLayout's Python module, the
