@@ -714,3 +714,34 @@ the threshold, with no failure. Five findings:
      - Specification mended (capacity step, new-request bound, copy engine).
      - text only
 
+
+Finding of the cycle model's order checks
+-----------------------------------------
+
+The cycle model's checks of the capacity order (``doc/models.rst``) count a turn
+only when the order moves to an open claim, as the tracker's ``copy_last`` and
+``next_host`` do. A stricter form that counts every claim at which the order
+stands fails, which gives one more finding:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 34 25
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R9-6
+     - With no claim open the order steps one requester a cycle, and a claim that
+       opens where it stands is taken there with no turn counted. The copy
+       engine's turn and the hosts' round robin then stay where they were, so
+       the copy engine can wait behind two host claims and a host behind four
+       other host claims, one host's twice, against one and three in the text.
+     - low
+     - Open in the RTL, which counts no turn for such a claim. The specification
+       now gives two and four, in its new-request bound and its copy engine
+       paragraph.
+     - ``tests/cases/model_misses/model_pipe_order_counts_step_claims.patch``
+       (the stricter count, which fails in 194 states on "order takes the
+       hosts' claims in round robin"); not a case of ``make model-faults``

@@ -403,7 +403,8 @@ should follow it or the models should change.
   claim closes, the order goes to another host's claim even if the copy engine's
   is open, so the copy engine waits behind two host claims once. A variant of the
   check that counted every claim the order stood at failed this way at 6,148,640
-  states. The specification should say which of the two it means.
+  states. The specification now counts turns in the same way and gives the longer
+  waits (design review R9-6).
 
 What the models leave out
 -------------------------

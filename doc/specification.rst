@@ -207,7 +207,9 @@ C2 takes five requesters a cycle: the four hosts and the copy engine.
    passed C2 and had its C4 decision, unless that decision is a refusal of the
    allocation ring, and the order moves on in the same cycle to the next open
    claim, the copy engine's and the hosts' in turn, and among the hosts in round
-   robin. While the order stands at a claim, every other request, another slot of
+   robin. With no claim open it moves on by one requester a cycle, and a claim
+   that opens where it stands is taken there without counting as a turn, so
+   neither the turn nor the round robin moves. While the order stands at a claim, every other request, another slot of
    the same host among them, reserves only while two entries remain available
    after its need, and every requester may reserve only while twelve are
    available in place of ten. Once two are available, the claiming slot therefore
@@ -319,7 +321,9 @@ This holds for all three kinds:
   entries are available, and never while it is its host's claiming slot, the
   order stands at that claim and two entries are available. A refusal opens the
   claim if its host has none open. The order reaches a host's claim after at
-  most three other hosts' claims and four of the copy engine's, and each claim
+  most four other host claims and four of the copy engine's (four host claims
+  only when the first was taken where a step of the order left it, so that one
+  host can come twice), and each claim
   ends within E + L + 5 (D + 16) cycles of the order reaching it, where E is the
   time in which two entries become available, plus one such wait for each
   refusal of its slot by the allocation ring. The bound is that of the claiming
@@ -507,7 +511,8 @@ A copy line needs one entry, and the engine keeps a new line at C2 until it
 passes, apart from the cycles in which a released line takes its place, so its
 claim bounds its wait under any host load. A line that capacity refuses opens the
 copy engine's claim, which only its pass ends, and the capacity order reaches it
-after at most one host claim. From then on the line has capacity in every cycle
+after at most two host claims (two only when the first was taken where a step of
+the order left it). From then on the line has capacity in every cycle
 once two entries are available (after a match, once one is available again), and
 it passes in the first such cycle in which it is clear of the tracker match
 and its bank reads for it with queue space. The move therefore keeps progressing
