@@ -1352,12 +1352,42 @@ module reloc_tb;
     return {2'b00, line[10:3], 1'b0, line[2:0]};
   endfunction
 
+  // Four hosts own-read four lines of an empty set of each bank, which must fit in
+  // its four ways without a BISnp, and a fifth line must then evict exactly one of
+  // them, since a miss takes an invalid way first and a victim only in a full set.
+  // Ways 0 and 1 are in one macro of the bank and ways 2 and 3 in the other, so
+  // every directory macro must keep what is written to it.
+  task automatic every_way_holds();
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [30:0] lines [5];
+      int snoops;
+      for (int way = 0; way < 5; way++)
+        lines[way] = bank_line(1 + bank % 2, bank, 224 + bank, 1500 + way);
+      for (int way = 0; way < 4; way++) begin
+        model::access(way, OP_RD_OWN, lines[way]);
+        for (int held = 0; held < way; held++)
+          if (model::snoops_for(held, lines[held]) != 0)
+            model::check_fail($sformatf("bank %0d: line %0d of an empty set evicted line %0d, so the set holds fewer than four lines",
+                                        bank, way + 1, held + 1));
+      end
+      model::access(bank % HOSTS, OP_RD_OWN, lines[4]);
+      snoops = 0;
+      for (int way = 0; way < 4; way++)
+        snoops += model::snoops_for(way, lines[way]);
+      if (snoops != 1)
+        model::check_fail($sformatf("bank %0d: the fifth line of a full set sent %0d BISnps to the holders of the four before it, expected one eviction",
+                                    bank, snoops));
+    end
+    model::drop_all();
+  endtask
+
   task automatic test_dir_errors();
     logic [15:0] tag;
     logic [31:0] data;
     logic [30:0] line;
     longint seen_before [HOSTS];
     start_up();
+    every_way_holds();
     model::strict_snoops = 0;
     model::reg_write(REG_IRQ_ENABLE, 32'h2);
 
