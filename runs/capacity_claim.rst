@@ -115,7 +115,8 @@ What was not checked
 * ``new_below_ten`` allows 5 cycles a claim for the order to move from one claim
   to the next, a figure that the specification does not give.
 * No bench run catches the first form's order (one claim in five for a move);
-  the tracker unit test does (``tests/cases/bench_misses``).
+  the tracker unit test does. The later run ``copy_claim_share`` catches it
+  (``tests/cases/bench/order_walks_requesters.patch``, ``doc/verification.rst``).
 * The cycle model's liveness pass with this order did not end within its limit;
   its safety search (about 10.3 million states) found no error
   (``doc/models.rst``).

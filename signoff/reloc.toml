@@ -160,7 +160,7 @@ reason = "NDR Cmp carries no meta state and always sends 0 (doc/interface.rst)"
 # The directed runs of review findings S-1, S-3, S-4, R3-1, R3-5 and R5-2 to R5-5, of released
 # requests' bank reads, of the order of a bank's queue, of the RTL mends of runs/rtl_mends.rst and
 # of the capacity claim, beyond the twelve runs that design.json's bench may hold. They run on the
-# same bench and top as the others (tb/runs.txt lists all 36).
+# same bench and top as the others (tb/runs.txt lists all 37).
 [[extra_bench]]
 top = "reloc_tb"
 files = ["tb/models/ICGx1_ASAP7_75t_L.v", "tb/models/INVx1_ASAP7_75t_R.v", "tb/models/AO21x1_ASAP7_75t_R.v",
@@ -176,5 +176,5 @@ plusargs = ["+test=three_conflicts +map_rotate=3", "+test=allocation_ring +map_r
             "+test=set_contention +seed=6", "+test=set_contention +three_hosts +seed=5",
             "+test=retire_clear_busy", "+test=copy_under_load", "+test=retired_set_read",
             "+test=ready_in_reset", "+test=apb_short_reset", "+test=new_below_ten",
-            "+test=copy_below_ten"]
+            "+test=copy_below_ten", "+test=copy_claim_share"]
 timescale = "1ns/1ps"

@@ -2977,6 +2977,7 @@ module reloc_tb;
   bit below_watch = 0;
   bit below_short = 0;
   int below_fewest = 0;
+  int below_free = 10;                     // free entries that the watch must rule out
   string below_round = "";
 
   always @(posedge core_clk)
@@ -2985,9 +2986,9 @@ module reloc_tb;
       seen = entries_seen_in_use();
       if (seen < below_fewest)
         below_fewest = seen;
-      if (TRACKER_ENTRIES - seen >= 10 && !below_short) begin
-        model::check_fail($sformatf("%s: only %0d tracker entries are seen in use at the ports, so ten or more may be free",
-                                    below_round, seen));
+      if (TRACKER_ENTRIES - seen >= below_free && !below_short) begin
+        model::check_fail($sformatf("%s: only %0d tracker entries are seen in use at the ports, so %0d or more may be free",
+                                    below_round, seen, below_free));
         below_short = 1;
       end
     end
@@ -3177,6 +3178,7 @@ module reloc_tb;
 
   bit copy_watch = 0;
   longint copy_reads [$];
+  longint host_arrivals [$];               // first beats of host requests at either channel
 
   always @(posedge core_clk)
     if (copy_watch) begin
@@ -3184,6 +3186,10 @@ module reloc_tb;
         copy_reads.push_back(model::cycle);
       if (m1_req_valid && m1_req_ready && !m1_req_write && m1_req_tag[18:16] == 3'(COPY_ID))
         copy_reads.push_back(model::cycle);
+      if (m0_req_valid && m0_req_ready && m0_req_tag[18:16] < 3'(HOSTS) && !(m0_req_write && m0_req_last))
+        host_arrivals.push_back(model::cycle);
+      if (m1_req_valid && m1_req_ready && m1_req_tag[18:16] < 3'(HOSTS) && !(m1_req_write && m1_req_last))
+        host_arrivals.push_back(model::cycle);
     end
 
   function automatic longint copy_gap_bound(longint lines_cycles);
@@ -3299,6 +3305,113 @@ module reloc_tb;
       model::note($sformatf("%s: channel %0d to %0d, bank %0d streamed, ready %0d of %0d, %0d to %0d entries in use, at least %0d at the ports, %0d copy reads, longest gap %0d, bound %0d",
                             what, source, 1 - source, room_bank, highs[round % BEHIND_PATTERNS], periods[round % BEHIND_PATTERNS],
                             fewest, most, below_fewest, seen, longest, bound));
+    end
+    released_finish();
+  endtask
+
+  // COPY ENGINE'S SHARE OF CLAIMS
+  // A move of SHARE_LINES unowned lines runs while BISnps that the keeper does not
+  // answer hold 14 of the 16 entries and all four hosts stream writes of lines that
+  // no host holds to banks of their own on the destination channel, which is always
+  // ready. Each write needs one entry at C2 and takes none at C4, so every host
+  // wants entries in nearly every cycle without using any.
+  //
+  // With at most two entries available, a request outside the claim at which the
+  // order stands, which must leave two after its need of one, never has capacity,
+  // so every host write that passes C2 is its host's claiming slot. The order
+  // reaches the copy engine's claim after at most one host claim, so between two
+  // copy lines at most one host write passes, and between the first and the last
+  // of N copy reads at most N - 1 host writes reach a channel, plus one at each end
+  // whose way to the channel may cross a copy read's: N + 1 in all.
+  localparam int SHARE_ROUNDS = 4;
+  localparam int SHARE_LINES = 48;
+  localparam int SHARE_HELD_FREE = 3;      // the watch fails at three free entries
+  localparam int SHARE_LIMIT = 20000;      // cycles for all copy reads of a move
+
+  task automatic test_copy_claim_share();
+    start_up();
+    short_media();
+    for (int round = 0; round < SHARE_ROUNDS; round++) begin
+      int source;
+      int keeper;
+      int host_slot;
+      int fewest;
+      int most;
+      int host_writes;
+      int between;
+      int most_between;
+      int bound;
+      longint first;
+      longint last;
+      longint since;
+      string what;
+      what = $sformatf("move %0d", round);
+      source = model::region_moved ? 1 : 0;
+      host_slot = source == 0 ? 2 : 1;
+      keeper = round % HOSTS;
+      side_hosts = 4'hf;
+      side_slot = host_slot;
+      for (int h = 0; h < HOSTS; h++)
+        side_banks[h] = (3 * round + 2 * h) % 8;
+      side_way = 1000 + 4 * round;
+      bound = SHARE_LINES + 1;
+
+      hold_entries(what, keeper, (round + 1) % HOSTS, (round + 2) % HOSTS, host_slot, 3 * round % 8, 1100 + round);
+      fewest = TRACKER_ENTRIES;
+      most = 0;
+      below_occupancy(what, fewest, most);
+      below_round = what;
+      below_fewest = TRACKER_ENTRIES;
+      below_short = 0;
+      below_free = SHARE_HELD_FREE;
+      below_watch = 1;
+      side_on = 1;
+      model::wait_cycles(150 + 7 * round);
+
+      copy_reads.delete();
+      host_arrivals.delete();
+      copy_watch = 1;
+      start_move(0, SHARE_LINES, 4'hf);
+      since = model::cycle;
+      while (copy_reads.size() < SHARE_LINES && model::cycle - since < SHARE_LIMIT)
+        model::wait_cycles(1);
+      copy_watch = 0;
+      below_occupancy(what, fewest, most);
+      side_on = 0;
+      below_watch = 0;
+      below_free = 10;
+
+      // host writes between the first and the last copy read, and the most between two
+      host_writes = 0;
+      most_between = 0;
+      if (copy_reads.size() < SHARE_LINES)
+        model::check_fail($sformatf("%s: %0d of %0d copy reads reached channel %0d in %0d cycles", what,
+                                    copy_reads.size(), SHARE_LINES, source, SHARE_LIMIT));
+      else begin
+        first = copy_reads[0];
+        last = copy_reads[SHARE_LINES - 1];
+        for (int k = 1; k < SHARE_LINES; k++) begin
+          between = 0;
+          foreach (host_arrivals[i])
+            if (host_arrivals[i] > copy_reads[k - 1] && host_arrivals[i] <= copy_reads[k])
+              between++;
+          host_writes += between;
+          if (between > most_between)
+            most_between = between;
+        end
+        if (host_writes == 0)
+          model::check_fail($sformatf("%s: no host write reached a channel during the move, so the hosts made no claim", what));
+        if (host_writes > bound)
+          model::check_fail($sformatf("%s: %0d host writes reached a channel between the first and the last of %0d copy reads, over the bound of one host claim between two copy lines, %0d = N + 1",
+                                      what, host_writes, SHARE_LINES, bound));
+        model::note($sformatf("%s: channel %0d to %0d, %0d copy reads in %0d cycles, %0d host writes between them, bound %0d, at most %0d between two copy reads, %0d to %0d entries in use, at least %0d at the ports",
+                              what, source, 1 - source, SHARE_LINES, last - first, host_writes, bound, most_between,
+                              fewest, most, below_fewest));
+      end
+
+      model::round_trip[keeper] = 30;
+      finish_move(20000);
+      release_round_end(what);
     end
     released_finish();
   endtask
@@ -4466,6 +4579,7 @@ module reloc_tb;
       "new_behind_stream": test_new_behind_stream();
       "new_below_ten": test_new_below_ten();
       "copy_below_ten": test_copy_below_ten();
+      "copy_claim_share": test_copy_claim_share();
       "random": test_random();
       "error_bursts": test_error_bursts();
       "write_back_parked": test_write_back_parked();
