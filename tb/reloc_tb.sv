@@ -3004,6 +3004,18 @@ module reloc_tb;
       model::check_fail($sformatf("%s: TRACKER_OCCUPANCY reads %0d, so ten or more entries are free", what, data[7:0]));
   endtask
 
+  // Reads the occupancy and starts the per-cycle watch at a round's shortage
+  task automatic watch_shortage(string what, int free_limit, output int fewest, output int most);
+    fewest = TRACKER_ENTRIES;
+    most = 0;
+    below_occupancy(what, fewest, most);
+    below_round = what;
+    below_fewest = TRACKER_ENTRIES;
+    below_short = 0;
+    below_free = free_limit;
+    below_watch = 1;
+  endtask
+
   // The keeper takes BELOW_HELD lines of the banks other than the given one, one
   // to a set, and holds its BIRsps while the two readers own-read them.
   task automatic hold_entries(string what, int keeper, int first_reader, int second_reader, int slot, int bank, int way);
@@ -3094,13 +3106,7 @@ module reloc_tb;
           model::access(holder, OP_RD_OWN, bank_line(room_slot, room_bank, 144 + BELOW_SENDS * round + k, 300 + round));
       model::round_trip[holder] = 30;
       hold_entries(what, keeper, holder, other, occupy_slot, room_bank, 400 + round);
-      fewest = TRACKER_ENTRIES;
-      most = 0;
-      below_occupancy(what, fewest, most);
-      below_round = what;
-      below_fewest = TRACKER_ENTRIES;
-      below_short = 0;
-      below_watch = 1;
+      watch_shortage(what, 10, fewest, most);
 
       model::media_ready_period[channel] = periods[pattern];
       model::media_ready_high[channel] = highs[pattern];
@@ -3251,13 +3257,7 @@ module reloc_tb;
       bound = copy_gap_bound(lines_cycles);
 
       hold_entries(what, keeper, first_streamer, second_streamer, occupy_slot, room_bank, 900 + round);
-      fewest = TRACKER_ENTRIES;
-      most = 0;
-      below_occupancy(what, fewest, most);
-      below_round = what;
-      below_fewest = TRACKER_ENTRIES;
-      below_short = 0;
-      below_watch = 1;
+      watch_shortage(what, 10, fewest, most);
       model::media_ready_period[source] = periods[round % BEHIND_PATTERNS];
       model::media_ready_high[source] = highs[round % BEHIND_PATTERNS];
       room_on = 1;
@@ -3325,6 +3325,7 @@ module reloc_tb;
   // whose way to the channel may cross a copy read's: N + 1 in all.
   localparam int SHARE_ROUNDS = 4;
   localparam int SHARE_LINES = 48;
+  localparam int SHARE_BOUND = SHARE_LINES + 1;
   localparam int SHARE_HELD_FREE = 3;      // the watch fails at three free entries
   localparam int SHARE_LIMIT = 20000;      // cycles for all copy reads of a move
 
@@ -3332,39 +3333,27 @@ module reloc_tb;
     start_up();
     short_media();
     for (int round = 0; round < SHARE_ROUNDS; round++) begin
+      string what;
       int source;
       int keeper;
       int host_slot;
       int fewest;
       int most;
       int host_writes;
-      int between;
       int most_between;
-      int bound;
-      longint first;
-      longint last;
       longint since;
-      string what;
-      what = $sformatf("move %0d", round);
       source = model::region_moved ? 1 : 0;
       host_slot = source == 0 ? 2 : 1;
       keeper = round % HOSTS;
+      what = $sformatf("move %0d", round);
       side_hosts = 4'hf;
       side_slot = host_slot;
       for (int h = 0; h < HOSTS; h++)
         side_banks[h] = (3 * round + 2 * h) % 8;
       side_way = 1000 + 4 * round;
-      bound = SHARE_LINES + 1;
 
       hold_entries(what, keeper, (round + 1) % HOSTS, (round + 2) % HOSTS, host_slot, 3 * round % 8, 1100 + round);
-      fewest = TRACKER_ENTRIES;
-      most = 0;
-      below_occupancy(what, fewest, most);
-      below_round = what;
-      below_fewest = TRACKER_ENTRIES;
-      below_short = 0;
-      below_free = SHARE_HELD_FREE;
-      below_watch = 1;
+      watch_shortage(what, SHARE_HELD_FREE, fewest, most);
       side_on = 1;
       model::wait_cycles(150 + 7 * round);
 
@@ -3388,9 +3377,8 @@ module reloc_tb;
         model::check_fail($sformatf("%s: %0d of %0d copy reads reached channel %0d in %0d cycles", what,
                                     copy_reads.size(), SHARE_LINES, source, SHARE_LIMIT));
       else begin
-        first = copy_reads[0];
-        last = copy_reads[SHARE_LINES - 1];
         for (int k = 1; k < SHARE_LINES; k++) begin
+          int between;
           between = 0;
           foreach (host_arrivals[i])
             if (host_arrivals[i] > copy_reads[k - 1] && host_arrivals[i] <= copy_reads[k])
@@ -3401,12 +3389,12 @@ module reloc_tb;
         end
         if (host_writes == 0)
           model::check_fail($sformatf("%s: no host write reached a channel during the move, so the hosts made no claim", what));
-        if (host_writes > bound)
+        if (host_writes > SHARE_BOUND)
           model::check_fail($sformatf("%s: %0d host writes reached a channel between the first and the last of %0d copy reads, over the bound of one host claim between two copy lines, %0d = N + 1",
-                                      what, host_writes, SHARE_LINES, bound));
+                                      what, host_writes, SHARE_LINES, SHARE_BOUND));
         model::note($sformatf("%s: channel %0d to %0d, %0d copy reads in %0d cycles, %0d host writes between them, bound %0d, at most %0d between two copy reads, %0d to %0d entries in use, at least %0d at the ports",
-                              what, source, 1 - source, SHARE_LINES, last - first, host_writes, bound, most_between,
-                              fewest, most, below_fewest));
+                              what, source, 1 - source, SHARE_LINES, copy_reads[SHARE_LINES - 1] - copy_reads[0], host_writes,
+                              SHARE_BOUND, most_between, fewest, most, below_fewest));
       end
 
       model::round_trip[keeper] = 30;
