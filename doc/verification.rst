@@ -57,7 +57,9 @@ for faults of the RTL of ``ee9d564``. On that RTL the first twenty-four runs and
 the mended RTL all 34 lines of ``tb/runs.txt`` pass (``runs/rtl_mends.rst``), and
 ``make ci`` runs ``make bench``. No run takes more than 6 s. ``new_below_ten``
 and ``copy_below_ten`` were added for the capacity claim, and on the RTL of
-``1c6eb39`` all 36 lines pass (29 s, three jobs).
+``1c6eb39`` all 36 lines pass (29 s, three jobs). ``copy_claim_share`` was added
+for the copy engine's share of the claims, and at ``7d1cc0e`` all 37 lines pass
+(26.6 s, three jobs).
 
 ================================ ====================================================================
 Run                              What it covers
@@ -70,7 +72,7 @@ Run                              What it covers
 ``commit``                       commit under continuous traffic, a request parked across the commit, every decoder word read back
 ``tracker_full``                 an owned move that fills the tracker, hosts needing entries (model finding 2)
 ``eviction``                     evictions in every bank, a second host reading the new line, a current read under back-invalidation in a filling set (model finding 1), evictions held on a silent victim holder, allocations in two successive cycles
-``dir_errors``                   single- and double-bit errors by injection, retired ways and their clear
+``dir_errors``                   four lines held and a fifth evicting one in an empty set of every bank (Mutants, below), single- and double-bit errors by injection, retired ways and their clear
 ``coherence``                    writes and own reads against holders, an upgrade from a sole shared holder, two hosts writing each other's lines, BIConflict, different host maps, unsupported opcodes, model findings 3, 5 and 6
 ``random +seed=1``, ``+seed=2``  constrained random mixes
 ``three_conflicts``              review finding S-1: three BIConflicts of one host in a row while both conflict registers wait for DRS
@@ -95,6 +97,7 @@ Run                              What it covers
 ``apb_short_reset``              a minimum core reset swept over an APB read of ID after the core's answer; a consistent answer at the ports and a steady core answer while the APB side samples it
 ``new_below_ten``                review row R8-2: new own, shared and current reads and writes sent one at a time into two hosts' write streams to their bank while 14 of the 16 entries wait on a fourth host's late BISnp answers and that host streams writes to another bank, in 16 rounds over four ready patterns, both channels and every requesting host; fewer than ten entries free in every cycle of the sends, each new request past C2 within the bound below ten free entries (below)
 ``copy_below_ten``               four moves of 64 unowned lines under the shortage of ``new_below_ten``, with the two streams on the source channel and the other two hosts streaming writes to banks of their own; each copy read at the source channel within the copy bound below ten free entries of the read before it (below)
+``copy_claim_share``             four moves of 48 unowned lines while 14 of the 16 entries wait on late BISnp answers and all four hosts stream writes that need an entry; between the first and the last of N copy reads at most N + 1 host writes at the channels (below)
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
@@ -177,6 +180,34 @@ rotations 1 to 3. It passes on the tracker of ``main`` too, with gaps of at most
 patch ``copy_waits_for_host_claims`` fails it in move 0, ``order_passes_claims``
 in move 1 and ``no_spare_for_claim`` in move 2; the case file names
 ``copy_under_load`` for the first.
+
+``copy_claim_share`` holds a move to the copy engine's share of the claims, which
+the gap bound above cannot see. Before each of its four moves two hosts own-read
+14 lines that a third host holds and does not answer for, and all four hosts then
+stream writes of lines that no host holds to banks of their own on the
+destination channel, which is always ready. A write may need one entry, so C2
+reserves one, but it takes none at C4, since no host holds its line. Every host
+therefore wants entries in nearly every cycle, and the shortage stays at 14
+entries in use. The run fails if fewer than 14 are seen at
+the ports in any cycle of a move. The bound follows from the capacity step:
+
+* With at most two entries available, a request other than the claiming slot at
+  which the order stands would have to leave two after its need of one, so only
+  claiming slots pass, and every host write that reaches a channel during the move
+  passed as its host's claiming slot.
+* The order reaches the copy engine's claim after at most one host claim, so at
+  most one host write passes between two copy lines.
+* Between the first and the last of N copy reads at the source channel at most
+  N - 1 host writes therefore reach the destination channel, plus one at each end
+  whose path to its channel may cross a copy read's: N + 1 = 49 for N = 48.
+
+The run counts host first beats at the channels between consecutive copy reads.
+At ``7d1cc0e`` it sees 32 to 47 host writes a move and at most one between two
+copy reads, over ``+seed=1`` to ``8``, ``+verilator+seed+2`` and ``3``, rotations 1
+to 3 and a start of all ones. The claim's first order, which walked the five
+requesters (``order_walks_requesters``), gives 116 to 156 a move and up to four
+between two copy reads at the same eight seeds, and fails in every move. The run
+needs the hosts' writes to pass, and fails if none reaches a channel during a move.
 
 Decoder maps
 ~~~~~~~~~~~~
@@ -920,9 +951,38 @@ The capacity claim moves the draw again. The mutant check of CI on ``0f542e7``
 bench of ``design.json`` alone caught 25 of 30 (83.3%, under the release bar of
 85%) and 16 of 20 (80.0%). Its eight survivors are the rows of the table above:
 15 (row 15), 18 (row 17, the BISnp arbiter's encoder), 22 (row 21), 23, 98 (the
-capacity order's reset value, as 95), 102, 106 and 108. Mutant 19, a clock gate of
-a directory macro's wrapper stuck on, is caught only by the extra bench's
-``retired_write_back``, so at a release the own bench falls one mutant short.
+capacity order's reset value, as 95), 102, 106 and 108. Mutant 19 was caught only
+by the extra bench's ``retired_write_back``, so at a release the own bench fell
+one mutant short. ``signoff run signoff/reloc.toml --only mutants -j 2`` on the
+bench of ``a894e22`` (2,036 s) gave the same figures and the same eight survivors.
+
+Mutant 19 holds the clock pin of macro 0 of directory bank 7 at 1. The command
+names the net after a crossbar clock gate's ``clk``, which is the same net, and
+the mutant is not a clock gate held on. The macro then never writes or reads, so
+ways 0 and 1 of every set of bank 7 keep their start-up content and lose every
+write. The command runs the mutants from a start of all ones, in which each of
+those ways decodes as a valid pending entry with an all-ones tag. Such a way is
+never hit, never free and never a victim, so bank 7 holds two lines a set and the
+third caching read of a set evicts one of the first two. No run of
+``design.json`` puts three lines in one set of bank 7 and checks for BISnps.
+``retired_write_back`` saw the mutant because its flipped write of bank 7 went to
+the dead macro and no error was counted.
+
+``dir_errors`` now starts with a sweep of every bank. Four hosts own-read four
+lines of an empty set, which must fit without a BISnp, and a fifth line must send
+exactly one BISnp to their holders, because a miss takes an invalid way first and
+evicts only in a full set. Ways 0 and 1 are in one macro and ways 2 and 3 in the
+other, so the sweep fails if a directory macro loses its writes. We rebuilt the
+bench with the command's own build flags on its mutated netlist of ``a894e22``,
+under ``build/`` and not committed. With mutant 19 ``dir_errors`` fails in bank 7
+(``bank 7: line 3 of an empty set evicted line 1, so the set holds fewer than
+four lines``), and with no mutant it passes from a start of all ones and from
+zeros. The patch ``dir_macro_clock_stuck`` puts the same change into the RTL copy
+of ``make test-bench-faults``. In the bench's own build the two ways read as
+invalid from either start, and the run fails at the fifth line of bank 7 (``sent
+0 BISnps to the holders of the four before it``). The sweep adds 2,154 cycles to
+the run (18,493 at rotation 1), and the run passes at rotations 0 to 3 with
+``+seed=1`` to ``3``.
 
 Unit tests and the four-state check
 -----------------------------------
@@ -1022,15 +1082,18 @@ Known weaknesses
   the sign-off run. On the RTL of ``fa11706`` the three cases of the claim
   (``order_passes_claims``, ``no_spare_for_claim``,
   ``copy_waits_for_host_claims``) were caught, and the other nineteen were not
-  run there.
-* ``tests/cases/bench_misses/order_walks_requesters.patch`` puts back the claim's
-  first order, which walked the five requesters one a cycle, so that a move under
-  a shortage had one claim in five. No bench run catches it: ``copy_under_load``
-  passes with it in the bench's own build (its move ran past 20,000 cycles only
-  in the sign-off command's coverage and mutant builds), and ``copy_below_ten``'s
-  bound allows four host claims a copy line. The tracker unit test catches it (9
-  copy passes against 25 host passes). The case stays out of ``make
-  test-bench-faults`` until a run holds a move to the copy engine's share.
+  run there. With ``dir_macro_clock_stuck`` and ``order_walks_requesters`` it has
+  twenty-four cases, and at ``aa2db0f`` all twenty-four were caught in 49 minutes
+  with three.
+* ``order_walks_requesters`` puts back the claim's first order, which walked the
+  five requesters one a cycle, so that a move under a shortage had one claim in
+  five. ``copy_under_load`` passes with it in the bench's own build (its move ran
+  past 20,000 cycles only in the sign-off command's coverage and mutant builds),
+  and ``copy_below_ten``'s bound allows four host claims a copy line.
+  ``copy_claim_share`` catches it, as does the tracker unit test. Its bound counts
+  host writes at the channels, not claims, so it holds only while at most two
+  entries are available, which the run checks at the ports, and while the hosts'
+  requests need one entry each.
 * Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
   (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
   ``2108485``). Released requests lost their bank's read, again and again, to
@@ -1100,9 +1163,9 @@ Known weaknesses
   sends one request of its host at a time, so it checks the claiming slot only.
   The cycle model gives issue-queue room to released requests only
   (``doc/models.rst``).
-* ``copy_below_ten`` moves unowned lines only, so the copy engine's claim across
-  a tracker match (design review R9-1) is checked by the tracker unit test
-  alone.
+* ``copy_below_ten`` and ``copy_claim_share`` move unowned lines only, so the
+  copy engine's claim across a tracker match (design review R9-1) is checked by
+  the tracker unit test alone.
 * The review of the mends left R8-5 to R8-7 and R8-9 open
   (``doc/design_review.rst``), and the capacity claim fixed R8-2. R8-1, R8-3 and
   R8-4 are fixed with unit checks only: no bench run drives their cases.
