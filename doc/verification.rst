@@ -984,6 +984,14 @@ invalid from either start, and the run fails at the fifth line of bank 7 (``sent
 the run (18,493 at rotation 1), and the run passes at rotations 0 to 3 with
 ``+seed=1`` to ``3``.
 
+With the sweep and ``copy_claim_share``, ``signoff run signoff/reloc.toml --only
+mutants -j 2`` at ``2c74bb7`` (2,032 s, the same draw) passed with 26 of 30
+(86.7%) and 16 of 20 (80.0%) caught by the bench of ``design.json`` alone, which
+meets the release bar of 26 of 30 exactly. ``dir_errors`` catches mutant 19, every
+other mutant has the verdict that it had at ``a894e22``, and the eight survivors
+are the same. ``copy_claim_share`` catches no survivor of this draw. A whole
+sign-off run has not been repeated with this bench.
+
 Unit tests and the four-state check
 -----------------------------------
 

@@ -58,8 +58,10 @@ R9-3 (a host's other slots wait for its one claim, behind its own later requests
 stays open, as do R8-5 to R8-7 and R8-9. `new_below_ten`, written from the
 specification by someone other than the RTL's author, holds new requests to the
 claiming slot's bound with at most two entries available and fails on the tracker
-of the mends; `copy_below_ten` does the same for a move. `make bench` passes all
-36 runs, and the fault patches of the claim are caught.
+of the mends; `copy_below_ten` does the same for a move. `copy_claim_share` holds a
+move under that shortage to one host claim between two copy lines and catches the
+claim's first order (`order_walks_requesters`). `make bench` passes all 37 runs at
+`aa2db0f`, and the fault patches of the claim are caught.
 
 The layout of this state is a new run of the flow from synthesis; the earlier
 layout had no ECO or metal-change script of its own, so none is kept.
@@ -76,9 +78,9 @@ tracks. Those branches are not kept in this repository.
 | Target | Goal | Measured | Source | State |
 |---|---|---|---|---|
 | Testbench, twelve runs and the extra bench's 24 | all pass | 16 of 16 items | sign-off run of `0f542e7` (bench) | closed |
-| Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5, R5-2 to R5-5, R8-2, of the bank's rules and of the RTL mends | all pass | `make bench` 36 of 36; 22 of 22 fault patches caught on the claim's first form, the claim's three on this RTL; `order_walks_requesters` caught by the unit test alone | `make bench`, `make test-bench-faults`, `runs/capacity_claim.rst`, `doc/verification.rst` | closed |
+| Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5, R5-2 to R5-5, R8-2, of the bank's rules and of the RTL mends | all pass | `make bench` 37 of 37 and 24 of 24 fault patches caught at `aa2db0f` | `make bench`, `make test-bench-faults`, `runs/capacity_claim.rst`, `doc/verification.rst` | closed |
 | Coverage, lines / branches | at least 90% | 99.9% / 99.7% by `design.json`'s bench | sign-off run of `0f542e7` (coverage), `runs/ci_0f542e7.rst` | closed |
-| Mutants, all modules | 26 of 30 | 25 of 30 by `design.json`'s bench alone; the check passes with the extra bench | sign-off run of `0f542e7` (mutants), `runs/ci_0f542e7.rst` | open at a release |
+| Mutants, all modules | 26 of 30 | 25 of 30 by `design.json`'s bench alone; the check passes with the extra bench. 26 of 30 by `design.json`'s bench alone at `2c74bb7`, mutant check alone | sign-off run of `0f542e7` (mutants), `runs/ci_0f542e7.rst`; `signoff run --only mutants` at `2c74bb7`, `doc/verification.rst` | met by the mutant check alone; open at a release until a whole run repeats it |
 | Mutants, control logic | 14 of 20 | 16 of 20 by `design.json`'s bench alone | the same | closed |
 | One host, write beats a cycle | at least 1.0 | 0.800 (1.000 on four branches, none sound yet) | bench workload, `runs/host_rate.rst` | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
