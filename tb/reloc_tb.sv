@@ -2907,16 +2907,18 @@ module reloc_tb;
   // its first failure and passes within 3 (D + 16) cycles of it, since only the
   // two streaming hosts can be ahead of it in the queue (the specification allows
   // four for any traffic). A capacity refusal opens its host's claim.
-  // The order reaches that claim after the claims of at most the three other
-  // requesters, each of which ends within E + L + 3 (D + 16) cycles of the order
-  // reaching it, with L = 67, or E + L + (32 + 16) for the fourth host's claim,
-  // alone in its bank on the always ready channel (D = 32). Nothing in the round
-  // but the new request itself needs an entry at C4, so the allocation ring
-  // refuses no claiming slot. The specification gives no figure for the order to
-  // move from one claim to the next, for which we allow BELOW_STEP cycles a
-  // claim. Once the order stands at the new request's claim it passes within
-  // E + L + 3 (D + 16), and its BISnp or its arrival at the channel follows as in
-  // behind_bound.
+  // The copy engine is idle, so the order reaches that claim after at most four
+  // claims of the three other hosts, one host twice when the first claim was
+  // taken where a step of the order left it. A streaming host's claim ends within
+  // E + L + 3 (D + 16) cycles of the order reaching it, with L = 67, and the
+  // fourth host's within E + L + (32 + 16), alone in its bank on the always ready
+  // channel (D = 32). The repeated claim is counted as a streaming host's, the
+  // longer of the two. Nothing in the round but the new request itself needs an
+  // entry at C4, so the allocation ring refuses no claiming slot. The
+  // specification gives no figure for the order to move from one claim to the
+  // next, for which we allow BELOW_STEP cycles a claim. Once the order stands at
+  // the new request's claim it passes within E + L + 3 (D + 16), and its BISnp or
+  // its arrival at the channel follows as in behind_bound.
   localparam int BELOW_ROUNDS = 16;
   localparam int BELOW_SENDS = 3;
   localparam int BELOW_HELD = 14;
@@ -2933,7 +2935,7 @@ module reloc_tb;
     queue_wait = (BELOW_AHEAD + 1) * (lines_cycles + 16);
     stream_claim = BELOW_AVAILABLE + BELOW_RETRY + queue_wait + BELOW_STEP;
     side_claim = BELOW_AVAILABLE + BELOW_RETRY + BELOW_SIDE_LINES + 16 + BELOW_STEP;
-    return 2 + queue_wait + 2 * stream_claim + side_claim + BELOW_AVAILABLE + BELOW_RETRY + queue_wait
+    return 2 + queue_wait + 3 * stream_claim + side_claim + BELOW_AVAILABLE + BELOW_RETRY + queue_wait
            + (held ? BEHIND_SNOOP : 3 * lines_cycles + 6);
   endfunction
 
@@ -3131,7 +3133,7 @@ module reloc_tb;
           string path;
           path = held ? $sformatf("%0d", BEHIND_SNOOP) : "3D + 6";
           event_name = mark_event(held, marked);
-          model::check_fail($sformatf("%s: host %0d op %0d line %h %s %0d cycles after its acceptance in cycle %0d, over the bound below ten free entries %0d = 2 + 3 (D + 16) + three claims + E + L + 3 (D + 16) + %s with D = %0d, E = %0d, L = %0d (ready %0d of %0d)",
+          model::check_fail($sformatf("%s: host %0d op %0d line %h %s %0d cycles after its acceptance in cycle %0d, over the bound below ten free entries %0d = 2 + 3 (D + 16) + four host claims + E + L + 3 (D + 16) + %s with D = %0d, E = %0d, L = %0d (ready %0d of %0d)",
                                       what, requester, op, line, event_name, (marked < 0 ? model::cycle : marked) - accepted,
                                       accepted, bound, path, lines_cycles, BELOW_AVAILABLE, BELOW_RETRY, highs[pattern],
                                       periods[pattern]));
@@ -3319,13 +3321,14 @@ module reloc_tb;
   // With at most two entries available, a request outside the claim at which the
   // order stands, which must leave two after its need of one, never has capacity,
   // so every host write that passes C2 is its host's claiming slot. The order
-  // reaches the copy engine's claim after at most one host claim, so between two
-  // copy lines at most one host write passes, and between the first and the last
-  // of N copy reads at most N - 1 host writes reach a channel, plus one at each end
-  // whose way to the channel may cross a copy read's: N + 1 in all.
+  // reaches the copy engine's claim after at most two host claims (two when the
+  // first was taken where a step of the order left it), so between two copy lines
+  // at most two host writes pass. Between the first and the last of N copy reads
+  // at most 2 (N - 1) host writes reach a channel, plus the two at each end whose
+  // way to the channel may cross a copy read's: 2N + 2 in all.
   localparam int SHARE_ROUNDS = 4;
   localparam int SHARE_LINES = 48;
-  localparam int SHARE_BOUND = SHARE_LINES + 1;
+  localparam int SHARE_BOUND = 2 * SHARE_LINES + 2;
   localparam int SHARE_HELD_FREE = 3;      // the watch fails at three free entries
   localparam int SHARE_LIMIT = 20000;      // cycles for all copy reads of a move
 
@@ -3390,7 +3393,7 @@ module reloc_tb;
         if (host_writes == 0)
           model::check_fail($sformatf("%s: no host write reached a channel during the move, so the hosts made no claim", what));
         if (host_writes > SHARE_BOUND)
-          model::check_fail($sformatf("%s: %0d host writes reached a channel between the first and the last of %0d copy reads, over the bound of one host claim between two copy lines, %0d = N + 1",
+          model::check_fail($sformatf("%s: %0d host writes reached a channel between the first and the last of %0d copy reads, over the bound of two host claims between two copy lines, %0d = 2N + 2",
                                       what, host_writes, SHARE_LINES, SHARE_BOUND));
         model::note($sformatf("%s: channel %0d to %0d, %0d copy reads in %0d cycles, %0d host writes between them, bound %0d, at most %0d between two copy reads, %0d to %0d entries in use, at least %0d at the ports",
                               what, source, 1 - source, SHARE_LINES, copy_reads[SHARE_LINES - 1] - copy_reads[0], host_writes,
