@@ -59,7 +59,9 @@ the mended RTL all 34 lines of ``tb/runs.txt`` pass (``runs/rtl_mends.rst``), an
 and ``copy_below_ten`` were added for the capacity claim, and on the RTL of
 ``1c6eb39`` all 36 lines pass (29 s, three jobs). ``copy_claim_share`` was added
 for the copy engine's share of the claims, and at ``7d1cc0e`` all 37 lines pass
-(26.6 s, three jobs).
+(26.6 s, three jobs). With the bounds of ``new_below_ten`` and ``copy_claim_share``
+moved to the corrected capacity order (design review R9-6), all 37 pass at
+``cbe4f80`` (28.2 s, three jobs).
 
 ================================ ====================================================================
 Run                              What it covers
@@ -97,7 +99,7 @@ Run                              What it covers
 ``apb_short_reset``              a minimum core reset swept over an APB read of ID after the core's answer; a consistent answer at the ports and a steady core answer while the APB side samples it
 ``new_below_ten``                review row R8-2: new own, shared and current reads and writes sent one at a time into two hosts' write streams to their bank while 14 of the 16 entries wait on a fourth host's late BISnp answers and that host streams writes to another bank, in 16 rounds over four ready patterns, both channels and every requesting host; fewer than ten entries free in every cycle of the sends, each new request past C2 within the bound below ten free entries (below)
 ``copy_below_ten``               four moves of 64 unowned lines under the shortage of ``new_below_ten``, with the two streams on the source channel and the other two hosts streaming writes to banks of their own; each copy read at the source channel within the copy bound below ten free entries of the read before it (below)
-``copy_claim_share``             four moves of 48 unowned lines while 14 of the 16 entries wait on late BISnp answers and all four hosts stream writes that need an entry; between the first and the last of N copy reads at most N + 1 host writes at the channels (below)
+``copy_claim_share``             four moves of 48 unowned lines while 14 of the 16 entries wait on late BISnp answers and all four hosts stream writes that need an entry; between the first and the last of N copy reads at most 2N + 2 host writes at the channels (below)
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
@@ -141,28 +143,35 @@ The bound adds these terms:
 * The request is at C2 by a + 2. Until capacity refuses it, it passes within
   3 (D + 16) cycles of its first failure, since only the two streaming hosts can
   be ahead of it in its bank's queue.
-* A capacity refusal opens its host's claim. The order reaches the claim after
-  those of the three other requesters, each of which ends within
-  E + L + 3 (D + 16) cycles, or E + L + 48 for the fourth host, alone in its bank
-  on a channel with D = 32. E = 4 is the time in which two entries become
-  available, since only reservations in C3 to C5 take entries besides the held
-  ones, and L = 67. The specification gives no figure for the order to move from
-  one claim to the next, for which we allow 5 cycles a claim.
+* A capacity refusal opens its host's claim. The copy engine is idle, so the
+  order reaches the claim after at most four claims of the three other hosts.
+  The fourth comes only when the first was taken where a step of the order left
+  it, and one host then has two of them. A streaming host's claim ends within
+  E + L + 3 (D + 16) cycles, and the fourth host's within E + L + 48, since it is
+  alone in its bank on a channel with D = 32. We count the repeated claim as a
+  streaming host's, the longer of the two. E = 4 is the time in which two entries
+  become available, since only reservations in C3 to C5 take entries besides the
+  held ones, and L = 67. The specification gives no figure for the order to move
+  from one claim to the next, for which we allow 5 cycles a claim.
 * The request's own claim then ends within E + L + 3 (D + 16) cycles, and the
   BISnp or the arrival at the channel follows as in ``new_behind_stream``.
 
-With D from 192 to 320 cycles the bounds are 2,861 to 5,347 cycles. The longest
-wait seen is 120 cycles, 130 over ``+seed=1`` to ``8`` and
-``+verilator+seed+1`` to ``8``, and 120 at rotations 1 to 3. On the tracker of
-``main``, whose capacity order has no claim, the run fails in round 0
-(``host 0 op 0 line 00496482 had no BISnp 3827 cycles after its acceptance in
-cycle 4687, over the bound below ten free entries 3629``) and in every round up
-to round 5, where it stops at eight failed checks. The patch ``order_passes_claims``, in which the order
-moves on every cycle past open claims, fails it in round 1, and
-``no_spare_for_claim``, in which the other requests leave a claim no spare
-entries, in round 0. Both are caught through the fourth host's stream: its
-reservation just before the requester's turn in the order leaves too few entries
-for the requester at that turn.
+With D from 192 to 320 cycles the bounds are 3,561 to 6,431 cycles. Before the
+fourth claim was counted they were 2,861 to 5,347, and the longest wait seen was
+120 cycles, 130 over ``+seed=1`` to ``8`` and ``+verilator+seed+1`` to ``8``, and
+120 at rotations 1 to 3. At ``cbe4f80`` the longest wait is 125 cycles, and 132
+over ``+seed=1`` to ``8``. With the bench of ``cbe4f80`` on the tracker of
+``e557f57``, whose capacity order has no claim, the run fails in round 0
+(``host 0 op 0 line 00496482 had no BISnp 4719 cycles after its acceptance in
+cycle 4687, over the bound below ten free entries 4521``) and in every round up
+to round 4, where it stops at eight failed checks. The patch
+``order_passes_claims``, in which the order moves on every cycle past open
+claims, fails it in round 1, and ``no_spare_for_claim``, in which the other
+requests leave a claim no spare entries, in round 0, also at ``cbe4f80``. Both
+are caught through the fourth host's stream: its reservation just before the
+requester's turn in the order leaves too few entries for the requester at that
+turn. In all three failing builds every failed check is a request that had still
+not passed when the run gave up on it, 198 cycles after the bound.
 
 ``copy_below_ten`` holds a move to the copy engine's stated wait under the same
 shortage. Each of its four moves runs 64 unowned lines, few enough for the staging
@@ -170,10 +179,10 @@ buffer, so the next line is at C2 from the cycle after a line passes. Until
 capacity refuses a line it passes within 3 (D + 3) cycles of its first failure
 (H is 1 for the copy engine). A refusal opens the copy engine's claim, which the
 order reaches after the claims of the four hosts, bounded as in
-``new_below_ten`` (the specification now gives one host claim, so the run's bound
-is looser than it needs to be), and the line then passes within E + 3 (D + 3). Its read reaches
-the source channel within 3D + 6 more cycles, so each copy read must follow the
-one before, or the move's start, within the sum: 3,404 to 5,324 cycles for D of
+``new_below_ten`` (the specification gives two host claims, so the run's bound
+is looser than it needs to be), and the line then passes within E + 3 (D + 3).
+Its read reaches the source channel within 3D + 6 more cycles, so each copy read
+must follow the one before, or the move's start, within the sum: 3,404 to 5,324 cycles for D of
 192 to 320. The longest gap seen is 90 cycles, at seeds 1 to 8 of both kinds and
 rotations 1 to 3. It passes on the tracker of ``main`` too, with gaps of at most
 40 cycles, since the copy turn of that tracker bounds the copy line's wait. The
@@ -195,19 +204,26 @@ the ports in any cycle of a move. The bound follows from the capacity step:
   which the order stands would have to leave two after its need of one, so only
   claiming slots pass, and every host write that reaches a channel during the move
   passed as its host's claiming slot.
-* The order reaches the copy engine's claim after at most one host claim, so at
-  most one host write passes between two copy lines.
+* The order reaches the copy engine's claim after at most two host claims, two
+  only when the first was taken where a step of the order left it, so at most
+  two host writes pass between two copy lines.
 * Between the first and the last of N copy reads at the source channel at most
-  N - 1 host writes therefore reach the destination channel, plus one at each end
-  whose path to its channel may cross a copy read's: N + 1 = 49 for N = 48.
+  2 (N - 1) host writes therefore reach the destination channel, plus the two at
+  each end whose path to its channel may cross a copy read's: 2N + 2 = 98 for
+  N = 48. Before the correction of design review R9-6 the bound was N + 1 = 49.
 
 The run counts host first beats at the channels between consecutive copy reads.
 At ``7d1cc0e`` it sees 32 to 47 host writes a move and at most one between two
 copy reads, over ``+seed=1`` to ``8``, ``+verilator+seed+2`` and ``3``, rotations 1
 to 3 and a start of all ones. The claim's first order, which walked the five
 requesters (``order_walks_requesters``), gives 116 to 156 a move and up to four
-between two copy reads at the same eight seeds, and fails in every move. The run
-needs the hosts' writes to pass, and fails if none reaches a channel during a move.
+between two copy reads at the same eight seeds, and fails in every move. At
+``cbe4f80``, against the bound of 98, the run sees the same 32 to 47 a move and
+at most one between two copy reads over ``+seed=1`` to ``8``, and
+``order_walks_requesters`` still gives 116 to 156 and fails in all 32 moves. No
+move shows two host writes between two copy reads, so the run does not drive the
+longer wait of R9-6. The run needs the hosts' writes to pass, and fails if none
+reaches a channel during a move.
 
 Decoder maps
 ~~~~~~~~~~~~

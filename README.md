@@ -59,9 +59,9 @@ stays open, as do R8-5 to R8-7 and R8-9. `new_below_ten`, written from the
 specification by someone other than the RTL's author, holds new requests to the
 claiming slot's bound with at most two entries available and fails on the tracker
 of the mends; `copy_below_ten` does the same for a move. `copy_claim_share` holds a
-move under that shortage to one host claim between two copy lines and catches the
+move under that shortage to two host claims between two copy lines and catches the
 claim's first order (`order_walks_requesters`). `make bench` passes all 37 runs at
-`aa2db0f`, and the fault patches of the claim are caught.
+`cbe4f80`, and the fault patches of the claim are caught.
 
 The layout of this state is a new run of the flow from synthesis; the earlier
 layout had no ECO or metal-change script of its own, so none is kept.
