@@ -1119,6 +1119,15 @@ Known weaknesses
   host writes at the channels, not claims, so it holds only while at most two
   entries are available, which the run checks at the ports, and while the hosts'
   requests need one entry each.
+* The capacity order takes a claim that opens where a step of the order left it
+  without counting a turn (design review R9-6), so the copy engine can wait behind
+  two host claims and a host behind four. The specification and the bounds of
+  ``new_below_ten`` and ``copy_claim_share`` allow for it, but no run drives
+  that wait, and an order that gave two host claims before every copy line would
+  pass ``copy_claim_share`` (98 allowed against 116 for the first order). The
+  cycle model's stricter count of turns,
+  ``tests/cases/model_misses/model_pipe_order_counts_step_claims.patch``, fails on
+  it and is kept out of ``make model-faults``.
 * Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
   (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
   ``2108485``). Released requests lost their bank's read, again and again, to
