@@ -38,7 +38,8 @@ File                        Contents                          Check in ``make vi
 ``reloc_func_slow.sdc`` and constraints by mode and corner,   names no file, sourced script or reference
 three more                  port budgets as numbers           pin, and read back gives the block's own
                                                               slack at every port, or less by at most
-                                                              20 ps
+                                                              the reference register's late less early
+                                                              arrival
 ``flow/tech/``              the derived technology scripts    ``make test-derive-tech``, and
                                                               ``flow/tech/README.rst``
 =========================== ================================= =============================================
@@ -138,25 +139,45 @@ The resolved files add those arrivals into the delays:
 ================ ============ ============ ============ ============
 Reference        Slow, early  Slow, late   Fast, early  Fast, late
 ================ ============ ============ ============ ============
-``core_clk``     294.1 ps     344.2 ps     197.1 ps     229.0 ps
-``apb_clk``      89.8 ps      106.5 ps     59.1 ps      69.1 ps
+``core_clk``     275.7 ps     320.6 ps     173.2 ps     201.4 ps
+``apb_clk``      73.9 ps      88.2 ps      46.8 ps      53.9 ps
 ================ ============ ============ ============ ============
 
-So a host input at the slow corner reads ``-max 704.2`` (360 + 344.2) and
-``-min 294.1``, and a host output ``-max 65.9`` (360 - 294.1) and ``-min -344.2``.
+So a host input at the slow corner reads ``-max 680.6`` (360 + 320.6) and
+``-min 275.7``, and a host output ``-max 84.3`` (360 - 275.7) and ``-min -320.6``.
 The first lines of each file name the reference registers with their clock and
-arrivals, and the mean register arrival (319.0 ps for ``core_clk`` at the slow
-corner, 207.4 ps at the fast one). These figures are from ``make views`` on the
-build of ``624d5d4`` (``runs/signoff.rst``).
+arrivals, and the mean register arrival (296.8 ps for ``core_clk`` at the slow
+corner, 193.6 ps at the fast one). These figures are from ``make views`` on the
+CI build of ``53160bb``, whose final DEF is that of this state's build
+(``runs/ci_53160bb.rst``), with the SDC writer of ``7c93715`` (``runs/views.rst``).
 
 Read back, the resolved files give the block's own slack at every port or less,
-by up to 36.8 ps at the slow corner (``m0_req_last``) and 17.9 ps at the fast one
-(``h2_drs_data[120]``), because numbers cannot carry the common-path credit between
-the reference register and the port's own. That credit is at most the reference
-register's late less early arrival (50.1 and 31.9 ps for ``core_clk``), which is
-the most pessimism an integrator should expect from the resolved file.
+by up to 23.2 ps at the slow corner (``h3_bisnp_addr[24]``, hold) and 16.2 ps at
+the fast one (``scan_out[12]``, setup), because numbers cannot carry the
+common-path credit between the reference register and the port's own. That
+credit is at most the reference register's late less early arrival (44.9 and
+28.2 ps for ``core_clk``), which is the most pessimism an integrator should
+expect from the resolved file.
+
 The resets keep their ``set_max_delay -ignore_clock_latency`` of one period of
-their own clock, with no hold check.
+their own clock, with no hold check. In shift mode ``test_mode`` bypasses both
+reset synchronizers, so ``core_rst_n`` reaches the 14 ready outputs
+(``h*_req_ready``, ``h*_rwd_ready``, ``h*_birsp_ready``, ``m*_rsp_ready``) and
+``apb_rst_n`` reaches ``apb_pready`` through logic alone, under that bound. On
+such a path the timer drops the output delay's reference arrival, because the
+bound ignores clock latency, but it cannot drop the arrival from a resolved
+number. The shift files therefore repeat the bound for those outputs, less the
+early arrival that their ``-max`` delay holds. At the slow corner they read::
+
+    set_max_delay -ignore_clock_latency -from [list [get_ports {apb_rst_n}] [get_ports {core_rst_n}]] \
+        -to [get_ports {h0_birsp_ready ... m1_rsp_ready}] 9724.3435
+    set_max_delay -ignore_clock_latency -from [list [get_ports {apb_rst_n}] [get_ports {core_rst_n}]] \
+        -to [get_ports {apb_pready}] 9926.0760
+
+which is 10 ns less 275.7 and 73.9 ps. The fast corner's bounds are 9826.8284
+and 9953.1721 ps. Read back, these paths give the block's own slack to within
+0.001 ps. The functional files have no such line, because with ``test_mode`` low
+no reset reaches an output through logic alone.
 
 The block buffers every port (sign-off's electrical check passed on the whole
 run of ``624d5d4``).
@@ -357,5 +378,5 @@ What the views leave out
 - SPEF: the kit has one set of extraction rules, so both corners' files hold the
   same extraction. The 1,098 nets of unused full-adder carry outputs have no load
   and no wire, and are not in it.
-- SDC: the common-path credit (up to 18.6 ps). Each file holds one corner's
+- SDC: the common-path credit (up to 23.2 ps). Each file holds one corner's
   numbers, so a top level that times both corners reads the file of each.

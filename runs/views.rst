@@ -114,6 +114,66 @@ reference comment, as the SDC is now written. ``make views`` on the build of
 figures, with 0 faults in all four files; its largest fast-corner loss is 17.35 ps
 at ``scan_out[7]``.
 
+Reset bounds in shift
+---------------------
+
+``make views`` on the CI build of ``53160bb`` (``runs/ci_53160bb.rst``) failed in
+``views-sdc``. The functional files passed, and each shift file had 16 faults,
+every one a port whose resolved slack was above the block's own::
+
+    FAIL slacks: core_rst_n setup 8869.44 ps under the mode's SDC, 9145.10 ps read back
+    FAIL slacks: h0_req_ready setup 8949.23 ps under the mode's SDC, 9224.89 ps read back
+    FAIL slacks: apb_rst_n setup 5158.27 ps under the mode's SDC, 5232.19 ps read back
+
+In shift, ``test_mode`` bypasses the reset synchronizers, and these ports' worst
+paths run from a reset pin to a ready output (or ``apb_pready``) through logic
+alone, under ``set_max_delay -ignore_clock_latency``. The timer's report of
+``core_rst_n`` to ``h0_req_ready`` at the slow corner gives the same arrival,
+690.77 ps, under both files, with the reference register's late arrival in the
+input delay. The required times differ:
+
+================================ ============================ ============================
+Line of the report               Mode's SDC                   Resolved SDC
+================================ ============================ ============================
+``max_delay``                    10000.00                     10000.00
+``output external delay``        -360.00                      -84.34
+``data required time``           9640.00                      9915.66
+``slack``                        8949.23                      9224.89
+================================ ============================ ============================
+
+Under a bound that ignores clock latency the timer takes the reference
+register's arrival out of an output delay, as capture latency, and subtracts the
+budget alone. In the resolved file the early arrival (275.66 ps) is part of the
+number, so it counted as slack. The mode's SDC is the right answer for the
+integrator, since the bound says that clock latency does not count on these
+paths, and it is the answer that sign-off timed. The constraints are not at
+fault and were left as they are.
+
+The writer now repeats each ``-ignore_clock_latency`` bound for the resolved
+outputs that it reaches (found with the timer in the same session), less the
+arrival that each output's delay holds on that side. Naming the ports in ``-to``
+gives the new lines priority over the original. Each shift file gains two lines,
+10 ns less the early arrival of ``core_clk`` for the 14 ready outputs and less
+that of ``apb_clk`` for ``apb_pready``. The functional files came out byte for
+byte as before, because no bound there reaches an output.
+
+=========== ============================== =========================================
+Mode/corner Before: faults, largest gain   After (``7c93715``): faults, largest loss
+=========== ============================== =========================================
+func slow   0                              0, 23.17 ps (``h3_bisnp_addr[24]``)
+func fast   0                              0, 16.18 ps (``scan_out[12]``)
+shift slow  16, 275.66 ps (``core_rst_n``) 0, 23.17 ps (``h3_bisnp_addr[24]``)
+shift fast  16, 173.18 ps (``core_rst_n``) 0, 16.18 ps (``h0_drs_data[104]``)
+=========== ============================== =========================================
+
+At the 16 ports the read-back now equals the block's slack to within 0.001 ps
+at both corners. The whole of ``make views`` then passed in 7 minutes on four
+threads, and ``make test-views`` passed. The layout was not rebuilt: the build's
+stamps matched this branch's flow inputs. A bound under ``-ignore_clock_latency``
+to one edge (``-rise_to``) or one that already names a resolved output in its
+``-to`` stops the writer with an error, since neither occurs in these
+constraints and neither rule was written.
+
 Tests on bad inputs
 -------------------
 

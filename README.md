@@ -112,7 +112,7 @@ tracks. Those branches are not kept in this repository.
 | DRC | no marker beyond a stock block's | pass (118 of 589 windows) | `runs/signoff_0f542e7.rst`; earlier draws in `runs/drc_v1s2.rst` | closed |
 | Placement-stage setup, ideal clocks | at least 0 | +24.1 ps | `make check-place` in `runs/ci_0f542e7.rst` | closed |
 | Global-route overflow before detailed routing | 0 | 284 tracks on this build (633 on `c611d22`; 117 on branch `overflow3`) | route log, `runs/reloc_congestion.png`, `runs/overflow_merged.rst`, `runs/candidate.rst` | open |
-| Hand-off views built and read back | every view | not run on this build; all pass on `624d5d4`; the resolved SDC reads at most 36.8 ps below the mode's SDC, within the reference register's spread of 50.1 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
+| Hand-off views built and read back | every view | all pass on this build's layout (CI build of `53160bb`, SDC writer of `7c93715`); the resolved SDC reads at most 23.2 ps below the mode's SDC, within the reference register's spread of 44.9 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
