@@ -77,6 +77,46 @@ Check                                            Result
 ``copy_waits_for_host_claims``                   caught by ``copy_under_load``, also on ``fa11706``
 ================================================ ==========================================
 
+The run ``copy_claim_share`` (``7d1cc0e``) checks the copy engine's share of the
+claims, which ``copy_below_ten``'s gap bound cannot see: between the first and
+the last of N copy reads only a bounded number of host writes may reach the
+channels. Its first bound was N + 1 = 49 for N = 48, one host claim between two
+copy lines. At ``7d1cc0e`` it saw 32 to 47 host writes a move and at most one
+between two copy reads, over ``+seed=1`` to ``8``, ``+verilator+seed+2`` and
+``3``, rotations 1 to 3 and a start of all ones. The first form's order
+(``order_walks_requesters``) gave 116 to 156 a move and up to four between two
+copy reads at the same eight seeds, and failed in every move. ``make bench``
+passed 37 of 37 (26.6 s, three jobs).
+
+Bounds after design review R9-6
+-------------------------------
+
+The cycle model's order checks found that a claim that opens where a step of the
+order left it is taken without a turn, so the copy engine can wait behind two
+host claims and a host behind four (design review R9-6). The specification took
+the longer waits at ``b2f2017``, and at ``cbe4f80`` the bench followed:
+
+=========================================== ======================== ========================
+Figure                                      before ``cbe4f80``       ``cbe4f80``
+=========================================== ======================== ========================
+``new_below_ten`` bound, D of 192 to 320    2,861 to 5,347 cycles    3,561 to 6,431 cycles
+``new_below_ten`` longest wait              120 cycles, 130 over     125 cycles, 132 over
+                                            ``+seed=1`` to ``8``     ``+seed=1`` to ``8``
+``copy_claim_share`` bound, N = 48          N + 1 = 49               2N + 2 = 98
+``copy_claim_share`` host writes a move     32 to 47                 32 to 47
+``order_walks_requesters`` on it            116 to 156 a move,       116 to 156 a move,
+                                            fails every move         fails all 32 moves
+``make bench``                              37 of 37, 26.6 s         37 of 37, 28.2 s
+=========================================== ======================== ========================
+
+The earlier figures of ``new_below_ten`` are those of the RTL of ``1c6eb39``
+above, where its longest wait was also 120 cycles at rotations 1 to 3, and those
+of ``copy_claim_share`` and ``make bench`` are of ``7d1cc0e``. At
+``cbe4f80`` ``order_passes_claims`` and ``no_spare_for_claim`` still fail
+``new_below_ten`` (rounds 1 and 0), and the tracker of ``e557f57`` fails it in
+round 0. No move of ``copy_claim_share`` shows two host writes between two copy
+reads, so the run does not drive the longer wait.
+
 Layout
 ------
 

@@ -46,6 +46,10 @@ Check                                            main's bank          this RTL
 ``released_reads``, seeds 1 to 20                0 of 20              20 of 20
 wait from the last BIRsp to the channel          over 150 cycles      10 to 28 cycles
 runs with a round that never drains              13 of 20             none
+released requests at a channel, one round        not counted, the     85 to 146
+                                                 runs stop early
+first failed check                               cycles 4,799 to      none
+                                                 9,512
 ``make bench TB_THREADS=3``                      not run              19 of 19, 13 s
 every run of ``tb/runs.txt``, seeds 1 to 8       not run              152 of 152
 ``eviction``, seeds 1 to 60                      not run              60 of 60

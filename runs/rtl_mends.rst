@@ -12,10 +12,11 @@ Faults and causes
 =========================== ======================================================================================
 Run                         Fault and cause
 =========================== ======================================================================================
-``write_back_parked``,      Holders' write-backs never won their bank's read while other hosts' requests were
-``set_contention``          parked on the set's entries. The bank picks its reader before the stall decision,
+``write_back_parked``       Holders' write-backs never won their bank's read while other hosts' requests were
+                            parked on the set's entries. The bank picks its reader before the stall decision,
                             a write-back had no precedence over requests that the tracker match parks, and a
                             host's parked request and its write-back counted as one requester. Deadlock.
+``set_contention``          The same deadlock, with irregular traffic on two or three lines of one set.
 ``retire_clear_busy``       A retired-way clear taken while another set of the bank won the pick read and
                             rewrote the OR of the two sets, because the read address took the pick's set while
                             the clear held the bank.
@@ -30,6 +31,34 @@ Run                         Fault and cause
 ``apb_short_reset``         After a core reset of the minimum length the core captured the still open APB
                             request again and reloaded its answer while the APB side sampled it.
 =========================== ======================================================================================
+
+On the RTL of ``ee9d564`` the nine failing lines stopped as below, with the first
+message where it was kept. ``new_behind_stream`` then had its first form, six
+requests into one stream judged by the bench's wait check. On the mended RTL all
+nine pass.
+
+=============================== ==================================================================
+Run                             First failure on the RTL of ``ee9d564``
+=============================== ==================================================================
+``new_behind_stream``           ``host 0 tag 0006 never completed``
+``write_back_parked``           ``host 3 write-back of line 00575d8a accepted in cycle 6135 has
+                                not reached its channel after 235 cycles``
+``set_contention``              the hang of ``write_back_parked``, with irregular traffic on two
+                                or three lines of one set (``+seed=6`` and ``+three_hosts +seed=5``)
+``retire_clear_busy``           ``host 2 write of line 00402008 completed while host 0 kept its
+                                copy from cycle 4842``
+``copy_under_load``             ``move not finished after 20000 cycles``
+``retired_set_read``            ``in a set with all four ways retired has no response after 2000
+                                cycles``
+``ready_in_reset``              the ready outputs high at and after the fall of core_rst_n,
+                                until the first core_clk edge in reset
+``apb_short_reset``             ``core answer changed to rdata 00000000 err 1``
+=============================== ==================================================================
+
+After a core reset of 4 core_clk cycles the answer at the ports stayed consistent
+in the RTL simulation, which has no wire delay. The run therefore judges the
+core's answer (``core_rdata``, ``core_err``) against ``u_apb.u_ack_sync.stage1``
+and ``u_apb.req`` inside the block, in the builds of ``tb/tb.mk``.
 
 Mends
 -----
@@ -100,7 +129,13 @@ host port to media port 8 cycles, unowned copy 2.000 cycles a line, owned copy
 67.25 cycles a line at a round trip of 1,108 cycles.
 
 ``make test-bench-faults`` at ``a7bf5b1``: 20 of 20 patches caught, in 33 minutes
-with three build threads beside other runs. ``make unit`` 5 of 5, ``make lint``
+with three build threads beside other runs. Once new requests took places too
+(``97ed54e``), ``released_room`` no longer caught ``released_leaves_on_read``, since
+a released request that leaves on its read rejoins behind at most four. At
+``18e8bbd`` the patch moved to ``released_siblings`` at rotation 1, which catches
+it through the order of the host's place, and the patches of
+``retire_clear_busy``, ``retired_set_read`` and ``write_back_parked`` took the
+messages of those runs as their ``Expect`` lines. ``make unit`` 5 of 5, ``make lint``
 clean, ``make xcheck`` and ``make test-xcheck`` pass. ``make model`` at
 ``c4dc402``: ``reloc_pipe`` 9,571,634 states, ``reloc_msg`` 6,035,798 and
 ``reloc_msg_evict`` 2,735,298, no error; the eight cycle-model fault cases are
