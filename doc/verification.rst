@@ -15,66 +15,52 @@ The testbench (``tb/``) drives four host models, two media models with their own
 latency and back-pressure, and an APB model. Its reference model holds the line
 data as the hosts must see it, so a move is transparent to it, and checks every
 DRS, NDR and BISnp, ownership as the hosts see it, and a final sweep of every
-touched line. Each run ends with ``BENCH PASS``. The twelve runs take 17.8 s
-together in the sign-off command's bench check at commit ``2cfde00`` (sum of the
-runs' wall times), against a budget of 40 s.
+touched line. Each run ends with ``BENCH PASS``.
 
-``tb/runs.txt`` holds twenty-four runs, each with its rotation of the decoder map
-(Decoder maps, below), and ``make bench`` runs them all. The sign-off
-command's bench check runs the twelve of ``design.json``, which may hold no more.
-The twelve directed runs (review findings S-1, S-3, S-4, R3-1, R3-5 and R5-2 to
-R5-5, released requests' bank reads and the order of a bank's queue) enter the
-sign-off command's coverage and mutant checks as an extra bench
-(``signoff/reloc.toml``). At commit ``66bb35a`` the bench check passed its twelve
-runs in 19.7 s of simulation, and ``make bench`` passed all fifteen runs of then.
-At commit ``9bfb2d4`` the sign-off command's bench check passes its twelve runs
-(58 s with its build, two jobs), and ``make bench`` passes all eighteen. At
-``3585f97``, with the map check and the rotations, ``make bench`` passes all
-eighteen (three jobs), and the sign-off command's bench check passes its twelve
-runs (125 s with its build, 10.5 s of simulation, three jobs). At ``ba38862``,
-where runs with two moves rotate the map between them, ``make bench`` again
-passes all eighteen and the bench check its twelve (120 s, 11.1 s of
-simulation). At ``06950dd``, with ``released_reads`` added, ``make bench`` passes
-all nineteen (13 s, three jobs). The run entered the extra bench at ``4aaa88b``.
+``tb/runs.txt`` holds 37 runs, each with its rotation of the decoder map
+(Decoder maps, below). ``make bench`` runs them all, and ``make ci`` runs
+``make bench``. The sign-off command's bench check runs the twelve of
+``design.json``, which may hold no more. The other 25 enter the sign-off
+command's coverage and mutant checks as an extra bench (``signoff/reloc.toml``).
+They are the directed runs of review findings S-1, S-3, S-4, R3-1, R3-5 and
+R5-2 to R5-5, of released requests' bank reads and of the order of a bank's
+queue, and the runs of the RTL mends and of the capacity claim.
 
-The sign-off command gives every run ``+verilator+seed+1`` ahead of its own
-plusargs. At ``3585f97`` and again at ``ba38862`` we ran each of the eighteen
-runs by hand with ``+verilator+seed+N`` ahead of its plusargs for N from 1 to 4,
-and all 72 passed both times. No run failed, so no RTL fault is open from it.
-``random_start`` carries ``+verilator+seed+7`` itself, and the simulator takes the
-last seed option, so its four runs were one run. Given after its plusargs, seeds 1
-to 4 pass in it as well. At ``06950dd`` we ran each of the nineteen runs with
-``+verilator+seed+N`` ahead of its plusargs for N from 1 to 8 (152 runs),
-``random_start`` with the seed after its plusargs for 1 to 8, and ``eviction``
-alone (``+test=eviction +verilator+seed+N``) for 1 to 60. All 220 passed. At
-``5e904cc``, with the five runs of the bank queue review, the same set has 260
-runs (192, 8 and 60), and all 260 passed. ``make bench`` passes all twenty-four
-(36.9 s of simulation, three jobs), of which ``released_order`` takes 2.8 s.
+============================ ============ ==============================================================
+Check                        Commit       Result
+============================ ============ ==============================================================
+``make bench``               ``cbe4f80``  37 of 37, 28.2 s with three jobs
+sign-off bench check         ``ba38862``  12 of 12, 120 s with its build, 11.1 s of simulation
+seed sweep                   ``5e904cc``  260 of 260 (every run at simulator seeds 1 to 8,
+                                          ``random_start`` at 1 to 8 and ``eviction`` at 1 to 60)
+``make test-bench-faults``   ``aa2db0f``  24 of 24 patches caught, 49 min with three build threads
+============================ ============ ==============================================================
 
-The last nine runs of the table below, with ``new_behind_stream``, were written
-for faults of the RTL of ``ee9d564``. On that RTL the first twenty-four runs and
-``set_contention +seed=3`` pass and the other nine fail, each on its own fault. On
-the mended RTL all 34 lines of ``tb/runs.txt`` pass (``runs/rtl_mends.rst``), and
-``make ci`` runs ``make bench``. No run takes more than 6 s. ``new_below_ten``
-and ``copy_below_ten`` were added for the capacity claim, and on the RTL of
-``1c6eb39`` all 36 lines pass (29 s, three jobs). ``copy_claim_share`` was added
-for the copy engine's share of the claims, and at ``7d1cc0e`` all 37 lines pass
-(26.6 s, three jobs). With the bounds of ``new_below_ten`` and ``copy_claim_share``
-moved to the corrected capacity order (design review R9-6), all 37 pass at
-``cbe4f80`` (28.2 s, three jobs).
+The sign-off command asks for all runs of its bench check to take less than 40 s
+together. It gives every run ``+verilator+seed+1`` ahead of its own plusargs. A
+seed sweep puts ``+verilator+seed+N`` there too, except for ``random_start``,
+which carries ``+verilator+seed+7`` itself. The simulator takes the last seed
+option, so that run takes its sweep seed after its plusargs. At ``fe3f206`` no
+run took more than 6 s.
+
+The runs from ``new_behind_stream`` to ``apb_short_reset`` were written for
+faults of the RTL of ``ee9d564``. Each of them but ``set_contention +seed=3``
+fails on that RTL, and all pass on the current RTL (``runs/rtl_mends.rst``).
+``new_below_ten``, ``copy_below_ten`` and ``copy_claim_share`` were written for
+the capacity claim (``runs/capacity_claim.rst``).
 
 ================================ ====================================================================
 Run                              What it covers
 ================================ ====================================================================
-``workload``                     sustained mix and the throughput figures; the power activity
-``core_reset``                   core reset alone in mid-traffic, at its minimum length, access in the first cycle after; reset pins in test mode
+``workload``                     sustained mix and the throughput figures, the power activity
+``core_reset``                   core reset alone in mid-traffic, at its minimum length, access in the first cycle after, reset pins in test mode
 ``apb_reset``                    APB reset alone, in every cycle of an APB-to-core transfer, both resets together
 ``random_start``                 a random start state of every register, both resets at minimum length
 ``move``                         a move with hosts active across the watermark, owned lines with write-backs, second review cases 1 and 2, a region of 2,304 lines
 ``commit``                       commit under continuous traffic, a request parked across the commit, every decoder word read back
 ``tracker_full``                 an owned move that fills the tracker, hosts needing entries (model finding 2)
 ``eviction``                     evictions in every bank, a second host reading the new line, a current read under back-invalidation in a filling set (model finding 1), evictions held on a silent victim holder, allocations in two successive cycles
-``dir_errors``                   four lines held and a fifth evicting one in an empty set of every bank (Mutants, below), single- and double-bit errors by injection, retired ways and their clear
+``dir_errors``                   four lines held and a fifth evicting one in an empty set of every bank (Mutants, below), single- and double-bit errors by injection, retired ways and their clear, then bursts of stray BIRsps and of media errors, each of which its counter must count
 ``coherence``                    writes and own reads against holders, an upgrade from a sole shared holder, two hosts writing each other's lines, BIConflict, different host maps, unsupported opcodes, model findings 3, 5 and 6
 ``random +seed=1``, ``+seed=2``  constrained random mixes
 ``three_conflicts``              review finding S-1: three BIConflicts of one host in a row while both conflict registers wait for DRS
@@ -89,21 +75,37 @@ Run                              What it covers
 ``released_siblings``            review finding R5-4: several released requests of one host in one bank
 ``released_decoder``             review finding R5-5: a decoder disabled or moved and committed while a request waits on its entry
 ``released_order``               the order of a bank's queue of held-back released requests, every bank and every pair of hosts at its front
-``new_behind_stream``            new own, shared and current reads and writes sent one at a time into two or three hosts' write streams to their bank, in 16 rounds over four ready patterns, both channels and every requesting host; each past C2 within the new request's bound (below)
-``write_back_parked``            two holders' write-backs of lines P and Q of one set while five requests hold or park on the set's two entries; each write-back at its channel within 67 + 5D + 8 = 235 cycles, every request done within 1,276 cycles
-``set_contention``               three or four hosts on two or three lines of one set, bursts against held BISnps, random gaps, stalls and round trips (``+seed``); every request done within 10,000 cycles
-``retire_clear_busy``            18 clears of a retired way while hosts hold and read the next four sets of its bank; every held line still snooped, the cleared way free again
-``copy_under_load``              a move of 256 unowned lines while four hosts oversubscribe 16 entries with round trips of 900 to 1,100 cycles; the move done within 20,000 cycles
-``retired_set_read``             all four ways of a set retired; a shared read and an own read of the set served within 2,000 cycles after a BISnp to every host
-``ready_in_reset``               core_rst_n falling mid-cycle under streams and answers; every host and media ready low at once and at the next edge, no beat taken there
-``apb_short_reset``              a minimum core reset swept over an APB read of ID after the core's answer; a consistent answer at the ports and a steady core answer while the APB side samples it
-``new_below_ten``                review row R8-2: new own, shared and current reads and writes sent one at a time into two hosts' write streams to their bank while 14 of the 16 entries wait on a fourth host's late BISnp answers and that host streams writes to another bank, in 16 rounds over four ready patterns, both channels and every requesting host; fewer than ten entries free in every cycle of the sends, each new request past C2 within the bound below ten free entries (below)
-``copy_below_ten``               four moves of 64 unowned lines under the shortage of ``new_below_ten``, with the two streams on the source channel and the other two hosts streaming writes to banks of their own; each copy read at the source channel within the copy bound below ten free entries of the read before it (below)
-``copy_claim_share``             four moves of 48 unowned lines while 14 of the 16 entries wait on late BISnp answers and all four hosts stream writes that need an entry; between the first and the last of N copy reads at most 2N + 2 host writes at the channels (below)
+``new_behind_stream``            new own, shared and current reads and writes sent one at a time into two or three hosts' write streams to their bank, in 16 rounds over four ready patterns, both channels and every requesting host, each past C2 within the new request's bound (below)
+``write_back_parked``            two holders' write-backs of lines P and Q of one set while five requests hold or park on the set's two entries, each write-back at its channel within 67 + 5D + 8 = 235 cycles and every request done within 1,276 cycles
+``set_contention``               three or four hosts on two or three lines of one set, bursts against held BISnps, random gaps, stalls and round trips (``+seed``), every request done within 10,000 cycles
+``retire_clear_busy``            18 clears of a retired way while hosts hold and read the next four sets of its bank, every held line still snooped and the cleared way free again
+``copy_under_load``              a move of 256 unowned lines while four hosts oversubscribe 16 entries with round trips of 900 to 1,100 cycles, the move done within 20,000 cycles
+``retired_set_read``             all four ways of a set retired, a shared read and an own read of the set served within 2,000 cycles after a BISnp to every host
+``ready_in_reset``               core_rst_n falling mid-cycle under streams and answers, every host and media ready low at once and at the next edge, no beat taken there
+``apb_short_reset``              a minimum core reset swept over an APB read of ID after the core's answer, a consistent answer at the ports and a steady core answer while the APB side samples it
+``new_below_ten``                review row R8-2: new own, shared and current reads and writes sent one at a time into two hosts' write streams to their bank while 14 of the 16 entries wait on a fourth host's late BISnp answers and that host streams writes to another bank, in 16 rounds over four ready patterns, both channels and every requesting host, with fewer than ten entries free in every cycle of the sends and each new request past C2 within the bound below ten free entries (below)
+``copy_below_ten``               four moves of 64 unowned lines under the shortage of ``new_below_ten``, with the two streams on the source channel and the other two hosts streaming writes to banks of their own, each copy read at the source channel within the copy bound below ten free entries of the read before it (below)
+``copy_claim_share``             four moves of 48 unowned lines while 14 of the 16 entries wait on late BISnp answers and all four hosts stream writes that need an entry, with at most 2N + 2 host writes at the channels between the first and the last of N copy reads (below)
 ================================ ====================================================================
 
 The workload run fails when a figure that meets its goal slips below it. One
 host's write rate (0.800 beats a cycle against 1.0) is not held, since it misses.
+
+``apb_short_reset`` judges the core's answer (``core_rdata``, ``core_err``)
+against ``u_apb.u_ack_sync.stage1`` and ``u_apb.req`` inside the block, because
+the RTL simulation has no wire delay and the answer at the ports stays
+consistent without the watch. Only the builds of ``tb/tb.mk`` (``make bench``,
+``make test-bench-faults``) define ``RELOC_TB_INTERNAL`` and so hold the watch.
+The sign-off command's builds check the answer at the ports alone.
+
+``+test=error_bursts`` runs the error phase of ``dir_errors`` alone (``make
+bench-one TEST=+test=error_bursts``). It sends six stray BIRsps from each host in
+successive cycles, then writes whose responses all carry ``error`` and arrive on
+both channels in every cycle, and ``PROTOCOL_ERRORS`` and ``MEDIA_ERRORS`` must
+count every one (``runs/error_counts.rst``).
+
+New requests and copy lines under load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``new_behind_stream`` holds each new request to the specification's bound for a
 new request in the bank queue, which applies while capacity does not refuse it,
@@ -111,14 +113,17 @@ that is while at least ten tracker entries are available, or twelve while the
 capacity order stands at a claim. No more than one request of a round keeps an
 entry past C4, but the run does not check the condition. A capacity refusal
 would put the request under the claim's longer bound, which ``new_below_ten``
-checks, and the tighter bound has held in every run. A request accepted in cycle a is at C2 by a + 2 and passes
-within 5 (D + 16) cycles of its first refusal there. A request for a line that
-another host holds exclusive must have its BISnp within 16 more cycles, an
-allowance of the bench, since the specification gives no figure for that path
-(14 cycles are seen from the send to the BISnp when nothing waits). Any other
-request must reach its channel within 3D + 6 more cycles, as in
-``released_room``. With D from 192 to 320 cycles the bounds are 1,058 to 2,648
-cycles. The longest wait seen is 157 cycles (178 over simulator seeds 1 to 8).
+checks, and the tighter bound has held in every run.
+
+A request accepted in cycle a is at C2 by a + 2 and passes within 5 (D + 16)
+cycles of its first refusal there. A request for a line that another host holds
+exclusive must have its BISnp within 16 more cycles, an allowance of the bench,
+since the specification gives no figure for that path (14 cycles are seen from
+the send to the BISnp when nothing waits). Any other request must reach its
+channel within 3D + 6 more cycles, as in ``released_room``. With D from 192 to
+320 cycles the bounds are 1,058 to 2,648 cycles. At ``b7c93f8`` the longest
+wait seen was 157 cycles (178 over simulator seeds 1 to 8).
+
 Without its place a new request passes only when one of its retries meets a free
 place of the issue queue, and that depends on the phase of the retries against
 the ready pattern. The rounds therefore change the pattern (ready in 1 of 8, 1
@@ -137,8 +142,8 @@ available. It also streams writes to a bank of the other channel, which is alway
 ready, so three other requesters want entries in nearly every cycle. In every
 cycle of the sends the run counts the entries whose BISnp no host has answered
 and fails if fewer than seven are seen, and it reads ``TRACKER_OCCUPANCY`` before
-the sends and after each one. At least 14 are seen at the ports, and the register reads 14 to 16.
-The bound adds these terms:
+the sends and after each one. At least 14 are seen at the ports, and the register
+reads 14 to 16. The bound adds these terms:
 
 * The request is at C2 by a + 2. Until capacity refuses it, it passes within
   3 (D + 16) cycles of its first failure, since only the two streaming hosts can
@@ -156,39 +161,41 @@ The bound adds these terms:
 * The request's own claim then ends within E + L + 3 (D + 16) cycles, and the
   BISnp or the arrival at the channel follows as in ``new_behind_stream``.
 
-With D from 192 to 320 cycles the bounds are 3,561 to 6,431 cycles. Before the
-fourth claim was counted they were 2,861 to 5,347, and the longest wait seen was
-120 cycles, 130 over ``+seed=1`` to ``8`` and ``+verilator+seed+1`` to ``8``, and
-120 at rotations 1 to 3. At ``cbe4f80`` the longest wait is 125 cycles, and 132
-over ``+seed=1`` to ``8``. With the bench of ``cbe4f80`` on the tracker of
-``e557f57``, whose capacity order has no claim, the run fails in round 0
-(``host 0 op 0 line 00496482 had no BISnp 4719 cycles after its acceptance in
-cycle 4687, over the bound below ten free entries 4521``) and in every round up
-to round 4, where it stops at eight failed checks. The patch
-``order_passes_claims``, in which the order moves on every cycle past open
-claims, fails it in round 1, and ``no_spare_for_claim``, in which the other
-requests leave a claim no spare entries, in round 0, also at ``cbe4f80``. Both
-are caught through the fourth host's stream: its reservation just before the
-requester's turn in the order leaves too few entries for the requester at that
-turn. In all three failing builds every failed check is a request that had still
-not passed when the run gave up on it, 198 cycles after the bound.
+With D from 192 to 320 cycles the bounds are 3,561 to 6,431 cycles. At
+``cbe4f80`` the longest wait is 125 cycles, and 132 over ``+seed=1`` to ``8``.
+
+With the bench of ``cbe4f80`` on the tracker of ``e557f57``, whose capacity order
+has no claim, the run fails in round 0 (``host 0 op 0 line 00496482 had no BISnp
+4719 cycles after its acceptance in cycle 4687, over the bound below ten free
+entries 4521``) and in every round up to round 4, where it stops at eight failed
+checks. The patch ``order_passes_claims``, in which the order moves on every
+cycle past open claims, fails it in round 1, and ``no_spare_for_claim``, in which
+the other requests leave a claim no spare entries, in round 0, also at
+``cbe4f80``. Both are caught through the fourth host's stream. Its reservation
+just before the requester's turn in the order leaves too few entries for the
+requester at that turn. In all three failing builds every failed check is a
+request that had still not passed when the run gave up on it, 198 cycles after
+the bound.
 
 ``copy_below_ten`` holds a move to the copy engine's stated wait under the same
-shortage. Each of its four moves runs 64 unowned lines, few enough for the staging
-buffer, so the next line is at C2 from the cycle after a line passes. Until
-capacity refuses a line it passes within 3 (D + 3) cycles of its first failure
-(H is 1 for the copy engine). A refusal opens the copy engine's claim, which the
-order reaches after the claims of the four hosts, bounded as in
-``new_below_ten`` (the specification gives two host claims, so the run's bound
-is looser than it needs to be), and the line then passes within E + 3 (D + 3).
-Its read reaches the source channel within 3D + 6 more cycles, so each copy read
-must follow the one before, or the move's start, within the sum: 3,404 to 5,324 cycles for D of
-192 to 320. The longest gap seen is 90 cycles, at seeds 1 to 8 of both kinds and
-rotations 1 to 3. It passes on the tracker of ``main`` too, with gaps of at most
-40 cycles, since the copy turn of that tracker bounds the copy line's wait. The
-patch ``copy_waits_for_host_claims`` fails it in move 0, ``order_passes_claims``
-in move 1 and ``no_spare_for_claim`` in move 2; the case file names
-``copy_under_load`` for the first.
+shortage. Each of its four moves runs 64 unowned lines, few enough for the
+staging buffer, so the next line is at C2 from the cycle after a line passes.
+Until capacity refuses a line it passes within 3 (D + 3) cycles of its first
+failure (H is 1 for the copy engine). A refusal opens the copy engine's claim,
+which the order reaches after the claims of the four hosts, bounded as in
+``new_below_ten``. The specification gives two host claims, so the run's bound
+is looser than it needs to be. The line then passes within E + 3 (D + 3). Its
+read reaches the source channel within 3D + 6 more cycles, so each copy read must
+follow the one before, or the move's start, within the sum, which is 3,404 to
+5,324 cycles for D of 192 to 320.
+
+On the RTL of ``1c6eb39`` the longest gap seen was 90 cycles, at seeds 1 to 8 of
+both kinds and rotations 1 to 3. The run also passes on the tracker of
+``e557f57``, with gaps of at most 40 cycles, because the copy turn of that
+tracker bounds the copy line's wait. The patch ``copy_waits_for_host_claims``
+fails it in move 0, ``order_passes_claims`` in move 1 and ``no_spare_for_claim``
+in move 2. The case file of the first names ``copy_under_load``, which also
+catches it.
 
 ``copy_claim_share`` holds a move to the copy engine's share of the claims, which
 the gap bound above cannot see. Before each of its four moves two hosts own-read
@@ -197,8 +204,8 @@ stream writes of lines that no host holds to banks of their own on the
 destination channel, which is always ready. A write may need one entry, so C2
 reserves one, but it takes none at C4, since no host holds its line. Every host
 therefore wants entries in nearly every cycle, and the shortage stays at 14
-entries in use. The run fails if fewer than 14 are seen at
-the ports in any cycle of a move. The bound follows from the capacity step:
+entries in use. The run fails if fewer than 14 are seen at the ports in any cycle
+of a move. The bound follows from the capacity step:
 
 * With at most two entries available, a request other than the claiming slot at
   which the order stands would have to leave two after its need of one, so only
@@ -209,21 +216,16 @@ the ports in any cycle of a move. The bound follows from the capacity step:
   two host writes pass between two copy lines.
 * Between the first and the last of N copy reads at the source channel at most
   2 (N - 1) host writes therefore reach the destination channel, plus the two at
-  each end whose path to its channel may cross a copy read's: 2N + 2 = 98 for
-  N = 48. Before the correction of design review R9-6 the bound was N + 1 = 49.
+  each end whose path to its channel may cross a copy read's. That gives
+  2N + 2 = 98 for N = 48.
 
 The run counts host first beats at the channels between consecutive copy reads.
-At ``7d1cc0e`` it sees 32 to 47 host writes a move and at most one between two
-copy reads, over ``+seed=1`` to ``8``, ``+verilator+seed+2`` and ``3``, rotations 1
-to 3 and a start of all ones. The claim's first order, which walked the five
-requesters (``order_walks_requesters``), gives 116 to 156 a move and up to four
-between two copy reads at the same eight seeds, and fails in every move. At
-``cbe4f80``, against the bound of 98, the run sees the same 32 to 47 a move and
-at most one between two copy reads over ``+seed=1`` to ``8``, and
-``order_walks_requesters`` still gives 116 to 156 and fails in all 32 moves. No
-move shows two host writes between two copy reads, so the run does not drive the
-longer wait of R9-6. The run needs the hosts' writes to pass, and fails if none
-reaches a channel during a move.
+At ``cbe4f80`` it sees 32 to 47 host writes a move and at most one between two
+copy reads over ``+seed=1`` to ``8``. The patch ``order_walks_requesters``, an
+order that walks the five requesters one a cycle from a closed claim, gives 116
+to 156 a move and fails in all 32 moves. No move shows two host writes between
+two copy reads, so the run does not drive the longer wait of R9-6. The run needs
+the hosts' writes to pass, and fails if none reaches a channel during a move.
 
 Decoder maps
 ~~~~~~~~~~~~
@@ -252,9 +254,9 @@ and so does each rotation between moves (below). The check asks for the followin
 Each host's move decoder, and so the shadow word that a move writes, comes from
 the map, and the bench's copy of the active decoders follows each commit. A slip
 prints the decoder and its fields and stops the run with ``BENCH FAIL``.
-``make test-bench-maps`` plants eight bad maps with ``+map_fault``
-(``tests/cases/bench_maps.txt``), and each stops its run with the expected
-message:
+``make test-bench-maps`` is run by hand. It plants eight bad maps with
+``+map_fault`` (``tests/cases/bench_maps.txt``), and each must stop its run with
+the expected message:
 
 ================ ================== ==================================================================
 Planted map      Run                First message
@@ -267,12 +269,13 @@ Planted map      Run                First message
                                     255, the other place of slot 0
 ``unmapped``     ``workload``       as programmed: host 0 decoder 3 maps granule 000104, which stands
                                     for an unmapped address
-``shadow``       ``workload``       after a move's shadow write: host 1 decoder 3 takes slot 0 to
-                                    channel 1 granule 254
+``shadow``       ``workload``       after a move's shadow write: host 1 decoder 3 takes granule 0a0010
+                                    of slot 0 to channel 1 granule 254
 ``shadow_back``  ``retired_copy``   after the move's shadow write (the second move, back to the
-                                    source): host 1 decoder 3 takes slot 0 to channel 0 granule 1
-``rotation``     ``move``           after the rotation to 1: host 1 decoder 0 takes slot 0 to channel
-                                    0 granule 0, the plan has channel 1 granule 255
+                                    source): host 1 decoder 3 takes granule 0a0010 of slot 0 to
+                                    channel 0 granule 1
+``rotation``     ``move``           after the rotation to 1: host 1 decoder 0 takes granule 0a0010 of
+                                    slot 0 to channel 0 granule 0, the plan has channel 1 granule 255
 ================ ================== ==================================================================
 
 ``size_256`` gives host 0's decoder 1 the size and first granule that would
@@ -281,9 +284,8 @@ Every case but ``shadow_back`` and ``rotation`` stops at the start-up check.
 ``shadow_back`` shows the check of each move, and ``rotation`` the check of a
 rotation between moves, which here leaves host 1's moved decoder at the source.
 
-The maps are those that the bench had before the check, except that each host's
-unmapped granule now lies at the limit of one of its decoders, so that the
-limit compare alone decides an unmapped request. An entry is a decoder's
+Each host's unmapped granule lies at the limit of one of its decoders, so that
+the limit compare alone decides an unmapped request. An entry is a decoder's
 fields. With ``+map_rotate=N``, described below, the entries change decoders but
 not fields.
 
@@ -329,55 +331,47 @@ with two moves (``move`` and both ``random`` runs) takes the next rotation for
 the second. Between the moves, with the hosts idle, the bench lays the map out
 at that rotation with slot 0 where it is, checks it against the decode rule,
 writes every decoder of every host, commits them with one ``COMMIT`` write and
-reads every word back. The decoder that maps slot 0 at each rotation:
+reads every word back. The decoder that maps slot 0 at each rotation, and the
+runs that start there:
 
 ======== ====== ====== ====== ====== ===================================================
 Rotation Host 0 Host 1 Host 2 Host 3 Runs (second move)
 ======== ====== ====== ====== ====== ===================================================
-0        0      3      0      1      ``workload``, ``move``, ``random +seed=1``
+0        0      3      0      1      ``workload``, ``move``, ``random +seed=1``, and
+                                     every run from ``new_behind_stream`` on
 1        1      0      1      2      ``core_reset``, ``dir_errors``,
                                      ``retired_write_back``, ``victim_parked``,
-                                     ``released_reads`` (``move``, ``random +seed=1``)
+                                     ``released_reads``, ``released_siblings``
+                                     (``move``, ``random +seed=1``)
 2        2      1      2      3      ``random_start``, ``commit``, ``tracker_full``,
                                      ``random +seed=2``, ``allocation_ring``,
-                                     ``retired_copy``
+                                     ``retired_copy``, ``released_room``,
+                                     ``released_decoder``
 3        3      2      3      0      ``apb_reset``, ``eviction``, ``coherence``,
-                                     ``three_conflicts``, ``retired_pending``
+                                     ``three_conflicts``, ``retired_pending``,
+                                     ``released_banks``, ``released_order``
                                      (``random +seed=2``)
 ======== ====== ====== ====== ====== ===================================================
 
 Every rotation has moves with the hosts active, and the random runs alone take
 slot 0 to all sixteen decoders during a move. The twelve runs of ``design.json``
-hold all of them. Before the rotations only four decoders did. Rotation changes
-no timing, since every request decodes to the same place: each of the eighteen
-runs of then takes the same number of cycles at all four starting rotations. The
-throughput figures are those of rotation 0. Every move still starts at line 0 of
-slot 0.
+include both random runs and runs at every rotation. Rotation changes no timing, since every request decodes
+to the same place. At ``ba38862`` each of the eighteen runs of that bench took
+the same number of cycles at all four starting rotations. The throughput figures
+are those of rotation 0. Every move starts at line 0 of slot 0.
 
 We checked what the rotations catch on a scratch copy of the RTL under
 ``build/``, not committed, in which plusargs switch on one fault in one decoder
 of one host: its region test never true, its destination one granule too high,
 or its reverse decode of a destination line for a host that has not committed
-never hitting. That makes 48 faults, each run against the nine runs with moves:
+never hitting. That makes 48 faults, each run against the nine runs with moves
+of ``ba38862``. Every fault was caught, 16 of 16 of each kind, each by one or two
+runs, every one of them in ``design.json``. The reverse decode of a moved-back
+line is the thinnest, caught by one run alone for 14 of the 16 decoders.
+``runs/decoder_rotations.rst`` compares the rotations with a bench that had one
+rotation a run.
 
-=============================================== ============ ============ ============
-Runs                                            Region test  Destination  Reverse
-=============================================== ============ ============ ============
-every run at rotation 0                         4 of 16      4 of 16      4 of 16
-one rotation a run (``3585f97``)                12 of 16     12 of 16     9 of 16
-second moves rotated (``ba38862``)              16 of 16     16 of 16     16 of 16
-=============================================== ============ ============ ============
-
-With one rotation a run, the region test and destination faults of host 1 at
-decoder 3, hosts 0 and 2 at decoder 3 and host 3 at decoder 0 escaped every run, because only the random
-runs reach the destination path of every host. ``move`` drives it for hosts 0, 2
-and 3, ``commit`` for hosts 0 to 2 (host 3's destination too), ``coherence`` for
-host 1 alone, and ``workload``, ``tracker_full``, ``apb_reset`` and
-``retired_copy`` for none. Now each fault is caught by one or two runs, every one
-of them in ``design.json``. The reverse decode of a moved-back line is the
-thinnest, caught by one run alone for 14 of the 16 decoders.
-
-Phases added for the tracker's allocation and completion paths:
+Phases of the tracker's allocation and completion paths:
 
 * **Evictions held on a silent victim holder** (eviction). The victim's holder
   does not answer while other entries complete. First an own read completes
@@ -395,13 +389,22 @@ Phases added for the tracker's allocation and completion paths:
   line shared sends an own read for it, which is granted exclusive with no
   BISnp. The host models otherwise request only lines they do not hold.
 
+Fault patches
+~~~~~~~~~~~~~
+
+``make test-bench-faults`` applies each patch of ``tests/cases/bench`` to a copy
+of the RTL under ``build/bench_faults``, builds the bench on it and runs the run
+that the patch's ``Run`` line names, which must fail with the message that its
+``Expect`` line names. A case runs at rotation 0 unless its ``Run`` line names
+another. The tables below give the first failed check of each case, and the
+sections that follow say what each run checks.
+
 Directed runs of the review findings
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The review of the same-set bypass (``doc/design_review.rst``) found three cases
-in text that the design already carries. Each run drives the failing case of its
-row and checks the outcome that the interface requires, within a stated bound.
-All three pass on the current RTL (``make bench`` at commit ``66bb35a``).
+Review rows S-1, S-3 and S-4 (``doc/design_review.rst``) are cases in text that
+the design carries. Each run drives the failing case of its row and checks the
+outcome that the interface requires, within a stated bound.
 
 * **three_conflicts** (S-1). Host 0 sends own reads of three lines, and once all
   three have reached their channels (media latency 250 to 300 cycles), hosts 1 to
@@ -431,11 +434,6 @@ All three pass on the current RTL (``make bench`` at commit ``66bb35a``).
   complete within 1,000 cycles, no host may see a BISnp for the line, and the
   final sweep must read the written-back data.
 
-``make test-bench-faults`` applies each patch of ``tests/cases/bench`` to a copy
-of the RTL under ``build/bench_faults``, builds the bench on it and runs the run
-that the patch names, which must fail with the message that the patch names. On
-commit ``66bb35a`` it took 2 minutes 20 s, and each run failed:
-
 ================================ ======================== ============================================================
 Patch                            Run                      First failed check
 ================================ ======================== ============================================================
@@ -455,16 +453,15 @@ Patch                            Run                      First failed check
   waits for its own ``Cmp``, which waits for the entry, and the write-back never
   completes.
 
-When the runs were written, the documents left these outcomes open. The
-specification and the interface now state each of them as the RTL builds it:
+The specification and the interface state each outcome as the RTL builds it:
 
 * S-1. RwD is ready only while a write slot and a conflict register are free, so a
   write-back can wait at RwD until a read's DRS frees a register. The run shows the
-  ``Cmp`` of every writer, not the wait at RwD; the fault case shows that the wait
+  ``Cmp`` of every writer, not the wait at RwD. The fault case shows that the wait
   is what the run relies on.
 * S-3. An entry laid out as a place, waiting in the allocation ring or being
   written is in use for the finders, for the capacity check and in
-  ``TRACKER_OCCUPANCY``, C4 grants a place only while the ring has a slot, and the
+  ``TRACKER_OCCUPANCY``. C4 grants a place only while the ring has a slot, and the
   finders are three (lowest, second lowest and highest free entry).
 * S-4. Write-backs and clean evicts that miss in a set with a retired way are
   written without back-invalidation, as in the decision table.
@@ -472,10 +469,9 @@ specification and the interface now state each of them as the RTL builds it:
 Directed runs of the second review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A second review of the bypass change (``doc/design_review.rst``) found two more
-cases in text that the design carries, R3-1 and R3-5. The three runs below drive
-them and check the outcome at the ports within a stated bound. All three pass on
-the current RTL (``make bench`` at commit ``9bfb2d4``).
+Review rows R3-1 and R3-5 (``doc/design_review.rst``) are two more cases in text
+that the design carries. The three runs below drive them and check the outcome
+at the ports within a stated bound.
 
 * **retired_pending** (R3-1). A host holds a line exclusive in way 1 of a fresh
   set, behind another host's shared line in way 0, and ``INJECT_CTRL`` is armed
@@ -523,8 +519,6 @@ zero cycles the set in C4 parked it, at one cycle both the bank's C5 write and
 the match with the places of that cycle, and from two cycles on the tracker match
 alone.
 
-``make test-bench-faults`` also applies three patches for these runs:
-
 ================================ ======================== ============================================================
 Patch                            Run                      First failed check
 ================================ ======================== ============================================================
@@ -549,32 +543,21 @@ Patch                            Run                      First failed check
   an own read deadlocks: its new-line entry on the victim line parks the holder's
   write-back, whose ``Cmp`` the holder's BIRsp waits for.
 
-What the documents leave open for these cases:
+How the documents state these cases:
 
-* R3-1. The specification (C3 and C4 directory) has a released request find its
-  pending way, write the final state, go to the channel and free its entry, and a
-  released copy line invalidate the way. Neither says what happens when a
-  double-bit error has retired that way meanwhile. The interface (Ordering and
-  outcomes, double-bit directory error) has every later read, write or copy line
-  that misses in a set with a retired way back-invalidate at all four hosts, which,
-  read literally, gives the released request a second entry. The runs test the
-  outcome that the finding proposes and the RTL builds: the released request goes
-  on as if it had found its way and writes nothing over the retired way, and a
-  released own read takes a free way of the set.
+* R3-1. The specification (C3 and C4 directory) and the interface (double-bit
+  directory error) state the outcome that the runs test and the RTL builds. A
+  released request whose pending way was retired meanwhile goes on as if it had
+  found it, writes nothing over the retired way and never asks for a second
+  entry, and a released own read takes a free way of the set.
 * R3-5. The interface (host against a holder) gives the outcome: the request's
   response follows the holder's BIRsp, and the holder's write-back is written
   before the request's access. The specification (C3 and C4 directory) puts both
   entries of an eviction through the three-slot ring that C2 compares, and C2 rule
   4 keeps the bank from being read in the cycle of its C5 write, which is the cycle
   between C4 and the ring. The RTL also compares the places of that cycle, which
-  the specification does not mention. For these runs that compare is redundant,
-  since the bank write parks the same requests.
-
-The ``error_bursts`` run is not in ``tb/runs.txt``. It sends six stray BIRsps from
-each host in successive cycles, then writes whose responses all carry ``error``
-and arrive on both channels in every cycle. It fails on the RTL, as described
-under known weaknesses, and is run by hand (``make bench-one
-TEST=+test=error_bursts``).
+  the specification does not state as a rule. For these runs that compare is
+  redundant, since the bank write parks the same requests.
 
 Directed run of released requests
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -602,11 +585,12 @@ are up. A round also fails if its hosts are not idle 4,000 cycles after its
 traffic stops, or if fewer than 60 released requests reached a channel, since
 then the case did not arise.
 
-The bound comes from the specification (bank queue). The
-bank reads a released request within (n + 1)(L + 3) cycles of its first refusal,
-where n requesters are ahead of it in the bank's queue and L is the longest time
-between two tries of a parked request, plus the releases to its host in between
-and L + 3 for each retired-way clear. In this run:
+The bench derives the 150 cycles from the bank's rule for released requests as
+its first form stated it (``runs/eviction_hang.rst``). The bank reads a released
+request within (n + 1)(L + 3) cycles of its first refusal, where n requesters are
+ahead of it in the bank's queue and L is the longest time between two tries of a
+parked request, plus the releases to its host in between and L + 3 for each
+retired-way clear. In this run:
 
 * The copy engine is idle, so at most the three other hosts are ahead (n = 3).
 * No way is retired.
@@ -623,30 +607,14 @@ and L + 3 for each retired-way clear. In this run:
   first try reaches its channel 10 cycles after the BIRsp.
 
 That gives 150 cycles, where the bench's general wait check allows 30,000. The
-bound holds only for this traffic. A run with the copy engine, retired ways or more
-slots in use gets the specification's general figure of about 350 cycles.
-
-We ran the test on this RTL and on a scratch copy under ``build/``, not committed,
-in which main's ``rtl/reloc_dir_bank.sv`` (the bank before the rule) replaces this
-one. Both runs used the line of ``tb/runs.txt`` with ``+verilator+seed+N`` ahead:
-
-=================================================== ==================== ==================================
-Result, simulator seeds 1 to 20                     this RTL             main's bank
-=================================================== ==================== ==================================
-runs that pass                                      20 of 20             none
-released requests at a channel, one round           85 to 146            not counted, the runs stop early
-wait from the last BIRsp to the channel             10 to 28 cycles      over 150 cycles at every seed
-first failed check                                  none                 cycles 4,799 to 9,512
-runs with a round that never drains                 none                 13 of 20
-=================================================== ==================== ==================================
-
-At seed 1, main's bank fails first with ``line 00407000: no request reached its
-channel 150 cycles after the last BIRsp of its entry in cycle 7436``, in round 0,
-and that round is still not idle 4,000 cycles after its traffic stops. At the seven
-seeds without such a hang, released requests exceed the bound until the run stops
-at its eighth failed check. ``make test-bench-faults`` holds the same case as a
-patch of one line, ``bank_rotation_only``, which lets this bank pick its reader by
-rotation alone:
+bound holds only for this traffic. A run with the copy engine, retired ways or
+more slots in use falls under the bank queue's general bound in the
+specification (82 + 5D cycles from the release to the pass, plus the releases and
+retired-way clears in between). The run fails at every simulator seed from 1 to
+20 on the bank before the rule and passes on the current RTL
+(``runs/released_read.rst``). ``make test-bench-faults`` holds the same case as a
+patch of one line, ``bank_rotation_only``, which lets this bank pick its reader
+by rotation alone:
 
 ================================ ======================== ============================================================
 Patch                            Run                      First failed check
@@ -660,7 +628,7 @@ stops at the eighth failed check, all of them this one, at rotations 0 and 1.
 Directed runs of the bank queue review
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Review rows R5-2 to R5-5 (``doc/design_review.rst``) each got a run that drives
+Review rows R5-2 to R5-5 (``doc/design_review.rst``) each have a run that drives
 the failing case of the row, and ``released_order`` checks the order of the bank's
 queue itself. A knob of the media model holds a channel's ready low, or high only
 in the first few cycles of each period, so the runs know D, the time in which a
@@ -668,12 +636,10 @@ channel accepts 16 lines (32 beats). Every run measures each released request
 from the last BIRsp of its entry to its channel and fails when a request is later
 than its bound.
 
-The bound comes from the specification (bank queue) as it stood before the host
-port's round-robin retry every fourth cycle: a request that takes its host's place
-passes C2 at most 67 + 5D cycles after its release, plus one cycle for each release
-to its host in between. The specification now gives 82 + 5D, so these runs, and
-``write_back_parked``, check a bound 15 cycles tighter than the stated one, which
-they meet. To that we add:
+The runs take 67 + 5D cycles from the release to the pass at C2 for a request
+that takes its host's place, plus one cycle for each release to its host in
+between. That is 15 cycles tighter than the 82 + 5D that the specification
+gives, and ``write_back_parked`` uses the same figure. To that we add:
 
 * 8 cycles from the last BIRsp to the release, which the specification does not
   give (3 are seen);
@@ -738,8 +704,8 @@ With one release to the host this gives 82 + 8D cycles.
 Each run also checks that its case arose. The runs that hold a channel check that
 every answer came while it was held and that no request reached the channel
 before the hold ended, and every run counts the released requests that reached a
-channel. On this RTL (rotation 0) they pass, with these waits from the last BIRsp
-to the channel:
+channel. On the bench of ``5e904cc`` (RTL of ``1d0add8``, rotation 0) they
+passed with these waits from the last BIRsp to the channel:
 
 ====================== ============= ====================
 Run                    waits         bound
@@ -751,16 +717,30 @@ Run                    waits         bound
 ``released_order``     110 to 135    1,778
 ====================== ============= ====================
 
-Each check was seen to fail once on the RTL that its row describes, as a patch of
-``tests/cases/bench`` run by ``make test-bench-faults``. The bank before the fix
-(branch ``candidate`` at ``4aaa88b``) has no queue-head outputs, so it does not
-build with this RTL, and the patches stand in for it:
+``released_order`` checks an order that the interface leaves free, since it
+concerns requests to different lines, but that the specification fixes in this
+arrangement. The bank reads only for the first requester of its queue, whose
+requesters join in the order in which their released requests fail, and every
+request of one bank and channel leaves through one ordered issue queue. Released
+requests of four hosts that fail while the channel is held must therefore reach
+it in the order in which they were released. The run tests the design as the
+specification builds it, not a promise of the interface. It catches mutant 104
+of the draw of ``1d0add8`` (Mutants, below), which clears ``ahead[2][1]`` of
+bank 6 whenever host 2 joins. On a scratch copy of the RTL with that change it
+fails in rounds 6, 30 and 78 with ``host 2's released request reached channel 0
+in cycle 7515, before host 1's, queued ahead of it, in cycle 7518``, at
+rotations 0 and 3 and simulator seeds 1 to 3.
+
+The patches below stand in for the RTL before each row's fix, which does not
+build with this bench (``runs/released_load.rst``). For ``released_leaves_on_read``
+and ``released_behind_new`` the table gives the message that the ``Expect`` line
+names, since their first failing rounds are not recorded.
 
 ============================== ===================== ===============================================================
 Patch                          Run                   First failed check
 ============================== ===================== ===============================================================
-``released_leaves_on_read``    ``released_room``     round 12: line 004600a6: no request reached its channel 2130
-                                                     cycles after the last BIRsp of its entry
+``released_leaves_on_read``    ``released_siblings`` a later request of the host reached its channel before the one
+                                                     which held the host's place
 ``released_lowest_first``      ``released_banks``    round 0: line 00432081: no request reached its channel 1939
                                                      cycles after the last BIRsp of its entry
 ``released_any_slot``          ``released_siblings`` round 0: host 0 line 004640cb reached its channel in cycle 4734,
@@ -768,21 +748,18 @@ Patch                          Run                   First failed check
 ``released_decoded_again``     ``released_decoder``  case 0: host 0 Cmp for op 5 of line 004961e0 before the write
                                                      reached its channel
 ``released_steered_again``     ``released_decoder``  case 0: media 0 host 0 line 004961e0 sent to 000961e0
+``released_behind_new``        ``released_order``    a host's released request reached the channel before another
+                                                     host's, queued ahead of it
 ============================== ===================== ===============================================================
 
 * ``released_leaves_on_read`` lets a requester leave the queue when the bank reads
-  it, as the bank did before row R5-2. With ready in 1 of 6 cycles the released
-  request waits 1,192 to 1,268 cycles (57 to 84 without the patch), and with 1 of
-  8 in round 12 it never passes while the stream lasts.
+  it, not when its request passes C2, as before row R5-2. Its run is
+  ``released_siblings`` at rotation 1, which sees it through the order of the
+  host's place.
 * ``released_lowest_first`` makes a host port send its lowest parked released slot
   ahead of every other parked slot, and no other while that one has its entry, the
   reading of row R5-3 that deadlocks. Both banks wait for ever and round 0 never
-  drains. The host port of before row R5-3, which ignores the heads and retries
-  parked slots in plain round robin, passes ``released_banks``,
-  ``released_siblings``, ``released_order`` and ``released_room`` on a scratch
-  copy with the same waits (67 to 105 cycles in ``released_banks``), because the
-  hosts of these runs hold few parked slots. The host port unit test stays the
-  only check of how soon a head slot is sent.
+  drains.
 * ``released_any_slot`` drops the named-slot compare, so the bank reads for any
   released request of the first queued host, as before row R5-4. A later request
   of host A passes ahead of R in every round.
@@ -796,234 +773,145 @@ Patch                          Run                   First failed check
   ``+error_limit=200`` it goes on to the moved decoder, where case 4 fails with
   ``media 0 host 0 line 00498204 sent to 1a098204`` (granule 104 of channel 0)
   and its way stays pending.
+* ``released_behind_new`` lets a released request leave its host's place with a
+  new request that holds it, instead of taking the place over at the tail. Its
+  run is ``released_order`` at rotation 3.
 
-``released_order`` was written for mutant 104 of the sign-off draw (below). On a
-scratch copy of the RTL under ``build/``, in which bank 6 clears ``ahead[2][1]``
-whenever host 2 joins, it fails in rounds 6, 30 and 78 with ``host 2's released
-request reached channel 0 in cycle 7515, before host 1's, queued ahead of it, in
-cycle 7518``, at rotations 0 and 3 and simulator seeds 1 to 3. A first form with
-three orders a bank did not catch it, because host 1 and host 2 then met at the
-front of the queue only when the rotating priority favoured host 1.
+Other patches
+~~~~~~~~~~~~~
+
+Each of the remaining patches puts back one fault that a run of the mends or of
+the capacity claim was written for. The first failing messages of the mends are
+in ``runs/rtl_mends.rst``, and those of the claim's patches under New requests
+and copy lines under load, above.
+
+============================== ======================== ==============================================================
+Patch                          Run                      Fault put back
+============================== ======================== ==============================================================
+``new_request_unplaced``       ``new_behind_stream``    a new request that does not pass takes no place in its bank's
+                                                        queue
+``write_back_unranked``        ``write_back_parked``    write-backs and clean evicts rank with new requests and never
+                                                        take a place
+``retire_clear_any_set``       ``retire_clear_busy``    a retired-way clear takes its read address from the bank's
+                                                        pick as well as from its own set
+``retired_set_blocks``         ``retired_set_read``     a miss in a set whose four ways are retired is blocked and
+                                                        retries
+``ready_registered``           ``ready_in_reset``       ready outputs come straight from their registers, which take
+                                                        the reset only at the next core_clk edge
+``apb_capture_after_reset``    ``apb_short_reset``      after a core reset the core captures an APB request that is
+                                                        still open and answers it again
+``copy_waits_for_host_claims`` ``copy_under_load``      a copy line that needs an entry waits while any host has a
+                                                        claim open
+``order_passes_claims``        ``new_below_ten``        the capacity order moves on every cycle, past open claims
+``no_spare_for_claim``         ``new_below_ten``        other requests reserve without leaving two entries for the
+                                                        claim
+``order_walks_requesters``     ``copy_claim_share``     the order walks the five requesters one a cycle from a closed
+                                                        claim
+``dir_macro_clock_stuck``      ``dir_errors``           macro 0 of directory bank 7 gets no clock edge (Mutants,
+                                                        below)
+============================== ======================== ==============================================================
 
 Coverage
 --------
 
-The sign-off command's coverage check over the twelve runs, in the CI run of
-``58c0450`` (RTL of ``2108485``), gives 99.94% of lines (1,659 of 1,660) and
-99.85% of branches (662 of 663). No exclusion is used. One branch is not reached:
-``reloc_dir_bank.sv`` line 489, the default arm of the kind case for a request
-released from its tracker entry. Only kinds that may need an entry are ever
-released, and write-backs and clean evicts need none, so no input reaches it.
-Coverage runs in CI from this commit on. At ``9583b7e``, with the twelve extra
-runs, ``signoff run signoff/reloc.toml --only bench,coverage -j 3`` passes (120 s):
-the bench check its twelve runs, and coverage 1,698 of 1,699 lines and 684 of 685
-branches. The one arm not reached is the same default arm, now at line 556.
+The sign-off command's coverage check runs over the twelve runs and the extra
+bench, with no exclusion. In the CI run of ``53160bb`` it passed with 99.9% of
+lines and 99.7% of branches (``runs/ci_53160bb.rst``). That record does not name
+the lines and branches that were not reached. One of them cannot be reached: the
+default arm of the kind case for a request released from its tracker entry
+(``rtl/reloc_dir_bank.sv`` line 580, in the C4 update). Only kinds that may need an entry
+are ever released, and write-backs and clean evicts need none, so no input
+reaches it. Coverage runs in CI.
 
 Mutants
 -------
 
-The sign-off command draws 30 mutants over all modules and 20 in control logic.
-The first run (commit ``3659ca2``) caught 18 of 30 and 15 of 20, and the run at
-``1c4f01e`` caught 25 of 30 and 15 of 20. The eviction phases above catch three
-more survivors: the completion arbiter's spurious victim free, the C3 layout's
-place count of one bank (which overfilled the allocation ring and lost a
-write's entry) and an entry that never sets its link to its victim. The run at
-``7c60fea`` caught 27 of 30 (bar 26) and 16 of 20 (bar 14). The reset
-synchronizer's test-mode select, built from kit cells since, then drew a
-survivor of its own, so the run at ``2cfde00`` caught 26 of 30 and 16 of 20. After
-the error-count fix (``2108485``) the CI run of ``58c0450`` also caught 26 of 30
-and 16 of 20, the bar exactly; its survivors were not compared with the table
-below one by one. With the extra bench of the three directed runs, the run at
-``619679b`` gives the same figures (coverage 1,659 of 1,660 lines and 662 of 663
-branches, mutants 26 of 30 and 16 of 20), so those runs catch no mutant that the
-twelve miss. Its eight survivors are the eight of the table below. With the three
-runs of R3-1 and R3-5 added to the extra bench, the coverage check at ``9bfb2d4``
-still gives 1,659 of 1,660 lines and 662 of 663 branches, so they reach no line
-or branch that the others miss. The mutant check at the same commit catches 26 of
-30 and 16 of 20 (1,523 s with two jobs), with the eight survivors of the table
-below, so the new runs catch none of them either.
+The sign-off command draws 30 mutants over all modules and 20 in control logic,
+and asks for 26 and 14 of them to be caught. At a release only the bench of
+``design.json`` counts. ``signoff run signoff/reloc.toml --only mutants -j 2`` at
+``2c74bb7`` (2,032 s) passed with 26 of 30 (86.7%) and 16 of 20 (80.0%) caught
+by the bench of ``design.json`` alone, which meets the release bar of 26 of 30
+exactly. The CI run of ``53160bb`` gave the same figures with the same bench.
+A whole sign-off run has not been repeated with this bench.
 
-With the decoder map check and the rotations, we ran ``signoff run
-signoff/reloc.toml --only bench,coverage,mutants -j 3`` at ``3585f97``. All
-three checks passed:
-
-=============================== =============================================
-Check                           Result at ``3585f97``
-=============================== =============================================
-bench                           12 of 12 runs, 125 s with the build
-coverage, lines                 1,659 of 1,660 (99.94%)
-coverage, branches              662 of 663 (99.85%)
-mutants, all                    26 of 30 (bar 26), the twelve runs alone too
-mutants, control                16 of 20 (bar 16), the twelve runs alone too
-time                            130 s and 902 s, three jobs
-=============================== =============================================
-
-The one uncovered line and branch is the default arm at
-``rtl/reloc_dir_bank.sv:489``, as before. We compared the eight survivors with
-the table below one by one, and each is one of its rows (mutant numbers of that
-run in the last column), so the rotations neither catch a survivor nor let a
-mutant through that the runs caught before. Mutant 107 hung the ``commit`` run,
-which the check counts as caught. The draw holds one decoder mutant, number 12,
-an address bit of the shadow word select, and ``commit`` catches it. None of the
-range compares, translations or reverse decodes is in this draw, so the figures
-do not measure the map check or the rotations.
-
-At ``ba38862``, with the second moves rotated, the same command gives the same
-figures: the bench check 12 of 12, coverage 1,659 of 1,660 lines and 662 of 663
-branches with the same uncovered arm, and mutants 26 of 30 and 16 of 20 (128 s
-and 887 s). Each of the fifty mutants has the same verdict as at ``3585f97``, and
-the eight survivors are again those of the table.
-
-The eight survivors change nothing that the interface lets a test observe:
+The eight survivors change nothing that the interface lets a test observe. The
+numbers are those of the draw at ``2c74bb7``:
 
 =============================================== ================================================================ ======
 Survivor                                        Why no port shows it                                             Mutant
 =============================================== ================================================================ ======
 completion arbiter's pointer held still         every entry completes once per use, and completions have no      15
                                                 specified order
-a bit of host 0's BISnp arbiter index           the index only moves the round-robin pointer, so only the order  17
+a bit of host 0's BISnp arbiter index           the index only moves the round-robin pointer, so only the order  18
                                                 of BISnps to different lines changes
-a host requester's compare with the copy kind   a host request never carries the copy kind, so the need is       23
-in ``entries_needed``                           unchanged
-reset value of the capacity rotation            the rotation runs freely from reset, so only which requester is  95
-                                                first in a cycle moves
-copy engine's pick mask never loaded            staged lines are written lowest slot first instead of in turn;   102
+host's copy-kind compare in ``entries_needed``  a host request never carries the copy kind, so the need is       23
+                                                unchanged
+reset value of the capacity order               with no claim open the order steps one requester a cycle from    98
+                                                reset, so only which requester is first in a cycle moves
+copy engine's pick mask never loaded            staged lines are written lowest slot first instead of in turn,   102
                                                 the order of copy writes to different lines is free and the
                                                 watermark still moves in order
-host 0's first write slot claimed through the   in the claim cycle no C2 or C4 event, accept or queue pop can    106
-update branch of ``slot_cmp``                   name a free slot, so the branch changes nothing
+host 0's first write slot claim in ``slot_cmp`` the claim goes through the update branch, but in the claim       106
+                                                cycle no C2 or C4 event, accept or queue pop can name a free
+                                                slot, so the branch changes nothing
 host 3's snoop address loaded with no BISnp     it loads only while no snoop is held, and only a held snoop's    108
                                                 address reaches ``bisnp_addr``
-APB reset synchronizer's select inverter fed    in test mode the pin's reset also clears the second stage at     21
-a constant low test mode                        once, so the select passes the pin in either case
+APB reset synchronizer's select, test mode low  the select inverter is fed a constant low test mode, but in test  22
+                                                mode the pin's reset also clears the second stage at once, so
+                                                the select passes the pin in either case
 =============================================== ================================================================ ======
 
 We checked the copy engine's pick mask by hand: the mutated netlist copies at
 2.000 cycles a line, as the RTL does, both with media latency of 20 to 40 cycles
 and of 2 to 110 cycles.
 
-On this branch, with the bank's queue of refused requesters, we ran ``signoff run
-signoff/reloc.toml --only mutants -j 3`` at ``a45bb3f`` (1,218 s). The check
-passed, with 26 of 30 caught (at least 85% asked) and 15 of 20 in control logic
-(at least 70% asked). The new RTL moves the draw, so mutant numbers shift:
-
-=============================================== =====================================================
-Survivors at ``a45bb3f``                        Against the table above
-=============================================== =====================================================
-15, 17, 21, 23, 95, 102                         the same rows, same numbers
-107 (``slot_claim[8]`` of host 0 in             row 106, the same change
-``slot_cmp``)
-109 (host 3's ``snoop_addr``)                   row 108, the same change
-104, control                                    new, in the bank's queue of refused requesters
-=============================================== =====================================================
-
-Mutant 104 clears ``ahead[2][1]`` of bank 6 whenever host 2 joins that bank's
-queue, so host 2 is never put behind host 1. Both can then be at the head, and the
-rotation picks between them, so host 1 may lose a read to a later requester but is
-still read after a few others. The ports see only the order of reads of different
-lines, which the interface leaves free. We rebuilt the mutation on a scratch copy
-of the RTL under ``build/``, and ``released_reads``, whose round 2 uses bank 6,
-passes with it at seeds 1 to 8 (10 to 22 cycles in that round). Mutant 108 hung the
-``commit`` run, which the check counts as caught.
-
-At ``1d0add8``, with the reviewed bank queue, ``signoff run signoff/reloc.toml
---only mutants -j 3`` passed in 1,113 s with 26 of 30 caught (at least 85% asked)
-and 15 of 20 in control logic (at least 70% asked), the bench of ``design.json``
-alone giving 86.7% and 75.0%. Its survivors are 15, 17, 21, 23, 95 and 102 (the
-same rows and numbers), 107 (row 106), 109 (row 108) and 104, the same change of
-bank 6's ``ahead[2][1]`` as above. Mutant 108, the copy engine's next-line valid
-held low, hung ``commit`` and counts as caught. So 104 was the one survivor
-outside the table.
-
-For 104 we wrote ``released_order`` (directed runs of the bank queue review,
-above). The interface leaves the order of requests to different lines free, but
-the specification fixes it in this arrangement: the bank reads only for the first
-requester of its queue, whose requesters join in the order in which their
-released requests fail, and every request of one bank and channel leaves through
-one ordered issue queue. Released requests of four hosts that fail while the
-channel is held must therefore reach it in the order in which they were
-released. The run checks that in every bank and for every ordered pair of hosts
-at the front of the queue, and fails on the scratch copy with mutant 104 in
-rounds 6, 30 and 78. It tests the design as the specification builds it, not a
-promise of the interface.
-
-With the five new runs in the extra bench, the same command on the bench of
-``5e904cc`` (the RTL of ``1d0add8``) passed in 1,111 s with 26 of 30 and 16 of
-20 caught, the bench of ``design.json`` alone again giving 86.7% and 75.0%.
-``released_order`` at rotation 3 catches mutant 104, and every other mutant has
-the verdict it had at ``1d0add8``. The eight survivors are the rows of the table
-above: 15, 17, 21, 23, 95, 102, 107 (row 106) and 109 (row 108). The new runs
-catch no other mutant of this draw, and none of the draw lies in the logic that
-their patches change.
-
-The whole sign-off run of ``624d5d4`` (``runs/signoff.rst``), with the same RTL and
-bench, gave the same figures: 26 of 30 and 16 of 20 (86.7% and 75.0% by the bench
-of ``design.json`` alone), the same eight survivors (15, 17, 21, 23, 95, 102, 107
-and 109), and coverage of 1,698 of 1,699 lines and 684 of 685 branches with the
-same uncovered arm.
-
-The capacity claim moves the draw again. The mutant check of CI on ``0f542e7``
-(RTL of ``fa11706``, ``runs/ci_0f542e7.rst``) passed with the extra bench, and the
-bench of ``design.json`` alone caught 25 of 30 (83.3%, under the release bar of
-85%) and 16 of 20 (80.0%). Its eight survivors are the rows of the table above:
-15 (row 15), 18 (row 17, the BISnp arbiter's encoder), 22 (row 21), 23, 98 (the
-capacity order's reset value, as 95), 102, 106 and 108. Mutant 19 was caught only
-by the extra bench's ``retired_write_back``, so at a release the own bench fell
-one mutant short. ``signoff run signoff/reloc.toml --only mutants -j 2`` on the
-bench of ``a894e22`` (2,036 s) gave the same figures and the same eight survivors.
-
-Mutant 19 holds the clock pin of macro 0 of directory bank 7 at 1. The command
-names the net after a crossbar clock gate's ``clk``, which is the same net, and
-the mutant is not a clock gate held on. The macro then never writes or reads, so
-ways 0 and 1 of every set of bank 7 keep their start-up content and lose every
-write. The command runs the mutants from a start of all ones, in which each of
-those ways decodes as a valid pending entry with an all-ones tag. Such a way is
-never hit, never free and never a victim, so bank 7 holds two lines a set and the
-third caching read of a set evicts one of the first two. No run of
-``design.json`` puts three lines in one set of bank 7 and checks for BISnps.
-``retired_write_back`` saw the mutant because its flipped write of bank 7 went to
-the dead macro and no error was counted.
-
-``dir_errors`` now starts with a sweep of every bank. Four hosts own-read four
-lines of an empty set, which must fit without a BISnp, and a fifth line must send
+``dir_errors`` starts with a sweep of every bank. Four hosts own-read four lines
+of an empty set, which must fit without a BISnp, and a fifth line must send
 exactly one BISnp to their holders, because a miss takes an invalid way first and
 evicts only in a full set. Ways 0 and 1 are in one macro and ways 2 and 3 in the
-other, so the sweep fails if a directory macro loses its writes. We rebuilt the
-bench with the command's own build flags on its mutated netlist of ``a894e22``,
-under ``build/`` and not committed. With mutant 19 ``dir_errors`` fails in bank 7
-(``bank 7: line 3 of an empty set evicted line 1, so the set holds fewer than
-four lines``), and with no mutant it passes from a start of all ones and from
-zeros. The patch ``dir_macro_clock_stuck`` puts the same change into the RTL copy
-of ``make test-bench-faults``. In the bench's own build the two ways read as
-invalid from either start, and the run fails at the fifth line of bank 7 (``sent
-0 BISnps to the holders of the four before it``). The sweep adds 2,154 cycles to
-the run (18,493 at rotation 1), and the run passes at rotations 0 to 3 with
-``+seed=1`` to ``3``.
+other, so the sweep fails if a directory macro loses its writes. It catches
+mutant 19, which holds the clock pin of macro 0 of directory bank 7 at 1. The
+command names the net after a crossbar clock gate's ``clk``, which is the same
+net, and the mutant is not a clock gate held on. The command runs the mutants
+from a start of all ones, in which each way of the dead macro decodes as a valid
+pending entry with an all-ones tag, so bank 7 holds two lines a set. No other
+run of ``design.json`` puts three lines in one set of bank 7 and checks for
+BISnps (``runs/directory_sweep.rst``).
 
-With the sweep and ``copy_claim_share``, ``signoff run signoff/reloc.toml --only
-mutants -j 2`` at ``2c74bb7`` (2,032 s, the same draw) passed with 26 of 30
-(86.7%) and 16 of 20 (80.0%) caught by the bench of ``design.json`` alone, which
-meets the release bar of 26 of 30 exactly. ``dir_errors`` catches mutant 19, every
-other mutant has the verdict that it had at ``a894e22``, and the eight survivors
-are the same. ``copy_claim_share`` catches no survivor of this draw. A whole
-sign-off run has not been repeated with this bench.
+On the command's mutated netlist of ``a894e22``, rebuilt with its own build flags
+under ``build/`` and not committed, ``dir_errors`` fails in bank 7 (``bank 7:
+line 3 of an empty set evicted line 1, so the set holds fewer than four lines``),
+and with no mutant it passes from a start of all ones and from zeros. The patch
+``dir_macro_clock_stuck`` puts the same change into the RTL copy of ``make
+test-bench-faults``. In the bench's own build the two ways read as invalid from
+either start, and the run fails at the fifth line of bank 7 (``sent 0 BISnps to
+the holders of the four before it``). The sweep adds 2,154 cycles to the run
+(18,493 at rotation 1), and the run passes at rotations 0 to 3 with ``+seed=1``
+to ``3``.
 
 Unit tests and the four-state check
 -----------------------------------
 
 ``make unit`` runs the five unit tests (host port and decoder, directory, tracker,
 copy engine with crossbar and media ports, registers with the APB slave) in the
-four-state simulator. The directory test parks a released request after its
-read and requires its bank to read for nothing but that slot until it passes,
-the tracker test sends a released request with a stale decode, which must go to
-its entry's line, and the host port test requires a parked slot that heads a
-bank's queue to be sent in every retry loop. The tracker test also keeps one host
-short of entries while another takes every free one, and requires a copy line to
-reserve at every second turn and a copy line parked on a held line to leave the
-hosts their entries; ``make xcheck`` simulates the whole block from unknown
-registers with idle inputs and fails if any valid, ready, APB or scan output is
-unknown after reset. Both run in CI, each with a test that shows it failing on a
-planted fault.
+four-state simulator. Among their checks:
+
+* The directory test parks a released request after its read and requires its
+  bank to read for nothing but that slot until it passes.
+* The tracker test sends a released request with a stale decode, which must go
+  to its entry's line.
+* The host port test requires a parked slot that heads a bank's queue to be sent
+  at least every six cycles, and another parked read beside it at least every
+  twelve.
+* The tracker test keeps one host short of entries while another takes every
+  free one. It requires the order to stop at a claim and the other requests to
+  leave it two entries, the copy line to take at least every other claim against
+  three hosts, and a copy line parked on a held line to leave the hosts their
+  entries.
+
+``make xcheck`` simulates the whole block from unknown registers with idle inputs
+and fails if any valid, ready, APB or scan output is unknown after reset. Both
+run in CI, each with a test that shows it failing on a planted fault.
 
 Scan shift test
 ---------------
@@ -1055,9 +943,10 @@ last flop of chain 3 loses its scan input and the first flops of chains 4 and 5
 trade scan inputs (``tests/cases/scan_sim/break_chains.py``). It passes only when
 exactly chains 3, 4 and 5 fail.
 
-On the placed netlist of ``71af1be`` (161,079 cells) every chain passed, and so
-it did on the netlist after the clock tree (186,163 cells, with 330 clock gates
-of 14 sizes and thresholds):
+In the CI run of ``0f542e7`` all 16 chains passed (``runs/ci_0f542e7.rst``). The
+last record of the chain lengths is that of the netlists of ``71af1be`` (161,079
+cells placed, 186,163 after the clock tree, with 330 clock gates of 14 sizes and
+thresholds), where every chain passed on both:
 
 ========  ==========  ======  ==========  ======
 Chains    Clock       Length  Polarity    Result
@@ -1078,71 +967,38 @@ Known weaknesses
   never reaches 3 after reset, but synthesis cannot see that, so the reference of
   the equivalence check carries an unknown there and the check runs with unknowns
   of the RTL taken as don't-care.
-* One host streaming writes over both channels reaches 0.800 beats a cycle. The
-  bench's stream writes the same line offset in both channels, which shares a
-  directory set, so every second write parks at C2 for a few cycles.
-* The unit test of the tracker runs at the package's 16 entries only; the RTL was
-  linted at 16, 64 and 72 entries.
-* Fixed: the BIRsp error backlog of the tracker and the media error backlog of
-  the crossbar held at most seven events and dropped the rest, so that in the
-  ``error_bursts`` phase 13 of 24 stray BIRsps and 212 of 400 media errors reached
-  ``PROTOCOL_ERRORS`` and ``MEDIA_ERRORS``. Both units now pass a count each cycle
-  and the register block adds it. The phase runs at the end of the ``dir_errors``
-  run, which failed on the old RTL (13 of 24, 228 of 404) and passes now.
-* ``make test-bench-faults`` is run by hand and is not a CI step. It builds the
-  bench once a case, 6 minutes 23 s at commit ``9bfb2d4`` with two build threads,
-  3 minutes 47 s at ``3585f97`` and 3 minutes 38 s at ``ba38862`` with three,
-  where every case was caught both times. With ``bank_rotation_only`` it has seven
-  cases, and at ``06950dd`` it caught all seven in 6 minutes 55 s with three.
-  With the four patches of the bank queue runs it has eleven, and at ``5e904cc``
-  it caught all eleven in about 11 minutes with three. ``released_steered_again``,
-  added after that run, was caught alone by the same target. With the patches of
-  the RTL mends it has twenty, and at ``a7bf5b1`` it caught all twenty in 33
-  minutes with three, beside other runs. The cases run at rotation 0, and the
-  older ones also fail at the rotation that their run has in ``tb/runs.txt``.
-  ``make test-bench-maps`` is run by hand too. With ``order_passes_claims`` and
-  ``no_spare_for_claim`` it has twenty-two cases. On the RTL of ``1c6eb39`` (the
-  claim's first form) all twenty-two were caught in 62 minutes with two, beside
-  the sign-off run. On the RTL of ``fa11706`` the three cases of the claim
-  (``order_passes_claims``, ``no_spare_for_claim``,
-  ``copy_waits_for_host_claims``) were caught, and the other nineteen were not
-  run there. With ``dir_macro_clock_stuck`` and ``order_walks_requesters`` it has
-  twenty-four cases, and at ``aa2db0f`` all twenty-four were caught in 49 minutes
-  with three.
-* ``order_walks_requesters`` puts back the claim's first order, which walked the
-  five requesters one a cycle, so that a move under a shortage had one claim in
-  five. ``copy_under_load`` passes with it in the bench's own build (its move ran
-  past 20,000 cycles only in the sign-off command's coverage and mutant builds),
-  and ``copy_below_ten``'s bound allows four host claims a copy line.
+* One host streaming writes over both channels reaches 0.800 beats a cycle
+  against 1.0. The bench's stream writes the same line offset in both channels,
+  so every second write parks at C2 on the other channel's write of the same set
+  in C4, and the host keeps its limit of six ordinary writes in flight
+  (``runs/host_rate.rst``).
+* The unit test of the tracker runs at the package's 16 entries only, and so
+  does ``make lint``. The RTL of ``830b109`` was linted at 16, 64 and 72 entries,
+  and no later RTL has been.
+* ``make test-bench-faults`` and ``make test-bench-maps`` are run by hand and are
+  not CI steps.
+* ``order_walks_requesters`` gives a move one claim in five under a shortage.
+  ``copy_under_load`` passes with it in the bench's own build, and
+  ``copy_below_ten``'s bound allows four host claims a copy line.
   ``copy_claim_share`` catches it, as do the tracker unit test and the cycle
-  model's ``model_pipe_order_walks_requesters`` (``doc/models.rst``). Its bound counts
-  host writes at the channels, not claims, so it holds only while at most two
-  entries are available, which the run checks at the ports, and while the hosts'
-  requests need one entry each.
+  model's ``model_pipe_order_walks_requesters`` (``doc/models.rst``). Its bound
+  counts host writes at the channels, not claims, so it holds only while at most
+  two entries are available, which the run checks at the ports, and while the
+  hosts' requests need one entry each.
 * The capacity order takes a claim that opens where a step of the order left it
   without counting a turn (design review R9-6), so the copy engine can wait behind
   two host claims and a host behind four. The specification and the bounds of
   ``new_below_ten`` and ``copy_claim_share`` allow for it, but no run drives
   that wait, and an order that gave two host claims before every copy line would
-  pass ``copy_claim_share`` (98 allowed against 116 for the first order). The
-  cycle model's stricter count of turns,
+  pass ``copy_claim_share`` (98 allowed against 116 for ``order_walks_requesters``).
+  The cycle model's stricter count of turns,
   ``tests/cases/model_misses/model_pipe_order_counts_step_claims.patch``, fails on
   it and is kept out of ``make model-faults``.
-* Fixed: the ``eviction`` run hung at simulator seeds 26 and 57 of 1 to 60
-  (``make bench-one TEST="+test=eviction +verilator+seed+26"`` on the RTL of
-  ``2108485``). Released requests lost their bank's read, again and again, to
-  new requests of the same full set that C2 then parked on the tracker, so no
-  entry freed. The bank now reads released requests first and, once one has
-  failed at C2, only the named slot of the first requester in its queue, until
-  that slot passes (specification, bank queue, and review
-  rows R5-1 to R5-7). The directory unit test checks a released request that is
-  parked after its read. ``released_reads`` aims at the case with a bound of 150
-  cycles for its traffic, and fails at seeds 1 to 20 with main's bank
-  (``runs/released_read.rst``, run on the bank before rows R5-1 to R5-7). It
-  drives no evictions and no lack of issue-queue room. ``released_room`` now
-  parks released requests for queue room after their read, but a released
-  request behind a victim's entry is still held only to the 30,000-cycle wait
-  check.
+* ``released_reads`` drives no evictions and no lack of issue-queue room, and its
+  150-cycle bound rests on the bank's first rule for released requests. It has
+  not been derived again from the bank queue as the specification now states it.
+  A released request behind a victim's entry is held only to the bench's
+  30,000-cycle wait check.
 * Among several released requests of one host in one bank, the order in which
   they take the host's place in the bank's queue is that of the host port's
   releases and retries, so a host's later releases of the bank can go ahead of
@@ -1150,42 +1006,10 @@ Known weaknesses
   ``released_siblings`` checks the stated bound, which is far above what it sees
   (95 to 136 cycles against 31,596), and the order that the text does fix: the
   request that holds the host's place passes before the host's later ones.
-* Fixed: nine runs of ``tb/runs.txt`` failed on the RTL of ``ee9d564``, each
-  with the first message below, and pass on the mended RTL (``runs/rtl_mends.rst``).
-
-  - ``new_behind_stream``: a third host's own read sent into two hosts' write
-    streams to one bank never found room in its issue queue (``host 0 tag 0006
-    never completed``, in the run's first form). A new request refused for
-    issue-queue room now takes its host's place in the bank queue.
-  - ``write_back_parked``: two holders' write-backs of one set never won their
-    bank's read while requests of other hosts were parked on the set's two
-    entries (``host 3 write-back of line 00575d8a accepted in cycle 6135 has not
-    reached its channel after 235 cycles``). Write-backs and clean evicts now rank
-    with released requests and take a place in the bank queue when they fail.
-  - ``set_contention +seed=6`` and ``+three_hosts +seed=5``: the same hang with
-    irregular traffic on two or three lines of one set. Of seeds 1 to 24, eight
-    fail with four hosts on that RTL, and one of seeds 1 to 12 with three. All 36
-    pass on the mended RTL.
-  - ``retire_clear_busy``: a retired-way clear taken while another set of its
-    bank won the bank's pick rewrote the OR of the two sets (``host 2 write of
-    line 00402008 completed while host 0 kept its copy from cycle 4842``). Only a
-    granted requester now gives the read address.
-  - ``copy_under_load``: the copy engine waited while any host was parked for
-    capacity (``move not finished after 20000 cycles``). It now takes turns with
-    the starved hosts.
-  - ``retired_set_read``: a read of a set whose four ways are retired was blocked
-    for ever (``in a set with all four ways retired has no response after 2000
-    cycles``). It is now served without a way after the back-invalidation.
-  - ``ready_in_reset``: the ready outputs were registers with a synchronous reset
-    and stayed high until the first core_clk edge in reset. They are now gated
-    by the synchronized reset, which asserts asynchronously.
-  - ``apb_short_reset``: after a core reset of 4 core_clk cycles the core captured
-    the still open APB request again and reloaded its answer while the APB side
-    sampled it (``core answer changed to rdata 00000000 err 1``). The core now
-    captures nothing after a reset until it has seen the request low. The answer
-    at the ports stayed consistent in the RTL simulation, which has no wire
-    delay, so the run judges ``core_rdata`` and ``core_err`` against
-    ``u_apb.u_ack_sync.stage1`` and ``u_apb.req``.
+* The runs of the bank queue review rest on few parked slots a host. The host
+  port before row R5-3, which retries parked slots in plain round robin, passes
+  them with the same waits (``runs/released_load.rst``), so only the host port
+  unit test checks how soon a head slot is sent.
 * ``set_contention`` and ``copy_under_load`` judge against allowances of 10,000
   and 20,000 cycles, not against bounds derived from the documents.
 * A new request's place in its bank's queue holds only while its host sends no
@@ -1193,15 +1017,17 @@ Known weaknesses
   place over, and, with fewer than twelve entries available, while it is its
   host's claiming slot. Another slot of the host that capacity refuses gives its
   place up and waits for the host's claim, which the host's later requests can
-  take first (specification, bank queue; design review R9-3). ``new_below_ten``
-  sends one request of its host at a time, so it checks the claiming slot only.
-  The cycle model gives issue-queue room to released requests only
-  (``doc/models.rst``).
+  take first (specification, bank queue, and design review R9-3).
+  ``new_below_ten`` sends one request of its host at a time, so it checks the
+  claiming slot only. The cycle model gives issue-queue room to released requests
+  only (``doc/models.rst``).
 * ``copy_below_ten`` and ``copy_claim_share`` move unowned lines only, so the
   copy engine's claim across a tracker match (design review R9-1) is checked by
   the tracker unit test alone.
-* The review of the mends left R8-5 to R8-7 and R8-9 open
-  (``doc/design_review.rst``), and the capacity claim fixed R8-2. R8-1, R8-3 and
-  R8-4 are fixed with unit checks only: no bench run drives their cases.
-* Gate-level simulation has covered scan shift alone. The timing of a built
-  clock tree has not been run yet.
+* Design review rows R8-5 to R8-7 and R8-9 are open (``doc/design_review.rst``).
+  R8-1 and R8-3 are checked by unit tests only, and no bench run drives their
+  cases.
+* Gate-level simulation runs without delays. The sign-off command's gate check
+  runs the twelve runs of ``design.json`` on the synthesized and final netlists
+  (24 of 24 in the whole run of ``0f542e7``), and ``make scan-sim`` covers scan
+  shift alone. No simulation with the delays of a built clock tree has been run.
