@@ -61,30 +61,30 @@ a rule that does nothing is the quiet state after the move (every request
 complete, every entry free, the move done). Any other state with nothing left to
 do is reported as a deadlock, so every request completes on every path.
 
-================================================ ==============================================
-Check                                            Meaning
-================================================ ==============================================
-one exclusive holder, no sharer beside it        as the hosts see it, per region line
-every cached copy holds the last written value   S, E and M copies at the hosts
-read returns the last written value              at the channel, against the value at C2
-directory exclusive names one host               per set
-directory covers every cached copy               a cached line has its presence bit, or an
-                                                 entry is snooping that host for it
-directory never shares a line held exclusive     no ``DShared`` way for a line a host holds E/M
-one entry per line                               no two valid entries on one device line
-write-back at the RwD head finds a slot          the reserved slot
-write-back never waits on a BISnp, an entry or   a holder's write-back at C2 passes steering and
-the window                                       the tracker match
-unexpected messages                              assertions: an ack without a conflict, an
-                                                 entry owner that is not waiting, a write-back of
-                                                 a line never granted, a released request steered
-                                                 away from its entry, no free entry at C4, queue
-                                                 overflow
-no access to dead data                           the source of a copied line and a destination
-                                                 line before its copy are undefined, and the
-                                                 verifier reports any read of them
-deadlock                                         stuck states, as above
-================================================ ==============================================
+========================================================== ==============================================
+Check                                                      Meaning
+========================================================== ==============================================
+one exclusive holder, no sharer beside it                  as the hosts see it, per region line
+every cached copy holds the last written value             S, E and M copies at the hosts
+read returns the last written value                        at the channel, against the value at C2
+directory exclusive names one host                         per set
+directory covers every cached copy                         a cached line has its presence bit, or an
+                                                           entry is snooping that host for it
+directory never shares a line held exclusive               no ``DShared`` way for a line a host holds E/M
+one entry per line                                         no two valid entries on one device line
+write-back at the RwD head finds a slot                    the reserved slot
+write-back never waits on a BISnp, an entry or the window  a holder's write-back at C2 passes steering and
+                                                           the tracker match
+unexpected messages                                        assertions: an ack without a conflict, an
+                                                           entry owner that is not waiting, a write-back of
+                                                           a line never granted, a released request steered
+                                                           away from its entry, no free entry at C4, queue
+                                                           overflow
+no access to dead data                                     the source of a copied line and a destination
+                                                           line before its copy are undefined, and the
+                                                           verifier reports any read of them
+deadlock                                                   stuck states, as above
+========================================================== ==============================================
 
 Cycle model
 -----------
@@ -162,49 +162,48 @@ closed claim, or a requester without one, for an open claim. A claim that opens
 at the requester where the order already stands is not a turn, as in the RTL
 (see Decisions).
 
-======================================== ==================================================
-Check                                    Meaning
-======================================== ==================================================
-one operation per set in C3 and C4       the set check
-request steered to a destination line    at C2, the destination only once its copy is
-that is not yet written                  accepted
-request steered to a source line that is at C2, the source only before the copy's read
-already copied                           passed
-request reaches a line held by another   at C4
-entry
-no free tracker entry at C4              the reservations
-pending way has its entry                an eviction's new line is held
-one holder per line                      no two hosts hold one line
-no host holds a copied source line       the copy invalidated every holder
-bank read only for the first queued      while the queue holds a requester, every read
-requester                                goes to its first requester
-queued request passes within its bound   after a request's first failure at C2 that
-                                         takes a place, no other requester passes twice
-                                         at the bank before it passes or gives the place
-                                         up (one pass a requester ahead of it)
-released request parked after its read   a released request that the bank reads fails C2
-only for queue room                      only when its issue queue has no room
-claiming request keeps its capacity      from the first cycle in which the order stands at
-                                         a claim with the claimant's need available (two
-                                         entries for a host, one for the copy engine),
-                                         the claiming request has capacity at every try
-                                         until it passes; the cycle after a copy line's
-                                         match starts the copy engine's count again
-order takes the copy engine's and the     when the order goes to a claim while claims of
-hosts' claims in turn                    both kinds are open, it goes to the kind that it
-                                         did not go to last
-order takes the hosts' claims in round   it goes to the first open host claim after the
-robin                                    last host that it went to
-capacity cases (covers)                  reached: the order at a host's and at the copy
-                                         engine's claim, each claimant with its capacity
-                                         kept, a copy line after a match under its claim,
-                                         a released copy line under that claim, a
-                                         claiming request at C4, and a request that fits
-                                         but is refused for the spare
-every request completes                  liveness, in the cut-down run only: from every
-                                         state the pipeline can empty, with the move done
-                                         and every host committed
-======================================== ==================================================
+============================================================== ==================================================
+Check                                                          Meaning
+============================================================== ==================================================
+one operation per set in C3 and C4                             the set check
+request steered to a destination line that is not yet written  at C2, the destination only once its copy is
+                                                               accepted
+request steered to a source line that is already copied        at C2, the source only before the copy's read
+                                                               passed
+request reaches a line held by another entry                   at C4
+no free tracker entry at C4                                    the reservations
+pending way has its entry                                      an eviction's new line is held
+one holder per line                                            no two hosts hold one line
+no host holds a copied source line                             the copy invalidated every holder
+bank read only for the first queued requester                  while the queue holds a requester, every read
+                                                               goes to its first requester
+queued request passes within its bound                         after a request's first failure at C2 that
+                                                               takes a place, no other requester passes twice
+                                                               at the bank before it passes or gives the place
+                                                               up (one pass a requester ahead of it)
+released request parked after its read only for queue room     a released request that the bank reads fails C2
+                                                               only when its issue queue has no room
+claiming request keeps its capacity                            from the first cycle in which the order stands at
+                                                               a claim with the claimant's need available (two
+                                                               entries for a host, one for the copy engine),
+                                                               the claiming request has capacity at every try
+                                                               until it passes; the cycle after a copy line's
+                                                               match starts the copy engine's count again
+order takes the copy engine's and the hosts' claims in turn    when the order goes to a claim while claims of
+                                                               both kinds are open, it goes to the kind that it
+                                                               did not go to last
+order takes the hosts' claims in round robin                   it goes to the first open host claim after the
+                                                               last host that it went to
+capacity cases (covers)                                        reached: the order at a host's and at the copy
+                                                               engine's claim, each claimant with its capacity
+                                                               kept, a copy line after a match under its claim,
+                                                               a released copy line under that claim, a
+                                                               claiming request at C4, and a request that fits
+                                                               but is refused for the spare
+every request completes                                        liveness, in the cut-down run only: from every
+                                                               state the pipeline can empty, with the move done
+                                                               and every host committed
+============================================================== ==================================================
 
 Results
 -------
@@ -249,8 +248,8 @@ one request and host 1 at two (2,424,709 states) the same cover is missed, so th
 cut falls on host 1.
 
 The environment limits of the hosts' table apply to both runs. Without them the
-claim's first form (the RTL of ``1c6eb39``) had 56,256,244 states, and its
-search alone took 375 s and found no error, with every cover reached.
+cycle model of the capacity order of ``1c6eb39`` had 56,256,244 states, and its
+search alone took 375 s (no error, every cover reached), so the limits stay.
 
 We checked that each case of the order checks is reached, by variants of
 ``reloc_pipe`` at ``82e5497`` that fail when it is. The order went to the copy
@@ -259,10 +258,11 @@ open copy claim at 5,239,957 states, and to a host claim with both hosts' claims
 open at 83 states. These variants are not kept. With four threads the state
 count at which a verifier stops on an error varies from run to run.
 
-With 3 host operations a host (stores counted) the one-set message model had
-15,202,105 states and took 242 s with 3 entries and 190 s with 2. Without a bound
-on the hosts it passed 31 million states, and rumur's liveness pass then ran past
-15 minutes, so the bound replaced the liveness properties in the message model.
+The message model bounds the hosts' requests and has no liveness property.
+Without a bound on the hosts it passed 31 million states, and rumur's liveness
+pass ran past 15 minutes. With 3 host operations a host (stores counted) the
+one-set message model has 15,202,105 states and takes 242 s with 3 entries and
+190 s with 2.
 The cycle model also passes with the redirect held 2 cycles, and fails with 1
 (case ``model_pipe_redirect_early`` below).
 
@@ -272,10 +272,10 @@ Findings
 Each counterexample is a sequence of a few steps. The testbench engineer should
 turn each into a directed case.
 
-1. **A line under back-invalidation can be chosen as a victim.** Only caching
-   reads marked their way pending. Host 1 owns S1 (exclusive). Host 0 sends a
-   current read of S1, which takes an entry and sends ``BISnpCur`` to host 1, with
-   the way left exclusive. Host 0 then sends a shared read of S0, which misses in
+1. **A line under back-invalidation can be chosen as a victim.** In the model's
+   first rule only caching reads marked their way pending. Host 1 owns S1
+   (exclusive). Host 0 sends a current read of S1, which takes an entry and sends
+   ``BISnpCur`` to host 1, with the way left exclusive. Host 0 then sends a shared read of S0, which misses in
    the full set and picks S1 as the victim. A second entry opens on S1 and host 1
    receives two BISnps for one line (found in the first one-set run, at 4,522
    states). The same holds for a write and for a copy line that back-invalidate.
@@ -287,14 +287,14 @@ turn each into a directed case.
    host 1 answers, other hosts miss in A's set until it is full. A's way must not
    be evicted and host 1 must receive one BISnp.
 
-2. **A released copy line waits behind a host that waits for it.** The copy
-   engine then waited while any host had a request parked for capacity. With 2
-   entries, the copy engine holds one for S0, whose holder is host 0. Host 0
-   sends an own read of S1 (need 2, 1 free) and is parked for capacity. Host 0
-   answers the BISnp and the copy line is released, but it may not pass C2 while
-   host 0 is parked, and only its pass frees the entry: deadlock (25,003 states,
-   9 steps).
-   At full size the copy engine can hold every entry, so the same loop forms.
+2. **A released copy line waits behind a host that waits for it.** In the
+   model's first rule the copy engine waited while any host had a request parked
+   for capacity. With 2 entries, the copy engine holds one for S0, whose holder
+   is host 0. Host 0 sends an own read of S1 (need 2, 1 free) and is parked for
+   capacity. Host 0 answers the BISnp and the copy line is released, but it may
+   not pass C2 while host 0 is parked, and only its pass frees the entry, so the
+   loop deadlocks (25,003 states, 9 steps). At full size the copy engine can hold
+   every entry, so the same loop forms.
    *Rule:* a released copy line needs no entry and never waits for capacity. A
    new copy line takes part in the capacity order like a host request, with no
    wait behind parked hosts. The models carry this rule.
@@ -346,9 +346,8 @@ turn each into a directed case.
    refused while C5 writes the bank, and in the next cycle a new read of another
    set takes the read ahead of it (``model_pipe_bank_rotation_only``, 2,309,341
    states). *Rule:* the bank reads released requests ahead of new ones and, once
-   it has refused one, reads only for the oldest refused requester until that
-   one is read (specification, bank queue). Finding 8
-   changed the rule to hold the bank until the request passes.
+   it has refused one, reads only for the oldest refused requester (specification,
+   bank queue). Finding 8 keeps that requester first until its request passes.
    *Test:* a directed run in which hosts send new requests to a full set in every
    cycle while entries of that set release their requests (see the record).
 
@@ -401,10 +400,11 @@ should follow it or the models should change.
   counts it. When the copy engine's claim closes with no other claim open, the
   order moves on by one and can stop at a host whose claim opens there. When that
   claim closes, the order goes to another host's claim even if the copy engine's
-  is open, so the copy engine waits behind two host claims once. A variant of the
-  check that counted every claim the order stood at failed this way at 6,148,640
-  states. The specification now counts turns in the same way and gives the longer
-  waits (design review R9-6).
+  is open, so the copy engine waits behind two host claims once. The
+  specification counts turns in the same way and gives the longer waits (design
+  review R9-6). A check that counts every claim the order stands at fails on
+  this (``tests/cases/model_misses/model_pipe_order_counts_step_claims.patch``,
+  194 states at ``b2f2017``) and is kept out of ``make model-faults``.
 
 What the models leave out
 -------------------------
@@ -454,10 +454,10 @@ What the models leave out
   in a cycle in which a released request would otherwise be read and pass. Longer
   waits are sequences of such cycles. Write-backs and new requests never see a
   full queue, so they take places only when they are not read, their set is in
-  C3 or C4, or C5 writes the bank. With the rule also for them the model reached
-  11.4 million states (write-backs) and 29.8 million (every request) with no
-  error, and rumur's liveness pass then ran past the 300 s limit, so the rule was
-  cut back to released requests.
+  C3 or C4, or C5 writes the bank. With the rule also for write-backs the model
+  reaches 11.4 million states, and with it for every request 29.8 million, with
+  no error, but rumur's liveness pass then runs past the 300 s limit
+  (``runs/rtl_mends.rst``).
 
 Review cases
 ------------
@@ -512,8 +512,8 @@ Case                                   Fault                                    
 ``model_pipe_new_line_unguarded``      an eviction takes no entry for the new line                    pending way has its entry
 ``model_pipe_no_reservation``          capacity ignores the reservations of C3 and C4                 no free tracker entry at C4
 ``model_pipe_no_set_check``            no set check against C3 and C4, at the bank or at C2           one operation per set in C3 and C4
-``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the frozen RTL   bank read only for the first queued requester, or the
-                                       did                                                            bound in passes
+``model_pipe_bank_rotation_only``      the bank picks by rotating priority alone, as the bank of      bank read only for the first queued requester, or the
+                                       ``2108485`` did                                                bound in passes
 ``model_pipe_leave_on_read``           a requester joins only on a refused read and leaves on a read  queued request passes within its bound
 ``model_pipe_released_capacity``       a released host request needs entries by its kind              released request parked after its read only for queue
                                                                                                       room
@@ -522,7 +522,7 @@ Case                                   Fault                                    
                                        the bank queue
 ``model_pipe_order_passes_claims``     the capacity order moves on every cycle, past open claims      claiming request keeps its capacity
 ``model_pipe_order_walks_requesters``  the order walks the requesters one a cycle from a closed       order takes the copy engine's and the hosts' claims in
-                                       claim (the claim's first form)                                 turn
+                                       claim (the order of ``1c6eb39``)                               turn
 ``model_pipe_redirect_early``          the redirect holds 1 cycle after the last commit               request steered to a source line that is already copied
 ``model_pipe_steer_at_c1``             the target is chosen at C1 by the watermark alone              request steered to a source line that is already copied
 ====================================== ============================================================== =========================================================
