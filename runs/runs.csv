@@ -76,3 +76,4 @@ claim,fa11706,final,0.0241,0.0,0.0104,284,0,not recorded,142337,layout of the ca
 ci_0f542e7,fa11706,final,0.0241,0.0,0.0104,284,0,not recorded,142337,.ci/run on a clean clone of 0f542e7 with an empty HOME: 35 of 35 in 53 min 16 s beside the sign-off run; final DEF equal to the sign-off build; mutants 25 of 30 and 16 of 20 by design.json's bench
 ci_fc75680,fa11706,final,0.0241,0.0,0.0104,284,0,not recorded,142337,.ci/run on a clean clone of fc75680 (main with the bench's shared send task and the cycle model's order) with an empty HOME: 35 of 35 in 53 min 8 s beside the sign-off run; final DEF and mutant figures equal to those of 0f542e7
 ci_53160bb,fa11706,final,0.0241,0.0,0.0104,284,0,not recorded,142337,.ci/run on a clean clone of 53160bb (bench with the dir_errors sweep and copy_claim_share) with an empty HOME on four cores: 35 of 35 in about 60 min beside the sign-off run; final DEF equal to the sign-off build; mutants 26 of 30 and 16 of 20 by design.json's bench
+ci_d20a94b,fa11706,final,0.0241,0.0,0.0104,284,0,not recorded,142337,.ci/run on a clean clone of d20a94b (SDC view writer) with an empty HOME on four cores: 35 of 35 in 52 min 58 s beside the sign-off run; final DEF equal to the sign-off build; mutants 26 of 30 and 16 of 20 by design.json's bench
