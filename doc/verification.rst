@@ -831,11 +831,13 @@ and asks for 26 and 14 of them to be caught. At a release only the bench of
 ``design.json`` counts. ``signoff run signoff/reloc.toml --only mutants -j 2`` at
 ``2c74bb7`` (2,032 s) passed with 26 of 30 (86.7%) and 16 of 20 (80.0%) caught
 by the bench of ``design.json`` alone, which meets the release bar of 26 of 30
-exactly. The CI run of ``53160bb`` gave the same figures with the same bench.
-A whole sign-off run has not been repeated with this bench.
+exactly. The CI runs of ``53160bb`` and ``d20a94b`` and the whole sign-off run of
+``d20a94b`` (``runs/signoff_d20a94b.rst``) gave the same figures with the same
+bench.
 
 The eight survivors change nothing that the interface lets a test observe. The
-numbers are those of the draw at ``2c74bb7``:
+numbers are those of the draw at ``2c74bb7``, which the whole sign-off run of
+``d20a94b`` drew again with the same survivors:
 
 =============================================== ================================================================ ======
 Survivor                                        Why no port shows it                                             Mutant

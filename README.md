@@ -22,49 +22,46 @@ and the tracker lie below them in the west half. `make picture` also draws the
 global router's overflow by gcell into `runs/reloc_congestion.png`.
 
 **State: not signed off.** The whole sign-off run of this state (`make signoff`
-on the build of `0f542e7`, RTL of `fa11706`, `runs/signoff_0f542e7.rst`) had not
-ended when this state was recorded. After 3 h 38 min, 20 checks had passed, among
-them slack (42 of 42 items in both modes at three corners), equiv, rtl, lvs,
-drc, gatesim, bench, coverage, mutants, crossings, electrical and macros; power
-and ir were open on their `tool:` rows; frozen, rebuilt and antenna had nothing
-to judge. The timing audit, routing, levels, goals, faults and record had not
-reported; the timing audit had checked the ports after 580 and 742 of 4,439 ports
-in its two modes, at about 17 a minute. CI rebuilt the same final DEF and passed 35 of 35 steps
-(`runs/ci_0f542e7.rst`), and the table names which rows come from it. Release 1.1
-(`624d5d4`, section below) is the last build with a whole run and a release run.
+on the build of `d20a94b`, RTL of `fa11706`, `runs/signoff_d20a94b.rst`) ends in
+`SIGNOFF OPEN` after 4 h 46 min: 25 checks pass, among them the timing audit
+(clocks, sdc, constrained, exceptions), slack (42 of 42 items, setup +29.3 ps,
+hold +5.5 ps), equiv, rtl, lvs, drc, routing, gatesim, bench, coverage and
+mutants (26 of 30 and 16 of 20 by `design.json`'s bench alone), and only the
+three rows of `signoff/pending` are open: `power` and `ir` (`tool:` rows, with
+`make ir-estimate` standing in at 2.16% / 2.09%) and `goals` (one host's write
+rate, 0.800). Every project step of `make signoff` and every hand-off view
+passes. CI rebuilt the same final DEF and passed 35 of 35 steps
+(`runs/ci_d20a94b.rst`). Release 1.1 (`624d5d4`, section below) is the last
+build with a release run.
 
-Main carries the mends of seven RTL faults that port-level tests found in the
-design of release 1.1, each with a run in `tb/runs.txt` that fails on the older
-RTL and passes now, and a fault patch that puts the fault back and is caught
-(`runs/rtl_mends.rst`): a holder's write-back that never won its bank's read
-while other requests of its set were parked (a deadlock), a retired-way clear that
-rewrote another set, a move that stopped while the hosts oversubscribed the
-tracker, a read of a set with four retired ways that was never served, a new
-request that waited without bound behind two write streams (`new_behind_stream`),
-ready outputs that stayed high at the first edge of a core reset, and the core
-answering an APB read again after a short core reset. The bank queue takes
-write-backs, clean evicts and new requests as well as released requests, and the
-host port retries every parked slot in turn at least every fourth cycle.
+The directory bank keeps a queue of the requests that fail at C2 for anything
+but a tracker match, the copy window or capacity: released requests, write-backs,
+clean evicts and new requests, with write-backs and released requests ahead of
+new ones (specification, bank queue). A head that is then parked on a match, the
+window or capacity gives its place up, so every wait at the bank's read is
+bounded. The tracker's capacity order stops at a claim: a slot that capacity
+refuses opens its requester's claim, the other requests leave it two entries,
+and when it ends the order goes to the next open claim, the copy engine's and
+the hosts' in turn. A retired-way clear reads and rewrites only its own set, and
+a read of a set whose four ways are retired is served without a way after the
+back-invalidation. Every ready output is low from the assertion of its domain's
+reset, and after a core reset the core takes no APB request until it has seen
+the request low.
 
-A review of the mends (`doc/design_review.rst`, rows R8-1 to R8-9) left the
-new-request bound conditional on ten free tracker entries (R8-2). The tracker's
-capacity order now stops at a claim (`runs/capacity_claim.rst`): a slot that
-capacity refuses opens its requester's claim, the order waits at the claim, the
-other requests leave it two entries, and when it ends the order goes to the next
-open claim, the copy engine's and the hosts' in turn. The claiming slot keeps its
-capacity and its bank place until it passes. This replaces the copy turn of the
-mends. A review of the claim found five faults (R9-1 to R9-5); four are mended and
-R9-3 (a host's other slots wait for its one claim, behind its own later requests)
-stays open, as do R8-5 to R8-7 and R8-9. `new_below_ten`, written from the
-specification by someone other than the RTL's author, holds new requests to the
-claiming slot's bound with at most two entries available and fails on the tracker
-of the mends; `copy_below_ten` does the same for a move. `copy_claim_share` holds a
-move under that shortage to two host claims between two copy lines and catches the
-claim's first order (`order_walks_requesters`). `make bench` passes all 37 runs at
-`cbe4f80`, and the fault patches of the claim are caught.
+These rules answer faults that port-level tests found in the RTL of release 1.1
+and a review of their first answers (`runs/rtl_mends.rst`,
+`runs/capacity_claim.rst`, `doc/design_review.rst` rows R8-1 to R9-6). Each fault
+has a run in `tb/runs.txt` that fails on the older RTL and a fault patch under
+`tests/cases/bench` that puts it back and is caught; `make bench` passes all 37
+runs at `cbe4f80`, and `make test-bench-faults` catches 24 of 24 patches at
+`aa2db0f`. Open from the reviews: R9-3 (a host has one capacity claim, so its
+other refused slots wait behind its own later requests), R9-6 (a claim taken
+where a step of the order left it counts no turn, so the copy engine can wait
+behind two host claims and a host behind four, as the specification now states),
+R5-4, R8-5 to R8-7 and R8-9.
 
-The layout of this state is a new run of the flow from synthesis; the earlier
-layout had no ECO or metal-change script of its own, so none is kept.
+The layout of this state is a run of the flow from synthesis. No ECO or
+metal-change script of an earlier layout is needed by it or kept.
 
 Earlier work that did not reach main is recorded in `runs/candidate.rst` and
 `runs/host_rate.rst`: four designs that reach one host's write rate of 1.000 beats
@@ -77,11 +74,11 @@ tracks. Those branches are not kept in this repository.
 
 | Target | Goal | Measured | Source | State |
 |---|---|---|---|---|
-| Testbench, twelve runs and the extra bench's 24 | all pass | 16 of 16 items | sign-off run of `0f542e7` (bench) | closed |
+| Testbench, twelve runs and the extra bench's 25 | all pass | 16 of 16 items | whole sign-off run of `d20a94b` (bench) | closed |
 | Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5, R5-2 to R5-5, R8-2, of the bank's rules and of the RTL mends | all pass | `make bench` 37 of 37 and 24 of 24 fault patches caught at `aa2db0f` | `make bench`, `make test-bench-faults`, `runs/capacity_claim.rst`, `doc/verification.rst` | closed |
-| Coverage, lines / branches | at least 90% | 99.9% / 99.7% by `design.json`'s bench | sign-off run of `0f542e7` (coverage), `runs/ci_0f542e7.rst` | closed |
-| Mutants, all modules | 26 of 30 | 25 of 30 by `design.json`'s bench alone; the check passes with the extra bench. 26 of 30 by `design.json`'s bench alone at `2c74bb7`, mutant check alone | sign-off run of `0f542e7` (mutants), `runs/ci_0f542e7.rst`; `signoff run --only mutants` at `2c74bb7`, `doc/verification.rst` | met by the mutant check alone; open at a release until a whole run repeats it |
-| Mutants, control logic | 14 of 20 | 16 of 20 by `design.json`'s bench alone | the same | closed |
+| Coverage, lines / branches | at least 90% | 99.9% / 99.7% by `design.json`'s bench | whole sign-off run of `d20a94b` (coverage), `runs/ci_d20a94b.rst` | closed |
+| Mutants, all modules | 85% | 26 of 30 (86.7%) by `design.json`'s bench alone | whole sign-off run of `d20a94b` (mutants), `runs/ci_d20a94b.rst` | closed |
+| Mutants, control logic | 70% | 16 of 20 (80%) by `design.json`'s bench alone | the same | closed |
 | One host, write beats a cycle | at least 1.0 | 0.800 (1.000 on four branches, none sound yet) | bench workload, `runs/host_rate.rst` | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
 | Unowned copy with the hosts idle, cycles a line | at most 2.0 | 2.000 | bench workload | closed |
@@ -90,29 +87,29 @@ tracks. Those branches are not kept in this repository.
 | Host port to media port | at most 8 cycles | 8 | bench workload | closed |
 | Tracker entries | 16 to 72 | 16 | `rtl/reloc_pkg.sv`, `runs/sizing.rst` | closed |
 | Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 142,337 synthesized | synthesis of `fa11706` | as derived |
-| Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` in `runs/ci_0f542e7.rst`; sign-off equiv and rtl of `0f542e7` | closed |
-| Router violations, unrouted nets | none | 0, 0 | `make check-route` in `runs/ci_0f542e7.rst` (the same layout) | closed |
+| Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` in `runs/ci_d20a94b.rst`; equiv and rtl of the whole sign-off run of `d20a94b` | closed |
+| Router violations, unrouted nets | none | 0, 0 | `make check-route` in `runs/ci_d20a94b.rst` and `make signoff` of `d20a94b` (the same layout) | closed |
 | Setup / hold, flow's extraction | at least 0 | +24.1 / +10.4 ps | the same | closed in the flow |
-| Insertion delay, slow / fast | at most 380 ps | 330.2 / 221.5 ps | `make clock-report-final` in `runs/ci_0f542e7.rst` | closed in the flow |
+| Insertion delay, slow / fast | at most 380 ps | 330.2 / 221.5 ps | `make clock-report-final` of `make signoff`, `runs/signoff_d20a94b.rst` | closed in the flow |
 | Skew, slow / fast | at most 60 ps | 19.9 / 26.7 ps | the same | closed in the flow |
 | Port registers around the mean arrival, slow / fast | within 30 ps | 10.8 / 13.0 ps | the same | closed in the flow |
-| Grid track share, M6 / M7, routed | at most 15% / 20% | 13.96% / 16.93% | `make grid-share` in `runs/ci_0f542e7.rst` | closed |
-| No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` in `runs/ci_0f542e7.rst` | closed |
-| SLVT share | at most 35% | 9.71% | `make vt-report` in `runs/ci_0f542e7.rst` | closed |
-| Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` in `runs/ci_0f542e7.rst` | closed |
+| Grid track share, M6 / M7, routed | at most 15% / 20% | 13.96% / 16.93% | `make grid-share` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
+| No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
+| SLVT share | at most 35% | 9.71% | `make vt-report` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
+| Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | run of `0f542e7` not ended when recorded: 20 pass, 2 open (`tool:`), 3 N/A; on `624d5d4` SIGNOFF FAIL with 25 pass | `runs/signoff_0f542e7.rst` | open |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 pass, open power, ir (`tool:`) and goals (host rate), 6 N/A (record written with `--record`) | `runs/signoff_d20a94b.rst` | open (pending rows only) |
 | Release run on the same build | SIGNOFF PASS | release 1.1 (`624d5d4`, at `22da298`): SIGNOFF FAIL, 26 pass (record among them), power, ir (tool) and goals fail; control mutants 15 of 20 by the own bench | `runs/release_1_1.rst` | open |
-| Sign-off setup / hold, all modes and corners | at least 0 | pass, 42 of 42 items, both modes at the slow, typical and fast corners | `runs/signoff_0f542e7.rst` | closed |
-| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical | pass | pass | `runs/signoff_0f542e7.rst` | closed |
-| Sign-off clocks, sdc, constrained, exceptions | pass | not reported when recorded | `runs/signoff_0f542e7.rst`; on `624d5d4` pass (`runs/signoff.rst`) | open |
-| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff_0f542e7.rst` | closed |
-| Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff_0f542e7.rst` | closed |
-| Static IR drop | at most 2.5% | sign-off cannot run (`tool:` rows); not run on this build; estimate on `624d5d4` 2.13% / 2.08% at the specification's macro power, 3.21% / 3.61% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff.rst` (estimates, typical-only SRAM models) | open (tool) |
-| DRC | no marker beyond a stock block's | pass (118 of 589 windows) | `runs/signoff_0f542e7.rst`; earlier draws in `runs/drc_v1s2.rst` | closed |
-| Placement-stage setup, ideal clocks | at least 0 | +24.1 ps | `make check-place` in `runs/ci_0f542e7.rst` | closed |
+| Sign-off setup / hold, all modes and corners | at least 0 | pass, 42 of 42 items, both modes at the slow, typical and fast corners; +29.3 / +5.5 ps (estimates where paths touch the typical-only SRAM views) | `runs/signoff_d20a94b.rst` | closed |
+| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical | pass | pass | `runs/signoff_d20a94b.rst` | closed |
+| Sign-off clocks, sdc, constrained, exceptions | pass | pass (16, 21, 19 and 3 items) | `runs/signoff_d20a94b.rst` | closed |
+| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff_d20a94b.rst` | closed |
+| Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff_d20a94b.rst` | closed |
+| Static IR drop | at most 2.5% | sign-off computes none (`tool:` rows, tried again in the whole run of `d20a94b`); `make ir-estimate` of that `make signoff`: 2.16% / 2.09% at the specification's macro power, 3.02% / 3.55% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff_d20a94b.rst` (estimates, typical-only SRAM models) | open (tool) |
+| DRC | no marker beyond a stock block's | pass (118 of 589 windows) | `runs/signoff_d20a94b.rst`; earlier draws in `runs/drc_v1s2.rst` | closed |
+| Placement-stage setup, ideal clocks | at least 0 | +24.1 ps | `make check-place` in `runs/ci_d20a94b.rst` | closed |
 | Global-route overflow before detailed routing | 0 | 284 tracks on this build (633 on `c611d22`; 117 on branch `overflow3`) | route log, `runs/reloc_congestion.png`, `runs/overflow_merged.rst`, `runs/candidate.rst` | open |
-| Hand-off views built and read back | every view | all pass on this build's layout (CI build of `53160bb`, SDC writer of `7c93715`); the resolved SDC reads at most 23.2 ps below the mode's SDC, within the reference register's spread of 44.9 ps | `make views`, `runs/signoff.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
+| Hand-off views built and read back | every view | all pass in `make signoff` of `d20a94b`; the resolved SDC reads at most 23.2 ps below the mode's SDC, within the reference register's spread of 44.9 ps, 0 faults | `make views`, `runs/signoff_d20a94b.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
@@ -121,8 +118,8 @@ The misses that CI and `make signoff` tolerate are listed with their figures in
 - `power` and `ir` are `tool:` rows. The command refuses the locked 0.0 mW for
   `fakeregfile_128x64` in every run, the release run of 1.1 among them, so it
   computes no power and no drop. The project's stand-in, `make ir-estimate`,
-  passes in `make signoff`: 2.13% and 2.08% at the specification's macro power
-  (estimates on the typical-only SRAM models).
+  passes in `make signoff`: 2.16% and 2.09% at the specification's macro power
+  on the build of `d20a94b` (estimates on the typical-only SRAM models).
 - `goals`, one host's write rate, is a target that four different designs have
   missed as sound designs: each reaches 1.000 beats a cycle in the bench, and
   each broke a liveness property or, for write completion at the ordering point,
@@ -145,8 +142,6 @@ The misses that CI and `make signoff` tolerate are listed with their figures in
   pass does not end within the five-minute limit at full size. The full-size run
   checks safety and the covers (10,311,120 states, 65 s), and `make model` passes
   (`doc/models.rst`).
-- At a release only `design.json`'s bench counts for mutants, and it catches 25
-  of 30 (bar 85%) on this netlist's draw.
 
 ## Release 1.1
 
