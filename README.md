@@ -135,8 +135,10 @@ The misses that CI and `make signoff` tolerate are listed with their figures in
 - Liveness points listed in `doc/verification.rst` and `doc/design_review.rst`:
   a host has one capacity claim, so its other slots that capacity refuses wait
   behind its own later requests (R9-3), several first-group requests of one host
-  in one bank take the host's place in the order of its retries (R5-4), and the
-  text points R8-5 to R8-7 and R8-9.
+  in one bank take the host's place in the order of its retries (R5-4), a claim
+  taken where a step of the capacity order left it counts no turn, so the copy
+  engine can wait behind two host claims and a host behind four (R9-6, stated
+  so in the specification), and the text points R8-5 to R8-7 and R8-9.
 - The cycle model checks liveness only cut down, with host 1 starting one
   request (2,213,457 states, 73 s at `82e5497`), because the verifier's liveness
   pass does not end within the five-minute limit at full size. The full-size run
