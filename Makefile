@@ -146,9 +146,9 @@ test-xcheck:
 
 # SIGN-OFF
 # The whole sign-off run on the final layout, then the project's own checks of what the command
-# does not measure. Every step runs; make fails if one fails. The drop estimate stands in for the
-# command's power and ir checks, which refuse the locked macro power of the staging macros.
-SIGNOFF_JOBS ?= 4             # four jobs: about 30 GB and 185 minutes for the whole run at this size
+# does not measure. Every step runs; make fails if one fails. The drop estimate judges the drop at
+# the specification's macro power, since the command counts the staging macros at their Liberty power.
+SIGNOFF_JOBS ?= 4             # four jobs: about 30 GB and 290 minutes for the whole run at this size
 SIGNOFF_STEPS := signoff-run ir-estimate test-ir-estimate check-route clock-report-final grid-share vt-report check-gds-layers scan-sim xcheck check-power-sources views
 
 signoff-run: final gds

@@ -3746,9 +3746,8 @@ module reloc_tb;
 
   // ERROR BURSTS
   // Stray BIRsps from all four hosts in successive cycles, then write
-  // responses with errors from both channels in successive cycles. Each error
-  // must reach its counter. This run is not in tb/runs.txt, because the RTL's
-  // backlogs of both counters hold at most seven events and drop the rest.
+  // responses with errors from both channels in every cycle. Each error must
+  // reach its counter. The dir_errors run ends with this phase.
   task automatic test_error_bursts();
     start_up();
     for (int h = 0; h < HOSTS; h++)
