@@ -89,9 +89,9 @@ reading of the plan added the cases marked R2.
      - Each rail is fed on every M7 strap under each bump's pad; wide M5 straps over
        the directory and staging macros; M7 straps gathered under the bump columns,
        with the rails alternating in a centred bump array.
-     - sign-off ``ir`` (open: 4.06% / 4.56% with sign-off's macro power,
-       ``runs/ir_grid.rst``); ``make ir-estimate`` with the stated macro powers
-       (2.18% / 2.12%)
+     - sign-off ``ir`` (open: 2.73% / 3.40% with the staging macros at their
+       Liberty power, ``runs/ir_signoff.rst``); ``make ir-estimate`` with the
+       stated macro powers (2.16% / 2.09%)
    * - 12
      - The skew target does not cover the port registers.
      - medium

@@ -316,32 +316,26 @@ Static IR drop
 ~~~~~~~~~~~~~~
 
 The specification allows 2.5% static drop per rail, and the drops of the levels
-add. The block is held to the 2.5% on its own:
+add. The block is held to the 2.5% on its own. Sign-off counts each staging
+macro at its Liberty power, 6.04 mW on the bench workload, three times the
+specification's 2 mW, and each directory macro at 3.5 mW:
 
-==================================================== ======== ========
-Figure, build of ``624d5d4``                         VDD      VSS
-==================================================== ======== ========
-flow estimate, macros at 3.5 and 2 mW                2.13%    2.08%
-flow estimate, staging macros at their Liberty power 3.21%    3.61%
-left for the top level, from the first estimate      0.37%    0.42%
-==================================================== ======== ========
+======================================================== ======== ========
+Figure, whole sign-off run of ``ee690c9``                VDD      VSS
+======================================================== ======== ========
+sign-off ir, staging macros at their Liberty power       2.73%    3.40%
+flow estimate, macros at 3.5 and 2 mW                    2.16%    2.09%
+left for the top level, from the flow estimate           0.34%    0.41%
+======================================================== ======== ========
 
-With the directory groups on the south edge, the macros in the south corners
-stand at the edge of the bump array, and the wider M6 straps there carry the
-other rail to them. On that layout the first estimate reads 2.14% and 2.07%, and
-the second 2.86% and 3.49% (``runs/floorplan_south_main.rst``, cell powers mapped
-from the power table of ``868385e`` by ``make ir-powers``).
-
-Sign-off's ir check does not run on this layout: its power check refuses the
-locked 0.0 mW added to each ``fakeregfile_128x64`` (``runs/ir_south_band.rst``,
-and again on the whole runs of ``85771aa`` and ``624d5d4``).
-On the layout ``grid_bumps`` (``868385e``) it read 4.06% and 4.56%, when the limits
-still added 3.5 and 2 mW to the macros' Liberty power. The staging macros' Liberty
-power of 6.04 mW is three times the specification's 2 mW, so the second estimate
-is pessimistic there; it is over 2.5% only at those macros. The estimate is ``make ir-estimate``, the
-flow's own analysis, with the cell powers of the last sign-off run. The top
-level's own drop, from the bumps to the M7 straps, comes on top of either
-figure.
+The sign-off figure is over the limit, and ``reloc:ir`` stands in
+``signoff/pending`` as a miss (``runs/ir_signoff.rst``). Its worst points are at
+the staging macros, but the drop is not local to them: the whole south centre of
+the block, where the staging macros and the crossbar queues stand, reads 17 to
+24 mV on VSS, against 7 to 12 mV in the rest of the south band and 2 to 6 mV in
+the north half. The flow estimate is ``make ir-estimate``, the flow's own
+analysis, with the cell powers of the last sign-off power check. The top level's
+own drop, from the bumps to the M7 straps, comes on top of either figure.
 
 SRAM models
 -----------
@@ -360,8 +354,9 @@ Liberty view only, with no layout:
   reads keeps the cells empty.
 - Their abstracts block M1 to M4 only, so the block's wires cross them on M5 to
   M7.
-- Sign-off's drop draws each macro's Liberty power plus the locked 0.41 mW, the
-  flow's estimate the specification's 3.5 and 2 mW.
+- Sign-off's drop draws each directory macro's Liberty power plus the locked
+  0.41 mW and each staging macro's Liberty power, the flow's estimate the
+  specification's 3.5 and 2 mW.
 
 What the views leave out
 ------------------------
