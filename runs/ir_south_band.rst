@@ -86,3 +86,128 @@ The flow's analysis read about 10% above the sign-off check on the
 The figures rest on the typical-only SRAM models and are estimates. What stays
 open is the drop at the staging macros counted at their Liberty power, which is
 over the limit whether or not the command can run.
+
+Grid for the south band
+-----------------------
+
+On the signed-off layout (ee690c9) sign-off's ir check, with each staging macro
+at its Liberty power of 6.04 mW, read 2.73% on VDD and 3.40% on VSS. The flow's
+analysis with the same macro powers ("added" below) read::
+
+    ir_estimate: added VDD drop 21.1 mV, 3.02%, limit 2.50%, at clkbuf_2_1__f_clock_trunk_net_2: reported
+    ir_estimate: added VSS drop 24.8 mV, 3.55%, limit 2.50%, at u_copy_engine.g_staging\[1\].u_sram.u_regfile: reported
+
+The worst drop per 15 um square put the hotspot over the staging macros and the
+crossbar queues (x 105 to 195 um, y 30 to 60 um) at up to 25 mV on VSS and
+21 mV on VDD. The rest of the south band read 6 to 16 mV and the north half 1
+to 7 mV. The spine between the directory groups draws 34 mW in 88 by 61 um,
+three times the density of the rest of the band, and the north half draws
+14 mW in all.
+
+To find where the drop builds up, we cut the resistance of one layer at a time
+to 1% of its value and ran the analysis again:
+
+===================  ==============  ==============
+Layer at 1%          VDD (mV)        VSS (mV)
+===================  ==============  ==============
+none                 21.1            24.8
+M7                   4.8             6.2
+M6                   11.7            12.9
+M5                   10.5            12.5
+M4                   20.5            23.5
+M1 or M2             19.4            23.9
+V4, V5 or V6         20.9            24.5
+===================  ==============  ==============
+
+M7 holds most of it. Sign-off's current file shows why: the three VSS straps
+under the bump at (139.4, 19.9) carry 7.9 mA at y 22 um and 1.8 mA at y 30 um,
+so the current leaves the 0.544 um straps (0.74 ohm per um each) within 10 um
+of the pad, and M6 and M5 carry it on to the macros. More straps under each pad
+in the band lower that first step. The M7 width table ends at 0.544 um, so the
+straps can only become more numerous, and the M7 cap leaves room for about 13
+more full-height straps.
+
+Tries
+~~~~~
+
+Each try rebuilt the grid on the routed layout's own placement, with the old
+grid removed, and ran both rails of the analysis in about 10 seconds. The
+straps that stop short of the full height are drawn as special wires and
+joined to the core grid by pdngen as an existing grid, since pdngen's straps
+always span the core. Figures are "added" VDD/VSS in mV, then the M6/M7 shares
+in percent.
+
+=====  ==========================================================  ===========  ============
+Try    Change from the grid before                                 Drop         Shares
+=====  ==========================================================  ===========  ============
+base   signed-off grid                                             21.1/24.8    13.96/16.93
+T4     spine columns (4 to 7) with 4 full-height pairs             18.6/21.4    13.96/18.81
+T6     spine columns with 6 full-height pairs                      15.3/17.6    13.96/22.57
+T6C    T6, other columns with 2 pairs                              19.7/18.5    13.96/18.81
+R0     spine columns with 11 slots, full height                    15.1/19.7    13.96/21.63
+R1     R0 with the 5 added straps only below y 80 um               15.4/19.8    13.96/18.90
+M9     R1, the 9 south M6 pairs 0.544 um wide                      15.1/17.5    15.33/18.90
+C1     R1, M6 0.544 um up to y 97 um and north pairs at 13.8 um    14.7/17.1    13.59/18.90
+E1     C1 with 2 full-height pairs in the other columns and their  13.9/16.2    13.59/19.30
+       middle pair in the band, straps between columns 3 to 8
+H0     E1 without straps between columns, M6 0.288 um above the    15.7/19.8    10.86/17.50
+       4 wide pairs
+H1     H0, spine M6 pairs between the core's up to y 62 um         15.7/16.4    12.71/17.50
+K6     H1, straps between the spine columns, corner columns        13.9/15.3    12.71/18.86
+       with every slot
+1      K6 with the slots alternating by rail (routed, 29b5b50)     14.3/14.3    12.86/19.04
+=====  ==========================================================  ===========  ============
+
+- The north part of the added spine straps did nothing (R0 against R1), so the
+  added straps end at the top of the band.
+- The directory corner macros need more than two pairs a column (T6C), and
+  they limited VDD at 15.7 mV until the corner columns got every slot (K6).
+- M6 pairs twice as far apart in the north raised the north's worst square
+  from 7 to 9 mV, which pays for the spine's M6 pairs.
+
+The kept grid (819bf01) gives each bump column eleven slots 1.408 um apart
+across its pad, VSS on the even slots and VDD on the odd ones. The two pairs
+at the column's edges run the full height. Below y 99 um every column adds its
+middle pair, the spine columns and the two corner columns fill every slot, and
+three straps stand between each two spine columns from the staging macros up.
+On M6 the four wide pairs stay, the 0.288 um pairs keep their 6.912 um pitch up
+to y 99 um and then double it, and the spine gets 0.544 um pairs between the
+core's up to y 56 um.
+
+Routed layouts
+~~~~~~~~~~~~~~
+
+Try 1 ran its straps between the spine columns from the core edge and its
+spine M6 pairs up to y 63 um. Its global-route overflow rose from 284 to 464,
+with new vertical congestion over the media pins at the south edge of the spine.
+The global router alone, run on that layout's placed and clocked database with
+each grid rebuilt, gave 283 with the signed-off grid, 464 with try 1's and 338
+to 828 with eight smaller variants, so the figure moves by hundreds with small
+changes. Try 2 starts the straps between columns at the staging macros and ends
+the spine M6 pairs at their north edge, which costs up to 0.8 mV on that
+database.
+
+=====================================  ============  ============  ============
+Routed layout                          signed-off    try 1         try 2 (kept)
+=====================================  ============  ============  ============
+Drop, added, VDD / VSS                 3.02 / 3.55%  1.94 / 1.85%  1.87 / 1.96%
+Drop, specified, VDD / VSS             2.16 / 2.09%  1.88 / 1.80%  1.87 / 1.80%
+M6 / M7 share                          13.96/16.93%  12.86/19.04%  12.64/18.79%
+Global-route overflow                  284           464           317
+Router violations (route, ECO)         0             0             0
+Setup / hold slack, check-route        +24.1/+10.4   +25.3/+10.6   +24.8/+12.0
+Feed points VDD / VSS                  72 / 72       72 / 78       72 / 78
+=====================================  ============  ============  ============
+
+Slacks are in ps on the flow's extraction. On try 2 the worst squares read
+13.1 mV (VDD) and 13.7 mV (VSS), the spine 10 to 14 mV and the north at most
+7 mV. With M7 at 1% the worst would still be 3.5 and 5.5 mV, so M7 carries
+most of what is left. ``make check-power-sources``, ``make clock-report-final``
+(slow 333.4 ps insertion, 21.1 ps skew) and ``make check-gds-layers`` pass on
+try 2.
+
+The cell powers are sign-off's power table of the signed-off layout, mapped
+onto each new layout by name or by the cell's mean, so they are estimates, and
+the SRAM models are typical only. Sign-off's own ir check was not run on
+either routed layout. On the signed-off layout the flow's analysis read
+0.29 points above sign-off on VDD and 0.15 above on VSS.
