@@ -73,9 +73,11 @@ Result
 ``reloc:ir`` stands in ``signoff/pending`` as a miss with these figures, not as
 a ``tool:`` row. At the specification's macro power the flow's own analysis
 (``make ir-estimate``) gives 2.16% and 2.09% on the same layout, within the
-limit. The grid tries of ``runs/ir_south_band.rst`` changed the grid evenly over
-the block or over the staging macros alone, and none reached 2.5% with the
-staging macros at their Liberty power and the layout routing clean. The map
-above points to a grid that is denser over the south centre and lighter over
-the north half, within the same M6 and M7 shares. That is not tried on this
-layout.
+limit.
+
+The map above led to a grid that is denser over the south band and lighter
+over the north half, within the same caps (M6 12.64%, M7 18.79%). On its routed
+layout sign-off's power, ir, grid, routing, lvs and drc checks pass, with 1.86%
+and 1.77% (``runs/ir_south_band.rst``, section on the south band). That layout
+has no whole sign-off run, so the grid is kept as ``runs/grid_south.patch`` and
+this build keeps the grid it was signed off with.

@@ -155,7 +155,7 @@ H0     E1 without straps between columns, M6 0.288 um above the    15.7/19.8    
 H1     H0, spine M6 pairs between the core's up to y 62 um         15.7/16.4    12.71/17.50
 K6     H1, straps between the spine columns, corner columns        13.9/15.3    12.71/18.86
        with every slot
-1      K6 with the slots alternating by rail (routed, 29b5b50)     14.3/14.3    12.86/19.04
+1      K6 with the slots alternating by rail (routed)              14.3/14.3    12.86/19.04
 =====  ==========================================================  ===========  ============
 
 - The north part of the added spine straps did nothing (R0 against R1), so the
@@ -165,7 +165,7 @@ K6     H1, straps between the spine columns, corner columns        13.9/15.3    
 - M6 pairs twice as far apart in the north raised the north's worst square
   from 7 to 9 mV, which pays for the spine's M6 pairs.
 
-The kept grid (819bf01) gives each bump column eleven slots 1.408 um apart
+The kept grid (try 2) gives each bump column eleven slots 1.408 um apart
 across its pad, VSS on the even slots and VDD on the odd ones. The two pairs
 at the column's edges run the full height. Below y 99 um every column adds its
 middle pair, the spine columns and the two corner columns fill every slot, and
@@ -208,6 +208,36 @@ try 2.
 
 The cell powers are sign-off's power table of the signed-off layout, mapped
 onto each new layout by name or by the cell's mean, so they are estimates, and
-the SRAM models are typical only. Sign-off's own ir check was not run on
-either routed layout. On the signed-off layout the flow's analysis read
-0.29 points above sign-off on VDD and 0.15 above on VSS.
+the SRAM models are typical only. On the signed-off layout the flow's analysis
+read 0.29 points above sign-off on VDD and 0.15 above on VSS.
+
+Sign-off on try 2
+~~~~~~~~~~~~~~~~~
+
+The checks that a grid change touches ran on try 2's build, with their own
+output folder and four jobs, beside the whole sign-off run of ``ee690c9``::
+
+    signoff run signoff/reloc.toml --only power,ir,grid,routing,lvs,drc --out <folder> -j 4
+
+    PASS  grid         7 of 7 items passed, 130 s
+    PASS  lvs          7 of 7 items passed, 322 s
+    PASS  power        4 of 4 items passed, 1176 s
+    FAIL  ir           2 of 3 items passed, 1572 s
+            fail pending/*: nothing fails under the pending row reloc:ir: remove the row
+            note: static, with ideal supplies: VDD at the 72 points of power.sources; VSS at the 78 points of power.sources
+    PASS  routing      6 of 6 items passed, 1617 s
+    PASS  drc          3 of 3 items passed, 2206 s
+
+The report's ir items read::
+
+    drop/VDD  pass  1.8603 % (at most 2.5), 13 mV at _214878_ (121.716, 55.35)
+    drop/VSS  pass  1.7671 % (at most 2.5), 12.4 mV at clkbuf_leaf_320_clock_trunk_net_2 (121.662, 55.62)
+
+Both rails pass with the staging macros at their Liberty power, 1.86% and 1.77%
+against 2.73% and 3.40% on the signed-off layout. The power is 100.85 mW, with
+no router violation and no DRC violation. The one failed item is the pending
+row, which must go with this grid. The timing, clock, function and audit checks
+were not run on try 2, and its layout has no whole sign-off run. The grid change
+is kept as ``runs/grid_south.patch`` (written by ``git diff`` over
+``flow/grid.tcl``, ``flow/settings.tcl`` and ``signoff/power_sources.toml``),
+which applies to ``ee690c9``.
