@@ -21,7 +21,8 @@ It ended in 22 minutes::
 
 The power check passes with no change to the workload or the annotation. The
 command also noted that nothing failed under the old ``reloc:power`` row, so the
-row was removed.
+row was removed. The whole sign-off run of ``ee690c9`` on the same build gave the
+same power and drop (``runs/signoff_ee690c9.rst``).
 
 Power
 -----

@@ -80,3 +80,4 @@ ci_d20a94b,fa11706,final,0.0241,0.0,0.0104,284,0,not recorded,142337,.ci/run on 
 signoff_d20a94b,fa11706,signoff,0.0293,0.0,0.0055,284,0,not recorded,142317,make signoff with --record on the build of d20a94b (same final DEF as CI): SIGNOFF OPEN after 4 h 46 min with 25 checks passing (timing audit included) and only power and ir (tool rows) and goals (host rate 0.800) open; setup +29.3 ps and hold +5.5 ps at sign-off; every project step and view passes; ir-estimate 2.16 / 2.09%
 ci_97e9052,fa11706,final,0.0241,0.0,0.0104,284,0,not recorded,142337,.ci/run on a clean clone of 97e9052 (limits copied without the staging macros' power; pending ir as a miss) with an empty HOME on four cores: 35 of 35 in 41 min 40 s beside the sign-off run; final DEF equal to the sign-off build; mutants 26 of 30 and 16 of 20 by design.json's bench
 grid_south_try2,fa11706,final,0.0248,0.0,0.0120,317,0,not recorded,142337,layout of runs/grid_south.patch (south-band grid; M6 12.64% and M7 18.79%); slack on the flow's extraction; signoff run --only power,ir,grid,routing,lvs,drc on its build: ir 1.86 / 1.77% with the staging macros at Liberty power and the other five pass; no whole sign-off run
+signoff_ee690c9,fa11706,signoff,0.0293,0.0,0.0055,284,0,not recorded,142317,make signoff with --record on the build of ee690c9 (same final DEF as CI; limits copied without the staging macros' power): SIGNOFF OPEN after 3 h 35 min with 26 checks passing (power among them; timing audit included) and only ir (a miss: 2.73 / 3.40% with the staging macros at Liberty power) and goals (host rate 0.800) open; every project step and view passes; ir-estimate 2.16 / 2.09% at the specified macro power

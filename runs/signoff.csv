@@ -16,6 +16,7 @@ reloc,hold_slack_ns,0.005521
 reloc,max_delays_ns,10.909
 reloc,owned_retire_ratio,0.971203
 reloc,period_ns,0.909
+reloc,power_mw,100.705
 reloc,setup_slack_ns,0.029342
 reloc,synth_cells,142317
 reloc,timed_endpoints,180856

@@ -22,17 +22,22 @@ and the tracker lie below them in the west half. `make picture` also draws the
 global router's overflow by gcell into `runs/reloc_congestion.png`.
 
 **State: not signed off.** The whole sign-off run of this state (`make signoff`
-on the build of `d20a94b`, RTL of `fa11706`, `runs/signoff_d20a94b.rst`) ends in
-`SIGNOFF OPEN` after 4 h 46 min: 25 checks pass, among them the timing audit
-(clocks, sdc, constrained, exceptions), slack (42 of 42 items, setup +29.3 ps,
-hold +5.5 ps), equiv, rtl, lvs, drc, routing, gatesim, bench, coverage and
-mutants (26 of 30 and 16 of 20 by `design.json`'s bench alone), and only the
-three rows of `signoff/pending` are open: `power` and `ir` (`tool:` rows, with
-`make ir-estimate` standing in at 2.16% / 2.09%) and `goals` (one host's write
-rate, 0.800). Every project step of `make signoff` and every hand-off view
-passes. CI rebuilt the same final DEF and passed 35 of 35 steps
-(`runs/ci_d20a94b.rst`). Release 1.1 (`624d5d4`, section below) is the last
-build with a release run.
+on the build of `ee690c9`, RTL of `fa11706`, `runs/signoff_ee690c9.rst`) ends in
+`SIGNOFF OPEN` after 3 h 35 min: 26 checks pass, among them power, the timing
+audit (clocks, sdc, constrained, exceptions), slack (42 of 42 items, setup
++29.3 ps, hold +5.5 ps), equiv, rtl, lvs, drc, routing, gatesim, bench, coverage
+and mutants (26 of 30 and 16 of 20 by `design.json`'s bench alone), and only the
+two rows of `signoff/pending` are open: `ir`, a miss at 2.73% (VDD) and 3.40%
+(VSS) with the staging macros counted at their Liberty power, three times the
+specification's 2 mW, and `goals` (one host's write rate, 0.800). Every project
+step of `make signoff` and every hand-off view passes. CI rebuilt the same final
+DEF and passed 35 of 35 steps (`runs/ci_97e9052.rst`). Release 1.1 (`624d5d4`,
+section below) is the last build with a release run.
+
+A grid denser over the south band, where the drop builds up, passes sign-off's
+ir check at 1.86% and 1.77% on its own layout, and its grid, routing, lvs and drc
+checks pass too (`runs/ir_south_band.rst`). That layout has no whole sign-off
+run, so the change is kept as `runs/grid_south.patch` and is not in this build.
 
 The directory bank keeps a queue of the requests that fail at C2 for anything
 but a tracker match, the copy window or capacity: released requests, write-backs,
@@ -74,10 +79,10 @@ tracks. Those branches are not kept in this repository.
 
 | Target | Goal | Measured | Source | State |
 |---|---|---|---|---|
-| Testbench, twelve runs and the extra bench's 25 | all pass | 16 of 16 items | whole sign-off run of `d20a94b` (bench) | closed |
+| Testbench, twelve runs and the extra bench's 25 | all pass | 16 of 16 items | whole sign-off run of `ee690c9` (bench) | closed |
 | Directed runs of review findings S-1, S-3, S-4, R3-1, R3-5, R5-2 to R5-5, R8-2, of the bank's rules and of the RTL mends | all pass | `make bench` 37 of 37 and 24 of 24 fault patches caught at `aa2db0f` | `make bench`, `make test-bench-faults`, `runs/capacity_claim.rst`, `doc/verification.rst` | closed |
-| Coverage, lines / branches | at least 90% | 99.9% / 99.7% by `design.json`'s bench | whole sign-off run of `d20a94b` (coverage), `runs/ci_d20a94b.rst` | closed |
-| Mutants, all modules | 85% | 26 of 30 (86.7%) by `design.json`'s bench alone | whole sign-off run of `d20a94b` (mutants), `runs/ci_d20a94b.rst` | closed |
+| Coverage, lines / branches | at least 90% | 99.9% / 99.7% by `design.json`'s bench | whole sign-off run of `ee690c9` (coverage), `runs/ci_97e9052.rst` | closed |
+| Mutants, all modules | 85% | 26 of 30 (86.7%) by `design.json`'s bench alone | whole sign-off run of `ee690c9` (mutants), `runs/ci_97e9052.rst` | closed |
 | Mutants, control logic | 70% | 16 of 20 (80%) by `design.json`'s bench alone | the same | closed |
 | One host, write beats a cycle | at least 1.0 | 0.800 (1.000 on four branches, none sound yet) | bench workload, `runs/host_rate.rst` | open |
 | Four hosts, media beats a cycle | at least 2.0 | 2.000 | bench workload | closed |
@@ -87,39 +92,43 @@ tracks. Those branches are not kept in this repository.
 | Host port to media port | at most 8 cycles | 8 | bench workload | closed |
 | Tracker entries | 16 to 72 | 16 | `rtl/reloc_pkg.sv`, `runs/sizing.rst` | closed |
 | Cell count | about 84,000 (first estimate); about 136,000 as the specification derives it at 16 entries | 142,337 synthesized | synthesis of `fa11706` | as derived |
-| Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` in `runs/ci_d20a94b.rst`; equiv and rtl of the whole sign-off run of `d20a94b` | closed |
-| Router violations, unrouted nets | none | 0, 0 | `make check-route` in `runs/ci_d20a94b.rst` and `make signoff` of `d20a94b` (the same layout) | closed |
+| Final netlist equal to the RTL | proved | proved, scan held off | `make equiv` in `runs/ci_97e9052.rst`; equiv and rtl of the whole sign-off run of `ee690c9` | closed |
+| Router violations, unrouted nets | none | 0, 0 | `make check-route` in `runs/ci_97e9052.rst` and `make signoff` of `ee690c9` (the same layout) | closed |
 | Setup / hold, flow's extraction | at least 0 | +24.1 / +10.4 ps | the same | closed in the flow |
-| Insertion delay, slow / fast | at most 380 ps | 330.2 / 221.5 ps | `make clock-report-final` of `make signoff`, `runs/signoff_d20a94b.rst` | closed in the flow |
+| Insertion delay, slow / fast | at most 380 ps | 330.2 / 221.5 ps | `make clock-report-final` of `make signoff`, `runs/signoff_ee690c9.rst` | closed in the flow |
 | Skew, slow / fast | at most 60 ps | 19.9 / 26.7 ps | the same | closed in the flow |
 | Port registers around the mean arrival, slow / fast | within 30 ps | 10.8 / 13.0 ps | the same | closed in the flow |
-| Grid track share, M6 / M7, routed | at most 15% / 20% | 13.96% / 16.93% | `make grid-share` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
-| No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
-| SLVT share | at most 35% | 9.71% | `make vt-report` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
-| Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` of `make signoff`, `runs/signoff_d20a94b.rst` | closed |
+| Grid track share, M6 / M7, routed | at most 15% / 20% | 13.96% / 16.93% | `make grid-share` of `make signoff`, `runs/signoff_ee690c9.rst` | closed |
+| No shape on M8, M9, V7, V8 | none | 0 shapes | `make check-gds-layers` of `make signoff`, `runs/signoff_ee690c9.rst` | closed |
+| SLVT share | at most 35% | 9.71% | `make vt-report` of `make signoff`, `runs/signoff_ee690c9.rst` | closed |
+| Scan chains shift through | 16 chains | 16 of 16 | `make scan-sim` of `make signoff`, `runs/signoff_ee690c9.rst` | closed |
 | No control output unknown after reset | none | none | `make xcheck` | closed |
-| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 25 pass, open power, ir (`tool:`) and goals (host rate), 6 N/A (record written with `--record`) | `runs/signoff_d20a94b.rst` | open (pending rows only) |
+| Whole sign-off run | SIGNOFF PASS | SIGNOFF OPEN: 26 pass, open ir (a miss) and goals (host rate), 6 N/A (record written with `--record`) | `runs/signoff_ee690c9.rst` | open (pending rows only) |
 | Release run on the same build | SIGNOFF PASS | release 1.1 (`624d5d4`, at `22da298`): SIGNOFF FAIL, 26 pass (record among them), power, ir (tool) and goals fail; control mutants 15 of 20 by the own bench | `runs/release_1_1.rst` | open |
-| Sign-off setup / hold, all modes and corners | at least 0 | pass, 42 of 42 items, both modes at the slow, typical and fast corners; +29.3 / +5.5 ps (estimates where paths touch the typical-only SRAM views) | `runs/signoff_d20a94b.rst` | closed |
-| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical | pass | pass | `runs/signoff_d20a94b.rst` | closed |
-| Sign-off clocks, sdc, constrained, exceptions | pass | pass (16, 21, 19 and 3 items) | `runs/signoff_d20a94b.rst` | closed |
-| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff_d20a94b.rst` | closed |
-| Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff_d20a94b.rst` | closed |
-| Static IR drop | at most 2.5% | sign-off computes none (`tool:` rows, tried again in the whole run of `d20a94b`); `make ir-estimate` of that `make signoff`: 2.16% / 2.09% at the specification's macro power, 3.02% / 3.55% with the staging macros at their Liberty power | `make ir-estimate`, `runs/signoff_d20a94b.rst` (estimates, typical-only SRAM models) | open (tool) |
-| DRC | no marker beyond a stock block's | pass (118 of 589 windows) | `runs/signoff_d20a94b.rst`; earlier draws in `runs/drc_v1s2.rst` | closed |
-| Placement-stage setup, ideal clocks | at least 0 | +24.1 ps | `make check-place` in `runs/ci_d20a94b.rst` | closed |
+| Sign-off setup / hold, all modes and corners | at least 0 | pass, 42 of 42 items, both modes at the slow, typical and fast corners; +29.3 / +5.5 ps (estimates where paths touch the typical-only SRAM views) | `runs/signoff_ee690c9.rst` | closed |
+| Sign-off LVS, equivalence, RTL match, crossings, structure, electrical | pass | pass | `runs/signoff_ee690c9.rst` | closed |
+| Sign-off clocks, sdc, constrained, exceptions | pass | pass (16, 21, 19 and 3 items) | `runs/signoff_ee690c9.rst` | closed |
+| Sign-off gate simulation of both netlists | pass | pass, 24 of 24 items | `runs/signoff_ee690c9.rst` | closed |
+| Ports buffered | every port | every port (`signoff` electrical, 13 of 13) | `runs/signoff_ee690c9.rst` | closed |
+| Static IR drop | at most 2.5% | 2.73% / 3.40% with the staging macros at their Liberty power, as the limits count them; `make ir-estimate`: 2.16% / 2.09% at the specification's macro power; 1.86% / 1.77% by sign-off on the layout of `runs/grid_south.patch` | whole sign-off run of `ee690c9` (ir), `runs/ir_signoff.rst`, `runs/ir_south_band.rst` (estimates, typical-only SRAM models) | open |
+| Power on the bench workload | computed | 100.71 mW, 80.16 mW of it in the macros | whole sign-off run of `ee690c9` (power), `runs/ir_signoff.rst` (estimate, typical-only SRAM models) | closed |
+| DRC | no marker beyond a stock block's | pass (118 of 589 windows) | `runs/signoff_ee690c9.rst`; earlier draws in `runs/drc_v1s2.rst` | closed |
+| Placement-stage setup, ideal clocks | at least 0 | +24.1 ps | `make check-place` in `runs/ci_97e9052.rst` | closed |
 | Global-route overflow before detailed routing | 0 | 284 tracks on this build (633 on `c611d22`; 117 on branch `overflow3`) | route log, `runs/reloc_congestion.png`, `runs/overflow_merged.rst`, `runs/candidate.rst` | open |
-| Hand-off views built and read back | every view | all pass in `make signoff` of `d20a94b`; the resolved SDC reads at most 23.2 ps below the mode's SDC, within the reference register's spread of 44.9 ps, 0 faults | `make views`, `runs/signoff_d20a94b.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
+| Hand-off views built and read back | every view | all pass in `make signoff` of `ee690c9`; the resolved SDC reads at most 23.2 ps below the mode's SDC, within the reference register's spread of 44.9 ps, 0 faults | `make views`, `runs/signoff_ee690c9.rst`, `runs/views.rst`, `doc/integration.rst` | closed |
 | Outline | 57,000 to 57,700 um2 | 303.75 x 189.81 um, 57,655 um2 | `flow/settings.tcl`, `make check-floorplan` | closed |
 
 The misses that CI and `make signoff` tolerate are listed with their figures in
 `signoff/pending`. What each of them is, plainly:
 
-- `power` and `ir` are `tool:` rows. The command refuses the locked 0.0 mW for
-  `fakeregfile_128x64` in every run, the release run of 1.1 among them, so it
-  computes no power and no drop. The project's stand-in, `make ir-estimate`,
-  passes in `make signoff`: 2.16% and 2.09% at the specification's macro power
-  on the build of `d20a94b` (estimates on the typical-only SRAM models).
+- `ir` is a miss: 2.73% (VDD) and 3.40% (VSS) against 2.5% in the whole run of
+  `ee690c9`. The limits count each staging macro at its Liberty power, 6.04 mW
+  on the bench workload, three times the specification's 2 mW, and the drop
+  builds up on the M7 straps under the pads over the south centre, where those
+  macros and the crossbar queues stand. At the specification's macro power
+  `make ir-estimate` gives 2.16% and 2.09%. The south-band grid of
+  `runs/grid_south.patch` passes the check at 1.86% and 1.77% on its own
+  layout, which has no whole sign-off run yet.
 - `goals`, one host's write rate, is a target that four different designs have
   missed as sound designs: each reaches 1.000 beats a cycle in the bench, and
   each broke a liveness property or, for write completion at the ordering point,
@@ -207,8 +216,8 @@ the passed and failed steps.
 
 `make signoff` rebuilds the layout from a clean checkout to GDS, runs the whole
 sign-off command (`signoff run signoff/reloc.toml`) and then the project's own
-checks of what the command does not measure, with `make ir-estimate` in place of
-the command's drop check. `make views` writes the hand-off views from the final
+checks of what the command does not measure, with `make ir-estimate` giving the
+drop at the specification's macro power beside the command's. `make views` writes the hand-off views from the final
 database into `build/reloc/views` and reads each one back: the GDS with the SRAM
 cells built from their abstracts, a LEF abstract that the router reads on a
 one-instance test top and that is compared pin for pin with the routed DEF,
